@@ -86,3 +86,29 @@ input_ns = [2.0, 12.0]
 output_ns = [-2.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_reset_sync.stage_1", "u_core.u_core_reset_sync.stage_2", "u_core.u_link_reset_sync.stage_1", "u_core.u_link_reset_sync.stage_2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_*.core_run", "u_core.u_link_*.u_receiver.link_up", "u_core.u_link_*.u_receiver.read_gray", "u_core.u_link_*.u_receiver.write_gray", "u_core.u_link_*.u_transmitter.read_gray", "u_core.u_link_*.u_transmitter.write_gray", "u_core.u_link_*.u_receiver.read_pointer[8]", "u_core.u_link_*.u_transmitter.read_pointer[3]", "u_core.u_link_*.u_transmitter.write_pointer[3]"]
+reason = "Gray pointers of the link buffers and transmit queues, the link enable and the link status cross through two-flop synchronizers; synthesis merges a Gray pointer's top bit with the binary pointer's, which is the same signal"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_*.u_transmitter.g_entry[*].entry_token"]
+to = ["u_core.u_link_*.u_transmitter.low_flag", "u_core.u_link_*.u_transmitter.low_nibble", "u_core.u_link_*.u_transmitter.out_data"]
+reason = "transmit queue entries are written on core_clk and read on link_clk only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_link_*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each scan chain ends on a link-domain flop, and scan_out is observed only in shift mode, where core_clk clocks every chain"
