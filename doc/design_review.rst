@@ -125,13 +125,18 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-23
      - The SRAM rows block Metal1 to Metal4 and Metal5 runs across them, so a net with pins on both sides of a row detours round its end. A trial clock tree and global route at 20 channel ends read setup -5.1 ns, clock insertion up to 6.1 ns and clock pin slew 4.2 ns.
      - high
-     - Open. The clock tree must cut its clusters at the rows, and the placement must keep a net's logic on one side of a row or the floorplan must leave vertical channels through the rows.
-     - trial back-end runs (run records backend-01 and backend-02)
+     - Partly fixed. Every gap up to 300 um wide between the macros of a row carries a soft placement blockage, so that its tracks stay free for the nets that cross the row, and the logic moves into the channels beside the SRAM pins. Clock gates are copied so that each copy drives one cluster of registers.
+     - trial back-end runs (run records backend-01 and backend-02), run flow-11
    * - DR-24
      - At 32 channel ends the cells take 0.69 mm2 with scan, and a core of 52% utilization needs a die of 2530 um, so the 2400 um pad ring no longer sets the die.
      - low
      - Accepted. The pad ring is spread with I/O fillers and the die is core-limited.
      - floorplan record flow-08
+   * - DR-25
+     - The destination table, a 784 by 64 um macro, lay across the east half of the core between the channel-end logic and the link band. At global route 732 nets ran round its west end, clock nets among them, and setup read -4.4 ns with clock insertion up to 5.0 ns.
+     - high
+     - The table sits high in the north-east, 100 um below the link N buffer, where it separates only the link N channel from the rest of the core.
+     - run flow-11
 
 Model counterexamples
 ---------------------

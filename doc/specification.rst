@@ -286,7 +286,7 @@ The core is sized for 52% standard-cell utilization, measured as the standard-ce
    * - destination table (1P_64x64)
      - 784.5 x 64.4
      - R0
-     - middle band, east
+     - north-east, 100 um below the link N buffer, flush with bank 3's halo
    * - link N buffer (2P_256x16)
      - 420.0 x 137.0
      - R0
@@ -294,7 +294,7 @@ The core is sized for 52% standard-cell utilization, measured as the standard-ce
 
 Every macro has its pins on its bottom edge facing a logic channel, and is placed by ``flow/floorplan.tcl``, which finds each one by instance pattern. The thread select logic sits at the east mouth of the memory channel, so the select-to-address wire is at most about 1.7 mm to the far bank. The switch and channel-end logic fill the north-east quarter, within about 800 um of every link buffer.
 
-The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally over them, so signals cannot cross an SRAM row vertically. This is the main open problem of the layout (design review DR-23).
+The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally over them, so signals cannot cross an SRAM row vertically. Nets between the rows pass through the gaps between the macros of a row, and every such gap up to 300 um wide carries a soft placement blockage, so that the global placer leaves its tracks to those nets (design review DR-23). The destination table, 784 um wide, sits high in the north-east, where it separates only the link N channel from the channel-end logic (DR-25).
 
 Power grid
 ----------

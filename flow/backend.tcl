@@ -9,9 +9,12 @@ set cts_root_buffer sg13g2_buf_16
 # the kit's fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# registers behind one clock gate copy, one cluster of the tree
+set clock_gate_fanout 8
+set clock_root_nets {core_clk_core u_core.link_clock}
 set cts_buffer_distance 300
-# at the slow corner, about 150 ps at the typical one
-set clock_slew_limit 0.25
+# at the slow corner, about 140 ps at the typical one
+set clock_slew_limit 0.22
 set clock_split_rounds 4
 # a part of a split net nearer than this to the driver, in um, keeps the driver
 set clock_split_reach 100
@@ -29,10 +32,12 @@ set clock_window(core_clk) 0.45
 set clock_window(link_clk) 0.3
 set clock_balance_rounds 10
 set clock_group_buffer sg13g2_buf_4
-# furthest a late branch is moved to an earlier net, in mm
-set clock_hoist_reach 0.3
 set clock_delay_cells {sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_1 0.12}
 set clock_delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+
+# legalizing, in um: hold repair puts some 1,800 buffers beside the SRAM pins and pads, and the memory channel
+# between the bank rows has free sites only hundreds of um away from its crowded west end
+set placement_displacement {1000 500}
 
 # repair after the tree
 set hold_margin 0.04
@@ -40,9 +45,6 @@ set setup_margin 0.0
 set repair_tns_percent 100
 
 # global route
-# with 0.65 on Metal2 and 0.5 on Metal3 the channels along the SRAM pin edges overflowed in about 5,000
-# cells and did not clear in 160 iterations, 0.3 on both still left 22 after 40, and 0.2 is used.
-set route_layer_adjustment {Metal2 0.2 Metal3 0.2 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10

@@ -53,6 +53,10 @@ set row_height 3.78
 set utilization 0.52
 set scan_flop_master sg13g2_sdfrbp_1
 set macro_halo 20.0
+# a gap between two macros of one row up to this wide is a routing channel, not a place for logic
+set routing_gap_limit 300.0
+# the end of a channel between two macros at the core edge is left to legalizing, this far in
+set channel_end_reserve 100.0
 set core_margin 100.0
 set io_length 180.0
 set pad_width 80.0
@@ -102,7 +106,7 @@ set macro_plan {
   {*u_link_w/u_input_buffer/u_macro                0  394 MX}
   {*u_link_s/u_input_buffer/u_macro              560  394 MX}
   {*u_link_e/u_input_buffer/u_macro             1130  394 MX}
-  {*u_channel_end_unit/u_destination_table/u_macro 766 694 R0}
+  {*u_channel_end_unit/u_destination_table/u_macro 762.5 1250 R0}
   {*u_thread_pipeline/u_bank_0/u_macro             0  778 MX}
   {*u_thread_pipeline/u_bank_1/u_macro           437  778 MX}
   {*u_thread_pipeline/u_bank_2/u_macro             0 1214 R0}
@@ -127,8 +131,16 @@ set topmetal2_width 5.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
+# global route capacity, which the placer's routability mode also reads
+# with 0.65 on Metal2 and 0.5 on Metal3 the channels along the SRAM pin edges overflowed in about 5,000
+# cells and did not clear in 160 iterations, 0.3 on both still left 22 after 40, and 0.2 is used.
+set route_layer_adjustment {Metal2 0.2 Metal3 0.2 Metal4 0.15 Metal5 0.15}
+
 # placement
 set place_density 0.62
+# repair holds data edges to this at every stage, well below the kit's 2.5 ns, because a small cell on a
+# long wire becomes a very slow edge once global routing adds its detours; the SDCs limit only clock edges
+set repair_slew_limit 1.0
 set scan_chains 4
 set lockup_master sg13g2_dllrq_1
 set tie_separation 5.0

@@ -21,6 +21,71 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $detached] SRAM clock pins detached"
 
+# clock gates
+# a gate with more registers than one cluster gets a subtree of its own below it, which the tree builder
+# balances against plain registers only coarsely, so such a gate is copied once for each cluster of its
+# registers and every gate drives its registers directly.
+proc bisect_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [bisect_loads [lrange $loads 0 [expr {$half - 1}]] $size] [bisect_loads [lrange $loads $half end] $size]]
+}
+
+set gate_copies 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+foreach inst $gates {
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= $clock_gate_fanout} continue
+  set groups [bisect_loads $loads $clock_gate_fanout]
+  foreach group [lrange $groups 1 end] {
+    set name [$inst getName]_copy_[incr gate_copies]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin_name {CLK GATE SCE} {
+      [$copy findITerm $pin_name] connect [[$inst findITerm $pin_name] getNet]
+    }
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+  }
+  # the original gate moves to the centre of the registers it keeps
+  set sum_x 0
+  set sum_y 0
+  foreach load [lindex $groups 0] {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  $inst setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+}
+puts "cts: $gate_copies clock gate copies"
+global_connect
+detailed_placement -max_displacement $placement_displacement
 clock_tree_synthesis \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
@@ -35,6 +100,88 @@ estimate_parasitics -placement
 
 set dbu_per_um [expr {double([$block getDbUnitsPerMicron])}]
 set dbu_per_mm [expr {1000 * $dbu_per_um}]
+
+# clock gates beside their trees
+# the tree builder hangs its own buffers below a clock gate at the centre of the gate's registers, while
+# the gate stays where legalizing left it, sometimes across an SRAM row. The gate's one small output then
+# drives the detour, so each gate is moved next to the single buffer that it drives.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+  lassign [$buffer getLocation] x y
+  $inst setLocation $x $y
+  incr moved_gates
+}
+puts "cts: $moved_gates clock gates moved beside the buffer that they drive"
+detailed_placement -max_displacement $placement_displacement
+estimate_parasitics -placement
+
+# clock nets across a macro
+# the tree builder clusters sinks by distance alone, so a leaf net can hold registers on both sides of an
+# SRAM row, and its wire then detours round the row's end at global route. Such a net keeps the loads on
+# its driver's side, and the loads beyond the macro get a buffer of their own at their centre, so that only
+# one wire makes the detour.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu_per_um)}]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set crossing_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] < 2} continue
+  foreach box $macro_boxes {
+    lassign $box box_x1 box_y1 box_x2 box_y2
+    set below {}
+    set above {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {$x < $box_x1 || $x > $box_x2} continue
+      if {$y < $box_y1} { lappend below $load }
+      if {$y > $box_y2} { lappend above $load }
+    }
+    if {[llength $below] == 0 || [llength $above] == 0} continue
+    set far [expr {$driver_y < ($box_y1 + $box_y2) / 2 ? $above : $below}]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $far {
+      lassign $load iterm x y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name clock_macro_[incr crossing_count]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins \
+      -location [list [expr {$sum_x / [llength $far] / $dbu_per_um}] [expr {$sum_y / [llength $far] / $dbu_per_um}]] \
+      -buffer_name $name -net_name ${name}_net
+    break
+  }
+}
+puts "cts: $crossing_count clock nets split at a macro"
+detailed_placement -max_displacement $placement_displacement
+estimate_parasitics -placement
 
 # slow clock edges
 # the tree builder can put sinks from both ends of a channel into one cluster, which gives the far ones
@@ -93,7 +240,7 @@ for {set round 0} {$round < $clock_split_rounds} {incr round} {
         -location [list [expr {$x / $dbu_per_um}] [expr {$y / $dbu_per_um}]] -buffer_name $name -net_name ${name}_net
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement $placement_displacement
   estimate_parasitics -placement
 }
 puts "cts: $split_count buffers against slow clock edges"
@@ -131,7 +278,7 @@ proc load_count {net} {
 # each SRAM gets a buffer of its own, fed from the tree net nearby whose arrival plus one buffer
 # comes closest to the mean arrival at the registers
 set sram_buffers {}
-foreach clock_name {core_clk link_clk} root_name {core_clk_core u_core.link_clock} {
+foreach clock_name {core_clk link_clk} root_name $clock_root_nets {
   lassign [report_clock_tree $clock_name] low high target
   set candidates {}
   foreach net [tree_nets $root_name] {
@@ -180,16 +327,14 @@ foreach clock_name {core_clk link_clk} root_name {core_clk_core u_core.link_cloc
   }
 }
 global_connect
-detailed_placement
+detailed_placement -max_displacement $placement_displacement
 estimate_parasitics -placement
 
 # balancing
-# the tree builder leaves whole branches early where the macros push its buffers apart, and hangs some
-# clock gates so low that their registers end past the insertion target. Working down from the root, a
-# late branch that fits in the window is moved onto an earlier tree net nearby (one a net and round, so
-# that no driver is slowed by many new loads), and a branch that
-# arrives before the window gets delay cells in front of it as long as its latest sink stays below the
-# ceiling. A branch that fits neither way is opened up and its own branches are treated alike.
+# the tree builder leaves whole branches early where the macros push its buffers apart. Working down from
+# the root, a branch that arrives before the window gets delay cells in front of it as long as its latest
+# sink stays below the ceiling, and a branch that does not fit is opened up and its own branches are
+# treated alike.
 proc iterm_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -232,50 +377,6 @@ proc insert_clock_cell {cell pins x y} {
   set name clock_delay_[incr ::clock_delay_count]
   insert_buffer -buffer_cell $cell -load_pins $pins \
     -location [list [expr {$x / $::dbu_per_um}] [expr {$y / $::dbu_per_um}]] -buffer_name $name -net_name ${name}_net
-}
-
-proc hoist_branches {net floor ceiling window} {
-  set moved 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set output [branch_output $iterm]
-    if {$output eq "NULL"} continue
-    lassign [branch_range $output] low high
-    if {$high <= $ceiling || $low > 1e8} continue
-    # a branch behind a clock gate must stay there, so only ungated nets give or take branches
-    if {![info exists ::ungated($net)]} continue
-    if {$high - $low > $window} {
-      incr moved [hoist_branches $output $floor $ceiling $window]
-      continue
-    }
-    set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
-    set target [expr {$arrival - ($high - $ceiling) - 0.5 * ($ceiling - $floor)}]
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    set best_cost 1e18
-    foreach candidate $::candidates {
-      lassign $candidate other other_arrival other_x other_y
-      if {$other eq $net || [info exists ::taken($other)] || [load_count $other] >= $::cts_cluster_size} continue
-      set distance [expr {double(abs($other_x - $x) + abs($other_y - $y)) / $::dbu_per_mm}]
-      if {$distance > $::clock_hoist_reach} continue
-      set estimate [expr {$other_arrival + $distance * $::sram_distance_weight}]
-      if {$estimate > $arrival - 0.5 * ($high - $ceiling)} continue
-      set cost [expr {abs($estimate - $target)}]
-      if {$cost < $best_cost} {
-        set best $other
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} {
-      incr moved [hoist_branches $output $floor $ceiling $window]
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $best
-    set ::taken($best) 1
-    incr moved
-  }
-  return $moved
 }
 
 proc delay_branches {net floor ceiling} {
@@ -331,7 +432,7 @@ proc delay_branches {net floor ceiling} {
 }
 
 set clock_delay_count 0
-foreach clock_name {core_clk link_clk} root_name {core_clk_core u_core.link_clock} {
+foreach clock_name {core_clk link_clk} root_name $clock_root_nets {
   lassign [report_clock_tree $clock_name] low latest mean
   set target [expr {[info exists clock_latency_target($clock_name)] ? $clock_latency_target($clock_name) : $latest}]
   for {set round 0} {$round < $clock_balance_rounds} {incr round} {
@@ -343,25 +444,10 @@ foreach clock_name {core_clk link_clk} root_name {core_clk_core u_core.link_cloc
     foreach pin [clock_sinks $clock_name] {
       set sink_arrival([sta::sta_to_db_pin $pin]) [get_property $pin arrival_max_rise]
     }
-    set candidates {}
-    array unset ungated
-    array unset taken
-    foreach net [tree_nets $root_name] {
-      set ungated($net) 1
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      lassign [[$driver getInst] getLocation] x y
-      lappend candidates [list $net [get_property [iterm_pin $driver] arrival_max_rise] $x $y]
-    }
-    set root_net [$block findNet $root_name]
-    set moved [hoist_branches $root_net [expr {$target - $clock_window($clock_name)}] $target $clock_window($clock_name)]
-    set inserted 0
-    if {$moved == 0} {
-      set inserted [delay_branches $root_net $floor $ceiling]
-    }
-    puts "cts: $clock_name round $round, $moved branches moved up, $inserted delay cells"
-    if {$moved + $inserted == 0} break
-    detailed_placement
+    set inserted [delay_branches [$block findNet $root_name] $floor $ceiling]
+    puts "cts: $clock_name round $round, $inserted delay cells"
+    if {$inserted == 0} break
+    detailed_placement -max_displacement $placement_displacement
     estimate_parasitics -placement
     lassign [report_clock_tree $clock_name] low latest mean
   }
@@ -374,12 +460,13 @@ report_clock_tree link_clk
 # port budgets follow the tree once it is built
 set ::clock_tree_built 1
 read_sdc $root/flow/constraints/func.sdc
+set_max_transition $repair_slew_limit [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+detailed_placement -max_displacement $placement_displacement
 check_placement -verbose
 
 estimate_parasitics -placement

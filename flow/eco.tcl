@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement $placement_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -183,4 +183,68 @@ foreach macro [fit_macros $core_width $core_height] {
     [expr {[$box xMax] + [dbu $macro_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}]]
 }
 
+# gaps between macros of one row as soft placement blockages
+# the rows of SRAMs leave vertical routing only in the gaps between their macros, and logic placed there
+# takes the tracks that the nets crossing the rows need, so those nets and the clock detour at global
+# route. The global placer leaves the gaps empty, while repair may still put buffers in them.
+set row_macros [lmap macro [fit_macros $core_width $core_height] { [lindex $macro 4] getBBox }]
+set core_bottom [[$block getCoreArea] yMin]
+set gap_count 0
+foreach left $row_macros {
+  foreach right $row_macros {
+    if {[$right xMin] <= [$left xMax]} continue
+    set bottom [expr {max([$left yMin], [$right yMin])}]
+    set top [expr {min([$left yMax], [$right yMax])}]
+    if {$top <= $bottom} continue
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    if {$gap <= 2 * [dbu $macro_halo] || $gap > [dbu $routing_gap_limit]} continue
+    # only the nearest macro to the right closes a gap
+    set nearer 0
+    foreach other $row_macros {
+      if {[$other xMin] > [$left xMax] && [$other xMin] < [$right xMin] && [$other yMin] < $top && [$other yMax] > $bottom} {
+        set nearer 1
+      }
+    }
+    if {$nearer} continue
+    set blockage [odb::dbBlockage_create $block \
+      [expr {[$left xMax] + [dbu $macro_halo]}] [expr {$bottom - [dbu $macro_halo]}] \
+      [expr {[$right xMin] - [dbu $macro_halo]}] [expr {$top + [dbu $macro_halo]}]]
+    $blockage setSoft
+    incr gap_count
+    puts [format "floorplan: routing gap %.0f um wide from y %.0f to %.0f kept free of logic" \
+      [microns $gap] [microns [expr {$bottom - $core_bottom}]] [microns [expr {$top - $core_bottom}]]]
+  }
+}
+
+# channel ends at the core edge as soft placement blockages
+# pads on the core edge pull their logic into the nearest free rows, which beside a pair of macros are
+# the end of the channel between them, and that pocket then has no room for repair buffers and antenna
+# diodes. The global placer leaves the end of each such channel free, and legalizing can use it.
+set core_box [$block getCoreArea]
+set edge_reach [dbu [expr {2 * $macro_halo}]]
+foreach lower $row_macros {
+  foreach upper $row_macros {
+    if {[$upper yMin] <= [$lower yMax]} continue
+    set gap [expr {[$upper yMin] - [$lower yMax]}]
+    if {$gap <= 2 * [dbu $macro_halo] || $gap > [dbu $routing_gap_limit]} continue
+    set left [expr {max([$lower xMin], [$upper xMin])}]
+    set right [expr {min([$lower xMax], [$upper xMax])}]
+    if {$right <= $left} continue
+    set bottom [expr {[$lower yMax] + [dbu $macro_halo]}]
+    set top [expr {[$upper yMin] - [dbu $macro_halo]}]
+    if {$left - [$core_box xMin] <= $edge_reach} {
+      set blockage [odb::dbBlockage_create $block [$core_box xMin] $bottom \
+        [expr {[$core_box xMin] + [dbu $channel_end_reserve]}] $top]
+      $blockage setSoft
+      puts [format "floorplan: west end of the channel at y %.0f kept free" [microns [expr {$bottom - $core_bottom}]]]
+    }
+    if {[$core_box xMax] - $right <= $edge_reach} {
+      set blockage [odb::dbBlockage_create $block [expr {[$core_box xMax] - [dbu $channel_end_reserve]}] $bottom \
+        [$core_box xMax] $top]
+      $blockage setSoft
+      puts [format "floorplan: east end of the channel at y %.0f kept free" [microns [expr {$bottom - $core_bottom}]]]
+    }
+  }
+}
+
 save_stage floorplan

@@ -70,6 +70,7 @@ proc load_stage {name {mode func}} {
   read_libraries
   read_db $::build/$name.odb
   read_sdc $::root/flow/constraints/$mode.sdc
+  set_max_transition $::repair_slew_limit [current_design]
   set_parasitic_model
 }
 

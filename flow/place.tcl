@@ -51,6 +51,11 @@ foreach inst [$block getInsts] {
 global_connect
 puts "place: [llength $flops] flops replaced by scan flops"
 
+# the placer's routability mode judges congestion on the router's derated capacity, so that it spreads
+# the channel-end logic, whose nets otherwise detour at global route
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement -density $place_density -timing_driven -routability_driven
 
 # clock domain of each flop, traced from its clock pin to a clock pad or the clock mux

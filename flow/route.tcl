@@ -18,34 +18,12 @@ foreach net [$block getNets] {
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $build/congestion.rpt -verbose
-
-# a pin inside an SRAM or a pad sits in a cell of zero capacity, so its one wire always reads as
-# overflow. Those are counted apart, and any other overflow stops the run.
-proc overflow_cells {report_file} {
-  set pin_access 0
-  set crowded 0
-  if {![file exists $report_file]} {
-    return [list 0 0]
-  }
-  set report [open $report_file]
-  while {[gets $report line] >= 0} {
-    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-      if {$capacity == 0 && $usage == 1} {
-        incr pin_access
-      } else {
-        incr crowded
-      }
-    }
-  }
-  close $report
-  return [list $pin_access $crowded]
-}
-lassign [overflow_cells $build/congestion.rpt] pin_access crowded
-puts "route: $pin_access pin cells of zero capacity, $crowded overflowing cells"
-if {$crowded > 0} {
-  error "route: global route overflows in $crowded cells"
+# the router stops with an error when overflow is left after its extra iterations, and the database is
+# kept for the congestion map
+if {[catch {global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build/congestion.rpt -verbose} message]} {
+  write_db $build/groute_congested.odb
+  error "route: $message"
 }
 
 estimate_parasitics -global_routing
@@ -54,17 +32,36 @@ report_clock_tree core_clk
 report_clock_tree link_clk
 
 # repair against routed wires
-# setup reads worse at global route than after the tree, so what is left is repaired on the
-# incremental router before any detailed routing.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_timing_summary global_route_repaired
+# setup reads worse at global route than after the tree, and detours stretch some nets well past their
+# placement estimate, so slews and timing are repaired on the global routes before detailed routing. The
+# repair legalizes with the placer's default search, which can fail at the crowded west end of the memory
+# channel; the placement is then legalized with a wider search and the repair goes on. The repaired
+# placement is routed again from scratch.
+proc repair_with_room {command} {
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    if {![catch {uplevel 1 $command} message]} {
+      return
+    }
+    puts "route: $command stopped on its own legalizing ($message), legalized with a wider search"
+    detailed_placement -max_displacement $::placement_displacement
+  }
+  error "route: $command did not finish in three attempts"
 }
+repair_with_room repair_design
+repair_with_room [list repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent]
+repair_with_room [list repair_timing -hold -hold_margin $hold_margin]
+detailed_placement -max_displacement $placement_displacement
+check_placement -verbose
+if {[catch {global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build/congestion_repair.rpt -verbose} message]} {
+  write_db $build/groute_congested.odb
+  error "route: $message"
+}
+estimate_parasitics -global_routing
+report_timing_summary global_route_repaired
+report_clock_tree core_clk
+report_clock_tree link_clk
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_stage groute
 
@@ -76,7 +73,8 @@ if {$setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
 }
 
 # antennas
-repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+repair_with_room [list repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin]
+detailed_placement -max_displacement $placement_displacement
 check_placement -verbose
 
 # filler cells
@@ -93,7 +91,8 @@ detailed_route -output_drc $build/route_drc.rpt \
 set antenna_nets [check_antennas -report_file $build/route_antenna.rpt]
 if {$antenna_nets > 0} {
   remove_fillers
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  repair_with_room [list repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin]
+  detailed_placement -max_displacement $placement_displacement
   filler_placement $filler_cells
   check_placement -verbose
   global_connect

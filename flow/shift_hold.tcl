@@ -14,7 +14,7 @@ report_timing_summary shift
 # scan_en is held at 0 in the functional constraints, so its net is first buffered here
 repair_design
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+detailed_placement -max_displacement $placement_displacement
 check_placement -verbose
 
 estimate_parasitics -placement
