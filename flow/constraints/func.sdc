@@ -21,6 +21,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# electrical limits
+# the kit's own 2.5 ns lets a small cell drive a long wire, which global routing then stretches round the
+# SRAM rows, so data edges are held to 1 ns and clock edges to 0.5 ns
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # board
 set link_inputs [get_ports {link_*_in_*}]
 set link_outputs [get_ports {link_*_out_*}]
