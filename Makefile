@@ -142,6 +142,23 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
 	PYTHON_EXE=/opt/eda/bin/python3 $(PYTHON_EXE) flow/gds.py
 
+# hand-off views of the finished chip
+VIEWS := $(BUILD_DIR)/views
+VIEW_FILES := $(addprefix $(VIEWS)/kittiwake_chip,.lef .v .pwr.v .spef _func.sdc _shift.sdc)
+VIEW_LIBS := $(VIEWS)/kittiwake_chip_slow.lib $(VIEWS)/kittiwake_chip_fast.lib
+
+views: gds $(VIEW_FILES) $(VIEW_LIBS)
+
+# outputs of a failed run are removed, so that the next make repeats it
+$(VIEW_FILES) &: $(BUILD_DIR)/final.odb flow/views.tcl $(BACKEND)
+	$(OPENROAD) -log $(BUILD_DIR)/views.log flow/views.tcl || { rm -f $(VIEW_FILES); exit 1; }
+
+# one corner a session, so that the fast model keeps its own clock-to-output
+$(VIEWS)/kittiwake_chip_%.lib: $(VIEWS)/kittiwake_chip.spef $(BUILD_DIR)/final.odb flow/liberty.tcl $(BACKEND)
+	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD_DIR)/liberty_$*.log flow/liberty.tcl || { rm -f $@; exit 1; }
+
+.PHONY: views
+
 eco: $(BUILD_DIR)/route.odb flow/eco.tcl
 	ECO_MODE=func ECO_FROM=route $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
@@ -159,3 +176,61 @@ scan-shift-selftest: $(BUILD_DIR)/place.v
 	! $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/place.v --scan-log $(BUILD_DIR)/place.log --cut 2 --build build/scan_shift_fault
 
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest cases model function ci
+
+# sign-off
+# the chip rebuilt to GDS with its views, the command's verdict in both modes at every corner, and the
+# project's own checks on the same database; every check runs, and any failure fails the target
+CHECKS := build/checks
+FINAL := $(BUILD_DIR)/final.odb
+FINAL_SPEF := $(BUILD_DIR)/final.spef
+# the sustained workload's activity on the final netlist, as the sign-off power run leaves it
+POWER_ACTIVITY ?=
+POWER_SCOPE ?=
+OWN_CHECKS := check-floorplan four-state four-state-selftest scan-shift-final scan-shift-final-selftest \
+	tm2-spacing tm2-spacing-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
+	power-grid power-grid-selftest
+
+signoff: views
+	status=0; \
+	signoff run signoff/kittiwake.toml -j $(THREADS) --out $(SIGNOFF_OUT)/kittiwake || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+scan-shift-final: $(FINAL)
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v --scan-log $(BUILD_DIR)/place.log --build $(CHECKS)/scan
+
+scan-shift-final-selftest: $(FINAL)
+	! $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v --scan-log $(BUILD_DIR)/place.log --cut 2 --build $(CHECKS)/scan_fault
+
+tm2-spacing: $(FINAL)
+	openroad -python -exit scripts/check_tm2_spacing.py --db $(FINAL) --report $(CHECKS)/tm2_spacing.rpt
+
+tm2-spacing-selftest: $(FINAL)
+	! openroad -python -exit scripts/check_tm2_spacing.py --db $(FINAL) --fault --report $(CHECKS)/tm2_spacing_fault.rpt
+
+clock-report: $(FINAL)
+	CLOCK_DB=$(FINAL) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_OUT=$(CHECKS)/clock_report.rpt $(OPENROAD) scripts/clock_report.tcl
+
+clock-report-selftest: $(FINAL)
+	! CLOCK_FAULT=1 CLOCK_DB=$(FINAL) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_OUT=$(CHECKS)/clock_report_fault.rpt $(OPENROAD) scripts/clock_report.tcl
+
+clock-slew: $(FINAL)
+	SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_slew.tcl
+
+# a limit far below any clock edge must fail
+clock-slew-selftest: $(FINAL)
+	@mkdir -p $(CHECKS)
+	echo 'set_max_transition -clock_path 0.02 [all_clocks]' > $(CHECKS)/clock_slew_fault.sdc
+	! SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_SPEF) SLEW_EXTRA_SDC=$(CHECKS)/clock_slew_fault.sdc $(OPENROAD) scripts/clock_slew.tcl
+
+power-grid: $(FINAL)
+	$(PYTHON_EXE) scripts/power_grid_report.py --db $(FINAL) --spef $(FINAL_SPEF) \
+	  $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY) --scope $(POWER_SCOPE)) --out $(CHECKS)/power
+
+# straps cut to a sliver at each source pad must fail
+power-grid-selftest: $(FINAL)
+	! $(PYTHON_EXE) scripts/power_grid_report.py --db $(FINAL) --spef $(FINAL_SPEF) --narrow 0.5 --out $(CHECKS)/power_fault
+
+.PHONY: signoff own-checks $(OWN_CHECKS)
