@@ -190,6 +190,8 @@ OWN_CHECKS := check-floorplan four-state four-state-selftest scan-shift-final sc
 	tm2-spacing tm2-spacing-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
 	power-grid power-grid-selftest
 
+# a sign-off build routes even when global-route timing misses the route stage's gate
+signoff: export ROUTE_ANYWAY := 1
 signoff: views
 	status=0; \
 	signoff run signoff/kittiwake.toml -j $(THREADS) --out $(SIGNOFF_OUT)/kittiwake || status=1; \

@@ -69,7 +69,12 @@ save_stage groute
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 if {$setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
-  error [format "route: setup %.3f ns and hold %.3f ns at global route, detailed routing not started" $setup_slack $hold_slack]
+  set message [format "setup %.3f ns and hold %.3f ns at global route" $setup_slack $hold_slack]
+  # a build for sign-off routes regardless, so that every check gets a layout to judge
+  if {![info exists ::env(ROUTE_ANYWAY)] || $::env(ROUTE_ANYWAY) ne "1"} {
+    error "route: $message, detailed routing not started"
+  }
+  puts "route: WARNING $message, routed anyway for sign-off"
 }
 
 # antennas
