@@ -88,6 +88,14 @@ driver = "sg13g2_buf_4"
 load_ff = 10000
 
 # clock-domain crossings
+# first, because a chain may end on a flop that also feeds a synchronizer
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_link_*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each scan chain ends on a link-domain flop, and scan_out is observed only in shift mode, where core_clk clocks every chain"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -105,10 +113,3 @@ scheme = "qualified"
 from = ["u_core.u_link_*.u_transmitter.g_entry[*].entry_token"]
 to = ["u_core.u_link_*.u_transmitter.low_flag", "u_core.u_link_*.u_transmitter.low_nibble", "u_core.u_link_*.u_transmitter.out_data"]
 reason = "transmit queue entries are written on core_clk and read on link_clk only after the synchronized write pointer shows them"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_link_*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "each scan chain ends on a link-domain flop, and scan_out is observed only in shift mode, where core_clk clocks every chain"
