@@ -333,6 +333,8 @@ Clocks, resets and test
 
 ``core_clk`` drives every core register and the 13 SRAM clock pins other than the link buffers' A ports. Its tree is rooted near the core centre, reached from the south-west pad by a buffered trunk, and is held to 3.5 ns of insertion from the pad and 0.6 ns of skew over every register and SRAM clock pin. ``link_clk`` passes the test clock mux ``u_link_clock_mux`` near the pads, then a trunk with four branches, one to each link port. In ``shift`` mode ``test_mode`` selects ``core_clk`` at the mux, so only ``core_clk`` is defined, at 40 ns.
 
+Every clock gate is copied in layout so that each copy drives one cluster of at most eight registers, and each copy sits beside the buffer of the tree below it. The SRAM clock pins hang on the register tree through a buffer each, and early branches get delay cells until the sinks fall within a 0.45 ns window. Clock edges are limited to 0.5 ns in both modes by the SDCs, and the tree is built for 0.22 ns at the slow corner, which keeps register clock pins near 150 ps at the typical corner.
+
 ``rst_n`` is asserted asynchronously and released through a two-flop ``reset_sync`` in each domain. In ``test_mode`` the synchronizers are bypassed and ``rst_n`` drives the resets directly. Each link port also has its own reset from its enable. Crossings are the Gray pointers, the link enables and the resets.
 
 Full scan uses four chains of equal length, every flop replaced by sg13g2_sdfrbp. A chain that passes from the ``core_clk`` tree into the link tree gets a sg13g2_dllrq lockup latch, and no chain ends on a synchronizer's first stage.

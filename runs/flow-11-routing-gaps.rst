@@ -24,7 +24,7 @@ east half of the core between the channel-end logic and the link band, so
 every net from the logic to the link buffers and the channel buffers went
 round its west end (design review DR-25).
 
-Fixes, in the order they were tried, each judged at global route:
+Fixes, in the order they were tried, each judged at global route (runs flow-11, flow-12 and flow-13):
 
 1. The destination table moved up, 100 um below the link N buffer, where it
    parts only the link N channel from the rest. Clock gates were copied so
@@ -45,7 +45,7 @@ Fixes, in the order they were tried, each judged at global route:
    of their own.
 
 ==============================  ==========  ==========  ==========  ===========
-Global route, slow corner        flow-09     fix 1       fix 2       fix 3
+Global route, slow corner        flow-09     flow-11     flow-12     flow-13
 ==============================  ==========  ==========  ==========  ===========
 Detoured nets                    732         486         277         not counted
 Setup WNS (ns)                   -5.139      -6.459      -0.910      -0.834
@@ -55,7 +55,7 @@ core_clk skew (ns)               2.492       3.098       2.062       1.062
 Clock pin slew (ns)              2.332       1.558       0.744       0.513
 ==============================  ==========  ==========  ==========  ===========
 
-Fix 3 was measured in a build folder of its own on the placement of fix 2.
+Fix 3 (flow-13) was measured in a build folder of its own on the placement of fix 2 (flow-12).
 After the tree, before routing, the core clock met both of its limits in
 fix 2 (insertion 2.89 to 3.40 ns, skew 0.51 ns) and fix 3 placed it at 3.08
 to 3.66 ns with 0.58 ns of skew, so the misses come from wires that detour

@@ -16,3 +16,7 @@ flow-08,rtl with 32 channel ends (5880 flops),place,0.000,0.0,-0.93,113,,691484,
 backend-07,scratch core,detailed route,0.957,0.0,-0.987,0,0,,runs/backend-03-stream-and-fill.rst
 flow-09,rtl with 32 channel ends (5880 flops),global route,0.060,0.0,-0.097,30,,,runs/flow-09-clock-tree.rst
 flow-10,rtl with 32 channel ends (5880 flops),place,,,,,,,runs/flow-10-pad-straps.rst
+flow-11,destination table moved and clock gates copied,global route,-6.459,,-2.151,0,,,runs/flow-11-routing-gaps.rst
+flow-12,gaps between row macros blocked,global route,-0.910,,-0.737,0,,,runs/flow-11-routing-gaps.rst
+flow-13,clock gates beside their tree buffers,global route,-0.834,,-0.569,0,,,runs/flow-11-routing-gaps.rst
+flow-14,channel ends kept free,detailed route (database lost at save),-0.009,0.0,0.013,0,0,,runs/flow-14-route.rst

@@ -1,0 +1,47 @@
+First detailed route at full size
+=================================
+
+``make route`` took the floorplan of run flow-12, with the clock gates beside
+their tree buffers (flow-13) and the channel ends at the core edge kept free,
+from synthesis through detailed routing.
+
+After the tree the core clock missed its insertion limit by 0.16 ns and met
+its skew limit on placement parasitics. Setup held, and hold missed by
+less than 0.11 ns after repair::
+
+    clock core_clk: 5515 sinks, insertion 3.148 to 3.662 ns, mean 3.289, skew 0.514, slew 0.211
+    cts slow: setup WNS 0.020 ns, hold WNS -0.106 ns
+    cts fast: setup WNS 4.709 ns, hold WNS -0.017 ns
+    shift slow: setup WNS 15.670 ns, hold WNS -0.079 ns
+
+Global routing ended with no overflow. Timing on the global routes, before
+and after repair on their parasitics::
+
+    global_route slow: setup WNS -1.625 ns, hold WNS -0.158 ns
+    global_route_repaired slow: setup WNS -0.009 ns, hold WNS 0.013 ns
+    global_route_repaired fast: setup WNS 4.697 ns, hold WNS -0.220 ns
+    clock core_clk: 5515 sinks, insertion 3.104 to 4.235 ns, mean 3.246, skew 1.132, slew 0.749
+
+Setup repair took 393 iterations to bring -1.625 ns to +0.007 ns. The clock
+lost its balance on the routed wires, as in runs flow-11 to flow-13, so the
+core clock misses both of its limits. The fast-corner hold miss of 0.220 ns
+was left by repair and was not traced. The route stage's gate let detailed
+routing start with it, because it reads the worst hold slack of one corner
+only; that is a weakness of the gate.
+
+Antenna repair on the global routes found 66 violations, 4, 1 and then none.
+The first detailed route (8 threads, 50 minutes) ended with no router
+violation, and the antenna check on its wires then sent the stage to a
+second repair and an incremental route, which also ended with no violation.
+The stage then stopped on a Tcl error at the database save ("invalid command
+name check]"), whose cause was not found, and the routed database was lost.
+The stage now saves the database after each detailed route, before any
+check.
+
+The repeated detailed route, from the saved global-route database by the
+same steps (global route again, antenna repair, fillers, detailed route),
+was still running when this record was written. Global route again read
+setup -0.150 ns and hold -0.243 ns at the slow corner, and hold -0.401 ns at
+the fast corner, worse than the first global route after repair, which was
+not explained. Not run on this chip: finish, GDS, the hand-off views and the
+sign-off run with every check.
