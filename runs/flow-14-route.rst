@@ -38,9 +38,18 @@ name check]"), whose cause was not found, and the routed database was lost.
 The stage now saves the database after each detailed route, before any
 check.
 
-The repeated detailed route, from the saved global-route database by the
-same steps (global route again, antenna repair, fillers, detailed route),
-was still running when this record was written. Global route again read
+The detailed route was repeated from the saved global-route database by the
+same steps (global route again, antenna repair, fillers, detailed route). It
+ran 35 minutes on 8 threads and again ended with no router violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 7 net violations.
+    [INFO ANT-0001] Found 8 pin violations.
+
+The antenna check on its wires sent the stage into a second antenna repair and
+an incremental route, which had not finished when this record was written.
+The picture runs/layout-routed.png is this routed database before that
+second repair. Global route again read
 setup -0.150 ns and hold -0.243 ns at the slow corner, and hold -0.401 ns at
 the fast corner, worse than the first global route after repair, which was
 not explained. Not run on this chip: finish, GDS, the hand-off views and the

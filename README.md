@@ -2,11 +2,11 @@
 
 Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I processor, 32 channel ends and a six-port token switch with one link on each side of the die, in a ring of 81 pads. Boards build many-core arrays from these chips, one per array position. The core runs at 100 MHz (`core_clk`) and the links at 50 MHz (`link_clk`), asynchronous to it. The design holds 13 SRAMs and about 29,300 cells before the clock tree and repair.
 
-![Placed chip, run flow-14](runs/layout-placed.png)
+![Routed chip, run flow-14](runs/layout-routed.png)
 
-The picture is the placed chip of run flow-14: the instruction and data banks in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the two SRAM pairs of the register file and the channel buffers in the south. The gaps between the SRAMs of each row are kept free of logic for the nets that cross the rows.
+The picture is the routed chip of run flow-14: the instruction and data banks in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the two SRAM pairs of the register file and the channel buffers in the south. The gaps between the SRAMs of each row are kept free of logic for the nets that cross the rows.
 
-**The chip is not signed off.** It is placed and clock-tree synthesized at full size, and global routing ends with no overflow and setup nearly met, but the core clock loses its balance on the routed wires, and the detailed route, the GDS and the `signoff` run with every check have not yet been completed on one database (see below).
+**The chip is not signed off.** It is routed at full size with no router violation, and setup was nearly met on the global routes, but the core clock loses its balance on the routed wires, antenna repair after routing was still running at the end of this work, and the GDS and the `signoff` run with every check have not yet been made on one database (see below).
 
 ## Targets and results
 
@@ -28,6 +28,8 @@ Figures come from run flow-14, made with the flow at commit 4bf56c1, unless a ro
 | Current density at that power | under 70% of the LEF limit | 11.9% worst segment, 2.2% worst via (same estimate) | as above |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | met: no pair closer than 5 um (own script on the global-route database) | flow-14 |
 | Scan shift | every chain intact | 4 chains of 1470 flops shift intact (own flush on the global-route netlist) | flow-14 |
+| Router violations after detailed routing | none | 0 | flow-14 |
+| Antenna ratio after detailed routing | no violation | 7 nets (8 pins) before the second repair, which was still running | flow-14 |
 | GDS with seal ring and fill, DRC and LVS clean | clean | not built from a routed database | |
 
 ## What is closed
@@ -47,7 +49,7 @@ The RTL is frozen at commit 9d9d73e, the last commit that changed `rtl/`. At fre
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-- Detailed routing, GDS and the full sign-off run. The first detailed route of run flow-14 ended with no router violation, but the stage stopped on a Tcl error at the save and lost the database; the stage now saves after each detailed route, and routing was repeated from the saved global-route database (runs/flow-14-route.rst). `make signoff` has not yet been run from a clean checkout, so `signoff run` with every check, DRC, LVS, IR drop, power and the hand-off views have no result yet.
+- Antenna repair after routing, GDS and the full sign-off run. The first detailed route of run flow-14 ended with no router violation, but the stage stopped on a Tcl error at the save and lost the database. The stage now saves after each detailed route, and routing was repeated from the saved global-route database by the same steps. It again ended with no router violation, and the antenna check on its wires found 7 nets (8 pins) over the ratio, which sent the stage into a second repair and an incremental route that had not finished when this README was written (runs/flow-14-route.rst). `make signoff` has not yet been run from a clean checkout, so `signoff run` with every check, DRC, LVS, IR drop, power and the hand-off views have no result yet.
 - The core clock tree meets its skew and misses its insertion limit by 0.16 ns after the tree, on placement parasitics, but on global routes its insertion reaches 4.24 ns and its skew 1.13 ns, with clock pin slews up to 0.75 ns over the SDC's 0.5 ns. Wires that detour round the SRAM rows cause it (runs/flow-11-routing-gaps.rst and flow-14-route.rst). Not yet done: balancing the tree again on global-route parasitics, and a buffer on the far side of a macro where a tree buffer drives loads only beyond it. This is the third attempt at the clock targets (runs flow-09, flow-11 to flow-13, flow-14).
 - Hold on global routes misses by 0.220 ns at the fast corner in func, left by repair and not traced. The route stage's timing gate reads the worst hold slack of one corner only.
 - The IR drop and current density script has not yet been run with the workload's activity on a routed database.
