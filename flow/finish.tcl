@@ -43,10 +43,10 @@ set open_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  # a chip pin sits on its pad's pad pin, so that net needs no wire
+  # a chip pin sits on its pad's pad pin under the bond pad, so that net needs no wire
   set on_pads 1
   foreach iterm [$net getITerms] {
-    if {![string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    if {![string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] && ![string match bondpad_* [[[$iterm getInst] getMaster] getName]]} {
       set on_pads 0
     }
   }

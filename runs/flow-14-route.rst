@@ -49,7 +49,34 @@ ran 35 minutes on 8 threads and again ended with no router violation::
 The antenna check on its wires sent the stage into a second antenna repair and
 an incremental route, which had not finished when this record was written.
 The picture runs/layout-routed.png is this routed database before that
-second repair. Global route again read
+second repair.
+
+The finish stage, run on a copy of that database in a folder of its own,
+extracted parasitics with the kit's rules and timed the chip in the flow's
+own session::
+
+    clock core_clk: 5515 sinks, insertion 1.887 to 2.439 ns, mean 2.211, skew 0.553, slew 0.055
+    clock link_clk: 390 sinks, insertion 1.657 to 2.225 ns, mean 2.018, skew 0.567, slew 0.051
+    final slow: setup WNS 1.170 ns, hold WNS -0.664 ns
+    final fast: setup WNS 4.756 ns, hold WNS -0.388 ns
+    finish: WARNING 0 router markers, 7 antenna nets, 61 nets without wires
+
+On extracted parasitics the clock is faster and better balanced than the
+placement and global-route models said, by over a nanosecond, and setup has
+1.17 ns to spare, while hold misses. These are the flow's figures, not
+sign-off's, and neither the project's clock script nor ``signoff`` has judged
+this database yet. The 61 nets without wires were chip pins on their pads,
+whose nets also reach the bond pad; the open-net check now skips those too,
+and reads no open net on the same database.
+
+==============================  ==============  ==============  ==============
+Slow corner, func               after the tree   global route    extracted
+==============================  ==============  ==============  ==============
+Setup WNS (ns)                   +0.020          -0.009          +1.170
+Hold WNS (ns)                    -0.106          +0.013          -0.664
+core_clk insertion (ns)          3.15-3.66       3.10-4.24       1.89-2.44
+core_clk skew (ns)               0.514           1.132           0.553
+==============================  ==============  ==============  ============== Global route again read
 setup -0.150 ns and hold -0.243 ns at the slow corner, and hold -0.401 ns at
 the fast corner, worse than the first global route after repair, which was
 not explained. Not run on this chip: finish, GDS, the hand-off views and the

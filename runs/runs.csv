@@ -19,4 +19,4 @@ flow-10,rtl with 32 channel ends (5880 flops),place,,,,,,,runs/flow-10-pad-strap
 flow-11,destination table moved and clock gates copied,global route,-6.459,,-2.151,0,,,runs/flow-11-routing-gaps.rst
 flow-12,gaps between row macros blocked,global route,-0.910,,-0.737,0,,,runs/flow-11-routing-gaps.rst
 flow-13,clock gates beside their tree buffers,global route,-0.834,,-0.569,0,,,runs/flow-11-routing-gaps.rst
-flow-14,channel ends kept free,detailed route (database lost at save),-0.009,0.0,-0.220,0,0,,runs/flow-14-route.rst
+flow-14,channel ends kept free,detailed route,1.170,0.0,-0.664,0,0,,runs/flow-14-route.rst

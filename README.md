@@ -14,12 +14,12 @@ Figures come from run flow-14, made with the flow at commit 4bf56c1, unless a ro
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func | 10 ns, 0.3 ns uncertainty, 5% derate | WNS -0.009 ns on global-route parasitics after repair (estimate); not yet timed on extracted parasitics | flow-14 |
+| core_clk setup, slow corner, func | 10 ns, 0.3 ns uncertainty, 5% derate | WNS +1.170 ns on extracted parasitics in the flow's own timing (the finish stage on the routed database before the second antenna repair); not judged by `signoff` | flow-14 |
 | core_clk setup, slow corner, shift | 40 ns | WNS +15.67 ns after the tree (placement parasitics, estimate) | flow-14 |
-| Hold, 50 ps, slow and fast | met | on global routes after repair: +0.013 ns slow, -0.220 ns fast in func (estimate); after the tree -0.079 ns slow and +0.036 ns fast in shift | flow-14 |
+| Hold, 50 ps, slow and fast | met | not met: -0.664 ns slow and -0.388 ns fast in func on extracted parasitics (flow's own timing); after the tree -0.079 ns slow and +0.036 ns fast in shift | flow-14 |
 | Link input and output budgets | 12 ns valid, 2 ns hold, 10 pF | constrained and accepted by the early sign-off run; not yet timed on a routed database | flow-14 |
-| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | not met: 3.10 to 4.24 ns, skew 1.13 ns on global routes; 3.15 to 3.66 ns, skew 0.51 ns after the tree on placement parasitics | flow-14 |
-| Clock pin slew (SDC limit) | 0.5 ns | up to 0.75 ns on global routes (not met) | flow-14 |
+| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | 1.89 to 2.44 ns, skew 0.553 ns on extracted parasitics in the flow's own report; not yet measured by the project's clock script on the final database. On global-route parasitics 3.10 to 4.24 ns, skew 1.13 ns (estimate) | flow-14 |
+| Clock pin slew (SDC limit) | 0.5 ns | 0.055 ns at register and SRAM clock pins on extracted parasitics (flow's own report, slow corner); up to 0.75 ns on global-route parasitics; the project's slew script has not run on the routed database | flow-14 |
 | Starting utilization | 52% | 51.9% | flow-14 |
 | Link throughput | at most 4.0 core cycles per token | 4.000 (bench `workload`) | function check at 9d9d73e |
 | Wake latency | at most 10 core cycles | 7 (bench `wake`, less the bench's own path estimates, so an estimate) | function check at 9d9d73e |
@@ -50,8 +50,8 @@ The RTL is frozen at commit 9d9d73e, the last commit that changed `rtl/`. At fre
 Every miss stands in `signoff/pending` with its figure and cause.
 
 - Antenna repair after routing, GDS and the full sign-off run. The first detailed route of run flow-14 ended with no router violation, but the stage stopped on a Tcl error at the save and lost the database. The stage now saves after each detailed route, and routing was repeated from the saved global-route database by the same steps. It again ended with no router violation, and the antenna check on its wires found 7 nets (8 pins) over the ratio, which sent the stage into a second repair and an incremental route that had not finished when this README was written (runs/flow-14-route.rst). `make signoff` has not yet been run from a clean checkout, so `signoff run` with every check, DRC, LVS, IR drop, power and the hand-off views have no result yet.
-- The core clock tree meets its skew and misses its insertion limit by 0.16 ns after the tree, on placement parasitics, but on global routes its insertion reaches 4.24 ns and its skew 1.13 ns, with clock pin slews up to 0.75 ns over the SDC's 0.5 ns. Wires that detour round the SRAM rows cause it (runs/flow-11-routing-gaps.rst and flow-14-route.rst). Not yet done: balancing the tree again on global-route parasitics, and a buffer on the far side of a macro where a tree buffer drives loads only beyond it. This is the third attempt at the clock targets (runs flow-09, flow-11 to flow-13, flow-14).
-- Hold on global routes misses by 0.220 ns at the fast corner in func, left by repair and not traced. The route stage's timing gate reads the worst hold slack of one corner only.
+- The core clock: after the tree (placement parasitics) insertion 3.15 to 3.66 ns and skew 0.51 ns; on global-route parasitics 3.10 to 4.24 ns and 1.13 ns; on the routed database with extracted parasitics, in the flow's own report, 1.89 to 2.44 ns and 0.553 ns, within both limits. The three models disagree by over a nanosecond, so the clock targets count as met only once the project's clock script and `signoff` judge the final database. Detours round the SRAM rows cause the global-route figures (runs/flow-11-routing-gaps.rst and flow-14-route.rst). Not yet done: balancing the tree again on global-route parasitics, and a buffer on the far side of a macro where a tree buffer drives loads only beyond it. This is the third attempt at the clock targets (runs flow-09, flow-11 to flow-13, flow-14).
+- Hold misses on the routed database by 0.664 ns at the slow corner and 0.388 ns at the fast corner in func (extracted parasitics, flow's own timing), not traced. It is the next ECO's work. The route stage's timing gate reads the worst hold slack of one corner only.
 - The IR drop and current density script has not yet been run with the workload's activity on a routed database.
 - Throughput meets 4.0 on the official workload seed only. Other link phases gave up to 4.53 core cycles per token because pass-through headers wait behind local packets in the link input buffers.
 - The design review rows marked open: DR-17 (local START queue), DR-20 (stale CREDSET after SETD), DR-21 (SETD starvation), and the model counterexamples L2, L3, L4, P2, P3 and P5. After the RTL freeze they need an ECO.
