@@ -64,8 +64,15 @@ own session::
 On extracted parasitics the clock is faster and better balanced than the
 placement and global-route models said, by over a nanosecond, and setup has
 1.17 ns to spare, while hold misses. These are the flow's figures, not
-sign-off's, and neither the project's clock script nor ``signoff`` has judged
-this database yet. The 61 nets without wires were chip pins on their pads,
+sign-off's. The project's clock script on the same database, at the slow
+corner with the SDC's derates, reads::
+
+    core_clk insertion from u_pad_core_clk/pad: 2.619 to 3.334 ns, limit 3.5 ns
+    core_clk skew: 0.715 ns, limit 0.6 ns
+    worst link clock to output: 9.076 ns
+    CLOCK REPORT FAIL: core_clk skew 0.715 ns
+
+``signoff`` has not judged this database. The 61 nets without wires were chip pins on their pads,
 whose nets also reach the bond pad; the open-net check now skips those too,
 and reads no open net on the same database.
 

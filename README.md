@@ -18,7 +18,8 @@ Figures come from run flow-14, made with the flow at commit 4bf56c1, unless a ro
 | core_clk setup, slow corner, shift | 40 ns | WNS +15.67 ns after the tree (placement parasitics, estimate) | flow-14 |
 | Hold, 50 ps, slow and fast | met | not met: -0.664 ns slow and -0.388 ns fast in func on extracted parasitics (flow's own timing); after the tree -0.079 ns slow and +0.036 ns fast in shift | flow-14 |
 | Link input and output budgets | 12 ns valid, 2 ns hold, 10 pF | constrained and accepted by the early sign-off run; not yet timed on a routed database | flow-14 |
-| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | 1.89 to 2.44 ns, skew 0.553 ns on extracted parasitics in the flow's own report; not yet measured by the project's clock script on the final database. On global-route parasitics 3.10 to 4.24 ns, skew 1.13 ns (estimate) | flow-14 |
+| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | insertion met, skew not: 2.62 to 3.33 ns, skew 0.715 ns (project's clock script, slow corner with the SDC's derates, extracted parasitics of the routed database before the second antenna repair) | flow-14 |
+| Link output clock to pad | within 12 ns into 10 pF | 9.08 ns worst (same script and database) | flow-14 |
 | Clock pin slew (SDC limit) | 0.5 ns | 0.055 ns at register and SRAM clock pins on extracted parasitics (flow's own report, slow corner); up to 0.75 ns on global-route parasitics; the project's slew script has not run on the routed database | flow-14 |
 | Starting utilization | 52% | 51.9% | flow-14 |
 | Link throughput | at most 4.0 core cycles per token | 4.000 (bench `workload`) | function check at 9d9d73e |
@@ -50,7 +51,7 @@ The RTL is frozen at commit 9d9d73e, the last commit that changed `rtl/`. At fre
 Every miss stands in `signoff/pending` with its figure and cause.
 
 - Antenna repair after routing, GDS and the full sign-off run. The first detailed route of run flow-14 ended with no router violation, but the stage stopped on a Tcl error at the save and lost the database. The stage now saves after each detailed route, and routing was repeated from the saved global-route database by the same steps. It again ended with no router violation, and the antenna check on its wires found 7 nets (8 pins) over the ratio, which sent the stage into a second repair and an incremental route that had not finished when this README was written (runs/flow-14-route.rst). `make signoff` has not yet been run from a clean checkout, so `signoff run` with every check, DRC, LVS, IR drop, power and the hand-off views have no result yet.
-- The core clock: after the tree (placement parasitics) insertion 3.15 to 3.66 ns and skew 0.51 ns; on global-route parasitics 3.10 to 4.24 ns and 1.13 ns; on the routed database with extracted parasitics, in the flow's own report, 1.89 to 2.44 ns and 0.553 ns, within both limits. The three models disagree by over a nanosecond, so the clock targets count as met only once the project's clock script and `signoff` judge the final database. Detours round the SRAM rows cause the global-route figures (runs/flow-11-routing-gaps.rst and flow-14-route.rst). Not yet done: balancing the tree again on global-route parasitics, and a buffer on the far side of a macro where a tree buffer drives loads only beyond it. This is the third attempt at the clock targets (runs flow-09, flow-11 to flow-13, flow-14).
+- The core clock: after the tree (placement parasitics) insertion 3.15 to 3.66 ns and skew 0.51 ns; on global-route parasitics 3.10 to 4.24 ns and 1.13 ns; on the routed database with extracted parasitics the project's clock script (with the SDC's derates) reads 2.62 to 3.33 ns and 0.715 ns, so the skew still misses by 0.115 ns, and `signoff` has not judged it. Detours round the SRAM rows cause the global-route figures (runs/flow-11-routing-gaps.rst and flow-14-route.rst). Not yet done: balancing the tree again on global-route parasitics, and a buffer on the far side of a macro where a tree buffer drives loads only beyond it. This is the third attempt at the clock targets (runs flow-09, flow-11 to flow-13, flow-14).
 - Hold misses on the routed database by 0.664 ns at the slow corner and 0.388 ns at the fast corner in func (extracted parasitics, flow's own timing), not traced. It is the next ECO's work. The route stage's timing gate reads the worst hold slack of one corner only.
 - The IR drop and current density script has not yet been run with the workload's activity on a routed database.
 - Throughput meets 4.0 on the official workload seed only. Other link phases gave up to 4.53 core cycles per token because pass-through headers wait behind local packets in the link input buffers.
