@@ -92,6 +92,8 @@ set_thread_count $route_threads
 detailed_route -output_drc $build/route_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
 
+save_stage route
+
 # antennas again, on the real wires
 set antenna_nets [check_antennas -report_file $build/route_antenna.rpt]
 if {$antenna_nets > 0} {
@@ -103,7 +105,6 @@ if {$antenna_nets > 0} {
   global_connect
   detailed_route -output_drc $build/route_drc.rpt \
     -droute_end_iter $route_end_iteration -verbose 1
+  save_stage route
   check_antennas -report_file $build/route_antenna.rpt
 }
-
-save_stage route
