@@ -6,7 +6,7 @@ Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I p
 
 The picture is the routed chip of run flow-14: the instruction and data banks in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the two SRAM pairs of the register file and the channel buffers in the south. The gaps between the SRAMs of each row are kept free of logic for the nets that cross the rows.
 
-**The chip is not signed off.** It is routed at full size with no router violation, and setup was nearly met on the global routes, but the core clock loses its balance on the routed wires, antenna repair after routing was still running at the end of this work, and the GDS and the `signoff` run with every check have not yet been made on one database (see below).
+**The chip is not signed off.** It is routed at full size with no router violation and, in the flow's own timing on extracted parasitics, setup met with 1.17 ns to spare, but hold misses by up to 0.66 ns, the core clock skew misses by 0.115 ns, antenna repair after routing was still running at the end of this work, and the GDS and the `signoff` run with every check have not yet been made on one database (see below).
 
 ## Targets and results
 
