@@ -114,16 +114,23 @@ BACKEND := flow/backend.tcl $(COMMON) flow/constraints/func.sdc flow/constraints
 INPUTS_cts := flow/cts.tcl $(BACKEND) $(BUILD_DIR)/place.odb
 INPUTS_hold := flow/shift_hold.tcl $(BACKEND) $(BUILD_DIR)/cts.odb
 INPUTS_route := flow/route.tcl $(BACKEND) $(BUILD_DIR)/hold.odb
-INPUTS_finish := flow/finish.tcl $(BACKEND) $(BUILD_DIR)/route.odb
+# the ECO rounds on the routed database: func, then shift
+ECO := flow/eco.tcl $(BACKEND) scripts/scale_spef.py
+INPUTS_eco_func := $(ECO) $(BUILD_DIR)/route.odb
+INPUTS_eco := $(ECO) $(BUILD_DIR)/eco_func.odb
+INPUTS_finish := flow/finish.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/hold.inputs: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/hold.odb
-$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/eco_func.inputs: $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/eco_func.odb
+$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/eco.odb
 
 cts: $(BUILD_DIR)/cts.odb
 hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -136,8 +143,14 @@ $(BUILD_DIR)/hold.odb: $(BUILD_DIR)/hold.inputs
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl
 
+$(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/eco_func.inputs
+	ECO_MODE=func ECO_FROM=route ECO_TO=eco_func $(OPENROAD) -log $(BUILD_DIR)/eco_func.log flow/eco.tcl
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
+	ECO_MODE=shift ECO_FROM=eco_func ECO_TO=eco $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
+
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
-	$(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
+	FINISH_FROM=eco $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
 	PYTHON_EXE=/opt/eda/bin/python3 $(PYTHON_EXE) flow/gds.py
@@ -158,9 +171,6 @@ $(VIEWS)/kittiwake_chip_%.lib: $(VIEWS)/kittiwake_chip.spef $(BUILD_DIR)/final.o
 	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD_DIR)/liberty_$*.log flow/liberty.tcl || { rm -f $@; exit 1; }
 
 .PHONY: views
-
-eco: $(BUILD_DIR)/route.odb flow/eco.tcl
-	ECO_MODE=func ECO_FROM=route $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
 .PHONY: cts hold route finish gds eco
 
@@ -183,19 +193,23 @@ scan-shift-selftest: $(BUILD_DIR)/place.v
 CHECKS := build/checks
 FINAL := $(BUILD_DIR)/final.odb
 FINAL_SPEF := $(BUILD_DIR)/final.spef
+# the same with CORNER for slow, typical or fast, capacitance scaled by corner
+FINAL_CORNER_SPEF := $(BUILD_DIR)/final_CORNER.spef
 # the sustained workload's activity on the final netlist, as the sign-off power run leaves it
 POWER_ACTIVITY ?=
 POWER_SCOPE ?=
+# or its power by instance, as the sign-off power run writes it for this database
+POWER_INSTANCES ?=
 OWN_CHECKS := check-floorplan four-state four-state-selftest scan-shift-final scan-shift-final-selftest \
 	tm2-spacing tm2-spacing-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
-	power-grid power-grid-selftest
+	power-grid power-grid-selftest signal-layers signal-layers-selftest board-slew board-slew-selftest
 
 # a sign-off build routes even when global-route timing misses the route stage's gate
 signoff: export ROUTE_ANYWAY := 1
 signoff: views
 	status=0; \
 	signoff run signoff/kittiwake.toml -j $(THREADS) --out $(SIGNOFF_OUT)/kittiwake || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake/power/instances.tsv || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -219,20 +233,41 @@ clock-report-selftest: $(FINAL)
 	! CLOCK_FAULT=1 CLOCK_DB=$(FINAL) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_OUT=$(CHECKS)/clock_report_fault.rpt $(OPENROAD) scripts/clock_report.tcl
 
 clock-slew: $(FINAL)
-	SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_slew.tcl
+	SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_CORNER_SPEF) $(OPENROAD) scripts/clock_slew.tcl
 
 # a limit far below any clock edge must fail
 clock-slew-selftest: $(FINAL)
 	@mkdir -p $(CHECKS)
 	echo 'set_max_transition -clock_path 0.02 [all_clocks]' > $(CHECKS)/clock_slew_fault.sdc
-	! SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_SPEF) SLEW_EXTRA_SDC=$(CHECKS)/clock_slew_fault.sdc $(OPENROAD) scripts/clock_slew.tcl
+	! SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_CORNER_SPEF) SLEW_EXTRA_SDC=$(CHECKS)/clock_slew_fault.sdc $(OPENROAD) scripts/clock_slew.tcl
 
 power-grid: $(FINAL)
 	$(PYTHON_EXE) scripts/power_grid_report.py --db $(FINAL) --spef $(FINAL_SPEF) \
-	  $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY) --scope $(POWER_SCOPE)) --out $(CHECKS)/power
+	  $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY) --scope $(POWER_SCOPE)) \
+	  $(if $(POWER_INSTANCES),--instance-power $(POWER_INSTANCES)) --out $(CHECKS)/power
 
 # straps cut to a sliver at each source pad must fail
 power-grid-selftest: $(FINAL)
 	! $(PYTHON_EXE) scripts/power_grid_report.py --db $(FINAL) --spef $(FINAL_SPEF) --narrow 0.5 --out $(CHECKS)/power_fault
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
+
+# signals on Metal1 to Metal5 only; chip pins above may stand only on their own bond pad
+signal-layers: $(FINAL)
+	openroad -python -exit scripts/check_signal_layers.py --db $(FINAL) --report $(CHECKS)/signal_layers.rpt
+
+# a wire added on TopMetal2 to one signal net must fail
+signal-layers-selftest: $(FINAL)
+	! openroad -python -exit scripts/check_signal_layers.py --db $(FINAL) --fault --report $(CHECKS)/signal_layers_fault.rpt
+
+# slew at every pin in both modes at three corners, the board side of the output pads let off
+board-slew: $(FINAL)
+	SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_CORNER_SPEF) $(OPENROAD) scripts/board_slew.tcl
+
+# a limit far below any edge must fail
+board-slew-selftest: $(FINAL)
+	@mkdir -p $(CHECKS)
+	echo 'set_max_transition 0.05 [current_design]' > $(CHECKS)/board_slew_fault.sdc
+	! SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_CORNER_SPEF) SLEW_EXTRA_SDC=$(CHECKS)/board_slew_fault.sdc $(OPENROAD) scripts/board_slew.tcl
+
+.PHONY: signal-layers signal-layers-selftest board-slew board-slew-selftest

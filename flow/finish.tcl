@@ -21,11 +21,11 @@ if {$unplaced > 0} {
 }
 
 # router markers
-if {![file exists $build/route_drc.rpt]} {
+if {![file exists $build/${stage}_drc.rpt]} {
   error "finish: no report of the detailed router in $build"
 }
 set markers 0
-set report [open $build/route_drc.rpt]
+set report [open $build/${stage}_drc.rpt]
 while {[gets $report line] >= 0} {
   if {[string match "violation type:*" [string trim $line]]} {
     incr markers
@@ -67,6 +67,13 @@ write_verilog -include_pwr_gnd $build/final_pg.v
 # timing on extracted parasitics
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
+# the kit's rules are nominal: each corner's copy has the capacitance scaled as the ECO stage scales it
+foreach {corner factor} {slow 1.12 typical 1.0 fast 0.88} {
+  exec $::env(PYTHON_EXE) $root/scripts/scale_spef.py $build/final.spef $build/final_$corner.spef $factor >@ stdout
+}
+foreach corner $corners {
+  read_spef -corner $corner $build/final_$corner.spef
+}
 report_clock_tree core_clk
 report_clock_tree link_clk
 report_timing_summary final

@@ -152,6 +152,8 @@ def main():
     parser.add_argument("--spef", default="", help="parasitics of the database; else estimated from placement")
     parser.add_argument("--activity", default="", help="VCD or SAIF of the sustained workload on the final netlist")
     parser.add_argument("--scope", default="", help="instance path of the chip inside the activity file")
+    parser.add_argument("--instance-power", default="",
+                        help="the workload's power by instance (TSV: instance ... total_w), as the sign-off power run writes it")
     parser.add_argument("--pads", default="", help="comma-separated supply pads to use as sources; default every core supply pad")
     parser.add_argument("--narrow", type=float, default=0.0, metavar="UM",
                         help="fault case: cut each source pad's strap down to this width")
@@ -168,6 +170,8 @@ def main():
         fail(f"no SPEF {args.spef}")
     if args.activity and (not Path(args.activity).is_file() or not args.scope):
         fail(f"activity file {args.activity} missing, or no --scope given")
+    if args.instance_power and not Path(args.instance_power).is_file():
+        fail(f"no instance power file {args.instance_power}")
     technology = read_technology(lef)
     unlimited = [name for name, values in technology.items() if "limit_ma" not in values and name != "Cont"]
     if unlimited:
@@ -180,7 +184,7 @@ def main():
         stale.unlink()
     environment = dict(os.environ,
                        GRID_DB=args.db, GRID_SPEF=args.spef, GRID_ACTIVITY=args.activity,
-                       GRID_SCOPE=args.scope, GRID_PADS=args.pads, GRID_OUT=str(out),
+                       GRID_SCOPE=args.scope, GRID_INSTANCE_POWER=args.instance_power, GRID_PADS=args.pads, GRID_OUT=str(out),
                        GRID_NARROW=str(args.narrow),
                        GRID_OHMS=" ".join(f"{name} {values['ohms']}" for name, values in technology.items()))
     command = ["openroad", "-exit", "-no_init", "-threads", "4", str(root / "scripts/power_grid_report.tcl")]
@@ -201,13 +205,18 @@ def main():
         fail("grid.log or power.rpt lacks the units, activity or total power line")
     units = int(units_match.group(1))
     sta_watts = float(total_match.group(1))
+    if args.instance_power:
+        instance_match = re.search(r"^instance power: (\d+) instances, total (\S+) W$", log, re.M)
+        if not instance_match:
+            fail("grid.log lacks the instance power line")
+        sta_watts = float(instance_match.group(2))
     estimate = "default" in activity.group(1)
 
     print(f"database {args.db}, slow corner at {supply_volts} V, parasitics {'from ' + args.spef if args.spef else 'estimated from placement'}")
     print(f"activity {activity.group(1)}")
     print(f"power of cells and SRAMs {sta_watts * 1000:.2f} mW, reported at {args.scale} times: the grid is linear, so drops and currents are scaled from the solution at 1.0")
     for line in log.splitlines():
-        if line.startswith(("source ", "fault: ")):
+        if line.startswith(("source ", "fault: ", "instance power")):
             print(line)
 
     misses = []

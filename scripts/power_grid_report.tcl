@@ -23,7 +23,9 @@ if {$::env(GRID_SPEF) ne ""} {
 }
 
 # activity
-if {$::env(GRID_ACTIVITY) eq ""} {
+if {$::env(GRID_INSTANCE_POWER) ne ""} {
+  puts "activity: the workload's power by instance, from $::env(GRID_INSTANCE_POWER)"
+} elseif {$::env(GRID_ACTIVITY) eq ""} {
   set_power_activity -input -activity 0.1
   set_power_activity -global -activity 0.1
   puts "activity: default, 0.1 toggles per cycle on every net (estimate)"
@@ -38,6 +40,50 @@ report_power -digits 6 > $out/power.rpt
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+# the workload's power of each instance, as the sign-off power run gives it for this database
+if {$::env(GRID_INSTANCE_POWER) ne ""} {
+  set by_name [dict create]
+  foreach inst [$block getInsts] {
+    dict set by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+  set stream [open $::env(GRID_INSTANCE_POWER)]
+  set header [split [gets $stream] \t]
+  if {[lindex $header 0] ne "instance" || [lindex $header end] ne "total_w"} {
+    error "$::env(GRID_INSTANCE_POWER): the header is not instance ... total_w"
+  }
+  set total 0.0
+  set count 0
+  set pad_total 0.0
+  set pad_count 0
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    set name [lindex $fields 0]
+    set watts [lindex $fields end]
+    if {![dict exists $by_name $name]} {
+      error "$::env(GRID_INSTANCE_POWER) names $name, which the database does not have"
+    }
+    if {![string is double -strict $watts]} {
+      error "$::env(GRID_INSTANCE_POWER): no power for $name"
+    }
+    set inst [dict get $by_name $name]
+    # pads draw their own current from the pad ring's supplies, and have no Liberty in this session
+    if {[get_lib_cells -quiet [[$inst getMaster] getName]] eq ""} {
+      set pad_total [expr {$pad_total + $watts}]
+      incr pad_count
+      continue
+    }
+    psm::set_inst_power $inst [sta::cmd_scene] $watts
+    set total [expr {$total + $watts}]
+    incr count
+  }
+  close $stream
+  if {$count == 0} {
+    error "$::env(GRID_INSTANCE_POWER) lists no instance"
+  }
+  puts "instance power left out: $pad_count pad instances, total $pad_total W"
+  puts "instance power: $count instances, total $total W"
+}
 puts "units $units"
 set top_layer [[ord::get_db_tech] findLayer TopMetal2]
 
