@@ -115,10 +115,10 @@ INPUTS_cts := flow/cts.tcl $(BACKEND) $(BUILD_DIR)/place.odb
 INPUTS_hold := flow/shift_hold.tcl $(BACKEND) $(BUILD_DIR)/cts.odb
 INPUTS_route := flow/route.tcl $(BACKEND) $(BUILD_DIR)/hold.odb
 # the ECO rounds on the routed database: func, then shift
-ECO := flow/eco.tcl $(BACKEND) scripts/scale_spef.py
+ECO := flow/eco.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py
 INPUTS_eco_func := $(ECO) $(BUILD_DIR)/route.odb
 INPUTS_eco := $(ECO) $(BUILD_DIR)/eco_func.odb
-INPUTS_finish := flow/finish.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco.odb
+INPUTS_finish := flow/finish.tcl flow/pad_strap_slits.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/hold.inputs: $(BUILD_DIR)/cts.odb
@@ -152,7 +152,10 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
 	FINISH_FROM=eco $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
+INPUTS_gds := flow/gds.py flow/run_fill_macro.py $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/final.odb
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
 	PYTHON_EXE=/opt/eda/bin/python3 $(PYTHON_EXE) flow/gds.py
 
 # hand-off views of the finished chip

@@ -42,9 +42,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # parasitics of the routed wires: the kit's rules are nominal, so each corner gets the extracted
-# capacitance scaled by its factor (backend.tcl), and each corner reads its own file
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/${target_stage}_nominal.spef
+# capacitance scaled by its factor (above), and each corner reads its own file
+# extracted in a session of its own, because extraction drops the router's patches from the wires here
+set ::env(EXTRACT_DB) $build/$source_stage.odb
+set ::env(EXTRACT_SPEF) $build/${target_stage}_nominal.spef
+exec openroad -exit -no_init -threads $backend_threads -log $build/${target_stage}_extract.log \
+  $root/flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners {
   exec $::env(PYTHON_EXE) $root/scripts/scale_spef.py $build/${target_stage}_nominal.spef \
     $build/${target_stage}_$corner.spef $extraction_scale($corner) >@ stdout
@@ -269,11 +272,34 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $removed removed (fillers among them), [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/congestion_${target_stage}.rpt
 
+# The router reads back a wire loaded from a database file wrongly where a path holds an extended point
+# (POINT_EXT): it sees a diagonal segment and stops with DRT-1010. Such nets lose their wires ahead of
+# each detailed route and are routed again on their global routes.
+proc purge_unreadable_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        odb::dbWire_destroy $wire
+        incr count
+        break
+      }
+    }
+  }
+  puts "eco: $count nets with an extended point lose their wires"
+}
+
 # fill and detailed route
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
 set_thread_count $route_threads
+purge_unreadable_wires
 detailed_route -output_drc $build/${target_stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 save_stage $target_stage
 
@@ -290,6 +316,7 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
   check_placement -verbose
   global_connect
   set_thread_count $route_threads
+  purge_unreadable_wires
   detailed_route -output_drc $build/${target_stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   save_stage $target_stage
 }

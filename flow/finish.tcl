@@ -8,6 +8,10 @@ load_stage $stage
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# the wide pad straps get their slits
+source $root/flow/pad_strap_slits.tcl
+slit_pad_straps
+
 # placement
 check_placement -verbose
 set unplaced 0

@@ -94,11 +94,23 @@ run(["klayout", "-n", "sg13g2", "-zz", "-r", kit_scripts / "sealring.py",
      "-rd", f"width={die.width() * layout.dbu}", "-rd", f"height={die.height() * layout.dbu}",
      "-rd", f"input={streamed}", "-rd", f"output={sealed}"])
 
-# the kit's Activ and GatPoly step runs for over half an hour at this size, so it is left out and
-# done below in one pass over the free area
+# Metal and TopMetal fill by the kit's macros. The kit's Activ and GatPoly step runs for over half an
+# hour at this size, so it is left out and done below in one pass over the free area. The kit's metal
+# macro steps its fill squares 1.5 to 2 um apart, which left Metal2, Metal4 and Metal5 under their 25%
+# window coverage (M2Fil.h to M5Fil.h) over the dense logic; a copy with that distance set to
+# metal_fill_distance (the rules' minimum fill space is 0.42 um) is written here at run time.
+kit_macros = kit / "libs.tech/klayout/tech/macros"
+metal_fill_distance = 0.5
+metal_macro_text = (kit_macros / "sg13g2_filler_Metal.lym").read_text()
+metal_macro_text, count = re.subn(r"('distance_m[1-5]' => )[0-9.]+", rf"\g<1>{metal_fill_distance}", metal_macro_text)
+if count != 5:
+    sys.exit(f"gds: found {count} of the 5 fill distances in the kit's metal fill macro")
+metal_macro = build / "metal_fill.lym"
+metal_macro.write_text(metal_macro_text)
 metal_filled = build / "metal_filled.gds"
-run(["klayout", "-n", "sg13g2", "-zz", "-r", kit_scripts / "filler.py",
-     "-rd", f"output_file={metal_filled}", "-rd", "no_activ", sealed])
+run(["klayout", "-n", "sg13g2", "-zz", "-r", pathlib.Path(__file__).parent / "run_fill_macro.py",
+     "-rd", f"macros={metal_macro},{kit_macros / 'sg13g2_filler_TopMetal.lym'}",
+     "-rd", f"output_file={metal_filled}", sealed])
 
 # Activ and GatPoly fill
 layout = db.Layout()
@@ -109,7 +121,9 @@ dbu = layout.dbu
 seal = db.Region(top.begin_shapes_rec(layout.layer(*layer_seal)))
 if seal.is_empty():
     sys.exit("gds: no seal ring in the layout")
-inside = seal.holes().merged()
+# GatPoly fill keeps 1.1 um from the seal ring's Activ and GatPoly (GFil.d), in its chamfered corners too
+seal_keepout = 2.0
+inside = seal.holes().merged().sized(-int(seal_keepout / dbu))
 
 cells = db.Region()
 for instance in top.each_inst():

@@ -126,7 +126,7 @@ proc clip {box pad} {
   return [list $x1 $y1 $x2 $y2]
 }
 
-# one source a supply pad, where its strap enters the pad
+# a source on each strip of a supply pad's strap, where it enters the pad
 proc write_sources {net_name master volts file} {
   set net [$::block findNet $net_name]
   set stream [open $file w]
@@ -135,31 +135,38 @@ proc write_sources {net_name master volts file} {
     if {[[$inst getMaster] getName] ne $master} continue
     if {[llength $::chosen_pads] && [$inst getName] ni $::chosen_pads} continue
     set pad [$inst getBBox]
-    set best ""
+    # every strip of the pad's strap on its highest layer, since a slit strap has several
+    set best_rank 0
+    set best {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [clip $box $pad] eq ""} continue
         set rank [expr {[$box getTechLayer] eq $::top_layer ? 2 : 1}]
-        if {$best eq "" || $rank > [lindex $best 0]} {
-          set best [list $rank $box]
+        if {$rank > $best_rank} {
+          set best_rank $rank
+          set best {}
+        }
+        if {$rank == $best_rank} {
+          lappend best $box
         }
       }
     }
-    if {$best eq ""} {
+    if {![llength $best]} {
       error "no $net_name strap reaches [$inst getName]"
     }
-    set box [lindex $best 1]
-    if {$::env(GRID_NARROW) > 0} {
-      set box [narrow $box $::env(GRID_NARROW)]
+    foreach box $best {
+      if {$::env(GRID_NARROW) > 0} {
+        set box [narrow $box $::env(GRID_NARROW)]
+      }
+      set layer [$box getTechLayer]
+      lassign [clip $box $pad] x1 y1 x2 y2
+      set x [expr {($x1 + $x2) / 2.0 / $::units}]
+      set y [expr {($y1 + $y2) / 2.0 / $::units}]
+      set size [expr {min($x2 - $x1, $y2 - $y1) / double($::units)}]
+      puts $stream [format "%.3f, %.3f, %.3f, %s" $x $y $size $volts]
+      puts [format "source %s %s %s at (%.3f, %.3f) size %.3f" $net_name [$inst getName] [$layer getName] $x $y $size]
+      incr count
     }
-    set layer [$box getTechLayer]
-    lassign [clip $box $pad] x1 y1 x2 y2
-    set x [expr {($x1 + $x2) / 2.0 / $::units}]
-    set y [expr {($y1 + $y2) / 2.0 / $::units}]
-    set size [expr {min($x2 - $x1, $y2 - $y1) / double($::units)}]
-    puts $stream [format "%.3f, %.3f, %.3f, %s" $x $y $size $volts]
-    puts [format "source %s %s %s at (%.3f, %.3f) size %.3f" $net_name [$inst getName] [$layer getName] $x $y $size]
-    incr count
   }
   close $stream
   if {$count == 0} {
