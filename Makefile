@@ -207,11 +207,14 @@ OWN_CHECKS := check-floorplan four-state four-state-selftest scan-shift-final sc
 	tm2-spacing tm2-spacing-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
 	power-grid power-grid-selftest signal-layers signal-layers-selftest board-slew board-slew-selftest
 
+# SIGNOFF_RECORD=1 makes the run write its main figures to runs/signoff.csv, the record that later runs are
+# held to (commit the file after such a run)
+SIGNOFF_RECORD ?=
 # a sign-off build routes even when global-route timing misses the route stage's gate
 signoff: export ROUTE_ANYWAY := 1
 signoff: views
 	status=0; \
-	signoff run signoff/kittiwake.toml -j $(THREADS) --out $(SIGNOFF_OUT)/kittiwake || status=1; \
+	signoff run signoff/kittiwake.toml -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/kittiwake || status=1; \
 	$(MAKE) -k own-checks POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake/power/instances.tsv || status=1; \
 	exit $$status
 

@@ -27,7 +27,8 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 # ns
 set eco_setup_margin 0.1
-set eco_hold_margin 0.05
+# the flow's scaled extraction read fast-corner hold 0.09 ns better than sign-off on the first ECO round
+set eco_hold_margin 0.12
 set eco_antenna_rounds 2
 
 # a round repairs in one mode, because the two modes cannot be loaded together: func first, then
@@ -48,6 +49,10 @@ set ::env(EXTRACT_DB) $build/$source_stage.odb
 set ::env(EXTRACT_SPEF) $build/${target_stage}_nominal.spef
 exec openroad -exit -no_init -threads $backend_threads -log $build/${target_stage}_extract.log \
   $root/flow/extract.tcl >@ stdout 2>@ stderr
+# Placement estimates first, so that a net that a repair changes or makes is estimated from its pins'
+# places (with none, the resizer takes every new wire as free and hung far-apart loads on one small buffer);
+# every net that is not changed keeps its extracted parasitics, which are read after them.
+estimate_parasitics -placement
 foreach corner $corners {
   exec $::env(PYTHON_EXE) $root/scripts/scale_spef.py $build/${target_stage}_nominal.spef \
     $build/${target_stage}_$corner.spef $extraction_scale($corner) >@ stdout
