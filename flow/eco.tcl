@@ -19,8 +19,9 @@ set link_clock_mux u_core.u_link_clock_mux.u_cell
 set link_clock_mux_test_pin A1
 # the root buffer of the core_clk tree; its input net ends the trunk from the pad
 set core_clock_root_buffer clkbuf_0_core_clk_core
-# at the slow corner; the sign-off bar is 150 ps at the typical corner, about 0.22 ns slow
-set eco_clock_slew_limit 0.2
+# at the slow corner; the sign-off bar is 150 ps at the typical corner, about 0.22 ns slow, and the first
+# round, whose new nets had no wire estimates, left ten pins at 185 ps typical
+set eco_clock_slew_limit 0.18
 set eco_clock_slew_rounds 3
 # percent
 set eco_slew_margin 10
