@@ -96,13 +96,18 @@ run(["klayout", "-n", "sg13g2", "-zz", "-r", kit_scripts / "sealring.py",
 
 # Metal and TopMetal fill by the kit's macros. The kit's Activ and GatPoly step runs for over half an
 # hour at this size, so it is left out and done below in one pass over the free area. The kit's metal
-# macro steps its fill squares 1.5 to 2 um apart, which left Metal2, Metal4 and Metal5 under their 25%
-# window coverage (M2Fil.h to M5Fil.h) over the dense logic; a copy with that distance set to
-# metal_fill_distance (the rules' minimum fill space is 0.42 um) is written here at run time.
+# macro steps its fill squares 1.5 um (Metal1, Metal2) or 2 um apart, which left Metal2, Metal4 and
+# Metal5 under their 25% window coverage (M2Fil.h to M5Fil.h) over the dense logic; 0.5 um on every
+# layer lifted the global Metal4 and Metal5 density over its 60% (M4.k, M5.k) and still left one Metal2
+# window at 24.4%. A copy of the macro with these distances by layer (the rules' minimum fill space is
+# 0.42 um) is written here at run time.
 kit_macros = kit / "libs.tech/klayout/tech/macros"
-metal_fill_distance = 0.5
+metal_fill_distance = {1: 1.5, 2: 0.42, 3: 2.0, 4: 1.0, 5: 1.0}
 metal_macro_text = (kit_macros / "sg13g2_filler_Metal.lym").read_text()
-metal_macro_text, count = re.subn(r"('distance_m[1-5]' => )[0-9.]+", rf"\g<1>{metal_fill_distance}", metal_macro_text)
+count = 0
+for level, distance in metal_fill_distance.items():
+    metal_macro_text, found = re.subn(rf"('distance_m{level}' => )[0-9.]+", rf"\g<1>{distance}", metal_macro_text)
+    count += found
 if count != 5:
     sys.exit(f"gds: found {count} of the 5 fill distances in the kit's metal fill macro")
 metal_macro = build / "metal_fill.lym"

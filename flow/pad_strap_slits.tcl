@@ -15,6 +15,8 @@
 set slit_max_width 25.0
 set slit_gap 5.0
 set slit_layers {TopMetal1 TopMetal2}
+# TopMetal2's minimum space (TM2.b), above TopMetal1's
+set slit_notch_space 2.0
 
 proc slit_dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -71,6 +73,35 @@ proc slit_via_array {swire old_params rect name} {
   return [expr {$columns * $rows}]
 }
 
+proc slit_close_gaps {net layer strips across_y} {
+  set space [slit_dbu $::slit_notch_space]
+  set result {}
+  foreach strip $strips {
+    lassign $strip x1 y1 x2 y2
+    foreach swire [$net getSWires] {
+      foreach other [$swire getWires] {
+        if {[$other isVia] || [$other getTechLayer] ne $layer} continue
+        lassign [slit_rect $other] ox1 oy1 ox2 oy2
+        if {$across_y} {
+          # side by side in y, overlapping in x
+          if {$ox2 <= $x1 || $ox1 >= $x2} continue
+          if {$oy1 > $y2 && $oy1 - $y2 < $space} { set y2 $oy1 }
+          if {$oy2 < $y1 && $y1 - $oy2 < $space} { set y1 $oy2 }
+        } else {
+          if {$oy2 <= $y1 || $oy1 >= $y2} continue
+          if {$ox1 > $x2 && $ox1 - $x2 < $space} { set x2 $ox1 }
+          if {$ox2 < $x1 && $x1 - $ox2 < $space} { set x1 $ox2 }
+        }
+      }
+    }
+    if {[list $x1 $y1 $x2 $y2] ne $strip} {
+      puts "pad strap slits: strip ($strip) stretched to ($x1 $y1 $x2 $y2) to meet a shape of [$net getName]"
+    }
+    lappend result [list $x1 $y1 $x2 $y2]
+  }
+  return $result
+}
+
 proc slit_pad_straps {} {
   set block [ord::get_db_block]
   set max_width [slit_dbu $::slit_max_width]
@@ -120,6 +151,9 @@ proc slit_pad_straps {} {
           lappend old_vias [list [slit_rect $other] [$via getViaParams] $other]
         }
         odb::dbSBox_destroy $box
+        # an outer strip that ends closer than the layer's spacing to a shape of its own net beside it
+        # (a core stripe that ran along the strap) is stretched to meet it, leaving no notch (TM2.b)
+        set strips [slit_close_gaps $net $layer $strips $across_y]
         foreach strip_rect $strips {
           odb::dbSBox_create $swire $layer {*}$strip_rect STRIPE
         }
