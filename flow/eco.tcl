@@ -28,8 +28,9 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 # ns
 set eco_setup_margin 0.1
-# the flow's scaled extraction read fast-corner hold 0.09 ns better than sign-off on the first ECO round
-set eco_hold_margin 0.12
+# the flow's scaled extraction read fast-corner hold 0.09 ns better than sign-off on the first ECO round;
+# 0.12 ns brought 933 endpoints into hold repair and 772 buffers
+set eco_hold_margin 0.1
 set eco_antenna_rounds 2
 
 # a round repairs in one mode, because the two modes cannot be loaded together: func first, then
@@ -50,10 +51,6 @@ set ::env(EXTRACT_DB) $build/$source_stage.odb
 set ::env(EXTRACT_SPEF) $build/${target_stage}_nominal.spef
 exec openroad -exit -no_init -threads $backend_threads -log $build/${target_stage}_extract.log \
   $root/flow/extract.tcl >@ stdout 2>@ stderr
-# Placement estimates first, so that a net that a repair changes or makes is estimated from its pins'
-# places (with none, the resizer takes every new wire as free and hung far-apart loads on one small buffer);
-# every net that is not changed keeps its extracted parasitics, which are read after them.
-estimate_parasitics -placement
 foreach corner $corners {
   exec $::env(PYTHON_EXE) $root/scripts/scale_spef.py $build/${target_stage}_nominal.spef \
     $build/${target_stage}_$corner.spef $extraction_scale($corner) >@ stdout
@@ -201,10 +198,18 @@ for {set round 1} {$round <= $eco_clock_slew_rounds} {incr round} {
   if {$resized == 0} break
 }
 
-# 3. electrical repair and timing repair on the extracted parasitics
+# 3. electrical repair and timing repair on the extracted parasitics. The resizer estimates no wire on a
+# net that it makes or changes here, so it can hang far-apart loads on one small buffer (the first round
+# left 426 fF and 2.7 ns of slew on one); the electrical repair is therefore run once more on placement
+# estimates, which replace every net's parasitics. (Placement estimates read under the extracted ones
+# stop the resizer with EST-0104, and global-route estimates read setup 2.5 ns better than the
+# extracted wires of the same layout.)
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
+report_timing_summary eco_repaired_extracted
+estimate_parasitics -placement
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 report_timing_summary eco_repaired
 
 # only new and resized cells may move, so everything else is locked while they are legalized
