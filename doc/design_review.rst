@@ -137,6 +137,11 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - The table sits high in the north-east, 100 um below the link N buffer, where it separates only the link N channel from the rest of the core.
      - run flow-11
+   * - DR-26
+     - In shift mode core_clk reaches the link registers through the clock mux. The tree builder hung the mux's test input on a core_clk leaf (2.28 ns), so the link registers were clocked 2.2 ns after the core registers' mean (sign-off allows 1.2 ns at the 40 ns shift period), and the link input ports missed hold by 0.06 ns.
+     - medium
+     - The ECO stage moves the mux's test input to the end of the core_clk trunk, ahead of the register tree's root. The clock tree script still builds the tree with the leaf connection, so the fix lives in the ECO stage only.
+     - sign-off port skew items in shift mode (run flow-15)
 
 Model counterexamples
 ---------------------

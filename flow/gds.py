@@ -152,5 +152,32 @@ top.fill_region(free, poly_pattern.cell_index(), db.Box(0, 0, int(poly_pitch_x /
                 db.Point(0, 0))
 print(f"gds: Activ and GatPoly fill over {free.area() * dbu * dbu / 1e6:.2f} mm2", flush=True)
 
+# A second Metal2 fill pass on a grid offset by half a step from the macro's. At the rules' minimum fill
+# space the macro left the 800 um window over the densest logic at 24.92% Metal2 (M2Fil.h wants 25%),
+# because its squares sit on one grid and the gaps between routes rarely line up with it. Squares of the
+# macro's small size go wherever they keep metal2_fill_space from Metal2, its fill and the macro's other
+# keep-outs (TRANS by 1 um, the no-fill and slit layers).
+metal2_fill_size = 1.0
+metal2_fill_space = 0.42
+layer_metal2 = (10, 0)
+layer_metal2_fill = (10, 22)
+layer_metal2_blocks = [(10, 23), (10, 24)]
+layer_trans = (26, 0)
+metal2 = db.Region(top.begin_shapes_rec(layout.layer(*layer_metal2)))
+metal2 += db.Region(top.begin_shapes_rec(layout.layer(*layer_metal2_fill)))
+blocked = metal2.sized(int(metal2_fill_space / dbu))
+trans = db.Region(top.begin_shapes_rec(layout.layer(*layer_trans)))
+blocked += trans.sized(int(1.0 / dbu))
+for block_layer in layer_metal2_blocks:
+    blocked += db.Region(top.begin_shapes_rec(layout.layer(*block_layer)))
+free_metal2 = inside - blocked.merged()
+metal2_pattern = layout.create_cell("metal2_fill_offset")
+metal2_pattern.shapes(layout.layer(*layer_metal2_fill)).insert(db.DBox(0, 0, metal2_fill_size, metal2_fill_size))
+metal2_step = int((metal2_fill_size + metal2_fill_space) / dbu)
+top.fill_region(free_metal2, metal2_pattern.cell_index(), db.Box(0, 0, metal2_step, metal2_step),
+                db.Point(metal2_step // 2, metal2_step // 2))
+added = sum(1 for instance in top.each_inst() if instance.cell_index == metal2_pattern.cell_index())
+print(f"gds: second Metal2 fill pass, {added} squares of {metal2_fill_size} um", flush=True)
+
 layout.write(str(build / f"{stage}.gds"))
 print(f"gds: {build / (stage + '.gds')} written", flush=True)
