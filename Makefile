@@ -148,10 +148,10 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl
 
 $(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/eco_func.inputs
-	ECO_MODE=func ECO_FROM=route ECO_TO=eco_func $(OPENROAD) -log $(BUILD_DIR)/eco_func.log flow/eco.tcl
+	ECO_MODE=func ECO_FROM=route ECO_TO=eco_func ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_func.log flow/eco.tcl
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	ECO_MODE=shift ECO_FROM=eco_func ECO_TO=eco $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
+	ECO_MODE=shift ECO_FROM=eco_func ECO_TO=eco ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
 $(BUILD_DIR)/eco_final.odb: $(BUILD_DIR)/eco_final.inputs
 	ECO_MODE=func ECO_FROM=eco ECO_TO=eco_final $(OPENROAD) -log $(BUILD_DIR)/eco_final.log flow/eco.tcl

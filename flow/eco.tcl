@@ -147,10 +147,17 @@ proc split_clock_net {inst} {
     set sum_x [expr {$sum_x + [lindex $load 2]}]
     set sum_y [expr {$sum_y + [lindex $load 3]}]
   }
-  set twin [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+  # names stay unique over the ECO rounds, each of which may split the same net again
+  set twin_name ${name}_split
+  set twin_net_name [$output getName]_split
+  for {set serial 2} {[$block findInst $twin_name] ne "NULL" || [$block findNet $twin_net_name] ne "NULL"} {incr serial} {
+    set twin_name ${name}_split$serial
+    set twin_net_name [$output getName]_split$serial
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
   $twin setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
   $twin setPlacementStatus PLACED
-  set twin_net [odb::dbNet_create $block [$output getName]_split]
+  set twin_net [odb::dbNet_create $block $twin_net_name]
   $twin_net setSigType CLOCK
   [$twin findITerm A] connect $input
   [$twin findITerm X] connect $twin_net
@@ -161,7 +168,7 @@ proc split_clock_net {inst} {
   }
   dict set ::rewired [$input getName] $input
   dict set ::rewired [$output getName] $output
-  puts "eco: clock net [$output getName] split, [llength $far] of [llength $loads] loads to ${name}_split"
+  puts "eco: clock net [$output getName] split, [llength $far] of [llength $loads] loads to $twin_name"
 }
 set split [dict create]
 for {set round 1} {$round <= $eco_clock_slew_rounds} {incr round} {
@@ -171,8 +178,9 @@ for {set round 1} {$round <= $eco_clock_slew_rounds} {incr round} {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $eco_clock_slew_limit} continue
     incr over
+    # keyed by the database's name, whose brackets are escaped where the timer's are not
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1
     }
   }
   puts "eco: clock slew round $round: $over clock pins over $eco_clock_slew_limit ns, [dict size $drivers] drivers"
@@ -192,7 +200,7 @@ for {set round 1} {$round <= $eco_clock_slew_rounds} {incr round} {
       }
       continue
     }
-    replace_cell [get_cells $name] $bigger
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
     incr resized
   }
   if {$resized == 0} break
@@ -315,6 +323,10 @@ detailed_route -output_drc $build/${target_stage}_drc.rpt -droute_end_iter $rout
 save_stage $target_stage
 
 # rerouted long nets can break the antenna rule again
+# the rounds before the last leave antennas to it (ECO_ANTENNA_ROUNDS), since each repair costs a route
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+  set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
 for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $build/${target_stage}_antenna.rpt]
   puts "eco: antenna round $round: $antenna_nets nets over the ratio"
