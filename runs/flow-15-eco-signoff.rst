@@ -54,3 +54,72 @@ Each attempt was read at its log before the next:
    the extracted wires of the same layout. The stage now repairs on the
    extracted parasitics and then runs the electrical repair once more on
    placement estimates.
+
+DRC previews and their fixes
+----------------------------
+
+The GDS stage was tried on the routed database of run flow-14 and judged by
+``signoff run --only drc`` after each change (38 minutes a run on 4 threads):
+
+- GFil.d at the four die corners: the GatPoly fill now keeps 2 um inside the
+  seal ring. Gone in the next preview.
+- M2Fil.h, M4Fil.h and M5Fil.h (under 25% in 800 um windows over the logic)
+  with the kit's fill distances of 1.5 and 2 um. At 0.5 um on every layer,
+  the global Metal4 and Metal5 densities rose to 61.2% and 62.8% (M4.k,
+  M5.k, at most 60%) and one Metal2 window still read 24.44%. With 0.42 um
+  on Metal2 and 1.0 um on Metal4 and Metal5, the globals read 50.5%, 53.5%
+  and 53.6% and the Metal2 window 24.92%. A second Metal2 pass on a grid
+  offset by half a step brought that window to 25.27% (measured on the GDS).
+- Slt.c.TM1 and Slt.c.TM2 on the ten 65 um pad straps, TV2.a and TV2.b
+  where a core grid via lay inside a strap's via array, and TM2.b where the
+  east VDD strap ended 1.14 um from a core stripe of its own net: the finish
+  stage slits each strap into three strips of 18.33 um, 5 um apart, makes
+  the via arrays again on each strip, removes the five core grid vias inside
+  them and stretches the strip to meet the stripe. The next preview had none
+  of these.
+
+The run of record
+-----------------
+
+Run flow-15 is ``make signoff SIGNOFF_RECORD=1`` in a clean clone at commit
+82523e3, from synthesis on; only the GDS fill and strap changes above came
+in while its ECO rounds ran, before their stages (the make re-hashes each
+stage's inputs, and those files are no input of the stages before them).
+Its ECO rounds read, on the flow's scaled extraction of the database each
+started from::
+
+    eco_func   eco_before slow: setup WNS -1.564 ns   fast hold -0.073 ns
+    eco        (shift)      fast hold -0.067 ns
+    eco_final  eco_before slow: setup WNS -0.680 ns   fast hold -0.057 ns
+               eco_repaired_extracted slow: setup WNS +0.089 ns, fast hold +0.100 ns
+
+The first round added 549 cells (451 of them hold buffers at a 0.1 ns
+margin), the shift round 97 and the last 13. Before each detailed route the
+stage rerouted 700 to 2,900 nets whose wires held an extended point. The
+last round's antenna repairs found 66 nets and then 6; the finished database
+has 1. The finish stage read setup +0.114 ns and hold +0.088 ns on its own
+extraction, 0 router markers, and slit the ten straps.
+
+``signoff run`` with every check (37 minutes on 8 threads, DRC the longest)::
+
+    setup +0.328 ns (func, slow)   hold +0.104 ns (func, fast)
+    DRC 0 (density rules on)       LVS clean        router violations 0
+    power 44.77 mW (19.93 mW in the pads)           IR 0.14% (command's own)
+    antenna: 1 net, ratio 363 at u_bank_0 A_DIN[27]
+    clocks: 152.5 ps at u_execute_stage.mem_rd[3]/CLK (typical; at most 150)
+    electrical: 21 SRAM outputs over 64 fF (worst 150.1 fF);
+                135 pins over 1 ns slew at the slow corner, 28 of them the
+                bond pad pins of the output pads
+    routing: the 61 chip pins on their bond pads (TopMetal2)
+
+Its verdict was FAIL, since the pending list it read still held the rows
+written before any final database existed. The project's own checks in the
+same make: utilization 51.92%, four-state PASS, scan flush PASS (4 x 1470),
+TopMetal2 spacing PASS, signal layers PASS, clock report FAIL (skew 0.718
+ns; insertion 2.634 to 3.352 ns and link clock-to-out 9.043 ns met), clock
+slew FAIL (the two clock pads' pad pins at 0.531 ns slow), board slew FAIL
+(109 pins at the slow corner), power grid FAIL (drop 0.23% VDD, 0.17% VSS;
+one Metal1 piece at 71.5% of its limit). Each self-test failed on its fault
+case except the power grid's: with a source on each strip of the slit
+straps, cutting the straps to 0.5 um left the worst strip at 24.5% of its
+limit, so its fault case now cuts them to 0.05 um.

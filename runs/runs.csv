@@ -20,3 +20,4 @@ flow-11,destination table moved and clock gates copied,global route,-6.459,,-2.1
 flow-12,gaps between row macros blocked,global route,-0.910,,-0.737,0,,,runs/flow-11-routing-gaps.rst
 flow-13,clock gates beside their tree buffers,global route,-0.834,,-0.569,0,,,runs/flow-11-routing-gaps.rst
 flow-14,channel ends kept free,detailed route,1.170,0.0,-0.664,0,0,,runs/flow-14-route.rst
+flow-15,three ECO rounds and slit pad straps from a clean checkout,sign-off,0.328,0.0,0.104,0,0,961538,runs/flow-15-eco-signoff.rst

@@ -2,58 +2,69 @@
 
 Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I processor, 32 channel ends and a six-port token switch with one link on each side of the die, in a ring of 81 pads. Boards build many-core arrays from these chips, one per array position. The core runs at 100 MHz (`core_clk`) and the links at 50 MHz (`link_clk`), asynchronous to it. The design holds 13 SRAMs and about 29,300 cells before the clock tree and repair.
 
-![Routed chip, run flow-14](runs/layout-routed.png)
+![Routed chip, run flow-15](runs/layout-routed.png)
 
-The picture is the routed chip of run flow-14: the instruction and data banks in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the two SRAM pairs of the register file and the channel buffers in the south. The gaps between the SRAMs of each row are kept free of logic for the nets that cross the rows.
+The picture is the finished chip of run flow-15: the instruction and data banks in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the two SRAM pairs of the register file and the channel buffers in the south. The gaps between the SRAMs of each row are kept free of logic for the nets that cross the rows. The straps from the ten core supply pads are slit into three strips each.
 
-**The chip is not signed off.** It is routed at full size with no router violation and, in the flow's own timing on extracted parasitics, setup met with 1.17 ns to spare, but hold misses by up to 0.66 ns, the core clock skew misses by 0.115 ns, antenna repair after routing was still running at the end of this work, and the GDS and the `signoff` run with every check have not yet been made on one database (see below).
+**The chip is not signed off.** Run flow-15 rebuilt it with `make signoff` from a clean checkout at commit 82523e3, through three ECO rounds on the routed database, to a GDS with seal ring and fill. `signoff run` with every check, in both modes at all three corners, then passed DRC, LVS, every setup and hold item (worst setup +0.328 ns, worst hold +0.104 ns), the grid, IR drop, power, the netlist checks and the function checks. It left open one net over the antenna ratio, SRAM outputs over their capacitance limit, slew at 107 pins behind the last round's antenna diodes and at SRAM inputs, one clock pin at 152.5 ps against 150 ps, and the chip pins on their bond pads (TopMetal2), which the command counts as routing above Metal5. That run's verdict was FAIL, because the pending list it read still held the rows of the run before; with the list rewritten for its misses, a second `signoff run` on the same build gave the verdict given in the next paragraph. The project's own checks miss the core clock skew (0.718 ns against 0.6 ns), clock slew at the two clock pads' pins (0.531 ns against 0.5 ns, the board driver's edge), current density in one Metal1 piece (71.5% against 70%) and slew away from the output pads.
 
 ## Targets and results
 
-Figures come from run flow-14, made with the flow at commit 4bf56c1, unless a row says otherwise. Figures on placement or global-route parasitics are estimates of the routed result.
+Figures come from run flow-15: `make signoff SIGNOFF_RECORD=1` from a clean checkout at commit 82523e3, judged by `signoff run` (its report is `build/signoff/kittiwake/report.json`) and by the project's own checks in the same make. Figures marked as estimates rest on a typical-only or abstract model.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func | 10 ns, 0.3 ns uncertainty, 5% derate | WNS +1.170 ns on extracted parasitics in the flow's own timing (the finish stage on the routed database before the second antenna repair); not judged by `signoff` | flow-14 |
-| core_clk setup, slow corner, shift | 40 ns | WNS +15.67 ns after the tree (placement parasitics, estimate) | flow-14 |
-| Hold, 50 ps, slow and fast | met | not met: -0.664 ns slow and -0.388 ns fast in func on extracted parasitics (flow's own timing); after the tree -0.079 ns slow and +0.036 ns fast in shift | flow-14 |
-| Link input and output budgets | 12 ns valid, 2 ns hold, 10 pF | constrained and accepted by the early sign-off run; not yet timed on a routed database | flow-14 |
-| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | insertion met, skew not: 2.62 to 3.33 ns, skew 0.715 ns (project's clock script, slow corner with the SDC's derates, extracted parasitics of the routed database before the second antenna repair) | flow-14 |
-| Link output clock to pad | within 12 ns into 10 pF | 9.08 ns worst (same script and database) | flow-14 |
-| Clock pin slew (SDC limit) | 0.5 ns | 0.055 ns at register and SRAM clock pins on extracted parasitics (flow's own report, slow corner); up to 0.75 ns on global-route parasitics; the project's slew script has not run on the routed database | flow-14 |
-| Starting utilization | 52% | 51.9% | flow-14 |
-| Link throughput | at most 4.0 core cycles per token | 4.000 (bench `workload`) | function check at 9d9d73e |
-| Wake latency | at most 10 core cycles | 7 (bench `wake`, less the bench's own path estimates, so an estimate) | function check at 9d9d73e |
-| Cells | about 31,000 | 29,283 synthesized, pads and SRAMs included | flow-14 |
-| Static IR drop per rail at 1.25 times peak power | at most 2% | not measured on the workload's activity: 0.12% (VDD) and 0.10% (VSS) on an earlier placed build at an assumed activity of 0.1 (estimate) | own script, no run |
-| Current density at that power | under 70% of the LEF limit | 11.9% worst segment, 2.2% worst via (same estimate) | as above |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met: no pair closer than 5 um (own script on the global-route database) | flow-14 |
-| Scan shift | every chain intact | 4 chains of 1470 flops shift intact (own flush on the global-route netlist) | flow-14 |
-| Router violations after detailed routing | none | 0 | flow-14 |
-| Antenna ratio after detailed routing | no violation | 7 nets (8 pins) before the second repair, which was still running | flow-14 |
-| GDS with seal ring and fill, DRC and LVS clean | clean | not built from a routed database | |
+| core_clk setup, func | 10 ns, 0.3 ns uncertainty, 5% derate | met: worst +0.328 ns slow, +3.979 ns typical, +4.466 ns fast (`signoff`, its own extraction) | flow-15 |
+| core_clk setup, shift | 40 ns | met: worst +17.29 ns slow | flow-15 |
+| Hold, both modes, all corners | met | met: worst +0.104 ns (func, fast); shift +0.113 ns fast | flow-15 |
+| Link input and output budgets | 12 ns valid, 2 ns hold, 10 pF | met: constrained, and every port path within the setup and hold figures above; port skew within the command's bars at every corner (worst 0.736 ns) | flow-15 |
+| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | insertion met, skew not: 2.634 to 3.352 ns, skew 0.718 ns (project's clock script, slow corner, SDC derates, the finish stage's extraction) | flow-15 |
+| Link output clock to pad | within 12 ns into 10 pF | met: 9.043 ns worst (same script) | flow-15 |
+| Clock pin slew | 150 ps typical (`signoff`); 0.5 ns at every tree pin (SDC) | 1 of 5,884 clock pins at 152.5 ps typical; the SDC limit met at every tree pin but the two clock pads' pad pins, 0.531 ns slow (project's slew script) | flow-15 |
+| Starting utilization | 52% | 51.92% | flow-15 |
+| Link throughput | at most 4.0 core cycles per token | 4.000 (bench `workload`) | flow-15 |
+| Wake latency | at most 10 core cycles | 7 (bench `wake`, less the bench's own path estimates, so an estimate) | flow-15 |
+| Cells | about 31,000 | 29,283 synthesized, pads and SRAMs included | flow-15 |
+| Power | | 44.77 mW on the sustained workload at the slow corner, 19.93 mW of it in the pads (`signoff` power check) | flow-15 |
+| Static IR drop per rail | at most 2% at 1.25 times the workload's power (locked bar 1.6%) | met: 0.23% VDD and 0.17% VSS at 1.25 times the workload's power by instance from the sign-off power check (project's script, pads as sources); `signoff`'s own IR check 0.14% at 1.0 times | flow-15 |
+| Current density at that power | under 70% of the LEF limit | not met: 71.5% in one VSS Metal1 piece (a buffer's supply pin joining its rail, judged at the layer's minimum width); 43.7% worst on VDD; vias 4.0% worst | flow-15 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met: no pair closer than 5 um (project's script) | flow-15 |
+| Signals on Metal1 to Metal5 | no signal above Metal5 | met: no wire or via of 48,266 signal and clock nets above Metal5 (project's script); the 61 chip pins stand on their bond pads on TopMetal2 | flow-15 |
+| Scan shift | every chain intact | 4 chains of 1470 flops shift intact on the final netlist (project's flush) | flow-15 |
+| Four-state reset | no control output unknown after reset | met: 2004 cycles, every output known (synthesized netlist) | flow-15 |
+| Router violations, DRC, LVS | none | 0 router violations; DRC clean with seal ring, fill and the density rules on; LVS clean | flow-15 |
+| Antenna ratio | no violation | 1 net: ratio 363 at u_bank_0 A_DIN[27] | flow-15 |
+| Electrical limits | Liberty's and the SDC's | not met: 21 SRAM output pins over 64 fF (worst 150 fF); 107 pins over 1 ns slew at the slow corner away from the output pads | flow-15 |
 
 ## What is closed
 
 - The specification (`doc/specification.rst`), the interface definition (`doc/interface.rst`), the integration notes with the pad list and the grid description, and the design review table (`doc/design_review.rst`).
 - Two Murphi models of the protocol (`make model`, outside CI), with their findings in `doc/models.rst`.
-- The full RTL and a Python reference model. The self-checking testbench has twelve runs, among them the sustained workload, the wake latency, and resets of the chip and of each link in mid-traffic. Coverage runs in CI: 98.7% of lines and 97.0% of branches against 90%. Mutants: 26 of 30 over all modules and 14 of 20 in control logic, both exactly at their bars, so a new draw can tip either.
-- The flow scripts from synthesis to GDS, one per stage, driven by make, with the hand-off views (`make views`: GDS, LEF, Liberty for the slow and the fast corner, netlists, SPEF and SDC by mode) and `make signoff`. The view scripts were tried only on an earlier routed trial core, and the stages after detailed routing have not yet run on this chip.
+- The full RTL and a Python reference model. The self-checking testbench has twelve runs, among them the sustained workload, the wake latency, and resets of the chip and of each link in mid-traffic. Coverage runs in CI: 98.7% of lines and 97.0% of branches against 90%. Mutants: 26 of 30 over all modules and 14 of 20 in control logic, at their bars.
+- The flow from synthesis to GDS, one script per stage, driven by make, each stage redone when the content of its inputs changes: placement, clock trees, shift-mode hold repair, global and detailed routing with antenna repair, three ECO rounds on the routed database (`flow/eco.tcl`: func, shift, func again), the finished database with slit pad straps, and the GDS with the kit's seal ring, the kit's metal fill at distances set by layer, a second Metal2 fill pass and the project's Activ and GatPoly fill. `make signoff` ran it all from a clean checkout (run flow-15).
+- The hand-off views from make (`make views`, built in run flow-15): GDS, LEF, Liberty for the slow and the fast corner (one session a corner), netlists with and without supplies, SPEF and SDC by mode.
 - Scan: four chains of 1470 flops from `scan_in[3:0]` to `scan_out[3:0]`, stitched by placement, with lockup latches where a chain passes from the core_clk tree into the link tree and no chain ending on a synchronizer's first stage.
-- On the global-route database of run flow-14, whose netlist detailed routing changes only by antenna diodes and fillers, `signoff run --only size,gatesim,equiv,rtl,structure,crossings` passes, the project's TopMetal2 check passes and the project's scan flush shifts all four chains intact.
+- In run flow-15 `signoff run` passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs, corners, parasitics, slack, sdc, constrained, exceptions and goals; frozen, levels and faults had nothing to judge. `runs/signoff.csv` holds that run's main figures, written by its `--record`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9d9d73e, the last commit that changed `rtl/`. At freeze the floorplan script measures 691,484 um2 of standard cells with every flop counted as its scan version, a core of 1681.44 by 1682.10 um at (424.32, 427.14) and a die of 2530 by 2530 um (run flow-14). A later RTL change needs a reason from a report, a review or a failing test, and goes in as an ECO.
+The RTL is frozen at commit 9d9d73e, the last commit that changed `rtl/`. At freeze the floorplan script measures 691,484 um2 of standard cells with every flop counted as its scan version, a core of 1681.44 by 1682.10 um at (424.32, 427.14) and a die of 2530 by 2530 um (run flow-14). A later RTL change needs a reason from a report, a review or a failing test, and goes in as an ECO. No RTL change was made after the freeze.
 
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-- Antenna repair after routing, GDS and the full sign-off run. The first detailed route of run flow-14 ended with no router violation, but the stage stopped on a Tcl error at the save and lost the database. The stage now saves after each detailed route, and routing was repeated from the saved global-route database by the same steps. It again ended with no router violation, and the antenna check on its wires found 7 nets (8 pins) over the ratio, which sent the stage into a second repair and an incremental route that had not finished when this README was written (runs/flow-14-route.rst). `make signoff` has not yet been run from a clean checkout, so `signoff run` with every check, DRC, LVS, IR drop, power and the hand-off views have no result yet.
-- The core clock: after the tree (placement parasitics) insertion 3.15 to 3.66 ns and skew 0.51 ns; on global-route parasitics 3.10 to 4.24 ns and 1.13 ns; on the routed database with extracted parasitics the project's clock script (with the SDC's derates) reads 2.62 to 3.33 ns and 0.715 ns, so the skew still misses by 0.115 ns, and `signoff` has not judged it. Detours round the SRAM rows cause the global-route figures (runs/flow-11-routing-gaps.rst and flow-14-route.rst). Not yet done: balancing the tree again on global-route parasitics, and a buffer on the far side of a macro where a tree buffer drives loads only beyond it. This is the third attempt at the clock targets (runs flow-09, flow-11 to flow-13, flow-14).
-- Hold misses on the routed database by 0.664 ns at the slow corner and 0.388 ns at the fast corner in func (extracted parasitics, flow's own timing), not traced. It is the next ECO's work. The route stage's timing gate reads the worst hold slack of one corner only.
-- The IR drop and current density script has not yet been run with the workload's activity on a routed database.
+- One net over the antenna ratio (363 against 200 at u_bank_0 A_DIN[27]) after the last ECO round's two antenna repairs.
+- Slew: 107 pins over the SDC's 1 ns at the slow corner away from the output pads. The last ECO round's antenna diodes load weak drivers (worst 3.06 ns), and no electrical repair runs after the antenna rounds; some SRAM address and data inputs are over their own Liberty limit.
+- Capacitance: 21 SRAM output pins over their Liberty limit of 64 fF (worst 150 fF on the transmit buffer's B_DOUT[10]); the ECO's electrical repair reports them and does not buffer them, not traced.
+- One clock pin at 152.5 ps against 150 ps (typical corner), behind a buf_16 that drives it alone over a long wire.
+- The core clock skew, 0.718 ns against the 0.6 ns target (project's clock script); insertion and the link clock-to-out are met. Balancing the tree on the routed wires has not been done.
+- Clock slew at the pad pins of core_clk and link_clk, 0.531 ns at the slow corner against the SDC's 0.5 ns: the edge that the board driver of the SDC (sg13g2_buf_4) gives into the pad.
+- Current density: one VSS Metal1 piece at 71.5% of the LEF limit at 1.25 times the workload's power (project's script). The piece is the solver's joint between a clock buffer's supply pin and its 0.44 um rail, judged at the layer's minimum width of 0.16 um; that judgement has not been refined.
+- The chip pins stand on their bond pads on TopMetal2, and `signoff` counts them as nets above Metal5 (a pending row marked 'tool:'); `make signal-layers` checks that no signal wire or via runs above Metal5, and stands in.
+- The bond pad pins and chip pins of the 28 board-facing output pads share their pad pin's slew into the board's 10 pF, which `signoff` judges although it lets the pad pin off; `make board-slew` judges every other pin, and it fails on the 107 pins above.
+- The clock tree script hangs the clock mux's test input on a core_clk leaf; the ECO stage moves it to the trunk (DR-26).
+- The ECO stage reroutes every net whose wire holds an extended point before each detailed route, since the router stopped on such wires read from a file (DRT-1010); about 2,000 to 3,000 nets each time, which moves timing between the repair and the route.
 - Throughput meets 4.0 on the official workload seed only. Other link phases gave up to 4.53 core cycles per token because pass-through headers wait behind local packets in the link input buffers.
 - The design review rows marked open: DR-17 (local START queue), DR-20 (stale CREDSET after SETD), DR-21 (SETD starvation), and the model counterexamples L2, L3, L4, P2, P3 and P5. After the RTL freeze they need an ECO.
 - The die is 2530 um, so the chip is core-limited, not pad-limited as planned (DR-24).
