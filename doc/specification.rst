@@ -299,9 +299,9 @@ The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally over them, so sig
 Power grid
 ----------
 
-Metal1 rails (0.44 um) follow the rows. TopMetal1 straps of 6 um run vertically and TopMetal2 straps of 5 um horizontally across the core, each net at a pitch of 100 um, and join a core ring of 25 um on TopMetal1 and TopMetal2. Each of the five VDD and five VSS pads is strapped to the ring. Metal5 straps of 2 um at a 20 um pitch cross every SRAM's Metal4 supply pins, and the channels beside the SRAMs carry no straps. A TopMetal2 line wider than 5 um keeps 5 um from a neighbour that runs beside it for over 50 um, so the straps are 5 um wide and the ring keeps 5 um between its nets.
+Metal1 rails (0.44 um) follow the rows. TopMetal1 straps of 6 um run vertically and TopMetal2 straps of 5 um horizontally across the core, each net at a pitch of 100 um, and join a core ring of 25 um on TopMetal1 and TopMetal2. Each of the five VDD and five VSS pads is strapped to the ring, by a strap as wide as the pad's pin (65 um) that the finish stage slits into three strips of 18.33 um, 5 um apart, since the kit allows TopMetal1 and TopMetal2 only 30 um without a slit. Metal5 straps of 2 um at a 20 um pitch cross every SRAM's Metal4 supply pins, and the channels beside the SRAMs carry no straps. A TopMetal2 line wider than 5 um keeps 5 um from a neighbour that runs beside it for over 50 um, so the straps are 5 um wide and the ring keeps 5 um between its nets.
 
-The grid is sized for 150 mW on VDD, the upper end of the peak workload's estimate. At 1.08 V that is 139 mA, or 174 mA at 1.25 times, about 35 mA a pad. A mesh of pitch p and width w acts as a sheet of R p / w, which is 0.35 ohm/sq for the TopMetal1 straps and 0.29 ohm/sq for the TopMetal2 straps. A square sheet fed along its edges drops 0.074 I R at its centre, about 4 mV (0.4% of 1.08 V) at 1.25 times the power, which leaves most of the 2% limit for the spreading from five pads, the via stacks and the rails. A 6 um TopMetal1 strap carries 63 mA at 70% of its current limit and the ring 260 mA, so no single element limits the current. These figures are estimates until the IR-drop and current-density scripts run on the routed layout with the workload's activity.
+The grid is sized for 150 mW on VDD, the upper end of the peak workload's estimate. At 1.08 V that is 139 mA, or 174 mA at 1.25 times, about 35 mA a pad. A mesh of pitch p and width w acts as a sheet of R p / w, which is 0.35 ohm/sq for the TopMetal1 straps and 0.29 ohm/sq for the TopMetal2 straps. A square sheet fed along its edges drops 0.074 I R at its centre, about 4 mV (0.4% of 1.08 V) at 1.25 times the power, which leaves most of the 2% limit for the spreading from five pads, the via stacks and the rails. A 6 um TopMetal1 strap carries 63 mA at 70% of its current limit and the ring 260 mA, so no single element limits the current. These figures are estimates. On the finished layout of run flow-15, at 1.25 times the sustained workload's power (24.8 mW in the cells and SRAMs), the project's script reads a drop of 0.23% on VDD and 0.17% on VSS, and its worst current density at 43.7% of the limit on VDD and at 71.5% on VSS, in one Metal1 piece where a clock buffer's supply pin joins its rail (judged at the layer's minimum width).
 
 Timing budgets
 --------------

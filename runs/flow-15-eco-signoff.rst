@@ -123,3 +123,14 @@ one Metal1 piece at 71.5% of its limit). Each self-test failed on its fault
 case except the power grid's: with a source on each strip of the slit
 straps, cutting the straps to 0.5 um left the worst strip at 24.5% of its
 limit, so its fault case now cuts them to 0.05 um.
+
+With the pending list rewritten for these misses (commit 633790e), a second
+``signoff run`` with every check on the same build (33 minutes on 8
+threads) gave::
+
+    SIGNOFF OPEN kittiwake (not signed off): 26 passed; open: routing, antenna, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults
+
+Its record check passed all 20 figures against ``runs/signoff.csv``. The
+power grid's self-test with the straps cut to 0.05 um then failed on its
+fault case as it must (VDD 245.9% of the limit, drop 3.52%).

@@ -6,7 +6,7 @@ Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I p
 
 The picture is the finished chip of run flow-15: the instruction and data banks in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the two SRAM pairs of the register file and the channel buffers in the south. The gaps between the SRAMs of each row are kept free of logic for the nets that cross the rows. The straps from the ten core supply pads are slit into three strips each.
 
-**The chip is not signed off.** Run flow-15 rebuilt it with `make signoff` from a clean checkout at commit 82523e3, through three ECO rounds on the routed database, to a GDS with seal ring and fill. `signoff run` with every check, in both modes at all three corners, then passed DRC, LVS, every setup and hold item (worst setup +0.328 ns, worst hold +0.104 ns), the grid, IR drop, power, the netlist checks and the function checks. It left open one net over the antenna ratio, SRAM outputs over their capacitance limit, slew at 107 pins behind the last round's antenna diodes and at SRAM inputs, one clock pin at 152.5 ps against 150 ps, and the chip pins on their bond pads (TopMetal2), which the command counts as routing above Metal5. That run's verdict was FAIL, because the pending list it read still held the rows of the run before; with the list rewritten for its misses, a second `signoff run` on the same build gave the verdict given in the next paragraph. The project's own checks miss the core clock skew (0.718 ns against 0.6 ns), clock slew at the two clock pads' pins (0.531 ns against 0.5 ns, the board driver's edge), current density in one Metal1 piece (71.5% against 70%) and slew away from the output pads.
+**The chip is not signed off.** Run flow-15 rebuilt it with `make signoff` from a clean checkout at commit 82523e3, through three ECO rounds on the routed database, to a GDS with seal ring and fill. `signoff run` with every check, in both modes at all three corners, then passed DRC, LVS, every setup and hold item (worst setup +0.328 ns, worst hold +0.104 ns), the grid, IR drop, power, the netlist checks and the function checks. It left open one net over the antenna ratio, SRAM outputs over their capacitance limit, slew at 107 pins behind the last round's antenna diodes and at SRAM inputs, one clock pin at 152.5 ps against 150 ps, and the chip pins on their bond pads (TopMetal2), which the command counts as routing above Metal5. That run's verdict was FAIL, because the pending list it read still held the rows of the run before. With the list rewritten for its misses (commit 633790e), a second `signoff run` with every check on the same build gave **SIGNOFF OPEN kittiwake**: 26 checks passed, routing, antenna, clocks and electrical open with every miss on the pending list, and frozen, rebuilt, levels and faults with nothing to judge. The project's own checks miss the core clock skew (0.718 ns against 0.6 ns), clock slew at the two clock pads' pins (0.531 ns against 0.5 ns, the board driver's edge), current density in one Metal1 piece (71.5% against 70%) and slew away from the output pads.
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 - Clock slew at the pad pins of core_clk and link_clk, 0.531 ns at the slow corner against the SDC's 0.5 ns: the edge that the board driver of the SDC (sg13g2_buf_4) gives into the pad.
 - Current density: one VSS Metal1 piece at 71.5% of the LEF limit at 1.25 times the workload's power (project's script). The piece is the solver's joint between a clock buffer's supply pin and its 0.44 um rail, judged at the layer's minimum width of 0.16 um; that judgement has not been refined.
 - The chip pins stand on their bond pads on TopMetal2, and `signoff` counts them as nets above Metal5 (a pending row marked 'tool:'); `make signal-layers` checks that no signal wire or via runs above Metal5, and stands in.
-- The bond pad pins and chip pins of the 28 board-facing output pads share their pad pin's slew into the board's 10 pF, which `signoff` judges although it lets the pad pin off; `make board-slew` judges every other pin, and it fails on the 107 pins above.
+- The bond pad pins and chip pins of the 28 board-facing output pads share their pad pin's slew into the board's 10 pF, which `signoff` judges although it lets the pad pin off; `make board-slew` judges every other pin, and it fails on 109 pins at the slow corner (the same misses on the flow's extraction).
 - The clock tree script hangs the clock mux's test input on a core_clk leaf; the ECO stage moves it to the trunk (DR-26).
 - The ECO stage reroutes every net whose wire holds an extended point before each detailed route, since the router stopped on such wires read from a file (DRT-1010); about 2,000 to 3,000 nets each time, which moves timing between the repair and the route.
 - Throughput meets 4.0 on the official workload seed only. Other link phases gave up to 4.53 core cycles per token because pass-through headers wait behind local packets in the link input buffers.
@@ -77,16 +77,16 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
-| `make cts hold route finish gds` | clock trees, shift-mode hold repair, global and detailed routing, the finished database and the GDS with seal ring and fill |
+| `make cts hold route eco finish gds` | clock trees, shift-mode hold repair, global and detailed routing with antenna repair, the three ECO rounds on the routed database, the finished database with slit pad straps, and the GDS with seal ring and fill |
 | `make views` | the hand-off views in `build/flow/views/` |
-| `make signoff` | everything above from a clean checkout, then `signoff run` with every check and the project's own checks (`make own-checks`); it takes some hours |
+| `make signoff` | everything above from a clean checkout, then `signoff run` with every check and the project's own checks (`make own-checks`); about 3.5 hours on 8 threads (run flow-15: synthesis to the routed database 1 h 40 min, the three ECO rounds 46 min, finish, GDS and views about 10 min, `signoff run` 37 min, own checks 10 min). `SIGNOFF_RECORD=1` makes the run write `runs/signoff.csv` |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-flow` | placement and its checks, each check's self-test included |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make cases` | regenerates the test cases from the reference model |
 
-The project's own checks, each with a target that must see it fail on a fault case (`*-selftest`): the four-state reset simulation (Icarus, on the synthesized netlist, since Icarus cannot compile the RTL), the scan flush through every chain of the final netlist, TopMetal2 spacing, static IR drop and current density per rail at 1.25 times the workload's power, core_clk insertion and skew with the link clock-to-out, clock-tree slew against the SDC's limit at every corner and mode, and utilization as the floorplan defines it (`make check-floorplan`).
+The project's own checks, each with a target that must see it fail on a fault case (`*-selftest`): the four-state reset simulation (Icarus, on the synthesized netlist, since Icarus cannot compile the RTL), the scan flush through every chain of the final netlist, TopMetal2 spacing, static IR drop and current density per rail at 1.25 times the workload's power (the power of each instance from the sign-off power check in `make signoff`, else an assumed activity that the report marks as an estimate), core_clk insertion and skew with the link clock-to-out, clock-tree slew against the SDC's limit at every corner and mode, signals on Metal1 to Metal5 only (`make signal-layers`, which stands in for the sign-off routing item that counts the chip pins on their bond pads), slew at every pin but the board side of the output pads (`make board-slew`, which stands in for the bond pad pins that the sign-off electrical check judges), and utilization as the floorplan defines it (`make check-floorplan`).
 
 Tools: the installed `signoff` command, which is the project's sign-off and which the project never edits or wraps; Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and rumur, with the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` is a scratch folder and may be a link to another disk.
 
