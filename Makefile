@@ -121,7 +121,13 @@ ECO := flow/eco.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py
 INPUTS_eco_func := $(ECO) $(BUILD_DIR)/route.odb
 INPUTS_eco := $(ECO) $(BUILD_DIR)/eco_func.odb
 INPUTS_eco_final := $(ECO) $(BUILD_DIR)/eco.odb
-INPUTS_finish := flow/finish.tcl flow/pad_strap_slits.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco_final.odb
+# the closing rounds: core_clk balanced again on the extracted wires (func), hold in shift after it, then
+# the last repairs with antenna repair on locked cells (func)
+ECO_CLOSE := flow/eco_close.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py
+INPUTS_eco_clock := $(ECO_CLOSE) $(BUILD_DIR)/eco_final.odb
+INPUTS_eco_clock_shift := $(ECO) $(BUILD_DIR)/eco_clock.odb
+INPUTS_eco_close := $(ECO_CLOSE) $(BUILD_DIR)/eco_clock_shift.odb
+INPUTS_finish := flow/finish.tcl flow/pad_strap_slits.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco_close.odb
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/hold.inputs: $(BUILD_DIR)/cts.odb
@@ -129,12 +135,15 @@ $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/hold.odb
 $(BUILD_DIR)/eco_func.inputs: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/eco_func.odb
 $(BUILD_DIR)/eco_final.inputs: $(BUILD_DIR)/eco.odb
-$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/eco_final.odb
+$(BUILD_DIR)/eco_clock.inputs: $(BUILD_DIR)/eco_final.odb
+$(BUILD_DIR)/eco_clock_shift.inputs: $(BUILD_DIR)/eco_clock.odb
+$(BUILD_DIR)/eco_close.inputs: $(BUILD_DIR)/eco_clock_shift.odb
+$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/eco_close.odb
 
 cts: $(BUILD_DIR)/cts.odb
 hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/route.odb
-eco: $(BUILD_DIR)/eco_final.odb
+eco: $(BUILD_DIR)/eco_close.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -156,8 +165,17 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
 $(BUILD_DIR)/eco_final.odb: $(BUILD_DIR)/eco_final.inputs
 	ECO_MODE=func ECO_FROM=eco ECO_TO=eco_final $(OPENROAD) -log $(BUILD_DIR)/eco_final.log flow/eco.tcl
 
+$(BUILD_DIR)/eco_clock.odb: $(BUILD_DIR)/eco_clock.inputs
+	ECO_MODE=func ECO_FROM=eco_final ECO_TO=eco_clock CLOSE_CLOCK=1 ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_clock.log flow/eco_close.tcl
+
+$(BUILD_DIR)/eco_clock_shift.odb: $(BUILD_DIR)/eco_clock_shift.inputs
+	ECO_MODE=shift ECO_FROM=eco_clock ECO_TO=eco_clock_shift ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_clock_shift.log flow/eco.tcl
+
+$(BUILD_DIR)/eco_close.odb: $(BUILD_DIR)/eco_close.inputs
+	ECO_MODE=func ECO_FROM=eco_clock_shift ECO_TO=eco_close CLOSE_CLOCK=0 ECO_ANTENNA_ROUNDS=3 $(OPENROAD) -log $(BUILD_DIR)/eco_close.log flow/eco_close.tcl
+
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
-	FINISH_FROM=eco_final $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
+	FINISH_FROM=eco_close $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
 
 INPUTS_gds := flow/gds.py flow/run_fill_macro.py $(BUILD_DIR)/final.odb
 $(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/final.odb
