@@ -122,7 +122,7 @@ INPUTS_eco_func := $(ECO) $(BUILD_DIR)/route.odb
 INPUTS_eco := $(ECO) $(BUILD_DIR)/eco_func.odb
 INPUTS_eco_final := $(ECO) $(BUILD_DIR)/eco.odb
 # the closing rounds: core_clk balanced again on the extracted wires (func), hold in shift after it, then
-# the last repairs with antenna repair on locked cells (func)
+# delay cells for what the shift round moved, the last repairs and antenna repair on locked cells (func)
 ECO_CLOSE := flow/eco_close.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py
 INPUTS_eco_clock := $(ECO_CLOSE) $(BUILD_DIR)/eco_final.odb
 INPUTS_eco_clock_shift := $(ECO) $(BUILD_DIR)/eco_clock.odb
@@ -172,7 +172,7 @@ $(BUILD_DIR)/eco_clock_shift.odb: $(BUILD_DIR)/eco_clock_shift.inputs
 	ECO_MODE=shift ECO_FROM=eco_clock ECO_TO=eco_clock_shift ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_clock_shift.log flow/eco.tcl
 
 $(BUILD_DIR)/eco_close.odb: $(BUILD_DIR)/eco_close.inputs
-	ECO_MODE=func ECO_FROM=eco_clock_shift ECO_TO=eco_close CLOSE_CLOCK=0 ECO_ANTENNA_ROUNDS=3 $(OPENROAD) -log $(BUILD_DIR)/eco_close.log flow/eco_close.tcl
+	ECO_MODE=func ECO_FROM=eco_clock_shift ECO_TO=eco_close CLOSE_CLOCK=1 CLOSE_CLIMB=0 ECO_ANTENNA_ROUNDS=3 $(OPENROAD) -log $(BUILD_DIR)/eco_close.log flow/eco_close.tcl
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
 	FINISH_FROM=eco_close $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
@@ -257,11 +257,12 @@ tm2-spacing: $(FINAL)
 tm2-spacing-selftest: $(FINAL)
 	! openroad -python -exit scripts/check_tm2_spacing.py --db $(FINAL) --fault --report $(CHECKS)/tm2_spacing_fault.rpt
 
+# the slow corner's own scaled extraction, as the ECO rounds time it
 clock-report: $(FINAL)
-	CLOCK_DB=$(FINAL) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_OUT=$(CHECKS)/clock_report.rpt $(OPENROAD) scripts/clock_report.tcl
+	CLOCK_DB=$(FINAL) CLOCK_SPEF=$(subst CORNER,slow,$(FINAL_CORNER_SPEF)) CLOCK_OUT=$(CHECKS)/clock_report.rpt $(OPENROAD) scripts/clock_report.tcl
 
 clock-report-selftest: $(FINAL)
-	! CLOCK_FAULT=1 CLOCK_DB=$(FINAL) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_OUT=$(CHECKS)/clock_report_fault.rpt $(OPENROAD) scripts/clock_report.tcl
+	! CLOCK_FAULT=1 CLOCK_DB=$(FINAL) CLOCK_SPEF=$(subst CORNER,slow,$(FINAL_CORNER_SPEF)) CLOCK_OUT=$(CHECKS)/clock_report_fault.rpt $(OPENROAD) scripts/clock_report.tcl
 
 clock-slew: $(FINAL)
 	SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_CORNER_SPEF) $(OPENROAD) scripts/clock_slew.tcl

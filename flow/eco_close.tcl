@@ -1,10 +1,4 @@
-# Closing ECO on the routed database, after the three rounds of flow/eco.tcl.
-#
-# With CLOSE_CLOCK=1 the core_clk tree is balanced again on the extracted wires first: a late branch is
-# hung one or more buffers higher up the tree, an early one gets delay cells, and a clock buffer that
-# drives one far pin is moved beside it. Every round then repairs slew, capacitance, setup and hold on
-# the extracted parasitics, routes the changed nets again and, if asked, repairs antennas with every
-# other cell locked, since the repair's own legalizer otherwise moves logic cells by hundreds of um.
+# closing ECO rounds on the routed database, after flow/eco.tcl
 source [file join [pwd] flow/load.tcl]
 source $root/flow/backend.tcl
 set_thread_count $backend_threads
@@ -12,16 +6,18 @@ set_thread_count $backend_threads
 # settings of this stage
 set extraction_scale(slow) 1.12
 set extraction_scale(fast) 0.88
-set eco_slew_margin 10
+# percent; the routes after the repair lengthen some nets, so the slew margin is twice the earlier rounds'
+set eco_slew_margin 20
 set eco_cap_margin 10
 set eco_setup_margin 0.1
 set eco_hold_margin 0.1
 
-# core_clk window, as insertion from the pad pin at the slow corner on the scaled extraction: routing
-# has widened the tree's spread by about 0.2 ns since the tree stage, so the window is the tree stage's
+# core_clk window, as insertion from the pad pin at the slow corner on the scaled extraction. A climbed
+# branch loads the net above it with a longer wire and gains less than the arrivals before the edit
+# predict, so the ceiling stays well under the 3.5 ns limit and the window under the 0.6 ns skew limit.
 set core_clock_pad u_pad_core_clk/pad
 set core_clock_root core_clk_core
-set core_clock_ceiling 3.2
+set core_clock_ceiling 3.15
 set core_clock_window 0.45
 # a branch climbs at most this many buffers, onto a net of a buffer this strong with room under the
 # kit's fanout limit
@@ -30,12 +26,16 @@ set clock_fanout_limit 8
 set clock_strong_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_delay_cells {sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_1 0.12}
 set clock_delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+# at the slow corner; the sign-off bar is 150 ps at the typical corner, about 0.22 ns slow
 set eco_clock_slew_limit 0.18
+set clock_rounds 4
 
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "eco_final"}]
 set target_stage [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco_close"}]
+# CLOSE_CLOCK=1 balances core_clk first; CLOSE_CLIMB=0 keeps that to delay cells
 set close_clock [expr {[info exists ::env(CLOSE_CLOCK)] ? $::env(CLOSE_CLOCK) : 0}]
+set close_climb [expr {[info exists ::env(CLOSE_CLIMB)] ? $::env(CLOSE_CLIMB) : 1}]
 set eco_antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 puts "eco_close: $mode mode, from $source_stage to $target_stage, clock balancing $close_clock"
 set ::clock_tree_built 1
@@ -249,15 +249,18 @@ proc driver_arrival {net} {
   return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
 }
 
-# A late branch climbs the buffers above its net, as far as it must to come under the ceiling and no
-# further than its earliest sink allows. Only non-inverting buffers are climbed, never a clock gate.
+# A late branch climbs the buffers above its net when that brings its latest sink under the ceiling
+# and keeps its earliest above the floor. A branch that cannot is opened up and its own branches are
+# treated alike, and a late register climbs as far as its floor allows. Only non-inverting buffers are
+# climbed, never a clock gate, and only onto a strong buffer's net with room under the fanout limit.
 proc climb_late_branches {net} {
   set moved 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [iterm_range $iterm] low high
     if {$high <= $::ceiling || $low > 1e8} continue
-    set best ""
+    set full ""
+    set partial ""
     set current $net
     set arrival [driver_arrival $net]
     for {set level 1} {$level <= $::clock_climb_levels && $current ne $::clock_root_net} {incr level} {
@@ -271,25 +274,30 @@ proc climb_late_branches {net} {
       if {$low - $gain < $::floor} break
       if {[load_count $upper] >= $::clock_fanout_limit} continue
       if {[[[$upper_driver getInst] getMaster] getName] ni $::clock_strong_drivers} continue
-      set best [list $upper $gain]
-      if {$high - $gain <= $::ceiling} break
+      set partial [list $upper $gain]
+      if {$high - $gain <= $::ceiling} {
+        set full $partial
+        break
+      }
     }
-    if {$best ne ""} {
-      lassign $best upper gain
-      $iterm disconnect
-      $iterm connect $upper
-      dict set ::emptied [$net getName] $net
-      dict set ::clock_moves [[$iterm getInst] getName] [format "%.3f" $gain]
-      incr moved
+    set sink [info exists ::sink_arrival($iterm)]
+    set output [branch_output $iterm]
+    if {$full eq "" && !$sink && $output ne "NULL"} {
+      incr moved [climb_late_branches $output]
       continue
     }
-    set output [branch_output $iterm]
-    if {$output ne "NULL" && ![info exists ::sink_arrival($iterm)]} {
-      incr moved [climb_late_branches $output]
-    } elseif {[info exists ::sink_arrival($iterm)]} {
+    set best [expr {$full ne "" ? $full : $partial}]
+    if {$best eq ""} {
       puts [format "eco_close: %s/%s at %.3f ns has nowhere to climb" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] $high]
+      continue
     }
+    lassign $best upper gain
+    $iterm disconnect
+    $iterm connect $upper
+    dict set ::emptied [$net getName] $net
+    dict set ::clock_moves [[$iterm getInst] getName] [format "%.3f" $gain]
+    incr moved
   }
   return $moved
 }
@@ -362,6 +370,47 @@ set before [snapshot]
 remove_fillers
 global_route -start_incremental
 
+# clock pins over the ECO's slew limit: a buffer that drives one far pin moves beside it, and any other
+# driver goes one size up
+proc next_size {master} {
+  if {[regexp {^(sg13g2_buf)_([0-9]+)$} $master -> family size]} {
+    set sizes {1 2 4 8 16}
+    set index [lsearch -exact $sizes $size]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      return ${family}_[lindex $sizes [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+proc repair_clock_slew {} {
+  set done [dict create]
+  foreach clock_name {core_clk link_clk} {
+    foreach pin [clock_sinks $clock_name] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $::eco_clock_slew_limit} continue
+      set sink [sta::sta_to_db_pin $pin]
+      set driver [[$sink getNet] getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $done [[$driver getInst] getName]]} continue
+      set inst [$driver getInst]
+      dict set done [$inst getName] 1
+      if {[clock_buffer $inst] && [load_count [$sink getNet]] == 1} {
+        $inst setLocation {*}[[$sink getInst] getLocation]
+        puts [format "eco_close: %s moved beside %s (%.3f ns)" [$inst getName] [get_full_name $pin] $slew]
+        continue
+      }
+      set bigger [next_size [[$inst getMaster] getName]]
+      if {$bigger eq ""} {
+        puts [format "eco_close: %s (%.3f ns) has a driver of no larger size" [get_full_name $pin] $slew]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      puts [format "eco_close: %s to %s for %s (%.3f ns)" [$inst getName] $bigger [get_full_name $pin] $slew]
+    }
+  }
+  return [dict size $done]
+}
+
 if {$close_clock} {
   set dbu_per_um [$block getDbUnitsPerMicron]
   set clock_root_net [$block findNet $core_clock_root]
@@ -373,84 +422,107 @@ if {$close_clock} {
   set floor [expr {$ceiling - $core_clock_window}]
   puts [format "eco_close: core_clk window %.3f to %.3f ns (pad at %.3f ns)" $floor $ceiling $pad_arrival]
 
-  # a clock buffer that drives one far pin is moved beside it
-  set relocated 0
-  foreach pin [clock_sinks core_clk] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= $eco_clock_slew_limit} continue
-    set sink [sta::sta_to_db_pin $pin]
-    set driver [[$sink getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![clock_buffer [$driver getInst]] || [load_count [$sink getNet]] != 1} {
-      puts "eco_close: [get_full_name $pin] at $slew ns is not alone on a buffer's net"
-      continue
-    }
-    [$driver getInst] setLocation {*}[[$sink getInst] getLocation]
-    puts "eco_close: [[$driver getInst] getName] moved beside [get_full_name $pin] ($slew ns)"
-    incr relocated
-  }
-
-  array unset sink_arrival
-  array unset range
-  foreach pin [clock_sinks core_clk] {
-    set sink_arrival([sta::sta_to_db_pin $pin]) [get_property $pin arrival_max_rise]
-  }
-  set clock_moves [dict create]
-  set emptied [dict create]
-  set climbed [climb_late_branches $clock_root_net]
-  dict for {name gain} $clock_moves {
-    puts "eco_close: $name climbs $gain ns"
-  }
+  # Each round is routed and extracted before the next. Late branches climb in the first round only,
+  # since a climbed branch slows the net it joins and further climbs scatter registers and worsen
+  # their slew; later rounds delay the early branches into a window below the latest sink.
   set clock_delay_count 0
-  set delayed [delay_early_branches $clock_root_net]
-  set removed [remove_idle_clock_buffers]
-  puts "eco_close: $relocated clock buffers moved, $climbed branches climbed, $delayed delay cells, $removed idle buffers removed"
-  route_changes $before "clock tree"
-  save_stage $target_stage
+  for {set round 1} {$round <= $clock_rounds} {incr round} {
+    lassign [report_clock_tree core_clk] low high mean
+    if {$high <= $ceiling && $high - $low <= $core_clock_window} break
+    set resized [repair_clock_slew]
+    array unset sink_arrival
+    array unset range
+    foreach pin [clock_sinks core_clk] {
+      set sink_arrival([sta::sta_to_db_pin $pin]) [get_property $pin arrival_max_rise]
+    }
+    set clock_moves [dict create]
+    set emptied [dict create]
+    set climbed 0
+    set delayed 0
+    if {$round == 1 && $close_climb} {
+      set climbed [climb_late_branches $clock_root_net]
+      dict for {name gain} $clock_moves {
+        puts "eco_close: $name climbs $gain ns"
+      }
+    } else {
+      set ceiling [expr {max($ceiling, $high)}]
+      set floor [expr {$ceiling - $core_clock_window}]
+      puts [format "eco_close: core_clk window %.3f to %.3f ns for delay cells" $floor $ceiling]
+      set delayed [delay_early_branches $clock_root_net]
+    }
+    set removed [remove_idle_clock_buffers]
+    puts "eco_close: clock round $round, $resized drivers for clock slew, $climbed branches climbed,\
+      $delayed delay cells, $removed idle buffers removed"
+    if {$climbed + $delayed + $resized == 0} break
+    route_changes $before "clock round $round"
+    save_stage $target_stage
 
-  read_extracted $target_stage ${target_stage}_clock
-  report_timing_summary close_clock
-  report_electrical close_clock
+    read_extracted $target_stage ${target_stage}_clock$round
+    report_timing_summary close_clock$round
+    report_electrical close_clock$round
+    set before [snapshot]
+    remove_fillers
+    global_route -start_incremental
+  }
   report_clock_tree core_clk
-  set before [snapshot]
-  remove_fillers
-  global_route -start_incremental
 }
 
 # repairs on the extracted parasitics, then electrical repair on placement estimates for the nets that
 # the repairs made, which have no extracted wires
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin
-report_timing_summary close_repaired_extracted
-estimate_parasitics -placement
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-report_timing_summary close_repaired
-route_changes $before "repairs"
-save_stage $target_stage
-
-# antenna repair with every other cell locked, so that only the diodes are placed
-for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
-  set antenna_nets [check_antennas -report_file $build/${target_stage}_antenna.rpt]
-  puts "eco_close: antenna round $round: $antenna_nets nets over the ratio"
-  if {$antenna_nets == 0} break
-  remove_fillers
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-  detailed_placement -max_displacement $placement_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  detailed_route_all
-  save_stage $target_stage
+proc repair_round {label} {
+  repair_clock_slew
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns $::repair_tns_percent -skip_pin_swap
+  repair_timing -hold -hold_margin $::eco_hold_margin
+  report_timing_summary ${label}_extracted
+  estimate_parasitics -placement
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  report_timing_summary $label
+  route_changes $::before $label
+  save_stage $::target_stage
 }
+
+# Antenna repair with every other cell locked, so that only the diodes are placed. Unlocked, the repair's
+# own legalizer moved logic cells by up to 290 um out of the full SRAM channels, and their nets broke
+# the slew limit.
+proc antenna_rounds {count} {
+  for {set round 1} {$round <= $count} {incr round} {
+    set antenna_nets [check_antennas -report_file $::build/${::target_stage}_antenna.rpt]
+    puts "eco_close: antenna round $round: $antenna_nets nets over the ratio"
+    if {$antenna_nets == 0} break
+    remove_fillers
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+    detailed_placement -max_displacement $::placement_displacement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    detailed_route_all
+    save_stage $::target_stage
+  }
+}
+
+repair_round close_repaired
+antenna_rounds $eco_antenna_rounds
+
+# the routes of the repairs and of the antenna rounds move slew and timing, so the last stage repairs
+# once more on their extraction, and its diodes get one more round
 if {$eco_antenna_rounds > 0} {
+  read_extracted $target_stage ${target_stage}_last
+  report_timing_summary close_last
+  report_electrical close_last
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_round close_last_repaired
+  antenna_rounds 1
   set antenna_nets [check_antennas -report_file $build/${target_stage}_antenna.rpt]
   puts "eco_close: $antenna_nets nets over the antenna ratio at the end"
 }
