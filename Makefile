@@ -172,7 +172,7 @@ $(BUILD_DIR)/eco_clock_shift.odb: $(BUILD_DIR)/eco_clock_shift.inputs
 	ECO_MODE=shift ECO_FROM=eco_clock ECO_TO=eco_clock_shift ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_clock_shift.log flow/eco.tcl
 
 $(BUILD_DIR)/eco_close.odb: $(BUILD_DIR)/eco_close.inputs
-	ECO_MODE=func ECO_FROM=eco_clock_shift ECO_TO=eco_close CLOSE_CLOCK=1 CLOSE_CLIMB=0 ECO_ANTENNA_ROUNDS=3 $(OPENROAD) -log $(BUILD_DIR)/eco_close.log flow/eco_close.tcl
+	ECO_MODE=func ECO_FROM=eco_clock_shift ECO_TO=eco_close CLOSE_CLOCK=1 CLOSE_CLIMB=0 MERGE_TIES=1 ECO_ANTENNA_ROUNDS=3 $(OPENROAD) -log $(BUILD_DIR)/eco_close.log flow/eco_close.tcl
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
 	FINISH_FROM=eco_close $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl

@@ -31,7 +31,7 @@ Units
      - ``sram_sp_1024x32``, ``sram_sp_64x64``, ``sram_dp_256x32``, ``sram_dp_256x16``, ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``
      -
 
-Every SRAM ties A_DLY and B_DLY to 1 and its BIST inputs to 0. Clock gates are ``clock_gate`` wrappers round sg13g2_slgcp_1, whose test enable is ``scan_en``. Every register group with an enable (thread contexts, pipeline stage groups, channel-end state, link port registers) is clocked through one. Shared constants are in ``kittiwake_pkg``.
+Every SRAM ties A_DLY and B_DLY to 1 and its BIST inputs to 0. In layout a tie cell serves up to eight such pins and register resets within 20 um. Clock gates are ``clock_gate`` wrappers round sg13g2_slgcp_1, whose test enable is ``scan_en``. Every register group with an enable (thread contexts, pipeline stage groups, channel-end state, link port registers) is clocked through one. Shared constants are in ``kittiwake_pkg``.
 
 Thread pipeline
 ---------------
@@ -334,6 +334,8 @@ Clocks, resets and test
 ``core_clk`` drives every core register and the 13 SRAM clock pins other than the link buffers' A ports. Its tree is rooted near the core centre, reached from the south-west pad by a buffered trunk, and is held to 3.5 ns of insertion from the pad and 0.6 ns of skew over every register and SRAM clock pin. ``link_clk`` passes the test clock mux ``u_link_clock_mux`` near the pads, then a trunk with four branches, one to each link port. In ``shift`` mode ``test_mode`` selects ``core_clk`` at the mux, so only ``core_clk`` is defined, at 40 ns.
 
 Every clock gate is copied in layout so that each copy drives one cluster of at most eight registers, and each copy sits beside the buffer of the tree below it. The SRAM clock pins hang on the register tree through a buffer each, and early branches get delay cells until the sinks fall within a 0.45 ns window. Clock edges are limited to 0.5 ns in both modes by the SDCs, and the tree is built for 0.22 ns at the slow corner, which keeps register clock pins near 150 ps at the typical corner.
+
+Routing widens the spread of ``core_clk`` by about 0.3 ns, mostly at the gated groups behind the tree's own delay cells, so the closing ECO balances the tree again on the extracted wires. Late branches are first moved to the input of the buffer above them, onto a net with room under the fanout limit, and then early branches get delay cells until the sinks fall within 0.45 ns below the latest. Insertion is measured from the pad pin at the slow corner with the extracted capacitance scaled by 1.12.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop ``reset_sync`` in each domain. In ``test_mode`` the synchronizers are bypassed and ``rst_n`` drives the resets directly. Each link port also has its own reset from its enable. Crossings are the Gray pointers, the link enables and the resets.
 

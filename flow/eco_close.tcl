@@ -38,6 +38,8 @@ set target_stage [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco_clos
 # CLOSE_CLOCK=1 balances core_clk first; CLOSE_CLIMB=0 keeps that to delay cells
 set close_clock [expr {[info exists ::env(CLOSE_CLOCK)] ? $::env(CLOSE_CLOCK) : 0}]
 set close_climb [expr {[info exists ::env(CLOSE_CLIMB)] ? $::env(CLOSE_CLIMB) : 1}]
+# MERGE_TIES=1 lets nearby ties share one cell
+set share_ties [expr {[info exists ::env(MERGE_TIES)] ? $::env(MERGE_TIES) : 0}]
 set eco_antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 puts "eco_close: $mode mode, from $source_stage to $target_stage, clock balancing $close_clock"
 set ::clock_tree_built 1
@@ -368,9 +370,78 @@ proc remove_idle_clock_buffers {} {
   return $removed
 }
 
+# Every register reset and every unused SRAM input had a tie cell of its own, 5,420 in all, and in the
+# channels beside the SRAM pins they took the sites that repair buffers need there, which were then
+# legalized hundreds of um away. Ties of one kind within reach of each other now share one cell, up to
+# the fanout limit.
+proc merge_ties {} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::tie_reach * [$block getDbUnitsPerMicron])}]
+  set removed 0
+  foreach master {sg13g2_tiehi sg13g2_tielo} pin {L_HI L_LO} {
+    array unset bucket
+    set ties {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend ties [list $inst $net $x $y]
+      lappend bucket([expr {$x / $reach}],[expr {$y / $reach}]) [llength $ties]
+    }
+    set kept [dict create]
+    set gone [dict create]
+    for {set index 0} {$index < [llength $ties]} {incr index} {
+      if {[dict exists $gone $index]} continue
+      lassign [lindex $ties $index] keeper net x y
+      dict set kept $index 1
+      set loads [load_count $net]
+      set near {}
+      for {set column -1} {$column <= 1} {incr column} {
+        for {set row -1} {$row <= 1} {incr row} {
+          set key [expr {$x / $reach + $column}],[expr {$y / $reach + $row}]
+          if {![info exists bucket($key)]} continue
+          foreach other $bucket($key) {
+            set other [expr {$other - 1}]
+            if {[dict exists $gone $other] || [dict exists $kept $other]} continue
+            lassign [lindex $ties $other] - - other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance <= $reach} { lappend near [list $other $distance] }
+          }
+        }
+      }
+      foreach entry [lsort -integer -index 1 $near] {
+        set other [lindex $entry 0]
+        lassign [lindex $ties $other] inst other_net
+        set other_loads [load_count $other_net]
+        if {$loads + $other_loads > $::clock_fanout_limit} continue
+        foreach iterm [$other_net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr loads $other_loads
+        [$inst findITerm $pin] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $other_net
+        dict set gone $other 1
+        incr removed
+      }
+    }
+  }
+  puts "eco_close: $removed tie cells merged into their neighbours"
+  return $removed
+}
+
 set before [snapshot]
 remove_fillers
 global_route -start_incremental
+
+# ahead of the session's first detailed route, since the router keeps its pin access data between
+# routes and stopped on a segmentation fault when 3,948 cells were removed after one
+if {$share_ties} {
+  merge_ties
+}
 
 # clock pins over the ECO's slew limit: a buffer that drives one far pin moves beside it, and any other
 # driver goes one size up
@@ -511,70 +582,6 @@ proc antenna_rounds {count} {
   }
 }
 
-# Every register reset and every unused SRAM input had a tie cell of its own, 5,420 in all, and in the
-# channels beside the SRAM pins they took the sites that repair buffers need there, which were then
-# legalized hundreds of um away. Ties of one kind within reach of each other now share one cell, up to
-# the fanout limit.
-proc merge_ties {} {
-  set block [ord::get_db_block]
-  set reach [expr {round($::tie_reach * [$block getDbUnitsPerMicron])}]
-  set removed 0
-  foreach master {sg13g2_tiehi sg13g2_tielo} pin {L_HI L_LO} {
-    array unset bucket
-    set ties {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $master} continue
-      set net [[$inst findITerm $pin] getNet]
-      if {$net eq "NULL"} continue
-      lassign [$inst getLocation] x y
-      lappend ties [list $inst $net $x $y]
-      lappend bucket([expr {$x / $reach}],[expr {$y / $reach}]) [llength $ties]
-    }
-    set kept [dict create]
-    set gone [dict create]
-    for {set index 0} {$index < [llength $ties]} {incr index} {
-      if {[dict exists $gone $index]} continue
-      lassign [lindex $ties $index] keeper net x y
-      dict set kept $index 1
-      set loads [load_count $net]
-      set near {}
-      for {set column -1} {$column <= 1} {incr column} {
-        for {set row -1} {$row <= 1} {incr row} {
-          set key [expr {$x / $reach + $column}],[expr {$y / $reach + $row}]
-          if {![info exists bucket($key)]} continue
-          foreach other $bucket($key) {
-            set other [expr {$other - 1}]
-            if {[dict exists $gone $other] || [dict exists $kept $other]} continue
-            lassign [lindex $ties $other] - - other_x other_y
-            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-            if {$distance <= $reach} { lappend near [list $other $distance] }
-          }
-        }
-      }
-      foreach entry [lsort -integer -index 1 $near] {
-        set other [lindex $entry 0]
-        lassign [lindex $ties $other] inst other_net
-        set other_loads [load_count $other_net]
-        if {$loads + $other_loads > $::clock_fanout_limit} continue
-        foreach iterm [$other_net getITerms] {
-          if {![$iterm isInputSignal]} continue
-          $iterm disconnect
-          $iterm connect $net
-        }
-        incr loads $other_loads
-        [$inst findITerm $pin] disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $other_net
-        dict set gone $other 1
-        incr removed
-      }
-    }
-  }
-  puts "eco_close: $removed tie cells merged into their neighbours"
-  return $removed
-}
-
-merge_ties
 repair_round close_repaired
 antenna_rounds $eco_antenna_rounds
 
