@@ -125,7 +125,7 @@ INPUTS_eco_final := $(ECO) $(BUILD_DIR)/eco.odb
 # delay cells for what the shift round moved, the last repairs and antenna repair on locked cells (func)
 ECO_CLOSE := flow/eco_close.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py
 INPUTS_eco_clock := $(ECO_CLOSE) $(BUILD_DIR)/eco_final.odb
-INPUTS_eco_clock_shift := $(ECO) $(BUILD_DIR)/eco_clock.odb
+INPUTS_eco_clock_shift := $(ECO_CLOSE) $(BUILD_DIR)/eco_clock.odb
 INPUTS_eco_close := $(ECO_CLOSE) $(BUILD_DIR)/eco_clock_shift.odb
 INPUTS_finish := flow/finish.tcl flow/pad_strap_slits.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco_close.odb
 
@@ -169,7 +169,7 @@ $(BUILD_DIR)/eco_clock.odb: $(BUILD_DIR)/eco_clock.inputs
 	ECO_MODE=func ECO_FROM=eco_final ECO_TO=eco_clock CLOSE_CLOCK=1 ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_clock.log flow/eco_close.tcl
 
 $(BUILD_DIR)/eco_clock_shift.odb: $(BUILD_DIR)/eco_clock_shift.inputs
-	ECO_MODE=shift ECO_FROM=eco_clock ECO_TO=eco_clock_shift ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_clock_shift.log flow/eco.tcl
+	ECO_MODE=shift ECO_FROM=eco_clock ECO_TO=eco_clock_shift CLOSE_CLOCK=0 ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_clock_shift.log flow/eco_close.tcl
 
 $(BUILD_DIR)/eco_close.odb: $(BUILD_DIR)/eco_close.inputs
 	ECO_MODE=func ECO_FROM=eco_clock_shift ECO_TO=eco_close CLOSE_CLOCK=1 CLOSE_CLIMB=0 MERGE_TIES=1 ECO_ANTENNA_ROUNDS=3 $(OPENROAD) -log $(BUILD_DIR)/eco_close.log flow/eco_close.tcl

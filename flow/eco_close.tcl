@@ -19,6 +19,9 @@ set core_clock_pad u_pad_core_clk/pad
 set core_clock_root core_clk_core
 set core_clock_ceiling 3.15
 set core_clock_window 0.45
+# delay cells never aim above this, whatever one late branch reads, to keep the whole tree under the 3.5 ns
+# limit (a weak gate driving two buf_16 once read 4.9 ns)
+set core_clock_top 3.4
 # a branch climbs at most this many buffers, onto a net of a buffer this strong with room under the
 # kit's fanout limit
 set clock_climb_levels 3
@@ -458,8 +461,8 @@ proc next_size {master} {
 
 proc repair_clock_slew {} {
   set done [dict create]
-  foreach clock_name {core_clk link_clk} {
-    foreach pin [clock_sinks $clock_name] {
+  foreach clock [all_clocks] {
+    foreach pin [clock_sinks [get_name $clock]] {
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew <= $::eco_clock_slew_limit} continue
       set sink [sta::sta_to_db_pin $pin]
@@ -518,7 +521,7 @@ if {$close_clock} {
         puts "eco_close: $name climbs $gain ns"
       }
     } else {
-      set ceiling [expr {max($ceiling, $high)}]
+      set ceiling [expr {min(max($ceiling, $high), $pad_arrival + $core_clock_top)}]
       set floor [expr {$ceiling - $core_clock_window}]
       puts [format "eco_close: core_clk window %.3f to %.3f ns for delay cells" $floor $ceiling]
       set delayed [delay_early_branches $clock_root_net]
