@@ -21,3 +21,5 @@ flow-12,gaps between row macros blocked,global route,-0.910,,-0.737,0,,,runs/flo
 flow-13,clock gates beside their tree buffers,global route,-0.834,,-0.569,0,,,runs/flow-11-routing-gaps.rst
 flow-14,channel ends kept free,detailed route,1.170,0.0,-0.664,0,0,,runs/flow-14-route.rst
 flow-15,three ECO rounds and slit pad straps from a clean checkout,sign-off,0.328,0.0,0.104,0,0,961538,runs/flow-15-eco-signoff.rst
+flow-16,closing ECO with the old shift round,eco_close (stopped: core_clk skew 1.793 ns),-0.124,0.0,-0.663,,,,runs/flow-16-closing-eco.rst
+flow-17,closing ECO: tree balanced on routed wires and shared ties,sign-off,0.252,0.0,0.105,0,0,940004,runs/flow-16-closing-eco.rst
