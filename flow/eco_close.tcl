@@ -6,7 +6,7 @@ set_thread_count $backend_threads
 # settings of this stage
 set extraction_scale(slow) 1.12
 set extraction_scale(fast) 0.88
-# percent; the routes after the repair lengthen some nets, so the slew margin is twice the earlier rounds'
+# percent; the routes after the repair lengthen some nets, so the slew margin is twice that of flow/eco.tcl
 set eco_slew_margin 20
 set eco_cap_margin 10
 set eco_setup_margin 0.1
@@ -194,7 +194,7 @@ report_timing_summary close_before
 report_electrical close_before
 report_clock_tree core_clk
 
-# clock tree helpers
+# clock tree queries
 proc clock_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || $master in $::clock_delay_masters}]
