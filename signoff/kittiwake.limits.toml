@@ -67,3 +67,8 @@ max = 4.0
 [[goal]]
 figure = "bench_wake_latency_cycles"
 max = 10
+
+# die outline at RTL freeze, 2530 by 2530 um, set by the core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6400900
