@@ -278,10 +278,15 @@ power-grid: $(FINAL)
 	  $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY) --scope $(POWER_SCOPE)) \
 	  $(if $(POWER_INSTANCES),--instance-power $(POWER_INSTANCES)) --out $(CHECKS)/power
 
-# straps cut to a 0.05 um sliver at each source pad must fail (at 0.5 um, with a source on each of a
-# slit strap's three strips, the worst narrowed strip read 24.5% of its limit and the case passed in run flow-15)
+# straps cut to a 0.05 um sliver at each source pad must fail, and on the current of a sliver itself, since any
+# other failure would pass this test (at 0.5 um, with a source on each of a slit strap's three strips, the worst
+# narrowed strip read 24.5% of its limit and the case passed in run flow-15)
 power-grid-selftest: $(FINAL)
-	! $(PYTHON_EXE) scripts/power_grid_report.py --db $(FINAL) --spef $(FINAL_SPEF) --narrow 0.05 --out $(CHECKS)/power_fault
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/power_grid_report.py --db $(FINAL) --spef $(FINAL_SPEF) --narrow 0.05 \
+	  --out $(CHECKS)/power_fault > $(CHECKS)/power_fault.log; status=$$?; cat $(CHECKS)/power_fault.log; \
+	test $$status -ne 0 && grep -q '^POWER GRID FAIL: .* of its DC limit .* strap ([^)]*) - ([^)]*), 0.05 um wide' \
+	  $(CHECKS)/power_fault.log
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
 

@@ -11,6 +11,9 @@ root = Path(__file__).resolve().parent.parent
 supply_volts = 1.08
 drop_limit_pct = 2.0
 density_limit_pct = 70.0
+bucket_um = 10
+# the solver merges nodes closer than half its node pitch (at most 10 um), so the ends of a via can move that far
+via_reach_um = 5.0
 
 
 def fail(message):
@@ -66,7 +69,11 @@ def read_resistors(path):
             kind0, key0 = node_key(words[1])
             kind1, key1 = node_key(words[2])
             terminal = kind0 != "Node" or kind1 != "Node"
-            resistors[frozenset((key0, key1))] = (float(words[3][2:]), terminal)
+            pair = frozenset((key0, key1))
+            ohms = float(words[3][2:])
+            if not terminal and pair in resistors and resistors[pair][0] != ohms:
+                raise ValueError(f"two resistors of different value join the same nodes: {line.strip()}")
+            resistors[pair] = (ohms, terminal)
     return resistors
 
 
@@ -78,17 +85,96 @@ def cut_between(technology, lower, upper):
     return names[low + 1]
 
 
-def judge_elements(net, out, technology, units, scale, narrow_wires):
+class DrawnShapes:
+    kinds = {"FOLLOWPIN": "rail", "STRIPE": "strap", "RING": "ring", "VIA": "via metal", "DRCFILL": "fill"}
+
+    def __init__(self, path, units):
+        self.bucket = bucket_um * units
+        self.wires = {}
+        self.vias = {}
+        with path.open() as table:
+            for number, line in enumerate(table, 1):
+                words = line.split()
+                try:
+                    if words[0] in ("wire", "pin") and len(words) == 7:
+                        box = tuple(int(word) for word in words[2:6])
+                        width = min(box[2] - box[0], box[3] - box[1])
+                        kind = self.kinds.get(words[6], words[6].lower()) if words[0] == "wire" else f"pin of {words[6]}"
+                        if width > 0:
+                            self.add(self.wires, words[1], (*box, width, kind))
+                    elif words[0] == "via" and len(words) == 7:
+                        self.add(self.vias, words[1], (*(int(word) for word in words[3:7]), int(words[2])))
+                    else:
+                        raise ValueError
+                except (ValueError, IndexError):
+                    raise ValueError(f"{path.name} line {number} is not understood: {line.strip()}")
+        if not self.wires or not self.vias:
+            raise ValueError(f"{path.name} lists no wire or no via")
+
+    def add(self, index, layer, shape):
+        buckets = index.setdefault(layer, {})
+        for column in range(shape[0] // self.bucket, shape[2] // self.bucket + 1):
+            for row in range(shape[1] // self.bucket, shape[3] // self.bucket + 1):
+                buckets.setdefault((column, row), []).append(shape)
+
+    def near(self, index, layer, left, bottom, right, top):
+        buckets = index.get(layer, {})
+        found = {}
+        for column in range(int(left // self.bucket), int(right // self.bucket) + 1):
+            for row in range(int(bottom // self.bucket), int(top // self.bucket) + 1):
+                for shape in buckets.get((column, row), ()):
+                    found[id(shape)] = shape
+        return list(found.values())
+
+    def narrowest_along(self, layer, start, end):
+        # where shapes overlap the metal is at least as wide as the widest of them, and the piece is
+        # held to the narrowest such width along its length
+        (x0, y0), (x1, y1) = start, end
+        shapes = self.near(self.wires, layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+        breaks = {0.0, 1.0}
+        for shape in shapes:
+            for edge, origin, delta in ((shape[0], x0, x1 - x0), (shape[2], x0, x1 - x0),
+                                        (shape[1], y0, y1 - y0), (shape[3], y0, y1 - y0)):
+                if delta and 0 < (edge - origin) / delta < 1:
+                    breaks.add((edge - origin) / delta)
+        breaks = sorted(breaks)
+        narrowest = None
+        for t in breaks + [(a + b) / 2 for a, b in zip(breaks, breaks[1:])]:
+            x, y = x0 + t * (x1 - x0), y0 + t * (y1 - y0)
+            under = [shape for shape in shapes if shape[0] <= x <= shape[2] and shape[1] <= y <= shape[3]]
+            if not under:
+                return None
+            widest = max(under, key=lambda shape: shape[4])
+            if narrowest is None or widest[4] < narrowest[4]:
+                narrowest = widest
+        return narrowest
+
+    def vias_near(self, layer, start, end, reach):
+        left, right = max(start[0], end[0]) - reach, min(start[0], end[0]) + reach
+        bottom, top = max(start[1], end[1]) - reach, min(start[1], end[1]) + reach
+        return [via for via in self.near(self.vias, layer, left, bottom, right, top)
+                if via[0] <= right and via[2] >= left and via[1] <= top and via[3] >= bottom]
+
+
+def place(shape, units):
+    return f"({shape[0] / units:.2f}, {shape[1] / units:.2f}) - ({shape[2] / units:.2f}, {shape[3] / units:.2f})"
+
+
+def judge_elements(net, out, technology, units, scale):
     resistors = read_resistors(out / f"{net}.sp")
+    shapes = DrawnShapes(out / f"{net}.shapes", units)
+    reach = via_reach_um * units
     worst = {"segment": None, "via": None}
-    counts = {"segment": 0, "via": 0, "terminal": 0, "sliver": 0}
-    sliver_amps = 0.0
+    by_layer = {}
+    counts = {"segment": 0, "via": 0, "terminal": 0}
     with (out / f"{net}.current.csv").open() as table:
         rows = csv.reader(table)
         header = next(rows)
         if header[0] != "Node0 Layer" or header[-1] != "Current":
             raise ValueError(f"unexpected header in {net}.current.csv: {header}")
         for row in rows:
+            if len(row) != 7:
+                raise ValueError(f"{net}.current.csv line {rows.line_num} is not understood: {','.join(row)}")
             layer0, x0, y0, layer1, x1, y1, current = row
             key0 = (layer0, round(float(x0) * units), round(float(y0) * units))
             key1 = (layer1, round(float(x1) * units), round(float(y1) * units))
@@ -100,35 +186,41 @@ def judge_elements(net, out, technology, units, scale, narrow_wires):
                 counts["terminal"] += 1
                 continue
             amps = abs(float(current)) * scale
+            where = f"({float(x0):.2f}, {float(y0):.2f}) to ({float(x1):.2f}, {float(y1):.2f})"
             if layer0 == layer1:
-                # the solver measures a piece along its longer side, which gives the narrowest width here
-                length = max(abs(key0[1] - key1[1]), abs(key0[2] - key1[2]))
-                width = technology[layer0]["ohms"] * length / ohms / units
-                # pieces where shapes overlap can be nanometres wide, and the metal there is at least the layer's minimum
-                middle = ((key0[1] + key1[1]) / 2, (key0[2] + key1[2]) / 2)
-                drawn_narrow = any(name == layer0 and left <= middle[0] <= right and bottom <= middle[1] <= top
-                                   for name, left, bottom, right, top in narrow_wires)
-                if width < technology[layer0]["width"] and not drawn_narrow:
-                    counts["sliver"] += 1
-                    sliver_amps = max(sliver_amps, amps)
-                    width = technology[layer0]["width"]
+                shape = shapes.narrowest_along(layer0, key0[1:], key1[1:])
+                if shape is None:
+                    raise ValueError(f"{net}: the {layer0} piece {where} lies outside every drawn {layer0} shape")
+                width = shape[4] / units
                 density = amps * 1000 / width
                 kind, layer, limit = "segment", layer0, technology[layer0]["limit_ma"]
-                detail = f"{width:.2f} um wide, {density:.3f} mA/um"
+                detail = f"{shape[5]} {place(shape, units)}, {width:g} um wide, {density:.3f} mA/um"
             else:
                 layer = cut_between(technology, *sorted((layer0, layer1), key=list(technology).index))
                 cuts = technology[layer]["ohms"] / ohms
                 if abs(cuts - round(cuts)) > 0.01 * cuts:
                     raise ValueError(f"{net}: via at {','.join(row)} has {cuts:.3f} cuts")
-                density = amps * 1000 / round(cuts)
+                cuts = round(cuts)
+                drawn = shapes.vias_near(layer, key0[1:], key1[1:], reach)
+                drawn_cuts = sum(via[4] for via in drawn)
+                if drawn_cuts < cuts:
+                    raise ValueError(f"{net}: the {layer} via {where} has {cuts} cuts in the solver, "
+                                     f"but the drawn {layer} vias within {via_reach_um:g} um of it have {drawn_cuts}")
+                middle = ((key0[1] + key1[1]) / 2, (key0[2] + key1[2]) / 2)
+                nearest = min(drawn, key=lambda via: max(via[0] - middle[0], middle[0] - via[2],
+                                                         via[1] - middle[1], middle[1] - via[3]))
+                density = amps * 1000 / cuts
                 kind, limit = "via", technology[layer]["limit_ma"]
-                detail = f"{round(cuts)} cuts, {density:.3f} mA per cut"
+                detail = (f"{cuts} cut{'s' if cuts > 1 else ''} (drawn via of {nearest[4]} at {place(nearest, units)}), "
+                          f"{density:.3f} mA per cut")
             counts[kind] += 1
             ratio = 100 * density / limit
+            report = (ratio, f"{layer} {where}, {detail}, {ratio:.1f}% of {limit:g}")
             if worst[kind] is None or ratio > worst[kind][0]:
-                where = f"({float(x0):.2f}, {float(y0):.2f}) to ({float(x1):.2f}, {float(y1):.2f})"
-                worst[kind] = (ratio, f"{layer} {where}, {detail}, {ratio:.1f}% of {limit:g}")
-    return worst, counts, sliver_amps
+                worst[kind] = report
+            if layer not in by_layer or ratio > by_layer[layer][0]:
+                by_layer[layer] = report
+    return worst, by_layer, counts
 
 
 def worst_terminal(net, out):
@@ -148,8 +240,8 @@ def worst_terminal(net, out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--db", default="build/flow/final.odb")
-    parser.add_argument("--spef", default="", help="parasitics of the database; else estimated from placement")
+    parser.add_argument("--db", required=True)
+    parser.add_argument("--spef", required=True, help="parasitics of the database")
     parser.add_argument("--activity", default="", help="VCD or SAIF of the sustained workload on the final netlist")
     parser.add_argument("--scope", default="", help="instance path of the chip inside the activity file")
     parser.add_argument("--instance-power", default="",
@@ -166,7 +258,7 @@ def main():
     for path, what in ((Path(args.db), "database"), (lef, "technology LEF")):
         if not path.is_file():
             fail(f"no {what} {path}")
-    if args.spef and not Path(args.spef).is_file():
+    if not Path(args.spef).is_file():
         fail(f"no SPEF {args.spef}")
     if args.activity and (not Path(args.activity).is_file() or not args.scope):
         fail(f"activity file {args.activity} missing, or no --scope given")
@@ -200,7 +292,10 @@ def main():
 
     units_match = re.search(r"^units (\d+)$", log, re.M)
     activity = re.search(r"^activity: (.*)$", log, re.M)
-    total_match = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", (out / "power.rpt").read_text(), re.M)
+    power_report = out / "power.rpt"
+    if not power_report.is_file():
+        fail(f"openroad wrote no {power_report}")
+    total_match = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", power_report.read_text(), re.M)
     if not units_match or not activity or not total_match:
         fail("grid.log or power.rpt lacks the units, activity or total power line")
     units = int(units_match.group(1))
@@ -212,7 +307,7 @@ def main():
         sta_watts = float(instance_match.group(2))
     estimate = "default" in activity.group(1)
 
-    print(f"database {args.db}, slow corner at {supply_volts} V, parasitics {'from ' + args.spef if args.spef else 'estimated from placement'}")
+    print(f"database {args.db}, slow corner at {supply_volts} V, parasitics from {args.spef}")
     print(f"activity {activity.group(1)}")
     print(f"power of cells and SRAMs {sta_watts * 1000:.2f} mW, reported at {args.scale} times: the grid is linear, so drops and currents are scaled from the solution at 1.0")
     for line in log.splitlines():
@@ -221,6 +316,7 @@ def main():
 
     misses = []
     rows = []
+    layers = {}
     for net in ("VDD", "VSS"):
         report = re.search(
             rf"Net\s+: {net}\n.*?Total power\s+: (\S+) W.*?Worstcase IR drop: (\S+) V", log, re.S)
@@ -232,12 +328,12 @@ def main():
         if grid_watts < 0.99 * sta_watts:
             misses.append(f"{net} reaches cells of {grid_watts * 1000:.2f} mW of {sta_watts * 1000:.2f} mW")
         try:
-            narrow_wires = [(words[2], *map(int, words[3:7])) for words in
-                            (line.split() for line in log.splitlines() if line.startswith(f"narrow {net} "))]
-            worst, counts, sliver_amps = judge_elements(net, out, technology, units, args.scale, narrow_wires)
+            worst, by_layer, counts = judge_elements(net, out, technology, units, args.scale)
             terminal_drop, terminal = worst_terminal(net, out)
+        except OSError as error:
+            fail(f"openroad left no readable result: {error}")
         except (ValueError, KeyError, StopIteration) as error:
-            fail(f"unreadable result: {error}")
+            fail(f"cannot judge the solution: {error}")
         if counts["segment"] == 0 or counts["via"] == 0:
             fail(f"{net}: no segment or no via in the current table")
         print(f"{net}: total current {grid_watts / supply_volts * args.scale * 1000:.1f} mA, "
@@ -245,19 +341,25 @@ def main():
         print(f"{net}: worst node {terminal} drops {terminal_drop * 1000 * args.scale:.2f} mV")
         print(f"{net}: worst segment {worst['segment'][1]}")
         print(f"{net}: worst via {worst['via'][1]}")
-        print(f"{net}: {counts['segment']} segments and {counts['via']} vias judged")
-        print(f"{net}: {counts['sliver']} pieces narrower than their layer's minimum width are judged at that width "
-              f"(largest current {sliver_amps * 1000:.3f} mA), {counts['terminal']} pin connections left out")
+        print(f"{net}: {counts['segment']} segments and {counts['via']} vias judged, each at the drawn shape or via "
+              f"it lies in, {counts['terminal']} pin connections left out")
+        for layer in technology:
+            if layer in by_layer:
+                print(f"{net}: worst on {by_layer[layer][1]}")
+                layers.setdefault(layer, {})[net] = by_layer[layer][0]
+                if by_layer[layer][0] > density_limit_pct:
+                    misses.append(f"{net} {layer} at {by_layer[layer][0]:.1f}% of its DC limit "
+                                  f"(limit {density_limit_pct:g}%), {by_layer[layer][1]}")
         if drop_pct > drop_limit_pct:
             misses.append(f"{net} drops {drop_pct:.2f}% (limit {drop_limit_pct}%)")
-        for kind in ("segment", "via"):
-            if worst[kind][0] > density_limit_pct:
-                misses.append(f"{net} {kind} at {worst[kind][0]:.1f}% of its DC limit (limit {density_limit_pct}%)")
         rows.append((net, drop_pct, worst["segment"][0], worst["via"][0]))
 
     print(f"{'rail':<6}{'drop %':>8}{'segment %':>11}{'via %':>8}")
     for net, drop_pct, segment, via in rows:
         print(f"{net:<6}{drop_pct:>8.2f}{segment:>11.1f}{via:>8.1f}")
+    print(f"{'layer':<10}{'VDD %':>8}{'VSS %':>8}")
+    for layer, ratios in layers.items():
+        print(f"{layer:<10}" + "".join(f"{ratios[net]:>8.1f}" if net in ratios else f"{'-':>8}" for net in ("VDD", "VSS")))
     note = " (estimate: default activity, no workload file)" if estimate else ""
     if misses:
         fail("; ".join(misses) + note)

@@ -14,13 +14,7 @@ foreach lib $corner_lib(slow) {
 read_db $::env(GRID_DB)
 read_sdc $root/flow/constraints/func.sdc
 
-if {$::env(GRID_SPEF) ne ""} {
-  read_spef -corner slow $::env(GRID_SPEF)
-} else {
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal4
-  estimate_parasitics -placement
-}
+read_spef -corner slow $::env(GRID_SPEF)
 
 # activity
 if {$::env(GRID_INSTANCE_POWER) ne ""} {
@@ -87,7 +81,7 @@ if {$::env(GRID_INSTANCE_POWER) ne ""} {
 puts "units $units"
 set top_layer [[ord::get_db_tech] findLayer TopMetal2]
 
-# the flow's set_layer_rc is stored in the database as layer resistance, so take the technology LEF's again
+# layer resistance from the technology LEF, whatever a database from an older flow stored
 foreach {name ohms} $::env(GRID_OHMS) {
   [[ord::get_db_tech] findLayer $name] setResistance $ohms
 }
@@ -188,15 +182,60 @@ foreach net {VDD VSS} master {sg13g2_IOPadVdd sg13g2_IOPadVss} volts [list $supp
   set sources $out/$net.vsrc
   write_sources $net $master $volts $sources
 
-  # wires drawn below their layer's minimum width, which the report must not widen
+  # drawn shapes, to judge each piece at its own width
+  set stream [open $out/$net.shapes w]
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      if {min([$box getDX], [$box getDY]) < [[$box getTechLayer] getWidth]} {
-        puts "narrow $net [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      if {![$box isVia]} {
+        puts $stream "wire [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]"
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      lassign [$box getViaXY] x y
+      set cuts 0
+      set cut_layer ""
+      set cut_box {}
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        set rect [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+        if {[$layer getType] eq "CUT"} {
+          incr cuts
+          set cut_layer [$layer getName]
+          if {$cut_box eq ""} {
+            set cut_box $rect
+          }
+          lassign $rect x1 y1 x2 y2
+          lassign $cut_box left bottom right top
+          set cut_box [list [expr {min($left, $x1)}] [expr {min($bottom, $y1)}] [expr {max($right, $x2)}] [expr {max($top, $y2)}]]
+        } else {
+          puts $stream "wire [$layer getName] [join $rect] VIA"
+        }
+      }
+      puts $stream "via $cut_layer $cuts [join $cut_box]"
+    }
+  }
+  foreach iterm [[$block findNet $net] getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isPlaced]} continue
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getType] ne "ROUTING"} continue
+      puts $stream "pin [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [$inst getName]"
+    }
+  }
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box isVia] || [[$box getTechLayer] getType] ne "ROUTING"} continue
+        puts $stream "pin [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]"
       }
     }
   }
+  close $stream
+
   analyze_power_grid -net $net -corner slow -vsrc $sources \
     -voltage_file $out/$net.voltage.csv -error_file $out/$net.error.rpt \
     -enable_em -em_outfile $out/$net.current.csv
