@@ -96,7 +96,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A thread of the node sends its own configuration end START commands back to back for threads that are running. Each waits up to 8 cycles, the queue holds two, and the local output never waits, so the third command is lost.
      - medium
      - Open. The interface limits a local loader to two STARTs within 16 cycles, and an assertion in the configuration unit reports an overflow. A remote loader cannot reach it, because a START takes 16 core cycles to cross a link.
-     - assertion in ``config_unit``
+     - assertion in ``config_unit``, bench ``control`` (a local loader starts three running threads, two instructions apart)
    * - DR-18
      - A START that follows a memory write could make the thread fetch the written word before the write reached its bank in MEM.
      - medium
@@ -110,13 +110,13 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-20
      - A CREDSET that the old destination sent before a SETD, and that arrives after it, is taken as the new destination's reply.
      - medium
-     - Open. The receiving channel end cannot tell the two apart, because CREDSET carries no source. Software must not SETD a channel end to a new partner while a reply from the old one can be in flight.
-     - none yet
+     - Fixed by the request tag of L4: the old destination's CREDSET carries the tag of the earlier request and is ignored. A one-bit tag wraps, so the interface allows at most two unanswered SETDs on one channel end.
+     - bench ``review`` (two SETDs to another destination and then the same), link model
    * - DR-21
      - A channel end with rows and credit is reopened by the engine as soon as each packet closes, so a SETD on it can wait for as long as the sender keeps the transmit buffer filled.
      - low
-     - Open. SETD is normally issued by the sending thread itself, which then issues no sends, so the rows drain.
-     - none yet
+     - Open. SETD is normally issued by the sending thread itself, which then issues no sends, so the rows drain. The interface states that sends on a channel end must stop before its SETD.
+     - bench ``review`` (SETD straight after filling the transmit buffer, the seven queued rows reach the new destination)
    * - DR-22
      - A sender puts an application control token (0x80 to 0xFE) into a configuration packet. A channel end gives it a row, but the configuration end counted a row only for END, so the sender lost a credit for good.
      - medium
@@ -140,8 +140,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-26
      - In shift mode core_clk reaches the link registers through the clock mux. The tree builder hung the mux's test input on a core_clk leaf (2.28 ns), so the link registers were clocked 2.2 ns after the core registers' mean (sign-off allows 1.2 ns at the 40 ns shift period), and the link input ports missed hold by 0.06 ns.
      - medium
-     - The ECO stage moves the mux's test input to the end of the core_clk trunk, ahead of the register tree's root. The clock tree script still builds the tree with the leaf connection, so the fix lives in the ECO stage only.
-     - sign-off port skew items in shift mode (run flow-15)
+     - The clock tree stage takes the mux's test input off core_clk before the tree is built and connects it to the end of the trunk, ahead of the tree's root buffer, once it is.
+     - sign-off port skew items in shift mode (runs flow-15 and flow-19)
 
 Model counterexamples
 ---------------------
@@ -162,16 +162,16 @@ The protocol models (see the models document) produced the counterexamples below
      - bench ``resets``
    * - L2, L7
      - A credit request or reply sent into a link that is down is dropped, and both ends wait for credit for ever.
-     - Open: tokens for a down link are dropped. Programs must set channels up again only once the link is up on both sides.
-     - none yet
+     - Open: tokens for a down link are dropped. The interface requires programs to set channels up again only once the link is up on both sides.
+     - bench ``resets`` (SETD while link S is down, a reply dropped at the reset, the channel set up again once the link is up)
    * - L3
      - A token left in the switch output register is sent after the link comes back.
-     - Open: the bench saw a lone PAUSE sent after a neighbour reset, which a receiver discards.
-     - bench ``resets`` (logged as a note)
+     - Fixed: the output register and transmit FIFO are emptied while the link is down, and the rest of a packet that held the output is discarded to its end also after the link is back.
+     - bench ``resets`` (a held request dropped whole at a reset of link S; a lone end token after a link comes up is an error)
    * - L4
      - Two CREDREQs get two CREDSETs, so the sender holds more credit than rows.
-     - Open, as DR-20. The model's fix is a tag bit in CREDREQ and CREDSET that SETD toggles.
-     - none yet
+     - Fixed: CREDREQ (0x05, 0x06) and CREDSET (0x20 + n, 0x30 + n) carry a request tag that SETD toggles. A CREDSET is taken only while the channel end waits for credit and carries its tag. This also closes DR-20.
+     - bench ``review`` (eight variants of two SETDs 0 to 3 instructions apart), channel-end pipeline model
    * - L5
      - SETD is blocked by its own queued rows after a reset.
      - Fixed, as DR-19.
@@ -186,13 +186,13 @@ The protocol models (see the models document) produced the counterexamples below
      - channel-end pipeline model
    * - P2, P3
      - A CREDIT or CREDSET that arrives in the EXE cycle of SETD carries the old destination's credit over or is counted with the next reply.
-     - Not compared.
-     - channel-end pipeline model
+     - Handled: SETD's update of the credit state wins in its EXE cycle, so the token is ignored. Other early answers fail the tag check.
+     - bench ``review`` (CREDIT and old-tag CREDSET swept over SETD's EXE cycle), channel-end pipeline model
    * - P4
      - The engine reads a transmit row while its MEM write is on the other port.
      - Handled: the row fetch waits one cycle.
      - assertion in ``channel_end_unit``
    * - P5
      - Loading an open-packet register overwrites credits that arrived while its table read was on the way.
-     - Not compared.
-     - channel-end pipeline model
+     - Handled: a credit in the open cycle goes to the pending credit, which the register takes when the row returns, one in that cycle is added to it, and the base credit is added in the next.
+     - bench ``review`` (CREDIT swept over the register load), channel-end pipeline model

@@ -80,15 +80,15 @@ A token is 8 bits of value and a control flag. Data tokens have the flag clear, 
    * - 0x04
      - ABORT
      - Ends a packet that a link reset cut. Made by a switch, never by a program. Takes no row and sets the receiving channel end's error flag.
-   * - 0x05
+   * - 0x05, 0x06
      - CREDREQ
-     - Asks the receiving channel end for its free-row count. Takes no row.
+     - Asks the receiving channel end for its free-row count, with request tag 0 (0x05) or 1 (0x06). Takes no row.
    * - 0x11 to 0x18
      - CREDIT n
      - Adds n (1 to 8) to the receiving channel end's send credit. Takes no row.
-   * - 0x20 to 0x28
+   * - 0x20 to 0x28, 0x30 to 0x38
      - CREDSET n
-     - Sets the receiving channel end's send credit to n (0 to 8). Takes no row.
+     - Sets the receiving channel end's send credit to n (0 to 8), with request tag 0 (0x20 + n) or 1 (0x30 + n). Takes no row.
    * - 0xFF
      - reset line state
      - Never sent as a token. A link port in reset drives it in every cycle.
@@ -116,7 +116,7 @@ A packet starts with a header of three data tokens: destination node x, destinat
 
 Before the node id is configured, every packet addressed to channel end 255 is delivered locally whatever its node fields, and other packets are dropped up to and including their end token. Packets for channel ends 32 to 254 of this node are dropped in the same way at the local output. A header that holds a control token is discarded, together with the rest of its packet up to END, PAUSE or ABORT.
 
-Tokens routed to a link that is down or disabled are dropped up to and including the token that ends their packet. When a link goes down while a packet from it is being passed on, the switch ends that packet with ABORT towards its destination.
+Tokens routed to a link that is down or disabled are dropped up to and including the token that ends their packet, also when the link comes back before that token. When a link goes down while a packet from it is being passed on, the switch ends that packet with ABORT towards its destination.
 
 Configuration
 -------------
@@ -189,7 +189,7 @@ Channel instructions use the custom-0 (0x0B) and custom-1 (0x2B) major opcodes w
      - 2
      - SETD
      - rs1, rs2
-     - Sets the destination to rs2 bits 23:0 (node x in 23:16, node y in 15:8, channel end in 7:0). Waits until no packet of the channel end is open. Clears the send credit and sends CREDREQ to the new destination, except for channel end 255, which gives eight credits at once. Rows already queued are kept and go to the new destination.
+     - Sets the destination to rs2 bits 23:0 (node x in 23:16, node y in 15:8, channel end in 7:0). Waits until no packet of the channel end is open. Toggles the request tag, clears the send credit and sends CREDREQ with the new tag to the new destination, except for channel end 255, which gives eight credits at once. Rows already queued are kept and go to the new destination.
    * - custom-0
      - 3
      - OUT
@@ -235,11 +235,17 @@ Channel ends
 
 The node has 32 channel ends, numbered 0 to 31. Each has a destination, a send credit, eight transmit rows and eight receive rows. A row holds one data word, part of one (one to three data tokens), or one control token. A word always starts a new row.
 
-Transmit. Each send instruction fills one transmit row. The transmit engine sends a channel end's rows in order. It opens a packet with a header to the destination (none when the destination is on this node), sends rows while the credit allows, and closes the packet with PAUSE when the transmit rows run out, when the credit runs out, or after four rows, and with END when it sends an END row. A data row that holds fewer than four tokens is followed by ROWEND. Every row costs one credit. The engine keeps the last credit for END: it sends a data row or an application control token only with two or more credits, and END with one or more. A channel end never holds a route without credit, so every route is released within one bounded packet.
+Transmit. Each send instruction fills one transmit row. The transmit engine sends a channel end's rows in order. It opens a packet with a header to the destination (none when the destination is on this node), sends rows while the credit allows, and closes the packet with PAUSE when the transmit rows run out, when the credit runs out, or after four rows, and with END when it sends an END row. A packet to a link that has sent at least one row also closes with PAUSE when a packet from another link waits for that link, so that link inputs are not held up behind it. A data row that holds fewer than four tokens is followed by ROWEND. Every row costs one credit. The engine keeps the last credit for END: it sends a data row or an application control token only with two or more credits, and END with one or more. A channel end never holds a route without credit, so every route is released within one bounded packet.
 
 Receive. Data tokens that arrive for a channel end fill its open row in byte order. The row closes at its fourth token or at ROWEND. A control token closes any open row and takes a row of its own. A complete row stays until a receive instruction takes it. Each row freed by a receive instruction is owed back to the destination as one credit. Owed credits travel as a CREDIT token right after the header of the channel end's next packet, or in a packet of their own (header, CREDIT n, PAUSE) when no rows wait to be sent.
 
-Credit requests. SETD clears the credit and sends CREDREQ in a packet of its own. Until CREDSET arrives, the channel end ignores CREDIT tokens. A channel end that receives CREDREQ forgets its owed credits and replies to its own destination with CREDSET n, where n is its free rows at the time of the reply. A reply waits until the channel end has a destination. A pair of channel ends that send to each other is therefore set up by a SETD on each side, in either order, and can be set up again in the same way after a link reset, without ever giving a sender more credit than the rows free at its receiver.
+Credit requests. Every channel end has a one-bit request tag, which is 0 after chip reset and is kept by GETR and FREER. SETD toggles the tag, clears the credit and sends CREDREQ with the new tag in a packet of its own. The channel end then waits for credit and ignores CREDIT tokens. It takes a CREDSET only while it waits for credit and only if the CREDSET carries its current tag. Any other CREDSET is ignored, so an answer to an earlier request or a second answer to the same one gives no credit. Because the tag has one bit, a program must not issue a third SETD on a channel end while the answers to two earlier ones can still be on their way: the first answer would then carry the current tag again and set the credit to a count that is out of date.
+
+A channel end that receives CREDREQ forgets its owed credits and replies to its own destination with CREDSET n, carrying the tag of that CREDREQ, where n is its free rows when the reply packet is opened. A CREDREQ that arrives after that gets a reply of its own. A reply waits until the channel end has a destination. A pair of channel ends that send to each other is therefore set up by a SETD on each side, in either order, and can be set up again in the same way after a link reset, without ever giving a sender more credit than the rows free at its receiver.
+
+The configuration end never receives a CREDREQ from a channel end, because SETD to channel end 255 sends none, and it ignores CREDREQ and CREDSET of either tag inside a configuration packet.
+
+A CREDREQ or CREDSET sent into a link that is down is dropped with the rest of its packet, and both channel ends then wait for credit for good. Programs must therefore set a channel up again only once the link is up on both sides. How a program learns that a link is back is left to the system.
 
 ABORT. A channel end that receives ABORT keeps the rows already received, closes an open row and sets its error flag.
 
@@ -261,6 +267,10 @@ Where requests meet
      - Cannot happen. Receive reads and transmit reads take only complete rows, and writes go only to free or open rows, so the row numbers always differ.
    * - SETD on a channel end whose packet is open
      - SETD waits until the packet has closed. Queued rows stay and are sent to the new destination after its CREDSET.
+   * - SETD on a channel end that another thread keeps sending on
+     - The engine opens a new packet as soon as the last one closes while rows and credit remain, so SETD can wait for as long as the transmit buffer is kept filled. Sends on a channel end must stop before its SETD, which is the case when the sending thread issues the SETD itself.
+   * - CREDIT or CREDSET for a channel end in the cycle that its SETD executes
+     - The token is ignored.
    * - A credit arrives for a channel end whose packet is open
      - It is added to the open packet's credit at once.
    * - Two inputs of the switch send a header for one output in one cycle
@@ -296,6 +306,8 @@ Resets
    * - Neighbour reset (reset line state on the input)
      - 4 cycles of ``link_clk`` to be seen
      - The link is down. Own transmitter credit is cleared, the packet passing in from the link ends with ABORT, and tokens routed to the link are dropped up to their packet end.
+
+After ``rst_n`` rises, each link output leaves the reset line state with its first idle cycle on a rising edge of ``link_clk`` that comes more than 2 ``core_clk`` periods plus 2 ``link_clk`` periods after the release, and at most 3 of each after it (60 to 90 ns at 100 and 50 MHz), because the release passes the two-flop synchronizer of each domain. In ``test_mode``, where ``rst_n`` drives the resets directly and the links run on ``core_clk``, that edge comes within 4 ``core_clk`` periods.
 
 No port accepts a transfer while the logic behind it is in reset: a port in reset grants no credit and ignores its inputs. Channels whose packets crossed a link that was reset must be set up again with SETD on both sides.
 

@@ -1,7 +1,9 @@
 Kittiwake-CLN protocol models
 =============================
 
-The link and channel protocol is checked in two Murphi models before its RTL is relied on. The link model follows messages between two nodes at the level of tokens and packets. The pipeline model follows the channel-end unit cycle by cycle. Both are run by ``make -C model model`` with the Debian ``rumur`` package, four verifier threads and a limit of 300 s per run. Verifiers, logs and run times are written to ``build/model``.
+The link and channel protocol is checked in two Murphi models before its RTL is relied on. The link model follows messages between two nodes at the level of tokens and packets. The pipeline model follows the channel-end unit and its local-in interface to the switch cycle by cycle. Both are run by ``make model`` with the Debian ``rumur`` package, four verifier threads, the generated C compiled with ``-O2 -mcx16`` and a limit of 300 s per run. Verifiers, logs and run times are written to ``build/model``.
+
+Each model is run in a few configurations that must pass, and in negative configurations that each restore one rule that a counterexample below removed. A negative run passes only when the verifier stops on its own error with the expected message, so every check is seen to fail at least once. A run that times out or crashes counts as a failure in both cases. The configurations are set by constants at the top of each model, which the Makefile changes with ``sed`` and checks with ``grep``.
 
 Link model
 ----------
@@ -40,6 +42,8 @@ A message of two data rows and END needs three rows at a receiver that has two, 
 
 The transmit engine sends a header, a CREDIT token when credits are owed, rows while its credit allows, and PAUSE or END. It sends a data row with two or more credits and END with one. A credit request packet (header, CREDREQ, PAUSE) goes first, a reply packet (header, CREDSET, PAUSE) second and data or credit packets last. The switch output register and the transmit FIFO are one slot. A port in reset, a receiver that finds the link down and a receiver that samples idle again are separate rules, so a reset can start between any two other steps. A port leaves reset only after the neighbour has found the link down, which stands for the minimum reset length.
 
+Every channel end holds a one-bit request tag, 0 after reset. SETD toggles it, and the CREDREQ it sends carries the new value. A CREDREQ that arrives sets the reply flag and records its tag. The reply flag is cleared and its tag taken when the reply packet's header is sent, and the CREDSET carries that tag. A CREDSET is taken only while the channel end waits for credit and its tag matches the channel end's own. Any other CREDSET is ignored.
+
 A token that a state does not expect stops the run with an error: a token outside a packet, a header inside one, a row at a full channel end, a token without link credit, and credit above the receiver's rows.
 
 Checks
@@ -69,39 +73,83 @@ Checks
 
 A state at rest has both links up, every buffer, register and route empty, no owed credit, request or reply, every program set up and every sender finished.
 
-Runs
-~~~~
+Two streams with a reset did not finish within 600 s (over 66 million states), so the model is cut. Resets are checked with one stream, which still sends data one way and credit packets the other way. Two streams meeting on one link are checked without a reset.
+
+Pipeline model
+--------------
+
+``model/channel_end_pipeline.m`` steps the channel-end unit one ``core_clk`` cycle per rule firing. The parameters of the rule are the inputs of the cycle: the channel instruction in EXE, the token on local out, a step of the far receiver and the switch's local-in flags. Every next-state value is computed from the values at the start of the cycle, as the RTL computes it from its registers.
+
+The unit has two channel ends with two receive and two transmit rows each, one open-packet register (``SLOTS`` is 4 in the chip) and a packet row limit of 2 (4 in the chip). Thread 0 receives on channel end 0 from a far sender, and thread 1 sends on channel end 1 to a far receiver. Both destinations lie behind one link output. The far ends are counters that follow the protocol: the far sender holds credit, sends a row only with credit, and may send SETD (a CREDREQ to channel end 0). The far receiver holds rows, frees them, returns owed credits with CREDIT, forgets them when a CREDREQ arrives, and answers with CREDSET its free rows and the tag of the latest request. One answer can be on its way at a time, and no CREDIT passes it.
+
+Pipeline side
+~~~~~~~~~~~~~
+
+A channel instruction in EXE completes or waits on registered ready bits. A completing request updates the pointers and counts at the end of EXE and reads or writes its buffer row in MEM, and the thread is eligible again after WB. A waiting thread's wake flag is the registered value of waiting AND ready. SETD completes only while its channel end has no open-packet register and is not in the registered pick. It sets credit wait and the credit request, clears the pending credit and toggles the tag in EXE, and clears the base credit in ``u_destination_table`` in MEM. A CREDIT or CREDSET that arrives in the EXE cycle of SETD is ignored.
+
+Transmit engine
+~~~~~~~~~~~~~~~
+
+The engine opens a channel end through a registered pick and a table read, and the register then passes through the phases of ``channel_end_slot``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - pick
+     - The next channel end is chosen round-robin among the candidates and registered. A candidate has no open register and has a credit request, a reply, owed credits outside credit wait, or a first row that its credit allows. The credit is judged from the registered credit level beside the table and the pending credit. A channel end whose last link is claimed or held by local in is skipped, and a pick that becomes so is dropped.
+   * - issue
+     - The table row is read when the register is free, the table port is idle (no SETD in MEM, no write-back) and no SETD is in EXE.
+   * - LOAD
+     - The packet contents are decided: CREDREQ with the channel end's tag, CREDSET with the free rows, the owed count as a snapshot and the reply tag, or CREDIT with the owed count. The register's credit is the pending credit plus any credit that arrives in this cycle, and pending is cleared. The table's base credit is latched unless a CREDSET voided it.
+   * - ROUTE
+     - The base is added to the credit. A packet that can carry no control token and no first row goes to write-back without a token.
+   * - HEADER_X, HEADER_Y, HEADER_END, CONTROL, ROWS
+     - One token is loaded into the local-in offer register per accepted cycle. Rows are fetched on port B into a two-entry row buffer a cycle ahead of use. The packet closes with PAUSE when rows or credit run out or after ``PACKET_ROWS`` rows, and with END after an END row.
+   * - WRITEBACK
+     - The credit is written back to the table when the port is free of a SETD write. Credits go to the register up to that cycle and to the pending credit from it on.
+
+The engine loads the offer register only with a token that its output will take: the output register must be empty (``local_in_room``), the offer register must not already hold a token for that output, and a first token also needs ``local_in_free``. The switch takes the offer register in the next cycle. The effect of a taken token on its channel end is applied in that next cycle: a sent row retires its transmit row and count, and a sent CREDIT or CREDSET subtracts its snapshot from the owed count, except when a CREDREQ arrived in the cycle the token was loaded. The switch's flags are free inputs of each cycle, constrained only so that ``local_in_free`` is clear while local in holds the output. They therefore cover every stall the switch can give. The far ends see a token in the cycle the switch takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State held
+     - Model
+   * - per channel end
+     - transmit and receive pointers and counts, END flag per transmit row, owed count, pending credit and its override flag, credit wait, credit request, reply and reply tag, request tag, last-link-known flag
+   * - ``u_destination_table``
+     - base credit, and the registered credit level beside it, which SETD clears in EXE before the table write in MEM
+   * - ``u_transmit_buffer``
+     - sequence number of each row, written in MEM
+   * - open-packet register
+     - phase, channel end, credit, latched base, control token, count, tag and snapshot, rows enabled, rows left, fetch pointer, rows sent, first-token flag, current and next row, fetch in flight
+   * - local in
+     - offer register (token, first mark, channel end, retire and credit-sent effects, snapshot), registered pick and its round-robin pointer, whether local in holds the output
+   * - per thread
+     - eligible, in flight or waiting, wait kind, wake flag
+
+Configurations
+~~~~~~~~~~~~~~
+
+With SETD and END rows together the checker had passed 7 million states after 300 s without finishing, so the model is run in three cuts.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - States
-     - Time
-     - Result
-   * - ``link_protocol`` (two streams, no reset)
-     - 1,845,634
-     - 54 s
-     - no error
-   * - ``link_protocol_reset`` (one stream, one reset)
-     - 2,548,421
-     - 75 s
-     - no error
-   * - ``link_protocol_no_pause`` (data packets close only with END)
-     - 161,931
-     - 1 s
-     - fails as expected
-
-Two streams with a reset did not finish within 600 s (over 66 million states), so the model was cut. Resets are checked with one stream, which still sends data one way and credit packets the other way. Two streams meeting on one link are checked without a reset.
-
-Pipeline model
---------------
-
-``model/channel_end_pipeline.m`` steps the channel-end unit one ``core_clk`` cycle per rule. The rule parameters are the inputs of the cycle: the thread and channel instruction in EXE, the token on local out and whether local in takes the offered token. Every next-state value is computed from the values at the start of the cycle.
-
-The unit has two channel ends with two receive and two transmit rows each, one open-packet register (``SLOTS`` is 4 in the chip) and a packet row limit of 2. Thread 0 receives on channel end 0 and thread 1 sends and issues SETD on channel end 1. Channel end 0 therefore uses the engine for its owed credits and channel end 1 for rows and credit requests, so both meet at the register and the table port. The far ends are counters: the sender to channel end 0 holds credit and sends a data row only with credit, and the receiver of channel end 1 holds rows, returns a CREDIT for each and answers CREDREQ with CREDSET.
-
-The model contains the receive and transmit pointers and counts, owed credits, pending credit, credit wait, credit request pending, the base credit in ``u_destination_table``, the open-packet register (channel end, credit, phase, rows sent, current row and its read in flight), and per thread the wait state, the wait kind and the wake flag. A completing request updates pointers and counts at the end of EXE, reads or writes its buffer row in MEM and leaves WB in the next cycle. The wake flag is the registered value of waiting AND ready. The table port serves the SETD write, the close write-back and the open read in that order, and the engine opens no channel end whose SETD is in EXE or MEM.
+     - Credit requests
+     - Rows on channel end 1
+   * - ``channel_end_pipeline``
+     - SETD on channel end 1, answered by the far receiver
+     - data
+   * - ``channel_end_pipeline_reply``
+     - SETD at the far sender, answered by channel end 0
+     - data
+   * - ``channel_end_pipeline_end_rows``
+     - none
+     - data and OUTCT END
 
 Checks
 ~~~~~~
@@ -113,94 +161,227 @@ Checks
      - Form
    * - A waiting thread whose channel end is ready is woken within two cycles
      - assertion
-   * - Send credit held in the register, the pending credit and the table equals the credit granted minus rows sent, through open, close and SETD
-     - invariant, skipped only while a SETD is between EXE and MEM
-   * - Send credit never exceeds the far end's free rows
+   * - Send credit held in the register, the pending credit and the table (with its override) equals the credit the far receiver has granted minus rows sent
+     - invariant, skipped only while a SETD is in MEM
+   * - Credit safety: send credit plus rows in local in plus rows held at the far receiver never exceed ``ROWS``
+     - invariant, and an error when a row reaches a full far receiver
+   * - No credit is lost: outside credit wait, send credit plus rows in local in plus rows held and owed at the far receiver equal ``ROWS``
      - invariant
-   * - Receive credits are conserved (far credit plus rows held plus owed equals ``ROWS``)
+   * - Receive credit safety: the far sender's credit plus rows held never exceed ``ROWS``, and a row never arrives at a full channel end
+     - invariant and error
+   * - No receive credit is lost: outside the far sender's credit wait, its credit plus rows held plus owed equal ``ROWS``
      - invariant
-   * - A receive row is never written when full
-     - error
+   * - Data: every row reaches the far receiver in order, by a sequence number that alternates
+     - assertion
+   * - Ownership: a first token from local in finds its output free, and every other token finds it held by its own packet
+     - assertions
    * - Both ports of a two-port buffer are never on one row in one cycle
      - assertion for each buffer
-   * - The engine never reads a transmit row before its MEM write
-     - assertion
-   * - The table port performs one access per cycle, by priority
-     - structural, the losing request stays
+   * - No stuck state
+     - ``--deadlock-detection stuck``
 
 Runs
-~~~~
+----
+
+All runs below come from one ``make model`` with four threads. Times are the verifier's wall time. The states of a negative run depend on the thread timing and vary between runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - States
+     - Rules fired
      - Time
      - Result
-   * - ``channel_end_pipeline``
-     - 136,782
-     - 2 s
+   * - ``link_protocol``
+     - 1,845,634
+     - 8,456,445
+     - 50 s
      - no error
-   * - ``channel_end_pipeline_unwritten_row`` (row read as soon as counted)
-     - 121
-     - below 1 s
-     - fails as expected
-   * - ``channel_end_pipeline_overwrite_at_load`` (register loaded without arrivals)
-     - 5,952
-     - below 1 s
-     - fails as expected
+   * - ``link_protocol_reset``
+     - 2,548,421
+     - 12,291,904
+     - 74 s
+     - no error
+   * - ``channel_end_pipeline``
+     - 1,835,476
+     - 20,290,819
+     - 75 s
+     - no error
+   * - ``channel_end_pipeline_reply``
+     - 1,275,200
+     - 11,624,548
+     - 48 s
+     - no error
+   * - ``channel_end_pipeline_end_rows``
+     - 1,591,014
+     - 16,807,427
+     - 63 s
+     - no error
 
-With both channel ends sending and receiving, the checker needed 15.6 million states and 238 s to reach the P3 error below, so the model was cut to the one-way roles above.
+.. list-table::
+   :header-rows: 1
+
+   * - Negative run
+     - Restores
+     - Message
+     - States
+     - Rules fired
+     - Time
+   * - ``link_protocol_no_pause``
+     - L8
+     - a route is never held waiting for credit
+     - 258,554
+     - 1,212,558
+     - 2.2 s
+   * - ``link_protocol_stale_buffer`` (reset run)
+     - L1
+     - token outside a packet
+     - 3,349
+     - 8,750
+     - below 1 s
+   * - ``link_protocol_header_to_down_link``
+     - L2
+     - deadlock
+     - 117,028
+     - 497,322
+     - below 1 s
+   * - ``link_protocol_stale_output`` (reset run)
+     - L3
+     - token outside a packet
+     - 11,344
+     - 33,277
+     - below 1 s
+   * - ``link_protocol_no_tag`` (reset run)
+     - L4
+     - deadlock
+     - 1,475,015
+     - 6,601,718
+     - 11 s
+   * - ``link_protocol_setd_waits_for_rows`` (reset run)
+     - L5
+     - deadlock
+     - 32,999
+     - 114,258
+     - below 1 s
+   * - ``link_protocol_owed_cleared_by_credreq`` (reset run)
+     - L6
+     - send credit above the receiver's rows
+     - 188,464
+     - 711,704
+     - 1.2 s
+   * - ``link_protocol_reply_taken_at_credset`` (reset run)
+     - L7
+     - deadlock
+     - 1,659,377
+     - 7,625,656
+     - 12 s
+   * - ``channel_end_pipeline_writeback_credit``
+     - P1
+     - send credit matches the flops and the table
+     - 2,851
+     - 14,160
+     - below 1 s
+   * - ``channel_end_pipeline_setd_credset``
+     - P3
+     - send credit conserved
+     - 559,992
+     - 4,867,455
+     - 17 s
+   * - ``channel_end_pipeline_unwritten_row``
+     - P4
+     - both ports of the transmit buffer on one row
+     - 567
+     - 2,562
+     - below 1 s
+   * - ``channel_end_pipeline_overwrite_at_load`` (END rows)
+     - P5
+     - send credit matches the flops and the table
+     - 15,378
+     - 96,491
+     - below 1 s
+   * - ``channel_end_pipeline_no_tag``
+     - P6
+     - send credit conserved
+     - 582,620
+     - 5,046,136
+     - 18 s
+   * - ``channel_end_pipeline_reply_tag_at_header``
+     - P7
+     - receive credit conserved
+     - 23,179
+     - 137,095
+     - below 1 s
+   * - ``channel_end_pipeline_third_request``
+     - P8
+     - send credit conserved
+     - 856,890
+     - 8,313,036
+     - 30 s
+   * - ``channel_end_pipeline_reply_third_request``
+     - P8 at the reply side
+     - receive credit conserved
+     - 32,743
+     - 202,219
+     - below 1 s
+
+A whole ``make model`` takes about 13 minutes, of which the verifiers run for about 7 and the rest is spent generating and compiling 21 verifiers.
 
 Counterexamples and fixes
 -------------------------
 
-Each sequence below is the shortest trace the checker gave. Each becomes a directed test, and each fix is in the model.
+Each sequence below is a trace the checker gave. Each becomes a directed test, and each fix is in the model.
 
 Link model
 ~~~~~~~~~~
 
 L1, packet tail read as a header. A.0 sends SETD, and HDR and CREDREQ reach B's input buffer. B's switch takes HDR. A's port is reset and B's receiver finds the link down, so B.0 gets ABORT. B's switch then takes CREDREQ from its buffer as a token outside a packet. Fix: a receiver that finds the link down empties its input buffer, as a disabled port does.
 
-L2, credit requests lost into a down link. The ports reset before the programs have run. All four channel ends send SETD while the links are down, and all four CREDREQ packets are dropped at the down outputs. The links come up and every channel end waits for CREDSET without end. Fix: local in does not accept a header for an output whose link is down, and the packet waits until the link is up. A packet already open when the link goes down is still dropped up to its end.
+L2, credit requests lost into a down link. The programs run before the links are up. The channel ends send SETD while the links are down, and their CREDREQ packets are dropped at the down outputs. The links come up and every channel end waits for CREDSET without end. Fix: local in does not accept a header for an output whose link is down, and the packet waits until the link is up. A packet already open when the link goes down is still dropped up to its end. The negative run uses the configuration without a reset, because in the reset run the programs set their channels up again after the reset and recover.
 
 L3, stale token in the output register. B.0 sends SETD. HDR reaches A, and CREDREQ waits in B's output register without link credit. A's port is reset, and B finds the link down but keeps CREDREQ. After the link comes up, B transmits CREDREQ and A's switch sees a token outside a packet. Fix: a port whose receiver finds the link down also empties its output register and transmit FIFO.
 
-L4, two answers to one channel end. B's port is reset before any SETD. B.1 sends SETD while the link is down, and once the link is up B.1 sends SETD again as the set-up rule asks. A.1 receives two CREDREQ and answers twice with CREDSET 2. B.1 takes the first, may send a row, and the second sets its credit to 2 again, so credit plus rows held reaches 3. Fix: CREDREQ and CREDSET carry a one-bit request tag. SETD toggles the channel end's tag, and a CREDSET is taken only while the channel end waits for credit and its tag matches. Any other CREDSET is ignored.
+L4, an old answer taken for a new request. Without any check, B.1 sends SETD twice around a reset, A.1 answers both CREDREQ with CREDSET 2, and B.1 takes the second after it has sent a row, so credit plus rows held reaches 3. With CREDSET taken only during credit wait but no tag (``link_protocol_no_tag``), A.0 sends SETD again after a reset while the answer to its first request is still on its way. It takes that answer, stops waiting and sends a row. B.0 takes the row, and the freed row's credit goes into B.0's answer to the second request, which clears the owed count and which A.0 ignores because it no longer waits. A.0 is left with one credit and a data row, and the checker reports a deadlock. Fix: the request tag described above. A CREDSET is taken only while the channel end waits for credit and its tag matches.
 
 L5, SETD blocked by its own rows. A.0 sends SETD, and its CREDREQ packet is open when A's port is reset. A.0 queues a row with OUT. After the link is up, A.0 waits for a CREDSET that will not come, and SETD waits for the transmit side to become idle, which needs credit. Fix: SETD waits only until the channel end has no open packet. Queued rows stay and are sent to the new destination after its CREDSET.
 
 L6, owed credit counted twice. After a reset, A.0 sends SETD and its CREDREQ reaches B.0, which holds one unread row and forgets its owed credits. The program on B.0 then takes the row (owed 1). B.0 replies CREDSET 2, which includes the freed row, and then sends CREDIT 1, so A.0 holds 3 credits for 2 rows. Fix: owed credits are cleared in the cycle the CREDSET is sent, when its count is taken, and not when CREDREQ arrives.
 
-L7, reply put into a packet that is being dropped. B.0 opens a reply packet for A.0's first CREDREQ. A's port is reset, and B keeps dropping that packet up to its end. After the link is up, A.0 sends SETD again, and the new CREDREQ reaches B.0 while the old reply packet is still open. B.0 puts the new CREDSET into the dropped packet and clears its reply flag, so A.0 waits for credit without end. Fix: the reply flag is taken when the reply packet's header is sent, and the CREDSET carries the tag taken then. A CREDREQ that arrives after that header sets up a new reply.
+L7, reply put into a packet that is being dropped. B.0 opens a reply packet for A.0's first CREDREQ. A's port is reset, and B keeps dropping that packet up to its end. After the link is up, A.0 sends SETD again, and the new CREDREQ reaches B.0 while the old reply packet is still open. B.0 puts the new CREDSET into the dropped packet and clears its reply flag, so A.0 waits for credit without end. Fix: the reply flag is cleared when the reply packet's header is sent, and the CREDSET carries the tag taken then. A CREDREQ that arrives after that header sets up a new reply.
 
-L8, the deadlock in the design review (DR-1). With data packets closed only by END (``link_protocol_no_pause``), A.0 holds A's output with one credit and a row queued, and B.1 holds B's output in the same state. B.0 and A.1 each owe one credit, but their credit packets need the outputs that A.0 and B.1 hold. The route invariant fails at 161,931 states. In a separate run with that invariant removed, which ``make model`` does not repeat, the checker reported the deadlock at 759,286 states. PAUSE after the credit runs out removes it.
+L8, the deadlock in the design review (DR-1). With data packets closed only by END (``link_protocol_no_pause``), A.0 holds A's output with one credit and a row queued, and B.1 holds B's output in the same state. B.0 and A.1 each owe one credit, but their credit packets need the outputs that A.0 and B.1 hold. The route invariant fails first. In a separate run with that invariant removed, which ``make model`` does not repeat, the checker reported the deadlock at 759,286 states. PAUSE after the credit runs out removes it.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-P1, credit lost at the write-back. Channel end 1 sends a row, and its packet closes with one credit. In the write-back cycle a CREDIT arrives, is added to the register that is being released, and the table receives the old value. Fix: a credit goes to the open-packet register only while the register is opening or open. Once it is closing, which can last several cycles when the port is taken, credits go to the pending credit.
+P1, credit lost at the write-back. Channel end 1 sends a row, and its packet closes with one credit. In the write-back cycle a CREDIT arrives, is added to the register that is being released, and the table receives the old value. Fix: a credit goes to the open-packet register until the cycle its write-back is granted, and to the pending credit from that cycle on. While the write-back waits for the table port behind a SETD, the register keeps taking credits and writes them back.
 
-P2, credit of the old destination kept across SETD. Channel end 1 closes a packet with base credit 1. SETD is in EXE in the cycle a CREDIT arrives. SETD clears the pending credit, but credit wait is not yet set, so the credit is added to pending. The next request packet opens with credit 1, and CREDSET 2 then yields 3. Fix: a CREDIT for a channel end in the EXE cycle of its SETD is ignored.
+P2, credit of the old destination kept across SETD. Channel end 1 closes a packet with base credit 1. SETD is in EXE in the cycle a CREDIT arrives. SETD clears the pending credit, but credit wait is not yet set, so the credit is added to pending. The next request packet opens with credit 1, and CREDSET 2 then yields 3. Fix: a CREDIT for a channel end in the EXE cycle of its SETD is ignored. In the present model the far receiver is also the new destination, and a CREDSET voids the base and pending credit through the override flag, so the model no longer shows the difference and the fix has no negative run.
 
-P3, answer to an earlier request in the SETD cycle. Channel end 1 sends SETD twice. The CREDSET for the first request arrives in the EXE cycle of the second SETD and clears credit wait after SETD set it, so both answers are counted. Fix: a CREDSET for a channel end in the EXE cycle of its SETD is ignored. This is the same-cycle case of the request tag in L4.
+P3, answer to an earlier request in the SETD cycle (``channel_end_pipeline_setd_credset``). Channel end 1 sends a row, sends SETD and then a second SETD. The far receiver, which still holds the row, answers the first request with CREDSET 1, and the answer arrives in the EXE cycle of the second SETD. The tag in the flops is still that of the first request, so the answer matches, clears credit wait and sets the credit to 1. The far receiver then frees the row and forgets its owed credit when the second CREDREQ arrives, and its CREDSET 2 is ignored because the channel end no longer waits. One credit is lost. Fix: a CREDSET for a channel end in the EXE cycle of its SETD is ignored, because the tag is compared before SETD toggles it.
 
-P4, transmit row read while it is written (``channel_end_pipeline_unwritten_row``). OUT on channel end 1 completes in EXE and raises the row count. In the next cycle its write is in MEM on port A, and the engine, which sees the count, reads the same row on port B for the packet that is already open. Fix: a flop per transmit row marks rows whose MEM write has happened, and the engine reads only marked rows, so it starts one cycle after the write.
+P4, transmit row read while it is written (``channel_end_pipeline_unwritten_row``). OUT on channel end 1 completes in EXE and raises the count of rows left in the open register. In the next cycle its write is in MEM on port A, and the engine, which sees the count, fetches the same row on port B. Fix: a fetch waits one cycle when MEM writes the row it would read, as in the RTL.
 
-P5, credit lost at the register load (``channel_end_pipeline_overwrite_at_load``). The engine opens channel end 1, and a CREDIT arrives in the cycle the table data returns. The arrival is added to the register, which is then loaded with base plus pending credit, and the arrival is lost. Fix: the load adds the base and pending credit to what the register has already taken since it was opened.
+P5, credit lost at the register load (``channel_end_pipeline_overwrite_at_load``). Channel end 1 holds one credit and an END row and is opened. A CREDIT arrives in the LOAD cycle and goes to the register, which is then loaded with the pending credit alone. Fix: the load adds the pending credit and the base to what the register has taken since it was opened. With two rows and data rows only, no credit can arrive while a packet of channel end 1 is open, which is why this run needs END rows.
+
+P6, old answer taken during credit wait (``channel_end_pipeline_no_tag``). This is L4 in the unit. Channel end 1 sends a row and then SETD twice. The far receiver answers the first request with CREDSET 1 while it holds the row, then frees the row and forgets its owed credit when the second CREDREQ arrives. The first answer arrives while channel end 1 waits for the second, is taken, and the second answer is ignored. One credit is lost. Fix: the tag comparison.
+
+P7, reply tag taken at the header (``channel_end_pipeline_reply_tag_at_header``). The far sender sends SETD while channel end 0 holds a row. Channel end 0 is opened and reads CREDSET 1 in LOAD, and the row is taken in the same cycle. A second CREDREQ arrives before the header is sent, clears the owed count and sets the reply flag again. If the header then takes the new tag, the far sender takes CREDSET 1 for its second request and ignores the correct second reply, so one credit is lost. Fix: the reply tag is taken in the LOAD cycle with the count and the owed snapshot, where the RTL clears the reply flag. The link model decides the packet contents at the header, so there the header is the same step.
+
+P8, the one-bit tag wraps (``channel_end_pipeline_third_request`` and ``channel_end_pipeline_reply_third_request``). A channel end sends SETD three times before the first answer arrives. The third request has the first request's tag, so the first answer is taken and every later one ignored. The count of the first answer is never above the free rows, because no row is sent during credit wait, so the checks of credit safety hold, but credit freed since then is lost. The models therefore allow a program at most two unanswered requests per channel end (``REQUESTS``), and the negative runs allow three.
 
 Decisions
 ---------
 
 The following points are not settled by the specification and were decided for the models.
 
-* A row is one token, the header is one token, and ROWEND, partly filled rows, control rows other than END and application control tokens are not modelled.
+* A row is one token, the header is one token in the link model and three in the pipeline model, and ROWEND, partly filled rows, control rows other than END and application control tokens are not modelled.
 * The engine opens a data packet only when it can send its first row or owes credits, and it serves a credit request first, then a reply and then data.
 * A reply is sent in a packet of its own (header, CREDSET, PAUSE).
 * A port in reset also empties its transmit FIFO. Credit pulses sent before the reset line state are counted before the neighbour finds the link down, which the spec already requires by changing all lines on one edge. The model grants all free entries in one step.
 * Programs set their channels up again once the link is up on both sides after a reset, because a CREDREQ sent just before the neighbour finds the link down is lost. How a program learns that the link is back is left to the system.
-* The engine may not open a channel end while its SETD is in EXE or in MEM. The specification says "on its way from EXE to MEM", which is read as both cycles.
+* A program has at most two unanswered credit requests on one channel end. With a one-bit tag a third request can be answered by the first answer (P8).
+* The reply tag is taken in the step that clears the reply flag: the header in the link model, the table read in the unit.
 * In the pipeline model a woken thread is eligible in the next cycle and may issue in any later cycle, which covers the four stages from SEL to EXE.
 
 Not checked
@@ -208,8 +389,19 @@ Not checked
 
 * Two streams and a link reset in one run, and more than one reset in a run.
 * Data order after a reset. Only credit safety, ownership, protocol errors, deadlock and liveness are checked then.
-* The request tag wrapping after three SETDs within one round trip, which would accept a stale CREDSET. The accepted count should still be safe because no row is sent while the channel end waits, but this was argued and not checked, and the credits of the later replies are lost.
 * The configuration end, channel end 255, routing through a third node, the round-robin order among several open-packet registers and switch inputs, and ABORT ordering against rows already received.
-* In the pipeline model, receive from two threads on one channel end, ``SLOTS`` above 1, CREDREQ arriving at the unit, the reply path and the error flag.
+* In the pipeline model: more than one open-packet register and the claims they raise against each other, more than one link output, packets to this node and ``local_in_turn``, configuration credits, GETR, FREER, receive from two threads on one channel end, ABORT and the error flag, and ROWEND. Requests on both sides together and END rows together with SETD were cut for the state count.
+* In the pipeline model, liveness. A run with a liveness property had not finished its proof after 300 s. Stuck states are checked, but with the switch's flags as free inputs the unit is never stuck, so a starved channel end or a lost credit that a later SETD repairs is not reported.
+* SETD to a different partner (DR-20). Each channel end in both models has one fixed partner, so an answer from an old partner is checked only as an answer with an old tag.
+* P2 and the cancel of the owed subtraction by a CREDREQ. Removing either changes no result of the present configurations (see below).
 * Timing of the link clock against the core clock, the Gray pointer crossing and line framing.
-* The pipeline model has the combinational local-in handshake, in which local in tells the engine in the same cycle whether it took the token. The RTL now loads an offer register from the switch's registered output flags and applies a taken token's effect one cycle later. The model has not been brought up to that interface, so its local-in results describe the earlier unit.
+
+Where the RTL differs
+---------------------
+
+The RTL of the channel-end unit carries the request tag as the models do. A CREDSET is taken, into the open register (``slot_credit_set``) or into the pending credit, only while the channel end waits for credit and the tag matches, and the reply tag is taken in the LOAD cycle with the count and the owed snapshot, where ``reply_pending`` is cleared (P7). Without the tag and the wait condition, in a run that ``make model`` does not repeat, the request configuration failed credit safety at 463,686 states: the answer to a second SETD was counted while a row sent on the first answer was still in local in, so credit plus rows held reached 3.
+
+The RTL still differs from the pipeline model in the following points.
+
+* ``credit_cancel``, which cancels the owed subtraction when a CREDREQ arrives in the cycle a credit token is loaded, is not needed by any check here. The owed count is cleared by the CREDREQ and taken again at the reply's table read, so a subtraction in between only lowers a count that the reply replaces.
+* The priority of SETD over a CREDIT in its EXE cycle (P2) is kept in the model, but with the override flag it is not needed by any check when SETD keeps its destination.

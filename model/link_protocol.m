@@ -10,6 +10,15 @@ const
   -- false gives the first draft, in which a data packet closes only with END
   DATA_PAUSE: true;
 
+  -- for the negative runs, false restores a rule that a counterexample removed
+  DOWN_EMPTIES_BUFFER: true;
+  HEADER_WAITS_FOR_LINK: true;
+  DOWN_EMPTIES_OUTPUT: true;
+  REQUEST_TAG: true;
+  SETD_IGNORES_ROWS: true;
+  OWED_CLEARED_BY_CREDSET: true;
+  REPLY_TAKEN_AT_HEADER: true;
+
 type
   NodeId: 0..1;
   EndId: 0..1;
@@ -168,7 +177,11 @@ begin
     elsif c.phase = HEAD & c.packet = P_REPLY then
       t.kind := T_CREDSET;
       t.count := ROWS - c.rx_count;
-      t.tag := c.packet_tag;
+      if REPLY_TAKEN_AT_HEADER then
+        t.tag := c.packet_tag;
+      else
+        t.tag := c.reply_tag;
+      endif;
     elsif c.phase = HEAD & c.owed > 0 then
       t.kind := T_CREDIT;
       t.count := c.owed;
@@ -224,8 +237,10 @@ begin
         c.packet := P_REQUEST;
       elsif c.reply then
         c.packet := P_REPLY;
-        c.packet_tag := c.reply_tag;
-        c.reply := false;
+        if REPLY_TAKEN_AT_HEADER then
+          c.packet_tag := c.reply_tag;
+          c.reply := false;
+        endif;
       else
         c.packet := P_DATA;
       endif;
@@ -233,7 +248,12 @@ begin
       c.request := false;
       c.phase := BODY;
     case T_CREDSET:
-      c.owed := 0;
+      if OWED_CLEARED_BY_CREDSET then
+        c.owed := 0;
+      endif;
+      if !REPLY_TAKEN_AT_HEADER then
+        c.reply := false;
+      endif;
       c.phase := BODY;
     case T_CREDIT:
       c.owed := 0;
@@ -262,7 +282,7 @@ function SwitchAccepts(n: NodeId; e: EndId; t: Token): boolean;
 begin
   alias p: node[n].port do
     if t.kind = T_HEADER then
-      return !p.owner_valid & !OutputDown(n) & !p.out_valid;
+      return !p.owner_valid & !(OutputDown(n) & HEADER_WAITS_FOR_LINK) & !p.out_valid;
     endif;
     if !p.owner_valid | p.owner != e then
       return false;
@@ -277,7 +297,8 @@ begin
     if t.kind = T_HEADER then
       p.owner_valid := true;
       p.owner := e;
-    elsif OutputDown(n) then
+    endif;
+    if OutputDown(n) then
       p.dropping := true;
     endif;
     if !p.dropping then
@@ -321,6 +342,9 @@ begin
     case T_CREDREQ:
       c.reply := true;
       c.reply_tag := t.tag;
+      if !OWED_CLEARED_BY_CREDSET then
+        c.owed := 0;
+      endif;
     case T_CREDIT:
       if !c.credit_wait then
         if c.credit + t.count > ROWS then
@@ -329,7 +353,7 @@ begin
         c.credit := c.credit + t.count;
       endif;
     case T_CREDSET:
-      if c.credit_wait & t.tag = c.request_tag then
+      if c.credit_wait & (t.tag = c.request_tag | !REQUEST_TAG) then
         c.credit := t.count;
         c.credit_wait := false;
       endif;
@@ -361,10 +385,14 @@ begin
       p.passing := false;
       undefine p.passing_to;
     endif;
-    p.held := 0;
-    undefine p.buffer;
-    p.out_valid := false;
-    undefine p.out;
+    if DOWN_EMPTIES_BUFFER then
+      p.held := 0;
+      undefine p.buffer;
+    endif;
+    if DOWN_EMPTIES_OUTPUT then
+      p.out_valid := false;
+      undefine p.out;
+    endif;
     if p.owner_valid then
       p.dropping := true;
     endif;
@@ -472,6 +500,7 @@ ruleset n: NodeId; e: EndId do
 
   rule "SETD"
     InUse(e) & node[n].threads[e].may_setd & node[n].ends[e].phase = IDLE
+    & (SETD_IGNORES_ROWS | node[n].ends[e].tx_count = 0)
   ==>
   begin
     alias c: node[n].ends[e] do

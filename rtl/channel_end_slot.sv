@@ -32,6 +32,7 @@ module channel_end_slot
   input  logic        credit_set,
   input  logic [3:0]  credit_value,
   input  logic        row_added,
+  input  logic        give_way,
 
   output logic        offer_valid,
   output logic [8:0]  offer_token,
@@ -191,7 +192,8 @@ module channel_end_slot
   assign row_last = current_control | (current_short & token_index[0]) | token_index == 2'd3;
   assign credit_ok = credit > 4'd1 | (credit == 4'd1 & row_is_end);
   assign no_rows = !current_valid & !inflight & rows_left == 4'd0;
-  assign close_now = row_start & (!rows_enabled | rows_sent == 3'd4 | credit == 4'd0 | no_rows | (current_valid & !credit_ok));
+  assign close_now = row_start & (!rows_enabled | rows_sent == 3'd4 | credit == 4'd0 | no_rows | (current_valid & !credit_ok)
+                               | (give_way & rows_sent != 3'd0));
 
   always_comb begin
     case (token_index)

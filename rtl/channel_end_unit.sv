@@ -30,6 +30,7 @@ module channel_end_unit
   input  logic [3:0]  local_in_free,
   input  logic [3:0]  local_in_room,
   input  logic [3:0]  local_in_held,
+  input  logic [3:0]  local_in_yield,
   input  logic        local_in_turn,
   input  logic        local_out_valid,
   input  logic [8:0]  local_out_token,
@@ -100,7 +101,9 @@ module channel_end_unit
     logic [1:0] credit_level;
     logic       credit_wait;
     logic       request_pending;
+    logic       request_tag;
     logic       reply_pending;
+    logic       reply_tag;
     logic       destination_valid;
     logic       link_known;
     logic [1:0] link;
@@ -134,7 +137,9 @@ module channel_end_unit
   logic [ENDS-1:0][1:0] credit_level;
   logic [ENDS-1:0]      credit_wait;
   logic [ENDS-1:0]      request_pending;
+  logic [ENDS-1:0]      request_tag;
   logic [ENDS-1:0]      reply_pending;
+  logic [ENDS-1:0]      reply_tag;
   logic [ENDS-1:0]      destination_valid;
   logic [ENDS-1:0]      link_known;
   logic [ENDS-1:0][1:0] link;
@@ -180,6 +185,7 @@ module channel_end_unit
   logic [SLOTS-1:0]       slot_header_waiting;
   logic [SLOTS-1:0]       slot_route_found;
   logic [SLOTS-1:0][1:0]  slot_route_link;
+  logic [SLOTS-1:0]       slot_give_way;
 
   // macros
   logic        receive_a_enable;
@@ -440,6 +446,8 @@ module channel_end_unit
   logic       arrival_request;
   logic       arrival_credit;
   logic       arrival_credset;
+  logic       arrival_tag;
+  logic       arrival_credset_live;
   logic [3:0] arrival_count;
   logic       arrival_credit_live;
   logic       arrival_to_slot;
@@ -456,10 +464,14 @@ module channel_end_unit
   assign arrival_row_control = arrival_flag & (arrival_value == TOKEN_END | (arrival_value[7] & arrival_value != 8'hFF));
   assign arrival_abort = arrival_flag & arrival_value == TOKEN_ABORT;
   assign arrival_closes = arrival_row_control | arrival_abort | (arrival_flag & arrival_value == TOKEN_ROWEND);
-  assign arrival_request = arrival_flag & arrival_value == TOKEN_CREDREQ;
+  assign arrival_request = arrival_flag & (arrival_value == TOKEN_CREDREQ | arrival_value == TOKEN_CREDREQ_TAGGED);
   assign arrival_credit = arrival_flag & arrival_value[7:4] == TOKEN_CREDIT[7:4] & arrival_count != 4'd0 & arrival_count <= 4'd8;
-  assign arrival_credset = arrival_flag & arrival_value[7:4] == TOKEN_CREDSET[7:4] & arrival_count <= 4'd8;
+  assign arrival_credset = arrival_flag & arrival_value[7:5] == TOKEN_CREDSET[7:5] & arrival_count <= 4'd8;
   assign arrival_credit_live = arrival_credit & !credit_wait[arrival_end];
+
+  // a CREDSET counts only as the answer to the channel end's latest request
+  assign arrival_tag = arrival_request ? arrival_value == TOKEN_CREDREQ_TAGGED : arrival_value[4];
+  assign arrival_credset_live = arrival_credset & credit_wait[arrival_end] & arrival_tag == request_tag[arrival_end];
   assign arrival_onehot = ENDS'(arrival) << arrival_end;
 
   logic [3:0] arrival_pending_sum;
@@ -487,7 +499,7 @@ module channel_end_unit
       logic slot_hit;
       slot_hit = arrival & slot_credit_window[s] & slot_end[s] == arrival_end;
       slot_credit_add[s] = slot_hit & arrival_credit_live;
-      slot_credit_set[s] = slot_hit & arrival_credset;
+      slot_credit_set[s] = slot_hit & arrival_credset_live;
     end
   end
   assign arrival_to_slot = |(slot_credit_add | slot_credit_set);
@@ -507,6 +519,13 @@ module channel_end_unit
         offer_ready[s] = slot_offer_valid[s] & local_in_room[link_number] & !output_busy
                        & (!slot_offer_open[s] | local_in_free[link_number]);
       end
+    end
+  end
+
+  // a slot closes its packet early when a link header waits for its output
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_give_way[s] = !slot_offer_port[s][2] & local_in_yield[slot_offer_port[s][1:0]];
     end
   end
 
@@ -651,18 +670,22 @@ module channel_end_unit
     end
   end
 
-  // An end is not opened while the link its last packet took is held or waited for by local in.
-  // Its header would only hold a slot that a packet for a free link can use.
+  // An end is not opened while the link its last packet took is held or waited for by local in, and
+  // the last free slot is kept for a packet whose link is free. A header that waits holds a slot that
+  // a packet for a free link could use.
+  logic            last_slot;
   logic [ENDS-1:0] link_waited;
   logic [ENDS-1:0] learn_onehot;
   logic [ENDS-1:0][1:0] learn_link;
+  assign last_slot = 3'(!slot_busy[0]) + 3'(!slot_busy[1]) + 3'(!slot_busy[2]) + 3'(!slot_busy[3]) == 3'd1;
+
   always_comb begin
     local_in_claim = 4'd0;
     for (int s = 0; s < SLOTS; s++) begin
       local_in_claim = local_in_claim | ({3'd0, slot_header_waiting[s]} << slot_offer_port[s][1:0]);
     end
     for (int c = 0; c < ENDS; c++) begin
-      link_waited[c] = link_known[c] & (local_in_claim[link[c]] | local_in_held[link[c]]);
+      link_waited[c] = link_known[c] & (local_in_claim[link[c]] | local_in_held[link[c]] | (last_slot & !local_in_free[link[c]]));
       learn_onehot[c] = 1'b0;
       learn_link[c] = 2'd0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -683,10 +706,19 @@ module channel_end_unit
   logic [ENDS-1:0] open_onehot;
   logic            pick_load;
   logic            pick_stale;
+  logic [ENDS-1:0] credit_work;
+  logic [ENDS-1:0] open_pool;
   assign issue_onehot = ENDS'(issue) << pick_end;
   assign open_candidates = candidates & ~issue_onehot & ~link_waited;
-  assign open_above = open_candidates & pick_mask;
-  assign open_onehot = |open_above ? lowest_set(open_above) : lowest_set(open_candidates);
+
+  // channel ends with credits to return or a request to serve are picked first, a far sender waits on them
+  for (genvar c = 0; c < ENDS; c++) begin : g_credit_work
+    assign credit_work[c] = request_pending[c] | reply_pending[c] | owed[c] != 4'd0;
+  end
+  assign open_pool = |(open_candidates & credit_work) ? open_candidates & credit_work : open_candidates;
+  assign open_above = open_pool & pick_mask;
+  assign open_onehot = |open_above ? lowest_set(open_above) : lowest_set(open_pool);
+
   // a pick whose link has become busy since is dropped, and another end is picked
   assign pick_stale = pick_valid & link_waited[pick_end];
   assign pick_load = !pick_valid | issue | pick_stale;
@@ -813,10 +845,10 @@ module channel_end_unit
 
   always_comb begin
     if (load_request) begin
-      load_control_token = TOKEN_CREDREQ;
+      load_control_token = request_tag[load_end] ? TOKEN_CREDREQ_TAGGED : TOKEN_CREDREQ;
       load_snapshot = 4'd0;
     end else if (load_reply) begin
-      load_control_token = TOKEN_CREDSET | {4'd0, load_free_rows};
+      load_control_token = TOKEN_CREDSET | {3'd0, reply_tag[load_end], load_free_rows};
       load_snapshot = load_owed;
     end else begin
       load_control_token = TOKEN_CREDIT | {4'd0, load_credit_count};
@@ -860,6 +892,7 @@ module channel_end_unit
       .credit_set         (slot_credit_set[s]),
       .credit_value       (arrival_count),
       .row_added          (slot_row_added[s]),
+      .give_way           (slot_give_way[s]),
       .offer_valid        (slot_offer_valid[s]),
       .offer_token        (slot_offer_token[s]),
       .offer_open         (slot_offer_open[s]),
@@ -927,6 +960,7 @@ module channel_end_unit
       next.slot_open = issue_onehot[c] | (current.slot_open & !writeback_onehot[c]);
       if (exe_hit & exe_setd) begin
         next.request_pending = !setd_config;
+        next.request_tag = !current.request_tag;
       end else if (load_onehot[c] & load_request) begin
         next.request_pending = 1'b0;
       end
@@ -951,6 +985,7 @@ module channel_end_unit
       if (arrival_hit & arrival_request) begin
         next.owed = {3'd0, take_free};
         next.reply_pending = 1'b1;
+        next.reply_tag = arrival_tag;
       end else begin
         next.owed = saturating_add(owed_sent, take_free);
         if (load_onehot[c] & load_reply) begin
@@ -974,7 +1009,7 @@ module channel_end_unit
         next.pending = 4'd0;
         next.pending_override = 1'b0;
       end else begin
-        if (arrival_hit & arrival_credset) begin
+        if (arrival_hit & arrival_credset_live) begin
           next.credit_wait = 1'b0;
         end
         if (writeback_onehot[c]) begin
@@ -983,7 +1018,7 @@ module channel_end_unit
         if (load_onehot[c]) begin
           next.pending = 4'd0;
           next.pending_override = 1'b0;
-        end else if (credit_to_pending & arrival_credset) begin
+        end else if (credit_to_pending & arrival_credset_live) begin
           next.pending = arrival_count;
           next.pending_override = 1'b1;
         end else if (credit_to_pending & arrival_credit_live) begin
@@ -996,10 +1031,12 @@ module channel_end_unit
       next.transmit_room = next.transmit_count != 4'd8;
       next.transmit_idle = next.transmit_count == 4'd0 & !next.slot_open & !next.request_pending;
 
-      // GETR starts from a clean state, the channel end is transmit-idle already
+      // GETR starts from a clean state, the channel end is transmit-idle already. The request tag is kept,
+      // so that a late CREDSET for the last owner is still told apart.
       if (getr_hit[c]) begin
         next = END_RESET;
         next.allocated = 1'b1;
+        next.request_tag = current.request_tag;
       end
     end
 
@@ -1034,7 +1071,9 @@ module channel_end_unit
     assign credit_level[c] = current.credit_level;
     assign credit_wait[c] = current.credit_wait;
     assign request_pending[c] = current.request_pending;
+    assign request_tag[c] = current.request_tag;
     assign reply_pending[c] = current.reply_pending;
+    assign reply_tag[c] = current.reply_tag;
     assign destination_valid[c] = current.destination_valid;
     assign link_known[c] = current.link_known;
     assign link[c] = current.link;

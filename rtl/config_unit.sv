@@ -133,8 +133,10 @@ module config_unit
   assign is_rowend = take_control & (value == TOKEN_ROWEND);
   assign is_link_control = is_rowend
                          | (take_control & (value == TOKEN_CREDREQ))
+                         | (take_control & (value == TOKEN_CREDREQ_TAGGED))
                          | (take_control & (value[7:4] == TOKEN_CREDIT[7:4]))
-                         | (take_control & (value[7:4] == TOKEN_CREDSET[7:4]));
+                         | (take_control & (value[7:4] == TOKEN_CREDSET[7:4]))
+                         | (take_control & (value[7:4] == TOKEN_CREDSET_TAGGED[7:4]));
   assign is_application = take_control & value[7] & (value != TOKEN_LINE_RESET);
   assign packet_end = is_end | is_abort;
 

@@ -78,6 +78,7 @@ module kittiwake_core
   logic [3:0]  local_in_free;
   logic [3:0]  local_in_room;
   logic [3:0]  local_in_held;
+  logic [3:0]  local_in_yield;
   logic        local_in_turn;
   logic        local_out_valid;
   logic [8:0]  local_out_token;
@@ -168,6 +169,7 @@ module kittiwake_core
     .local_in_free             (local_in_free),
     .local_in_room             (local_in_room),
     .local_in_held             (local_in_held),
+    .local_in_yield            (local_in_yield),
     .local_in_turn             (local_in_turn),
     .local_out_valid           (local_out_valid),
     .local_out_token           (local_out_token),
@@ -234,6 +236,7 @@ module kittiwake_core
     .local_in_free     (local_in_free),
     .local_in_room     (local_in_room),
     .local_in_held     (local_in_held),
+    .local_in_yield    (local_in_yield),
     .local_in_turn     (local_in_turn),
     .local_out_valid   (local_out_valid),
     .local_out_token   (local_out_token),

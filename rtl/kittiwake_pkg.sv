@@ -18,8 +18,10 @@ package kittiwake_pkg;
   localparam logic [7:0] TOKEN_ROWEND = 8'h03;
   localparam logic [7:0] TOKEN_ABORT = 8'h04;
   localparam logic [7:0] TOKEN_CREDREQ = 8'h05;
+  localparam logic [7:0] TOKEN_CREDREQ_TAGGED = 8'h06;
   localparam logic [7:0] TOKEN_CREDIT = 8'h10;
   localparam logic [7:0] TOKEN_CREDSET = 8'h20;
+  localparam logic [7:0] TOKEN_CREDSET_TAGGED = 8'h30;
   localparam logic [7:0] TOKEN_LINE_RESET = 8'hFF;
 
   localparam logic [7:0] CONFIG_END = 8'hFF;

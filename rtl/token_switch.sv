@@ -25,6 +25,7 @@ module token_switch
   output logic [3:0]      local_in_free,
   output logic [3:0]      local_in_room,
   output logic [3:0]      local_in_held,
+  output logic [3:0]      local_in_yield,
   output logic            local_in_turn,
   output logic            local_out_valid,
   output logic [8:0]      local_out_token,
@@ -118,10 +119,13 @@ module token_switch
     logic       reserved_next;
     logic [8:0] held_token;
     logic [8:0] token_register;
+    logic       cut;
+    logic       discard;
 
     assign local_here = local_in_link & (local_in_port[1:0] == t);
     assign local_first[t] = local_here & local_in_open;
-    assign can_load[t] = link_down[t] | !link_out_valid[t] | link_out_ready[t];
+    assign discard = link_down[t] | cut;
+    assign can_load[t] = discard | !link_out_valid[t] | link_out_ready[t];
 
     // a first token from local in takes the output in this cycle, so nothing else may claim it
     assign claims_open = (holder[t] == 5'd0) & !local_first[t];
@@ -181,10 +185,12 @@ module token_switch
         holder[t] <= 5'd0;
         reserved[t] <= 1'b0;
         local_in_free[t] <= 1'b0;
+        local_in_yield[t] <= 1'b0;
       end else begin
         holder[t] <= holder_next;
         reserved[t] <= reserved_next;
         local_in_free[t] <= free_next[t];
+        local_in_yield[t] <= waiting_next;
       end
     end
 
@@ -197,13 +203,16 @@ module token_switch
       end
     end
 
-    // a down link takes every token and drops it
+    // A down link takes every token and drops it. The rest of a packet that the link cut is dropped
+    // too when the link is back, or its tail would reach the neighbour without a header.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         link_out_valid[t] <= 1'b0;
+        cut <= 1'b0;
       end else begin
-        link_out_valid[t] <= !link_down[t]
+        link_out_valid[t] <= !discard
                            & (output_load[t] | (link_out_valid[t] & !link_out_ready[t]));
+        cut <= (cut | link_down[t]) & (holder_next != 5'd0);
       end
     end
 

@@ -10,6 +10,15 @@
     return -1;
   endfunction
 
+  // receive rows of the channel end that an endpoint sends to: a neighbour's own, or eight on the chip
+  function automatic int partner_rows(int endpoint);
+    int partner;
+    if (endpoint_flags[endpoint] & FLAG_LOADER)
+      return 8;
+    partner = find_endpoint(endpoint_dx[endpoint], endpoint_dy[endpoint], endpoint_dend[endpoint]);
+    return partner < 0 ? 8 : endpoint_rows[partner];
+  endfunction
+
   function automatic logic [47:0] tx_entry(int endpoint);
     return tx_words[endpoint_tx_start[endpoint] + endpoint_tx_position[endpoint]];
   endfunction
@@ -52,11 +61,15 @@
       endpoint_rows_sent[endpoint] = sent;
       skip_to_segment(endpoint, 0);
     end
+    chip_tags_reset();
     wake_armed = 1'b0;
     wake_in_seen = 1'b0;
   endtask
 
   task automatic endpoints_lost(int link);
+    for (int endpoint = 0; endpoint < endpoint_count; endpoint++)
+      if (endpoint_link[endpoint] == link && find_endpoint(endpoint_dx[endpoint], endpoint_dy[endpoint], endpoint_dend[endpoint]) < 0)
+        chip_tag_known[endpoint_dend[endpoint]] = 1'b0;
     for (int endpoint = 0; endpoint < endpoint_count; endpoint++) begin
       if (endpoint_link[endpoint] != link || !endpoint_active[endpoint])
         continue;
@@ -71,6 +84,7 @@
         continue;
       end
       endpoint_lost[endpoint] = 1'b1;
+      endpoint_stale_replies[endpoint] = 1'b1;
       endpoint_credit[endpoint] = 0;
       endpoint_credit_wait[endpoint] = 1'b1;
       endpoint_request_pending[endpoint] = 1'b0;
@@ -150,8 +164,8 @@
 
   task automatic control_row_arrives(int endpoint, logic [7:0] value);
     close_open_row(endpoint);
-    if (endpoint_held[endpoint] >= 8)
-      error($sformatf("%s: control row %h beyond its eight rows", endpoint_name(endpoint), value));
+    if (endpoint_held[endpoint] >= endpoint_rows[endpoint])
+      error($sformatf("%s: control row %h beyond its %0d rows", endpoint_name(endpoint), value, endpoint_rows[endpoint]));
     spend_chip_credit(endpoint, value == TOKEN_END);
     endpoint_row(endpoint, 1'b1, 1, {24'h0, value});
   endtask
@@ -161,8 +175,8 @@
     value = token[7:0];
     if (!token[8]) begin
       if (endpoint_open_count[endpoint] == 0) begin
-        if (endpoint_held[endpoint] >= 8)
-          error($sformatf("%s: data row beyond its eight rows", endpoint_name(endpoint)));
+        if (endpoint_held[endpoint] >= endpoint_rows[endpoint])
+          error($sformatf("%s: data row beyond its %0d rows", endpoint_name(endpoint), endpoint_rows[endpoint]));
         spend_chip_credit(endpoint, 1'b0);
       end
       endpoint_open_value[endpoint][8 * endpoint_open_count[endpoint] +: 8] = value;
@@ -184,25 +198,75 @@
         endpoint_rx_position[endpoint]++;
       else
         error($sformatf("%s: unexpected ABORT", endpoint_name(endpoint)));
-    end else if (value == TOKEN_CREDREQ) begin
+    end else if (value == TOKEN_CREDREQ || value == TOKEN_CREDREQ + 8'h01) begin
+      // the sender holds no credit from here until the reply, so a row before it is an error
+      chip_request_tag(endpoint, value[1]);
+      endpoint_credreqs[endpoint]++;
       endpoint_owed[endpoint] = 0;
       endpoint_reply_pending[endpoint] = 1'b1;
+      endpoint_reply_tag[endpoint] = value[1];
+      endpoint_chip_credit_known[endpoint] = 1'b0;
     end else if (value >= 8'h11 && value <= 8'h18) begin
       if (!endpoint_credit_wait[endpoint]) begin
         endpoint_credit[endpoint] += int'(value - 8'h10);
-        if (endpoint_credit[endpoint] > 8)
-          error($sformatf("%s: credit %0d is above the receiver's eight rows", endpoint_name(endpoint), endpoint_credit[endpoint]));
+        if (endpoint_credit[endpoint] > partner_rows(endpoint))
+          error($sformatf("%s: credit %0d is above the receiver's %0d rows", endpoint_name(endpoint), endpoint_credit[endpoint],
+                          partner_rows(endpoint)));
       end
-    end else if (value >= 8'h20 && value <= 8'h28) begin
-      endpoint_credit[endpoint] = int'(value - 8'h20);
-      endpoint_credit_wait[endpoint] = 1'b0;
-      if (endpoint_expected_credset[endpoint] >= 0 && endpoint_credit[endpoint] != endpoint_expected_credset[endpoint])
-        error($sformatf("%s: CREDSET %0d, expected %0d free rows at the receiver", endpoint_name(endpoint), endpoint_credit[endpoint],
-                        endpoint_expected_credset[endpoint]));
-      endpoint_expected_credset[endpoint] = -1;
-      if (verbose)
-        $display("bench: %0t %s CREDSET %0d", $realtime, endpoint_name(endpoint), endpoint_credit[endpoint]);
+    end else if ((value >= 8'h20 && value <= 8'h28) || (value >= 8'h30 && value <= 8'h38)) begin
+      credset_arrives(endpoint, value[4], int'(value[3:0]));
     end
+  endtask
+
+  task automatic credset_arrives(int endpoint, bit tag, int count);
+    if (!endpoint_credit_wait[endpoint] || tag != endpoint_tag[endpoint]) begin
+      // with one request open since the last reply taken, and no reset since, a reply can only echo its tag
+      if (endpoint_credit_wait[endpoint] && endpoint_requests_open[endpoint] == 1 && !endpoint_stale_replies[endpoint])
+        error($sformatf("%s: CREDSET %0d with tag %0d answers a CREDREQ with tag %0d", endpoint_name(endpoint), count, tag,
+                        endpoint_tag[endpoint]));
+      if (verbose)
+        $display("bench: %0t %s ignores CREDSET %0d with tag %0d", $realtime, endpoint_name(endpoint), count, tag);
+      return;
+    end
+    endpoint_credit[endpoint] = count;
+    endpoint_credit_wait[endpoint] = 1'b0;
+    endpoint_requests_open[endpoint] = 0;
+    endpoint_stale_replies[endpoint] = 1'b0;
+    if (endpoint_expected_credset[endpoint] >= 0 && count != endpoint_expected_credset[endpoint])
+      error($sformatf("%s: CREDSET %0d, expected %0d free rows at the receiver", endpoint_name(endpoint), count,
+                      endpoint_expected_credset[endpoint]));
+    endpoint_expected_credset[endpoint] = -1;
+    if (verbose)
+      $display("bench: %0t %s CREDSET %0d", $realtime, endpoint_name(endpoint), count);
+  endtask
+
+  // every SETD toggles a channel end's request tag, so the chip's CREDREQs from one channel end
+  // alternate, starting with tag 1 after reset; a link reset may lose one, which forgets the tag
+  task automatic chip_request_tag(int endpoint, bit tag);
+    int channel;
+    if (find_endpoint(endpoint_dx[endpoint], endpoint_dy[endpoint], endpoint_dend[endpoint]) >= 0)
+      return;
+    channel = int'(endpoint_dend[endpoint]);
+    if (chip_tag_known[channel] && tag != chip_tag_next[channel])
+      error($sformatf("%s: CREDREQ from channel end %0d with tag %0d, expected %0d", endpoint_name(endpoint), channel, tag,
+                      chip_tag_next[channel]));
+    chip_tag_known[channel] = 1'b1;
+    chip_tag_next[channel] = !tag;
+  endtask
+
+  task automatic chip_tags_reset();
+    for (int channel = 0; channel < 256; channel++) begin
+      chip_tag_known[channel] = 1'b1;
+      chip_tag_next[channel] = 1'b1;
+    end
+  endtask
+
+  // a SETD of a neighbour channel end: a new tag and a new request
+  task automatic endpoint_setd(int endpoint);
+    endpoint_tag[endpoint] = !endpoint_tag[endpoint];
+    endpoint_credit[endpoint] = 0;
+    endpoint_credit_wait[endpoint] = 1'b1;
+    endpoint_request_pending[endpoint] = 1'b1;
   endtask
 
   task automatic row_sent(int endpoint);
@@ -216,9 +280,11 @@
 
   // packets towards the chip
 
-  task automatic push_token(int link, logic [8:0] token, bit ends_row);
+  task automatic push_token(int link, logic [8:0] token, bit ends_row, int gap = 0, bit stretch = 1'b0);
     packet_token[link][packet_length[link]] = token;
     packet_ends_row[link][packet_length[link]] = ends_row;
+    packet_gap[link][packet_length[link]] = gap;
+    packet_stretch[link][packet_length[link]] = stretch;
     packet_length[link]++;
   endtask
 
@@ -244,7 +310,8 @@
     bit end_row;
     if ((endpoint_flags[endpoint] & FLAG_SCRIPT) || endpoint_lost[endpoint])
       return 1'b0;
-    return endpoint_request_pending[endpoint] || endpoint_reply_pending[endpoint] || endpoint_owed[endpoint] > 0 || row_ready(endpoint, end_row)
+    return endpoint_request_pending[endpoint] || (endpoint_reply_pending[endpoint] && !(endpoint_flags[endpoint] & FLAG_SILENT))
+           || (endpoint_owed[endpoint] > 0 && !(endpoint_flags[endpoint] & FLAG_HOLD_CREDIT)) || row_ready(endpoint, end_row)
            || tx_kind(endpoint) == TX_RAW;
   endfunction
 
@@ -271,12 +338,32 @@
     packet_owner[link] = endpoint;
     packet_length[link] = 0;
     packet_position[link] = 0;
+    packet_raw[link] = tx_kind(endpoint) == TX_RAW;
 
-    // a raw packet is sent as listed, header and end included
+    // a raw packet is sent as listed, header and end included; a CREDIT in it to the endpoint's own
+    // destination returns owed credit
     if (tx_kind(endpoint) == TX_RAW) begin
+      int header;
+      logic [7:0] header_tokens [3];
+      header = 0;
       while (tx_kind(endpoint) == TX_RAW && packet_length[link] < PACKET_TOKENS) begin
-        push_token(link, {tx_entry(endpoint)[32], tx_entry(endpoint)[7:0]}, 1'b0);
+        logic [8:0] token;
+        token = {tx_entry(endpoint)[32], tx_entry(endpoint)[7:0]};
+        push_token(link, token, 1'b0, int'(tx_entry(endpoint)[42:40]), tx_entry(endpoint)[43]);
         endpoint_tx_position[endpoint]++;
+        if (header < 3 && !token[8]) begin
+          header_tokens[header] = token[7:0];
+          header++;
+        end else if (token[8] && (token[7:0] == TOKEN_END || token[7:0] == TOKEN_PAUSE)) begin
+          header = 0;
+        end else if (token[8] && token[7:0] >= 8'h11 && token[7:0] <= 8'h18 && header == 3
+                     && header_tokens[0] == endpoint_dx[endpoint] && header_tokens[1] == endpoint_dy[endpoint]
+                     && header_tokens[2] == endpoint_dend[endpoint]) begin
+          if (endpoint_owed[endpoint] < int'(token[3:0]))
+            error($sformatf("%s: listed CREDIT %0d with %0d owed", endpoint_name(endpoint), token[3:0], endpoint_owed[endpoint]));
+          endpoint_owed[endpoint] -= int'(token[3:0]);
+          endpoint_chip_credit[endpoint] += int'(token[3:0]);
+        end
       end
       process_list(endpoint);
       return;
@@ -288,21 +375,22 @@
 
     if (endpoint_request_pending[endpoint]) begin
       endpoint_request_pending[endpoint] = 1'b0;
-      push_token(link, {1'b1, TOKEN_CREDREQ}, 1'b0);
+      push_token(link, {1'b1, TOKEN_CREDREQ + 8'(endpoint_tag[endpoint])}, 1'b0);
+      endpoint_requests_open[endpoint]++;
       push_token(link, {1'b1, TOKEN_PAUSE}, 1'b0);
       return;
     end
-    if (endpoint_reply_pending[endpoint]) begin
+    if (endpoint_reply_pending[endpoint] && !(endpoint_flags[endpoint] & FLAG_SILENT)) begin
       int free_rows;
-      free_rows = 8 - endpoint_held[endpoint] - (endpoint_open_count[endpoint] > 0 ? 1 : 0);
+      free_rows = endpoint_rows[endpoint] - endpoint_held[endpoint] - (endpoint_open_count[endpoint] > 0 ? 1 : 0);
       endpoint_reply_pending[endpoint] = 1'b0;
       endpoint_chip_credit[endpoint] = free_rows;
       endpoint_chip_credit_known[endpoint] = 1'b1;
-      push_token(link, {1'b1, 8'h20 + 8'(free_rows)}, 1'b0);
+      push_token(link, {1'b1, (endpoint_reply_tag[endpoint] ? 8'h30 : 8'h20) + 8'(free_rows)}, 1'b0);
       push_token(link, {1'b1, TOKEN_PAUSE}, 1'b0);
       return;
     end
-    if (endpoint_owed[endpoint] > 0) begin
+    if (endpoint_owed[endpoint] > 0 && !(endpoint_flags[endpoint] & FLAG_HOLD_CREDIT)) begin
       int count;
       count = endpoint_owed[endpoint] > 8 ? 8 : endpoint_owed[endpoint];
       endpoint_owed[endpoint] -= count;
@@ -385,13 +473,22 @@
         TX_SETD: begin
           if (endpoint_lost[endpoint])
             return;
-          endpoint_credit[endpoint] = 0;
-          endpoint_credit_wait[endpoint] = 1'b1;
-          endpoint_request_pending[endpoint] = 1'b1;
+          endpoint_setd(endpoint);
           endpoint_active[endpoint] = 1'b1;
         end
         TX_SEGMENT: return;
-        TX_CHECK: endpoint_expected_credset[endpoint] = value;
+        TX_CHECK: begin
+          if (extra == 0) begin
+            endpoint_expected_credset[endpoint] = value;
+          end else if (extra == 1) begin
+            if (endpoint_credreqs[endpoint] != value)
+              error($sformatf("%s: %0d CREDREQs received, expected %0d", endpoint_name(endpoint), endpoint_credreqs[endpoint], value));
+          end else begin
+            // channel ends that sent requests to this node's own channel ends, which the bench does not see
+            for (int channel = 0; channel < 256; channel++)
+              chip_tag_known[channel] = 1'b0;
+          end
+        end
         TX_LINK_RESET: begin
           int mode;
           mode = (value >> 28) & 3;
@@ -420,17 +517,20 @@
           chip_reset_requested = 1'b1;
         end
         TX_MEASURE: begin
-          if (value == 1) begin
+          if (value == 1 && !measuring && windows < MAX_WINDOWS) begin
             measuring = 1'b1;
-            measure_start_time = $realtime;
+            if (windows == 0)
+              measure_start_time = $realtime;
+            window_phase[windows] = link_phase_now();
             for (int d = 0; d < 2 * LINKS; d++)
               token_starts[d] = 0;
-          end else if (measuring) begin
+          end else if (value == 2 && measuring) begin
             measuring = 1'b0;
-            measured = 1'b1;
             measure_end_time = $realtime;
+            close_window();
           end
         end
+        TX_STRETCH: link_stretch_ns = real'(value) / 1000.0;
         TX_WAKE: wake_armed = 1'b1;
         TX_GRANTS: begin
           grants_held[extra] = value != 32'hFFFF;
@@ -441,6 +541,35 @@
         end
       endcase
       endpoint_tx_position[endpoint]++;
+    end
+  endtask
+
+  // throughput windows
+
+  // rising edge of link_clk after the latest rising edge of core_clk, in ns
+  function automatic real link_phase_now();
+    real phase;
+    phase = last_link_edge - last_core_edge;
+    while (phase < 0.0)
+      phase += core_period_ns;
+    while (phase >= core_period_ns)
+      phase -= core_period_ns;
+    return phase;
+  endfunction
+
+  task automatic close_window();
+    int w;
+    w = windows;
+    windows++;
+    for (int d = 0; d < 2 * LINKS; d++) begin
+      window_cycles[w][d] = 0.0;
+      if (token_starts[d] < 2) begin
+        error($sformatf("window %0d link %0d %s: %0d tokens", w, d % LINKS, d < LINKS ? "out" : "in", token_starts[d]));
+        continue;
+      end
+      window_cycles[w][d] = (last_start[d] - first_start[d]) / core_period_ns / real'(token_starts[d] - 1);
+      $display("bench: window %0d link phase %0.2f ns, link %0d %-3s %4d tokens, %0.3f core cycles per token", w,
+               window_phase[w], d % LINKS, d < LINKS ? "out" : "in", token_starts[d], window_cycles[w][d]);
     end
   endtask
 
@@ -457,7 +586,7 @@
       end
       if (endpoint_lost[endpoint] && link_up[endpoint_link[endpoint]] && !port_in_reset[endpoint_link[endpoint]]) begin
         endpoint_lost[endpoint] = 1'b0;
-        endpoint_request_pending[endpoint] = 1'b1;
+        endpoint_setd(endpoint);
       end
       if ((endpoint_flags[endpoint] & FLAG_LOADER) && !endpoint_lost[endpoint]) begin
         bit waiting;
@@ -476,7 +605,19 @@
     check_completion();
   endtask
 
-  // end of the run: every list done, then every credit back where it started
+  // end of the run: every list done, then every credit back where it started; an endpoint that never
+  // sent a CREDREQ holds no credit of its own, and one that never answers keeps its request
+  function automatic bit endpoint_balanced(int endpoint);
+    if (endpoint_flags[endpoint] & FLAG_SCRIPT)
+      return 1'b1;
+    if (endpoint_held[endpoint] != 0 || endpoint_owed[endpoint] != 0 || endpoint_open_count[endpoint] != 0
+        || endpoint_request_pending[endpoint] || (endpoint_reply_pending[endpoint] && !(endpoint_flags[endpoint] & FLAG_SILENT)))
+      return 1'b0;
+    if (endpoint_active[endpoint] && (endpoint_credit_wait[endpoint] || endpoint_credit[endpoint] != partner_rows(endpoint)))
+      return 1'b0;
+    return !endpoint_chip_credit_known[endpoint] || endpoint_chip_credit[endpoint] == endpoint_rows[endpoint];
+  endfunction
+
 
   task automatic check_completion();
     bit done;
@@ -497,24 +638,17 @@
       done_since = core_cycles;
 
     balanced = 1'b1;
-    for (int endpoint = 0; endpoint < endpoint_count; endpoint++) begin
-      if (endpoint_flags[endpoint] & FLAG_SCRIPT)
-        continue;
-      if (endpoint_held[endpoint] != 0 || endpoint_owed[endpoint] != 0 || endpoint_open_count[endpoint] != 0 || endpoint_request_pending[endpoint]
-          || endpoint_reply_pending[endpoint] || endpoint_credit_wait[endpoint] || endpoint_credit[endpoint] != 8)
+    for (int endpoint = 0; endpoint < endpoint_count; endpoint++)
+      if (!endpoint_balanced(endpoint))
         balanced = 1'b0;
-      if (endpoint_chip_credit_known[endpoint] && endpoint_chip_credit[endpoint] != 8)
-        balanced = 1'b0;
-    end
     if (!balanced) begin
       balanced_since = -1;
       if (core_cycles - done_since > 4000) begin
         for (int endpoint = 0; endpoint < endpoint_count; endpoint++)
-          if (!(endpoint_flags[endpoint] & FLAG_SCRIPT) && (endpoint_credit[endpoint] != 8 || endpoint_credit_wait[endpoint] || endpoint_held[endpoint] != 0
-              || endpoint_open_count[endpoint] != 0 || (endpoint_chip_credit_known[endpoint] && endpoint_chip_credit[endpoint] != 8)))
-            error($sformatf("%s: credits do not balance at the end (own credit %0d%s, sender credit %0d, held %0d, open %0d)",
+          if (!endpoint_balanced(endpoint))
+            error($sformatf("%s: credits do not balance at the end (own credit %0d%s, sender credit %0d, held %0d, owed %0d, open %0d)",
                             endpoint_name(endpoint), endpoint_credit[endpoint], endpoint_credit_wait[endpoint] ? " waiting" : "",
-                            endpoint_chip_credit[endpoint], endpoint_held[endpoint], endpoint_open_count[endpoint]));
+                            endpoint_chip_credit[endpoint], endpoint_held[endpoint], endpoint_owed[endpoint], endpoint_open_count[endpoint]));
         finish_run();
       end
       return;
@@ -539,26 +673,13 @@
     end
     if (first_access_cycles >= 0)
       $display("bench: first configuration token %0d core cycles after the last rst_n release", first_access_cycles);
-    if (measured) begin
+    if (windows > 0) begin
       real worst;
-      int worst_direction;
       worst = 0.0;
-      worst_direction = -1;
-      for (int d = 0; d < 2 * LINKS; d++) begin
-        real per_token;
-        if (token_starts[d] < 2) begin
-          error($sformatf("link %0d %s: %0d tokens in the measured window", d % LINKS,
-                          d < LINKS ? "out" : "in", token_starts[d]));
-          continue;
-        end
-        per_token = (last_start[d] - first_start[d]) / core_period_ns / real'(token_starts[d] - 1);
-        $display("bench: link %0d %-3s %4d tokens, %0.3f core cycles per token", d % LINKS,
-                 d < LINKS ? "out" : "in", token_starts[d], per_token);
-        if (per_token > worst) begin
-          worst = per_token;
-          worst_direction = d;
-        end
-      end
+      for (int w = 0; w < windows; w++)
+        for (int d = 0; d < 2 * LINKS; d++)
+          if (window_cycles[w][d] > worst)
+            worst = window_cycles[w][d];
       $display("FIGURE link_token_cycles %0.3f", worst);
       $display("FIGURE workload_start_ns %0.1f", measure_start_time);
       $display("FIGURE workload_end_ns %0.1f", measure_end_time);

@@ -7,9 +7,12 @@
   int tx_token_owner [LINKS];
   logic [8:0] packet_token [LINKS][PACKET_TOKENS];
   bit packet_ends_row [LINKS][PACKET_TOKENS];
+  int packet_gap [LINKS][PACKET_TOKENS];
+  bit packet_stretch [LINKS][PACKET_TOKENS];
   int packet_length [LINKS];
   int packet_position [LINKS];
   int packet_owner [LINKS];
+  bit packet_raw [LINKS];
   int packet_cut_at [LINKS];
   int packet_cut_cycles [LINKS];
   int reset_request [LINKS];
@@ -30,6 +33,7 @@
   // neighbour receiver, from the chip
 
   bit rx_framing [LINKS];
+  bit rx_ff_token [LINKS];
   bit rx_second_half [LINKS];
   logic [3:0] rx_high [LINKS];
   int rx_reset_run [LINKS];
@@ -42,6 +46,11 @@
   bit first_after_up [LINKS];
   int stray_ends = 0;
   int link_downs [LINKS];
+  int link_packets [LINKS];
+  int fair_count [MAX_ENDPOINTS];
+  realtime fair_ready [MAX_ENDPOINTS][FAIR_QUEUE];
+  int fair_snapshot [MAX_ENDPOINTS][FAIR_QUEUE];
+  bit tx_token_header_end [LINKS];
   longint link_cycles = 0;
 
   // chip reset requests
@@ -55,11 +64,11 @@
 
   function automatic bit reserved_control(logic [7:0] value);
     if (value == TOKEN_END || value == TOKEN_PAUSE || value == TOKEN_ROWEND || value == TOKEN_ABORT
-        || value == TOKEN_CREDREQ)
+        || value == TOKEN_CREDREQ || value == TOKEN_CREDREQ + 8'h01)
       return 1'b0;
     if (value >= 8'h11 && value <= 8'h18)
       return 1'b0;
-    if (value >= 8'h20 && value <= 8'h28)
+    if ((value >= 8'h20 && value <= 8'h28) || (value >= 8'h30 && value <= 8'h38))
       return 1'b0;
     if (value >= 8'h80 && value <= 8'hFE)
       return 1'b0;
@@ -89,6 +98,7 @@
       grants_left[link] = 0;
       rx_framing[link] = 1'b0;
       rx_second_half[link] = 1'b0;
+      rx_ff_token[link] = 1'b0;
       rx_reset_run[link] = 0;
       rx_grants[link] = 0;
       rx_header_count[link] = 0;
@@ -97,6 +107,7 @@
       awaiting_down[link] = 1'b0;
       first_after_up[link] = 1'b0;
       link_downs[link] = 0;
+      link_packets[link] = 0;
     end
   endtask
 
@@ -111,6 +122,7 @@
     link_downs[link]++;
     rx_framing[link] = 1'b0;
     rx_second_half[link] = 1'b0;
+    rx_ff_token[link] = 1'b0;
     rx_grants[link] = 0;
     tx_credit[link] = 0;
     rx_header_count[link] = 0;
@@ -148,10 +160,19 @@
       error($sformatf("link %0d outputs unknown after reset (ctl %b data %b credit %b)", link, ctl, data, credit));
       return;
     end
+    if (release_watch[link] && !ctl)
+      first_idle(link);
 
     reset_pattern = ctl && data == 4'hF;
     previous_run = rx_reset_run[link];
     rx_reset_run[link] = reset_pattern ? previous_run + 1 : 0;
+
+    // a framed 0xFF that the reset line state does not follow is a token the chip passed on
+    if (rx_ff_token[link] && !reset_pattern) begin
+      if (previous_run < RESET_CYCLES_SEEN)
+        error($sformatf("link %0d: control token ff passed on", link));
+      rx_ff_token[link] = 1'b0;
+    end
     if (previous_run >= RESET_CYCLES_SEEN && !reset_pattern && (ctl || data != 4'h0))
       error($sformatf("link %0d left the reset line state without an idle cycle (ctl %b data %h)", link, ctl, data));
     if (rx_reset_run[link] >= 3 && credit)
@@ -235,19 +256,21 @@
   endtask
 
   task automatic chip_token(int link, logic [8:0] token);
-    if (token == 9'h1FF)
+    if (token == 9'h1FF) begin
+      rx_ff_token[link] = 1'b1;
       return;
+    end
     if (token[8] && reserved_control(token[7:0])) begin
       error($sformatf("link %0d: reserved control token %h from the chip (reset line state entered mid-token?)",
                       link, token[7:0]));
       return;
     end
     if (rx_target[link] < 0) begin
-      // the end token of a packet cut by a link reset may still follow the link coming up again,
-      // and a neighbour discards it like any header that holds a control token
+      // a packet that was routed to the link while it was down is dropped up to its end, also when
+      // the link comes back first, so nothing of it may follow the link coming up again
       if (token[8] && rx_header_count[link] == 0 && first_after_up[link]
           && (token[7:0] == TOKEN_END || token[7:0] == TOKEN_PAUSE || token[7:0] == TOKEN_ABORT)) begin
-        $display("bench: %0t link %0d: note: lone end token %h after the link came up", $realtime, link, token[7:0]);
+        error($sformatf("link %0d: lone end token %h after the link came up", link, token[7:0]));
         stray_ends++;
         first_after_up[link] = 1'b0;
         return;
@@ -269,6 +292,8 @@
           rx_target[link] = MAX_ENDPOINTS;
         end else if (endpoint_link[rx_target[link]] != link) begin
           error($sformatf("link %0d: packet for %s left by the wrong link", link, endpoint_name(rx_target[link])));
+        end else begin
+          packet_granted(link, rx_target[link]);
         end
       end
       return;
@@ -277,6 +302,49 @@
       endpoint_token(rx_target[link], token);
     if (token[8] && (token[7:0] == TOKEN_END || token[7:0] == TOKEN_PAUSE || token[7:0] == TOKEN_ABORT))
       rx_target[link] = -1;
+  endtask
+
+  // arbiter fairness: a header counts as waiting FAIR_MARGIN_CYCLES after it left the bench, and the
+  // output may take at most FAIR_GRANTS other packets before it, the one in progress included
+  task automatic fair_header_sent(int owner);
+    int target;
+    target = find_endpoint(endpoint_dx[owner], endpoint_dy[owner], endpoint_dend[owner]);
+    if (target < 0 || !(endpoint_flags[target] & FLAG_FAIR))
+      return;
+    if (fair_count[target] >= FAIR_QUEUE) begin
+      error($sformatf("%s: too many waiting headers to follow", endpoint_name(target)));
+      return;
+    end
+    fair_ready[target][fair_count[target]] = $realtime + FAIR_MARGIN_CYCLES * core_period_ns;
+    fair_snapshot[target][fair_count[target]] = -1;
+    fair_count[target]++;
+  endtask
+
+  // a header queued behind the same sender's packet waits only once that packet has passed
+  task automatic fair_step();
+    for (int target = 0; target < endpoint_count; target++)
+      if (fair_count[target] > 0 && fair_snapshot[target][0] < 0 && $realtime >= fair_ready[target][0]
+          && rx_target[endpoint_link[target]] != target)
+        fair_snapshot[target][0] = link_packets[endpoint_link[target]];
+  endtask
+
+  task automatic packet_granted(int link, int target);
+    int others;
+    link_packets[link]++;
+    if (!(endpoint_flags[target] & FLAG_FAIR) || fair_count[target] == 0)
+      return;
+    others = fair_snapshot[target][0] < 0 ? 0 : link_packets[link] - fair_snapshot[target][0] - 1;
+    if (verbose)
+      $display("bench: %0t link %0d packet %0d for %s after %0d others", $realtime, link, link_packets[link],
+               endpoint_name(target), others);
+    if (others > FAIR_GRANTS)
+      error($sformatf("link %0d: header for %s waited while the output took %0d other packets", link,
+                      endpoint_name(target), others));
+    for (int i = 1; i < fair_count[target]; i++) begin
+      fair_ready[target][i - 1] = fair_ready[target][i];
+      fair_snapshot[target][i - 1] = fair_snapshot[target][i];
+    end
+    fair_count[target]--;
   endtask
 
   // a capped link also grants only in every fourth cycle, half the token rate, to keep the chip's
@@ -330,6 +398,8 @@
       tx_second_half[link] = 1'b0;
       if (tx_token_ends_row[link] && tx_token_owner[link] >= 0)
         row_sent(tx_token_owner[link]);
+      if (tx_token_header_end[link] && tx_token_owner[link] >= 0)
+        fair_header_sent(tx_token_owner[link]);
       return;
     end
 
@@ -355,10 +425,22 @@
       return;
     end
 
+    // idle cycles and a link_clk stretch ahead of a listed token
+    if (packet_position[link] < packet_length[link] && packet_gap[link][packet_position[link]] > 0) begin
+      packet_gap[link][packet_position[link]]--;
+      drive(link, 1'b0, 4'h0);
+      return;
+    end
+    if (packet_position[link] < packet_length[link] && packet_stretch[link][packet_position[link]]) begin
+      packet_stretch[link][packet_position[link]] = 1'b0;
+      link_stretch_ns = core_period_ns;
+    end
+
     if (packet_position[link] < packet_length[link] && tx_credit[link] > 0) begin
       tx_token[link] = packet_token[link][packet_position[link]];
       tx_token_ends_row[link] = packet_ends_row[link][packet_position[link]];
       tx_token_owner[link] = packet_owner[link];
+      tx_token_header_end[link] = packet_position[link] == 2 && !packet_raw[link];
       packet_position[link]++;
       if (packet_position[link] == packet_length[link])
         drop_packet(link);
@@ -398,7 +480,7 @@
     #(chip_reset_length_ns);
     check_reset_pins();
     rst_n = 1'b1;
-    release_cycle = core_cycles;
+    reset_released();
     first_access_cycles = -1;
     chip_reset_requested = 1'b0;
   end
@@ -434,10 +516,42 @@
         transmit(link);
       for (int link = 0; link < LINKS; link++)
         grant(link);
+      fair_step();
       link_cycles++;
       endpoints_step();
     end
   end
+
+  // reset release
+
+  task automatic reset_released();
+    release_cycle = core_cycles;
+    release_time = $realtime;
+    for (int link = 0; link < LINKS; link++)
+      release_watch[link] = 1'b1;
+  endtask
+
+  // The first idle cycle follows rst_n by more than 2 core and 2 link periods and by at most 3 of each.
+  // In test mode the synchronizers are bypassed and the links run on core_clk, so it takes at most 4 core periods.
+  task automatic first_idle(int link);
+    real delay_ns;
+    real earliest_ns;
+    real latest_ns;
+    release_watch[link] = 1'b0;
+    delay_ns = $realtime - neighbour_period_ns / 2.0 - release_time;
+    if (test_mode) begin
+      earliest_ns = 0.0;
+      latest_ns = 4.0 * core_period_ns;
+    end else begin
+      earliest_ns = 2.0 * (core_period_ns + link_period_ns);
+      latest_ns = 3.0 * (core_period_ns + link_period_ns);
+    end
+    if (verbose)
+      $display("bench: link %0d first idle cycle launched %0.1f ns after rst_n rose", link, delay_ns);
+    if (delay_ns <= earliest_ns || delay_ns > latest_ns + 0.01)
+      error($sformatf("link %0d left the reset line state %0.1f ns after rst_n rose, outside (%0.1f, %0.1f] ns",
+                      link, delay_ns, earliest_ns, latest_ns));
+  endtask
 
   // every link must be in the reset line state by the time rst_n is released
   task automatic check_reset_pins();

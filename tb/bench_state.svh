@@ -12,6 +12,8 @@
   string case_folder = "tests/cases";
   longint first_access_cycles = -1;
   longint release_cycle = 0;
+  realtime release_time = 0.0;
+  bit release_watch [LINKS];
   int grant_limit [LINKS];
   bit case_loaded = 1'b0;
   bit reset_done = 1'b0;
@@ -22,7 +24,7 @@
 
   // case files
 
-  logic [75:0] endpoint_words [MAX_ENDPOINTS];
+  logic [79:0] endpoint_words [MAX_ENDPOINTS];
   logic [63:0] index_words [MAX_ENDPOINTS];
   logic [47:0] tx_words [MAX_TX];
   logic [79:0] rx_words [MAX_RX];
@@ -41,6 +43,7 @@
   logic [7:0] endpoint_dy [MAX_ENDPOINTS];
   logic [7:0] endpoint_dend [MAX_ENDPOINTS];
   int endpoint_consume_delay [MAX_ENDPOINTS];
+  int endpoint_rows [MAX_ENDPOINTS];
   int endpoint_tx_start [MAX_ENDPOINTS];
   int endpoint_tx_count [MAX_ENDPOINTS];
   int endpoint_rx_start [MAX_ENDPOINTS];
@@ -70,15 +73,24 @@
   int endpoint_cut_cycles [MAX_ENDPOINTS];
   int endpoint_cut_data_at [MAX_ENDPOINTS];
   int endpoint_expected_credset [MAX_ENDPOINTS];
+  bit endpoint_tag [MAX_ENDPOINTS];
+  int endpoint_credreqs [MAX_ENDPOINTS];
+  bit endpoint_reply_tag [MAX_ENDPOINTS];
+  int endpoint_requests_open [MAX_ENDPOINTS];
+  bit endpoint_stale_replies [MAX_ENDPOINTS];
+  bit chip_tag_known [256];
+  bit chip_tag_next [256];
   longint endpoint_credit_wait_since [MAX_ENDPOINTS];
   longint endpoint_longest_stall [MAX_ENDPOINTS];
 
   // figures
 
   bit measuring = 1'b0;
-  bit measured = 1'b0;
+  int windows = 0;
   realtime measure_start_time;
   realtime measure_end_time;
+  real window_cycles [MAX_WINDOWS][2 * LINKS];
+  real window_phase [MAX_WINDOWS];
   realtime first_start [2 * LINKS];
   realtime last_start [2 * LINKS];
   int token_starts [2 * LINKS];
@@ -169,6 +181,9 @@
     for (int endpoint = 0; endpoint < endpoint_count; endpoint++) begin
       if ($isunknown(endpoint_words[endpoint]) || $isunknown(index_words[endpoint]))
         bench_fail($sformatf("endpoint %0d missing from the case files", endpoint));
+      endpoint_rows[endpoint] = int'(endpoint_words[endpoint][79:76]);
+      if (endpoint_rows[endpoint] == 0 || endpoint_rows[endpoint] > 8)
+        endpoint_rows[endpoint] = 8;
       endpoint_consume_delay[endpoint] = int'(endpoint_words[endpoint][75:60]);
       endpoint_link[endpoint] = int'(endpoint_words[endpoint][59:56]);
       endpoint_flags[endpoint] = int'(endpoint_words[endpoint][55:48]);
@@ -191,6 +206,10 @@
       if (endpoint_flags[endpoint] & FLAG_WAKE_SINK)
         wake_sink_link = endpoint_link[endpoint];
       reset_endpoint(endpoint);
+    end
+    for (int channel = 0; channel < 256; channel++) begin
+      chip_tag_known[channel] = 1'b1;
+      chip_tag_next[channel] = 1'b1;
     end
     case_loaded = 1'b1;
   endtask
@@ -218,8 +237,14 @@
     endpoint_cut_credit[endpoint] = 1'b0;
     endpoint_cut_data_at[endpoint] = -1;
     endpoint_expected_credset[endpoint] = -1;
+    endpoint_tag[endpoint] = 1'b0;
+    endpoint_credreqs[endpoint] = 0;
+    endpoint_reply_tag[endpoint] = 1'b0;
+    endpoint_requests_open[endpoint] = 0;
+    endpoint_stale_replies[endpoint] = 1'b0;
     endpoint_credit_wait_since[endpoint] = -1;
     endpoint_longest_stall[endpoint] = 0;
+    fair_count[endpoint] = 0;
   endtask
 
   task automatic report_status();

@@ -3,12 +3,17 @@
 module kittiwake_tb;
 
   localparam int LINKS = 4;
-  localparam int MAX_ENDPOINTS = 64;
+  localparam int MAX_ENDPOINTS = 128;
   localparam int MAX_TX = 8192;
   localparam int MAX_RX = 8192;
   localparam int PACKET_TOKENS = 40;
   localparam int INPUT_ENTRIES = 256;
   localparam int RESET_CYCLES_SEEN = 4;
+  // a link output arbitrates among four link inputs and local in
+  localparam int FAIR_GRANTS = 5;
+  localparam int FAIR_MARGIN_CYCLES = 40;
+  localparam int FAIR_QUEUE = 16;
+  localparam int MAX_WINDOWS = 8;
 
   // receive and transmit path estimates for the wake figure, in core cycles, not yet confirmed in the RTL
   localparam int WAKE_RECEIVE_PATH_CYCLES = 5;
@@ -35,6 +40,7 @@ module kittiwake_tb;
   localparam int TX_CHECK = 12;
   localparam int TX_RAW = 13;
   localparam int TX_GRANTS = 14;
+  localparam int TX_STRETCH = 15;
 
   localparam int RX_CONTROL = 1;
   localparam int RX_SEGMENT = 6;
@@ -43,6 +49,9 @@ module kittiwake_tb;
   localparam int FLAG_SCRIPT = 8'h01;
   localparam int FLAG_LOADER = 8'h02;
   localparam int FLAG_RESYNC = 8'h04;
+  localparam int FLAG_FAIR = 8'h08;
+  localparam int FLAG_SILENT = 8'h10;
+  localparam int FLAG_HOLD_CREDIT = 8'h80;
   localparam int FLAG_WAKE_SOURCE = 8'h20;
   localparam int FLAG_WAKE_SINK = 8'h40;
 
@@ -52,6 +61,9 @@ module kittiwake_tb;
   real link_period_ns = 20.0;
   real link_phase_ns = 0.0;
   real neighbour_period_ns = 20.0;
+  real link_stretch_ns = 0.0;
+  realtime last_core_edge = 0.0;
+  realtime last_link_edge = 0.0;
   longint core_cycles = 0;
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
@@ -121,15 +133,27 @@ module kittiwake_tb;
     end
   end
 
+  // a stretch lengthens one low phase of link_clk, which moves the link domain against core_clk;
+  // it is requested at a falling edge and taken before the next rising one
   initial begin
     #(link_phase_ns);
     forever begin
-      #(link_period_ns / 2.0) link_clk = ~link_clk;
+      #(link_period_ns / 2.0);
+      if (!link_clk && link_stretch_ns > 0.0) begin
+        #(link_stretch_ns);
+        link_stretch_ns = 0.0;
+      end
+      link_clk = ~link_clk;
     end
   end
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     core_cycles <= core_cycles + 1;
+    last_core_edge = $realtime;
+  end
+
+  always @(posedge link_clk)
+    last_link_edge = $realtime;
 
   // main sequence
 
@@ -164,7 +188,7 @@ module kittiwake_tb;
     check_reset_pins();
     rst_n = 1'b1;
     reset_done = 1'b1;
-    release_cycle = core_cycles;
+    reset_released();
 
     wait (finished);
   end

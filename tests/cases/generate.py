@@ -10,13 +10,37 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 from kittiwake_model import (  # noqa: E402
     Assembler, Case, CHIP_ROUTES, END, PAUSE, ABORT, LINE_RESET, MASK, NORTH, EAST, SOUTH, WEST,
     FLAG_LOADER, FLAG_RESYNC, FLAG_WAKE_SOURCE, FLAG_WAKE_SINK,
-    TX_LINK_RESET, TX_CHIP_RESET, TX_SEGMENT, TX_MEASURE, TX_WAKE, TX_CHECK, TX_GRANTS, RX_SEGMENT, RX_ABORT,
+    TX_LINK_RESET, TX_CHIP_RESET, TX_SEGMENT, TX_MEASURE, TX_WAKE, TX_CHECK, TX_GRANTS, TX_RAW, RX_SEGMENT, RX_ABORT,
     Node, config_commands, send_config, program_writes, data_row, control_row, encode_r, register,
 )
 
 GENERATOR = "tests/cases/generate.py"
+TX_STRETCH = 15
 CHIP = (1, 1)
 NEIGHBOUR = {NORTH: (1, 2), EAST: (2, 1), SOUTH: (1, 0), WEST: (0, 1)}
+
+
+FLAG_FAIR = 0x08
+FLAG_SILENT = 0x10
+FLAG_HOLD_CREDIT = 0x80
+
+
+def write_case(case, folder):
+    """Write the case, with each endpoint's receive rows (0 for eight) ahead of its endpoint line."""
+    case.write(folder, GENERATOR)
+    path = os.path.join(folder, "endpoints.hex")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    body = ["%01x%s" % (getattr(endpoint, "rows", 0) & 0xF, line) for endpoint, line in zip(case.endpoints, lines[1:])]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines[:1] + body) + "\n")
+
+
+def raw_tokens(endpoint, tokens):
+    """Raw tokens as (control, value, idle link cycles before it, stretch link_clk by a core period first)."""
+    for control, value, gap, stretch in tokens:
+        assert 0 <= gap < 8
+        endpoint.transmit.append((TX_RAW, gap | (8 if stretch else 0), int(control), value & 0xFF))
 
 
 def address(node, end):
@@ -54,6 +78,9 @@ def check_program_size(asm, limit):
 
 # isa
 
+# loads 6 and 7, store 3, branch 2, JALR 1, SLLI and SLL with funct7 0x20, custom-1 funct3 4
+ILLEGAL_WORDS_2 = [0x00006003, 0x00007003, 0x00003023, 0x00002063,
+                   0x00001067, 0x40001013, 0x40001033, 0x0000402B]
 ILLEGAL_WORDS = [0x00000000, 0xFFFFFFFF, 0x02B50533, 0x00003003,
                  0x0000A063, 0x0200D013, 0x0000700B, 0x00007067]
 
@@ -244,6 +271,17 @@ def build_isa():
     result("t3")
     asm.ecall()
 
+    # second illegal table
+    asm.label("illegal_jump_2")
+    for word in ILLEGAL_WORDS_2:
+        asm.word(word)
+        asm.j("after_illegal_2")
+    asm.label("after_illegal_2")
+    asm.li("t3", 0xD1E00000)
+    asm.add("t3", "t3", "s1")
+    result("t3")
+    asm.ecall()
+
     asm.label("destinations")
     sinks = []
     for thread in range(8):
@@ -267,17 +305,19 @@ def build_isa():
         send_config(loader, config_commands(starts=starts))
         case.simulate()
     # the illegal words are each followed by a jump to after_illegal, so START resumes at the jump
-    for sink in sinks:
-        loader.wait_rx(sink, len(sink.received))
-    loader.delay(300)
-    loader.epoch()
-    starts = [(thread, asm.labels["illegal_jump"] + 8 * thread + 4) for thread in range(8)]
-    send_config(loader, config_commands(starts=starts))
-    case.simulate()
+    for label in ("illegal_jump", "illegal_jump_2"):
+        for offset in ((0, 4) if label == "illegal_jump_2" else (4,)):
+            for sink in sinks:
+                loader.wait_rx(sink, len(sink.received))
+            loader.delay(300)
+            loader.epoch()
+            starts = [(thread, asm.labels[label] + 8 * thread + offset) for thread in range(8)]
+            send_config(loader, config_commands(starts=starts))
+            case.simulate()
     for thread in case.node.threads:
         assert not thread.running
     stops = [entry for entry in case.node.trace if entry[0] == "stop"]
-    assert len(stops) == 32, stops
+    assert len(stops) == 48, stops
     case.expect_received()
     return case
 
@@ -450,6 +490,36 @@ def build_channels():
     asm.addi("t5", "t5", 1)
     asm.blt("t5", "t4", "fill")
     asm.ecall()
+
+    # thread 1 walks every channel end: eight data rows and END, so that data and END rows each take
+    # every transmit row, and the first packet of four rows leaves credit over
+    asm.label("every_end")
+    asm.li("s2", 0)
+    asm.la("s4", "every_destinations")
+    asm.li("s5", 32)
+    asm.li("t3", END)
+    asm.label("every_loop")
+    asm.lw("t6", 0, "s4")
+    asm.setd("s2", "t6")
+    asm.slli("t0", "s2", 8)
+    for _ in range(EVERY_DATA_ROWS):
+        asm.out("s2", "t0")
+        asm.addi("t0", "t0", 1)
+    asm.outct("s2", "t3")
+    asm.in_("t0", "s2")
+    # eight END rows, one on every transmit row
+    asm.lw("t6", 128, "s4")
+    asm.setd("s2", "t6")
+    for _ in range(8):
+        asm.outct("s2", "t3")
+    asm.addi("s2", "s2", 1)
+    asm.addi("s4", "s4", 4)
+    asm.bne("s2", "s5", "every_loop")
+    asm.ecall()
+    asm.label("every_destinations")
+    for base in (EVERY_BASE, EVERY_ENDS_BASE):
+        for end in range(32):
+            asm.word(address(NEIGHBOUR[end % 4], base + end))
     check_program_size(asm, 0x3000)
 
     entries = {thread: asm.labels["thread_%d" % thread] for thread in range(8)}
@@ -480,8 +550,43 @@ def build_channels():
     case.simulate()
     for index, row in enumerate(fill.received):
         row.epoch = 0 if index < 15 else 1
+
+    # channel end walk; receivers hold their credits back, so a lost credit stops it
+    busy = [endpoint for endpoint in case.endpoints if endpoint.received]
+    for endpoint in busy:
+        loader.wait_rx(endpoint, len(endpoint.received))
+    loader.delay(300)
+    loader.action(TX_CHECK, 2, 0)
+    send_config(loader, config_commands(starts=[(1, asm.labels["every_end"])]))
+    for end in range(32):
+        receiver = case.endpoint(NEIGHBOUR[end % 4], EVERY_BASE + end, chip_end(end), consume_delay=5,
+                                 flags=FLAG_HOLD_CREDIT)
+        receiver.rows = EVERY_ROWS
+        receiver.wait_rx(receiver, 1)
+        receiver.setd()
+        for rows, count in ((EVERY_ROWS - 1, EVERY_ROWS - 1), (EVERY_DATA_ROWS + 1, EVERY_DATA_ROWS + 2 - EVERY_ROWS)):
+            receiver.wait_rx(receiver, rows)
+            if rows == EVERY_DATA_ROWS + 1:
+                receiver.word(0xE0E00000 + end)
+            receiver.delay(100)
+            raw_tokens(receiver, [(False, CHIP[0], 0, False), (False, CHIP[1], 0, False), (False, end, 0, False),
+                                  (True, 0x10 + count, 0, False), (True, PAUSE, 0, False)])
+        ends = case.endpoint(NEIGHBOUR[end % 4], EVERY_ENDS_BASE + end, chip_end(end), consume_delay=5,
+                             flags=FLAG_HOLD_CREDIT)
+        ends.wait_rx(ends, 8)
+        ends.delay(100)
+        raw_tokens(ends, [(False, CHIP[0], 0, False), (False, CHIP[1], 0, False), (False, end, 0, False),
+                          (True, 0x18, 0, False), (True, PAUSE, 0, False)])
+    case.simulate()
     case.expect_received()
     return case
+
+
+EVERY_BASE = 100
+EVERY_ENDS_BASE = 140
+EVERY_DATA_ROWS = 8
+# seven receive rows, so that the CREDSET count has bit 2 set
+EVERY_ROWS = 7
 
 
 # links
@@ -607,7 +712,11 @@ def build_links():
 
 # workload
 
-WORKLOAD_WORDS = 96
+WORKLOAD_WORDS = 128
+# each window starts a quarter of a core cycle later against core_clk than the one before
+WORKLOAD_WINDOWS = 4
+WORKLOAD_WINDOW_CYCLES = 450
+WORKLOAD_STRETCH_PS = 2500
 
 
 def build_workload():
@@ -690,13 +799,17 @@ def build_workload():
         for index in range(WORKLOAD_WORDS):
             sender.word(0xC3000000 ^ (sender.end << 20) ^ (index * 0x00010203))
 
-    # the window opens once every stream runs and closes well before the first one ends
+    # the windows open once every stream runs and close well before the first one ends
     script = case.script()
     for endpoint in sinks + [receiver for sender, receiver in through]:
         script.wait_rx(endpoint, 16)
-    script.action(TX_MEASURE, 0, 1)
-    script.delay(600)
-    script.action(TX_MEASURE, 0, 2)
+    for window in range(WORKLOAD_WINDOWS):
+        if window:
+            script.action(TX_STRETCH, 0, WORKLOAD_STRETCH_PS)
+            script.delay(40)
+        script.action(TX_MEASURE, 0, 1)
+        script.delay(WORKLOAD_WINDOW_CYCLES)
+        script.action(TX_MEASURE, 0, 2)
 
     case.simulate()
     case.expect_received()
@@ -723,15 +836,29 @@ def build_wake():
     asm.in_("t0", "s2")
     asm.outt("s3", "t0")
     asm.j("wake_loop")
-    config_rows = initial_load(case, loader, asm, [(0, asm.labels["wake"])])
+
+    # bank conflicts after the wake rounds: code and data share bank 1, then bank 2
+    banks = [bank_program(bank) for bank in (1, 2)]
+    writes = [write for program in banks for write in program_writes(program.assemble(), program.base)]
+    config_rows = initial_load(case, loader, asm, [(0, asm.labels["wake"])], extra_writes=writes)
     source = remote(case, NORTH, 0, 0, config_rows, loader, flags=FLAG_WAKE_SOURCE)
-    remote(case, EAST, 1, 1, config_rows, loader, flags=FLAG_WAKE_SINK)
+    sink = remote(case, EAST, 1, 1, config_rows, loader, flags=FLAG_WAKE_SINK)
     source.delay(400)
     for index in range(WAKE_ROUNDS):
         source.delay(300 + 7 * index)
         source.action(TX_WAKE)
         source.word(0x40 + index)
     case.simulate()
+    reports = []
+    for bank, program in zip((1, 2), banks):
+        for endpoint in [sink] + reports:
+            loader.wait_rx(endpoint, len(endpoint.received))
+        loader.delay(200)
+        send_config(loader, config_commands(starts=[(thread, program.base) for thread in range(1, 8)]))
+        for thread in range(1, 8):
+            reports.append(case.endpoint(NEIGHBOUR[thread % 4], BANK_REPORT_BASE + 8 * bank + thread,
+                                         chip_end(8 * bank + thread)))
+        case.simulate()
     case.expect_received()
     case.params["wake"] = WAKE_ROUNDS
     return case
@@ -739,9 +866,52 @@ def build_wake():
 
 # resets
 
+DOWN_CHANNEL, DOWN_TRIGGER_CHANNEL, DOWN_REPLY_CHANNEL = 4, 5, 6
+DOWN_RECEIVER, DOWN_TRIGGER, DOWN_REPLIER, DOWN_THROUGH = 40, 41, 42, 43
 RESYNC = 0xC0000000
 HOLD = 0xB0000000
 REQUEST_KEY = 0x5A5A5A5A
+
+
+BANK_REPORT_BASE = 16
+
+
+def bank_program(bank):
+    """Stores and loads in the program's own bank, with a sum reported on channel end 8 * bank + thread."""
+    asm = Assembler(bank << 12)
+    asm.getid("s0")
+    asm.andi("s1", "s0", 7)
+    asm.slli("t1", "s1", 4)
+    asm.li("s3", (bank << 12) | 0x800)
+    asm.add("s3", "s3", "t1")
+    asm.li("t0", 0x1234 * bank)
+    asm.add("t0", "t0", "s1")
+    asm.li("t5", 24)
+    asm.label("bank_loop")
+    asm.sw("t0", 0, "s3")
+    asm.lw("t1", 0, "s3")
+    asm.add("t0", "t0", "t1")
+    asm.sh("t0", 6, "s3")
+    asm.lhu("t2", 6, "s3")
+    asm.xor("t0", "t0", "t2")
+    asm.addi("t0", "t0", 0x55)
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "bank_loop")
+    asm.addi("s2", "s1", 8 * bank)
+    asm.la("t4", "bank_partners")
+    asm.andi("t3", "s1", 3)
+    asm.slli("t3", "t3", 2)
+    asm.add("t4", "t4", "t3")
+    asm.lw("t6", 0, "t4")
+    asm.addi("t6", "t6", BANK_REPORT_BASE)
+    asm.add("t6", "t6", "s2")
+    asm.setd("s2", "t6")
+    asm.out("s2", "t0")
+    asm.ecall()
+    asm.label("bank_partners")
+    for link in range(4):
+        asm.word(address(NEIGHBOUR[link], 0))
+    return asm
 
 
 def build_serve_program():
@@ -805,6 +975,27 @@ def build_serve_program():
     asm.label("partners")
     for link in range(4):
         asm.word(address(NEIGHBOUR[link], 24 + link))
+
+    # SETD at each trigger: link S without link credit, link S down, link S up again
+    asm.label("down_setd")
+    asm.li("s2", DOWN_CHANNEL)
+    asm.li("s3", DOWN_TRIGGER_CHANNEL)
+    asm.li("s4", DOWN_REPLY_CHANNEL)
+    asm.li("t6", address(NEIGHBOUR[NORTH], DOWN_TRIGGER))
+    asm.setd("s3", "t6")
+    asm.li("t6", address(NEIGHBOUR[SOUTH], DOWN_REPLIER))
+    asm.setd("s4", "t6")
+    asm.li("t6", address(NEIGHBOUR[SOUTH], DOWN_RECEIVER))
+    for _ in range(3):
+        asm.in_("t0", "s3")
+        asm.setd("s2", "t6")
+    asm.li("t0", 0xD0000000)
+    for _ in range(3):
+        asm.out("s2", "t0")
+        asm.addi("t0", "t0", 1)
+    asm.li("t0", END)
+    asm.outct("s2", "t0")
+    asm.ecall()
     return asm
 
 
@@ -963,15 +1154,16 @@ def build_resets():
     partner.requests(3)
 
     # review case: a link cut during a credit packet ends it with ABORT, which a waiting thread sees once
-    partner = partners[WEST]
-    script.wait_rx(partner.endpoint, partner.replies)
-    partner.requests(1)
-    partner.endpoint.wait_rx(partner.endpoint, partner.replies)
-    partner.endpoint.action(TX_LINK_RESET, WEST, (2 << 28) | 6)
-    partner.endpoint.delay(400)
-    partner.close(1)
-    partner.resync(aborts=1)
-    partner.requests(3)
+    for link in (WEST, NORTH, EAST, SOUTH):
+        partner = partners[link]
+        script.wait_rx(partner.endpoint, partner.replies)
+        partner.requests(1)
+        partner.endpoint.wait_rx(partner.endpoint, partner.replies)
+        partner.endpoint.action(TX_LINK_RESET, link, (2 << 28) | 6)
+        partner.endpoint.delay(400)
+        partner.close(1)
+        partner.resync(aborts=1)
+        partner.requests(3)
 
     # a link cut in the middle of a packet that passes through ends it with ABORT towards its
     # destination, which keeps the rows so far and closes the partly filled one
@@ -1006,6 +1198,59 @@ def build_resets():
     partner.resync()
     partner.requests(2)
 
+    # requests and replies into link S while it has no link credit or is down
+    south = partners[SOUTH]
+    trigger = case.endpoint(NEIGHBOUR[NORTH], DOWN_TRIGGER, chip_end(DOWN_TRIGGER_CHANNEL))
+    down_receiver = case.endpoint(NEIGHBOUR[SOUTH], DOWN_RECEIVER, chip_end(DOWN_CHANNEL))
+    down_replier = case.endpoint(NEIGHBOUR[SOUTH], DOWN_REPLIER, chip_end(DOWN_REPLY_CHANNEL), flags=FLAG_RESYNC)
+    down_through = case.endpoint(NEIGHBOUR[SOUTH], DOWN_THROUGH, NEIGHBOUR[NORTH] + (DOWN_TRIGGER,), flags=FLAG_SILENT)
+    # every list skips to its next segment at each of the two chip resets above
+    for endpoint in (trigger, down_receiver, down_replier, down_through):
+        for _ in range(2):
+            endpoint.action(TX_SEGMENT, 0, 0)
+            endpoint.expect((RX_SEGMENT, 0), epoch=0)
+    for index in range(3):
+        down_receiver.expect(data_row(0xD0000000 + index))
+    down_receiver.expect(control_row(END))
+    loader.wait_tx(south_loader, south_loader.rows_sent())
+    loader.wait_rx(south.endpoint, south.replies)
+    loader.delay(200)
+    send_config(loader, config_commands(starts=[(4, asm.labels["down_setd"])]))
+    for endpoint in (trigger, down_replier):
+        endpoint.wait_tx(loader, loader.rows_sent())
+        endpoint.delay(300)
+        endpoint.setd()
+    trigger.wait_rx(south.endpoint, south.replies)
+    trigger.delay(300)
+    trigger.action(TX_GRANTS, SOUTH, 0)
+    trigger.action(TX_LINK_RESET, SOUTH, (1 << 31) | 6)
+    trigger.delay(150)
+    trigger.word(1)
+    trigger.delay(150)
+    trigger.action(TX_LINK_RESET, SOUTH, (1 << 31) | 200)
+    trigger.delay(60)
+    trigger.word(2)
+    # pass-through packet into the down link
+    raw_tokens(trigger, [(False, NEIGHBOUR[SOUTH][0], 0, False), (False, NEIGHBOUR[SOUTH][1], 0, False),
+                         (False, DOWN_THROUGH, 0, False), (True, 0x05, 0, False), (True, PAUSE, 0, False)])
+    trigger.delay(600)
+    trigger.action(TX_GRANTS, SOUTH, 0xFFFF)
+    trigger.delay(400)
+    trigger.word(3)
+    # the reply waits at the chip for link credit until the reset drops it
+    down_replier.wait_tx(trigger, 1)
+    down_replier.delay(40)
+    down_replier.setd()
+    down_receiver.wait_tx(trigger, 2)
+    down_receiver.delay(900)
+    down_receiver.action(TX_CHECK, 1, 0)
+    down_through.wait_tx(trigger, 2)
+    down_through.delay(900)
+    down_through.action(TX_CHECK, 1, 0)
+    south.endpoint.wait_tx(trigger, 3)
+    south.resync(aborts=0)
+    south.requests(1)
+
     for partner in partners:
         partner.close(None)
     return case
@@ -1014,7 +1259,7 @@ def build_resets():
 # review cases other than the reset ones
 
 def build_review():
-    case = Case("review", timeout_us=400)
+    case = Case("review", timeout_us=700)
     loader = new_loader(case, WEST)
     asm = Assembler(0)
 
@@ -1073,6 +1318,112 @@ def build_review():
     asm.out("s2", "t1")
     asm.ecall()
 
+    # END on the last credit while the next message's first row is fetched
+    asm.label("credit_zero")
+    asm.getid("s0")
+    asm.andi("s1", "s0", 7)
+    asm.la("t0", "credit_zero_destinations")
+    asm.slli("t1", "s1", 2)
+    asm.add("t0", "t0", "t1")
+    asm.lw("t2", -16, "t0")
+    asm.addi("s2", "s1", CREDIT_ZERO_CHANNEL - 4)
+    asm.setd("s2", "t2")
+    asm.slli("t0", "s1", 24)
+    asm.li("t3", END)
+    for _ in range(CREDIT_ZERO_MESSAGES):
+        asm.out("s2", "t0")
+        asm.outct("s2", "t3")
+        asm.outct("s2", "t3")
+        asm.addi("t0", "t0", 0x111)
+    asm.ecall()
+    asm.label("credit_zero_destinations")
+    for thread in range(4, 8):
+        asm.word(address(NEIGHBOUR[thread % 4], CREDIT_ZERO_BASE + thread))
+
+    # credit request cases
+    def destination_registers(*endpoints):
+        for register_name, (node, end) in zip(("a0", "a1"), endpoints):
+            asm.li(register_name, address(node, end))
+
+    # two SETDs close together, so that a CREDSET answers a request that is no longer the latest
+    asm.label("requests")
+    asm.li("s2", REQUEST_CHANNEL)
+    asm.li("s3", REQUEST_MARKER)
+    destination_registers(*REQUEST_PARTNERS)
+    asm.li("t3", END)
+    for variant in range(REQUEST_VARIANTS):
+        first = "a0" if variant % 2 == 0 else "a1"
+        asm.in_("t0", "s3")
+        asm.setd("s2", first)
+        for _ in range(variant // 2):
+            asm.nop()
+        asm.setd("s2", "a1")
+        sweep_rows(asm, variant)
+    asm.ecall()
+
+    # CREDIT in the execute cycle of SETD
+    asm.label("credit_at_setd")
+    asm.li("s2", CREDIT_SETD_CHANNEL)
+    asm.li("s3", CREDIT_SETD_MARKER)
+    destination_registers(*CREDIT_SETD_PARTNERS)
+    asm.setd("s2", "a0")
+    asm.li("t3", END)
+    for step in range(SWEEP_STEPS):
+        asm.in_("t0", "s3")
+        asm.nop()
+        asm.setd("s2", "a1" if step % 2 == 0 else "a0")
+        sweep_rows(asm, step)
+    asm.ecall()
+
+    # CREDSET for the first request in the execute cycle of the second SETD
+    asm.label("credset_at_setd")
+    asm.li("s2", CREDSET_SETD_CHANNEL)
+    asm.li("s3", CREDSET_SETD_MARKER)
+    destination_registers(*CREDSET_SETD_PARTNERS)
+    asm.li("t3", END)
+    for step in range(SWEEP_STEPS):
+        asm.in_("t0", "s3")
+        asm.setd("s2", "a0")
+        asm.in_("t0", "s3")
+        asm.nop()
+        asm.setd("s2", "a1")
+        sweep_rows(asm, step)
+    asm.ecall()
+
+    # CREDIT while the open-packet register is loaded
+    asm.label("credit_at_load")
+    asm.li("s2", CREDIT_LOAD_CHANNEL)
+    asm.li("s3", CREDIT_LOAD_MARKER)
+    destination_registers(CREDIT_LOAD_PARTNER)
+    asm.setd("s2", "a0")
+    asm.li("t0", 0x5F000000)
+    asm.out("s2", "t0")
+    asm.li("t3", END)
+    for step in range(SWEEP_STEPS):
+        asm.in_("t0", "s3")
+        asm.outct("s2", "t3")
+    # a data row needs both credits, so a credit lost above stops it here
+    asm.out("s2", "t0")
+    asm.outct("s2", "t3")
+    asm.ecall()
+
+    # SETD behind a full transmit buffer
+    asm.label("setd_full")
+    asm.li("s2", SETD_FULL_CHANNEL)
+    destination_registers(*SETD_FULL_PARTNERS)
+    asm.setd("s2", "a0")
+    asm.li("t0", 0x21000000)
+    for _ in range(8):
+        asm.out("s2", "t0")
+        asm.addi("t0", "t0", 0x101)
+    asm.setd("s2", "a1")
+    for _ in range(2):
+        asm.out("s2", "t0")
+        asm.addi("t0", "t0", 0x101)
+    asm.li("t3", END)
+    asm.outct("s2", "t3")
+    asm.ecall()
+
     # before the node id exists, a packet for another channel end is dropped and one for channel end
     # 255 is taken whatever its node fields
     early = case.endpoint(NEIGHBOUR[WEST], 5, (9, 7, 255), flags=FLAG_LOADER)
@@ -1108,14 +1459,169 @@ def build_review():
         echo.word(0x0BAD0000 + index * 0x1111)
         echo.control(LINE_RESET)
     case.simulate()
+
+    table_report = case.by_key[(NEIGHBOUR[NORTH][0], NEIGHBOUR[NORTH][1], 44)]
+    loader.wait_rx(table_report, 1)
+    loader.delay(200)
+    send_config(loader, config_commands(starts=[(thread, asm.labels["credit_zero"]) for thread in range(4, 8)]))
+    # each receiver gives back one credit after data and END, so the second END goes on a credit that
+    # the channel end holds as pending credit alone
+    for thread in range(4, 8):
+        channel = CREDIT_ZERO_CHANNEL + thread - 4
+        receiver = case.endpoint(NEIGHBOUR[thread % 4], CREDIT_ZERO_BASE + thread, chip_end(channel),
+                                 consume_delay=12, flags=FLAG_HOLD_CREDIT)
+        receiver.rows = 2
+        receiver.wait_rx(table_report, 1)
+        receiver.setd()
+        for message in range(CREDIT_ZERO_MESSAGES):
+            for rows, count in ((3 * message + 2, 1), (3 * message + 3, 2)):
+                receiver.wait_rx(receiver, rows)
+                receiver.delay(60)
+                raw_tokens(receiver, [(False, CHIP[0], 0, False), (False, CHIP[1], 0, False), (False, channel, 0, False),
+                                      (True, 0x10 + count, 0, False), (True, PAUSE, 0, False)])
+    case.simulate()
+
+    # The pins cannot time a token to the execute cycle, so each step's token follows its marker by
+    # 2 to 9 link cycles and every other step stretches link_clk by a core period in between, which
+    # moves the arrival over 16 consecutive core cycles round the cycle under test.
+    last_zero = case.endpoints[-1]
+    starts = [(4, "requests"), (5, "credit_at_setd"), (6, "credset_at_setd"), (7, "credit_at_load")]
+    loader.wait_rx(last_zero, len(last_zero.received))
+    loader.delay(200)
+    send_config(loader, config_commands(starts=[(thread, asm.labels[label]) for thread, label in starts]))
+
+    def receivers(partners, silent=()):
+        made = []
+        for node, end in partners:
+            endpoint = case.endpoint(node, end, chip_end(partners_channel[(node, end)]),
+                                     consume_delay=30, flags=FLAG_SILENT if (node, end) in silent else 0)
+            endpoint.rows = 2
+            made.append(endpoint)
+        return made
+
+    partners_channel = {}
+    for channel, partners in ((REQUEST_CHANNEL, REQUEST_PARTNERS), (CREDIT_SETD_CHANNEL, CREDIT_SETD_PARTNERS),
+                              (CREDSET_SETD_CHANNEL, CREDSET_SETD_PARTNERS), (CREDIT_LOAD_CHANNEL, (CREDIT_LOAD_PARTNER,)),
+                              (SETD_FULL_CHANNEL, SETD_FULL_PARTNERS)):
+        for partner in partners:
+            partners_channel[partner] = channel
+
+    request_first, request_second = receivers(REQUEST_PARTNERS)
+    request_first.rows = 0
+    credit_setd = receivers(CREDIT_SETD_PARTNERS)
+    credset_silent, credset_partner = receivers(CREDSET_SETD_PARTNERS, silent=CREDSET_SETD_PARTNERS[:1])
+    credset_silent.rows = 0
+    credit_load, = receivers((CREDIT_LOAD_PARTNER,))
+    credit_load.flags |= FLAG_HOLD_CREDIT
+    credit_load.consume_delay = 10
+
+    def marker_tokens(channel):
+        return [(False, CHIP[0], 0, False), (False, CHIP[1], 0, False), (False, channel, 0, False), (True, END, 0, False)]
+
+    def sweep_tokens(marker, channel, token, step, after=()):
+        gap, stretch = step >> 1, bool(step & 1)
+        return marker_tokens(marker) + [(False, CHIP[0], gap, False), (False, CHIP[1], 0, False),
+                                        (False, channel, 0, False), (True, token, 0, stretch)] \
+            + [(True, value, 0, False) for value in after] + [(True, PAUSE, 0, False)]
+
+    request_injector = case.endpoint(NEIGHBOUR[SOUTH], REQUEST_INJECTOR, chip_end(REQUEST_MARKER))
+    setd_injector = case.endpoint(NEIGHBOUR[NORTH], CREDIT_SETD_INJECTOR, chip_end(CREDIT_SETD_MARKER))
+    credset_injector = case.endpoint(NEIGHBOUR[WEST], CREDSET_SETD_INJECTOR, chip_end(CREDSET_SETD_MARKER))
+    for injector in (request_injector, setd_injector, credset_injector, credit_load):
+        injector.wait_tx(loader, loader.rows_sent())
+        injector.delay(300)
+    for variant in range(REQUEST_VARIANTS):
+        if variant:
+            request_injector.wait_rx(request_second, 4 * variant)
+            request_injector.delay(150)
+        raw_tokens(request_injector, marker_tokens(REQUEST_MARKER))
+    for step in range(SWEEP_STEPS):
+        if step:
+            setd_injector.wait_rx(credit_setd[1], 4 * ((step + 1) // 2))
+            setd_injector.wait_rx(credit_setd[0], 4 * (step // 2))
+            setd_injector.delay(150)
+            credset_injector.wait_rx(credset_partner, 4 * step)
+            credset_injector.delay(150)
+        raw_tokens(setd_injector, sweep_tokens(CREDIT_SETD_MARKER, CREDIT_SETD_CHANNEL, 0x18, step))
+        # first marker: unanswered SETD, second marker: SETD under test
+        raw_tokens(credset_injector, marker_tokens(CREDSET_SETD_MARKER))
+        credset_injector.delay(100)
+        # out-of-range CREDSET 12 with the new tag
+        raw_tokens(credset_injector, sweep_tokens(CREDSET_SETD_MARKER, CREDSET_SETD_CHANNEL, 0x38, step, after=(0x2C,)))
+    for step in range(SWEEP_STEPS):
+        credit_load.wait_rx(credit_load, 1 + step)
+        credit_load.delay(60)
+        raw_tokens(credit_load, sweep_tokens(CREDIT_LOAD_MARKER, CREDIT_LOAD_CHANNEL, 0x11, step))
+    for count, rows in ((1, 1 + SWEEP_STEPS), (2, 3 + SWEEP_STEPS)):
+        credit_load.wait_rx(credit_load, rows)
+        credit_load.delay(60)
+        raw_tokens(credit_load, [(False, CHIP[0], 0, False), (False, CHIP[1], 0, False),
+                                 (False, CREDIT_LOAD_CHANNEL, 0, False), (True, 0x10 + count, 0, False),
+                                 (True, PAUSE, 0, False)])
+
+    # the markers are raw packets, which the model does not route
+    for channel, count in ((REQUEST_MARKER, REQUEST_VARIANTS), (CREDIT_SETD_MARKER, SWEEP_STEPS),
+                           (CREDSET_SETD_MARKER, 2 * SWEEP_STEPS), (CREDIT_LOAD_MARKER, SWEEP_STEPS)):
+        case.node.ends[channel].rows.extend(control_row(END) for _ in range(count))
+    case.simulate()
+
+    setd_old, setd_new = receivers(SETD_FULL_PARTNERS)
+    setd_old.consume_delay = 1500
+    setd_new.rows = 0
+    for endpoint in (loader, setd_old, setd_new):
+        endpoint.wait_rx(credit_load, 3 + SWEEP_STEPS)
+        endpoint.wait_rx(credset_partner, 4 * SWEEP_STEPS)
+        endpoint.delay(300)
+    send_config(loader, config_commands(starts=[(4, asm.labels["setd_full"])]))
+    case.simulate()
+    # the old destination has credit for one row, so the other seven stay queued across SETD
+    setd_new.received[:0] = setd_old.received[1:]
+    del setd_old.received[1:]
+
     case.expect_received()
     case.params["stall_limit"] = 200
     return case
 
 
+CREDIT_ZERO_BASE = 50
+CREDIT_ZERO_CHANNEL = 24
+CREDIT_ZERO_MESSAGES = 6
+
+
+SWEEP_STEPS = 16
+REQUEST_CHANNEL, REQUEST_MARKER, REQUEST_INJECTOR = 28, 5, 62
+REQUEST_PARTNERS = ((NEIGHBOUR[EAST], 60), (NEIGHBOUR[NORTH], 61))
+REQUEST_VARIANTS = 8
+CREDIT_SETD_CHANNEL, CREDIT_SETD_MARKER, CREDIT_SETD_INJECTOR = 29, 6, 65
+CREDIT_SETD_PARTNERS = ((NEIGHBOUR[WEST], 63), (NEIGHBOUR[EAST], 64))
+CREDSET_SETD_CHANNEL, CREDSET_SETD_MARKER, CREDSET_SETD_INJECTOR = 30, 7, 68
+CREDSET_SETD_PARTNERS = ((NEIGHBOUR[SOUTH], 66), (NEIGHBOUR[WEST], 67))
+CREDIT_LOAD_CHANNEL, CREDIT_LOAD_MARKER = 31, 9
+CREDIT_LOAD_PARTNER = (NEIGHBOUR[EAST], 69)
+SETD_FULL_CHANNEL = 22
+SETD_FULL_PARTNERS = ((NEIGHBOUR[SOUTH], 70), (NEIGHBOUR[WEST], 71))
+
+
+def sweep_rows(asm, step):
+    """Three data rows and END, more than a receiver of two rows can take without giving credit back."""
+    asm.li("t0", 0x30000000 | (step << 16))
+    for _ in range(3):
+        asm.out("s2", "t0")
+        asm.addi("t0", "t0", 1)
+    asm.outct("s2", "t3")
+
+
 # mixed row kinds on every channel end, control tokens at the configuration end, pass-through pairs
 
 MIXED_BASE = 64
+FAIR_BASE = 160
+FAIR_CHANNEL = 20
+FAIR_ROWS = 16
+CLAIM_BASE = 192
+CLAIM_CHANNEL = 24
+CLAIM_ROWS = 160
+CLAIM_STEPS = 16
+FAIR_LOCAL_ROWS = 32
 # the mixed sequence runs on the first 20 channel ends, which the sender threads share out
 MIXED_ENDS = 20
 THROUGH_BASE = 96
@@ -1151,7 +1657,7 @@ def discard_packets(loader, controls):
 
 
 def build_mixed():
-    case = Case("mixed", timeout_us=400)
+    case = Case("mixed", timeout_us=900)
     loader = new_loader(case, WEST)
     asm = Assembler(0)
 
@@ -1225,6 +1731,34 @@ def build_mixed():
     asm.outt("s2", "t0")
     asm.ecall()
 
+    # fairness streams, unrolled to keep rows queued
+    for output in range(4):
+        asm.label("fair_%d" % output)
+        asm.li("s2", FAIR_CHANNEL + output)
+        asm.li("t6", address(NEIGHBOUR[output], FAIR_BASE + 16 + output))
+        asm.setd("s2", "t6")
+        asm.li("t0", 0xF0000000 | (output << 24))
+        for _ in range(FAIR_LOCAL_ROWS):
+            asm.out("s2", "t0")
+            asm.addi("t0", "t0", 1)
+        asm.ecall()
+
+    # thread 7 streams to each link output in turn while link packets arrive round it
+    for output in range(4):
+        asm.label("claim_%d" % output)
+        asm.li("s2", CLAIM_CHANNEL + output)
+        asm.li("t6", address(NEIGHBOUR[output], CLAIM_BASE + output))
+        asm.setd("s2", "t6")
+        asm.li("t0", 0xC1000000 | (output << 20))
+        asm.li("t5", CLAIM_ROWS // 8)
+        asm.label("claim_loop_%d" % output)
+        for _ in range(8):
+            asm.out("s2", "t0")
+            asm.addi("t0", "t0", 1)
+        asm.addi("t5", "t5", -1)
+        asm.bnez("t5", "claim_loop_%d" % output)
+        asm.ecall()
+
     asm.label("mixed_destinations")
     for end in range(MIXED_ENDS):
         asm.word(address(NEIGHBOUR[end % 4], MIXED_BASE + end))
@@ -1259,8 +1793,11 @@ def build_mixed():
                 endpoint.setd()
             if previous is not None:
                 sender.wait_rx(previous, THROUGH_WORDS)
+            # 0xFF is never passed on
             for index in range(THROUGH_WORDS):
                 sender.word((end << 24) | (index * 0x010305))
+                if index == 2:
+                    sender.control(LINE_RESET)
             previous = receiver
 
     # a thread that waits for transmit room must wake when the first row of a packet leaves, even while
@@ -1285,6 +1822,75 @@ def build_mixed():
         endpoint.wait_rx(mark, 1)
         endpoint.setd()
 
+    # fairness: each link output in turn, fed by the other three link inputs and local in
+    # the local stream starts first, because the loader's START can queue behind a contending input
+    previous = [room, mark]
+    for output in range(4):
+        local = case.endpoint(NEIGHBOUR[output], FAIR_BASE + 16 + output, chip_end(FAIR_CHANNEL + output),
+                              flags=FLAG_FAIR)
+        for other in previous:
+            loader.wait_rx(other, len(other.received) if other.received else 1)
+            local.wait_rx(other, len(other.received) if other.received else 1)
+        send_config(loader, config_commands(starts=[(6, asm.labels["fair_%d" % output])]))
+        local.setd()
+        receivers = []
+        for source in range(4):
+            if source == output:
+                continue
+            end = FAIR_BASE + 4 * output + source
+            sender = case.endpoint(NEIGHBOUR[source], end, NEIGHBOUR[output] + (end,))
+            receiver = case.endpoint(NEIGHBOUR[output], end, NEIGHBOUR[source] + (end,), flags=FLAG_FAIR)
+            for endpoint in (sender, receiver):
+                for other in previous:
+                    endpoint.wait_rx(other, len(other.received) if other.received else 1)
+                endpoint.wait_rx(local, 1)
+                endpoint.setd()
+            for index in range(FAIR_ROWS):
+                sender.word((end << 24) | (index * 0x00010307))
+            receivers.append(receiver)
+        case.simulate()
+        previous = receivers + [local]
+
+    # Local in wins a link output through its arbiter only when no link header waits, which leaves
+    # the arbiter with no input above the winner. A packet from one link holds the output while the
+    # local stream claims it, and two other links send headers for it a little after that packet;
+    # the delay is swept so that both wait together once local in yields, and only one may win.
+    for output in range(4):
+        inputs = [link for link in range(4) if link != output]
+        holder, contenders = inputs[1], (inputs[0], inputs[2])
+        stream = case.endpoint(NEIGHBOUR[output], CLAIM_BASE + output, chip_end(CLAIM_CHANNEL + output))
+        for other in previous:
+            loader.wait_rx(other, len(other.received) if other.received else 1)
+            stream.wait_rx(other, len(other.received) if other.received else 1)
+        send_config(loader, config_commands(starts=[(7, asm.labels["claim_%d" % output])]))
+        stream.setd()
+
+        def sink(link, end):
+            return case.endpoint(NEIGHBOUR[link], end, NEIGHBOUR[output] + (end,))
+
+        def tokens(link, end, count, gap=0):
+            node = NEIGHBOUR[link]
+            return [(False, node[0], gap, False), (False, node[1], 0, False), (False, end, 0, False)] \
+                + [(True, 0x11, 0, False)] * count + [(True, PAUSE, 0, False)]
+
+        held = sink(output, CLAIM_BASE + 8 + output)
+        sources = {}
+        for link in inputs:
+            sources[link] = case.endpoint(NEIGHBOUR[link], CLAIM_BASE + 12 + 4 * output + link, chip_end(CLAIM_CHANNEL))
+        targets = {link: sink(output, CLAIM_BASE + 28 + 4 * output + link) for link in contenders}
+        detours = {contenders[0]: contenders[1], contenders[1]: contenders[0]}
+        decoys = {link: sink(detours[link], CLAIM_BASE + 44 + 4 * output + link) for link in contenders}
+        for step in range(CLAIM_STEPS):
+            for link, source in sources.items():
+                source.wait_rx(stream, 8 + 6 * step)
+                if link == holder:
+                    raw_tokens(source, tokens(output, held.end, 8))
+                else:
+                    raw_tokens(source, tokens(detours[link], decoys[link].end, 6 + 2 * (step // 8))
+                               + tokens(output, targets[link].end, 1, gap=step % 8))
+        case.simulate()
+        previous = [stream]
+
     case.simulate()
     case.expect_received()
     # at most 2 grants outstanding on north
@@ -1293,6 +1899,10 @@ def build_mixed():
 
 
 # application control tokens at the configuration end
+
+LOCAL_START_THREADS = (2, 3, 4)
+LOCAL_START_GAP = 1
+PATCH_WORD = 0x22200293
 
 def build_control():
     case = Case("control", timeout_us=200)
@@ -1312,12 +1922,139 @@ def build_control():
     asm.bnez("t5", "report_loop")
     asm.ecall()
 
+    # spinning START targets
+    asm.label("spin")
+    asm.li("t5", 200)
+    asm.label("spin_loop")
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "spin_loop")
+    asm.ecall()
+    asm.label("started")
+    asm.getid("s0")
+    asm.andi("s1", "s0", 7)
+    asm.addi("s2", "s1", 8)
+    asm.li("t6", address(NEIGHBOUR[NORTH], 8))
+    asm.add("t6", "t6", "s2")
+    asm.setd("s2", "t6")
+    asm.li("t0", 0x57A27000)
+    asm.add("t0", "t0", "s1")
+    asm.out("s2", "t0")
+    asm.ecall()
+
+    # START on a waiting thread; the row it waited for arrives while the new code runs
+    asm.label("parked")
+    asm.li("s2", 14)
+    asm.li("s3", 15)
+    asm.li("t6", address(NEIGHBOUR[EAST], 40))
+    asm.setd("s2", "t6")
+    asm.li("t6", address(NEIGHBOUR[EAST], 41))
+    asm.setd("s3", "t6")
+    asm.in_("t0", "s3")
+    asm.ecall()
+    asm.label("moved")
+    asm.li("t5", 60)
+    asm.li("t0", 0)
+    asm.label("moved_loop")
+    asm.add("t0", "t0", "t5")
+    asm.slli("t1", "t0", 1)
+    asm.xor("t0", "t0", "t1")
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "moved_loop")
+    asm.out("s2", "t0")
+    asm.in_("t1", "s3")
+    asm.out("s2", "t1")
+    asm.ecall()
+
+    # write and START in one local packet; the first packet spends all credit, so the second one's
+    # rows queue and then leave back to back after the second SETD
+    asm.label("patched")
+    asm.addi("t0", "zero", 0x111)
+    asm.li("s2", 21)
+    asm.li("t6", address(NEIGHBOUR[EAST], 42))
+    asm.setd("s2", "t6")
+    asm.out("s2", "t0")
+    asm.ecall()
+    asm.label("patcher")
+    asm.li("s2", 20)
+    asm.li("t6", address(CHIP, 255))
+    asm.setd("s2", "t6")
+    reply = list(NEIGHBOUR[EAST]) + [43]
+    filler = reply + [0x03, 0x0F] * 12 + [0x03]
+    patch = reply + [0x04, (asm.labels["patched"] >> 10) & 0xF, (asm.labels["patched"] >> 2) & 0xFF]
+    patch += [(PATCH_WORD >> (8 * index)) & 0xFF for index in range(4)]
+    patch += [0x05, 7, (asm.labels["patched"] >> 8) & 0x3F, asm.labels["patched"] & 0xFF, 0x03, 0x0F]
+    for index, tokens in enumerate((filler, patch)):
+        assert len(tokens) % 4 == 0
+        for position in range(0, len(tokens), 4):
+            asm.li("t0", sum(token << (8 * place) for place, token in enumerate(tokens[position:position + 4])))
+            asm.out("s2", "t0")
+        if index == 1:
+            asm.setd("s2", "t6")
+        asm.li("t0", END)
+        asm.outct("s2", "t0")
+    asm.ecall()
+
+    # local loader, one START per row and two instructions between rows
+    asm.label("local_loader")
+    asm.li("s2", 1)
+    asm.li("t6", address(CHIP, 255))
+    asm.setd("s2", "t6")
+    tokens = [CHIP[0], CHIP[1], 1]
+    pc = asm.labels["started"]
+    for thread in LOCAL_START_THREADS:
+        tokens += [0x05, thread, (pc >> 8) & 0x3F, pc & 0xFF]
+    for index in range(0, len(tokens), 4):
+        row = tokens[index:index + 4]
+        asm.li("t0", sum(token << (8 * position) for position, token in enumerate(row)))
+        if len(row) == 4:
+            asm.out("s2", "t0")
+        else:
+            asm.outt("s2", "t0")
+            for token in row[1:]:
+                asm.li("t0", token)
+                asm.outt("s2", "t0")
+        for _ in range(LOCAL_START_GAP):
+            asm.nop()
+    asm.li("t0", END)
+    asm.outct("s2", "t0")
+    asm.ecall()
+
     # each takes a row of its own, so the configuration end owes its sender a credit for it
     presets = [((PRESETS >> 2) + index, 0x5E000000 + index) for index in range(4)]
     config_rows = initial_load(case, loader, asm, [], extra_writes=presets)
     discard_packets(loader, (0x80, 0xFE, 0x9C))
     send_config(loader, config_commands(starts=[(0, asm.labels["report"])]))
     remote(case, NORTH, 0, 0, config_rows, loader)
+    case.simulate()
+
+    starts = [(thread, asm.labels["spin"]) for thread in LOCAL_START_THREADS] + [(1, asm.labels["local_loader"])]
+    send_config(loader, config_commands(starts=starts))
+    markers = [case.endpoint(NEIGHBOUR[NORTH], 16 + thread, chip_end(8 + thread)) for thread in LOCAL_START_THREADS]
+    case.simulate()
+
+    # loaders must not overlap
+    for marker in markers:
+        loader.wait_rx(marker, 1)
+    loader.delay(200)
+    send_config(loader, config_commands(starts=[(5, asm.labels["parked"])]))
+    report = case.endpoint(NEIGHBOUR[EAST], 40, chip_end(14))
+    waited = case.endpoint(NEIGHBOUR[EAST], 41, chip_end(15))
+    waited.wait_tx(loader, loader.rows_sent())
+    waited.delay(100)
+    waited.setd()
+    case.simulate()
+    loader.delay(300)
+    send_config(loader, config_commands(starts=[(5, asm.labels["moved"])]))
+    waited.wait_tx(loader, loader.rows_sent())
+    waited.delay(60)
+    waited.word(0x3A17ED00)
+    case.simulate()
+
+    loader.wait_rx(report, 2)
+    loader.delay(200)
+    send_config(loader, config_commands(starts=[(6, asm.labels["patcher"])]))
+    case.endpoint(NEIGHBOUR[EAST], 42, chip_end(21))
+    case.endpoint(NEIGHBOUR[EAST], 43, chip_end(20))
     case.simulate()
     case.expect_received()
     return case
@@ -1340,7 +2077,7 @@ def main(arguments):
     names = arguments or list(BUILDERS)
     for name in names:
         case = BUILDERS[name]()
-        case.write(os.path.join(HERE, name), GENERATOR)
+        write_case(case, os.path.join(HERE, name))
         rows = sum(len(endpoint.expected) for endpoint in case.endpoints)
         print("%-10s endpoints %3d  expected rows %5d" % (name, len(case.endpoints), rows))
 
