@@ -68,7 +68,7 @@ check-floorplan: place
 
 # the check must reject a plan it was not built with
 check-floorplan-selftest: place
-	@for wrong in "set utilization 0.45" "set pads(north) [lreverse \$$pads(north)]" "set scan_chains 3"; do \
+	@for wrong in "set utilization 0.45" "set core_size_x 1700.0" "set pads(north) [lreverse \$$pads(north)]" "set scan_chains 3"; do \
 	  if CHECK_FLOORPLAN_OVERRIDE="$$wrong" $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_selftest.log 2>&1; then \
 	    echo "check_floorplan passed with '$$wrong'"; exit 1; \
 	  else \
@@ -114,36 +114,27 @@ BACKEND := flow/backend.tcl $(COMMON) flow/constraints/func.sdc flow/constraints
 INPUTS_cts := flow/cts.tcl $(BACKEND) $(BUILD_DIR)/place.odb
 INPUTS_hold := flow/shift_hold.tcl $(BACKEND) $(BUILD_DIR)/cts.odb
 INPUTS_route := flow/route.tcl $(BACKEND) $(BUILD_DIR)/hold.odb
-# the ECO rounds on the routed database: func, then shift, then func again on the wires that the first
-# two rounds rerouted (the first round's repairs read setup +0.09 ns on the parasitics before it, and
-# sign-off read -0.41 ns after its route)
+# repair rounds on the routed database, one script in three runs: func with the clock trimmed, then shift
+# for the hold paths that only test mode has, then func again with the clock trimmed, antenna repair and
+# a last round on the extraction of the wires that the rounds before rerouted
 ECO := flow/eco.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py
 INPUTS_eco_func := $(ECO) $(BUILD_DIR)/route.odb
-INPUTS_eco := $(ECO) $(BUILD_DIR)/eco_func.odb
-INPUTS_eco_final := $(ECO) $(BUILD_DIR)/eco.odb
-# the closing rounds: core_clk balanced again on the extracted wires (func), hold in shift after it, then
-# delay cells for what the shift round moved, the last repairs and antenna repair on locked cells (func)
-ECO_CLOSE := flow/eco_close.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py
-INPUTS_eco_clock := $(ECO_CLOSE) $(BUILD_DIR)/eco_final.odb
-INPUTS_eco_clock_shift := $(ECO_CLOSE) $(BUILD_DIR)/eco_clock.odb
-INPUTS_eco_close := $(ECO_CLOSE) $(BUILD_DIR)/eco_clock_shift.odb
-INPUTS_finish := flow/finish.tcl flow/pad_strap_slits.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco_close.odb
+INPUTS_eco_shift := $(ECO) $(BUILD_DIR)/eco_func.odb
+INPUTS_eco := $(ECO) $(BUILD_DIR)/eco_shift.odb
+INPUTS_finish := flow/finish.tcl flow/pad_strap_slits.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/hold.inputs: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/hold.odb
 $(BUILD_DIR)/eco_func.inputs: $(BUILD_DIR)/route.odb
-$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/eco_func.odb
-$(BUILD_DIR)/eco_final.inputs: $(BUILD_DIR)/eco.odb
-$(BUILD_DIR)/eco_clock.inputs: $(BUILD_DIR)/eco_final.odb
-$(BUILD_DIR)/eco_clock_shift.inputs: $(BUILD_DIR)/eco_clock.odb
-$(BUILD_DIR)/eco_close.inputs: $(BUILD_DIR)/eco_clock_shift.odb
-$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/eco_close.odb
+$(BUILD_DIR)/eco_shift.inputs: $(BUILD_DIR)/eco_func.odb
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/eco_shift.odb
+$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/eco.odb
 
 cts: $(BUILD_DIR)/cts.odb
 hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/route.odb
-eco: $(BUILD_DIR)/eco_close.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -157,25 +148,16 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl
 
 $(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/eco_func.inputs
-	ECO_MODE=func ECO_FROM=route ECO_TO=eco_func ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_func.log flow/eco.tcl
+	ECO_MODE=func ECO_FROM=route ECO_TO=eco_func ECO_CLOCK_ROUNDS=2 $(OPENROAD) -log $(BUILD_DIR)/eco_func.log flow/eco.tcl
+
+$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_shift.inputs
+	ECO_MODE=shift ECO_FROM=eco_func ECO_TO=eco_shift $(OPENROAD) -log $(BUILD_DIR)/eco_shift.log flow/eco.tcl
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	ECO_MODE=shift ECO_FROM=eco_func ECO_TO=eco ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
-
-$(BUILD_DIR)/eco_final.odb: $(BUILD_DIR)/eco_final.inputs
-	ECO_MODE=func ECO_FROM=eco ECO_TO=eco_final $(OPENROAD) -log $(BUILD_DIR)/eco_final.log flow/eco.tcl
-
-$(BUILD_DIR)/eco_clock.odb: $(BUILD_DIR)/eco_clock.inputs
-	ECO_MODE=func ECO_FROM=eco_final ECO_TO=eco_clock CLOSE_CLOCK=1 ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_clock.log flow/eco_close.tcl
-
-$(BUILD_DIR)/eco_clock_shift.odb: $(BUILD_DIR)/eco_clock_shift.inputs
-	ECO_MODE=shift ECO_FROM=eco_clock ECO_TO=eco_clock_shift CLOSE_CLOCK=0 ECO_ANTENNA_ROUNDS=0 $(OPENROAD) -log $(BUILD_DIR)/eco_clock_shift.log flow/eco_close.tcl
-
-$(BUILD_DIR)/eco_close.odb: $(BUILD_DIR)/eco_close.inputs
-	ECO_MODE=func ECO_FROM=eco_clock_shift ECO_TO=eco_close CLOSE_CLOCK=1 CLOSE_CLIMB=0 MERGE_TIES=1 ECO_ANTENNA_ROUNDS=3 $(OPENROAD) -log $(BUILD_DIR)/eco_close.log flow/eco_close.tcl
+	ECO_MODE=func ECO_FROM=eco_shift ECO_TO=eco ECO_CLOCK_ROUNDS=1 ECO_ANTENNA_ROUNDS=3 ECO_LAST=1 $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
-	FINISH_FROM=eco_close $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
+	FINISH_FROM=eco $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
 
 INPUTS_gds := flow/gds.py flow/run_fill_macro.py $(BUILD_DIR)/final.odb
 $(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/final.odb

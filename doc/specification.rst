@@ -97,7 +97,7 @@ Tables
    * - flops, per row (both buffers)
      - control flag and token count
    * - flops, per channel end
-     - allocated, last link, transmit write and read pointers and count, receive write and read pointers, complete-row count, open-row byte offset, receive token offset, credited count (owed credits), pending credit, credit wait, credit request pending, reply pending, destination valid, error flag, ready bits
+     - allocated, last link, transmit write and read pointers and count, receive write and read pointers, complete-row count, open-row byte offset, receive token offset, credited count (owed credits), pending credit, credit wait, credit request pending, request tag, reply pending, reply tag, destination valid, error flag, ready bits
    * - flops, per thread
      - waiting, channel end and kind of wait, wake flag
    * - open-packet registers (``SLOTS`` = 4)
@@ -107,7 +107,7 @@ Pipeline side. A channel request is presented in EXE with its thread, channel en
 
 Switch side. Tokens from local out for channel ends 0 to 31 are written to the open receive row on port A of ``u_receive_buffer`` with the byte mask, and the row flags, counts and ready bits are updated in the same cycle. CREDIT, CREDSET, CREDREQ, ROWEND and ABORT update flops only.
 
-Transmit engine. The engine serves channel ends with rows to send, owed credits, a pending credit request or a pending reply. It opens an open-packet register for a channel end by reading its ``u_destination_table`` row; the send credit is the row's base credit plus the channel end's pending credit, which is then cleared. An arriving credit goes to the open-packet register if the channel end has one and to the pending credit otherwise, so it never needs the table's port. On close the engine writes the credit back with the bit mask. Each cycle the engine offers at most one token to local in, from one open-packet register, in round-robin order among those whose output can take it. Transmit rows are read on port B of ``u_transmit_buffer`` into the open-packet register ahead of use.
+Transmit engine. The engine serves channel ends with rows to send, owed credits, a pending credit request or a pending reply. It opens an open-packet register for a channel end by reading its ``u_destination_table`` row; the send credit is the row's base credit plus the channel end's pending credit, which is then cleared. An arriving credit goes to the open-packet register if the channel end has one and to the pending credit otherwise, so it never needs the table's port. The register takes the pending credit in the cycle that the row returns and the base credit in the next, and adds every credit that arrives from the open onwards, so none is lost while the read is on its way. On close the engine writes the credit back with the bit mask. Each cycle the engine offers at most one token to local in, from one open-packet register, in round-robin order among those whose output can take it. Transmit rows are read on port B of ``u_transmit_buffer`` into the open-packet register ahead of use.
 
 The ``u_destination_table`` port serves, in priority order: SETD (which the pipeline never delays), the credit write-back at close, and the read at open. SETD is accepted only when the channel end has no open-packet register and no rows to send, and while a SETD for a channel end is on its way from EXE to MEM, the engine does not open that channel end.
 
@@ -118,7 +118,8 @@ The following rules settle cases that the interface leaves to the implementation
 
 - A data packet carries CREDIT with the smaller of the owed credits and 8, and only when the destination is valid, the channel end is not in credit wait and no reply is pending.
 - For one channel end, a credit request goes out before a reply, and a reply before data.
-- The CREDSET count and the owed count are taken in the cycle that the table row is read. When CREDSET leaves, that owed count is subtracted, so rows freed since then stay owed.
+- The CREDSET count, its tag and the owed count are taken in the cycle that the table row is read. When CREDSET leaves, that owed count is subtracted, so rows freed since then stay owed. The tag is taken with the count, because a count taken before a CREDREQ arrived can include rows that the sender sent ahead of that CREDREQ and that are still on their way. A CREDREQ that arrives after the table read sets up a new reply.
+- A CREDSET is taken only while the channel end waits for credit and its tag (value bit 4) equals the channel end's request tag. SETD toggles the tag, and GETR keeps it. A CREDIT or CREDSET that arrives in the execute cycle of the channel end's SETD is ignored, because the SETD's update of the credit state takes precedence.
 - A CREDSET that arrives with no packet open sets the pending credit to n and voids the table's base credit until the next open. A credit that arrives in the write-back cycle goes to the pending credit.
 - CREDIT or CREDSET with an out-of-range count, and other reserved control values, are ignored at a channel end.
 - A packet opens only if it can carry a credit token or a first row that its credit allows. A packet found empty when its table row is read closes without sending a token.
@@ -129,7 +130,9 @@ The following rules settle cases that the interface leaves to the implementation
 - A transmit row fetch waits one cycle if it would read the row being written in MEM. Otherwise the two ports never meet, which an assertion checks.
 - An ABORT that arrives in the cycle that a receive clears the error flag leaves the flag set. A START in the same cycle as a wake suppresses the wake pulse.
 - SETD waits only until its channel end has no open packet and is not in the registered pick. Rows already queued go to the new destination after its CREDSET.
-- Each channel end keeps the link that its last packet took, cleared by SETD. The engine does not open a channel end whose link already has a waiting header from another open-packet register, so the registers are not all spent on headers that wait behind pass-through packets. The remembered link is only a scheduling hint.
+- Each channel end keeps the link that its last packet took, cleared by SETD. The engine does not open a channel end whose link already has a waiting header from another open-packet register, so the registers are not all spent on headers that wait behind pass-through packets. The last free open-packet register is kept for a channel end whose link is free (``local_in_free``) or not known. The remembered link is only a scheduling hint.
+- Channel ends with a credit request, a reply or owed credits are picked for opening ahead of channel ends that have only rows, because a sender elsewhere may be waiting for their credit.
+- While ``local_in_yield`` is set for its output, a packet to a link closes with PAUSE at the next row boundary once it has sent a row. A link input whose header waits holds up every token behind it in the link buffer, local credits among them, while a channel end that waits holds up nothing.
 - With fewer than 32 channel ends, numbers above the last complete at once without effect and return 0. Their indices are clamped to a real channel end inside the unit, so no table is read out of range.
 - The engine loads one token per cycle into the local-in offer register, chosen from the switch's registered output flags, and the switch always takes it in the next cycle. The effect of a taken token on its channel end (row retired, credit sent) is applied one cycle after the load, and a CREDREQ that arrives in that cycle cancels the credit subtraction.
 - A channel end is not opened while the link its last packet took is held or waited for by local in, and a registered pick whose link has become busy since is dropped and another channel end is picked.
@@ -168,7 +171,7 @@ Rules of the switch and link ports
 - A link input decides its route on the channel-end token of the header and registers it, then sends the header again from registers over three cycles.
 - The input register of a link input accepts a token whenever it is empty or its token leaves in that cycle, so it runs at one token per cycle.
 - Local in never offers PAUSE for a local destination, because packets to this node send none. An output reserved by a claim always receives a first token from local in, because the header that claimed it waits until it is sent.
-- An output that is down keeps its route holder and discards tokens. New claims on it are granted and their packets discarded.
+- An output that is down keeps its route holder and discards tokens. New claims on it are granted and their packets discarded. A packet that holds the output while its link is down is discarded up to its end, also when the link comes back first.
 - ABORT is sent even when the header was only partly sent.
 - The configuration parser ignores ROWEND, CREDIT, CREDSET and CREDREQ. Any other control token but END or ABORT discards the rest of the packet. ABORT ends a configuration packet like END but takes no row, and a packet that ends before its reply address is complete returns no credit.
 - Owed configuration credits are sent early only when both credit-request entries are empty, and otherwise at the end of the packet. Requests to one destination merge, and each request keeps the port and routing it was queued with.
@@ -243,6 +246,9 @@ All signals below are in the ``core_clk`` domain. Names are those of ``kittiwake
    * - ``local_in_turn``
      - switch to channel-end unit
      - Registered. Local out will take a token from local in in the next cycle.
+   * - ``local_in_yield[3:0]``
+     - switch to channel-end unit
+     - Registered. A link header will wait for that output in the next cycle.
    * - ``local_out_valid``, ``_token``, ``_channel``, ``_source``
      - switch to channel-end and configuration units
      - One token for a local channel end, never held.
@@ -258,7 +264,9 @@ Floorplan
 
 The die is square and carries the pad ring, the core power ring and the core. Each side of the ring holds one link of 12 pads between that side's supply pads, and the clock and reset pads sit at the west end of the south side. The pad order is given in the integration notes and set in ``flow/config.tcl``.
 
-The core is sized for 52% standard-cell utilization, measured as the standard-cell area with every flop counted as its scan version, before the clock tree and repair, over the core area less the macros and their 20 um halos. With 0.691 mm2 of cells and 1.226 mm2 of macros (1.496 mm2 with halos) this gives a core of 1681 um square (run flow-08). A margin of 100 um on each side holds the core ring and the pad straps, and the pad ring with seal ring and bond pads adds about 325 um more, so the die is 2530 um. The 81 pads alone would need 2400 um, so the die is set by the core, and the ring is filled out with I/O fillers.
+The core was sized for 52% standard-cell utilization, measured as the standard-cell area with every flop counted as its scan version, before the clock tree and repair, over the core area less the macros and their 20 um halos. With 0.691 mm2 of cells and 1.226 mm2 of macros (1.496 mm2 with halos) this gave a core of 1681.44 x 1682.10 um (run flow-08). A margin of 100 um on each side holds the core ring and the pad straps, and the pad ring with seal ring and bond pads adds about 325 um more, so the die is 2530 um. The 81 pads alone would need 2400 um, so the die is set by the core, and the ring is filled out with I/O fillers.
+
+The outline was frozen with the RTL. ``flow/floorplan.tcl`` takes the die and the core size from ``flow/config.tcl``, centres the core, and reports the starting utilization on that core against 52%. The RTL changes after the freeze (request tags and the switch's yield to waiting link headers) raised the cell area from 0.691 to 0.700 mm2, which is 52.56% of the frozen core.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +302,8 @@ The core is sized for 52% standard-cell utilization, measured as the standard-ce
 
 Every macro has its pins on its bottom edge facing a logic channel, and is placed by ``flow/floorplan.tcl``, which finds each one by instance pattern. The thread select logic sits at the east mouth of the memory channel, so the select-to-address wire is at most about 1.7 mm to the far bank. The switch and channel-end logic fill the north-east quarter, within about 800 um of every link buffer.
 
+Each SRAM's pin edge carries a soft placement blockage two rows (7.56 um) deep beyond its halo. The global placer leaves that band empty, and it is left to the cells that must sit beside the pins: hold and repair buffers, antenna diodes, and one sg13g2_buf_8 for every SRAM output that has a load. Those output buffers are fixed on the nearest free site to their pin before global placement, so that every read data pin drives a few um of wire and one buffer input, well under its Liberty limit of 64 fF. The core-side outputs of the core_clk, link_clk and scan_en pads drive a fixed sg13g2_buf_16 on the first row of the core next to their pad.
+
 The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally over them, so signals cannot cross an SRAM row vertically. Nets between the rows pass through the gaps between the macros of a row, and every such gap up to 300 um wide carries a soft placement blockage, so that the global placer leaves its tracks to those nets (design review DR-23). The destination table, 784 um wide, sits high in the north-east, where it separates only the link N channel from the channel-end logic (DR-25).
 
 Power grid
@@ -301,7 +311,7 @@ Power grid
 
 Metal1 rails (0.44 um) follow the rows. TopMetal1 straps of 6 um run vertically and TopMetal2 straps of 5 um horizontally across the core, each net at a pitch of 100 um, and join a core ring of 25 um on TopMetal1 and TopMetal2. Each of the five VDD and five VSS pads is strapped to the ring, by a strap as wide as the pad's pin (65 um) that the finish stage slits into three strips of 18.33 um, 5 um apart, since the kit allows TopMetal1 and TopMetal2 only 30 um without a slit. Metal5 straps of 2 um at a 20 um pitch cross every SRAM's Metal4 supply pins, and the channels beside the SRAMs carry no straps. A TopMetal2 line wider than 5 um keeps 5 um from a neighbour that runs beside it for over 50 um, so the straps are 5 um wide and the ring keeps 5 um between its nets.
 
-The grid is sized for 150 mW on VDD, the upper end of the peak workload's estimate. At 1.08 V that is 139 mA, or 174 mA at 1.25 times, about 35 mA a pad. A mesh of pitch p and width w acts as a sheet of R p / w, which is 0.35 ohm/sq for the TopMetal1 straps and 0.29 ohm/sq for the TopMetal2 straps. A square sheet fed along its edges drops 0.074 I R at its centre, about 4 mV (0.4% of 1.08 V) at 1.25 times the power, which leaves most of the 2% limit for the spreading from five pads, the via stacks and the rails. A 6 um TopMetal1 strap carries 63 mA at 70% of its current limit and the ring 260 mA, so no single element limits the current. These figures are estimates. On the finished layout of run flow-15, at 1.25 times the sustained workload's power (24.8 mW in the cells and SRAMs), the project's script reads a drop of 0.23% on VDD and 0.17% on VSS, and its worst current density at 43.7% of the limit on VDD and at 71.5% on VSS, in one Metal1 piece where a clock buffer's supply pin joins its rail (judged at the layer's minimum width).
+The grid is sized for 150 mW on VDD, the upper end of the peak workload's estimate. At 1.08 V that is 139 mA, or 174 mA at 1.25 times, about 35 mA a pad. A mesh of pitch p and width w acts as a sheet of R p / w, which is 0.35 ohm/sq for the TopMetal1 straps and 0.29 ohm/sq for the TopMetal2 straps. A square sheet fed along its edges drops 0.074 I R at its centre, about 4 mV (0.4% of 1.08 V) at 1.25 times the power, which leaves most of the 2% limit for the spreading from five pads, the via stacks and the rails. A 6 um TopMetal1 strap carries 63 mA at 70% of its current limit and the ring 260 mA, so no single element limits the current. These figures are estimates. The project's script (``make power-grid``) repeats the analysis on the finished layout at 1.25 times the sustained workload's power and judges every piece of the grid at the width of the drawn shape that holds it, and every via by its cut count. The figures of the run of record are in the integration notes.
 
 Timing budgets
 --------------
@@ -333,9 +343,11 @@ Clocks, resets and test
 
 ``core_clk`` drives every core register and the 13 SRAM clock pins other than the link buffers' A ports. Its tree is rooted near the core centre, reached from the south-west pad by a buffered trunk, and is held to 3.5 ns of insertion from the pad and 0.6 ns of skew over every register and SRAM clock pin. ``link_clk`` passes the test clock mux ``u_link_clock_mux`` near the pads, then a trunk with four branches, one to each link port. In ``shift`` mode ``test_mode`` selects ``core_clk`` at the mux, so only ``core_clk`` is defined, at 40 ns.
 
-Every clock gate is copied in layout so that each copy drives one cluster of at most eight registers, and each copy sits beside the buffer of the tree below it. The SRAM clock pins hang on the register tree through a buffer each, and early branches get delay cells until the sinks fall within a 0.45 ns window. Clock edges are limited to 0.5 ns in both modes by the SDCs, and the tree is built for 0.22 ns at the slow corner, which keeps register clock pins near 150 ps at the typical corner.
+The tree builder builds only the two root trees. Every clock gate is copied in layout so that each copy drives one cluster of at most eight registers through one sg13g2_buf_4 at their centre, and each copy sits beside that buffer. The clock mux's test input is taken off ``core_clk`` before the tree is built and joins the end of the trunk, ahead of the root buffer, once it is, so that in ``shift`` mode the link registers are clocked near the core registers (design review DR-26). The SRAM clock pins hang on the register tree through a buffer each, and early branches get delay cells until the sinks fall within a 0.45 ns window. The board drives each clock pad with an edge of at most 0.4 ns, which both SDCs model with ``set_input_transition``. Clock edges are limited to 0.5 ns in both modes by the SDCs, and the tree is built for 0.22 ns at the slow corner, which keeps register clock pins near 150 ps at the typical corner.
 
-Routing widens the spread of ``core_clk`` by about 0.3 ns, mostly at the gated groups behind the tree's own delay cells, so the closing ECO balances the tree again on the extracted wires. Late branches are first moved to the input of the buffer above them, onto a net with room under the fanout limit, and then early branches get delay cells until the sinks fall within 0.45 ns below the latest. Insertion is measured from the pad pin at the slow corner with the extracted capacitance scaled by 1.12.
+The tree and the repairs before routing work on wire estimates whose resistance and capacitance per um were fitted to the kit's extraction of a routed database (wire RC correlation, run record flow-18). On the routed database the repair stage trims the tree only: drivers of clock pins over 0.18 ns at the slow corner are sized up, and early branches get delay cells until the sinks fall within 0.45 ns below the latest. Insertion is measured from the pad pin at the slow corner with the extracted capacitance scaled by 1.12.
+
+Full scan shifts with ``scan_en``, which reaches every scan flop and clock gate. Its tree is built from the pad's buffer by halving the pins along the longer side until each group fits the fanout limit of eight, with a buffer at the centre of each group, and it is built again once the clock gates are copied.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop ``reset_sync`` in each domain. In ``test_mode`` the synchronizers are bypassed and ``rst_n`` drives the resets directly. Each link port also has its own reset from its enable. Crossings are the Gray pointers, the link enables and the resets.
 

@@ -9,13 +9,19 @@ set cts_root_buffer sg13g2_buf_16
 # the kit's fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-# registers behind one clock gate copy, one cluster of the tree
+# registers behind one clock gate copy, one cluster of the tree, driven through one buffer
 set clock_gate_fanout 8
+set clock_gate_buffer sg13g2_buf_4
 set clock_root_nets {core_clk_core u_core.link_clock}
+# the input that test mode selects (func.sdc disables its arc)
+set link_clock_mux u_core.u_link_clock_mux.u_cell
+set link_clock_mux_test_pin A1
+# the tree builder's name for the root buffer of core_clk; its input net ends the trunk from the pad
+set core_clock_root_buffer clkbuf_0_core_clk_core
 set cts_buffer_distance 300
 # at the slow corner, about 140 ps at the typical one
 set clock_slew_limit 0.22
-set clock_split_rounds 4
+set clock_split_rounds 6
 # a part of a split net nearer than this to the driver, in um, keeps the driver
 set clock_split_reach 100
 set sram_clock_buffer sg13g2_buf_8
@@ -62,6 +68,18 @@ set route_end_iteration 64
 
 # extraction
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# the next drive strength of a buffer, or nothing at the largest
+proc next_size {master} {
+  if {[regexp {^(sg13g2_buf)_([0-9]+)$} $master -> family size]} {
+    set sizes {1 2 4 8 16}
+    set index [lsearch -exact $sizes $size]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      return ${family}_[lindex $sizes [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
 
 # clock figures at the slow corner, where late arrivals are longest
 proc clock_sinks {clock_name} {

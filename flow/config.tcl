@@ -29,6 +29,11 @@ set corner_lib(fast) [concat \
   $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   [lmap master $sram_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
 
+# the kit's extraction rules are nominal; the slow and fast corners scale its capacitance by these factors
+set extraction_scale(slow) 1.12
+set extraction_scale(typical) 1.0
+set extraction_scale(fast) 0.88
+
 # synthesis
 set synth_lib [lindex $corner_lib(slow) 0]
 set synth_blackbox_libs [lrange $corner_lib(slow) 1 end]
@@ -51,6 +56,11 @@ set tie_low {sg13g2_tielo L_LO}
 set site CoreSite
 set row_height 3.78
 set utilization 0.52
+# outline frozen with the RTL: the core held 52% of the cells at freeze, and the die is the core with its
+# margin and the pad ring round it
+set die 2530.0
+set core_size_x 1681.44
+set core_size_y 1682.10
 set scan_flop_master sg13g2_sdfrbp_1
 set macro_halo 20.0
 # a gap between two macros of one row up to this wide is a routing channel, not a place for logic
@@ -144,6 +154,8 @@ set repair_slew_limit 1.0
 set scan_chains 4
 set lockup_master sg13g2_dllrq_1
 set tie_separation 5.0
+# um between ties that may share one cell
+set tie_reach 20
 set scan_masters {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -151,4 +163,13 @@ set scan_masters {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_band 60.0
+# the kit's fanout limit, on clock nets too
+set fanout_limit 8
+set scan_enable_leaf_buffer sg13g2_buf_2
+set scan_enable_buffer sg13g2_buf_8
+set pad_buffer sg13g2_buf_16
+# read data of every SRAM, and the band along each SRAM's pin edge that global placement leaves to the
+# buffers beside the pins (hold, repair, antenna diodes)
+set sram_output_buffer sg13g2_buf_8
+set sram_pin_band 7.56
 set clock_mux_pattern *u_core?u_link_clock_mux?u_cell

@@ -22,19 +22,42 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $detached] SRAM clock pins detached"
 
 # clock gates
-# a gate with more registers than one cluster gets a subtree of its own below it, which the tree builder
-# balances against plain registers only coarsely, so such a gate is copied once for each cluster of its
-# registers and every gate drives its registers directly.
-proc bisect_loads {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
+# A gate with more registers than one cluster, or with registers on both sides of an SRAM, is copied once
+# for each cluster of its registers on one side, so that no gated net crosses an SRAM row and the tree
+# reaches every copy by a branch of its own.
+# SRAM boxes with their halos, which no clock net should cross
+set dbu_per_um [expr {double([$block getDbUnitsPerMicron])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu_per_um)}]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+# loads {iterm x y} parted at every SRAM that lies between some of them, below and above its centre
+proc split_at_macros {loads} {
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    set below 0
+    set above 0
+    foreach load $loads {
+      lassign $load iterm x y
+      if {$x < $x1 || $x > $x2} continue
+      if {$y < $y1} { incr below }
+      if {$y > $y2} { incr above }
+    }
+    if {$below == 0 || $above == 0} continue
+    set middle [expr {($y1 + $y2) / 2}]
+    set lower {}
+    set upper {}
+    foreach load $loads {
+      if {[lindex $load 2] < $middle} { lappend lower $load } else { lappend upper $load }
+    }
+    return [concat [split_at_macros $lower] [split_at_macros $upper]]
   }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  return [concat [bisect_loads [lrange $loads 0 [expr {$half - 1}]] $size] [bisect_loads [lrange $loads $half end] $size]]
+  return [list $loads]
 }
 
 set gate_copies 0
@@ -51,8 +74,11 @@ foreach inst $gates {
     lassign [[$iterm getInst] getLocation] x y
     lappend loads [list $iterm $x $y]
   }
-  if {[llength $loads] <= $clock_gate_fanout} continue
-  set groups [bisect_loads $loads $clock_gate_fanout]
+  set groups {}
+  foreach part [split_at_macros $loads] {
+    lappend groups {*}[bisect_loads $part $clock_gate_fanout]
+  }
+  if {[llength $groups] == 1} continue
   foreach group [lrange $groups 1 end] {
     set name [$inst getName]_copy_[incr gate_copies]
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
@@ -84,8 +110,21 @@ foreach inst $gates {
   $inst setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
 }
 puts "cts: $gate_copies clock gate copies"
+
+# the copies share their gate's scan enable pin, so the scan enable tree is planned again over them
+build_scan_enable_tree
 global_connect
 detailed_placement -max_displacement $placement_displacement
+
+# The tree builder hangs the clock mux's test input on a core_clk leaf, and in shift mode the link
+# registers were then clocked 2.2 ns after the core registers. The input is taken off here and joins
+# the end of the trunk, ahead of the tree's root buffer, once the tree is built.
+set mux_test_input [[$block findInst $link_clock_mux] findITerm $link_clock_mux_test_pin]
+set mux_test_net [$mux_test_input getNet]
+if {$mux_test_net eq "NULL"} {
+  error "cts: $link_clock_mux/$link_clock_mux_test_pin is not connected"
+}
+$mux_test_input disconnect
 clock_tree_synthesis \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
@@ -93,13 +132,47 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
+  -clk_nets $clock_root_nets \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+set root_buffer [$block findInst $core_clock_root_buffer]
+if {$root_buffer eq "NULL"} {
+  error "cts: no core_clk root buffer $core_clock_root_buffer"
+}
+set trunk_end [[$root_buffer findITerm A] getNet]
+$mux_test_input connect $trunk_end
+puts "cts: $link_clock_mux/$link_clock_mux_test_pin on [$trunk_end getName], the input of the tree's root buffer"
 estimate_parasitics -placement
 
-set dbu_per_um [expr {double([$block getDbUnitsPerMicron])}]
 set dbu_per_mm [expr {1000 * $dbu_per_um}]
+
+# one buffer below each clock gate
+# the tree builder made a tree of three buf_16 for each gate's eight registers, 2,700 buf_16 in all, so it
+# now builds only the root trees, and each gate drives its registers through one buffer at their centre
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $pins] == 0} continue
+  set name clock_gate_buffer_[incr gate_buffers]
+  set buffer [insert_buffer -buffer_cell $clock_gate_buffer -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $pins] / $dbu_per_um}] [expr {$sum_y / [llength $pins] / $dbu_per_um}]] \
+    -buffer_name $name -net_name ${name}_net]
+  [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+}
+puts "cts: $gate_buffers clock gates drive their registers through one buffer"
 
 # clock gates beside their trees
 # the tree builder hangs its own buffers below a clock gate at the centre of the gate's registers, while
@@ -130,14 +203,6 @@ estimate_parasitics -placement
 # SRAM row, and its wire then detours round the row's end at global route. Such a net keeps the loads on
 # its driver's side, and the loads beyond the macro get a buffer of their own at their centre, so that only
 # one wire makes the detour.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  set box [$inst getBBox]
-  set halo [expr {round($macro_halo * $dbu_per_um)}]
-  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
 set crossing_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -184,10 +249,11 @@ detailed_placement -max_displacement $placement_displacement
 estimate_parasitics -placement
 
 # slow clock edges
-# the tree builder can put sinks from both ends of a channel into one cluster, which gives the far ones
-# a slow edge. Such a net is cut at the widest gap between its loads, and each part that lies away from
-# the driver gets a buffer of its own at its centre.
+# A buffer that drives a slow edge goes one size up. At the largest size its net is cut at the widest gap
+# between its loads instead, since the tree builder can put sinks from both ends of a channel into one
+# cluster, and each part that lies away from the driver gets a buffer of its own at its centre.
 set split_count 0
+set resized_count 0
 for {set round 0} {$round < $clock_split_rounds} {incr round} {
   set slow_nets {}
   foreach clock_name {core_clk link_clk} {
@@ -199,7 +265,14 @@ for {set round 0} {$round < $clock_split_rounds} {incr round} {
   }
   if {[llength $slow_nets] == 0} break
   foreach net [lsort -unique $slow_nets] {
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set driver [[$net getFirstOutput] getInst]
+    set bigger [next_size [[$driver getMaster] getName]]
+    if {$bigger ne "" && ![$driver isDoNotTouch]} {
+      $driver swapMaster [$db findMaster $bigger]
+      incr resized_count
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
     set loads {}
     set xs {}
     set ys {}
@@ -234,7 +307,9 @@ for {set round 0} {$round < $clock_split_rounds} {incr round} {
       }
       set x [expr {$sum_x / [llength $part]}]
       set y [expr {$sum_y / [llength $part]}]
-      if {abs($x - $driver_x) + abs($y - $driver_y) < $clock_split_reach * $dbu_per_um} continue
+      # a buffer for a single load only moves the long wire to its own input, and the next round split it
+      # again, so that four buffers in a row put one cluster 0.5 ns late
+      if {[llength $part] < 2 || abs($x - $driver_x) + abs($y - $driver_y) < $clock_split_reach * $dbu_per_um} continue
       set name clock_split_[incr split_count]
       insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins \
         -location [list [expr {$x / $dbu_per_um}] [expr {$y / $dbu_per_um}]] -buffer_name $name -net_name ${name}_net
@@ -243,7 +318,7 @@ for {set round 0} {$round < $clock_split_rounds} {incr round} {
   detailed_placement -max_displacement $placement_displacement
   estimate_parasitics -placement
 }
-puts "cts: $split_count buffers against slow clock edges"
+puts "cts: $resized_count clock buffers one size up and $split_count buffers added against slow clock edges"
 
 # nets of a tree, through its buffers only
 proc tree_nets {root_name} {
@@ -478,4 +553,5 @@ report_clock_tree link_clk
 report_timing_summary cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+report_cell_area cts
 save_stage cts

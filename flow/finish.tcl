@@ -63,6 +63,7 @@ foreach net [$block getNets] {
 
 # final views
 # the database and the DEF are written before extraction, which drops the router's patches.
+report_cell_area final
 save_stage final
 write_def $build/final.def
 write_verilog $build/final.v
@@ -71,9 +72,9 @@ write_verilog -include_pwr_gnd $build/final_pg.v
 # timing on extracted parasitics
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
-# the kit's rules are nominal: each corner's copy has the capacitance scaled as the ECO stage scales it
-foreach {corner factor} {slow 1.12 typical 1.0 fast 0.88} {
-  exec $::env(PYTHON_EXE) $root/scripts/scale_spef.py $build/final.spef $build/final_$corner.spef $factor >@ stdout
+# the kit's rules are nominal, so each corner's copy has its capacitance scaled
+foreach corner {slow typical fast} {
+  exec $::env(PYTHON_EXE) $root/scripts/scale_spef.py $build/final.spef $build/final_$corner.spef $extraction_scale($corner) >@ stdout
 }
 foreach corner $corners {
   read_spef -corner $corner $build/final_$corner.spef

@@ -93,18 +93,12 @@ set macro_area 0.0
 foreach entry $macros {
   set macro_area [expr {$macro_area + [master_area [[lindex $entry 0] getMaster]]}]
 }
-set side [expr {sqrt($cell_area / $utilization + $macro_area)}]
-for {set iteration 0} {$iteration < 20} {incr iteration} {
-  set next [expr {sqrt($cell_area / $utilization + [blocked_area $side])}]
-  if {abs($next - $side) < 0.01} break
-  set side $next
-}
-set core_width [snap $side 0.48]
-set core_height [snap $side $row_height]
+set core_width $core_size_x
+set core_height $core_size_y
 set blocked [blocked_area $core_width $core_height]
 set free_area [expr {$core_width * $core_height - $blocked}]
 
-# pad-limited die: seal ring and bond pad, corner cells, the longest side's pads with a filler slot each
+# the die must hold the pad ring: seal ring and bond pad, corner cells, the longest side's pads with a filler slot each
 set io_offset [expr {$seal_ring_offset + $bondpad_size}]
 set longest 0
 foreach side_name {north east south west} {
@@ -112,21 +106,26 @@ foreach side_name {north east south west} {
 }
 set pad_limited [snap [expr {2 * ($io_offset + $io_length) + $longest * $pad_width + ($longest + 1) * $pad_gap}] 10.0]
 set core_limited [snap [expr {2 * ($io_offset + $io_length + $core_margin) + max($core_width, $core_height)}] 10.0]
-set die [expr {max($pad_limited, $core_limited)}]
-set ring_inner [expr {$die - 2 * ($io_offset + $io_length)}]
-if {$core_limited > $pad_limited} {
-  puts [format "floorplan: WARNING the core needs a die of %.0f um, larger than the pad ring's %.0f um" $core_limited $pad_limited]
+if {$die < max($pad_limited, $core_limited)} {
+  error [format "floorplan: a die of %.0f um is smaller than the pad ring (%.0f um) or the core with its margin (%.0f um)" \
+    $die $pad_limited $core_limited]
 }
+set ring_inner [expr {$die - 2 * ($io_offset + $io_length)}]
 set core_x [snap [expr {($die - $core_width) / 2}] 0.48]
 set core_y [snap [expr {($die - $core_height) / 2}] $row_height]
 
 puts [format "floorplan: %d flops, cell area %.0f um2 (scan), macros %.0f um2, with halos %.0f um2" $flop_count $cell_area $macro_area $blocked]
 puts [format "floorplan: core %.2f x %.2f um at (%.2f, %.2f), die %.0f um, ring inner %.0f um" $core_width $core_height $core_x $core_y $die $ring_inner]
-puts [format "floorplan: utilization %.2f%% of %.0f um2 free" [expr {100 * $cell_area / $free_area}] $free_area]
+set starting [expr {100 * $cell_area / $free_area}]
+puts [format "floorplan: utilization %.2f%% of %.0f um2 free, planned %.0f%%" $starting $free_area [expr {100 * $utilization}]]
+if {abs($starting - 100 * $utilization) > 1.0} {
+  puts "floorplan: WARNING the netlist moves the starting utilization by more than one point from the plan"
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die $die] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+odb::dbDoubleProperty_create [ord::get_db_block] synthesized_cell_area $cell_area
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^(VDD|VDD!|VDDARRAY!|vdd)$} -power
@@ -182,6 +181,29 @@ foreach macro [fit_macros $core_width $core_height] {
     [expr {[$box xMin] - [dbu $macro_halo]}] [expr {[$box yMin] - [dbu $macro_halo]}] \
     [expr {[$box xMax] + [dbu $macro_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}]]
 }
+
+# a band along each SRAM's pin edge as a soft placement blockage
+# the global placer fills the channels beside the SRAM pins with logic, and hold buffers, repair buffers
+# and antenna diodes for those pins were then legalized up to 262 um away. The band stays free at global
+# placement and is left to the buffers beside the pins and to legalizing.
+set band_count 0
+foreach macro [fit_macros $core_width $core_height] {
+  set inst [lindex $macro 4]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set bottom [expr {[$box yMax] + [dbu $macro_halo]}]
+    set top [expr {$bottom + [dbu $sram_pin_band]}]
+  } else {
+    set top [expr {[$box yMin] - [dbu $macro_halo]}]
+    set bottom [expr {$top - [dbu $sram_pin_band]}]
+  }
+  set core_box [$block getCoreArea]
+  if {$bottom < [$core_box yMin] || $top > [$core_box yMax]} continue
+  set blockage [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top]
+  $blockage setSoft
+  incr band_count
+}
+puts "floorplan: $band_count SRAM pin edges keep a band of [format %.2f $sram_pin_band] um free of logic"
 
 # gaps between macros of one row as soft placement blockages
 # the rows of SRAMs leave vertical routing only in the gaps between their macros, and logic placed there

@@ -51,6 +51,37 @@ foreach inst [$block getInsts] {
 global_connect
 puts "place: [llength $flops] flops replaced by scan flops"
 
+# buffers beside the clock and scan enable pads
+# a pad's core-side output is weak and stands 100 um outside the core, so each clock and the scan enable
+# get a strong buffer on the first row of the core next to their pad, which the trees then start from
+foreach {pad name} {u_pad_core_clk core_clk_pad_buffer u_pad_link_clk link_clk_pad_buffer u_pad_scan_en scan_enable_root} {
+  set iterm [[$block findInst $pad] findITerm p2c]
+  set box [$iterm getBBox]
+  fixed_buffer $iterm $pad_buffer $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# buffers beside the SRAM outputs
+# the channels beside the SRAM pins fill with logic, and a repair buffer on a read data net was legalized
+# up to 262 um from its pin, which left the pin driving up to 141 fF against its limit of 64 fF
+set sram_buffer_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} continue
+    set box [$iterm getBBox]
+    set name [string map {. _} [$inst getName]]_[regsub -all {[][]} [[$iterm getMTerm] getName] _]buffer
+    fixed_buffer $iterm $sram_output_buffer $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr sram_buffer_count
+  }
+}
+global_connect
+puts "place: $sram_buffer_count SRAM outputs buffered beside their pins"
+
 # the placer's routability mode judges congestion on the router's derated capacity, so that it spreads
 # the channel-end logic, whose nets otherwise detour at global route
 foreach {layer adjustment} $route_layer_adjustment {
@@ -209,11 +240,76 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 global_connect
 
+build_scan_enable_tree
+
 # tie cells next to their loads
 foreach tie [list $tie_low $tie_high] {
   set library [get_name [get_property [lindex [get_lib_cells [lindex $tie 0]] 0] library]]
   repair_tie_fanout -separation $tie_separation $library/[join $tie /]
 }
+
+# Every register reset and unused SRAM input gets a tie cell of its own, over 5,000 in all, and beside the
+# SRAM pins they take the sites that hold and repair buffers need. Ties of one kind within reach of each
+# other share one cell, up to the fanout limit.
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+set reach [expr {round($tie_reach * [$block getDbUnitsPerMicron])}]
+set merged 0
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie master pin
+  array unset bucket
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend ties [list $inst $net $x $y]
+    lappend bucket([expr {$x / $reach}],[expr {$y / $reach}]) [expr {[llength $ties] - 1}]
+  }
+  set done [dict create]
+  for {set index 0} {$index < [llength $ties]} {incr index} {
+    if {[dict exists $done $index]} continue
+    dict set done $index 1
+    lassign [lindex $ties $index] keeper net x y
+    set loads [load_count $net]
+    set near {}
+    for {set column -1} {$column <= 1} {incr column} {
+      for {set row -1} {$row <= 1} {incr row} {
+        set key [expr {$x / $reach + $column}],[expr {$y / $reach + $row}]
+        if {![info exists bucket($key)]} continue
+        foreach other $bucket($key) {
+          if {[dict exists $done $other]} continue
+          lassign [lindex $ties $other] - - other_x other_y
+          set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$distance <= $reach} { lappend near [list $other $distance] }
+        }
+      }
+    }
+    foreach entry [lsort -integer -index 1 $near] {
+      set other [lindex $entry 0]
+      lassign [lindex $ties $other] inst other_net
+      set other_loads [load_count $other_net]
+      if {$loads + $other_loads > $fanout_limit} continue
+      foreach iterm [$other_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr loads $other_loads
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $other_net
+      dict set done $other 1
+      incr merged
+    }
+  }
+}
+puts "place: $merged tie cells merged into their neighbours"
 
 # repair and legalize; design rules hold on the scan enable although func holds it low
 estimate_parasitics -placement
@@ -247,4 +343,5 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+report_cell_area place
 save_stage place

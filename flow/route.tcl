@@ -47,6 +47,28 @@ proc repair_with_room {command} {
   }
   error "route: $command did not finish in three attempts"
 }
+# clock drivers sized on the global routes
+# repair leaves clock nets alone, and a clock net that detours round an SRAM row shows its slow edge only
+# on its route, so the driver of every clock pin over the tree's limit goes one size up here
+set resized [dict create]
+foreach clock_name {core_clk link_clk} {
+  foreach pin [clock_sinks $clock_name] {
+    if {[get_property $pin slew_max_rise] <= $clock_slew_limit} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [$driver isOutputSignal] == 0} continue
+    set inst [$driver getInst]
+    if {[dict exists $resized [$inst getName]] || [$inst isDoNotTouch]} continue
+    set bigger [next_size [[$inst getMaster] getName]]
+    if {$bigger eq ""} continue
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    dict set resized [$inst getName] $bigger
+  }
+}
+puts "route: [dict size $resized] clock drivers one size up on the global routes"
+if {[dict size $resized] > 0} {
+  estimate_parasitics -global_routing
+}
+
 repair_with_room repair_design
 repair_with_room [list repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent]
 repair_with_room [list repair_timing -hold -hold_margin $hold_margin]
@@ -63,6 +85,7 @@ report_clock_tree core_clk
 report_clock_tree link_clk
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+report_cell_area global_route
 save_stage groute
 
 # detailed routing takes most of the run, so it starts only when timing on the global routes is nearly met.
@@ -108,3 +131,4 @@ if {$antenna_nets > 0} {
   save_stage route
   check_antennas -report_file $build/route_antenna.rpt
 }
+report_cell_area route

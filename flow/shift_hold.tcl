@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_timing_summary shift
 
-# scan_en is held at 0 in the functional constraints, so its net is first buffered here
+# scan_en is held at 0 in the functional constraints, so the long wires of its tree are repaired here
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $placement_displacement
@@ -21,4 +21,5 @@ estimate_parasitics -placement
 report_timing_summary shift
 report_clock_tree core_clk
 
+report_cell_area hold
 save_stage hold

@@ -45,6 +45,12 @@ foreach inst [$planned getInsts] {
 }
 check {[box_list [$planned getCoreArea]] eq $core} "placed core equals the floorplan's core"
 
+# outline frozen at RTL freeze
+set die_box [box_list [$block getDieArea]]
+check {$die_box eq [list 0 0 [dbu $die] [dbu $die]]} [format "die %.2f um square, frozen at %.2f" [microns [lindex $die_box 2]] $die]
+check {abs([microns [expr {$core_x2 - $core_x1}]] - $core_size_x) < 0.01 && abs([microns [expr {$core_y2 - $core_y1}]] - $core_size_y) < 0.01} \
+  [format "core %.2f x %.2f um, frozen at %.2f x %.2f" [microns [expr {$core_x2 - $core_x1}]] [microns [expr {$core_y2 - $core_y1}]] $core_size_x $core_size_y]
+
 # macros
 set macros {}
 foreach inst [$block getInsts] {
