@@ -47,9 +47,14 @@ proc repair_with_room {command} {
   }
   error "route: $command did not finish in three attempts"
 }
+repair_with_room repair_design
+repair_with_room [list repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent]
+repair_with_room [list repair_timing -hold -hold_margin $hold_margin]
+
 # clock drivers sized on the global routes
 # repair leaves clock nets alone, and a clock net that detours round an SRAM row shows its slow edge only
-# on its route, so the driver of every clock pin over the tree's limit goes one size up here
+# on its route, so the driver of every clock pin over the tree's limit goes one size up here. This comes
+# after the repairs, which stop with EST-0104 on a database changed under the global-route parasitics.
 set resized [dict create]
 foreach clock_name {core_clk link_clk} {
   foreach pin [clock_sinks $clock_name] {
@@ -65,13 +70,7 @@ foreach clock_name {core_clk link_clk} {
   }
 }
 puts "route: [dict size $resized] clock drivers one size up on the global routes"
-if {[dict size $resized] > 0} {
-  estimate_parasitics -global_routing
-}
 
-repair_with_room repair_design
-repair_with_room [list repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent]
-repair_with_room [list repair_timing -hold -hold_margin $hold_margin]
 detailed_placement -max_displacement $placement_displacement
 check_placement -verbose
 if {[catch {global_route -congestion_iterations $congestion_iterations \
