@@ -23,3 +23,5 @@ flow-14,channel ends kept free,detailed route,1.170,0.0,-0.664,0,0,,runs/flow-14
 flow-15,three ECO rounds and slit pad straps from a clean checkout,sign-off,0.328,0.0,0.104,0,0,961538,runs/flow-15-eco-signoff.rst
 flow-16,closing ECO with the old shift round,eco_close (stopped: core_clk skew 1.793 ns),-0.124,0.0,-0.663,,,,runs/flow-16-closing-eco.rst
 flow-17,closing ECO: tree balanced on routed wires and shared ties,sign-off,0.252,0.0,0.105,0,0,940004,runs/flow-16-closing-eco.rst
+flow-18a,RTL c18b5a6; SRAM pin bands and fixed output buffers; ties shared at placement; fitted wire RC; one buffer per clock gate,global route,-0.104,0.0,-0.004,0,,820319,runs/flow-18-estimates-and-tree.rst
+flow-18b,as flow-18a with gate copies split at SRAM rows and clock drivers sized on the global routes,global route,0.006,0.0,-0.015,0,,816783,runs/flow-18-estimates-and-tree.rst
