@@ -212,7 +212,8 @@ POWER_SCOPE ?=
 POWER_INSTANCES ?=
 OWN_CHECKS := check-floorplan four-state four-state-selftest scan-shift-final scan-shift-final-selftest \
 	tm2-spacing tm2-spacing-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
-	power-grid power-grid-selftest signal-layers signal-layers-selftest board-slew board-slew-selftest
+	power-grid power-grid-selftest signal-layers signal-layers-selftest board-slew board-slew-selftest \
+	handoff-tables handoff-tables-selftest
 
 # SIGNOFF_RECORD=1 makes the run write its main figures to runs/signoff.csv, the record that later runs are
 # held to (commit the file after such a run)
@@ -269,6 +270,21 @@ power-grid-selftest: $(FINAL)
 	  --out $(CHECKS)/power_fault > $(CHECKS)/power_fault.log; status=$$?; cat $(CHECKS)/power_fault.log; \
 	test $$status -ne 0 && grep -q '^POWER GRID FAIL: .* of its DC limit .* strap ([^)]*) - ([^)]*), 0.05 um wide' \
 	  $(CHECKS)/power_fault.log
+
+# the pad, grid and power tables of the integration notes, from the finished chip and its power grid report
+HANDOFF_OUT ?= $(CHECKS)/handoff
+
+handoff-tables: power-grid
+	openroad -python -exit scripts/handoff_tables.py --db $(FINAL) --power $(CHECKS)/power --out $(HANDOFF_OUT) \
+	  $(if $(RUN),--run $(RUN))
+
+# a core supply pad moved off its side must fail, and on the side of that pad, since any other failure would
+# pass this test
+handoff-tables-selftest: power-grid
+	@mkdir -p $(CHECKS)
+	openroad -python -exit scripts/handoff_tables.py --db $(FINAL) --power $(CHECKS)/power --fault \
+	  --out $(CHECKS)/handoff_fault > $(CHECKS)/handoff_fault.log 2>&1; status=$$?; cat $(CHECKS)/handoff_fault.log; \
+	test $$status -ne 0 && grep -q '^HANDOFF TABLES FAIL: cannot tell the side of pad ' $(CHECKS)/handoff_fault.log
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
 

@@ -366,4 +366,5 @@ def main():
     print(f"POWER GRID PASS: drop and current density within limits at {args.scale} times the power{note}")
 
 
-main()
+if __name__ == "__main__":
+    main()
