@@ -343,7 +343,7 @@ Clocks, resets and test
 
 ``core_clk`` drives every core register and the 13 SRAM clock pins other than the link buffers' A ports. Its tree is rooted near the core centre, reached from the south-west pad by a buffered trunk, and is held to 3.5 ns of insertion from the pad and 0.6 ns of skew over every register and SRAM clock pin. ``link_clk`` passes the test clock mux ``u_link_clock_mux`` near the pads, then a trunk with four branches, one to each link port. In ``shift`` mode ``test_mode`` selects ``core_clk`` at the mux, so only ``core_clk`` is defined, at 40 ns.
 
-The tree builder builds only the two root trees. Every clock gate is copied in layout so that each copy drives one cluster of at most eight registers through one sg13g2_buf_4 at their centre, and each copy sits beside that buffer. The clock mux's test input is taken off ``core_clk`` before the tree is built and joins the end of the trunk, ahead of the root buffer, once it is, so that in ``shift`` mode the link registers are clocked near the core registers (design review DR-26). The SRAM clock pins hang on the register tree through a buffer each, and early branches get delay cells until the sinks fall within a 0.45 ns window. The board drives each clock pad with an edge of at most 0.4 ns, which both SDCs model with ``set_input_transition``. Clock edges are limited to 0.5 ns in both modes by the SDCs, and the tree is built for 0.22 ns at the slow corner, which keeps register clock pins near 150 ps at the typical corner.
+The tree builder builds only the two root trees. Every clock gate is copied in layout so that each copy drives one cluster of at most eight registers through one sg13g2_buf_4 at their centre, and each copy sits beside that buffer. The clock mux's test input is taken off ``core_clk`` before the tree is built and joins the end of the trunk, ahead of the root buffer, once it is, so that in ``shift`` mode the link registers are clocked near the core registers (design review DR-26). The SRAM clock pins hang on the register tree through a buffer each, and early branches get delay cells until the sinks fall within a 0.45 ns window. The board drives each clock pad with an edge of at most 0.4 ns, which both SDCs model with ``set_input_transition`` (0.3 ns in the standard cells' 20 to 80% thresholds). Clock edges are limited to 0.5 ns in both modes by the SDCs, and the tree is built for 0.22 ns at the slow corner, which keeps register clock pins near 150 ps at the typical corner.
 
 The tree and the repairs before routing work on wire estimates whose resistance and capacitance per um were fitted to the kit's extraction of a routed database (wire RC correlation, run record flow-18). On the routed database the repair stage trims the tree only: drivers of clock pins over 0.18 ns at the slow corner are sized up, and early branches get delay cells until the sinks fall within 0.45 ns below the latest. Insertion is measured from the pad pin at the slow corner with the extracted capacitance scaled by 1.12.
 

@@ -69,6 +69,59 @@ set route_end_iteration 64
 # extraction
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
+# clock tree queries: a branch is a buffer or delay cell, or a clock gate through its clock pin
+proc clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || $master in $::clock_delay_masters}]
+}
+
+proc branch_output {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[clock_buffer $inst]} {
+    return [[$inst findITerm X] getNet]
+  }
+  if {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return NULL
+}
+
+# earliest and latest sink arrival below a net or a pin, from the arrivals in sink_arrival
+proc branch_range {net} {
+  if {[info exists ::range($net)]} { return $::range($net) }
+  set low 1e9
+  set high -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [iterm_range $iterm] branch_low branch_high
+    set low [expr {min($low, $branch_low)}]
+    set high [expr {max($high, $branch_high)}]
+  }
+  set ::range($net) [list $low $high]
+  return $::range($net)
+}
+
+proc iterm_range {iterm} {
+  if {[info exists ::sink_arrival($iterm)]} {
+    return [list $::sink_arrival($iterm) $::sink_arrival($iterm)]
+  }
+  set output [branch_output $iterm]
+  if {$output eq "NULL"} { return {1e9 -1e9} }
+  return [branch_range $output]
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc insert_clock_cell {prefix cell pins x y} {
+  set name ${prefix}_[incr ::clock_delay_count]
+  set dbu_per_um [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [expr {double($x) / $dbu_per_um}] [expr {double($y) / $dbu_per_um}]] -buffer_name $name -net_name ${name}_net
+}
+
 # the next drive strength of a buffer, or nothing at the largest
 proc next_size {master} {
   if {[regexp {^(sg13g2_buf)_([0-9]+)$} $master -> family size]} {

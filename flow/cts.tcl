@@ -342,13 +342,6 @@ proc tree_nets {root_name} {
   return $nets
 }
 
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr count }
-  }
-  return $count
-}
 
 # each SRAM gets a buffer of its own, fed from the tree net nearby whose arrival plus one buffer
 # comes closest to the mean arrival at the registers
@@ -410,50 +403,6 @@ estimate_parasitics -placement
 # the root, a branch that arrives before the window gets delay cells in front of it as long as its latest
 # sink stays below the ceiling, and a branch that does not fit is opened up and its own branches are
 # treated alike.
-proc iterm_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-proc branch_output {iterm} {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[lsearch -exact $::clock_delay_masters $master] >= 0 || [string match sg13g2_buf_* $master]} {
-    set output [$inst findITerm X]
-  } elseif {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-    set output [$inst findITerm GCLK]
-  } else {
-    return NULL
-  }
-  return [$output getNet]
-}
-
-proc branch_range {net} {
-  if {[info exists ::range($net)]} { return $::range($net) }
-  set low 1e9
-  set high -1e9
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[info exists ::sink_arrival($iterm)]} {
-      set low [expr {min($low, $::sink_arrival($iterm))}]
-      set high [expr {max($high, $::sink_arrival($iterm))}]
-      continue
-    }
-    set output [branch_output $iterm]
-    if {$output eq "NULL"} continue
-    lassign [branch_range $output] branch_low branch_high
-    set low [expr {min($low, $branch_low)}]
-    set high [expr {max($high, $branch_high)}]
-  }
-  set ::range($net) [list $low $high]
-  return $::range($net)
-}
-
-proc insert_clock_cell {cell pins x y} {
-  set name clock_delay_[incr ::clock_delay_count]
-  insert_buffer -buffer_cell $cell -load_pins $pins \
-    -location [list [expr {$x / $::dbu_per_um}] [expr {$y / $::dbu_per_um}]] -buffer_name $name -net_name ${name}_net
-}
-
 proc delay_branches {net floor ceiling} {
   set inserted 0
   set early_sinks {}
@@ -485,7 +434,7 @@ proc delay_branches {net floor ceiling} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
-    insert_clock_cell $cell [iterm_pin $iterm] $x $y
+    insert_clock_cell clock_delay $cell [iterm_pin $iterm] $x $y
     incr inserted
   }
 
@@ -499,7 +448,7 @@ proc delay_branches {net floor ceiling} {
       incr sum_x $x
       incr sum_y $y
     }
-    insert_clock_cell $::clock_group_buffer [lmap iterm $early_sinks { iterm_pin $iterm }] \
+    insert_clock_cell clock_delay $::clock_group_buffer [lmap iterm $early_sinks { iterm_pin $iterm }] \
       [expr {$sum_x / [llength $early_sinks]}] [expr {$sum_y / [llength $early_sinks]}]
     incr inserted
   }

@@ -183,59 +183,6 @@ proc start_edits {} {
   global_route -start_incremental
 }
 
-# clock tree queries
-proc clock_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || $master in $::clock_delay_masters}]
-}
-
-proc branch_output {iterm} {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[clock_buffer $inst]} {
-    return [[$inst findITerm X] getNet]
-  }
-  if {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-    return [[$inst findITerm GCLK] getNet]
-  }
-  return NULL
-}
-
-proc branch_range {net} {
-  if {[info exists ::range($net)]} { return $::range($net) }
-  set low 1e9
-  set high -1e9
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [iterm_range $iterm] branch_low branch_high
-    set low [expr {min($low, $branch_low)}]
-    set high [expr {max($high, $branch_high)}]
-  }
-  set ::range($net) [list $low $high]
-  return $::range($net)
-}
-
-proc iterm_range {iterm} {
-  if {[info exists ::sink_arrival($iterm)]} {
-    return [list $::sink_arrival($iterm) $::sink_arrival($iterm)]
-  }
-  set output [branch_output $iterm]
-  if {$output eq "NULL"} { return {1e9 -1e9} }
-  return [branch_range $output]
-}
-
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr count }
-  }
-  return $count
-}
-
-proc iterm_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
 # An early branch gets the largest delay cell that keeps its latest sink under the ceiling, or else its
 # own branches are treated alike. The tree is only trimmed here: no branch moves to another net.
 proc delay_early_branches {net} {
@@ -261,9 +208,7 @@ proc delay_early_branches {net} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
-    set name eco_clock_delay_[incr ::clock_delay_count]
-    insert_buffer -buffer_cell $cell -load_pins [iterm_pin $iterm] \
-      -location [list [expr {$x / $::dbu_per_um}] [expr {$y / $::dbu_per_um}]] -buffer_name $name -net_name ${name}_net
+    insert_clock_cell eco_clock_delay $cell [iterm_pin $iterm] $x $y
     incr inserted
   }
   return $inserted

@@ -88,6 +88,14 @@ proc save_stage {name} {
   write_db $::build/$name.odb
 }
 
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
 # loads {iterm x y} cut along their longer side until each group fits the size; with full set, each cut
 # falls on a multiple of the size, so that all groups but one are full
 proc bisect_loads {loads size {full 0}} {

@@ -251,13 +251,6 @@ foreach tie [list $tie_low $tie_high] {
 # Every register reset and unused SRAM input gets a tie cell of its own, over 5,000 in all, and beside the
 # SRAM pins they take the sites that hold and repair buffers need. Ties of one kind within reach of each
 # other share one cell, up to the fanout limit.
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr count }
-  }
-  return $count
-}
 set reach [expr {round($tie_reach * [$block getDbUnitsPerMicron])}]
 set merged 0
 foreach tie [list $tie_high $tie_low] {

@@ -1,27 +1,5 @@
-# Slew at every pin against the SDC's and Liberty's limits, in each mode at each corner, with only the
-# board side of the output pads let off: their pad pin, the bond pad on the same net and the chip pin
-# drive the board's 10 pF, where the pads' Liberty limit of 1 ns cannot hold.
-#
-# This stands in for the sign-off slew items where the sign-off command judges the bond pad and the chip
-# pin of those nets although it lets the pad pin itself off. Run with
-#   openroad -exit -no_init scripts/board_slew.tcl
-# SLEW_DB (database), SLEW_SPEF (a SPEF path in which CORNER stands for slow, typical or fast; one file
-# serves all corners if it has no CORNER), SLEW_EXTRA_SDC (more constraints, for the fault case).
-set root [pwd]
-source $root/flow/config.tcl
-set_thread_count 4
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc verdict {word message} {
-  puts "BOARD SLEW $word: $message"
-  exit [expr {$word eq "PASS" ? 0 : 1}]
-}
+set check_name "BOARD SLEW"
+source [file join [pwd] scripts/check_common.tcl]
 
 set modes {func shift}
 set corners {slow typical fast}
@@ -31,18 +9,11 @@ set extra_sdc [setting SLEW_EXTRA_SDC ""]
 set board_pad_pattern {sg13g2_IOPadOut*}
 set board_pad_pin pad
 
-set corner_lib(typical) [lmap lib $corner_lib(slow) {
-  string map {slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C slow_1p08V_125C typ_1p20V_25C} $lib
-}]
 
 # one session for each mode and corner
 if {![info exists ::env(SLEW_MODE)]} {
   if {[catch {
-    foreach file [concat $database $extra_sdc] {
-      if {![file isfile $file]} {
-        verdict FAIL "no file $file"
-      }
-    }
+    require_files [concat $database $extra_sdc]
     if {$spef_pattern eq ""} {
       verdict FAIL "no SPEF given (SLEW_SPEF)"
     }
@@ -111,6 +82,8 @@ set_propagated_clock [all_clocks]
 read_spef -corner $corner [string map [list CORNER $corner] $spef_pattern]
 
 # nets on the board side of an output pad
+# their pad pin, bond pad and chip pin drive the board's 10 pF, where the pads' Liberty limit of 1 ns cannot
+# hold, so they are let off; the sign-off command lets off only the pad pin
 set block [ord::get_db_block]
 set board_nets [dict create]
 foreach inst [$block getInsts] {

@@ -1,18 +1,5 @@
-set root [pwd]
-source $root/flow/config.tcl
-set_thread_count 4
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc verdict {word message} {
-  puts "CLOCK REPORT $word: $message"
-  exit [expr {$word eq "PASS" ? 0 : 1}]
-}
+set check_name "CLOCK REPORT"
+source [file join [pwd] scripts/check_common.tcl]
 
 set insertion_limit 3.5
 set skew_limit 0.6
@@ -25,11 +12,7 @@ if {[catch {
   set spef [setting CLOCK_SPEF ""]
   set fault [setting CLOCK_FAULT 0]
   set report [setting CLOCK_OUT build/checks/clock_report.rpt]
-  foreach file [concat $database $spef] {
-    if {![file isfile $file]} {
-      verdict FAIL "no file $file"
-    }
-  }
+  require_files [concat $database $spef]
 
   # slow corner
   define_corners slow

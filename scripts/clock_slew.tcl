@@ -1,18 +1,5 @@
-set root [pwd]
-source $root/flow/config.tcl
-set_thread_count 4
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc verdict {word message} {
-  puts "CLOCK SLEW $word: $message"
-  exit [expr {$word eq "PASS" ? 0 : 1}]
-}
+set check_name "CLOCK SLEW"
+source [file join [pwd] scripts/check_common.tcl]
 
 set modes {func shift}
 set corners {slow typical fast}
@@ -21,19 +8,11 @@ set database [setting SLEW_DB build/flow/final.odb]
 set spef_pattern [setting SLEW_SPEF ""]
 set extra_sdc [setting SLEW_EXTRA_SDC ""]
 
-# typical Liberty, named after the slow set
-set corner_lib(typical) [lmap lib $corner_lib(slow) {
-  string map {slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C slow_1p08V_125C typ_1p20V_25C} $lib
-}]
 
 # one session for each mode and corner, so that no corner's slews leak into another's
 if {![info exists ::env(SLEW_MODE)]} {
   if {[catch {
-    foreach file [concat $database $extra_sdc] {
-      if {![file isfile $file]} {
-        verdict FAIL "no file $file"
-      }
-    }
+    require_files [concat $database $extra_sdc]
     set lines {}
     set misses {}
     set unlimited {}

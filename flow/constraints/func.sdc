@@ -31,9 +31,10 @@ set_max_transition -clock_path 0.5 [all_clocks]
 set link_inputs [get_ports {link_*_in_*}]
 set link_outputs [get_ports {link_*_out_*}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n scan_in[*] link_*_in_*}]
-# the board drives each clock pad with an edge of at most 0.4 ns (10 to 90%), so that the pad pin stays
-# within the clock slew limit; a buf_4 model gave 0.53 ns there
-set_input_transition 0.4 [get_ports {core_clk link_clk}]
+# The board drives each clock pad with an edge of at most 0.4 ns from 10 to 90%, so that the pad pin stays
+# within the clock slew limit (a buf_4 model gave 0.53 ns there). The SDC's transitions follow the
+# standard cells' 20 to 80% thresholds, in which that edge is 0.3 ns.
+set_input_transition 0.3 [get_ports {core_clk link_clk}]
 set_load 10.0 [get_ports {link_*_out_* scan_out[*]}]
 
 # links, against link_clk at its pad

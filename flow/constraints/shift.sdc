@@ -24,9 +24,9 @@ set_max_transition -clock_path 0.5 [all_clocks]
 set tester_inputs [get_ports {rst_n scan_en scan_in[*] link_*_in_*}]
 set tester_outputs [get_ports {scan_out[*] link_*_out_*}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n scan_en scan_in[*] link_*_in_*}]
-# the tester drives the clock pad with an edge of at most 0.4 ns (10 to 90%), as the board does in
-# functional mode
-set_input_transition 0.4 [get_ports core_clk]
+# the tester drives the clock pad with an edge of at most 0.4 ns from 10 to 90% (0.3 ns from 20 to 80%,
+# the standard cells' thresholds), as the board does in functional mode
+set_input_transition 0.3 [get_ports core_clk]
 set_load 10.0 $tester_outputs
 
 # every port against core_clk at its pad
