@@ -6,7 +6,7 @@ Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I p
 
 The picture is the finished chip of run flow-17: the instruction and data banks in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the two SRAM pairs of the register file and the channel buffers in the south. The gaps between the SRAMs of each row are kept free of logic for the nets that cross the rows. The straps from the ten core supply pads are slit into three strips each.
 
-**The chip is not signed off.** The layout figures below come from run flow-17 (`make signoff SIGNOFF_RECORD=1` at commit bb43688, **SIGNOFF OPEN kittiwake**: 25 checks passed, among them DRC, LVS and every setup and hold item; routing, antenna, clocks and electrical open). That database was built from the RTL before commit c18b5a6 and from the flow before commit a3f1693. Since then the RTL, the bench and the flow have changed at the causes of flow-17's misses (see below), and the closure run flow-19, `make signoff SIGNOFF_RECORD=1` from a clean checkout at commit c7d9d8c, was started on them. It had not finished when these figures were written; its stages through placement and the clock tree match the trial runs of `runs/flow-18-estimates-and-tree.rst`.
+**The chip is not signed off.** The layout figures below come from run flow-17 (`make signoff SIGNOFF_RECORD=1` at commit bb43688, **SIGNOFF OPEN kittiwake**: 25 checks passed, among them DRC, LVS and every setup and hold item; routing, antenna, clocks and electrical open). That database was built from the RTL before commit c18b5a6 and from the flow before commit a3f1693. Since then the RTL, the bench and the flow have changed at the causes of flow-17's misses (see below), and the closure run flow-19, `make signoff SIGNOFF_RECORD=1` from a clean checkout at commit f6cbcc8, was started on them. It had not finished when these figures were written; its stages through placement and the clock tree match the trial runs of `runs/flow-18-estimates-and-tree.rst`.
 
 ## Targets and results
 
@@ -61,8 +61,8 @@ The RTL was frozen at commit 9d9d73e (691,484 um2 of standard cells with every f
 
 Every miss of the database of record stands in `signoff/pending` with its figure and cause. For flow-17's database:
 
-- Two nets over the antenna ratio, 55 pins over 1 ns of slew, 19 SRAM outputs over 64 fF and 5 clock pins over 150 ps typical. Their causes (full channels beside the SRAM pins, tie cells in them, a tree of buf_16 under every clock gate, clock rounds after routing that moved registers) are addressed in the flow of commit c7d9d8c, judged at placement, the clock tree and global routing in the trial runs flow-18a and flow-18b; detailed routing and sign-off of that flow are the closure run flow-19.
-- Clock slew at the clock pads' pad pins (0.531 ns) came from the board driver model of the SDC; the SDCs now model the board edge at 0.4 ns, which the integration notes require, and each clock pad drives a buf_16 next to it.
+- Two nets over the antenna ratio, 55 pins over 1 ns of slew, 19 SRAM outputs over 64 fF and 5 clock pins over 150 ps typical. Their causes (full channels beside the SRAM pins, tie cells in them, a tree of buf_16 under every clock gate, clock rounds after routing that moved registers) are addressed in the flow of commit f6cbcc8, judged at placement, the clock tree and global routing in the trial runs flow-18a and flow-18b; detailed routing and sign-off of that flow are the closure run flow-19.
+- Clock slew at the clock pads' pad pins (0.531 ns) came from the board driver model of the SDC; the SDCs now model a board edge of 0.4 ns from 10 to 90%, which the integration notes require, and each clock pad drives a buf_16 next to it.
 - Board slew at 56 pins (`make board-slew`), as under the electrical item.
 - The chip pins stand on their bond pads on TopMetal2, and `signoff` counts them as nets above Metal5 (a pending row marked 'tool:'); `make signal-layers` stands in. The bond pad pins of the output pads share the pad pin's slew into the board's 10 pF, which `signoff` judges although [[timing.macro_pin]] lets the pad pin off (refused for a bond pad pin); `make board-slew` judges every other pin.
 - The design review rows still open: DR-17 (a local loader's third START within 16 cycles is lost; the interface limits it, an assertion reports it and the bench `control` run exercises it), DR-21 (SETD waits while the sender keeps its buffer filled; the interface says sends must stop first), and L2/L7 (requests into a down link are dropped; programs set channels up once the link is up). These are rules that software keeps, not RTL faults.
