@@ -142,6 +142,16 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - The clock tree stage takes the mux's test input off core_clk before the tree is built and connects it to the end of the trunk, ahead of the tree's root buffer, once it is.
      - sign-off port skew items in shift mode (runs flow-15 and flow-19)
+   * - DR-27
+     - The workload is measured at link_clk phases other than the first. A pass-through header waits on a link output that a local packet holds for about 80 cycles, and blocks its whole link input buffer, with the credits for local channel ends behind it. Producers then starve, and the worst direction reads up to 4.667 core cycles per token against 4.
+     - high
+     - A local packet closes with PAUSE at its next row once a link header waits for its output (``local_in_yield``), the last free open-packet register is kept for a channel end whose link is free, and channel ends with credits to return are opened first.
+     - bench ``workload`` (four windows at different link_clk phases, worst window of the worst direction)
+   * - DR-28
+     - A channel end issues a third SETD while the answers to two earlier ones are on their way. The one-bit request tag has wrapped, so the first answer carries the current tag and sets the credit to a count that is out of date (model counterexample P8).
+     - low
+     - Open. The interface allows at most two unanswered SETDs on one channel end. A wider tag would change the token set.
+     - channel-end pipeline model (negative runs that allow three requests)
 
 Model counterexamples
 ---------------------
@@ -196,3 +206,19 @@ The protocol models (see the models document) produced the counterexamples below
      - Loading an open-packet register overwrites credits that arrived while its table read was on the way.
      - Handled: a credit in the open cycle goes to the pending credit, which the register takes when the row returns, one in that cycle is added to it, and the base credit is added in the next.
      - bench ``review`` (CREDIT swept over the register load), channel-end pipeline model
+   * - L8
+     - Data packets closed only by END deadlock two nodes that stream to each other (DR-1).
+     - Fixed, as DR-1: PAUSE when the credit runs out.
+     - link model (``link_protocol_no_pause`` must fail)
+   * - P6
+     - An answer to an earlier request is taken during credit wait, so one credit is lost (L4 in the unit).
+     - Fixed by the request tag.
+     - bench ``review``, channel-end pipeline model (``channel_end_pipeline_no_tag`` must fail)
+   * - P7
+     - A reply tag taken when the header is sent, after a second CREDREQ, makes the far sender take the old count.
+     - Handled: the reply tag is taken in the LOAD cycle with the count and the owed snapshot.
+     - channel-end pipeline model (``channel_end_pipeline_reply_tag_at_header`` must fail)
+   * - P8
+     - A third SETD before the first answer arrives wraps the one-bit tag, and credit freed since the first answer is lost.
+     - Open, as DR-28: at most two unanswered SETDs on one channel end.
+     - channel-end pipeline model (negative runs with three requests)
