@@ -184,7 +184,22 @@ proc start_edits {} {
 }
 
 # An early branch gets the largest delay cell that keeps its latest sink under the ceiling, or else its
-# own branches are treated alike. The tree is only trimmed here: no branch moves to another net.
+# own branches are treated alike. The arrivals below a new cell are raised by its nominal delay at once,
+# and what that still leaves early gets cells in the same round: one cell a branch and round left a
+# branch that spanned the window partly early, and two rounds moved the skew from 0.737 to 0.742 ns
+# (run flow-19). The tree is only trimmed here: no branch moves to another net.
+proc shift_branch {iterm delay} {
+  if {[info exists ::sink_arrival($iterm)]} {
+    set ::sink_arrival($iterm) [expr {$::sink_arrival($iterm) + $delay}]
+    return
+  }
+  set output [branch_output $iterm]
+  if {$output eq "NULL"} return
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} { shift_branch $load $delay }
+  }
+}
+
 proc delay_early_branches {net} {
   set inserted 0
   foreach iterm [$net getITerms] {
@@ -197,19 +212,24 @@ proc delay_early_branches {net} {
     foreach {master delay} $::clock_delay_cells {
       if {$delay <= min($room, $need + 0.5 * $delay)} {
         set cell $master
+        set cell_delay $delay
         break
       }
     }
-    if {$cell eq ""} {
-      set output [branch_output $iterm]
-      if {$output ne "NULL" && ![info exists ::sink_arrival($iterm)]} {
-        incr inserted [delay_early_branches $output]
-      }
-      continue
+    set output [branch_output $iterm]
+    set branch [expr {$output ne "NULL" && ![info exists ::sink_arrival($iterm)]}]
+    if {$cell ne ""} {
+      lassign [[$iterm getInst] getLocation] x y
+      insert_clock_cell eco_clock_delay $cell [iterm_pin $iterm] $x $y
+      incr inserted
+      shift_branch $iterm $cell_delay
+      array unset ::range
+      lassign [iterm_range $iterm] low high
+      if {$low >= $::floor} continue
     }
-    lassign [[$iterm getInst] getLocation] x y
-    insert_clock_cell eco_clock_delay $cell [iterm_pin $iterm] $x $y
-    incr inserted
+    if {$branch} {
+      incr inserted [delay_early_branches $output]
+    }
   }
   return $inserted
 }
