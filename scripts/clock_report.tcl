@@ -35,7 +35,14 @@ if {[catch {
     set parasitics "estimated from placement"
   }
 
-  set core_sinks [all_registers -clock core_clk -edge_triggered -clock_pins]
+  # a two-port SRAM lists both of its clock pins under each of its clocks, so every pin is kept only under
+  # its own clock (the link buffers' A ports are on link_clk)
+  set core_sinks {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {"core_clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+      lappend core_sinks $pin
+    }
+  }
   if {[llength $core_sinks] == 0} {
     verdict FAIL "no register is clocked by core_clk"
   }
