@@ -1,10 +1,13 @@
 Closure run
 ===========
 
-Run flow-19 is ``make signoff SIGNOFF_RECORD=1`` from a clean checkout at
-commit f6cbcc8, in a build folder that began empty, on the RTL with the
-request tag and the switch's yield (commit c18b5a6) and the flow of the trial
-runs flow-18a and flow-18b. Make runs every stage itself.
+Run flow-19 is ``make signoff SIGNOFF_RECORD=1`` from a clean checkout, in a
+build folder that began empty, on the RTL with the request tag and the
+switch's yield (commit c18b5a6) and the flow of the trial runs flow-18a and
+flow-18b. Make runs every stage itself. It began at commit f6cbcc8 and was
+resumed at commit fb301f3, which changes only ``flow/eco.tcl``, so make's
+content test kept synthesis to the routed database and began again at the
+first repair run.
 
 Two earlier starts of the same run were stopped before they reached the
 repair stages, and their build folders were removed:
@@ -42,11 +45,67 @@ Stages
      - 741,246
      - ties 10,465, scan enable tree 9,780, fixed SRAM output and pad buffers 7,684
    * - cts
-     -
-     -
+     - 811,583
+     - core_clk 2.869 to 3.356 ns, skew 0.487, slew 0.270 (placement estimates); setup +0.013, hold -0.033; clock cells 46,770 um2
    * - hold
+     - 813,584
+     - shift hold +0.040 fast
+   * - route, global
+     - 816,783
+     - before repair: setup -1.606, core_clk 2.792 to 3.439 ns, skew 0.648; after: setup +0.006, hold -0.015 fast, core_clk 2.793 to 3.444 ns, skew 0.651, slew 0.207 (global-route estimates); no overflow
+   * - route, detailed
+     - 818,634
+     - 0 router violations; 42 antenna nets repaired with 1,851 um2 of diodes and routed again
+   * - extraction of the routed database
      -
-     -
-   * - route
-     -
-     -
+     - setup +0.176, hold -0.073 slow and -0.112 fast, 210 pins over their slew limit and 28 over their capacitance limit (flow-17's route database: setup -1.564, 1,170 and 67); core_clk 2.550 to 3.287 ns, skew 0.737
+
+The first start of the repair stage trimmed core_clk in two rounds of one
+delay cell a branch: 17 cells and 16 driver sizes, then 6 cells, and the skew
+read 0.742 ns after the first. The routed tree came out about 0.3 ns earlier
+than its placement estimate in its bulk (2,507 of 5,587 sinks below 2.7 ns),
+while gated groups of the memory stages stayed near 3.2 ns, so each branch
+that held both needed several cells in turn. The stage was stopped and the
+script changed to raise the arrivals below each new cell at once and to go on
+into the branch in the same round. On the same arrivals that gives 26 cells
+and 0.510 ns (a dry run on the routed database).
+
+Repair runs and the finished chip
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Standard-cell area (um2)
+     - Figures on the stage's own scaled extraction (slow corner unless named)
+   * - eco_func
+     - 829,925
+     - clock rounds of 26 and 6 delay cells: core_clk 2.832 to 3.431 ns, skew 0.600; repairs then read setup +0.210, hold +0.113
+   * - eco_shift
+     - 831,053
+     - shift hold +0.100 fast after the repairs
+   * - eco
+     - 832,723
+     - before: setup -0.340 (the routes of the earlier runs); one clock round of 5 cells: skew 0.548; repairs +0.105; antenna rounds 41, 1 and 0 nets; last round +0.135 setup, +0.065 hold fast, 7 antenna nets repaired, 0 at the end
+   * - finish
+     - 832,799
+     - 0 router markers, 0 antenna nets; setup +0.135, hold +0.151 slow and +0.020 fast; core_clk 2.885 to 3.445 ns, skew 0.560, slew 0.175
+
+On the finished database, ``signoff run --only slack,clocks,electrical,
+antenna,routing,parasitics,corners`` (a separate output folder) gave setup
++0.394 ns and hold +0.038 ns over both modes and three corners, and passed
+every item of slack, parasitics and corners. Antenna and clocks failed only on
+their pending rows, which described flow-17 and had nothing left to fail. The
+electrical check passed capacitance and fanout and failed slew on 41 pins at
+the slow corner: the 28 bond pad pins of the output pads and 13 pins inside.
+Routing kept its 'tool:' item on the chip pins. The project's clock report
+(with the script fixed to keep each SRAM clock pin under its own clock) read
+insertion 2.885 to 3.445 ns, skew 0.560 ns and 8.555 ns of link clock to
+output; its slew script passed every clock tree pin in both modes at three
+corners (worst 0.465 ns, the clock pads 0.400 ns); its board slew script
+failed 13 pins at the slow corner.
+
+The full ``signoff run`` of the make had passed LVS and the function checks
+and was in DRC when this record was written. Its own checks, the current
+density and IR drop on this database, and the hand-off tables have not run.

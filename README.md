@@ -2,40 +2,32 @@
 
 Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I processor, 32 channel ends and a six-port token switch with one link on each side of the die, in a ring of 81 pads. Boards build many-core arrays from these chips, one per array position. The core runs at 100 MHz (`core_clk`) and the links at 50 MHz (`link_clk`), asynchronous to it. The design holds 13 SRAMs and about 29,300 cells before the clock tree and repair.
 
-![Routed chip, run flow-17](runs/layout-routed.png)
+![Finished chip, run flow-19](runs/layout-routed.png)
 
-The picture is the finished chip of run flow-17: the instruction and data banks in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the two SRAM pairs of the register file and the channel buffers in the south. The gaps between the SRAMs of each row are kept free of logic for the nets that cross the rows. The straps from the ten core supply pads are slit into three strips each.
+The picture is the finished chip of run flow-19: the instruction and data banks in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the two SRAM pairs of the register file and the channel buffers in the south. The gaps between the SRAMs of each row are kept free of logic for the nets that cross the rows, and a band along every SRAM pin edge is left to the buffers beside the pins. The straps from the ten core supply pads are slit into three strips each.
 
-**The chip is not signed off.** The layout figures below come from run flow-17 (`make signoff SIGNOFF_RECORD=1` at commit bb43688, **SIGNOFF OPEN kittiwake**: 25 checks passed, among them DRC, LVS and every setup and hold item; routing, antenna, clocks and electrical open). That database was built from the RTL before commit c18b5a6 and from the flow before commit a3f1693. Since then the RTL, the bench and the flow have changed at the causes of flow-17's misses (see below), and the closure run flow-19, `make signoff SIGNOFF_RECORD=1` from a clean checkout at commit f6cbcc8, was started on them. It had not finished when these figures were written; its stages through placement and the clock tree match the trial runs of `runs/flow-18-estimates-and-tree.rst`.
+**The chip is not signed off.** The closure run flow-19 (`make signoff SIGNOFF_RECORD=1` from a clean checkout, begun at commit f6cbcc8 and resumed at commit fb301f3, which changed only the repair script) rebuilt the chip from the changed RTL and flow to the GDS and views, and its `signoff run` was still at DRC when this was written. The figures below marked flow-19 come from that run's stage logs, from `signoff run --only slack,clocks,electrical,antenna,routing,parasitics,corners` on its final database (separate output folder), and from the project's clock and slew checks run by hand on the same database with the scripts of this commit. The older figures of record are run flow-17's (commit bb43688, **SIGNOFF OPEN kittiwake**).
 
 ## Targets and results
 
-Layout figures come from run flow-17 as above, judged by `signoff run` and by the project's own checks in the same make. Function figures come from the RTL and bench at commit c18b5a6 (`make function`). Figures marked as estimates rest on a typical-only or abstract model.
-
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| core_clk setup, func | 10 ns, 0.3 ns uncertainty, 5% derate | met: worst +0.252 ns slow, +3.959 ns typical, +4.461 ns fast (`signoff`, its own extraction) | flow-17 |
-| core_clk setup, shift | 40 ns | met: worst +17.01 ns slow | flow-17 |
-| Hold, both modes, all corners | met | met: worst +0.105 ns (func, fast); shift +0.114 ns fast | flow-17 |
-| Link input and output budgets | 12 ns valid, 2 ns hold, 10 pF | met, with port skew within the command's bars at every corner | flow-17 |
-| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | met: 2.895 to 3.403 ns, skew 0.508 ns (project's clock script, slow corner) | flow-17 |
-| Link output clock to pad | within 12 ns into 10 pF | met: 9.352 ns worst (same script) | flow-17 |
-| Clock pin slew | 150 ps typical (`signoff`); 0.5 ns at every tree pin (SDC) | 5 of 5,884 clock pins over 150 ps typical, worst 167.3 ps; the SDC limit missed only at the two clock pads' pad pins (0.531 ns slow, the board driver model then used) and the link_clk pad's core-side output (0.515 ns) | flow-17 |
-| Starting utilization | 52% | 52.56% on the frozen core with the RTL of commit c18b5a6 (51.90% at freeze) | flow-19 floorplan |
-| Die area | at most 6,400,900 um2 | 2530 by 2530 um, 6,400,900 um2 | flow-17, flow-19 floorplan |
+| core_clk setup, func | 10 ns, 0.3 ns uncertainty, 5% derate | met: +0.394 ns worst (`signoff` slack, all corners and modes) | flow-19 |
+| Hold, both modes, all corners | met | met: +0.038 ns worst (`signoff` slack) | flow-19 |
+| Link input and output budgets | 12 ns valid, 2 ns hold, 10 pF | met, within the `signoff` slack figures above | flow-19 |
+| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | met: 2.885 to 3.445 ns, skew 0.560 ns (project's clock script, slow corner) | flow-19 |
+| Link output clock to pad | within 12 ns into 10 pF | met: 8.555 ns worst (same script) | flow-19 |
+| Clock pin slew | 150 ps typical (`signoff`); 0.5 ns at every tree pin (SDC) | met: `signoff` clock slew items pass; every tree pin within 0.5 ns in both modes at three corners, worst 0.465 ns, clock pad pins 0.400 ns (project's slew script) | flow-19 |
+| Starting utilization | 52% | 52.56% on the frozen core (51.90% at freeze) | flow-19 |
+| Die area | at most 6,400,900 um2 | 2530 by 2530 um, 6,400,900 um2 | flow-19 |
 | Link throughput | at most 4.0 core cycles per token | 4.000 in each of four windows at different link_clk phases, every direction (bench `workload`) | commit c18b5a6 |
 | Wake latency | at most 10 core cycles | 7 (bench `wake`, less the bench's own path estimates, so an estimate) | commit c18b5a6 |
-| Cells | about 31,000 | 29,257 synthesized, pads and SRAMs included | commit c18b5a6 |
-| Power | | 44.78 mW on the sustained workload at the slow corner, 19.93 mW of it in the pad cells (`signoff` power check) | flow-17 |
-| Static IR drop per rail | at most 2% at 1.25 times the workload's power | met: 0.23% VDD and 0.17% VSS (project's script, pads as sources); `signoff`'s own IR check 0.141% VDD and 0.125% VSS at 1.0 times | flow-17 |
-| Current density at that power | under 70% of the LEF limit | met: worst 44.2% on VSS and 28.0% on VDD, both in Metal1 pin fingers (project's script, every piece judged at the width of its drawn shape) | flow-17 database, script of commit 636b729 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met (project's script) | flow-17 |
-| Signals on Metal1 to Metal5 | no signal above Metal5 | met (project's script); the 61 chip pins stand on their bond pads on TopMetal2 | flow-17 |
-| Scan shift | every chain intact | 4 chains shift intact on the final netlist (project's flush) | flow-17 |
-| Four-state reset | no control output unknown after reset | met (synthesized netlist) | flow-17 |
-| Router violations, DRC, LVS | none | 0 router violations; DRC clean with seal ring, fill and the density rules on; LVS clean | flow-17 |
-| Antenna ratio | no violation | 2 nets: ratio 361.9 at u_bank_0 A_DIN[27] and 248.8 at a link E transmit FIFO flop | flow-17 |
-| Electrical limits | Liberty's and the SDC's | not met: 19 SRAM output pins over 64 fF (worst 141.2 fF); 55 pins over 1 ns slew at the slow corner away from the output pads | flow-17 |
+| Cells | about 31,000 | 29,257 synthesized, pads and SRAMs included | flow-19 |
+| Standard-cell area | | 832,799 um2 in the finished chip (940,004 in flow-17): 700,295 synthesized with scan flops, clock tree 47,300, hold 34,178, ties 10,465, scan enable tree and lockups 10,785, fixed SRAM output and pad buffers 7,684, diodes 2,368, repair and sizing 19,724 | flow-19 |
+| Antenna ratio | no violation | met: 0 nets (`signoff` antenna) | flow-19 |
+| Electrical limits | Liberty's and the SDC's | capacitance met; slew: 13 pins over their limit at the slow corner away from the output pads (worst 1.11 ns against 1 ns, and SRAM data inputs of the I/D banks at 0.72 ns against 0.60 ns), 2 at the fast corner; the bond pad pins of the 28 output pads are a tool matter | flow-19 |
+| Router violations, DRC, LVS | none | 0 router violations; LVS clean (`signoff`); DRC running | flow-19 |
+| Static IR drop, current density | at most 2% and under 70% of the LEF limit at 1.25 times the workload's power | flow-17's database: 0.23% VDD, 0.17% VSS, worst density 44.2%; flow-19 not yet measured | flow-17 |
 
 ## What is closed
 
@@ -59,12 +51,12 @@ The RTL was frozen at commit 9d9d73e (691,484 um2 of standard cells with every f
 
 ## What is open
 
-Every miss of the database of record stands in `signoff/pending` with its figure and cause. For flow-17's database:
+`signoff/pending` holds the misses of flow-19's database as far as they were judged at this commit; the full `signoff run` of flow-19 and its own checks were still running.
 
-- Two nets over the antenna ratio, 55 pins over 1 ns of slew, 19 SRAM outputs over 64 fF and 5 clock pins over 150 ps typical. Their causes (full channels beside the SRAM pins, tie cells in them, a tree of buf_16 under every clock gate, clock rounds after routing that moved registers) are addressed in the flow of commit f6cbcc8, judged at placement, the clock tree and global routing in the trial runs flow-18a and flow-18b; detailed routing and sign-off of that flow are the closure run flow-19.
-- Clock slew at the clock pads' pad pins (0.531 ns) came from the board driver model of the SDC; the SDCs now model a board edge of 0.4 ns from 10 to 90%, which the integration notes require, and each clock pad drives a buf_16 next to it.
-- Board slew at 56 pins (`make board-slew`), as under the electrical item.
-- The chip pins stand on their bond pads on TopMetal2, and `signoff` counts them as nets above Metal5 (a pending row marked 'tool:'); `make signal-layers` stands in. The bond pad pins of the output pads share the pad pin's slew into the board's 10 pF, which `signoff` judges although [[timing.macro_pin]] lets the pad pin off (refused for a bond pad pin); `make board-slew` judges every other pin.
+- Slew: 13 pins over their limit at the slow corner away from the output pads (56 in flow-17), 6 at the typical and 2 at the fast corner: two data nets at 1.06 to 1.11 ns against 1 ns, and SRAM data and address inputs at up to 0.72 ns against their Liberty limit of 0.60 ns (the I/D banks' A_DIN[26] and A_DIN[28], the receive buffer, the register files' B_ADDR[7]). `make board-slew` fails on them.
+- The chip pins stand on their bond pads on TopMetal2, and `signoff` counts them as nets above Metal5 (a pending row marked 'tool:'); `make signal-layers` stands in. The bond pad pins of the 28 output pads share the pad pin's slew into the board's 10 pF, which `signoff` judges although [[timing.macro_pin]] lets the pad pin off (refused for a bond pad pin); `make board-slew` judges every other pin.
+- The current density and IR drop of flow-19's database, the DRC of its GDS, and the hand-off tables from it have not been run yet.
+- The make signoff of flow-19 runs the own checks of commit fb301f3, whose clock report counts the link buffers' A ports (link_clk) as core_clk sinks and reads 0.895 ns of skew; the script of this commit keeps each SRAM clock pin under its own clock and reads 0.560 ns.
 - The design review rows still open: DR-17 (a local loader's third START within 16 cycles is lost; the interface limits it, an assertion reports it and the bench `control` run exercises it), DR-21 (SETD waits while the sender keeps its buffer filled; the interface says sends must stop first), and L2/L7 (requests into a down link are dropped; programs set channels up once the link is up). These are rules that software keeps, not RTL faults.
 - Mutants on another draw: `--seed 2` catches 21 of 30 over all modules (bar 26) and 15 of 20 in control logic. The named survivors with tests that still survive (the credit-zero close, one arbiter term, the x0 write) change nothing that the pins show in the bench's cases.
 - The bench keeps no list of its own failing tests, because `signoff` refuses a second pending list beside `signoff/pending`; no bench test fails on the RTL of commit c18b5a6.
