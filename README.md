@@ -6,7 +6,7 @@ Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I p
 
 The picture is the finished chip of run flow-19: the instruction and data banks in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the two SRAM pairs of the register file and the channel buffers in the south. The gaps between the SRAMs of each row are kept free of logic for the nets that cross the rows, and a band along every SRAM pin edge is left to the buffers beside the pins. The straps from the ten core supply pads are slit into three strips each.
 
-**The chip is not signed off.** The closure run flow-19 (`make signoff SIGNOFF_RECORD=1` from a clean checkout, begun at commit f6cbcc8 and resumed at commit fb301f3, which changed only the repair script) rebuilt the chip from the changed RTL and flow to the GDS and views, and its `signoff run` was still at DRC when this was written. The figures below marked flow-19 come from that run's stage logs, from `signoff run --only slack,clocks,electrical,antenna,routing,parasitics,corners` on its final database (separate output folder), and from the project's clock and slew checks run by hand on the same database with the scripts of this commit. The older figures of record are run flow-17's (commit bb43688, **SIGNOFF OPEN kittiwake**).
+**The chip is not signed off.** The closure run flow-19 (`make signoff SIGNOFF_RECORD=1` from a clean checkout, begun at commit f6cbcc8 and resumed at commit fb301f3, which changed only the repair script) rebuilt the chip from the changed RTL and flow to the GDS and views. Its `signoff run` gave **SIGNOFF FAIL kittiwake**: 24 checks passed, among them DRC, LVS, slack in both modes at three corners (setup +0.394 ns, hold +0.038 ns), IR drop, power, gatesim, equivalence, coverage, mutants and goals. Crossings failed on a `[[crossing]]` entry that named a flop synthesis no longer makes from the changed RTL (the entry is removed at this commit, and crossings then passes on the same database); antenna and clocks failed only on pending rows that described run flow-17 and had nothing left to fail; electrical failed on 13 pins of slew inside the chip and on the same kind of stale row; routing stays open on its 'tool:' row. The make's own checks were still running when this was written; the project's clock and slew checks were run by hand on the same database with the scripts of this commit.
 
 ## Targets and results
 
@@ -26,8 +26,9 @@ The picture is the finished chip of run flow-19: the instruction and data banks 
 | Standard-cell area | | 832,799 um2 in the finished chip (940,004 in flow-17): 700,295 synthesized with scan flops, clock tree 47,300, hold 34,178, ties 10,465, scan enable tree and lockups 10,785, fixed SRAM output and pad buffers 7,684, diodes 2,368, repair and sizing 19,724 | flow-19 |
 | Antenna ratio | no violation | met: 0 nets (`signoff` antenna) | flow-19 |
 | Electrical limits | Liberty's and the SDC's | capacitance met; slew: 13 pins over their limit at the slow corner away from the output pads (worst 1.11 ns against 1 ns, and SRAM data inputs of the I/D banks at 0.72 ns against 0.60 ns), 2 at the fast corner; the bond pad pins of the 28 output pads are a tool matter | flow-19 |
-| Router violations, DRC, LVS | none | 0 router violations; LVS clean (`signoff`); DRC running | flow-19 |
-| Static IR drop, current density | at most 2% and under 70% of the LEF limit at 1.25 times the workload's power | flow-17's database: 0.23% VDD, 0.17% VSS, worst density 44.2%; flow-19 not yet measured | flow-17 |
+| Router violations, DRC, LVS | none | 0 router violations; DRC clean with seal ring, fill and the density rules on; LVS clean (`signoff`) | flow-19 |
+| Static IR drop, current density | at most 2% and under 70% of the LEF limit at 1.25 times the workload's power | `signoff` IR check passes (locked bar 1.6% at 1.0 times) on flow-19; the project's script at 1.25 times: flow-17's database 0.23% VDD, 0.17% VSS, worst density 44.2%, flow-19 not yet run | flow-19, flow-17 |
+| Power | | 46.9 mW on the sustained workload at the slow corner (`signoff` power check) | flow-19 |
 
 ## What is closed
 
@@ -51,11 +52,11 @@ The RTL was frozen at commit 9d9d73e (691,484 um2 of standard cells with every f
 
 ## What is open
 
-`signoff/pending` holds the misses of flow-19's database as far as they were judged at this commit; the full `signoff run` of flow-19 and its own checks were still running.
+`signoff/pending` holds the misses of flow-19's database.
 
 - Slew: 13 pins over their limit at the slow corner away from the output pads (56 in flow-17), 6 at the typical and 2 at the fast corner: two data nets at 1.06 to 1.11 ns against 1 ns, and SRAM data and address inputs at up to 0.72 ns against their Liberty limit of 0.60 ns (the I/D banks' A_DIN[26] and A_DIN[28], the receive buffer, the register files' B_ADDR[7]). `make board-slew` fails on them.
 - The chip pins stand on their bond pads on TopMetal2, and `signoff` counts them as nets above Metal5 (a pending row marked 'tool:'); `make signal-layers` stands in. The bond pad pins of the 28 output pads share the pad pin's slew into the board's 10 pF, which `signoff` judges although [[timing.macro_pin]] lets the pad pin off (refused for a bond pad pin); `make board-slew` judges every other pin.
-- The current density and IR drop of flow-19's database, the DRC of its GDS, and the hand-off tables from it have not been run yet.
+- The project's current density and IR drop at 1.25 times the power and the hand-off tables have not been run on flow-19's database, and the make's own checks had not finished.
 - The make signoff of flow-19 runs the own checks of commit fb301f3, whose clock report counts the link buffers' A ports (link_clk) as core_clk sinks and reads 0.895 ns of skew; the script of this commit keeps each SRAM clock pin under its own clock and reads 0.560 ns.
 - The design review rows still open: DR-17 (a local loader's third START within 16 cycles is lost; the interface limits it, an assertion reports it and the bench `control` run exercises it), DR-21 (SETD waits while the sender keeps its buffer filled; the interface says sends must stop first), and L2/L7 (requests into a down link are dropped; programs set channels up once the link is up). These are rules that software keeps, not RTL faults.
 - Mutants on another draw: `--seed 2` catches 21 of 30 over all modules (bar 26) and 15 of 20 in control logic. The named survivors with tests that still survive (the credit-zero close, one arbiter term, the x0 write) change nothing that the pins show in the bench's cases.
