@@ -106,6 +106,21 @@ output; its slew script passed every clock tree pin in both modes at three
 corners (worst 0.465 ns, the clock pads 0.400 ns); its board slew script
 failed 13 pins at the slow corner.
 
-The full ``signoff run`` of the make had passed LVS and the function checks
-and was in DRC when this record was written. Its own checks, the current
-density and IR drop on this database, and the hand-off tables have not run.
+The full ``signoff run`` of the make ended::
+
+    SIGNOFF FAIL kittiwake (not signed off): 24 passed; failed: crossings, antenna, clocks, electrical; open: routing
+    FAIL  crossings    7 of 8 items passed
+            fail synchroniser/u_core.u_link_*.core_run: u_core.u_link_*.u_transmitter.read_pointer[3]: matches no crossing
+    PASS  drc          3 of 3 items passed, 1845 s
+    PASS  lvs          27 of 27 items passed, 792 s
+
+Synthesis of the changed RTL no longer makes the transmitter's
+``read_pointer[3]``, whose Gray copy now crosses instead, so the
+``[[crossing]]`` entry that named it matched nothing. The name was removed
+from the configuration after the run, and ``signoff run --only crossings``
+then passed on the same database (8 of 8). Antenna, clocks and electrical
+failed on their pending rows, which still described flow-17, and electrical
+also on the 13 slew pins above. The make's own checks were running when this
+record was written (its clock report is the script before the fix of the SRAM
+clock pins), and the project's current density and IR drop at 1.25 times the
+power and the hand-off tables have not run on this database.
