@@ -27,7 +27,7 @@ The picture is the finished chip of run flow-19: the instruction and data banks 
 | Antenna ratio | no violation | met: 0 nets (`signoff` antenna) | flow-19 |
 | Electrical limits | Liberty's and the SDC's | capacitance met; slew: 13 pins over their limit at the slow corner away from the output pads (worst 1.11 ns against 1 ns, and SRAM data inputs of the I/D banks at 0.72 ns against 0.60 ns), 2 at the fast corner; the bond pad pins of the 28 output pads are a tool matter | flow-19 |
 | Router violations, DRC, LVS | none | 0 router violations; DRC clean with seal ring, fill and the density rules on; LVS clean (`signoff`) | flow-19 |
-| Static IR drop, current density | at most 2% and under 70% of the LEF limit at 1.25 times the workload's power | `signoff` IR check passes (locked bar 1.6% at 1.0 times) on flow-19; the project's script at 1.25 times: flow-17's database 0.23% VDD, 0.17% VSS, worst density 44.2%, flow-19 not yet run | flow-19, flow-17 |
+| Static IR drop, current density | at most 2% and under 70% of the LEF limit at 1.25 times the workload's power | met: 0.25% VDD and 0.24% VSS; worst density 29.0% VDD and 38.5% VSS in Metal1 pin fingers, vias 3.9% worst (project's script, power by instance from the sign-off power check); `signoff`'s own IR check passes | flow-19 |
 | Power | | 46.9 mW on the sustained workload at the slow corner (`signoff` power check) | flow-19 |
 
 ## What is closed
@@ -56,7 +56,7 @@ The RTL was frozen at commit 9d9d73e (691,484 um2 of standard cells with every f
 
 - Slew: 13 pins over their limit at the slow corner away from the output pads (56 in flow-17), 6 at the typical and 2 at the fast corner: two data nets at 1.06 to 1.11 ns against 1 ns, and SRAM data and address inputs at up to 0.72 ns against their Liberty limit of 0.60 ns (the I/D banks' A_DIN[26] and A_DIN[28], the receive buffer, the register files' B_ADDR[7]). `make board-slew` fails on them.
 - The chip pins stand on their bond pads on TopMetal2, and `signoff` counts them as nets above Metal5 (a pending row marked 'tool:'); `make signal-layers` stands in. The bond pad pins of the 28 output pads share the pad pin's slew into the board's 10 pF, which `signoff` judges although [[timing.macro_pin]] lets the pad pin off (refused for a bond pad pin); `make board-slew` judges every other pin.
-- The project's current density and IR drop at 1.25 times the power and the hand-off tables have not been run on flow-19's database, and the make's own checks had not finished.
+- The hand-off tables have not been run on flow-19's database, and the make's own checks after the power grid (signal layers, board slew, TM2 spacing and their fault cases) had not finished; the clock and slew checks were run by hand as above.
 - The make signoff of flow-19 runs the own checks of commit fb301f3, whose clock report counts the link buffers' A ports (link_clk) as core_clk sinks and reads 0.895 ns of skew; the script of this commit keeps each SRAM clock pin under its own clock and reads 0.560 ns.
 - The design review rows still open: DR-17 (a local loader's third START within 16 cycles is lost; the interface limits it, an assertion reports it and the bench `control` run exercises it), DR-21 (SETD waits while the sender keeps its buffer filled; the interface says sends must stop first), and L2/L7 (requests into a down link are dropped; programs set channels up once the link is up). These are rules that software keeps, not RTL faults.
 - Mutants on another draw: `--seed 2` catches 21 of 30 over all modules (bar 26) and 15 of 20 in control logic. The named survivors with tests that still survive (the credit-zero close, one arbiter term, the x0 write) change nothing that the pins show in the bench's cases.
