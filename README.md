@@ -56,7 +56,7 @@ The RTL was frozen at commit 9d9d73e (691,484 um2 of standard cells with every f
 
 - Slew: 13 pins over their limit at the slow corner away from the output pads (56 in flow-17), 6 at the typical and 2 at the fast corner: two data nets at 1.06 to 1.11 ns against 1 ns, and SRAM data and address inputs at up to 0.72 ns against their Liberty limit of 0.60 ns (the I/D banks' A_DIN[26] and A_DIN[28], the receive buffer, the register files' B_ADDR[7]). `make board-slew` fails on them.
 - The chip pins stand on their bond pads on TopMetal2, and `signoff` counts them as nets above Metal5 (a pending row marked 'tool:'); `make signal-layers` stands in. The bond pad pins of the 28 output pads share the pad pin's slew into the board's 10 pF, which `signoff` judges although [[timing.macro_pin]] lets the pad pin off (refused for a bond pad pin); `make board-slew` judges every other pin.
-- The hand-off tables have not been run on flow-19's database, and the make's own checks after the power grid (signal layers, board slew, TM2 spacing and their fault cases) had not finished; the clock and slew checks were run by hand as above.
+- The make's own checks on flow-19 passed the scan flush (4 chains of 1488 flops), TopMetal2 spacing, clock slew and the power grid, each with its fault case failing, and failed the clock report with the script before the fix of commit 693c871. The signal-layer and board-slew checks had not finished, and the hand-off tables have not been run on flow-19's database.
 - The make signoff of flow-19 runs the own checks of commit fb301f3, whose clock report counts the link buffers' A ports (link_clk) as core_clk sinks and reads 0.895 ns of skew; the script of this commit keeps each SRAM clock pin under its own clock and reads 0.560 ns.
 - The design review rows still open: DR-17 (a local loader's third START within 16 cycles is lost; the interface limits it, an assertion reports it and the bench `control` run exercises it), DR-21 (SETD waits while the sender keeps its buffer filled; the interface says sends must stop first), and L2/L7 (requests into a down link are dropped; programs set channels up once the link is up). These are rules that software keeps, not RTL faults.
 - Mutants on another draw: `--seed 2` catches 21 of 30 over all modules (bar 26) and 15 of 20 in control logic. The named survivors with tests that still survive (the credit-zero close, one arbiter term, the x0 write) change nothing that the pins show in the bench's cases.
