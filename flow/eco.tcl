@@ -12,6 +12,10 @@ set eco_setup_margin 0.1
 set eco_hold_margin 0.1
 # at the slow corner; the sign-off bar is 150 ps at the typical corner, about 0.22 ns slow
 set eco_clock_slew_limit 0.18
+# um; loads of a slow net beyond this get a buffer beside a driver of no larger size
+set slew_split_distance 50
+set slew_split_buffer sg13g2_buf_8
+set slew_rounds 2
 
 # core_clk window, as insertion from the pad pin at the slow corner on the scaled extraction; delay cells
 # never aim above core_clock_top, whatever one late branch reads, to keep the tree under the 3.5 ns limit
@@ -275,7 +279,8 @@ proc repair_clock_slew {} {
 }
 
 # repairs on the extracted parasitics, then electrical repair on placement estimates for the nets that the
-# repairs made, which have no extracted wires
+# repairs made, which have no extracted wires. The first repair_design reads no extracted wire (EST-0027:
+# it falls back to wire load models), so it sizes for pin loads only; slow_drivers covers the wires.
 proc repair_round {label} {
   repair_clock_slew
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
@@ -286,6 +291,81 @@ proc repair_round {label} {
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   report_timing_summary $label
   route_changes $label
+}
+
+# pins over their slew limit at any corner, from the timer's own report on the extracted wires
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      error "eco: unparsed slew report line: $line"
+    }
+    lappend names $name
+  }
+  return $names
+}
+
+# the standard-cell drivers of those pins; pads and fixed buffers stay as they are
+proc slow_drivers {} {
+  set drivers [dict create]
+  set skipped 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      incr skipped
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      incr skipped
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} {
+      incr skipped
+      continue
+    }
+    dict set drivers [$inst getName] $name
+  }
+  puts "eco: [dict size $drivers] drivers of slow pins, $skipped slow pins on ports, pads or fixed drivers"
+  return $drivers
+}
+
+# a driver goes one size up, or one of no larger size hands its far loads to a buffer beside it
+proc repair_slow_drivers {drivers} {
+  set block [ord::get_db_block]
+  dict for {name pin_name} $drivers {
+    set inst [$block findInst $name]
+    set bigger [next_size [[$inst getMaster] getName]]
+    if {$bigger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      puts "eco: $name to $bigger for $pin_name"
+      continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    lassign [$inst getLocation] x y
+    set far {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $::slew_split_distance * $::dbu_per_um} {
+        lappend far [iterm_pin $load]
+      }
+    }
+    if {$far eq ""} {
+      puts "eco: $pin_name has no load beyond $::slew_split_distance um"
+      continue
+    }
+    set buffer eco_slew_[incr ::slew_buffer_count]
+    set inserted [insert_buffer -buffer_cell $::slew_split_buffer -load_pins $far \
+      -location [list [expr {double($x) / $::dbu_per_um}] [expr {double($y) / $::dbu_per_um}]] \
+      -buffer_name $buffer -net_name ${buffer}_net]
+    puts "eco: [[sta::sta_to_db_inst $inserted] getName] beside $name takes [llength $far] loads for $pin_name"
+  }
 }
 
 # Antenna repair with every other cell locked, so that only the diodes are placed. Unlocked, the repair's
@@ -359,6 +439,20 @@ if {$last_round} {
   report_electrical eco_last
   start_edits
   repair_round eco_last_repaired
+  antenna_rounds 1
+
+  # Pins that the last routes left over their slew limit. The nets into the SRAM channels run round the
+  # macros, far longer than their placement estimate, and the diodes of the antenna rounds add to them.
+  set slew_buffer_count 0
+  for {set round 1} {$round <= $slew_rounds} {incr round} {
+    read_extracted $target_stage ${target_stage}_slew$round
+    report_electrical eco_slew$round
+    set drivers [slow_drivers]
+    if {[dict size $drivers] == 0} break
+    start_edits
+    repair_slow_drivers $drivers
+    route_changes "slew round $round"
+  }
   antenna_rounds 1
   set antenna_nets [check_antennas -report_file $build/${target_stage}_antenna.rpt]
   puts "eco: $antenna_nets nets over the antenna ratio at the end"
