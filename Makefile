@@ -167,17 +167,17 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
 
 # hand-off views of the finished chip
 VIEWS := $(BUILD_DIR)/views
-VIEW_FILES := $(addprefix $(VIEWS)/kittiwake_chip,.lef .v .pwr.v .spef _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/kittiwake_chip,.lef .v .pwr.v _slow.spef _typical.spef _fast.spef _func.sdc _shift.sdc)
 VIEW_LIBS := $(VIEWS)/kittiwake_chip_slow.lib $(VIEWS)/kittiwake_chip_fast.lib
 
 views: gds $(VIEW_FILES) $(VIEW_LIBS)
 
 # outputs of a failed run are removed, so that the next make repeats it
-$(VIEW_FILES) &: $(BUILD_DIR)/final.odb flow/views.tcl $(BACKEND)
+$(VIEW_FILES) &: $(BUILD_DIR)/final.odb flow/views.tcl $(BACKEND) scripts/scale_spef.py
 	$(OPENROAD) -log $(BUILD_DIR)/views.log flow/views.tcl || { rm -f $(VIEW_FILES); exit 1; }
 
 # one corner a session, so that the fast model keeps its own clock-to-output
-$(VIEWS)/kittiwake_chip_%.lib: $(VIEWS)/kittiwake_chip.spef $(BUILD_DIR)/final.odb flow/liberty.tcl $(BACKEND)
+$(VIEWS)/kittiwake_chip_%.lib: $(VIEWS)/kittiwake_chip_%.spef $(BUILD_DIR)/final.odb flow/liberty.tcl $(BACKEND)
 	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD_DIR)/liberty_$*.log flow/liberty.tcl || { rm -f $@; exit 1; }
 
 .PHONY: views

@@ -9,8 +9,9 @@ if {$corner ni $corners} {
 set base $build/views/$design_top
 set model ${base}_$corner.lib
 file delete $model
-if {![file exists $base.spef] || [file size $base.spef] == 0} {
-  error "liberty: no parasitics in $base.spef"
+set parasitics ${base}_$corner.spef
+if {![file exists $parasitics] || [file size $parasitics] == 0} {
+  error "liberty: no parasitics in $parasitics"
 }
 
 # only this corner's libraries are read, because with both loaded the model takes
@@ -25,12 +26,12 @@ set_propagated_clock [all_clocks]
 
 # a name in the SPEF that the database lacks only warns and drops that part of the parasitics
 sta::redirect_string_begin
-read_spef $base.spef
+read_spef $parasitics
 set messages [sta::redirect_string_end]
 set warnings [regexp -all -line {^\[(WARNING|ERROR) } $messages]
 if {$warnings > 0} {
   puts [join [lrange [split $messages \n] 0 9] \n]
-  error "liberty: $warnings warnings reading $base.spef"
+  error "liberty: $warnings warnings reading $parasitics"
 }
 report_parasitic_annotation
 

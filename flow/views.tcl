@@ -10,7 +10,8 @@ set views $build/views
 set base $views/$design_top
 set modes {func shift}
 file mkdir $views
-file delete $base.lef $base.v $base.pwr.v $base.spef {*}[lmap mode $modes { string cat ${base}_$mode.sdc }]
+file delete $base.lef $base.v $base.pwr.v $base.spef {*}[lmap mode $modes { string cat ${base}_$mode.sdc }] \
+  {*}[glob -nocomplain ${base}_*.spef]
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $base.lef
@@ -29,9 +30,15 @@ foreach mode $modes {
   sta::clear_sta
 }
 
-# parasitics
+# parasitics by corner, the kit's nominal extraction with the capacitance scaled as the flow times it
+set spef_corners {slow typical fast}
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $base.spef
+write_spef $base.nominal.spef
+foreach corner $spef_corners {
+  exec $::env(PYTHON_EXE) $root/scripts/scale_spef.py $base.nominal.spef ${base}_$corner.spef \
+    $extraction_scale($corner) >@ stdout
+}
+file delete $base.nominal.spef
 
 # expected content
 set pins [llength [$block getBTerms]]
@@ -54,8 +61,10 @@ set expected [list \
   $base.lef pins {^  PIN } $pins \
   $base.v instances $instance_line $instances \
   $base.pwr.v instances $instance_line $instances \
-  $base.pwr.v "supply ports" {^ inout } $supplies \
-  $base.spef "routed nets" {^\*D_NET } $routed]
+  $base.pwr.v "supply ports" {^ inout } $supplies]
+foreach corner $spef_corners {
+  lappend expected ${base}_$corner.spef "routed nets" {^\*D_NET } $routed
+}
 foreach mode $modes {
   set channel [open $root/flow/constraints/$mode.sdc]
   set clocks [regexp -all -line {^create_clock } [read $channel]]
@@ -76,7 +85,7 @@ foreach {file label pattern count} $expected {
   set channel [open $file]
   set found [regexp -all -line -- $pattern [read $channel]]
   close $channel
-  puts [format "views: %-26s %-18s %6d of %6d" $name $label $found $count]
+  puts [format "views: %-28s %-18s %6d of %6d" $name $label $found $count]
   if {$count == 0 || $found != $count} {
     incr failures
   }
