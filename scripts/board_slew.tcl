@@ -66,14 +66,7 @@ if {![info exists ::env(SLEW_MODE)]} {
 
 set mode $::env(SLEW_MODE)
 set corner $::env(SLEW_CORNER)
-define_corners $corner
-foreach lib $corner_lib($corner) {
-  if {![file isfile $lib]} {
-    error "no Liberty file $lib"
-  }
-  read_liberty -corner $corner $lib
-}
-read_db $database
+read_corner_design $corner $database
 read_sdc $root/flow/constraints/$mode.sdc
 if {$extra_sdc ne ""} {
   read_sdc $extra_sdc

@@ -27,3 +27,15 @@ proc require_files {files} {
 set corner_lib(typical) [lmap lib $corner_lib(slow) {
   string map {slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C slow_1p08V_125C typ_1p20V_25C} $lib
 }]
+
+# one corner's libraries and the database
+proc read_corner_design {corner database} {
+  define_corners $corner
+  foreach lib $::corner_lib($corner) {
+    if {![file isfile $lib]} {
+      error "no Liberty file $lib"
+    }
+    read_liberty -corner $corner $lib
+  }
+  read_db $database
+}

@@ -15,11 +15,7 @@ if {[catch {
   require_files [concat $database $spef]
 
   # slow corner
-  define_corners slow
-  foreach lib $corner_lib(slow) {
-    read_liberty -corner slow $lib
-  }
-  read_db $database
+  read_corner_design slow $database
   read_sdc $root/flow/constraints/func.sdc
   set_cmd_units -capacitance pF
   set link_outputs [get_ports {link_*_out_*}]

@@ -78,14 +78,7 @@ if {![info exists ::env(SLEW_MODE)]} {
 
 set mode $::env(SLEW_MODE)
 set corner $::env(SLEW_CORNER)
-define_corners $corner
-foreach lib $corner_lib($corner) {
-  if {![file isfile $lib]} {
-    error "no Liberty file $lib"
-  }
-  read_liberty -corner $corner $lib
-}
-read_db $database
+read_corner_design $corner $database
 
 # record each -clock_path limit as the SDC sets it
 set clock_limits [dict create]
