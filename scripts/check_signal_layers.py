@@ -1,26 +1,17 @@
-"""Signals route on Metal1 to Metal5 only: no wire or via of a signal or clock net above the top layer.
-
-Run with `openroad -python -exit scripts/check_signal_layers.py --db DB`.
-
-Every wire and via of every net that is not a supply net is read from the database. A via counts at its
-upper layer. A chip pin (block pin) above the top layer is allowed only where it lies on a bond pad
-instance of its own net, since the kit's bond pad is drawn on TopMetal2; any other block pin above the
-top layer fails. The report lists each layer's wire count, every pin on a bond pad, and every miss.
-With --fault, one signal net gets a short TopMetal1 wire in this session only, and the check must fail.
-"""
 import argparse
 import sys
 from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from odb_session import failure, read_block  # noqa: E402
+
 TOP_LAYER = "Metal5"
 BOND_PAD_PREFIX = "bondpad_"
 
 
-def fail(message):
-    print(f"SIGNAL LAYERS FAIL: {message}")
-    sys.exit(1)
+fail = failure("SIGNAL LAYERS")
 
 
 def contains(outer, inner):
@@ -44,14 +35,7 @@ def main():
                         help="add a short wire above the top layer to one signal net before checking")
     args = parser.parse_args()
 
-    if not Path(args.db).is_file():
-        fail(f"no database {args.db}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.db)
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{args.db} holds no block")
-    block = chip.getBlock()
+    db, block = read_block(args.db, fail)
     tech = db.getTech()
     units = block.getDbUnitsPerMicron()
     top = tech.findLayer(TOP_LAYER)
@@ -113,6 +97,7 @@ def main():
     if nets == 0:
         fail("no routed signal net in the database")
 
+    # the kit draws its bond pad on TopMetal2, so a chip pin may stand there on a bond pad of its own net
     bond_pad_pins = []
     for bterm in block.getBTerms():
         net = bterm.getNet()

@@ -5,15 +5,16 @@ from pathlib import Path
 import klayout.db as kdb
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from odb_session import failure, read_block  # noqa: E402
+
 WIDE_UM = 5.0
 SPACE_UM = 5.0
 RUN_UM = 50.0
 LAYER = "TopMetal2"
 
 
-def fail(message):
-    print(f"TM2 SPACING FAIL: {message}")
-    sys.exit(1)
+fail = failure("TM2 SPACING")
 
 
 def add_fault_wire(block, layer, units):
@@ -117,14 +118,7 @@ def main():
                         help="add a wide TopMetal2 wire 3 um beside a core strap before checking")
     args = parser.parse_args()
 
-    if not Path(args.db).is_file():
-        fail(f"no database {args.db}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.db)
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{args.db} holds no block")
-    block = chip.getBlock()
+    db, block = read_block(args.db, fail)
     units = block.getDbUnitsPerMicron()
     layer = db.getTech().findLayer(LAYER)
     if layer is None:

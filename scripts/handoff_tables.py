@@ -7,6 +7,9 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from odb_session import failure, read_block  # noqa: E402
+
 root = Path(__file__).resolve().parent.parent
 sides = ("south", "east", "north", "west")
 supply_cells = {
@@ -34,9 +37,7 @@ fault_shift_um = 300.0
 sram_strap_reach_um = 5.0
 
 
-def fail(message):
-    print(f"HANDOFF TABLES FAIL: {message}")
-    sys.exit(1)
+fail = failure("HANDOFF TABLES")
 
 
 def um(value, units):
@@ -585,14 +586,7 @@ def main():
                         help="move a core supply pad off its side in this session before writing the tables")
     args = parser.parse_args()
 
-    if not Path(args.db).is_file():
-        fail(f"no database {args.db}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.db)
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{args.db} holds no block")
-    block = chip.getBlock()
+    db, block = read_block(args.db, fail)
     units = block.getDbUnitsPerMicron()
 
     if args.fault:

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Four-state Icarus simulation of the chip: no output unknown after reset."""
-
 import argparse
 import json
 import re
