@@ -274,9 +274,10 @@ power-grid-selftest: $(FINAL)
 # the pad, grid and power tables of the integration notes, from the finished chip and its power grid report
 HANDOFF_OUT ?= $(CHECKS)/handoff
 
+# with DOCUMENT=doc/integration.rst the tables there are replaced, for a run that is to be handed off
 handoff-tables: power-grid
 	openroad -python -exit scripts/handoff_tables.py --db $(FINAL) --power $(CHECKS)/power --out $(HANDOFF_OUT) \
-	  $(if $(RUN),--run $(RUN))
+	  $(if $(RUN),--run $(RUN)) $(if $(DOCUMENT),--document $(DOCUMENT))
 
 # a core supply pad moved off its side must fail, and on the side of that pad, since any other failure would
 # pass this test
