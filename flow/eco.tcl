@@ -15,7 +15,7 @@ set eco_clock_slew_limit 0.18
 # um; loads of a slow net beyond this get a buffer beside a driver of no larger size
 set slew_split_distance 50
 set slew_split_buffer sg13g2_buf_8
-set slew_rounds 2
+set slew_rounds 3
 
 # core_clk window, as insertion from the pad pin at the slow corner on the scaled extraction; delay cells
 # never aim above core_clock_top, whatever one late branch reads, to keep the tree under the 3.5 ns limit
@@ -439,10 +439,13 @@ if {$last_round} {
   report_electrical eco_last
   start_edits
   repair_round eco_last_repaired
-  antenna_rounds 1
+  antenna_rounds $antenna_rounds
 
   # Pins that the last routes left over their slew limit. The nets into the SRAM channels run round the
   # macros, far longer than their placement estimate, and the diodes of the antenna rounds add to them.
+  # Every detailed route also reroutes the nets that lose their wires for an extended point, which left
+  # one antenna net after a single antenna round (run flow-20's first start), so each slew round gets the
+  # full antenna rounds, and the loop ends on an extraction with no slow driver.
   set slew_buffer_count 0
   for {set round 1} {$round <= $slew_rounds} {incr round} {
     read_extracted $target_stage ${target_stage}_slew$round
@@ -452,8 +455,8 @@ if {$last_round} {
     start_edits
     repair_slow_drivers $drivers
     route_changes "slew round $round"
+    antenna_rounds $antenna_rounds
   }
-  antenna_rounds 1
   set antenna_nets [check_antennas -report_file $build/${target_stage}_antenna.rpt]
   puts "eco: $antenna_nets nets over the antenna ratio at the end"
 }
