@@ -126,3 +126,25 @@ clock pins), and the hand-off tables have not run on this database. Its power gr
 check passed at 1.25 times the workload's power: drop 0.25% on VDD and 0.24%
 on VSS, worst current density 29.0% and 38.5% of the DC limit in Metal1 pin
 fingers, vias 3.9%.
+
+Sign-off repeated at commit 4362cff
+-----------------------------------
+
+``make signoff SIGNOFF_RECORD=1`` at commit 4362cff, in the same build
+folder, kept every stage by make's content test and ran the views, the
+command and the own checks again with the corrected configuration and
+pending list::
+
+    SIGNOFF OPEN kittiwake (not signed off): 27 passed; open: routing, electrical
+    OPEN  electrical   13 of 19 items passed
+    OPEN  routing      5 of 6 items passed
+    PASS  drc          3 of 3 items passed, 2080 s
+    PASS  lvs          27 of 27 items passed, 1100 s
+
+Electrical stays open on slew, 41 pins at the slow corner (28 bond pad pins
+and the 13 inside), 34 typical and 30 fast. Every own check passed but board
+slew (the same 13 pins), and every fault case failed as it must: four-state,
+scan flush (4 chains of 1488), TopMetal2 spacing, clock report (insertion
+3.445 ns, skew 0.560 ns, link clock to output 8.555 ns), clock slew, power
+grid, signal layers and the hand-off tables. This database was not released,
+because the repair script changed after it (run flow-20).
