@@ -114,14 +114,16 @@ BACKEND := flow/backend.tcl $(COMMON) flow/constraints/func.sdc flow/constraints
 INPUTS_cts := flow/cts.tcl $(BACKEND) $(BUILD_DIR)/place.odb
 INPUTS_hold := flow/shift_hold.tcl $(BACKEND) $(BUILD_DIR)/cts.odb
 INPUTS_route := flow/route.tcl $(BACKEND) $(BUILD_DIR)/hold.odb
-# repair rounds on the routed database, one script in three runs: func with the clock trimmed, then shift
-# for the hold paths that only test mode has, then func again with the clock trimmed, antenna repair and
-# a last round on the extraction of the wires that the rounds before rerouted
+# repair rounds on the routed database, one script in four runs: func with the clock trimmed, then shift
+# for the hold paths that only test mode has, then func again with the clock trimmed, antenna repair, a
+# last round on the extraction of the wires that the rounds before rerouted and the slew sizes, and one
+# more func round for the hold paths that the sizes made faster (two SRAM data pins in run flow-20)
 ECO := flow/eco.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py
 INPUTS_eco_func := $(ECO) $(BUILD_DIR)/route.odb
 INPUTS_eco_shift := $(ECO) $(BUILD_DIR)/eco_func.odb
 INPUTS_eco := $(ECO) $(BUILD_DIR)/eco_shift.odb
-INPUTS_finish := flow/finish.tcl flow/pad_strap_slits.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco.odb
+INPUTS_eco_final := $(ECO) $(BUILD_DIR)/eco.odb
+INPUTS_finish := flow/finish.tcl flow/pad_strap_slits.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco_final.odb
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/hold.inputs: $(BUILD_DIR)/cts.odb
@@ -129,12 +131,13 @@ $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/hold.odb
 $(BUILD_DIR)/eco_func.inputs: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/eco_shift.inputs: $(BUILD_DIR)/eco_func.odb
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/eco_shift.odb
-$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/eco_final.inputs: $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/eco_final.odb
 
 cts: $(BUILD_DIR)/cts.odb
 hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/route.odb
-eco: $(BUILD_DIR)/eco.odb
+eco: $(BUILD_DIR)/eco_final.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -156,8 +159,11 @@ $(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_shift.inputs
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
 	ECO_MODE=func ECO_FROM=eco_shift ECO_TO=eco ECO_CLOCK_ROUNDS=1 ECO_ANTENNA_ROUNDS=3 ECO_LAST=1 $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
+$(BUILD_DIR)/eco_final.odb: $(BUILD_DIR)/eco_final.inputs
+	ECO_MODE=func ECO_FROM=eco ECO_TO=eco_final ECO_ANTENNA_ROUNDS=3 $(OPENROAD) -log $(BUILD_DIR)/eco_final.log flow/eco.tcl
+
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
-	FINISH_FROM=eco $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
+	FINISH_FROM=eco_final $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
 
 INPUTS_gds := flow/gds.py flow/run_fill_macro.py $(BUILD_DIR)/final.odb
 $(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/final.odb
