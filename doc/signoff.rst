@@ -36,8 +36,8 @@ Each stage is one script in ``flow/``, run by make, and each saves a database. A
      - ``route.tcl``
      - global routing with timing and electrical repair, detailed routing, antenna repair
    * - repair
-     - ``eco.tcl``, three runs
-     - repair on the routed database's own extraction: the core_clk tree trimmed by delay cells, setup, hold and slew, antenna rounds, and in the last run the drivers of pins still over their slew limit
+     - ``eco.tcl``, four runs
+     - repair on the routed database's own extraction: the core_clk tree trimmed by delay cells, setup, hold and slew, antenna rounds; in the third run the drivers of pins still over their slew limit are sized, and the fourth repairs the hold paths that the sizes made faster
    * - finish
      - ``finish.tcl``
      - fillers, final extraction and reports, the final database and netlists

@@ -4,16 +4,16 @@ kittiwake,bench_link_token_cycles,4
 kittiwake,bench_wake_latency_cycles,7
 kittiwake,bench_workload_end_ns,55707.5
 kittiwake,bench_workload_start_ns,36380
-kittiwake,cell_area_um2,832799
+kittiwake,cell_area_um2,833187
 kittiwake,core_area_um2,2.82835e+06
 kittiwake,die_area_um2,6.4009e+06
 kittiwake,excepted_endpoints,334
 kittiwake,exceptions,12
-kittiwake,hold_slack_ns,0.037636
+kittiwake,hold_slack_ns,0.038581
 kittiwake,max_delays_ns,10
 kittiwake,period_ns,10
-kittiwake,power_mw,46.9045
+kittiwake,power_mw,46.9134
 kittiwake,setup_slack_ns,0.393538
 kittiwake,synth_cells,29224
 kittiwake,timed_endpoints,39229
-kittiwake,wire_length_um,3.25375e+06
+kittiwake,wire_length_um,3.25281e+06
