@@ -1,5 +1,3 @@
-# Kittiwake-CLN physical design flow
-
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/flow
 THREADS := 8

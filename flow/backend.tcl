@@ -1,5 +1,3 @@
-# settings of the stages after placement, by stage
-
 # the machine is shared, so every back-end stage runs on this many threads
 set backend_threads 4
 

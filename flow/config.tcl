@@ -1,5 +1,3 @@
-# settings of the Kittiwake-CLN flow, by stage
-
 set design_top kittiwake_chip
 set thread_count 8
 
@@ -127,7 +125,6 @@ set macro_plan {
 # routing
 set signal_layers {Metal1 Metal5}
 set clock_layers {Metal2 Metal5}
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # power grid: 150 mW on VDD at 1.08 V draws 139 mA, and 1.6% leaves 17 mV per rail
 set ring_width 25.0
@@ -141,9 +138,9 @@ set topmetal2_width 5.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
-# global route capacity, which the placer's routability mode also reads
-# with 0.65 on Metal2 and 0.5 on Metal3 the channels along the SRAM pin edges overflowed in about 5,000
-# cells and did not clear in 160 iterations, 0.3 on both still left 22 after 40, and 0.2 is used.
+# global route capacity, which the placer's routability mode also reads. At 0.65 on Metal2 and 0.5 on
+# Metal3 the channels along the SRAM pin edges overflowed in about 5,000 cells and did not clear in 160
+# iterations, and 0.3 on both still left 22 after 40.
 set route_layer_adjustment {Metal2 0.2 Metal3 0.2 Metal4 0.15 Metal5 0.15}
 
 # placement

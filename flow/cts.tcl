@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $detached] SRAM clock pins detached"
 
 # clock gates
-# A gate with more registers than one cluster, or with registers on both sides of an SRAM, is copied once
+# a gate with more registers than one cluster, or with registers on both sides of an SRAM, is copied once
 # for each cluster of its registers on one side, so that no gated net crosses an SRAM row and the tree
 # reaches every copy by a branch of its own.
 # SRAM boxes with their halos, which no clock net should cross
@@ -116,7 +116,7 @@ build_scan_enable_tree
 global_connect
 detailed_placement -max_displacement $placement_displacement
 
-# The tree builder hangs the clock mux's test input on a core_clk leaf, and in shift mode the link
+# the tree builder hangs the clock mux's test input on a core_clk leaf, and in shift mode the link
 # registers were then clocked 2.2 ns after the core registers. The input is taken off here and joins
 # the end of the trunk, ahead of the tree's root buffer, once the tree is built.
 set mux_test_input [[$block findInst $link_clock_mux] findITerm $link_clock_mux_test_pin]
@@ -249,7 +249,7 @@ detailed_placement -max_displacement $placement_displacement
 estimate_parasitics -placement
 
 # slow clock edges
-# A buffer that drives a slow edge goes one size up. At the largest size its net is cut at the widest gap
+# a buffer that drives a slow edge goes one size up. At the largest size its net is cut at the widest gap
 # between its loads instead, since the tree builder can put sinks from both ends of a channel into one
 # cluster, and each part that lies away from the driver gets a buffer of its own at its centre.
 set split_count 0

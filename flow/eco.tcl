@@ -1,4 +1,3 @@
-# repair rounds on the routed database
 source [file join [pwd] flow/load.tcl]
 source $root/flow/backend.tcl
 set_thread_count $backend_threads
@@ -131,7 +130,7 @@ proc legalize_changes {before} {
   check_placement -verbose
 }
 
-# The router reads back a wire loaded from a database file wrongly where a path holds an extended point
+# the router reads back a wire loaded from a database file wrongly where a path holds an extended point
 # (POINT_EXT): it sees a diagonal segment and stops with DRT-1010. Such nets lose their wires ahead of
 # each detailed route and are routed again on their global routes.
 proc purge_unreadable_wires {} {
@@ -187,7 +186,7 @@ proc start_edits {} {
   global_route -start_incremental
 }
 
-# An early branch gets the largest delay cell that keeps its latest sink under the ceiling, or else its
+# an early branch gets the largest delay cell that keeps its latest sink under the ceiling, or else its
 # own branches are treated alike. The arrivals below a new cell are raised by its nominal delay at once,
 # and what that still leaves early gets cells in the same round: one cell a branch and round left a
 # branch that spanned the window partly early, and two rounds moved the skew from 0.737 to 0.742 ns
@@ -368,7 +367,7 @@ proc repair_slow_drivers {drivers} {
   }
 }
 
-# Antenna repair with every other cell locked, so that only the diodes are placed. Unlocked, the repair's
+# antenna repair with every other cell locked, so that only the diodes are placed. Unlocked, the repair's
 # own legalizer moved logic cells out of full SRAM channels and their nets broke the slew limit.
 proc antenna_rounds {count} {
   for {set round 1} {$round <= $count} {incr round} {
@@ -441,11 +440,10 @@ if {$last_round} {
   repair_round eco_last_repaired
   antenna_rounds $antenna_rounds
 
-  # Pins that the last routes left over their slew limit. The nets into the SRAM channels run round the
-  # macros, far longer than their placement estimate, and the diodes of the antenna rounds add to them.
-  # Every detailed route also reroutes the nets that lose their wires for an extended point, which left
-  # one antenna net after a single antenna round (run flow-20's first start), so each slew round gets the
-  # full antenna rounds, and the loop ends on an extraction with no slow driver.
+  # slow pins sized again on the last routes, since the nets into the SRAM channels run far past their
+  # placement estimate; each detailed route also reroutes the extended-point nets, which left one antenna
+  # net after a single antenna round (run flow-20's first start), so every slew round gets the full
+  # antenna rounds
   set slew_buffer_count 0
   for {set round 1} {$round <= $slew_rounds} {incr round} {
     read_extracted $target_stage ${target_stage}_slew$round

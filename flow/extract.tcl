@@ -1,6 +1,5 @@
-# Extracts the parasitics of a routed database into a SPEF file, in a session of its own: extraction
-# drops the router's patches from the wires it reads, so a session that routes again must not extract.
-# EXTRACT_DB (database), EXTRACT_SPEF (output).
+# a session of its own, because extraction drops the router's patches from the wires it reads and a
+# session that routes again would lose them
 source [file join [pwd] flow/load.tcl]
 source $root/flow/backend.tcl
 set_thread_count $backend_threads

@@ -152,7 +152,7 @@ top.fill_region(free, poly_pattern.cell_index(), db.Box(0, 0, int(poly_pitch_x /
                 db.Point(0, 0))
 print(f"gds: Activ and GatPoly fill over {free.area() * dbu * dbu / 1e6:.2f} mm2", flush=True)
 
-# A second Metal2 fill pass on a grid offset by half a step from the macro's. At the rules' minimum fill
+# a second Metal2 fill pass on a grid offset by half a step from the macro's. At the rules' minimum fill
 # space the macro left the 800 um window over the densest logic at 24.92% Metal2 (M2Fil.h wants 25%),
 # because its squares sit on one grid and the gaps between routes rarely line up with it. Squares of the
 # macro's small size go wherever they keep metal2_fill_space from Metal2, its fill and the macro's other

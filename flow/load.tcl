@@ -1,5 +1,3 @@
-# common start of every OpenROAD stage
-
 set root [pwd]
 source $root/flow/config.tcl
 set build $::env(BUILD_DIR)
@@ -114,8 +112,8 @@ proc bisect_loads {loads size {full 0}} {
   return [concat [bisect_loads [lrange $loads 0 [expr {$half - 1}]] $size $full] [bisect_loads [lrange $loads $half end] $size $full]]
 }
 
-# A buffer fixed on the free site nearest to a pin takes over the pin's net, and the pin gets a short net
-# of its own. Sites that such buffers already take are skipped; the other cells are placed around them later.
+# a buffer fixed on the free site nearest to an output pin takes over its net, and the pin gets a short
+# net of its own; sites that earlier such buffers hold are skipped
 set fixed_boxes {}
 proc fixed_buffer {iterm master_name name x y} {
   set block [ord::get_db_block]
@@ -185,11 +183,9 @@ proc fixed_buffer {iterm master_name name x y} {
   return $inst
 }
 
-# scan enable tree
-# scan_en reaches every scan flop and clock gate, some 6,000 pins. The tree is planned from its pad:
-# the pins are halved along the longer side until a group fits the fanout limit, each group gets a buffer
-# at its centre, and the buffers are grouped again in the same way up to a root beside the pad. Buffers
-# that an earlier build or a repair put on the net are taken out first.
+# scan enable tree, about 6,000 pins halved along the longer side into groups of the fanout limit, each
+# with a buffer at its centre, level by level up to the root beside the pad; buffers that an earlier
+# build or a repair put on the net are taken out first
 proc build_scan_enable_tree {} {
   set block [ord::get_db_block]
   set db [ord::get_db]

@@ -1,18 +1,8 @@
-# Slits in the pad straps, on the routed database.
-#
-# The straps that join the core supply pads to the core ring are as wide as the pad's pin, 65 um, and the
-# kit allows TopMetal1 and TopMetal2 only 30 um without a slit (Slt.c). Each strap wider than that is cut
-# lengthwise into strips no wider than slit_max_width with slit_gap between them; slit_gap is 5 um, the
-# spacing that TopMetal2 lines wider than 5 um need beside each other over 50 um. Each TopVia2 array of the
-# strap is made again on each strip. A via of the core grid (TopMetal1 to TopMetal2) that lies inside a
-# strap's via array, where a core stripe met the ring before the strap was drawn, is removed, since its
-# cuts overlap the array's. Only supply nets change; no signal uses TopMetal1 or TopMetal2.
-#
-# Sourced by the finish stage with the routed database loaded; reports what it changed and stops on
-# anything it cannot redo.
-
-# under the kit's 30 um, so that no strip sits on the limit
+# the pad straps are as wide as the pad's pin (65 um), and TopMetal1 and TopMetal2 allow only 30 um
+# without a slit (Slt.c), so each strap is cut lengthwise into strips and its via arrays are made again on
+# each strip
 set slit_max_width 25.0
+# the spacing of TopMetal2 lines wider than 5 um that run beside each other over 50 um
 set slit_gap 5.0
 set slit_layers {TopMetal1 TopMetal2}
 # TopMetal2's minimum space (TM2.b), above TopMetal1's
@@ -175,7 +165,8 @@ proc slit_pad_straps {} {
       }
     }
   }
-  # core grid vias inside the new arrays
+  # core grid vias inside the new arrays, where a core stripe met the ring before the strap was drawn,
+  # overlap the arrays' cuts
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {

@@ -33,7 +33,7 @@ pdngen
 
 # pad straps
 # pdngen strapped every pad of the ring or none, so the straps from the core supply pads are drawn here.
-# Measured from a pad's core-facing edge, its vdd rail on TopMetal1 lies 22 to 40 um in, the vdd pin on
+# measured from a pad's core-facing edge, its vdd rail on TopMetal1 lies 22 to 40 um in, the vdd pin on
 # TopMetal2 23.5 to 38.5 um, and the vss rail on TopMetal1 2 to 20 um.
 set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]

@@ -248,7 +248,7 @@ foreach tie [list $tie_low $tie_high] {
   repair_tie_fanout -separation $tie_separation $library/[join $tie /]
 }
 
-# Every register reset and unused SRAM input gets a tie cell of its own, over 5,000 in all, and beside the
+# every register reset and unused SRAM input gets a tie cell of its own, over 5,000 in all, and beside the
 # SRAM pins they take the sites that hold and repair buffers need. Ties of one kind within reach of each
 # other share one cell, up to the fanout limit.
 set reach [expr {round($tie_reach * [$block getDbUnitsPerMicron])}]
@@ -313,7 +313,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
-# Rebuffering strings buffers one after another along paths it then fails to repair. Take out every
+# rebuffering strings buffers one after another along paths it then fails to repair. Take out every
 # rebuffer that drives a single rebuffer, and repair again by sizing alone.
 set strung {}
 foreach inst [$block getInsts] {

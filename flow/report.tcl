@@ -47,7 +47,7 @@ dict for {unit entries} $table {
 }
 
 if {$mode eq "func"} {
-  dict for {layer adjustment} $layer_adjustment {
+  dict for {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -allow_congestion -verbose -congestion_report_file $build/congestion.rpt
