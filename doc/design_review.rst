@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the design now carries and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The faults below were found in the plan by working concrete cases through it against the requirements (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and hazards in the design itself). Each was shown with a failing case and is listed with the fix that the design now carries and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -55,12 +55,12 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-9
      - The first floorplan sketch had a row of 2038 um in a 1550 um core, and the link S buffer had no place.
      - medium
-     - Floorplan redrawn with measured macro sizes: both macro pairs in the south row with a gap between them, the side link buffers and the 64x64 in the middle band, the I/D block in the north-west.
+     - The floorplan is redrawn with measured macro sizes. Both macro pairs are placed in the south row with a gap between them, the side link buffers and the 64x64 in the middle band, and the I/D block in the north-west.
      - floorplan check in CI
    * - DR-10
-     - Budgets misread: the link output path is about 7.7 ns with uncertainty, SRAM hold reaches 1.03 ns on the byte-mask pins, fast-corner output hold needs about 1.2 ns of added delay, and a core pad carries about 35 mA at 1.25 times peak power.
+     - The budgets in the plan were misread. The link output path is about 7.7 ns with uncertainty, SRAM hold reaches 1.03 ns on the byte-mask pins, fast-corner output hold needs about 1.2 ns of added delay, and a core pad carries about 35 mA at 1.25 times peak power.
      - medium
-     - Budget table corrected in the specification.
+     - The budget table in the specification is corrected.
      - sign-off timing (port budgets), IR-drop and current-density scripts
    * - DR-11
      - Channel end 7 starts a packet for link N while channel end 3 still owns N. Its header waits in the one local-in register, and 3's PAUSE, which must pass through the same register, can never leave.
@@ -110,8 +110,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-20
      - A CREDSET that the old destination sent before a SETD, and that arrives after it, is taken as the new destination's reply.
      - medium
-     - Fixed by the request tag of L4: the old destination's CREDSET carries the tag of the earlier request and is ignored. A one-bit tag wraps, so the interface allows at most two unanswered SETDs on one channel end.
-     - bench ``review`` (two SETDs to another destination and then the same), link model
+     - Fixed by the request tag of L4 (see Kittiwake-CLN protocol models, Counterexamples and fixes). The old destination's CREDSET carries the tag of the earlier request and is ignored. The one-bit tag wraps, which limits the unanswered SETDs on one channel end as given in DR-28.
+     - bench ``review`` (two SETDs to another destination and then the same), link model (an answer with an old tag only, since each channel end there has one fixed partner)
    * - DR-21
      - A channel end with rows and credit is reopened by the engine as soon as each packet closes, so a SETD on it can wait for as long as the sender keeps the transmit buffer filled.
      - low
@@ -138,9 +138,9 @@ The plan was reviewed against the requirements by working concrete cases through
      - The table sits high in the north-east, 100 um below the link N buffer, where it separates only the link N channel from the rest of the core.
      - run flow-11
    * - DR-26
-     - In shift mode core_clk reaches the link registers through the clock mux. The tree builder hung the mux's test input on a core_clk leaf (2.28 ns), so the link registers were clocked 2.2 ns after the core registers' mean (sign-off allows 1.2 ns at the 40 ns shift period), and the link input ports missed hold by 0.06 ns.
+     - In shift mode core_clk reaches the link registers through the clock mux. The tree builder hung the mux's test input on a core_clk leaf (2.28 ns). The link registers were therefore clocked 2.2 ns after the mean of the core registers, where sign-off allows 1.2 ns at the 40 ns shift period, and the link input ports missed hold by 0.06 ns.
      - medium
-     - The clock tree stage takes the mux's test input off core_clk before the tree is built and connects it to the end of the trunk, ahead of the tree's root buffer, once it is.
+     - The clock tree stage takes the mux's test input off core_clk before the tree is built. Once the tree is built, the input is connected to the end of the trunk, ahead of the root buffer of the tree.
      - sign-off port skew items in shift mode (runs flow-15 and flow-19)
    * - DR-27
      - The workload is measured at link_clk phases other than the first. A pass-through header waits on a link output that a local packet holds for about 80 cycles, and blocks its whole link input buffer, with the credits for local channel ends behind it. Producers then starve, and the worst direction reads up to 4.667 core cycles per token against 4.
@@ -156,7 +156,7 @@ The plan was reviewed against the requirements by working concrete cases through
 Model counterexamples
 ---------------------
 
-The protocol models (see the models document) produced the counterexamples below. Each is fixed in the model. The status column says where the RTL stands, and "not compared" means that the RTL has not yet been checked for that case.
+The counterexamples below come from the protocol models (see Kittiwake-CLN protocol models), and each is fixed in the model. The status column gives the state of the RTL for each case.
 
 .. list-table::
    :header-rows: 1
@@ -168,19 +168,19 @@ The protocol models (see the models document) produced the counterexamples below
      - Covered by
    * - L1
      - A packet tail left in the input buffer is read as a header after the link goes down.
-     - Handled: entries written before the link went down are skipped.
+     - Handled. Entries written before the link went down are skipped.
      - bench ``resets``
    * - L2, L7
      - A credit request or reply sent into a link that is down is dropped, and both ends wait for credit for ever.
-     - Open: tokens for a down link are dropped. The interface requires programs to set channels up again only once the link is up on both sides.
+     - Open. Tokens for a down link are dropped. The interface requires programs to set channels up again only once the link is up on both sides.
      - bench ``resets`` (SETD while link S is down, a reply dropped at the reset, the channel set up again once the link is up)
    * - L3
      - A token left in the switch output register is sent after the link comes back.
-     - Fixed: the output register and transmit FIFO are emptied while the link is down, and the rest of a packet that held the output is discarded to its end also after the link is back.
-     - bench ``resets`` (a held request dropped whole at a reset of link S; a lone end token after a link comes up is an error)
+     - Fixed. The output register and transmit FIFO are emptied while the link is down, and the rest of a packet that held the output is discarded to its end also after the link is back.
+     - bench ``resets`` (a held request dropped whole at a reset of link S, and a lone end token after a link comes up is an error)
    * - L4
      - Two CREDREQs get two CREDSETs, so the sender holds more credit than rows.
-     - Fixed: CREDREQ (0x05, 0x06) and CREDSET (0x20 + n, 0x30 + n) carry a request tag that SETD toggles. A CREDSET is taken only while the channel end waits for credit and carries its tag. This also closes DR-20.
+     - Fixed. CREDREQ (0x05, 0x06) and CREDSET (0x20 + n, 0x30 + n) carry a request tag that SETD toggles. A CREDSET is taken only while the channel end waits for credit and carries its tag. This also closes DR-20.
      - bench ``review`` (eight variants of two SETDs 0 to 3 instructions apart), channel-end pipeline model
    * - L5
      - SETD is blocked by its own queued rows after a reset.
@@ -188,37 +188,37 @@ The protocol models (see the models document) produced the counterexamples below
      - bench ``resets``
    * - L6
      - Owed credits are counted twice, by CREDSET and a later CREDIT.
-     - Handled: the owed count is taken in the cycle that the CREDSET count is taken.
+     - Handled. The owed count is taken in the cycle that the CREDSET count is taken.
      - bench ``channels``, ``links``
+   * - L8
+     - Data packets closed only by END deadlock two nodes that stream to each other (DR-1).
+     - Fixed, as DR-1.
+     - link model (``link_protocol_no_pause`` must fail)
    * - P1
      - A credit that arrives in the write-back cycle is lost.
-     - Handled: it goes to the pending credit.
+     - Handled. It goes to the pending credit.
      - channel-end pipeline model
    * - P2, P3
      - A CREDIT or CREDSET that arrives in the EXE cycle of SETD carries the old destination's credit over or is counted with the next reply.
-     - Handled: SETD's update of the credit state wins in its EXE cycle, so the token is ignored. Other early answers fail the tag check.
-     - bench ``review`` (CREDIT and old-tag CREDSET swept over SETD's EXE cycle), channel-end pipeline model
+     - Handled. The update of the credit state by SETD wins in its EXE cycle, so the token is ignored. Other early answers fail the tag check.
+     - bench ``review`` (CREDIT and old-tag CREDSET swept over SETD's EXE cycle), channel-end pipeline model (P3; P2 is modelled, but removing it changes no result there)
    * - P4
      - The engine reads a transmit row while its MEM write is on the other port.
-     - Handled: the row fetch waits one cycle.
+     - Handled. The row fetch waits one cycle.
      - assertion in ``channel_end_unit``
    * - P5
      - Loading an open-packet register overwrites credits that arrived while its table read was on the way.
-     - Handled: a credit in the open cycle goes to the pending credit, which the register takes when the row returns, one in that cycle is added to it, and the base credit is added in the next.
+     - Handled. A credit in the open cycle goes to the pending credit, which the register takes when the row returns. A credit in that cycle is added to it, and the base credit is added in the next cycle.
      - bench ``review`` (CREDIT swept over the register load), channel-end pipeline model
-   * - L8
-     - Data packets closed only by END deadlock two nodes that stream to each other (DR-1).
-     - Fixed, as DR-1: PAUSE when the credit runs out.
-     - link model (``link_protocol_no_pause`` must fail)
    * - P6
      - An answer to an earlier request is taken during credit wait, so one credit is lost (L4 in the unit).
      - Fixed by the request tag.
      - bench ``review``, channel-end pipeline model (``channel_end_pipeline_no_tag`` must fail)
    * - P7
      - A reply tag taken when the header is sent, after a second CREDREQ, makes the far sender take the old count.
-     - Handled: the reply tag is taken in the LOAD cycle with the count and the owed snapshot.
+     - Handled. The reply tag is taken in the LOAD cycle with the count and the owed snapshot.
      - channel-end pipeline model (``channel_end_pipeline_reply_tag_at_header`` must fail)
    * - P8
      - A third SETD before the first answer arrives wraps the one-bit tag, and credit freed since the first answer is lost.
-     - Open, as DR-28: at most two unanswered SETDs on one channel end.
+     - Open, as DR-28.
      - channel-end pipeline model (negative runs with three requests)

@@ -1,7 +1,7 @@
 Kittiwake-CLN interface
 =======================
 
-This document defines what is seen at the pins of the Kittiwake-CLN chip and by the programs that run on it. A testbench can be written from it without the RTL. Unit-level structure, floorplan and clocking are in the specification.
+Kittiwake-CLN is a node chip whose RV32I threads exchange data through channel ends and four links (north, east, south and west). Its pins and the behaviour that programs see are defined below, completely enough that a testbench can be written without the RTL. Unit-level structure, floorplan and clocking are in the specification.
 
 Pins
 ----
@@ -41,7 +41,7 @@ Pins
      - Link X credit line to the neighbour's transmitter.
    * - ``test_mode``
      - in
-     - 0 in functional mode. 1 selects scan: the link domain is clocked from ``core_clk`` and the resets follow ``rst_n`` directly.
+     - 0 in functional mode. 1 selects scan, in which the link domain is clocked from ``core_clk`` and the resets follow ``rst_n`` directly.
    * - ``scan_en``
      - in
      - 0 in functional mode. 1 shifts the scan chains.
@@ -100,19 +100,19 @@ A token takes two cycles of ``link_clk``. In the first, ``ctl`` is 1 and ``data`
 
 A receiver frames tokens only after it has sampled ``ctl`` 0 once since its own reset or since the link went down. After that, a cycle in which it is between tokens and samples ``ctl`` 1 starts a token.
 
-A port in reset, or a port whose link is disabled, drives ``ctl`` 1 and ``data`` 0xF in every cycle (the reset line state). It enters that state only at a token boundary: a token already started is completed first. It leaves it by driving idle cycles. A receiver that samples the reset line state in four consecutive cycles treats the link as down until it samples ``ctl`` 0 again. A received control token 0xFF is never passed on.
+A port in reset, or a port whose link is disabled, drives ``ctl`` 1 and ``data`` 0xF in every cycle (the reset line state). It enters that state only at a token boundary, after completing any token already started. It leaves it by driving idle cycles. A receiver that samples the reset line state in four consecutive cycles treats the link as down until it samples ``ctl`` 0 again. A received control token 0xFF is never passed on.
 
 Link credits
 ~~~~~~~~~~~~
 
-Every port has a 256-entry input buffer. The receiver grants entries to the neighbour's transmitter on its ``out_credit`` line: each ``link_clk`` cycle with ``out_credit`` 1 grants one entry. A receiver grants an entry whenever the entries it holds plus the grants not yet used are fewer than 256, and only while its port is out of reset and the link is up. A transmitter adds one to its credit for each cycle in which it samples ``in_credit`` 1 and spends one for each token that it starts. It starts a token only with credit above zero. A transmitter leaves reset with no credit, and its credit is cleared whenever its own receiver finds the link down. A receiver that finds the link down forgets its unused grants.
+Every port has a 256-entry input buffer. The receiver grants entries to the neighbour's transmitter on its ``out_credit`` line, one entry for each ``link_clk`` cycle with ``out_credit`` 1. A receiver grants an entry whenever the entries it holds plus the grants not yet used are fewer than 256, and only while its port is out of reset and the link is up. A transmitter adds one to its credit for each cycle in which it samples ``in_credit`` 1 and spends one for each token that it starts. It starts a token only with credit above zero. A transmitter leaves reset with no credit, and its credit is cleared whenever its own receiver finds the link down. A receiver that finds the link down forgets its unused grants.
 
-Bring-up after reset therefore runs as follows. Both ports drive the reset line state while in reset. Each port then drives idle cycles. Once a receiver samples ``ctl`` 0, it considers the link up and starts granting credit, one entry per cycle, up to 256.
+At bring-up, both ports drive the reset line state while in reset and then drive idle cycles. Once a receiver samples ``ctl`` 0, it considers the link up and starts granting credit, one entry per cycle, up to 256.
 
 Packets and routing
 ~~~~~~~~~~~~~~~~~~~
 
-A packet starts with a header of three data tokens: destination node x, destination node y and destination channel end. It ends with END, PAUSE or ABORT. A switch that receives a header routes it by dimension order: to the +x link if the destination x is greater than its own node x, to the -x link if it is smaller, otherwise to +y or -y by comparing y (unsigned). The route table says which link is +x, -x, +y and -y. A packet for this node has its header removed and its tokens go to the local channel end that the header names. A route holds its output link from the first header token until the token that ends the packet, and waiting headers are granted an output in round-robin order.
+A packet starts with a header of three data tokens: destination node x, destination node y and destination channel end. It ends with END, PAUSE or ABORT. A switch routes each header it receives by dimension order. The packet goes to the +x link if the destination x is greater than the node x of the switch, to the -x link if it is smaller, and otherwise to +y or -y by comparing y (unsigned). The route table says which link is +x, -x, +y and -y. A packet for this node has its header removed and its tokens go to the local channel end that the header names. A route holds its output link from the first header token until the token that ends the packet, and waiting headers are granted an output in round-robin order.
 
 Before the node id is configured, every packet addressed to channel end 255 is delivered locally whatever its node fields, and other packets are dropped up to and including their end token. Packets for channel ends 32 to 254 of this node are dropped in the same way at the local output. A header that holds a control token is discarded, together with the rest of its packet up to END, PAUSE or ABORT.
 
@@ -147,9 +147,7 @@ Channel end 255 of every node is the configuration end. A configuration packet c
 
 After reset every link is enabled, the node is unconfigured and no thread runs. An unknown command discards the rest of the packet.
 
-The configuration end counts rows exactly as a channel end does (see below): a row closes at its fourth data token, at ROWEND or with a control token, so a sender spends one credit per row. After each row it closes, the configuration end owes the reply address one credit, and it returns owed credits as CREDIT packets (header, CREDIT n, PAUSE) as soon as it can. Until routes are configured these go out of the link on which the configuration packet arrived. A sender's SETD to channel end 255 gives it eight credits at once, with no credit request.
-
-A memory write waits for a select slot in which no thread issues, and reaches its bank in the memory stage like a store, so it never meets a fetch or a load. START waits until the thread has no instruction in flight.
+The configuration end counts rows in the same way as a channel end (see Channel ends), so a sender spends one credit per row. After each row it closes, the configuration end owes the reply address one credit, and it returns owed credits as CREDIT packets (header, CREDIT n, PAUSE) as soon as it can. Until routes are configured these go out of the link on which the configuration packet arrived. A sender's SETD to channel end 255 gives it eight credits at once, with no credit request.
 
 The configuration end serves one sender at a time. Tokens from two senders that overlap in time interleave at the configuration end and their commands are corrupted, so loaders must not overlap.
 
@@ -165,7 +163,7 @@ FENCE (funct3 000) does nothing. ECALL, EBREAK, every other SYSTEM encoding (CSR
 Channel instructions
 --------------------
 
-Channel instructions use the custom-0 (0x0B) and custom-1 (0x2B) major opcodes with the R-type layout. ``rs1`` names the channel end in bits 4:0 (higher bits are ignored). Instructions that do not use a register field ignore it.
+Channel instructions use the custom-0 (0x0B) and custom-1 (0x2B) major opcodes with the R-type layout. ``rs1`` names the channel end in bits 4:0 (higher bits are ignored). Instructions that do not use a register field ignore it. A node id is x in bits 7:0 and y in bits 15:8 wherever it is held as 16 bits.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +187,7 @@ Channel instructions use the custom-0 (0x0B) and custom-1 (0x2B) major opcodes w
      - 2
      - SETD
      - rs1, rs2
-     - Sets the destination to rs2 bits 23:0 (node x in 23:16, node y in 15:8, channel end in 7:0). Waits until no packet of the channel end is open. Toggles the request tag, clears the send credit and sends CREDREQ with the new tag to the new destination, except for channel end 255, which gives eight credits at once. Rows already queued are kept and go to the new destination.
+     - Sets the destination to rs2 bits 23:0 (node x in 23:16, node y in 15:8, channel end in 7:0). Waits until no packet of the channel end is open. Toggles the request tag, clears the send credit and sends CREDREQ with the new tag to the new destination, except for channel end 255 (see Configuration). Rows already queued are kept and go to the new destination.
    * - custom-0
      - 3
      - OUT
@@ -226,7 +224,7 @@ Channel instructions use the custom-0 (0x0B) and custom-1 (0x2B) major opcodes w
      - rd
      - Writes the node id to bits 23:8 (x in 15:8, y in 23:16) and the thread number to bits 2:0.
 
-A send waits while the channel end's transmit buffer holds eight rows. A receive waits while the channel end has no complete row and no error. A waiting thread keeps its PC on the instruction, is woken when the channel end becomes ready and then issues the instruction again. A channel end that another thread empties or fills in between makes it wait again. Instructions on a channel end that is not allocated act as on an allocated one. A node id is x in bits 7:0 and y in bits 15:8 wherever it is held as 16 bits.
+A send waits while the channel end's transmit buffer holds eight rows. A receive waits while the channel end has no complete row and no error. A waiting thread keeps its PC on the instruction, is woken when the channel end becomes ready and then issues the instruction again. A channel end that another thread empties or fills in between makes it wait again. Instructions on a channel end that is not allocated act as on an allocated one.
 
 When the error flag of a channel end is set and no complete row remains, receive instructions see a control token ABORT (IN and INT give 0x104, TESTCT gives 1), and IN or INT clears the flag.
 
@@ -235,11 +233,11 @@ Channel ends
 
 The node has 32 channel ends, numbered 0 to 31. Each has a destination, a send credit, eight transmit rows and eight receive rows. A row holds one data word, part of one (one to three data tokens), or one control token. A word always starts a new row.
 
-Transmit. Each send instruction fills one transmit row. The transmit engine sends a channel end's rows in order. It opens a packet with a header to the destination (none when the destination is on this node), sends rows while the credit allows, and closes the packet with PAUSE when the transmit rows run out, when the credit runs out, or after four rows, and with END when it sends an END row. A packet to a link that has sent at least one row also closes with PAUSE when a packet from another link waits for that link, so that link inputs are not held up behind it. A data row that holds fewer than four tokens is followed by ROWEND. Every row costs one credit. The engine keeps the last credit for END: it sends a data row or an application control token only with two or more credits, and END with one or more. A channel end never holds a route without credit, so every route is released within one bounded packet.
+Transmit. Each send instruction fills one transmit row. The transmit engine sends a channel end's rows in order. It opens a packet with a header to the destination (none when the destination is on this node), sends rows while the credit allows, and closes the packet with PAUSE when the transmit rows run out, when the credit runs out, or after four rows, and with END when it sends an END row. A packet to a link that has sent at least one row also closes with PAUSE when a packet from another link waits for that link, so that link inputs are not held up behind it. A data row that holds fewer than four tokens is followed by ROWEND. Every row costs one credit. The engine keeps the last credit for END. It sends a data row or an application control token only with two or more credits, and END with one or more. A channel end never holds a route without credit, so every route is released within one bounded packet.
 
 Receive. Data tokens that arrive for a channel end fill its open row in byte order. The row closes at its fourth token or at ROWEND. A control token closes any open row and takes a row of its own. A complete row stays until a receive instruction takes it. Each row freed by a receive instruction is owed back to the destination as one credit. Owed credits travel as a CREDIT token right after the header of the channel end's next packet, or in a packet of their own (header, CREDIT n, PAUSE) when no rows wait to be sent.
 
-Credit requests. Every channel end has a one-bit request tag, which is 0 after chip reset and is kept by GETR and FREER. SETD toggles the tag, clears the credit and sends CREDREQ with the new tag in a packet of its own. The channel end then waits for credit and ignores CREDIT tokens. It takes a CREDSET only while it waits for credit and only if the CREDSET carries its current tag. Any other CREDSET is ignored, so an answer to an earlier request or a second answer to the same one gives no credit. Because the tag has one bit, a program must not issue a third SETD on a channel end while the answers to two earlier ones can still be on their way: the first answer would then carry the current tag again and set the credit to a count that is out of date.
+Credit requests. Every channel end has a one-bit request tag, which is 0 after chip reset and is kept by GETR and FREER. The CREDREQ that SETD sends goes in a packet of its own, and the channel end then waits for credit and ignores CREDIT tokens. It takes a CREDSET only while it waits for credit and only if the CREDSET carries its current tag. Any other CREDSET is ignored, so an answer to an earlier request or a second answer to the same one gives no credit. Because the tag has one bit, a program must not issue a third SETD on a channel end while the answers to two earlier ones can still be on their way. The first answer would then carry the current tag again and set the credit to a count that is out of date.
 
 A channel end that receives CREDREQ forgets its owed credits and replies to its own destination with CREDSET n, carrying the tag of that CREDREQ, where n is its free rows when the reply packet is opened. A CREDREQ that arrives after that gets a reply of its own. A reply waits until the channel end has a destination. A pair of channel ends that send to each other is therefore set up by a SETD on each side, in either order, and can be set up again in the same way after a link reset, without ever giving a sender more credit than the rows free at its receiver.
 
@@ -266,7 +264,7 @@ Where requests meet
    * - Both ports of a two-port buffer address one row in one cycle
      - Cannot happen. Receive reads and transmit reads take only complete rows, and writes go only to free or open rows, so the row numbers always differ.
    * - SETD on a channel end whose packet is open
-     - SETD waits until the packet has closed. Queued rows stay and are sent to the new destination after its CREDSET.
+     - SETD waits until the packet has closed (see Channel instructions). Queued rows are sent to the new destination after its CREDSET.
    * - SETD on a channel end that another thread keeps sending on
      - The engine opens a new packet as soon as the last one closes while rows and credit remain, so SETD can wait for as long as the transmit buffer is kept filled. Sends on a channel end must stop before its SETD, which is the case when the sending thread issues the SETD itself.
    * - CREDIT or CREDSET for a channel end in the cycle that its SETD executes
@@ -278,13 +276,13 @@ Where requests meet
    * - Two inputs send tokens for the local output in one cycle
      - Round-robin token by token. Tokens of different channel ends interleave there.
    * - A memory write from the configuration end and a fetch or load on one bank
-     - The write takes a select slot in which no thread issues, so they never meet.
+     - The write takes a select slot in which no thread issues and reaches its bank in the memory stage like a store, so they never meet.
    * - A load or store and a fetch on one bank in one cycle
      - Select does not pick a thread whose fetch would meet the bank that the memory stage uses in that cycle.
    * - START for a thread that has an instruction in flight
      - START waits until that instruction has left write-back.
    * - Packets from two senders to the configuration end overlap
-     - Not supported: their commands are corrupted.
+     - Not supported (see Configuration).
    * - START commands from a thread of the same node, sent back to back to threads that are running
      - Each START may wait up to 8 cycles for its thread, and the configuration unit queues two commands. A third waiting command is lost, so a local loader must not send more than two STARTs within 16 cycles.
 
@@ -309,7 +307,7 @@ Resets
 
 After ``rst_n`` rises, each link output leaves the reset line state with its first idle cycle on a rising edge of ``link_clk`` that comes more than 2 ``core_clk`` periods plus 2 ``link_clk`` periods after the release, and at most 3 of each after it (60 to 90 ns at 100 and 50 MHz), because the release passes the two-flop synchronizer of each domain. In ``test_mode``, where ``rst_n`` drives the resets directly and the links run on ``core_clk``, that edge comes within 4 ``core_clk`` periods.
 
-No port accepts a transfer while the logic behind it is in reset: a port in reset grants no credit and ignores its inputs. Channels whose packets crossed a link that was reset must be set up again with SETD on both sides.
+A port in reset grants no credit and ignores its inputs, so no port accepts a transfer while the logic behind it is in reset. Channels whose packets crossed a link that was reset must be set up again with SETD on both sides.
 
 Throughput and latency
 ----------------------

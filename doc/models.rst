@@ -1,9 +1,9 @@
 Kittiwake-CLN protocol models
 =============================
 
-The link and channel protocol is checked in two Murphi models before its RTL is relied on. The link model follows messages between two nodes at the level of tokens and packets. The pipeline model follows the channel-end unit and its local-in interface to the switch cycle by cycle. Both are run by ``make model`` with the Debian ``rumur`` package, four verifier threads, the generated C compiled with ``-O2 -mcx16`` and a limit of 300 s per run. Verifiers, logs and run times are written to ``build/model``.
+The link and channel protocol is checked in two Murphi models before its RTL is relied on. The link model follows messages between two nodes at the level of tokens and packets. The pipeline model follows the channel-end unit and its local-in interface to the switch cycle by cycle. Both are run by ``make model`` with the Debian ``rumur`` package and four verifier threads. The generated C is compiled with ``-O2 -mcx16``, and each run is limited to 300 s. Verifiers, logs and run times are written to ``build/model``.
 
-Each model is run in a few configurations that must pass, and in negative configurations that each restore one rule that a counterexample below removed. A negative run passes only when the verifier stops on its own error with the expected message, so every check is seen to fail at least once. A run that times out or crashes counts as a failure in both cases. The configurations are set by constants at the top of each model, which the Makefile changes with ``sed`` and checks with ``grep``.
+Each model is run in a few configurations that must pass. Each negative configuration puts back one rule that was removed to fix a counterexample (see Counterexamples and fixes). A negative run passes only when the verifier stops with an error that carries the expected message, so every check is seen to fail at least once. A run that times out or crashes counts as a failure in both cases. The configurations are set by constants at the top of each model, which the Makefile changes with ``sed`` and checks with ``grep``.
 
 Link model
 ----------
@@ -38,11 +38,11 @@ Link model
      - 2, or 1 in the reset run
      - 32 channel ends
 
-A message of two data rows and END needs three rows at a receiver that has two, so every stream must pause and wait for credit. Each program starts with SETD, the sender queues its rows and END with OUT and OUTCT, and the receiver takes rows with IN in any cycle. A data row is one token carrying a sequence number, and the three header tokens are one token carrying the channel end.
+A message of two data rows and END needs three rows at a receiver that has two, so every stream must pause and wait for credit. Each program starts with SETD, the sender queues its rows and END with OUT and OUTCT, and the receiver takes rows with IN in any cycle. A data row carries a sequence number, and the header carries the channel end.
 
 The transmit engine sends a header, a CREDIT token when credits are owed, rows while its credit allows, and PAUSE or END. It sends a data row with two or more credits and END with one. A credit request packet (header, CREDREQ, PAUSE) goes first, a reply packet (header, CREDSET, PAUSE) second and data or credit packets last. The switch output register and the transmit FIFO are one slot. A port in reset, a receiver that finds the link down and a receiver that samples idle again are separate rules, so a reset can start between any two other steps. A port leaves reset only after the neighbour has found the link down, which stands for the minimum reset length.
 
-Every channel end holds a one-bit request tag, 0 after reset. SETD toggles it, and the CREDREQ it sends carries the new value. A CREDREQ that arrives sets the reply flag and records its tag. The reply flag is cleared and its tag taken when the reply packet's header is sent, and the CREDSET carries that tag. A CREDSET is taken only while the channel end waits for credit and its tag matches the channel end's own. Any other CREDSET is ignored.
+Every channel end holds a one-bit request tag, 0 after reset. SETD toggles it, and the CREDREQ it sends carries the new value. A CREDREQ that arrives sets the reply flag and records its tag. The reply flag is cleared and its tag taken when the reply packet's header is sent, and the CREDSET carries that tag. A CREDSET is taken only while the channel end waits for credit and the tag matches that of the channel end. Any other CREDSET is ignored.
 
 A token that a state does not expect stops the run with an error: a token outside a packet, a header inside one, a row at a full channel end, a token without link credit, and credit above the receiver's rows.
 
@@ -57,7 +57,7 @@ Checks
    * - An open packet holds its own output, and an output is held only by an open packet
      - invariants
    * - A route is never held waiting for credit
-     - invariant: an open packet always has a next token
+     - invariant that an open packet always has a next token
    * - Credit safety: sender credit plus rows in flight plus rows held at the receiver never exceed ``ROWS``
      - invariant, also after a reset and a new SETD on both sides
    * - Link credit: the transmitter's credit never exceeds the receiver's grants, and entries held plus grants never exceed ``BUFFER``
@@ -80,7 +80,7 @@ Pipeline model
 
 ``model/channel_end_pipeline.m`` steps the channel-end unit one ``core_clk`` cycle per rule firing. The parameters of the rule are the inputs of the cycle: the channel instruction in EXE, the token on local out, a step of the far receiver and the switch's local-in flags. Every next-state value is computed from the values at the start of the cycle, as the RTL computes it from its registers.
 
-The unit has two channel ends with two receive and two transmit rows each, one open-packet register (``SLOTS`` is 4 in the chip) and a packet row limit of 2 (4 in the chip). Thread 0 receives on channel end 0 from a far sender, and thread 1 sends on channel end 1 to a far receiver. Both destinations lie behind one link output. The far ends are counters that follow the protocol: the far sender holds credit, sends a row only with credit, and may send SETD (a CREDREQ to channel end 0). The far receiver holds rows, frees them, returns owed credits with CREDIT, forgets them when a CREDREQ arrives, and answers with CREDSET its free rows and the tag of the latest request. One answer can be on its way at a time, and no CREDIT passes it.
+The unit has two channel ends with two receive and two transmit rows each, one open-packet register (``SLOTS`` is 4 in the chip) and a packet row limit of 2 (4 in the chip). Thread 0 receives on channel end 0 from a far sender, and thread 1 sends on channel end 1 to a far receiver. Both destinations lie behind one link output. The far ends are counters that follow the protocol. The far sender holds credit, sends a row only with credit, and may send SETD (a CREDREQ to channel end 0). The far receiver holds rows, frees them, returns owed credits with CREDIT and forgets them when a CREDREQ arrives. It answers with a CREDSET that carries its free rows and the tag of the latest request. One answer can be on its way at a time, and no CREDIT passes it.
 
 Pipeline side
 ~~~~~~~~~~~~~
@@ -110,7 +110,7 @@ The engine opens a channel end through a registered pick and a table read, and t
    * - WRITEBACK
      - The credit is written back to the table when the port is free of a SETD write. Credits go to the register up to that cycle and to the pending credit from it on.
 
-The engine loads the offer register only with a token that its output will take: the output register must be empty (``local_in_room``), the offer register must not already hold a token for that output, and a first token also needs ``local_in_free``. The switch takes the offer register in the next cycle. The effect of a taken token on its channel end is applied in that next cycle: a sent row retires its transmit row and count, and a sent CREDIT or CREDSET subtracts its snapshot from the owed count, except when a CREDREQ arrived in the cycle the token was loaded. The switch's flags are free inputs of each cycle, constrained only so that ``local_in_free`` is clear while local in holds the output. They therefore cover every stall the switch can give. The far ends see a token in the cycle the switch takes it.
+The engine loads the offer register only with a token that its output will take. The output register must be empty (``local_in_room``), the offer register must not already hold a token for that output, and a first token also needs ``local_in_free``. The switch takes the offer register in the next cycle, and the effect of the taken token on its channel end is applied in that cycle. A sent row retires its transmit row and count, and a sent CREDIT or CREDSET subtracts its snapshot from the owed count, except when a CREDREQ arrived in the cycle the token was loaded. The switch's flags are free inputs of each cycle, constrained only so that ``local_in_free`` is clear while local in holds the output. They therefore cover every stall the switch can give. The far ends see a token in the cycle the switch takes it.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ Checks
 Runs
 ----
 
-All runs below come from one ``make model`` with four threads. Times are the verifier's wall time. The states of a negative run depend on the thread timing and vary between runs.
+All runs come from one ``make model``. Times are the verifier's wall time. The states of a negative run depend on the thread timing and vary between runs.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +330,7 @@ A whole ``make model`` takes about 13 minutes, of which the verifiers run for ab
 Counterexamples and fixes
 -------------------------
 
-Each sequence below is a trace the checker gave. Each becomes a directed test, and each fix is in the model.
+The sequences are traces from the checker. Each becomes a directed test, and each fix is in the model.
 
 Link model
 ~~~~~~~~~~
@@ -341,7 +341,7 @@ L2, credit requests lost into a down link. The programs run before the links are
 
 L3, stale token in the output register. B.0 sends SETD. HDR reaches A, and CREDREQ waits in B's output register without link credit. A's port is reset, and B finds the link down but keeps CREDREQ. After the link comes up, B transmits CREDREQ and A's switch sees a token outside a packet. Fix: a port whose receiver finds the link down also empties its output register and transmit FIFO.
 
-L4, an old answer taken for a new request. Without any check, B.1 sends SETD twice around a reset, A.1 answers both CREDREQ with CREDSET 2, and B.1 takes the second after it has sent a row, so credit plus rows held reaches 3. With CREDSET taken only during credit wait but no tag (``link_protocol_no_tag``), A.0 sends SETD again after a reset while the answer to its first request is still on its way. It takes that answer, stops waiting and sends a row. B.0 takes the row, and the freed row's credit goes into B.0's answer to the second request, which clears the owed count and which A.0 ignores because it no longer waits. A.0 is left with one credit and a data row, and the checker reports a deadlock. Fix: the request tag described above. A CREDSET is taken only while the channel end waits for credit and its tag matches.
+L4, an old answer taken for a new request. Without any check, B.1 sends SETD twice around a reset, A.1 answers both CREDREQ with CREDSET 2, and B.1 takes the second after it has sent a row, so credit plus rows held reaches 3. With CREDSET taken only during credit wait but no tag (``link_protocol_no_tag``), A.0 sends SETD again after a reset while the answer to its first request is still on its way. It takes that answer, stops waiting and sends a row. B.0 takes the row, and the freed row's credit goes into B.0's answer to the second request, which clears the owed count and which A.0 ignores because it no longer waits. A.0 is left with one credit and a data row, and the checker reports a deadlock. Fix: the request tag described under Link model.
 
 L5, SETD blocked by its own rows. A.0 sends SETD, and its CREDREQ packet is open when A's port is reset. A.0 queues a row with OUT. After the link is up, A.0 waits for a CREDSET that will not come, and SETD waits for the transmit side to become idle, which needs credit. Fix: SETD waits only until the channel end has no open packet. Queued rows stay and are sent to the new destination after its CREDSET.
 
@@ -349,39 +349,38 @@ L6, owed credit counted twice. After a reset, A.0 sends SETD and its CREDREQ rea
 
 L7, reply put into a packet that is being dropped. B.0 opens a reply packet for A.0's first CREDREQ. A's port is reset, and B keeps dropping that packet up to its end. After the link is up, A.0 sends SETD again, and the new CREDREQ reaches B.0 while the old reply packet is still open. B.0 puts the new CREDSET into the dropped packet and clears its reply flag, so A.0 waits for credit without end. Fix: the reply flag is cleared when the reply packet's header is sent, and the CREDSET carries the tag taken then. A CREDREQ that arrives after that header sets up a new reply.
 
-L8, the deadlock in the design review (DR-1). With data packets closed only by END (``link_protocol_no_pause``), A.0 holds A's output with one credit and a row queued, and B.1 holds B's output in the same state. B.0 and A.1 each owe one credit, but their credit packets need the outputs that A.0 and B.1 hold. The route invariant fails first. In a separate run with that invariant removed, which ``make model`` does not repeat, the checker reported the deadlock at 759,286 states. PAUSE after the credit runs out removes it.
+L8, the deadlock of DR-1 (see Design review). With data packets closed only by END (``link_protocol_no_pause``), A.0 holds A's output with one credit and a row queued, and B.1 holds B's output in the same state. B.0 and A.1 each owe one credit, but their credit packets need the outputs that A.0 and B.1 hold. The route invariant fails first. In a separate run with that invariant removed, which ``make model`` does not repeat, the checker reported the deadlock at 759,286 states. PAUSE after the credit runs out removes it.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
 P1, credit lost at the write-back. Channel end 1 sends a row, and its packet closes with one credit. In the write-back cycle a CREDIT arrives, is added to the register that is being released, and the table receives the old value. Fix: a credit goes to the open-packet register until the cycle its write-back is granted, and to the pending credit from that cycle on. While the write-back waits for the table port behind a SETD, the register keeps taking credits and writes them back.
 
-P2, credit of the old destination kept across SETD. Channel end 1 closes a packet with base credit 1. SETD is in EXE in the cycle a CREDIT arrives. SETD clears the pending credit, but credit wait is not yet set, so the credit is added to pending. The next request packet opens with credit 1, and CREDSET 2 then yields 3. Fix: a CREDIT for a channel end in the EXE cycle of its SETD is ignored. In the present model the far receiver is also the new destination, and a CREDSET voids the base and pending credit through the override flag, so the model no longer shows the difference and the fix has no negative run.
+P2, credit of the old destination kept across SETD. Channel end 1 closes a packet with base credit 1. SETD is in EXE in the cycle a CREDIT arrives. SETD clears the pending credit, but credit wait is not yet set, so the credit is added to pending. The next request packet opens with credit 1, and CREDSET 2 then yields 3. Fix: a CREDIT for a channel end in the EXE cycle of its SETD is ignored. In the present model the far receiver is also the new destination, and a CREDSET voids the base and pending credit through the override flag. The model therefore no longer shows the difference, and the fix has no negative run.
 
 P3, answer to an earlier request in the SETD cycle (``channel_end_pipeline_setd_credset``). Channel end 1 sends a row, sends SETD and then a second SETD. The far receiver, which still holds the row, answers the first request with CREDSET 1, and the answer arrives in the EXE cycle of the second SETD. The tag in the flops is still that of the first request, so the answer matches, clears credit wait and sets the credit to 1. The far receiver then frees the row and forgets its owed credit when the second CREDREQ arrives, and its CREDSET 2 is ignored because the channel end no longer waits. One credit is lost. Fix: a CREDSET for a channel end in the EXE cycle of its SETD is ignored, because the tag is compared before SETD toggles it.
 
 P4, transmit row read while it is written (``channel_end_pipeline_unwritten_row``). OUT on channel end 1 completes in EXE and raises the count of rows left in the open register. In the next cycle its write is in MEM on port A, and the engine, which sees the count, fetches the same row on port B. Fix: a fetch waits one cycle when MEM writes the row it would read, as in the RTL.
 
-P5, credit lost at the register load (``channel_end_pipeline_overwrite_at_load``). Channel end 1 holds one credit and an END row and is opened. A CREDIT arrives in the LOAD cycle and goes to the register, which is then loaded with the pending credit alone. Fix: the load adds the pending credit and the base to what the register has taken since it was opened. With two rows and data rows only, no credit can arrive while a packet of channel end 1 is open, which is why this run needs END rows.
+P5, credit lost at the register load (``channel_end_pipeline_overwrite_at_load``). Channel end 1 holds one credit and an END row and is opened. A CREDIT arrives in the LOAD cycle and goes to the register, which is then loaded with the pending credit alone. Fix: the load adds the pending credit, and ROUTE the base, to what the register has taken since it was opened. With two rows and data rows only, no credit can arrive while a packet of channel end 1 is open, which is why this run needs END rows.
 
 P6, old answer taken during credit wait (``channel_end_pipeline_no_tag``). This is L4 in the unit. Channel end 1 sends a row and then SETD twice. The far receiver answers the first request with CREDSET 1 while it holds the row, then frees the row and forgets its owed credit when the second CREDREQ arrives. The first answer arrives while channel end 1 waits for the second, is taken, and the second answer is ignored. One credit is lost. Fix: the tag comparison.
 
 P7, reply tag taken at the header (``channel_end_pipeline_reply_tag_at_header``). The far sender sends SETD while channel end 0 holds a row. Channel end 0 is opened and reads CREDSET 1 in LOAD, and the row is taken in the same cycle. A second CREDREQ arrives before the header is sent, clears the owed count and sets the reply flag again. If the header then takes the new tag, the far sender takes CREDSET 1 for its second request and ignores the correct second reply, so one credit is lost. Fix: the reply tag is taken in the LOAD cycle with the count and the owed snapshot, where the RTL clears the reply flag. The link model decides the packet contents at the header, so there the header is the same step.
 
-P8, the one-bit tag wraps (``channel_end_pipeline_third_request`` and ``channel_end_pipeline_reply_third_request``). A channel end sends SETD three times before the first answer arrives. The third request has the first request's tag, so the first answer is taken and every later one ignored. The count of the first answer is never above the free rows, because no row is sent during credit wait, so the checks of credit safety hold, but credit freed since then is lost. The models therefore allow a program at most two unanswered requests per channel end (``REQUESTS``), and the negative runs allow three.
+P8, the one-bit tag wraps (``channel_end_pipeline_third_request`` and ``channel_end_pipeline_reply_third_request``). A channel end sends SETD three times before the first answer arrives. The third request has the first request's tag, so the first answer is taken and every later one ignored. Because no row is sent during credit wait, the count of the first answer is never above the free rows and the credit safety checks hold. Credit freed since then is lost, however. The models therefore limit the unanswered requests per channel end (``REQUESTS``, see Decisions), and the negative runs allow three.
 
 Decisions
 ---------
 
-The following points are not settled by the specification and were decided for the models.
+The models settle the following points, which the specification leaves open:
 
-* A row is one token, the header is one token in the link model and three in the pipeline model, and ROWEND, partly filled rows, control rows other than END and application control tokens are not modelled.
-* The engine opens a data packet only when it can send its first row or owes credits, and it serves a credit request first, then a reply and then data.
-* A reply is sent in a packet of its own (header, CREDSET, PAUSE).
-* A port in reset also empties its transmit FIFO. Credit pulses sent before the reset line state are counted before the neighbour finds the link down, which the spec already requires by changing all lines on one edge. The model grants all free entries in one step.
+* A row is one token, and the header is one token in the link model and three in the pipeline model. ROWEND, partly filled rows, control rows other than END and application control tokens are not modelled.
+* The engine opens a data packet only when it can send its first row or owes credits. Credit requests and replies go first, each in a packet of its own (see Link model).
+* A port in reset also empties its transmit FIFO. Credit pulses sent before the reset line state are counted before the neighbour finds the link down. The specification already requires this, since all lines change on one edge. The model grants all free entries in one step.
 * Programs set their channels up again once the link is up on both sides after a reset, because a CREDREQ sent just before the neighbour finds the link down is lost. How a program learns that the link is back is left to the system.
-* A program has at most two unanswered credit requests on one channel end. With a one-bit tag a third request can be answered by the first answer (P8).
-* The reply tag is taken in the step that clears the reply flag: the header in the link model, the table read in the unit.
+* A program has at most two unanswered credit requests on one channel end (``REQUESTS``). With a one-bit tag a third request can be answered by the first answer (P8).
+* The reply tag is taken in the step that clears the reply flag, which is the header in the link model and the LOAD cycle in the unit, when the table row returns.
 * In the pipeline model a woken thread is eligible in the next cycle and may issue in any later cycle, which covers the four stages from SEL to EXE.
 
 Not checked
@@ -390,16 +389,16 @@ Not checked
 * Two streams and a link reset in one run, and more than one reset in a run.
 * Data order after a reset. Only credit safety, ownership, protocol errors, deadlock and liveness are checked then.
 * The configuration end, channel end 255, routing through a third node, the round-robin order among several open-packet registers and switch inputs, and ABORT ordering against rows already received.
-* In the pipeline model: more than one open-packet register and the claims they raise against each other, more than one link output, packets to this node and ``local_in_turn``, configuration credits, GETR, FREER, receive from two threads on one channel end, ABORT and the error flag, and ROWEND. Requests on both sides together and END rows together with SETD were cut for the state count.
+* In the pipeline model: more than one open-packet register and the claims they raise against each other, more than one link output, packets to this node and ``local_in_turn``, configuration credits, GETR, FREER, receive from two threads on one channel end, ABORT and the error flag, and ROWEND. Requests on both sides together and END rows together with SETD were cut to limit the state count.
 * In the pipeline model, liveness. A run with a liveness property had not finished its proof after 300 s. Stuck states are checked, but with the switch's flags as free inputs the unit is never stuck, so a starved channel end or a lost credit that a later SETD repairs is not reported.
 * SETD to a different partner (DR-20). Each channel end in both models has one fixed partner, so an answer from an old partner is checked only as an answer with an old tag.
-* P2 and the cancel of the owed subtraction by a CREDREQ. Removing either changes no result of the present configurations (see below).
+* P2 and the cancel of the owed subtraction by a CREDREQ. Removing either changes no result of the present configurations (see Where the RTL differs).
 * Timing of the link clock against the core clock, the Gray pointer crossing and line framing.
 
 Where the RTL differs
 ---------------------
 
-The RTL of the channel-end unit carries the request tag as the models do. A CREDSET is taken, into the open register (``slot_credit_set``) or into the pending credit, only while the channel end waits for credit and the tag matches, and the reply tag is taken in the LOAD cycle with the count and the owed snapshot, where ``reply_pending`` is cleared (P7). Without the tag and the wait condition, in a run that ``make model`` does not repeat, the request configuration failed credit safety at 463,686 states: the answer to a second SETD was counted while a row sent on the first answer was still in local in, so credit plus rows held reached 3.
+The RTL of the channel-end unit carries the request tag as the models do. A CREDSET is taken only while the channel end waits for credit and the tag matches, either into the open register (``slot_credit_set``) or into the pending credit. The reply tag is taken in the LOAD cycle with the count and the owed snapshot, where ``reply_pending`` is cleared (P7). In a run that ``make model`` does not repeat, the request configuration without the tag and the wait condition failed credit safety at 463,686 states. The answer to a second SETD was counted while a row sent on the first answer was still in local in, so credit plus rows held reached 3.
 
 The RTL still differs from the pipeline model in the following points.
 

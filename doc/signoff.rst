@@ -1,12 +1,14 @@
 Kittiwake-CLN verification and sign-off
 =======================================
 
-The chip is signed off by the installed ``signoff`` command, configured in ``signoff/kittiwake.toml`` for the one level ``kittiwake``, with the limits of the specification in ``signoff/kittiwake.limits.toml``. ``make signoff`` rebuilds the chip from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check, and then runs the project's own checks on the same database. The chip is signed off when that run gives SIGNOFF PASS and every own check passes. Until then each miss stands in ``signoff/pending`` with its figure, and a miss that comes from the command itself is marked 'tool:' there.
+The chip is signed off by the installed ``signoff`` command. It is configured in ``signoff/kittiwake.toml`` for the single level ``kittiwake``, and the limits of the specification are given in ``signoff/kittiwake.limits.toml``. ``make signoff`` rebuilds the chip from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check, and then runs the project's own checks on the same database.
+
+The chip is signed off when that run gives SIGNOFF PASS and every check in section Own checks passes. Until then each miss is listed in ``signoff/pending`` with its figure. A miss that comes from the command itself is marked 'tool:' there.
 
 Flow
 ----
 
-Each stage is one script in ``flow/``, run by make, and each saves a database. A stage runs again when the content of its inputs changes, whatever their dates, so a build folder that is kept between checkouts is reused only where nothing changed.
+Each stage is one script in ``flow/``, run by make, and saves a database. A stage runs again when the content of its inputs changes, whatever their dates, so a build folder that is kept between checkouts is reused only where nothing changed.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,7 @@ Each stage is one script in ``flow/``, run by make, and each saves a database. A
      - global routing with timing and electrical repair, detailed routing, antenna repair
    * - repair
      - ``eco.tcl``, four runs
-     - repair on the routed database's own extraction: the core_clk tree trimmed by delay cells, setup, hold and slew, antenna rounds; in the third run the drivers of pins still over their slew limit are sized, and the fourth repairs the hold paths that the sizes made faster
+     - repair on an extraction of the routed database itself, which trims the core_clk tree by delay cells, repairs setup, hold and slew, and runs antenna rounds. The third run sizes the drivers of pins still over their slew limit, and the fourth repairs the hold paths that the sizing made faster.
    * - finish
      - ``finish.tcl``
      - fillers, final extraction and reports, the final database and netlists
@@ -53,7 +55,7 @@ Every stage reports the standard-cell area by cause (synthesized, clock tree, ho
 Own checks
 ----------
 
-``make own-checks`` runs the checks that the command does not make. Each has a second target (``NAME-selftest``) that must see it fail on a fault case.
+``make own-checks`` runs the checks that the ``signoff`` command does not cover. Each check has a second target (``NAME-selftest``) that must see the check fail on a fault case.
 
 .. list-table::
    :header-rows: 1
@@ -92,24 +94,39 @@ Own checks
      - ``handoff-tables``
      - a supply pad moved off its side
 
-``signal-layers`` stands in for the sign-off routing item that counts the chip pins on their bond pads as nets above Metal5, and ``board-slew`` for the bond pad pins that the sign-off electrical check judges at the board's load. Both are 'tool:' rows in ``signoff/pending``.
+``signal-layers`` stands in for the sign-off routing item, which counts the chip pins on their bond pads as nets above Metal5. ``board-slew`` stands in for the bond pad pins that the sign-off electrical check judges at the board's load. Both items are 'tool:' rows in ``signoff/pending``.
 
 Testbench and models
 --------------------
 
-The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists: the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk`` and prints ``FIGURE link_token_cycles`` for the worst window and direction. It also gives the activity for the power check.
+The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check.
 
-Two Murphi models of the link protocol and the channel-end pipeline run under ``make model``, outside CI. ``doc/models.rst`` gives their configurations, what they leave out and the counterexamples that became tests.
+Two Murphi models, of the link protocol and of the channel-end pipeline, run under ``make model`` outside CI. The protocol models document gives their configurations, what they leave out and the counterexamples that became tests.
 
-Mutants and coverage run in CI. On the command's own draw 27 of 30 mutants over all modules and 18 of 20 in control logic are caught (bars 26 and 14). On another draw (``--seed 2``) only 21 of 30 are caught. The named survivors (a credit-zero close, one arbiter term, the write of x0) change nothing at the pins in the bench's cases.
+Mutants and coverage run in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 26)
+     - Control logic (bar 14)
+   * - the command's own draw
+     - 27 of 30
+     - 18 of 20
+   * - ``--seed 2``
+     - 21 of 30
+     - not recorded
+
+The named survivors (a credit-zero close, one arbiter term, the write of x0) change nothing at the pins in the testbench's cases.
 
 Known weaknesses
 ----------------
 
-- The sign-off pending rows marked 'tool:' stay open with their stand-ins above.
-- Mutants on other draws, as above.
-- The bench keeps no list of its own failing tests, because the command refuses a second pending list beside ``signoff/pending``. No bench case fails on the current RTL.
-- The review rows DR-17, DR-21, DR-28 and L2/L7 are rules that software keeps, stated in the interface document, not faults of the RTL.
-- The repair runs reroute every net whose wire holds an extended point before each detailed route (DRT-1010 on such wires read from a file), about 200 to 3,000 nets each time.
-- The die is 2530 um, so the chip is core-limited, not pad-limited as planned (DR-24).
+- The sign-off pending rows marked 'tool:' stay open, with the stand-ins given in section Own checks.
+- On other draws the number of mutants caught can fall below the bar (section Testbench and models).
+- The testbench keeps no list of its own failing tests, because the command refuses a second pending list beside ``signoff/pending``. No testbench case fails on the current RTL.
+- The review rows DR-17, DR-21, DR-28 and L2/L7 are not faults of the RTL but rules that software keeps, as stated in the interface document.
+- Before each detailed route the repair runs reroute every net whose wire holds an extended point, about 200 to 3,000 nets each time. Such wires give DRT-1010 when they are read from a file.
+- At the die size given in section Flow the chip is core-limited, not pad-limited as planned (DR-24).
 - The slow and fast corners scale the kit's nominal extraction, so their parasitics are estimates.

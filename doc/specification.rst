@@ -1,7 +1,7 @@
 Kittiwake-CLN specification
 ===========================
 
-Kittiwake-CLN is one node of a many-core array. It holds an eight-thread RV32I processor, 32 channel ends and a six-port token switch with four links, one on each side of the die. It is built flat in IHP SG13G2 as one level with its pad ring, in one core clock of 100 MHz (``core_clk``) and one link clock of 50 MHz (``link_clk``) that is asynchronous to it. What is seen at the pins and by programs is defined in the interface document. This document gives the structure that implements it.
+Kittiwake-CLN is one node of a many-core array. It holds an eight-thread RV32I processor, 32 channel ends and a six-port token switch with four links, one on each side of the die. It is built flat in IHP SG13G2 as one level with its pad ring, in one core clock of 100 MHz (``core_clk``) and one link clock of 50 MHz (``link_clk``) that is asynchronous to it. What is seen at the pins and by programs is defined in the interface document, and the units below implement it.
 
 Units
 -----
@@ -69,7 +69,7 @@ The pipeline has eight stages and holds at most one instruction per thread. A th
      - align, sign-extend, select
      - register file A-port write (both copies)
 
-The 16 KiB memory is one address space in four 4 KiB banks selected by address bits 13:12, with the word in bits 11:2. SEL masks out any thread whose PC falls in the bank that MEM uses in that cycle, from registered bank bits. A configuration memory write takes the SEL slot: in that cycle no thread is picked, and the write travels down the pipeline to MEM like a store. Configuration writes have priority over threads in SEL.
+The 16 KiB memory is one address space in four 4 KiB banks selected by address bits 13:12, with the word in bits 11:2. SEL masks out any thread whose PC falls in the bank that MEM uses in that cycle, from registered bank bits. A configuration memory write takes the SEL slot. No thread is picked in that cycle, and the write travels down the pipeline to MEM like a store. Configuration writes have priority over threads in SEL.
 
 The two register file macros hold the same 256 words (thread number in address bits 7:5, register in 4:0). Copy A serves rs1 and copy B serves rs2 on port B. Both are written on port A in WB. x0 reads as zero and is never written. Because a thread has only one instruction in flight, no bypass is needed.
 
@@ -78,7 +78,7 @@ Thread state is a PC and one of: stopped, eligible, in flight, waiting. A thread
 Channel-end unit
 ----------------
 
-The number of channel ends is the main sizing parameter (``CHANNEL_ENDS`` in ``kittiwake_pkg``), which may lie between 16 and 32. It is set to come nearest the planned 31,000 cells. With the flow's synthesis, 32 channel ends give about 29,400 cells and 20 give about 23,500, so the design has 32. Channel end c owns rows 8c to 8c+7 of both buffers. With fewer than 32, the numbers above the last channel end name none: an instruction on one completes at once without effect and writes 0 to rd.
+The number of channel ends is the main sizing parameter (``CHANNEL_ENDS`` in ``kittiwake_pkg``), which may lie between 16 and 32. It is set to come nearest the planned 31,000 cells. With the flow's synthesis, 32 channel ends give about 29,400 cells and 20 give about 23,500, so the design has 32. Channel end c owns rows 8c to 8c+7 of both buffers. With fewer than 32, a channel instruction on a number above the last channel end completes at once without effect and writes 0 to rd.
 
 Tables
 ~~~~~~
@@ -103,22 +103,22 @@ Tables
    * - open-packet registers (``SLOTS`` = 4)
      - channel end, destination, credit, output port, phase (header, credit token, rows, close), rows sent, current row and its token index
 
-Pipeline side. A channel request is presented in EXE with its thread, channel end, operation and rs2. ``channel_done`` is computed in the same cycle from registered ready bits and tells EXE whether the instruction completes. A completing request updates the channel end's pointers and counts at the end of EXE, so the next request sees its effect. Its buffer access (a transmit row write on port A of ``u_transmit_buffer`` for sends, a receive row read on port B of ``u_receive_buffer`` for receives) happens in MEM, and its result (``channel_read_data``) is valid while the instruction is in WB. A request that does not complete sets the thread's wait state. The wake flag of a thread is the registered value of (waiting AND the ready bit of the kind it waits for) and lasts one cycle, in which SEL may pick the thread. A ready bit that rises in the same cycle as the wait bit is never lost.
+Pipeline side. A channel request is presented in EXE with its thread, channel end, operation and rs2. ``channel_done`` is computed in the same cycle from registered ready bits and tells EXE whether the instruction completes. A completing request updates the channel end's pointers and counts at the end of EXE, so the next request sees its effect. Its buffer access happens in MEM. A send writes a transmit row on port A of ``u_transmit_buffer``, and a receive reads a receive row on port B of ``u_receive_buffer``. The result (``channel_read_data``) is valid while the instruction is in WB. A request that does not complete sets the thread's wait state. The wake flag of a thread is the registered value of (waiting AND the ready bit of the kind it waits for) and lasts one cycle, in which SEL may pick the thread. A ready bit that rises in the same cycle as the wait bit is never lost.
 
 Switch side. Tokens from local out for channel ends 0 to 31 are written to the open receive row on port A of ``u_receive_buffer`` with the byte mask, and the row flags, counts and ready bits are updated in the same cycle. CREDIT, CREDSET, CREDREQ, ROWEND and ABORT update flops only.
 
-Transmit engine. The engine serves channel ends with rows to send, owed credits, a pending credit request or a pending reply. It opens an open-packet register for a channel end by reading its ``u_destination_table`` row; the send credit is the row's base credit plus the channel end's pending credit, which is then cleared. An arriving credit goes to the open-packet register if the channel end has one and to the pending credit otherwise, so it never needs the table's port. The register takes the pending credit in the cycle that the row returns and the base credit in the next, and adds every credit that arrives from the open onwards, so none is lost while the read is on its way. On close the engine writes the credit back with the bit mask. Each cycle the engine offers at most one token to local in, from one open-packet register, in round-robin order among those whose output can take it. Transmit rows are read on port B of ``u_transmit_buffer`` into the open-packet register ahead of use.
+Transmit engine. The engine serves channel ends with rows to send, owed credits, a pending credit request or a pending reply. It opens an open-packet register for a channel end by reading its ``u_destination_table`` row. The send credit is the base credit of the row plus the pending credit of the channel end, which is then cleared. An arriving credit goes to the open-packet register if the channel end has one and to the pending credit otherwise, so it never needs the table's port. The register takes the pending credit in the cycle that the row returns and the base credit in the next, and adds every credit that arrives from the open onwards, so none is lost while the read is on its way. On close the engine writes the credit back with the bit mask. Each cycle the engine offers at most one token to local in, from one open-packet register, in round-robin order among those whose output can take it. Transmit rows are read on port B of ``u_transmit_buffer`` into the open-packet register ahead of use.
 
-The ``u_destination_table`` port serves, in priority order: SETD (which the pipeline never delays), the credit write-back at close, and the read at open. SETD is accepted only when the channel end has no open-packet register and no rows to send, and while a SETD for a channel end is on its way from EXE to MEM, the engine does not open that channel end.
+The ``u_destination_table`` port serves, in priority order: SETD (which the pipeline never delays), the credit write-back at close, and the read at open. SETD waits only for the channel end's open packet and a registered pick (see Rules of the transmit engine), and while a SETD for a channel end is on its way from EXE to MEM, the engine does not open that channel end.
 
 Rules of the transmit engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The following rules settle cases that the interface leaves to the implementation.
+The interface leaves these cases to the implementation.
 
 - A data packet carries CREDIT with the smaller of the owed credits and 8, and only when the destination is valid, the channel end is not in credit wait and no reply is pending.
 - For one channel end, a credit request goes out before a reply, and a reply before data.
-- The CREDSET count, its tag and the owed count are taken in the cycle that the table row is read. When CREDSET leaves, that owed count is subtracted, so rows freed since then stay owed. The tag is taken with the count, because a count taken before a CREDREQ arrived can include rows that the sender sent ahead of that CREDREQ and that are still on their way. A CREDREQ that arrives after the table read sets up a new reply.
+- The CREDSET count, its tag and the owed count are taken in the cycle that the table row returns (LOAD). When CREDSET leaves, that owed count is subtracted, so rows freed since then stay owed. The tag is taken with the count, because a count taken before a CREDREQ arrived can include rows that the sender sent ahead of that CREDREQ and that are still on their way. A CREDREQ that arrives after the table read sets up a new reply.
 - A CREDSET is taken only while the channel end waits for credit and its tag (value bit 4) equals the channel end's request tag. SETD toggles the tag, and GETR keeps it. A CREDIT or CREDSET that arrives in the execute cycle of the channel end's SETD is ignored, because the SETD's update of the credit state takes precedence.
 - A CREDSET that arrives with no packet open sets the pending credit to n and voids the table's base credit until the next open. A credit that arrives in the write-back cycle goes to the pending credit.
 - CREDIT or CREDSET with an out-of-range count, and other reserved control values, are ignored at a channel end.
@@ -130,12 +130,11 @@ The following rules settle cases that the interface leaves to the implementation
 - A transmit row fetch waits one cycle if it would read the row being written in MEM. Otherwise the two ports never meet, which an assertion checks.
 - An ABORT that arrives in the cycle that a receive clears the error flag leaves the flag set. A START in the same cycle as a wake suppresses the wake pulse.
 - SETD waits only until its channel end has no open packet and is not in the registered pick. Rows already queued go to the new destination after its CREDSET.
-- Each channel end keeps the link that its last packet took, cleared by SETD. The engine does not open a channel end whose link already has a waiting header from another open-packet register, so the registers are not all spent on headers that wait behind pass-through packets. The last free open-packet register is kept for a channel end whose link is free (``local_in_free``) or not known. The remembered link is only a scheduling hint.
+- Each channel end keeps the link that its last packet took, cleared by SETD. The engine does not open a channel end while that link is held by local in or already has a waiting header from another open-packet register, so the registers are not all spent on headers that wait behind pass-through packets. A registered pick whose link has become busy since the pick is dropped, and another channel end is picked. The last free open-packet register is kept for a channel end whose link is free (``local_in_free``) or not known. The remembered link is only a scheduling hint.
 - Channel ends with a credit request, a reply or owed credits are picked for opening ahead of channel ends that have only rows, because a sender elsewhere may be waiting for their credit.
-- While ``local_in_yield`` is set for its output, a packet to a link closes with PAUSE at the next row boundary once it has sent a row. A link input whose header waits holds up every token behind it in the link buffer, local credits among them, while a channel end that waits holds up nothing.
-- With fewer than 32 channel ends, numbers above the last complete at once without effect and return 0. Their indices are clamped to a real channel end inside the unit, so no table is read out of range.
-- The engine loads one token per cycle into the local-in offer register, chosen from the switch's registered output flags, and the switch always takes it in the next cycle. The effect of a taken token on its channel end (row retired, credit sent) is applied one cycle after the load, and a CREDREQ that arrives in that cycle cancels the credit subtraction.
-- A channel end is not opened while the link its last packet took is held or waited for by local in, and a registered pick whose link has become busy since is dropped and another channel end is picked.
+- While ``local_in_yield`` is set for its output, a packet to a link closes with PAUSE at the next row boundary once it has sent a row. This is because a link input whose header waits holds up every token behind it in the link buffer, local credits among them, whereas a channel end that waits holds up nothing.
+- With fewer than 32 channel ends, the indices of numbers above the last are clamped to a real channel end inside the unit, so no table is read out of range.
+- The engine loads one token per cycle into the local-in offer register, and the switch takes it in the next cycle (see Token switch). The effect of the token on its channel end (row retired, credit sent) is applied one cycle after the load, and a CREDREQ that arrives in that cycle cancels the credit subtraction.
 - Packets for other nodes wait while routes are not configured. Four such packets fill every open-packet register, and configuration credits then wait too, so routes must be configured before threads send to other nodes.
 
 Token switch
@@ -151,14 +150,14 @@ The engine may load a token for link output t when ``local_in_room[t]`` is set a
 
 An open-packet register whose header waits for a link output raises that output's bit of ``local_in_claim``. The claim takes part in the output's round-robin arbitration as a fifth input beside the four link inputs, so waiting headers from links and from local in are granted in turn. A claim that wins reserves the output for local in, and ``local_in_free`` stays set until a first token from local in takes the route. An output that is not held and for which no link header will wait in the next cycle is also free, so an uncontended packet sends its first token without waiting for arbitration. A first token from local in takes its output in the cycle it arrives, and no claim on that output is granted in that cycle. From the header phase of its open-packet register to the output register, the first token of an uncontended packet takes two cycles.
 
-Local out takes one token per cycle. A token from local in goes first, and the link inputs that have one are served round-robin. It never waits: the channel-end unit and the configuration unit each take a token in every cycle. ``local_in_turn`` is set in every cycle in which no link input has a token for local out, and in every other cycle while one has, so the link inputs keep at least half of local out.
+Local out takes one token per cycle. A token from local in goes first, and the link inputs that have one are served round-robin. It never waits, because the channel-end unit and the configuration unit each take a token in every cycle. ``local_in_turn`` is set in every cycle in which no link input has a token for local out, and in every other cycle while one has, so the link inputs keep at least half of local out.
 
 Link port
 ---------
 
 The receiver samples the pins on ``link_clk``, frames tokens, and writes each into the 256x16 input buffer on port A (bits 8:0 hold the token). The core side reads port B with ``core_clk``. Write and read pointers cross as Gray codes through two-flop synchronizers, so an entry is never read in the cycle it is written. The transmitter takes tokens from an eight-entry flop FIFO that crosses from ``core_clk`` to ``link_clk`` in the same way.
 
-A port is in reset while ``rst_n`` is asserted or its link enable is 0. The output pins are driven from flops that take the reset line state synchronously, at a token boundary, from a two-flop synchronized copy of the port reset, so all lines change on one ``link_clk`` edge. The port reports ``down`` to the switch (core domain) while it is in reset or its receiver finds the link down.
+A port is in reset while ``rst_n`` is asserted or its link enable is 0. The output pins are driven from flops that have no reset of their own. They take the reset line state synchronously, at a token boundary, from a two-flop synchronized copy of the port reset, so all lines change on one ``link_clk`` edge. The port reports ``down`` to the switch (core domain) while it is in reset or its receiver finds the link down.
 
 Rules of the switch and link ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,7 +166,6 @@ Rules of the switch and link ports
 - When the link goes down or the port is reset, buffer entries written before that are skipped one per core cycle, and nothing written after them is read until this ends (up to 256 cycles).
 - The transmit FIFO is emptied while the link is down or the port is in reset. Its pointers are reset only by the chip reset.
 - The enable is registered in the core domain and reaches the link domain through a synchronizer, so a chip reset can reach the pins 2 to 3 link cycles after ``rst_n`` falls. The minimum reset length covers this.
-- The output flops have no reset of their own. They take the reset line state from the synchronized port reset.
 - A link input decides its route on the channel-end token of the header and registers it, then sends the header again from registers over three cycles.
 - The input register of a link input accepts a token whenever it is empty or its token leaves in that cycle, so it runs at one token per cycle.
 - Local in never offers PAUSE for a local destination, because packets to this node send none. An output reserved by a claim always receives a first token from local in, because the header that claimed it waits until it is sent.
@@ -177,7 +175,7 @@ Rules of the switch and link ports
 - Owed configuration credits are sent early only when both credit-request entries are empty, and otherwise at the end of the packet. Requests to one destination merge, and each request keeps the port and routing it was queued with.
 - Memory writes and starts keep their order in one queue of two entries. SET_NODE, SET_ROUTE and SET_LINKS take effect at once.
 
-The latencies with the link clock at half the core clock and in phase are:
+The following latencies hold with the link clock at half the core clock and in phase.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +210,7 @@ All signals below are in the ``core_clk`` domain. Names are those of ``kittiwake
      - A channel instruction is in EXE (op codes in ``kittiwake_pkg``, data is rs2).
    * - ``channel_done``
      - channel-end unit to pipeline
-     - In the same cycle: the instruction completes. Otherwise the thread waits.
+     - Asserted in the same cycle if the instruction completes. Otherwise the thread waits.
    * - ``channel_read_data``
      - channel-end unit to pipeline
      - Result of the completed channel instruction that is in WB (GETR, IN, INT, TESTCT).
@@ -266,7 +264,7 @@ The die is square and carries the pad ring, the core power ring and the core. Ea
 
 The core was sized for 52% standard-cell utilization, measured as the standard-cell area with every flop counted as its scan version, before the clock tree and repair, over the core area less the macros and their 20 um halos. With 0.691 mm2 of cells and 1.226 mm2 of macros (1.496 mm2 with halos) this gave a core of 1681.44 x 1682.10 um (run flow-08). A margin of 100 um on each side holds the core ring and the pad straps, and the pad ring with seal ring and bond pads adds about 325 um more, so the die is 2530 um. The 81 pads alone would need 2400 um, so the die is set by the core, and the ring is filled out with I/O fillers.
 
-The outline was frozen with the RTL. ``flow/floorplan.tcl`` takes the die and the core size from ``flow/config.tcl``, centres the core, and reports the starting utilization on that core against 52%. The RTL changes after the freeze (request tags and the switch's yield to waiting link headers) raised the cell area from 0.691 to 0.700 mm2, which is 52.56% of the frozen core.
+The outline was frozen with the RTL. ``flow/floorplan.tcl`` takes the die and the core size from ``flow/config.tcl``, centres the core, and reports the starting utilization on that core against 52%. The RTL changes after the freeze (request tags and the switch's yield to waiting link headers) raised the cell area to 0.700 mm2, which is 52.56% of the frozen core.
 
 .. list-table::
    :header-rows: 1
@@ -309,9 +307,9 @@ The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally over them, so sig
 Power grid
 ----------
 
-Metal1 rails (0.44 um) follow the rows. TopMetal1 straps of 6 um run vertically and TopMetal2 straps of 5 um horizontally across the core, each net at a pitch of 100 um, and join a core ring of 25 um on TopMetal1 and TopMetal2. Each of the five VDD and five VSS pads is strapped to the ring, by a strap as wide as the pad's pin (65 um) that the finish stage slits into three strips of 18.33 um, 5 um apart, since the kit allows TopMetal1 and TopMetal2 only 30 um without a slit. Metal5 straps of 2 um at a 20 um pitch cross every SRAM's Metal4 supply pins, and the channels beside the SRAMs carry no straps. A TopMetal2 line wider than 5 um keeps 5 um from a neighbour that runs beside it for over 50 um, so the straps are 5 um wide and the ring keeps 5 um between its nets.
+Metal1 rails (0.44 um) follow the rows. TopMetal1 straps of 6 um run vertically and TopMetal2 straps of 5 um horizontally across the core, each net at a pitch of 100 um, and join a core ring of 25 um on TopMetal1 and TopMetal2. Each of the five VDD and five VSS pads is strapped to the ring by a strap as wide as the pad pin (65 um). The finish stage slits that strap into three strips of 18.33 um, 5 um apart, because the PDK allows TopMetal1 and TopMetal2 only 30 um without a slit. Metal5 straps of 2 um at a 20 um pitch cross every SRAM's Metal4 supply pins, and the channels beside the SRAMs carry no straps. A TopMetal2 line wider than 5 um keeps 5 um from a neighbour that runs beside it for over 50 um, so the straps are 5 um wide and the ring keeps 5 um between its nets.
 
-The grid is sized for 150 mW on VDD, the upper end of the peak workload's estimate. At 1.08 V that is 139 mA, or 174 mA at 1.25 times, about 35 mA a pad. A mesh of pitch p and width w acts as a sheet of R p / w, which is 0.35 ohm/sq for the TopMetal1 straps and 0.29 ohm/sq for the TopMetal2 straps. A square sheet fed along its edges drops 0.074 I R at its centre, about 4 mV (0.4% of 1.08 V) at 1.25 times the power, which leaves most of the 2% limit for the spreading from five pads, the via stacks and the rails. A 6 um TopMetal1 strap carries 63 mA at 70% of its current limit and the ring 260 mA, so no single element limits the current. These figures are estimates. The project's script (``make power-grid``) repeats the analysis on the finished layout at 1.25 times the sustained workload's power and judges every piece of the grid at the width of the drawn shape that holds it, and every via by its cut count. The figures of the run of record are in the integration notes.
+The grid is sized for 150 mW on VDD, the upper end of the peak workload's estimate. At 1.08 V that is 139 mA, or 174 mA at 1.25 times, about 35 mA a pad. A mesh of pitch p and width w acts as a sheet of R p / w, which is 0.35 ohm/sq for the TopMetal1 straps and 0.29 ohm/sq for the TopMetal2 straps. A square sheet fed along its edges drops 0.074 I R at its centre, about 4 mV (0.4% of 1.08 V) at 1.25 times the power, which leaves most of the 2% limit for the spreading from five pads, the via stacks and the rails. A 6 um TopMetal1 strap carries 63 mA at 70% of its current limit and the ring 260 mA, so no single element limits the current. These figures are estimates. ``make power-grid`` repeats the analysis on the finished layout at 1.25 times the sustained workload's power and judges every piece of the grid at the width of the drawn shape that holds it, and every via by its cut count. The figures of the run of record are in the integration notes.
 
 Timing budgets
 --------------
@@ -341,14 +339,14 @@ Timing budgets
 Clocks, resets and test
 -----------------------
 
-``core_clk`` drives every core register and the 13 SRAM clock pins other than the link buffers' A ports. Its tree is rooted near the core centre, reached from the south-west pad by a buffered trunk, and is held to 3.5 ns of insertion from the pad and 0.6 ns of skew over every register and SRAM clock pin. ``link_clk`` passes the test clock mux ``u_link_clock_mux`` near the pads, then a trunk with four branches, one to each link port. In ``shift`` mode ``test_mode`` selects ``core_clk`` at the mux, so only ``core_clk`` is defined, at 40 ns.
+``core_clk`` drives every core register, the 13 clock pins of the nine SRAMs outside the link ports and the B ports of the four link input buffers. Its tree is rooted near the core centre, reached from the south-west pad by a buffered trunk, and is held to 3.5 ns of insertion from the pad and 0.6 ns of skew over every register and SRAM clock pin. ``link_clk`` passes the test clock mux ``u_link_clock_mux`` near the pads, then a trunk with four branches, one to each link port. In ``shift`` mode ``test_mode`` selects ``core_clk`` at the mux, so only ``core_clk`` is defined, at 40 ns.
 
-The tree builder builds only the two root trees. Every clock gate is copied in layout so that each copy drives one cluster of at most eight registers through one sg13g2_buf_4 at their centre, and each copy sits beside that buffer. The clock mux's test input is taken off ``core_clk`` before the tree is built and joins the end of the trunk, ahead of the root buffer, once it is, so that in ``shift`` mode the link registers are clocked near the core registers (design review DR-26). The SRAM clock pins hang on the register tree through a buffer each, and early branches get delay cells until the sinks fall within a 0.45 ns window. The board drives each clock pad with an edge of at most 0.4 ns, which both SDCs model with ``set_input_transition`` (0.3 ns in the standard cells' 20 to 80% thresholds). Clock edges are limited to 0.5 ns in both modes by the SDCs, and the tree is built for 0.22 ns at the slow corner, which keeps register clock pins near 150 ps at the typical corner.
+The tree builder builds only the two root trees. Every clock gate is copied in layout so that each copy drives one cluster of at most eight registers through one sg13g2_buf_4 at their centre, and each copy sits beside that buffer. The test input of the clock mux is taken off ``core_clk`` before the tree is built. Once the tree exists, that input joins the end of the trunk, ahead of the root buffer, so that in ``shift`` mode the link registers are clocked near the core registers (design review DR-26). The SRAM clock pins hang on the register tree through a buffer each, and early branches get delay cells until the sinks fall within a 0.45 ns window. The board drives each clock pad with an edge of at most 0.4 ns, which both SDCs model with ``set_input_transition`` (0.3 ns in the standard cells' 20 to 80% thresholds). Clock edges are limited to 0.5 ns in both modes by the SDCs, and the tree is built for 0.22 ns at the slow corner, which keeps register clock pins near 150 ps at the typical corner.
 
-The tree and the repairs before routing work on wire estimates whose resistance and capacitance per um were fitted to the kit's extraction of a routed database (wire RC correlation, run record flow-18). On the routed database the repair stage trims the tree only: drivers of clock pins over 0.18 ns at the slow corner are sized up, and early branches get delay cells until the sinks fall within 0.45 ns below the latest. Insertion is measured from the pad pin at the slow corner with the extracted capacitance scaled by 1.12.
+The tree and the repairs before routing work on wire estimates whose resistance and capacitance per um were fitted to the PDK extraction of a routed database (wire RC correlation, run record flow-18). On the routed database the repair stage only trims the tree. Drivers of clock pins over 0.18 ns at the slow corner are sized up, and early branches get delay cells until the sinks fall within 0.45 ns below the latest. Insertion is measured from the pad pin at the slow corner with the extracted capacitance scaled by 1.12.
 
 Full scan shifts with ``scan_en``, which reaches every scan flop and clock gate. Its tree is built from the pad's buffer by halving the pins along the longer side until each group fits the fanout limit of eight, with a buffer at the centre of each group, and it is built again once the clock gates are copied.
 
-``rst_n`` is asserted asynchronously and released through a two-flop ``reset_sync`` in each domain. In ``test_mode`` the synchronizers are bypassed and ``rst_n`` drives the resets directly. Each link port also has its own reset from its enable. Crossings are the Gray pointers, the link enables and the resets.
+``rst_n`` is asserted asynchronously and released through a two-flop ``reset_sync`` in each domain. In ``test_mode`` the synchronizers are bypassed and ``rst_n`` drives the resets directly. Each link port also has its own reset from its enable. The clock-domain crossings are the Gray pointers, the link enables and the resets.
 
 Full scan uses four chains of equal length, every flop replaced by sg13g2_sdfrbp. A chain that passes from the ``core_clk`` tree into the link tree gets a sg13g2_dllrq lockup latch, and no chain ends on a synchronizer's first stage.
