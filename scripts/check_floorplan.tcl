@@ -1,4 +1,3 @@
-# holds the placed chip to the floorplan and scan plan in flow/config.tcl
 source [file join [pwd] flow/load.tcl]
 if {[info exists ::env(CHECK_FLOORPLAN_OVERRIDE)]} {
   eval $::env(CHECK_FLOORPLAN_OVERRIDE)
