@@ -9,7 +9,6 @@ set extra_sdc [setting SLEW_EXTRA_SDC ""]
 set board_pad_pattern {sg13g2_IOPadOut*}
 set board_pad_pin pad
 
-
 # one session for each mode and corner
 if {![info exists ::env(SLEW_MODE)]} {
   if {[catch {
@@ -21,12 +20,7 @@ if {![info exists ::env(SLEW_MODE)]} {
     set misses {}
     foreach mode $modes {
       foreach corner $corners {
-        set ::env(SLEW_MODE) $mode
-        set ::env(SLEW_CORNER) $corner
-        if {[catch {exec openroad -exit -no_init -threads 4 [info script] 2>@1} output]} {
-          puts $output
-          verdict FAIL "the $mode $corner session stopped"
-        }
+        set output [slew_session $mode $corner]
         set summary ""
         set over 0
         foreach line [split $output \n] {

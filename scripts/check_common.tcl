@@ -39,3 +39,15 @@ proc read_corner_design {corner database} {
   }
   read_db $database
 }
+
+# the calling script again in a session of its own for one mode and corner, so that no corner's slews leak
+# into another's
+proc slew_session {mode corner} {
+  set ::env(SLEW_MODE) $mode
+  set ::env(SLEW_CORNER) $corner
+  if {[catch {exec openroad -exit -no_init -threads 4 [info script] 2>@1} output]} {
+    puts $output
+    verdict FAIL "the $mode $corner session stopped"
+  }
+  return $output
+}

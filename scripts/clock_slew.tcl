@@ -8,8 +8,7 @@ set database [setting SLEW_DB build/flow/final.odb]
 set spef_pattern [setting SLEW_SPEF ""]
 set extra_sdc [setting SLEW_EXTRA_SDC ""]
 
-
-# one session for each mode and corner, so that no corner's slews leak into another's
+# one session for each mode and corner
 if {![info exists ::env(SLEW_MODE)]} {
   if {[catch {
     require_files [concat $database $extra_sdc]
@@ -18,12 +17,7 @@ if {![info exists ::env(SLEW_MODE)]} {
     set unlimited {}
     foreach mode $modes {
       foreach corner $corners {
-        set ::env(SLEW_MODE) $mode
-        set ::env(SLEW_CORNER) $corner
-        if {[catch {exec openroad -exit -no_init -threads 4 [info script] 2>@1} output]} {
-          puts $output
-          verdict FAIL "the $mode $corner session stopped"
-        }
+        set output [slew_session $mode $corner]
         set limits {}
         set none 0
         set pins ""
