@@ -13,10 +13,11 @@ showed where it stood::
 Only 17.7% of the capacity was used, so the overflow is local. The nets in
 the overflowing cells have their pins in the channel between the link buffers
 of the south and east ports and the destination table, where three SRAM pin
-edges face one block of logic. The router also kept dropping the tree's
-double-spacing rule from one clock net after another, and each drop started
-its iterations again. The rule is now taken off every net before global
-routing, and the adjustments on Metal2 and Metal3 were lowered in two steps.
+edges face one block of logic. The router also kept dropping the
+double-spacing rule of the tree from one clock net after another, and each
+drop restarted its iterations. The rule is now removed from every net before
+global routing, and the adjustments on Metal2 and Metal3 were lowered in two
+steps.
 
 =========================  ==========  =================  ===========
 Scratch, 40 iterations      0.65, 0.5   0.3, 0.3           0.2, 0.2
@@ -52,7 +53,7 @@ the 784 um wide destination table, and its wire reads 0.37 pF::
 Both runs were stopped at the repair after global route (1609 setup endpoints
 on the chip), and detailed routing was not started on either database. The
 clock tree measures its slew and balance on placement parasitics, which do not
-see the detour, so those leaf nets pass there. The tree step has to cut its
-clusters at the SRAM rows, or judge them on global-route parasitics, and the
-placement has to keep the logic of a net on one side of a row or leave
+see the detour, so those leaf nets pass there. The tree step must either cut
+its clusters at the SRAM rows or judge them on global-route parasitics. The
+placement must keep the logic of a net on one side of a row, or leave
 vertical channels through the rows.

@@ -3,11 +3,12 @@ Logic depth in the channel-end unit
 
 After the strung rebuffers were removed, the worst paths all ended in
 ``u_channel_end_unit`` (``g_end[*].current``), about forty cells deep from
-the slot credit counters. ABC's ``map`` covers the subject graph as Yosys
-built it and does not rebalance it. The ABC script was changed to balance the
-graph for depth before mapping (``&st; &syn2; &if -g -K 6; &synch2; &nf``),
-with the same 3.5 ns target. Both runs below used the same RTL and placement
-script, and were started together.
+the slot credit counters. The ABC ``map`` command covers the subject graph as
+Yosys built it and does not rebalance it. The ABC script was changed to
+balance the graph for depth before mapping
+(``&st; &syn2; &if -g -K 6; &synch2; &nf``), with the same 3.5 ns target.
+Both runs below used the same RTL and placement script, and were started
+together.
 
 =================================  ==========  ===============
 Real RTL (4779 flops), func         ``map``     ``&if -g; &nf``

@@ -3,9 +3,7 @@ Clock trees and global route at 32 channel ends
 
 ``make route`` took the flow-08 placement (commit 9d9d73e, with the lockup
 latch nets renamed) through the clock trees, shift-mode hold repair and
-global routing. It stopped at the global-route overflow check.
-
-::
+global routing. It stopped at the global-route overflow check::
 
     clock core_clk: 5515 sinks, insertion 2.024 to 3.511 ns, mean 3.048, skew 1.488, slew 0.241, 17 SRAM pins 2.968 to 3.283
     cts: core_clk misses its limits of 3.50 ns insertion and 0.60 ns skew
@@ -17,22 +15,22 @@ global routing. It stopped at the global-route overflow check.
     route: 83 pin cells of zero capacity, 30 overflowing cells
     Error: route.tcl, 49 route: global route overflows in 30 cells
 
-The link clock tree meets its balance, but the core clock does not: its
-earliest sinks arrive at 2.02 ns and its latest at 3.51 ns, a spread of 1.49 ns
-against 0.6 ns, and the latest is 11 ps over the 3.5 ns insertion limit. The
-balancing rounds lowered the spread only from 1.52 to 1.49 ns, so the early
-branches need delay added near their leaves rather than more rounds. At 20
-channel ends the same script met 0.46 ns (backend-02), so the larger
-channel-end block, which spreads across the north-east quarter, is the likely
-cause. This has not been traced.
+The link clock tree meets its balance, but the core clock does not. Its
+earliest sinks arrive at 2.02 ns and its latest at 3.51 ns, a spread of
+1.49 ns against 0.6 ns, and the latest is 11 ps over the 3.5 ns insertion
+limit. The balancing rounds lowered the spread only from 1.52 to 1.49 ns, so
+the early branches need delay added near their leaves rather than more
+rounds. At 20 channel ends the tree read 0.48 ns on the scratch placement (backend-01). The
+likely cause is the larger channel-end block, which spreads across the
+north-east quarter. This has not been traced.
 
 Setup holds after the tree at both corners in both modes. Hold is met at the
 fast corner and misses by 97 ps at the slow corner in ``func``, after 435 hold
 buffers.
 
-Global routing used 14.7% of the capacity and left 30 overflowing cells, which
-the flow treats as a stop, so timing at global route was not reported and
-detailed routing was not started. With the SRAM rows blocking vertical
+Global routing used 14.7% of the capacity and left 30 overflowing cells. The
+flow treats overflow as a stop, so timing at global route was not reported
+and detailed routing was not started. Because the SRAM rows block vertical
 routes (DR-23), timing at global route is expected to miss as it did at 20
 channel ends (-5.1 ns).
 

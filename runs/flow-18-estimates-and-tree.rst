@@ -1,21 +1,23 @@
 Wire estimates, SRAM pin bands and the gated clock tree
 =======================================================
 
-Run flow-17 left its misses at the end of a long post-route repair: slew
-and capacitance at SRAM pins in full channels, antenna diodes without a site,
-clock pins on far buf_16 nets, and clock rounds that balanced the tree again
-on the extraction. Trial runs flow-18a and flow-18b took the RTL of commit
-c18b5a6 through placement, the clock tree and global routing, one cause at a
-time, to judge each fix before detailed routing. Neither trial was routed in
-detail; the closure run flow-19 does that from a clean checkout.
+Run flow-17 left its misses at the end of a long post-route repair. They
+were slew and capacitance at SRAM pins in full channels, antenna diodes
+without a site, clock pins on far buf_16 nets, and clock rounds that balanced
+the tree again on the extraction. Trial runs flow-18a and flow-18b took the
+RTL of commit c18b5a6 through placement, the clock tree and global routing,
+one cause at a time, to judge each fix before detailed routing. Neither trial
+was routed in detail. The closure run flow-19 does that from a clean
+checkout.
 
 Wire RC against the extraction
 ------------------------------
 
-The flow's ``set_layer_rc`` and ``set_wire_rc`` values were the platform's
-generic ones. They were fitted again on flow-17's routed database: every
-net's extracted R and C (final_slow.spef and final.spef) against its routed
-length per layer and its via count (final.def), by least squares.
+The ``set_layer_rc`` and ``set_wire_rc`` values of the flow were the generic
+values of the platform. They were fitted again by least squares on the routed
+database of flow-17, with the extracted R and C of every net (final_slow.spef
+and final.spef) against its routed length per layer and its via count
+(final.def).
 
 .. list-table::
    :header-rows: 1
@@ -35,12 +37,14 @@ length per layer and its via count (final.def), by least squares.
 
 Vias carry about 80% of the extracted resistance (some 103 cuts per mm).
 The old layer values had folded them into the wire, and the global-route
-estimate added them again. The Steiner values take in the detour (1.12 for
+estimate added them again. The Steiner values include the detour (1.12 for
 signal nets, 1.08 for clock nets). Capacitance is scaled by 1.12 at the slow
-corner and 0.88 at the fast one, as the flow scales its extraction.
+corner and 0.88 at the fast one, in the same way as the flow scales its
+extraction.
 
-Extracted over estimated on flow-17's final database, and timing at the slow
-corner on the same database:
+The estimates were compared with the extraction on the final database of
+flow-17. Elmore delays are given as extracted over estimated, and timing is
+at the slow corner on the same database:
 
 .. list-table::
    :header-rows: 1
@@ -88,25 +92,26 @@ corner on the same database:
      - +0.21 (0.18)
      - -0.30 (0.23)
 
-On flow-17's route database, where the extraction first read -1.564 ns, the
-old placement estimate read +0.259 ns and the new one -0.451 ns; the new
-global-route estimate reads 0.2 to 0.3 ns pessimistic. Every estimate puts
-the clock 0.11 to 0.15 ns late, most of it on the trunk from the pad, whose
-long Metal4 and Metal5 wires extract at about 0.12 fF/um.
+On the route database of flow-17, where the extraction first read
+-1.564 ns, the old placement estimate read +0.259 ns and the new one
+-0.451 ns. The new global-route estimate reads 0.2 to 0.3 ns pessimistic.
+Every estimate puts the clock 0.11 to 0.15 ns late, most of it on the trunk
+from the pad, whose long Metal4 and Metal5 wires extract at about
+0.12 fF/um.
 
 Causes and fixes
 ----------------
 
 - Tie cells. Each of 5,420 register resets and unused SRAM inputs had its own
-  tie, 4,420 um2 of them in the channel between the transmit and receive
-  buffers at placement. Ties within 20 um now share one cell at placement
-  (3,978 removed).
+  tie, and 4,420 um2 of them sat in the channel between the transmit and
+  receive buffers at placement. Ties within 20 um now share one cell at
+  placement (3,978 removed).
 - SRAM pins. A two-row band (7.56 um) along every SRAM pin edge is kept free
   at global placement, and every loaded SRAM output gets a buf_8 fixed on the
   nearest free site before placement (320 outputs). The channel between the
   buffer macros held 19,273 um2 of cells at placement, against 26,283.
 - The gated clock tree. Given every clock net, the tree builder built a tree
-  of three buf_16 below each of the 886 clock gates, 2,702 buf_16 in all
+  of three buf_16 below each of the 886 clock gates, with 2,702 buf_16 in all
   (122,563 um2 in flow-17). It now builds only the two root trees, and each
   gate copy drives its registers through one buf_4 at their centre.
 - Splitting slow clock nets. In flow-18a the slow-edge loop split a net whose
@@ -123,7 +128,7 @@ Causes and fixes
   pins along the longer side down to the fanout limit, and built again once
   the clock gates are copied (6,836 pins, 978 buffers).
 - Clock pads. The core_clk and link_clk pads each drive a buf_16 fixed on the
-  core's first row beside them; the board edge is modelled at 0.4 ns.
+  first core row beside them. The board edge is modelled at 0.4 ns.
 
 Figures
 -------
@@ -154,18 +159,18 @@ Figures
    * - Setup after the repairs at global route (slow, ns)
      - -0.009
      - -0.104
-     - +0.006, hold -0.015 fast; core_clk 2.794 to 3.445, skew 0.651, slew 0.207
+     - +0.006, hold -0.015 fast, core_clk 2.794 to 3.445, skew 0.651, slew 0.207
    * - Standard-cell area after the tree stage (um2)
      - about 911,000 (1)
      - 814,528
      - 811,583
 
-(1) flow-17's netlist came from the older RTL; its clock cells alone took
-156,252 um2 (``report_cell_area`` on its route database).
+(1) The netlist of flow-17 came from the older RTL. Its clock cells alone
+took 156,252 um2 (``report_cell_area`` on its route database).
 
 The route stage of flow-18b first stopped in ``repair_design`` with
-EST-0104 (inconsistent parasitics state), because the clock drivers were
-sized on the global-route parasitics ahead of it. The sizing now follows the
+EST-0104 (inconsistent parasitics state), because the clock drivers had been
+sized on the global-route parasitics before it. The sizing now follows the
 repairs.
 
 Not checked here
