@@ -622,6 +622,7 @@
   task automatic check_completion();
     bit done;
     bit balanced;
+    bit restored;
     done = reset_done && !chip_reset_requested && !chip_resetting;
     for (int endpoint = 0; endpoint < endpoint_count && done; endpoint++)
       if (endpoint_tx_position[endpoint] < endpoint_tx_count[endpoint] || endpoint_rx_position[endpoint] < endpoint_rx_count[endpoint])
@@ -655,8 +656,33 @@
     end
     if (balanced_since < 0)
       balanced_since = core_cycles;
-    if (core_cycles - balanced_since >= quiet_cycles)
-      finish_run();
+    if (core_cycles - balanced_since < quiet_cycles)
+      return;
+
+    // grants come back one per link cycle, so a buffer that was full can take 256 link cycles to refill them
+    grants_restored(1'b0, restored);
+    if (!restored && core_cycles - balanced_since < quiet_cycles + grant_settle_cycles())
+      return;
+    grants_restored(1'b1, restored);
+    finish_run();
+  endtask
+
+  function automatic int grant_settle_cycles();
+    return int'(2.0 * INPUT_ENTRIES * neighbour_period_ns / core_period_ns);
+  endfunction
+
+  // every link that is up has read its buffer empty, so its neighbour holds all 256 grants bar those spent on 0xff
+  task automatic grants_restored(bit report, output bit restored);
+    restored = 1'b1;
+    for (int link = 0; link < LINKS; link++) begin
+      if (!link_up[link] || port_in_reset[link] || awaiting_down[link]
+          || tx_credit[link] == INPUT_ENTRIES - grants_lost[link])
+        continue;
+      restored = 1'b0;
+      if (report)
+        error($sformatf("link %0d: the neighbour holds %0d unused grants once traffic has drained, expected %0d",
+                        link, tx_credit[link], INPUT_ENTRIES - grants_lost[link]));
+    end
   endtask
 
   task automatic finish_run();

@@ -1,6 +1,8 @@
   // neighbour transmitter, towards the chip
 
   int tx_credit [LINKS];
+  // a framed 0xff uses no grant at the chip, so the credit spent on it never comes back
+  int grants_lost [LINKS];
   bit tx_second_half [LINKS];
   logic [8:0] tx_token [LINKS];
   bit tx_token_ends_row [LINKS];
@@ -50,6 +52,10 @@
   int fair_count [MAX_ENDPOINTS];
   realtime fair_ready [MAX_ENDPOINTS][FAIR_QUEUE];
   int fair_snapshot [MAX_ENDPOINTS][FAIR_QUEUE];
+  realtime fair_since [MAX_ENDPOINTS];
+  bit arbiter_granted [MAX_ENDPOINTS];
+  realtime arbiter_last [MAX_ENDPOINTS];
+  realtime header_start [LINKS];
   bit tx_token_header_end [LINKS];
   longint link_cycles = 0;
 
@@ -78,6 +84,7 @@
   task automatic links_init();
     for (int link = 0; link < LINKS; link++) begin
       tx_credit[link] = 0;
+      grants_lost[link] = 0;
       tx_second_half[link] = 1'b0;
       packet_length[link] = 0;
       packet_position[link] = 0;
@@ -125,6 +132,7 @@
     rx_ff_token[link] = 1'b0;
     rx_grants[link] = 0;
     tx_credit[link] = 0;
+    grants_lost[link] = 0;
     rx_header_count[link] = 0;
     rx_target[link] = -1;
     drop_packet(link);
@@ -235,8 +243,10 @@
       last_start[link] = $realtime;
       token_starts[link]++;
     end
-    if (rx_header_count[link] == 0 && rx_target[link] < 0)
+    if (rx_header_count[link] == 0 && rx_target[link] < 0) begin
       header_started = 1'b1;
+      header_start[link] = $realtime;
+    end
     if (link == wake_sink_link && wake_in_seen) begin
       real cycles;
       cycles = ($realtime - neighbour_period_ns / 2.0 - wake_in_time) / core_period_ns;
@@ -324,13 +334,30 @@
   task automatic fair_step();
     for (int target = 0; target < endpoint_count; target++)
       if (fair_count[target] > 0 && fair_snapshot[target][0] < 0 && $realtime >= fair_ready[target][0]
-          && rx_target[endpoint_link[target]] != target)
+          && rx_target[endpoint_link[target]] != target) begin
         fair_snapshot[target][0] = link_packets[endpoint_link[target]];
+        fair_since[target] = $realtime;
+      end
+  endtask
+
+  // a source may not take the output again while a header that waited at its last grant still waits
+  task automatic arbiter_check(int link, int target);
+    if (arbiter_granted[target])
+      for (int other = 0; other < endpoint_count; other++)
+        if (other != target && (endpoint_flags[other] & FLAG_FAIR) && endpoint_link[other] == link
+            && fair_count[other] > 0 && fair_snapshot[other][0] >= 0
+            && fair_since[other] + ARBITER_MARGIN_CYCLES * core_period_ns <= arbiter_last[target])
+          error($sformatf("link %0d: %s took the output twice while the header for %s waited", link,
+                          endpoint_name(target), endpoint_name(other)));
+    arbiter_granted[target] = 1'b1;
+    arbiter_last[target] = header_start[link];
   endtask
 
   task automatic packet_granted(int link, int target);
     int others;
     link_packets[link]++;
+    if (endpoint_flags[target] & FLAG_FAIR)
+      arbiter_check(link, target);
     if (!(endpoint_flags[target] & FLAG_FAIR) || fair_count[target] == 0)
       return;
     others = fair_snapshot[target][0] < 0 ? 0 : link_packets[link] - fair_snapshot[target][0] - 1;
@@ -445,6 +472,8 @@
       if (packet_position[link] == packet_length[link])
         drop_packet(link);
       tx_credit[link]--;
+      if (tx_token[link] == 9'h1FF)
+        grants_lost[link]++;
       if (first_access_cycles < 0 && tx_token_owner[link] >= 0 && (endpoint_flags[tx_token_owner[link]] & FLAG_LOADER))
         first_access_cycles = core_cycles - release_cycle;
       drive(link, 1'b1, tx_token[link][7:4]);

@@ -245,6 +245,7 @@
     endpoint_credit_wait_since[endpoint] = -1;
     endpoint_longest_stall[endpoint] = 0;
     fair_count[endpoint] = 0;
+    arbiter_granted[endpoint] = 1'b0;
   endtask
 
   task automatic report_status();

@@ -13,6 +13,8 @@ module kittiwake_tb;
   localparam int FAIR_GRANTS = 5;
   localparam int FAIR_MARGIN_CYCLES = 40;
   localparam int FAIR_QUEUE = 16;
+  // a grant shows at the pins up to a full transmit FIFO and output register later
+  localparam int ARBITER_MARGIN_CYCLES = 60;
   localparam int MAX_WINDOWS = 8;
 
   // receive and transmit path estimates for the wake figure, in core cycles, not yet confirmed in the RTL

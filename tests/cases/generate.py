@@ -8,10 +8,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from kittiwake_model import (  # noqa: E402
-    Assembler, Case, CHIP_ROUTES, END, PAUSE, ABORT, LINE_RESET, MASK, NORTH, EAST, SOUTH, WEST,
+    Assembler, Case, CHIP_ROUTES, END, PAUSE, ABORT, CREDREQ, LINE_RESET, MASK, NORTH, EAST, SOUTH, WEST,
     FLAG_LOADER, FLAG_RESYNC, FLAG_WAKE_SOURCE, FLAG_WAKE_SINK,
     TX_LINK_RESET, TX_CHIP_RESET, TX_SEGMENT, TX_MEASURE, TX_WAKE, TX_CHECK, TX_GRANTS, TX_RAW, RX_SEGMENT, RX_ABORT,
-    Node, config_commands, send_config, program_writes, data_row, control_row, encode_r, register,
+    Node, config_commands, send_config, program_writes, data_row, control_row, encode_i, encode_r, register,
 )
 
 GENERATOR = "tests/cases/generate.py"
@@ -1168,7 +1168,7 @@ def build_resets():
     # a link cut in the middle of a packet that passes through ends it with ABORT towards its
     # destination, which keeps the rows so far and closes the partly filled one
     sender = case.endpoint(NEIGHBOUR[WEST], 30, NEIGHBOUR[EAST] + (30,), flags=FLAG_RESYNC)
-    receiver = case.endpoint(NEIGHBOUR[EAST], 30, NEIGHBOUR[WEST] + (30,))
+    receiver = case.endpoint(NEIGHBOUR[EAST], 30, NEIGHBOUR[WEST] + (30,), flags=FLAG_RESYNC)
     for endpoint in (sender, receiver):
         endpoint.action(TX_SEGMENT, 0, 0)
         endpoint.action(TX_SEGMENT, 0, 0)
@@ -1200,7 +1200,7 @@ def build_resets():
 
     # requests and replies into link S while it has no link credit or is down
     south = partners[SOUTH]
-    trigger = case.endpoint(NEIGHBOUR[NORTH], DOWN_TRIGGER, chip_end(DOWN_TRIGGER_CHANNEL))
+    trigger = case.endpoint(NEIGHBOUR[NORTH], DOWN_TRIGGER, chip_end(DOWN_TRIGGER_CHANNEL), flags=FLAG_RESYNC)
     down_receiver = case.endpoint(NEIGHBOUR[SOUTH], DOWN_RECEIVER, chip_end(DOWN_CHANNEL))
     down_replier = case.endpoint(NEIGHBOUR[SOUTH], DOWN_REPLIER, chip_end(DOWN_REPLY_CHANNEL), flags=FLAG_RESYNC)
     down_through = case.endpoint(NEIGHBOUR[SOUTH], DOWN_THROUGH, NEIGHBOUR[NORTH] + (DOWN_TRIGGER,), flags=FLAG_SILENT)
@@ -1251,9 +1251,86 @@ def build_resets():
     south.resync(aborts=0)
     south.requests(1)
 
+    def settle(endpoints):
+        counts = [(partner.endpoint, partner.replies) for partner in partners]
+        for endpoint in endpoints:
+            for other, count in counts:
+                endpoint.wait_rx(other, count)
+
+    def through_pair(source_link, output, end):
+        # the source's own destination is left unused, so the bench does not count its raw CREDITs as returned credit
+        source = case.endpoint(NEIGHBOUR[source_link], end, NEIGHBOUR[output] + (end + 16,))
+        sink = case.endpoint(NEIGHBOUR[output], end, NEIGHBOUR[source_link] + (end,))
+        for endpoint in (source, sink):
+            for _ in range(2):
+                endpoint.action(TX_SEGMENT, 0, 0)
+                endpoint.expect((RX_SEGMENT, 0), epoch=0)
+        return source, sink
+
+    def header(link, end, gap=0):
+        node = NEIGHBOUR[link]
+        return [(False, node[0], gap, False), (False, node[1], 0, False), (False, end, 0, False)]
+
+    # each output reset by its neighbour while a slow packet holds it; the rest of that packet must not
+    # follow once the link is back, and the next packet from the same input must
+    for output in (NORTH, EAST, SOUTH, WEST):
+        source_link = (output + 2) % 4
+        source, sink = through_pair(source_link, output, HELD_CUT_BASE + output)
+        partner = partners[output]
+        settle((source, sink, partner.endpoint))
+        partner.endpoint.delay(2000)
+        source.delay(100)
+        source.action(TX_LINK_RESET, output, (1 << 31) | (1 << 28) | (12 << 16) | 6)
+        raw_tokens(source, header(output, sink.end) + [(True, 0x11, 7, False)] * 10 + [(True, PAUSE, 7, False)])
+        source.delay(200)
+        raw_tokens(source, header(output, sink.end) + [(True, CREDREQ, 0, False), (True, PAUSE, 0, False)])
+        sink.delay(2000)
+        sink.action(TX_CHECK, 1, 1)
+        partner.resync(aborts=0)
+        partner.requests(1)
+
+    # An input goes down in mid-packet for 300 link cycles while its output has no link credit. The
+    # output's neighbour is reset with five grants to follow, which the reply to its partner's CREDREQ
+    # spends, so the passing packet holds an output that cannot send until the grants are released.
+    for output in (NORTH, EAST, SOUTH, WEST):
+        source_link = (output + 3) % 4
+        source, sink = through_pair(source_link, output, BLOCKED_CUT_BASE + output)
+        settle((source, sink, partners[output].endpoint, partners[source_link].endpoint))
+        for link in (output, source_link):
+            partners[link].endpoint.delay(4000)
+        source.delay(100)
+        source.action(TX_GRANTS, output, 5)
+        source.action(TX_LINK_RESET, output, (1 << 31) | 6)
+        source.delay(600)
+        raw_tokens(source, header(output, sink.end) + [(True, 0x11, 0, False)] * 12)
+        source.delay(200)
+        source.action(TX_LINK_RESET, source_link, (1 << 31) | 300)
+        source.delay(300)
+        source.action(TX_GRANTS, output, 0xFFFF)
+        sink.expect((RX_ABORT, 0), epoch=0)
+        for link in (output, source_link):
+            partners[link].resync(aborts=0)
+            partners[link].requests(1)
+
+    # the same cut into a local channel end, with the link down for 300 link cycles
+    for link in (WEST, NORTH, EAST, SOUTH):
+        partner = partners[link]
+        settle((partner.endpoint,))
+        partner.requests(1)
+        partner.endpoint.wait_rx(partner.endpoint, partner.replies)
+        partner.endpoint.action(TX_LINK_RESET, link, (2 << 28) | 300)
+        partner.endpoint.delay(1200)
+        partner.close(1)
+        partner.resync(aborts=1)
+        partner.requests(3)
+
     for partner in partners:
         partner.close(None)
     return case
+
+
+HELD_CUT_BASE = 80
+BLOCKED_CUT_BASE = 84
 
 
 # review cases other than the reset ones
@@ -1905,7 +1982,7 @@ LOCAL_START_GAP = 1
 PATCH_WORD = 0x22200293
 
 def build_control():
-    case = Case("control", timeout_us=200)
+    case = Case("control", timeout_us=400)
     loader = new_loader(case, WEST)
     asm = Assembler(0)
     asm.label("report")
@@ -2019,6 +2096,99 @@ def build_control():
     asm.outct("s2", "t0")
     asm.ecall()
 
+    # START on a thread that waits on one channel end, then waits on another in its new code
+    asm.label("waiter")
+    for register_name, channel, end in (("s2", WAITER_REPORT, 44), ("s3", WAITER_OLD, 45), ("s4", WAITER_NEW, 46)):
+        asm.li(register_name, channel)
+        asm.li("t6", address(NEIGHBOUR[SOUTH], end))
+        asm.setd(register_name, "t6")
+    asm.in_("t0", "s3")
+    asm.ecall()
+    asm.label("rewaited")
+    asm.li("t5", 40)
+    asm.li("t0", 0)
+    asm.label("rewaited_loop")
+    asm.add("t0", "t0", "t5")
+    asm.slli("t1", "t0", 3)
+    asm.xor("t0", "t0", "t1")
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "rewaited_loop")
+    asm.out("s2", "t0")
+    asm.in_("t1", "s4")
+    asm.out("s2", "t1")
+    asm.in_("t2", "s3")
+    asm.out("s2", "t2")
+    asm.ecall()
+
+    # END alone on the credit of a CREDSET that arrived with no packet open
+    for index, (link, end) in enumerate(CREDSET_END_PARTNERS):
+        asm.label("credset_end_%d" % index)
+        asm.li("s2", CREDSET_END_CHANNEL + index)
+        asm.li("t6", address(NEIGHBOUR[link], end))
+        asm.setd("s2", "t6")
+        asm.li("t5", 150)
+        asm.label("credset_end_wait_%d" % index)
+        asm.addi("t5", "t5", -1)
+        asm.bnez("t5", "credset_end_wait_%d" % index)
+        asm.li("t0", END)
+        asm.outct("s2", "t0")
+        asm.ecall()
+
+    # a running thread whose START delays the memory write queued behind it
+    asm.label("racer_spin")
+    asm.li("t5", 300)
+    asm.label("racer_spin_loop")
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "racer_spin_loop")
+    asm.ecall()
+    asm.label("racer_setup")
+    asm.li("s2", RACER_REPORT)
+    asm.li("t6", address(NEIGHBOUR[NORTH], RACER_REPORT_END))
+    asm.setd("s2", "t6")
+    asm.ecall()
+    asm.label("racer_target")
+    asm.addi("t0", "zero", 0x0AB)
+    asm.out("s2", "t0")
+    asm.ecall()
+
+    # Each step's reply address goes out on the credit left over, and the rest of the packet waits in the
+    # transmit rows until the bench sends CREDIT 8. The four rows then leave as one local packet, so the
+    # second START follows the write by four tokens. The last token is an unknown command, which ends
+    # the parse harmlessly.
+    asm.label("racer_loader")
+    asm.li("s2", RACER_LOADER)
+    asm.li("t6", address(CHIP, 255))
+    asm.setd("s2", "t6")
+    asm.li("s3", RACER_MARKER)
+    asm.li("t6", address(NEIGHBOUR[NORTH], RACER_MARKER_END))
+    asm.setd("s3", "t6")
+    reply = list(NEIGHBOUR[EAST]) + [RACER_SINK_END]
+
+    def racer_reply():
+        for token in reply:
+            asm.li("t0", token)
+            asm.outt("s2", "t0")
+
+    # the empty packet leaves four of the eight credits
+    racer_reply()
+    asm.li("t3", END)
+    asm.outct("s2", "t3")
+    target_word = asm.labels["racer_target"] >> 2
+    for step in range(RACER_STEPS):
+        racer_reply()
+        tokens = [0x05, RACER_SPINNER, (asm.labels["racer_spin"] >> 8) & 0x3F, asm.labels["racer_spin"] & 0xFF]
+        tokens += [0x04, (target_word >> 8) & 0xF, target_word & 0xFF]
+        word = encode_i(0x13, 0, register("t0"), 0, racer_value(step))
+        tokens += [(word >> (8 * place)) & 0xFF for place in range(4)]
+        tokens += [0x05, RACER_TARGET, (asm.labels["racer_target"] >> 8) & 0x3F, asm.labels["racer_target"] & 0xFF, 0x00]
+        for position in range(0, len(tokens), 4):
+            asm.li("t0", sum(token << (8 * place) for place, token in enumerate(tokens[position:position + 4])))
+            asm.out("s2", "t0")
+        asm.outct("s2", "t3")
+        asm.li("t0", step)
+        asm.out("s3", "t0")
+    asm.ecall()
+
     # each takes a row of its own, so the configuration end owes its sender a credit for it
     presets = [((PRESETS >> 2) + index, 0x5E000000 + index) for index in range(4)]
     config_rows = initial_load(case, loader, asm, [], extra_writes=presets)
@@ -2053,11 +2223,81 @@ def build_control():
     loader.wait_rx(report, 2)
     loader.delay(200)
     send_config(loader, config_commands(starts=[(6, asm.labels["patcher"])]))
-    case.endpoint(NEIGHBOUR[EAST], 42, chip_end(21))
+    patched = case.endpoint(NEIGHBOUR[EAST], 42, chip_end(21))
     case.endpoint(NEIGHBOUR[EAST], 43, chip_end(20))
     case.simulate()
+
+    # the restarted thread must run its new code, wait on the new channel end and keep the old row for later
+    loader.wait_rx(patched, 1)
+    loader.delay(200)
+    send_config(loader, config_commands(starts=[(WAITER_THREAD, asm.labels["waiter"])]))
+    waiter_report = case.endpoint(NEIGHBOUR[SOUTH], 44, chip_end(WAITER_REPORT))
+    old_end = case.endpoint(NEIGHBOUR[SOUTH], 45, chip_end(WAITER_OLD))
+    new_end = case.endpoint(NEIGHBOUR[SOUTH], 46, chip_end(WAITER_NEW))
+    for endpoint in (old_end, new_end):
+        endpoint.wait_tx(loader, loader.rows_sent())
+        endpoint.delay(100)
+        endpoint.setd()
+    case.simulate()
+    loader.wait_tx(loader, loader.rows_sent())
+    loader.delay(400)
+    send_config(loader, config_commands(starts=[(WAITER_THREAD, asm.labels["rewaited"])]))
+    old_end.wait_tx(loader, loader.rows_sent())
+    old_end.delay(60)
+    old_end.word(0x01D0AB1E)
+    new_end.wait_rx(waiter_report, 1)
+    new_end.delay(200)
+    new_end.word(0x0E11A1ED)
+    case.simulate()
+
+    # receivers of one row answer CREDREQ with CREDSET 1
+    loader.wait_rx(waiter_report, 3)
+    loader.delay(200)
+    send_config(loader, config_commands(starts=[(CREDSET_END_THREADS[index], asm.labels["credset_end_%d" % index])
+                                                for index in range(len(CREDSET_END_PARTNERS))]))
+    credset_ends = []
+    for index, (link, end) in enumerate(CREDSET_END_PARTNERS):
+        receiver = case.endpoint(NEIGHBOUR[link], end, chip_end(CREDSET_END_CHANNEL + index))
+        receiver.rows = 1
+        credset_ends.append(receiver)
+    case.simulate()
+
+    # the bench's CREDIT releases each step, swept over 16 core cycles as in the review sweeps
+    for receiver in credset_ends:
+        loader.wait_rx(receiver, 1)
+    loader.delay(200)
+    send_config(loader, config_commands(starts=[(RACER_TARGET, asm.labels["racer_setup"]),
+                                                (RACER_SPINNER, asm.labels["racer_spin"])]))
+    loader.delay(400)
+    send_config(loader, config_commands(starts=[(RACER_THREAD, asm.labels["racer_loader"])]))
+    racer_report = case.endpoint(NEIGHBOUR[NORTH], RACER_REPORT_END, chip_end(RACER_REPORT))
+    marker = case.endpoint(NEIGHBOUR[NORTH], RACER_MARKER_END, chip_end(RACER_MARKER))
+    case.endpoint(NEIGHBOUR[EAST], RACER_SINK_END, chip_end(RACER_LOADER))
+    injector = case.endpoint(NEIGHBOUR[WEST], RACER_INJECTOR_END, chip_end(RACER_REPORT))
+    for step in range(RACER_STEPS):
+        injector.wait_rx(marker, step + 1)
+        injector.delay(100)
+        raw_tokens(injector, [(False, CHIP[0], step >> 1, False), (False, CHIP[1], 0, False),
+                              (False, RACER_LOADER, 0, False), (True, 0x18, 0, step & 1), (True, PAUSE, 0, False)])
+    case.simulate()
+    assert [row.value() for row in racer_report.received] == [racer_value(step) for step in range(RACER_STEPS)]
     case.expect_received()
     return case
+
+
+WAITER_THREAD = 0
+WAITER_REPORT, WAITER_OLD, WAITER_NEW = 16, 17, 18
+CREDSET_END_CHANNEL = 22
+CREDSET_END_THREADS = (2, 3)
+CREDSET_END_PARTNERS = ((NORTH, 47), (EAST, 48))
+RACER_STEPS = 16
+RACER_THREAD, RACER_SPINNER, RACER_TARGET = 6, 5, 4
+RACER_LOADER, RACER_MARKER, RACER_REPORT = 24, 25, 26
+RACER_MARKER_END, RACER_REPORT_END, RACER_SINK_END, RACER_INJECTOR_END = 49, 50, 51, 52
+
+
+def racer_value(step):
+    return 0x100 + 0x11 * step
 
 
 BUILDERS = {
