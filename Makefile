@@ -201,6 +201,27 @@ scan-shift-selftest: $(BUILD_DIR)/place.v
 
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest cases model function ci
 
+# directed runs that fail on the frozen RTL, kept outside the sign-off bench because its mutant check needs
+# every bench run to pass; a run passes only on its BENCH PASS line, since the binary exits 0 either way
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+	RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+BENCH_MISSES := build/bench_misses
+
+$(BENCH_MISSES)/obj/bench: tb/cell_models.sv $(RTL) $(wildcard tb/*.sv tb/*.svh)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_MISSES)/obj --cc --main --exe --build \
+	  -j $(THREADS) --prefix Vbench --top-module kittiwake_tb -o bench --x-initial unique --x-assign unique -Itb -Irtl \
+	  tb/cell_models.sv $(SRAM_MODELS) $(RTL) tb/kittiwake_tb.sv > $(BENCH_MISSES)/build.log 2>&1 || { tail -20 $(BENCH_MISSES)/build.log; exit 1; }
+
+# a pass-through packet cut at its input while its output link resets too (design review DR-29)
+link-reset-overlap: $(BENCH_MISSES)/obj/bench
+	$(BENCH_MISSES)/obj/bench +verilator+seed+1 +test=overlap +seed=1 +link_phase_ps=3100 +period_ns=10 \
+	  > $(BENCH_MISSES)/overlap.log 2>&1; grep '^BENCH\|^ERROR' $(BENCH_MISSES)/overlap.log | head -12
+	grep -q '^BENCH PASS' $(BENCH_MISSES)/overlap.log
+
+.PHONY: link-reset-overlap
+
 # sign-off
 # the chip rebuilt to GDS with its views, the command's verdict in both modes at every corner, and the
 # project's own checks on the same database; every check runs, and any failure fails the target
@@ -217,7 +238,7 @@ POWER_INSTANCES ?=
 OWN_CHECKS := check-floorplan four-state four-state-selftest scan-shift-final scan-shift-final-selftest \
 	tm2-spacing tm2-spacing-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
 	power-grid power-grid-selftest signal-layers signal-layers-selftest board-slew board-slew-selftest \
-	handoff-tables handoff-tables-selftest
+	handoff-tables handoff-tables-selftest link-reset-overlap
 
 # SIGNOFF_RECORD=1 makes the run write its main figures to runs/signoff.csv, the record that later runs are
 # held to (commit the file after such a run)

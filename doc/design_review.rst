@@ -152,6 +152,11 @@ The faults below were found in the plan by working concrete cases through it aga
      - low
      - Open. The interface allows at most two unanswered SETDs on one channel end. A wider tag would change the token set.
      - channel-end pipeline model (negative runs that allow three requests)
+   * - DR-29
+     - A packet passes from link N to link S. N's neighbour resets in mid-packet, and S's neighbour is reset 60 ns before or 20 ns after it. Once S is back up, the chip sends a CREDIT token or the ABORT of the cut packet on S, which the neighbour reads as a header holding a control token or as a lone end token. The same holds for every pair of opposite links and every ``link_clk`` phase tried. It was found by a testbench draft after RTL freeze.
+     - medium
+     - Open. The interface requires the rest of a packet routed to a link that is down to be dropped up to its end, also when the link comes back first. The fix is an RTL change in the switch and has not been made.
+     - directed run ``overlap`` (``make link-reset-overlap``), which fails: 40 of 400 passes, at those two delays only
 
 Model counterexamples
 ---------------------

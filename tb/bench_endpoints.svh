@@ -501,6 +501,11 @@
           end else if (mode == 1) begin
             sweep_delay[extra] = (value >> 16) & 12'hFFF;
             sweep_cycles[extra] = value & 16'hFFFF;
+            // bit 30 counts the delay from this entry rather than from the chip's next token
+            if (value[30]) begin
+              sweep_countdown[extra] = sweep_delay[extra];
+              sweep_delay[extra] = -1;
+            end
           end else if (mode == 2) begin
             endpoint_cut_credit[endpoint] = 1'b1;
             endpoint_cut_cycles[endpoint] = value & 16'hFFFF;

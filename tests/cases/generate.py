@@ -2300,6 +2300,88 @@ def racer_value(step):
     return 0x100 + 0x11 * step
 
 
+# overlapping link resets under a packet that passes through
+
+OVERLAP_PAIRS = ((NORTH, SOUTH), (SOUTH, NORTH), (EAST, WEST), (WEST, EAST))
+# link cycles from the input reset to the output reset; from 10 on, the ABORT reaches the output's
+# neighbour before that reset, so the sweep stops at 9
+OVERLAP_DELAYS = range(-10, 10)
+OVERLAP_PHASE_STEP_PS = 2000
+OVERLAP_PHASES = 5
+OVERLAP_BASE = 40
+# the input stays down long enough that the output is back before its sender asks for credit again
+OVERLAP_INPUT_RESET = 20
+OVERLAP_OUTPUT_RESET = 6
+# the input reset falls in the idle gap after the third slow token of the cut packet
+OVERLAP_CUT = 34
+
+
+def overlap_passes(delays=OVERLAP_DELAYS, phases=OVERLAP_PHASES):
+    return [(delay, phase) for delay in delays for phase in range(phases)]
+
+
+def build_overlap(pairs=OVERLAP_PAIRS, passes=None, cut=OVERLAP_CUT, input_reset=OVERLAP_INPUT_RESET,
+                  output_reset=OVERLAP_OUTPUT_RESET):
+    if passes is None:
+        passes = overlap_passes()
+    case = Case("overlap", timeout_us=60 + 5 * len(pairs) * len(passes))
+    loader = new_loader(case, NORTH)
+
+    # a sender on the input link and its reader beyond the output check the path after each pass;
+    # the sink only ever sees the cut packets
+    groups = []
+    current_phase = 0
+    for index, (source_link, output) in enumerate(pairs):
+        end = OVERLAP_BASE + index
+        sender = case.endpoint(NEIGHBOUR[source_link], end, NEIGHBOUR[output] + (end,), flags=FLAG_RESYNC)
+        reader = case.endpoint(NEIGHBOUR[output], end, NEIGHBOUR[source_link] + (end,))
+        sink = case.endpoint(NEIGHBOUR[output], end + len(pairs), NEIGHBOUR[source_link] + (end + len(pairs),))
+        groups.append((source_link, output, sender, reader, sink))
+
+    # one chip reset after each pair but the last, so that senders already set up never resync into a link
+    # that is down
+    for index, (source_link, output, sender, reader, sink) in enumerate(groups):
+        if index > 0:
+            loader.action(TX_SEGMENT, 0, 0)
+        send_config(loader, config_commands(node=CHIP, routes=CHIP_ROUTES))
+        for endpoint in (sender, reader, sink):
+            for _ in range(index):
+                endpoint.action(TX_SEGMENT, 0, 0)
+                endpoint.expect((RX_SEGMENT, 0), epoch=0)
+
+        sender.wait_tx(loader, loader.rows_sent())
+        sender.delay(400)
+        sender.setd()
+        value = 0x0B000000 | (index << 16)
+        sender.word(value)
+        reader.expect(data_row(value))
+
+        for number, (delay, phase) in enumerate(passes):
+            sender.wait_rx(reader, len(reader.expected))
+            sender.delay(100)
+            # link_clk moves against core_clk in steps of 2 ns
+            step = (phase - current_phase) % OVERLAP_PHASES
+            if step:
+                sender.action(TX_STRETCH, 0, step * OVERLAP_PHASE_STEP_PS)
+                current_phase = phase
+
+            # a slow packet to the sink, cut by both resets, which count from here
+            header = [(False, token, 0, False) for token in NEIGHBOUR[output] + (sink.end,)]
+            raw_tokens(sender, header + [(True, 0x11, 7, False)] * 5 + [(True, PAUSE, 7, False)])
+            sender.action(TX_LINK_RESET, source_link, (3 << 30) | (1 << 28) | (cut << 16) | input_reset)
+            sender.action(TX_LINK_RESET, output, (3 << 30) | (1 << 28) | ((cut + delay) << 16) | output_reset)
+
+            value = 0x0B000000 | (index << 16) | (number + 1)
+            sender.word(value)
+            reader.expect(data_row(value))
+
+        if index < len(groups) - 1:
+            sender.wait_rx(reader, len(reader.expected))
+            sender.delay(300)
+            sender.action(TX_CHIP_RESET, 0, 160)
+    return case
+
+
 BUILDERS = {
     "isa": build_isa,
     "channels": build_channels,
@@ -2310,6 +2392,7 @@ BUILDERS = {
     "review": build_review,
     "mixed": build_mixed,
     "control": build_control,
+    "overlap": build_overlap,
 }
 
 
