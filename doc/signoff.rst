@@ -93,13 +93,18 @@ Own checks
    * - pad list, grid description and power integrity tables from the database
      - ``handoff-tables``
      - a supply pad moved off its side
+   * - directed run ``overlap`` on the RTL (link resets that overlap a pass-through packet)
+     - ``link-reset-overlap``
+     - none, because the run fails on the RTL (design review DR-29)
 
 ``signal-layers`` stands in for the sign-off routing item, which counts the chip pins on their bond pads as nets above Metal5. ``board-slew`` stands in for the bond pad pins that the sign-off electrical check judges at the board's load. Both items are 'tool:' rows in ``signoff/pending``.
+
+``link-reset-overlap`` runs the testbench's ``overlap`` case under Verilator with the kit's SRAM models and a functional model of the pads, the clock mux cell and the clock gate (``tb/cell_models.sv``). It is kept out of the sign-off bench, because the command's mutant check needs every bench run to pass and allows twelve runs. The run passes only on its ``BENCH PASS`` line. It fails on the RTL and stands in ``signoff/pending``.
 
 Testbench and models
 --------------------
 
-The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check.
+The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check. Every run ends by checking that each link's neighbour holds all 256 grants again once traffic has drained, and ``mixed`` checks the round-robin order at each link output.
 
 Two Murphi models, of the link protocol and of the channel-end pipeline, run under ``make model`` outside CI. The protocol models document gives their configurations, what they leave out and the counterexamples that became tests.
 
@@ -115,17 +120,38 @@ Mutants and coverage run in CI.
      - 27 of 30
      - 18 of 20
    * - ``--seed 2``
-     - 21 of 30
-     - not recorded
+     - 23 of 30
+     - 16 of 20
 
-The named survivors (a credit-zero close, one arbiter term, the write of x0) change nothing at the pins in the testbench's cases.
+The figures come from ``signoff run --only mutants`` at commit ef469b7. On the command's own draw the survivors (a credit-zero close, one arbiter term, the write of x0, an unreset flag and a configuration queue flag) change nothing at the pins in the testbench's cases. On draw 2 the bar of 26 is missed. Its survivors are listed below with the reason that no test catches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor on draw 2
+     - Reason
+   * - clock gate test enable inverted, SRAM read data during a write, an earlier transmit row fetch
+     - no effect at the pins in functional mode
+   * - the remembered link of a channel end (three mutants)
+     - a scheduling hint only, which changes the order of opens but no result
+   * - a wake flag without reset
+     - no run shows an effect, and the reason was not traced
+   * - one window bit of the link E output arbiter
+     - starves only local in, which the round-robin check cannot see waiting
+   * - START clearing the wait state of a waiting thread
+     - shows only when a row arrives in the cycle of the START, which no run sweeps
+   * - START held back while a configuration write is on its way
+     - not reached at the pins with the tightest timing tried, a START directly behind the write swept over 16 cycles
+   * - the pending credit in the choice of channel ends to open
+     - changes the order of opens only, as far as the tests show
 
 Known weaknesses
 ----------------
 
 - The sign-off pending rows marked 'tool:' stay open, with the stand-ins given in section Own checks.
-- On other draws the number of mutants caught can fall below the bar (section Testbench and models).
-- The testbench keeps no list of its own failing tests, because the command refuses a second pending list beside ``signoff/pending``. No testbench case fails on the current RTL.
+- On draw 2 the mutants caught fall below the bar (section Testbench and models).
+- The directed run ``overlap`` fails on the RTL (DR-29). When a pass-through packet loses its input link and its output link is reset 60 ns before or 20 ns after, a CREDIT token or the ABORT of the cut packet leaves on the output link after it is back up. A fix needs an RTL change after freeze, which has not been made.
+- The testbench keeps no list of its own failing tests, because the command refuses a second pending list beside ``signoff/pending``. The failing directed run stands there under its own key.
 - The review rows DR-17, DR-21, DR-28 and L2/L7 are not faults of the RTL but rules that software keeps, as stated in the interface document.
 - Before each detailed route the repair runs reroute every net whose wire holds an extended point, about 200 to 3,000 nets each time. Such wires give DRT-1010 when they are read from a file.
 - At the die size given in section Flow the chip is core-limited, not pad-limited as planned (DR-24).
