@@ -209,6 +209,7 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 BENCH_MISSES := build/bench_misses
 
 $(BENCH_MISSES)/obj/bench: tb/cell_models.sv $(RTL) $(wildcard tb/*.sv tb/*.svh)
+	@mkdir -p $(BENCH_MISSES)
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_MISSES)/obj --cc --main --exe --build \
 	  -j $(THREADS) --prefix Vbench --top-module kittiwake_tb -o bench --x-initial unique --x-assign unique -Itb -Irtl \
