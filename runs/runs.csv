@@ -27,3 +27,4 @@ flow-18a,RTL c18b5a6; SRAM pin bands and fixed output buffers; ties shared at pl
 flow-18b,as flow-18a with gate copies split at SRAM rows and clock drivers sized on the global routes,global route,0.006,0.0,-0.015,0,,816783,runs/flow-18-estimates-and-tree.rst
 flow-19,closure run: RTL c18b5a6 and the flow of flow-18b with the repair script of commit fb301f3,sign-off,0.394,0.0,0.038,0,0,832799,runs/flow-19-closure.rst
 flow-20,release run: slew drivers sized in the last repair run and a fourth repair run for hold,sign-off,0.394,0.0,0.039,0,0,833187,runs/flow-20-release.rst
+flow-21,release run from an empty build folder: stages at a44ddcc and sign-off at da397fd with the same stage inputs; database identical to flow-20,sign-off,0.394,0.0,0.039,0,0,833187,runs/flow-21-release.rst

@@ -2,17 +2,19 @@
 
 Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I processor, 32 channel ends and a six-port token switch with one link on each side of the die, in a ring of 81 pads with seal ring and fill. Boards build many-core arrays from these chips, one per array position. The core runs at 100 MHz (`core_clk`) and the links at 50 MHz (`link_clk`), asynchronous to it. The chip holds 13 SRAMs and 29,224 cells after synthesis, 42,199 placed cells in the finished layout.
 
-![Finished chip, run flow-20](runs/layout-routed.png)
+![Finished chip, run flow-21](runs/layout-routed.png)
 
 The instruction and data banks sit in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the SRAM pairs of the register file and the channel buffers in the south.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d8a1bd1. Its `make signoff SIGNOFF_RECORD=1` (run flow-20, in a build folder whose earlier stages make's content test kept from runs at commits with the same stage inputs, as `runs/flow-20-release.rst` says) built the chip to the GDS and views and gave **SIGNOFF OPEN kittiwake**: 27 checks passed, among them DRC, LVS, slack in both modes at three corners, antenna, clocks, IR drop and power, and two items stay open, each on a 'tool:' row of `signoff/pending` with the project's own check standing in. Every own check passed. **The chip is not signed off**, because the command gives SIGNOFF OPEN, not SIGNOFF PASS. No target of the specification is missed on this database. Every figure below comes from that run, and later commits change no input of its database (RTL, constraints, flow stages).
+Release 1.1 is commit da397fd. Its `make signoff SIGNOFF_RECORD=1` (run flow-21) built the chip in an empty build folder to the GDS and views at commit a44ddcc, whose stage inputs (RTL, constraints, flow scripts) have the same content as at da397fd, and then ran the sign-off run and the project's own checks at da397fd in that folder, where make's content test rebuilt nothing (`runs/flow-21-release.rst`). The command gave **SIGNOFF OPEN kittiwake**: 27 checks passed, among them DRC, LVS, slack in both modes at three corners, antenna, clocks, IR drop and power, and two items stay open, each on a 'tool:' row of `signoff/pending` with the project's own check standing in. **The chip is not signed off**, because the command gives SIGNOFF OPEN, not SIGNOFF PASS, and because the own check `link-reset-overlap` fails on a fault of the RTL (design review DR-29). Every other own check passed. No target of the specification is missed on this database. Every figure below comes from that run, and later commits change no input of its database or of its sign-off run.
+
+The final database, DEF, netlists and LEF, Liberty and SDC views of run flow-21 are byte for byte those of run flow-20 (Release 1.0, commit d8a1bd1), whose earlier stages came from a reused build folder. The SPEF files differ only in their date line, and the two GDS files hold the same layout. Release 1.1 adds the style pass of the flow scripts and documents, the testbench checks of the link grants and of round-robin order with new cases in `resets` and `control`, and the directed run `overlap`.
 
 ## Targets and results
 
-All figures are from run flow-20 at commit d8a1bd1, at the slow corner unless named.
+All figures are from run flow-21 at commit da397fd, at the slow corner unless named.
 
 | Item | Target | Measured |
 |---|---|---|
@@ -37,9 +39,11 @@ All figures are from run flow-20 at commit d8a1bd1, at the slow corner unless na
 
 ## Open items
 
-- `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5.
-- `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. `make board-slew` finds every other pin within its limit.
-- The weaknesses that `doc/signoff.rst` lists: mutants on another draw, the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
+- `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5. This is a 'tool:' row of `signoff/pending`.
+- `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. `make board-slew` finds every other pin within its limit. This is a 'tool:' row of `signoff/pending`.
+- The directed run `overlap` (`make link-reset-overlap`) fails on the RTL. When a pass-through packet loses its input link and its output link is reset 60 ns before or 20 ns after, a CREDIT token or the ABORT of the cut packet leaves on the output link after it is back up (40 of 400 passes). The fix needs an RTL change after freeze, which has not been made (DR-29).
+- On the mutant draw `--seed 2` the testbench catches 23 of 30 mutants, under the bar of 26. The command's own draw passes (27 of 30, 18 of 20).
+- The other weaknesses that `doc/signoff.rst` lists: the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
 
 ## RTL freeze
 
@@ -60,7 +64,8 @@ The test command is `make ci`, which `.ci/run` calls: the function checks of `si
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make gds` | clock trees, hold repair, routing, the four repair runs, the finished database and the GDS with seal ring and fill |
 | `make views` | the hand-off views in `build/flow/views/` |
-| `make signoff` | all of the above, `signoff run` with every check, and the project's own checks (`make own-checks`), about 5 to 6 hours on 8 threads from an empty build folder |
+| `make signoff` | all of the above, `signoff run` with every check, and the project's own checks (`make own-checks`), about 3.5 hours on 8 threads from an empty build folder (run flow-21) |
+| `make link-reset-overlap` | the directed run `overlap` on the RTL, which fails (DR-29) |
 | `make model` | the Murphi models (Debian package rumur), outside CI |
 
 Tools: the installed `signoff` command, which is the project's sign-off, and Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and rumur, with the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` is a scratch folder and may be a link to another disk.
