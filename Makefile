@@ -97,12 +97,12 @@ function:
 	signoff run signoff/kittiwake.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # icarus reads the synthesized netlist, since it cannot compile the RTL's SystemVerilog
-four-state: synth
-	$(PYTHON_EXE) scripts/run_four_state.py --netlist $(BUILD_DIR)/synth.v
+four-state: $(FOUR_STATE_NETLIST)
+	$(PYTHON_EXE) scripts/run_four_state.py --netlist $(FOUR_STATE_NETLIST) --build $(CHECKS)/four_state
 
 # the check must fail on a netlist with an open output
-four-state-selftest: synth
-	! $(PYTHON_EXE) scripts/run_four_state.py --netlist $(BUILD_DIR)/synth.v --fault --build build/four_state_fault
+four-state-selftest: $(FOUR_STATE_NETLIST)
+	! $(PYTHON_EXE) scripts/run_four_state.py --netlist $(FOUR_STATE_NETLIST) --fault --build $(CHECKS)/four_state_fault
 
 # the landing checks: function, the flow through placement with its own checks, and the early constraint check
 ci: function ci-flow signoff-early
@@ -226,39 +226,67 @@ link-reset-overlap: $(BENCH_MISSES)/obj/bench
 # sign-off
 # the chip rebuilt to GDS with its views, the command's verdict in both modes at every corner, and the
 # project's own checks on the same database; every check runs, and any failure fails the target
-CHECKS := build/checks
-FINAL := $(BUILD_DIR)/final.odb
-FINAL_SPEF := $(BUILD_DIR)/final.spef
+# the own checks read the finished chip in CHECK_DIR, the release's by default and the ECO's for its level
+CHECK_DIR ?= $(BUILD_DIR)
+CHECKS ?= build/checks
+SCAN_LOG ?= $(BUILD_DIR)/place.log
+FOUR_STATE_NETLIST ?= $(BUILD_DIR)/synth.v
+FINAL := $(CHECK_DIR)/final.odb
+FINAL_SPEF := $(CHECK_DIR)/final.spef
 # the same with CORNER for slow, typical or fast, capacitance scaled by corner
-FINAL_CORNER_SPEF := $(BUILD_DIR)/final_CORNER.spef
+FINAL_CORNER_SPEF := $(CHECK_DIR)/final_CORNER.spef
 # the sustained workload's activity on the final netlist, as the sign-off power run leaves it
 POWER_ACTIVITY ?=
 POWER_SCOPE ?=
 # or its power by instance, as the sign-off power run writes it for this database
 POWER_INSTANCES ?=
-OWN_CHECKS := check-floorplan four-state four-state-selftest scan-shift-final scan-shift-final-selftest \
+LAYOUT_CHECKS := four-state four-state-selftest scan-shift-final scan-shift-final-selftest \
 	tm2-spacing tm2-spacing-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
 	power-grid power-grid-selftest signal-layers signal-layers-selftest board-slew board-slew-selftest \
 	handoff-tables handoff-tables-selftest link-reset-overlap
+OWN_CHECKS := check-floorplan $(LAYOUT_CHECKS)
 
 # SIGNOFF_RECORD=1 makes the run write its main figures to runs/signoff.csv, the record that later runs are
 # held to (commit the file after such a run)
 SIGNOFF_RECORD ?=
 # a sign-off build routes even when global-route timing misses the route stage's gate
+# Both levels are signed off side by side at half the threads each, then each level's own checks run. A
+# failing own check fails the target unless signoff/pending lists it as LEVEL-CHECK.
 signoff: export ROUTE_ANYWAY := 1
-signoff: views
+signoff: views eco-views
 	status=0; \
-	signoff run signoff/kittiwake.toml -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/kittiwake || status=1; \
-	$(MAKE) -k own-checks POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake/power/instances.tsv || status=1; \
+	signoff run signoff/kittiwake.toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
+	  --out $(SIGNOFF_OUT)/kittiwake > build/signoff_kittiwake.log 2>&1 & release=$$!; \
+	signoff run signoff/kittiwake_eco1.toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
+	  --out $(SIGNOFF_OUT)/kittiwake_eco1 > build/signoff_kittiwake_eco1.log 2>&1 & change=$$!; \
+	wait $$release || status=1; tail -40 build/signoff_kittiwake.log; \
+	wait $$change || status=1; tail -40 build/signoff_kittiwake_eco1.log; \
+	$(MAKE) own-checks-level LEVEL=kittiwake CHECK_LIST="$(OWN_CHECKS)" \
+	  POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake/power/instances.tsv || status=1; \
+	$(MAKE) own-checks-level LEVEL=kittiwake_eco1 CHECK_LIST="$(LAYOUT_CHECKS)" $(ECO_CHECK_SETTINGS) \
+	  POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake_eco1/power/instances.tsv || status=1; \
 	exit $$status
+
+SIGNOFF_THREADS := 4
 
 own-checks: $(OWN_CHECKS)
 
+# every check of the list runs; the failures that signoff/pending does not list as LEVEL-CHECK fail the target
+own-checks-level:
+	@failed=""; for check in $(CHECK_LIST); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; status=0; \
+	for check in $$failed; do \
+	  if grep -q "^$(LEVEL)-$$check " signoff/pending; then echo "$(LEVEL): $$check fails, listed in signoff/pending"; \
+	  else echo "$(LEVEL): $$check fails"; status=1; fi; \
+	done; \
+	test -n "$$failed" || echo "$(LEVEL): every own check passed"; exit $$status
+
 scan-shift-final: $(FINAL)
-	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v --scan-log $(BUILD_DIR)/place.log --build $(CHECKS)/scan
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(CHECK_DIR)/final.v --scan-log $(SCAN_LOG) --build $(CHECKS)/scan
 
 scan-shift-final-selftest: $(FINAL)
-	! $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v --scan-log $(BUILD_DIR)/place.log --cut 2 --build $(CHECKS)/scan_fault
+	! $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(CHECK_DIR)/final.v --scan-log $(SCAN_LOG) --cut 2 --build $(CHECKS)/scan_fault
 
 tm2-spacing: $(FINAL)
 	openroad -python -exit scripts/check_tm2_spacing.py --db $(FINAL) --report $(CHECKS)/tm2_spacing.rpt
@@ -313,7 +341,7 @@ handoff-tables-selftest: power-grid
 	  --out $(CHECKS)/handoff_fault > $(CHECKS)/handoff_fault.log 2>&1; status=$$?; cat $(CHECKS)/handoff_fault.log; \
 	test $$status -ne 0 && grep -q '^HANDOFF TABLES FAIL: cannot tell the side of pad ' $(CHECKS)/handoff_fault.log
 
-.PHONY: signoff own-checks $(OWN_CHECKS)
+.PHONY: signoff own-checks own-checks-level $(OWN_CHECKS)
 
 # signals on Metal1 to Metal5 only; chip pins above may stand only on their own bond pad
 signal-layers: $(FINAL)
@@ -334,3 +362,100 @@ board-slew-selftest: $(FINAL)
 	! SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_CORNER_SPEF) SLEW_EXTRA_SDC=$(CHECKS)/board_slew_fault.sdc $(OPENROAD) scripts/board_slew.tcl
 
 .PHONY: signal-layers signal-layers-selftest board-slew board-slew-selftest
+
+# ECO 1: the link flush handshake (design review DR-29) as a functional change of the released chip. The
+# patch applies to a copy of the sources, and every stage starts from the released database, whose
+# sources and scripts stay as they are.
+ECO := build/eco1
+ECO_SRC := $(ECO)/src
+ECO_FLOW := $(ECO)/flow
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_LIBRARY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_RUN := BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN)
+# the own checks of the ECO's level, on its database
+ECO_CHECK_SETTINGS := CHECK_DIR=$(ECO_FLOW) CHECKS=build/checks_eco1 SCAN_LOG=$(ECO_FLOW)/edit.log \
+	FOUR_STATE_NETLIST=$(ECO)/synth/synth.v DESIGN_JSON=$(ECO_DESIGN) BENCH_MISSES=build/bench_misses_eco1 \
+	HANDOFF_OUT=build/checks_eco1/handoff
+
+$(ECO)/%.inputs: FORCE
+	@mkdir -p $(ECO) $(ECO_FLOW)
+	@sha256sum $(INPUTS_ECO_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS_ECO_source := eco/source.py eco/eco1.patch design.json $(wildcard rtl/*.sv tb/* model/*.py) tests/cases/generate.py
+INPUTS_ECO_synth := flow/synth.tcl flow/config.tcl $(ECO_DESIGN) $(ECO_SRC)/rtl/*.sv
+INPUTS_ECO_edits := eco/netlist_eco.py $(BUILD_DIR)/final.v $(ECO)/synth/synth.v
+INPUTS_ECO_edit := eco/apply.tcl $(COMMON) flow/backend.tcl flow/constraints/func.sdc $(BUILD_DIR)/final.odb \
+	$(ECO)/edits.txt
+INPUTS_ECO_repair_func := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/edit.odb
+INPUTS_ECO_repair_shift := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/repair_func.odb
+INPUTS_ECO_finish := $(INPUTS_finish:$(BUILD_DIR)/eco_final.odb=$(ECO_FLOW)/repair_shift.odb)
+INPUTS_ECO_gds := flow/gds.py flow/run_fill_macro.py $(ECO_FLOW)/final.odb
+
+$(ECO)/synth.inputs: $(ECO_DESIGN)
+$(ECO)/edits.inputs: $(BUILD_DIR)/final.odb $(ECO)/synth/synth.v
+$(ECO)/edit.inputs: $(ECO)/edits.txt
+$(ECO)/repair_func.inputs: $(ECO_FLOW)/edit.odb
+$(ECO)/repair_shift.inputs: $(ECO_FLOW)/repair_func.odb
+$(ECO)/finish.inputs: $(ECO_FLOW)/repair_shift.odb
+$(ECO)/gds.inputs: $(ECO_FLOW)/final.odb
+
+$(ECO_DESIGN): $(ECO)/source.inputs
+	$(PYTHON_EXE) eco/source.py --patch eco/eco1.patch --out $(ECO_SRC)
+
+# the frozen synthesis settings on the patched sources
+$(ECO)/synth/synth.v: $(ECO)/synth.inputs
+	@mkdir -p $(ECO)/synth
+	DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO)/synth $(YOSYS) -l $(ECO)/synth/synth.log -c flow/synth.tcl
+
+# the registers whose next state changed, and the logic that replaces their cones in the released netlist
+$(ECO)/edits.txt: $(ECO)/edits.inputs
+	$(PYTHON_EXE) eco/netlist_eco.py --old $(BUILD_DIR)/final.v --new $(ECO)/synth/synth.v --liberty $(ECO_LIBRARY) \
+	  --edits $@ --report $(ECO)/netlist_eco.rpt --frozen $(ECO)/frozen_except.txt
+
+$(ECO_FLOW)/edit.odb: $(ECO)/edit.inputs
+	cp $(BUILD_DIR)/final.odb $(ECO_FLOW)/start.odb
+	$(ECO_RUN) ECO_EDITS=$(ECO)/edits.txt ECO_REPORT=$(ECO)/netlist_eco.rpt \
+	  $(OPENROAD) -log $(ECO_FLOW)/edit.log eco/apply.tcl
+
+$(ECO_FLOW)/repair_func.odb: $(ECO)/repair_func.inputs
+	$(ECO_RUN) REPAIR_MODE=func REPAIR_FROM=edit REPAIR_TO=repair_func \
+	  $(OPENROAD) -log $(ECO_FLOW)/repair_func.log eco/repair.tcl
+
+$(ECO_FLOW)/repair_shift.odb: $(ECO)/repair_shift.inputs
+	$(ECO_RUN) REPAIR_MODE=shift REPAIR_FROM=repair_func REPAIR_TO=repair_shift \
+	  $(OPENROAD) -log $(ECO_FLOW)/repair_shift.log eco/repair.tcl
+
+# the release's own finishing, streaming and view scripts on the ECO's folder
+$(ECO_FLOW)/final.odb: $(ECO)/finish.inputs
+	$(ECO_RUN) FINISH_FROM=repair_shift $(OPENROAD) -log $(ECO_FLOW)/finish.log flow/finish.tcl
+
+$(ECO_FLOW)/final.gds: $(ECO)/gds.inputs
+	$(ECO_RUN) PYTHON_EXE=/opt/eda/bin/python3 $(PYTHON_EXE) flow/gds.py
+
+ECO_VIEWS := $(ECO_FLOW)/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/kittiwake_chip,.lef .v .pwr.v _slow.spef _typical.spef _fast.spef _func.sdc _shift.sdc)
+ECO_VIEW_LIBS := $(ECO_VIEWS)/kittiwake_chip_slow.lib $(ECO_VIEWS)/kittiwake_chip_fast.lib
+
+$(ECO_VIEW_FILES) &: $(ECO_FLOW)/final.odb flow/views.tcl $(BACKEND) scripts/scale_spef.py
+	$(ECO_RUN) $(OPENROAD) -log $(ECO_FLOW)/views.log flow/views.tcl || { rm -f $(ECO_VIEW_FILES); exit 1; }
+
+$(ECO_VIEWS)/kittiwake_chip_%.lib: $(ECO_VIEWS)/kittiwake_chip_%.spef $(ECO_FLOW)/final.odb flow/liberty.tcl $(BACKEND)
+	$(ECO_RUN) VIEW_CORNER=$* $(OPENROAD) -log $(ECO_FLOW)/liberty_$*.log flow/liberty.tcl || { rm -f $@; exit 1; }
+
+# the cells that [frozen] lets go are those that the edit removes; the committed list must match them
+eco-frozen: $(ECO)/edits.txt
+	$(PYTHON_EXE) eco/frozen_list.py --config signoff/kittiwake_eco1.toml --removed $(ECO)/frozen_except.txt
+
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO)/synth/synth.v
+eco-edit: $(ECO_FLOW)/edit.odb
+eco-gds: $(ECO_FLOW)/final.gds eco-frozen
+eco-views: eco-gds $(ECO_VIEW_FILES) $(ECO_VIEW_LIBS)
+
+# the function checks of the ECO's level, on the patched copy
+eco-function: $(ECO_DESIGN)
+	signoff run signoff/kittiwake_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/eco1_function
+
+.PHONY: eco-source eco-synth eco-edit eco-gds eco-views eco-frozen eco-function

@@ -1,0 +1,344 @@
+source [file join [pwd] flow/load.tcl]
+source $root/flow/backend.tcl
+set_thread_count $backend_threads
+
+set ::clock_tree_built 1
+load_stage start
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set edits_file $::env(ECO_EDITS)
+set scan_master sg13g2_sdfrbpq_1
+
+# start state
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set names [open $build/start_cells.txt w]
+puts $names [join [dict keys $start_cells] "\n"]
+close $names
+remove_fillers
+global_route -start_incremental
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+# a name with a plus sign is a net that the edits create
+proc edit_net {name} {
+  if {[string index $name 0] ne "+"} {
+    return [find_net $name]
+  }
+  set block [ord::get_db_block]
+  set name [string range $name 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    dict set ::touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] 1
+}
+
+set touched [dict create]
+set added {}
+set removed 0
+set rewired 0
+# names hold backslashes, so lines are split on spaces and never read as Tcl lists
+set edits {}
+foreach line [split [string trim [read [open $edits_file]]] "\n"] {
+  lappend edits [split $line " "]
+}
+
+# removed logic
+foreach line $edits {
+  if {[lindex $line 0] ne "remove"} continue
+  set inst [find_inst [lindex $line 1]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+
+# new logic and registers
+foreach line $edits {
+  set kind [lindex $line 0]
+  if {$kind ni {cell flop}} continue
+  if {$kind eq "cell"} {
+    lassign $line - name master_name
+    set pins [lrange $line 3 end]
+  } else {
+    lassign $line - name
+    set master_name $scan_master
+    set pins [lrange $line 2 end]
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added $inst
+  foreach pair $pins {
+    set pin [lindex [split $pair =] 0]
+    set nets [string range $pair [expr {[string length $pin] + 1}] end]
+    # a register's clock, reset and scan enable are chosen once it is placed
+    if {[llength [split $nets |]] > 1 || $pin in {CLK SCE RESET_B}} {
+      dict set choices($name) $pin [split $nets |]
+      continue
+    }
+    attach $inst $pin [edit_net $nets]
+  }
+}
+
+# rewired register inputs and clock gate enables
+foreach line $edits {
+  if {[lindex $line 0] ne "connect"} continue
+  lassign $line - name pin net_name
+  attach [find_inst $name] $pin [edit_net $net_name]
+  incr rewired
+}
+
+# cut points: every load of an old net moves to the new net that replaces it, diodes aside, which go
+foreach line $edits {
+  if {[lindex $line 0] ne "move"} continue
+  set old_net [find_net [lindex $line 1]]
+  set new_net [edit_net [lindex $line 2]]
+  foreach iterm [$old_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $new_net
+    incr rewired
+  }
+}
+
+# scan: the new registers follow their anchor in its chain
+foreach line $edits {
+  if {[lindex $line 0] ne "scan"} continue
+  set next [find_inst [lindex $line 2]]
+  set next_pin [lindex $line 3]
+  set feed [[$next findITerm $next_pin] getNet]
+  foreach name [lrange $line 4 end] {
+    set inst [find_inst $name]
+    attach $inst SCD $feed
+    set feed [[$inst findITerm Q] getNet]
+  }
+  attach $next $next_pin $feed
+}
+
+# new cells start at the middle of what they connect to, placed neighbours first
+proc neighbour_centre {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+      lassign [$neighbour getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$xs eq ""} {
+    return ""
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $added {
+    set centre [neighbour_centre $inst]
+    if {$centre eq ""} continue
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $added {
+  if {![$inst isPlaced]} {
+    error "eco: [$inst getName] connects to nothing placed"
+  }
+}
+
+# clock, reset and scan enable from the candidates beside the register: the nearest driver with room.
+# Scan enable and reset trees are built full, so where no net of the tree has room a buffer beside the
+# register is hung on the nearest net one level up that has room, and later registers share it. The clock
+# tree gets no new buffer.
+proc room {net} {
+  return [expr {$::fanout_limit - [load_count $net]}]
+}
+
+proc distance_to {net x y} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 1e18
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  return [expr {abs($dx - $x) + abs($dy - $y)}]
+}
+
+proc nearest_with_room {nets x y} {
+  set best ""
+  set best_distance 1e18
+  foreach net $nets {
+    if {[room $net] < 1} continue
+    set distance [distance_to $net $x $y]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set tree_buffers 0
+proc tree_net {inst pin candidates} {
+  lassign [$inst getLocation] x y
+  set nets [lmap name $candidates { find_net $name }]
+  if {[info exists ::tree_nets($pin)]} {
+    set nets [concat $::tree_nets($pin) $nets]
+  }
+  set net [nearest_with_room $nets $x $y]
+  if {$net ne "" || $pin eq "CLK"} {
+    return $net
+  }
+  # one level up: the input nets of the buffers that drive the candidates
+  set parents {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} continue
+    lappend parents [[[$driver getInst] findITerm A] getNet]
+  }
+  set parent [nearest_with_room [lsort -unique $parents] $x $y]
+  if {$parent eq ""} {
+    return ""
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::scan_enable_leaf_buffer] eco1_tree_buffer_[incr ::tree_buffers]]
+  set output [odb::dbNet_create [ord::get_db_block] eco1_tree_net_$::tree_buffers]
+  lappend ::added $buffer
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  attach $buffer A $parent
+  attach $buffer X $output
+  lappend ::tree_nets($pin) $output
+  return $output
+}
+
+foreach name [lsort [array names choices]] {
+  set inst [find_inst $name]
+  dict for {pin candidates} $choices($name) {
+    set net [tree_net $inst $pin $candidates]
+    if {$net eq ""} {
+      error "eco: no net with room for $name/$pin, nor one level up"
+    }
+    attach $inst $pin $net
+  }
+}
+puts "eco: $tree_buffers buffers added to the scan enable and reset trees"
+global_connect
+
+# only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $placement_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+# nets left with no pin go
+set dangling 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr dangling
+  }
+}
+
+puts "eco: $removed cells removed, [llength $added] added, $rewired pins rewired, $dangling nets deleted"
+puts "eco: [dict size $touched] nets to route"
+set changed_nets [open $build/changed_nets.txt w]
+puts $changed_nets [join [lsort [dict keys $touched]] "\n"]
+close $changed_nets
+foreach line [split [exec grep {^chain } $::env(ECO_REPORT)] "\n"] {
+  puts "eco: $line"
+}
+
+# route the changed nets
+foreach name [dict keys $touched] {
+  set wire [[find_net $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $build/congestion_edit.rpt
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+set_thread_count $route_threads
+detailed_route -output_drc $build/edit_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set_thread_count $backend_threads
+
+# start cells that moved
+set moved 0
+dict for {name state} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $state} {
+    incr moved
+    puts "eco: $name moved or resized"
+  }
+}
+puts "eco: $moved start cells moved or resized"
+save_stage edit

@@ -1,0 +1,149 @@
+source [file join [pwd] flow/load.tcl]
+source $root/flow/backend.tcl
+set_thread_count $backend_threads
+
+# one mode a session, as the release's repair runs; each reads the stage before it
+set mode $::env(REPAIR_MODE)
+set source_stage $::env(REPAIR_FROM)
+set target_stage $::env(REPAIR_TO)
+set antenna_rounds 3
+set slew_margin 20
+set cap_margin 10
+set setup_margin 0.1
+set hold_margin 0.1
+
+set ::clock_tree_built 1
+load_stage $source_stage $mode
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# parasitics of the routed wires, extracted in a session of their own and scaled by corner
+set ::env(EXTRACT_DB) $build/$source_stage.odb
+set ::env(EXTRACT_SPEF) $build/${target_stage}_nominal.spef
+exec openroad -exit -no_init -threads $backend_threads -log $build/${target_stage}_extract.log \
+  $root/flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners {
+  exec $::env(PYTHON_EXE) $root/scripts/scale_spef.py $build/${target_stage}_nominal.spef \
+    $build/${target_stage}_$corner.spef $extraction_scale($corner) >@ stdout
+  read_spef -corner $corner $build/${target_stage}_$corner.spef
+}
+report_timing_summary ${target_stage}_before
+puts "repair: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+
+# Only the nets that the edit changed may be repaired. Every other net and every cell of the released
+# layout is held, so that repairs size only new cells and buffer only changed nets.
+set changed [dict create]
+foreach name [split [string trim [read [open $build/changed_nets.txt]]] "\n"] {
+  dict set changed $name 1
+}
+set start_names [dict create]
+foreach name [split [string trim [read [open $build/start_cells.txt]]] "\n"] {
+  dict set start_names $name 1
+}
+set held_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $changed [$net getName]]} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+set held_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+puts "repair: $held_nets nets and $held_cells cells held, [dict size $changed] nets open to repair"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+report_timing_summary ${target_stage}_repaired
+
+# new and resized cells are legalized with the rest locked, and their nets routed again
+set edited [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  dict set edited $name 1
+}
+detailed_placement -max_displacement $placement_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set rerouted [dict create]
+foreach name [dict keys $edited] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $rerouted] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set changed [$net getName] 1
+}
+puts "repair: [dict size $edited] cells added or resized, [dict size $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $build/congestion_$target_stage.rpt
+
+proc route {} {
+  filler_placement $::filler_cells
+  check_placement -verbose
+  global_connect
+  set_thread_count $::route_threads
+  detailed_route -output_drc $::build/${::target_stage}_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1
+  set_thread_count $::backend_threads
+}
+route
+
+# antenna diodes beside the changed nets only, every other cell locked
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set antenna_nets [check_antennas -report_file $build/${target_stage}_antenna.rpt]
+  puts "repair: antenna round $round, $antenna_nets nets over the ratio"
+  if {$antenna_nets == 0} break
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  detailed_placement -max_displacement $placement_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  route
+}
+
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+set list [open $build/changed_nets.txt w]
+puts $list [join [lsort [dict keys $changed]] "\n"]
+close $list
+save_stage $target_stage

@@ -1,0 +1,121 @@
+include = "signoff/kittiwake_eco1.limits.toml"
+design = "build/eco1/src/design.json"
+
+[files]
+synth = "build/eco1/synth/synth.v"
+odb = "build/eco1/flow/final.odb"
+gds = "build/eco1/flow/final.gds"
+
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ['_23133_', '_23134_', '_23135_', '_23136_', '_23139_', '_23140_', '_23141_', '_23142_', '_23143_', '_23144_', '_23147_', '_23148_', '_23149_', '_23151_', '_23161_', '_23162_', '_23163_', '_23164_', '_23165_', '_23167_', '_23168_', '_23177_', '_23178_', '_23179_', '_23180_', '_23181_', '_23183_', '_23193_', '_23194_', '_23195_', '_23196_', '_23197_', '_23199_', '_23200_', '_23201_', '_23216_', '_23217_', '_23218_', '_23219_', '_23221_', '_23222_', '_23223_', '_23224_', '_23252_', '_23253_', '_23254_', '_23285_', '_23286_', '_23287_', '_23374_', '_23375_', '_23376_', '_23377_', '_23378_', '_23380_', '_23381_', '_23382_', '_23385_', '_23386_', '_25272_', '_27113_', '_27114_', '_27115_', '_27116_', '_27117_', '_27119_', '_27120_', '_27121_', '_27122_', '_27123_', '_27124_', '_28112_', '_28113_', '_28114_', '_28115_', '_28116_', '_28117_', '_28118_', '_28119_', '_28120_', '_28121_', '_28122_', '_30546_', '_30547_', '_30548_', '_30549_', '_30550_', '_30551_', '_30552_', '_30553_', '_30554_', '_30571_', '_30572_', '_30573_', '_30574_', '_30575_', '_30576_', '_30577_', '_30578_', '_30579_', '_30580_', '_30581_', '_30582_', '_30583_', '_30584_', '_30585_', '_31078_', '_32169_', '_32170_', '_32171_', '_32172_', '_32173_', '_32174_', '_32175_', '_32176_', '_32177_', '_32178_', '_32179_', '_32180_', '_32181_', '_32262_', '_32263_', '_32264_', '_32265_', '_32266_', '_32267_', '_32268_', '_32269_', '_32270_', '_32271_', '_32272_', '_32273_', '_32274_', '_32310_', '_32311_', '_32312_', '_32313_', '_32314_', '_32315_', '_32316_', '_32317_', '_32318_', '_32319_', '_32320_', '_32321_', '_32322_', '_32359_', '_32360_', '_32361_', '_32362_', '_32363_', '_32364_', '_32365_', '_32366_', '_32367_', '_32368_', '_32369_', '_32370_', '_32371_', '_38689_', '_38690_', '_38709_', '_38710_', '_38730_', '_38731_', '_38753_', '_38754_', '_39374_', '_39397_', '_39398_', '_39399_', '_39400_', '_39401_', '_39721_', '_39724_', '_39725_', '_40145_', '_40146_', '_40147_', '_40148_', '_40223_', '_40311_', '_40557_', '_40558_', '_40775_', '_40869_', '_40956_', '_41023_', '_41024_', '_41025_', '_41026_', '_41562_', '_41563_', '_41637_', '_41797_', '_42253_', '_42582_', '_42660_', '_42661_', '_42662_', '_42663_', '_42677_', '_43189_', '_43190_', '_43319_', '_43396_', '_43397_', '_43549_', '_44164_', '_44335_', '_44336_', '_44337_', '_44338_', '_44339_', '_44344_', 'hold22521', 'hold22522', 'hold22619', 'hold22620', 'hold22657', 'hold22658', 'hold22764', 'hold22765', 'hold22766', 'hold22869', 'hold22870', 'hold22871', 'hold22872', 'hold22873', 'hold22922', 'hold22957', 'hold22958', 'hold22960', 'hold22985', 'hold23011', 'hold23025', 'hold23026', 'hold23027', 'hold23073', 'hold23087', 'hold23200', 'place12301', 'place12354', 'place12721', 'place13060', 'place13061', 'place13062', 'place13380', 'u_core.u_link_e.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_e.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_e.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_e.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_n.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_n.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_n.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_s.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_s.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_s.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_w.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_w.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_w.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_request_sync.stage_1$_DFF_PN0_']
+reason = "the released layout of Release 1.1 stays in place; only the logic that the link flush handshake replaces is removed, and its six new registers in each link port join the core_clk and link_clk trees"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["u_pad_link_*_out_*/pad", "u_pad_scan_out_*/pad"]
+reason = "the board's 10 pF lies beyond the output pads' Liberty limit but inside their delay tables"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from core_clk to the link domain"
+
+# clock and reset pins, driven from the board
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "link_clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+
+# scan pins against core_clk at its pad, as the tester drives and strobes them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [1.0, 4.0]
+output_ns = [-1.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# in shift mode every pin is the tester's, against core_clk at its pad
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [2.0, 12.0]
+output_ns = [-2.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# clock-domain crossings
+# first, because a chain may end on a flop that also feeds a synchronizer
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_link_*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each scan chain ends on a link-domain flop, and scan_out is observed only in shift mode, where core_clk clocks every chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_reset_sync.stage_1", "u_core.u_core_reset_sync.stage_2", "u_core.u_link_reset_sync.stage_1", "u_core.u_link_reset_sync.stage_2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_*.core_run", "u_core.u_link_*.u_receiver.link_up", "u_core.u_link_*.u_receiver.read_gray", "u_core.u_link_*.u_receiver.write_gray", "u_core.u_link_*.u_transmitter.read_gray", "u_core.u_link_*.u_transmitter.write_gray", "u_core.u_link_*.u_transmitter.flush_request", "u_core.u_link_*.u_transmitter.flush_done", "u_core.u_link_*.u_receiver.read_pointer[8]", "u_core.u_link_*.u_transmitter.write_pointer[3]"]
+reason = "Gray pointers of the link buffers and transmit queues, the link enable, the link status and the flush handshake of each transmit queue cross through two-flop synchronizers; synthesis merges a Gray pointer's top bit with the binary pointer's, which is the same signal"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_*.u_transmitter.g_entry[*].entry_token"]
+to = ["u_core.u_link_*.u_transmitter.low_flag", "u_core.u_link_*.u_transmitter.low_nibble", "u_core.u_link_*.u_transmitter.out_data"]
+reason = "transmit queue entries are written on core_clk and read on link_clk only after the synchronized write pointer shows them"
