@@ -56,6 +56,8 @@
   bit arbiter_granted [MAX_ENDPOINTS];
   realtime arbiter_last [MAX_ENDPOINTS];
   realtime header_start [LINKS];
+  int local_stream [LINKS];
+  int local_sources [LINKS];
   bit tx_token_header_end [LINKS];
   longint link_cycles = 0;
 
@@ -115,6 +117,8 @@
       first_after_up[link] = 1'b0;
       link_downs[link] = 0;
       link_packets[link] = 0;
+      local_stream[link] = -1;
+      local_sources[link] = 0;
     end
   endtask
 
@@ -135,6 +139,7 @@
     grants_lost[link] = 0;
     rx_header_count[link] = 0;
     rx_target[link] = -1;
+    local_stream[link] = -1;
     drop_packet(link);
     if (!chip_resetting)
       endpoints_lost(link);
@@ -353,9 +358,39 @@
     arbiter_last[target] = header_start[link];
   endtask
 
+  // local in is the fifth input of each link output's round robin, so while a local stream has a row and
+  // credit to send, no link input takes the output twice between two packets from local in; the stream's
+  // thread keeps rows queued, so its packets show when local in claims
+  task automatic local_in_check(int link, int target);
+    int partner;
+    int stream;
+    int source;
+    partner = find_endpoint(endpoint_dx[target], endpoint_dy[target], endpoint_dend[target]);
+    if (partner < 0) begin
+      local_sources[link] = 0;
+      if (endpoint_flags[target] & FLAG_FAIR)
+        local_stream[link] = target;
+      return;
+    end
+    stream = local_stream[link];
+    if (stream < 0)
+      return;
+    if (endpoint_rx_position[stream] >= endpoint_rx_count[stream] || !endpoint_chip_credit_known[stream]
+        || endpoint_chip_credit[stream] < 2) begin
+      local_stream[link] = -1;
+      return;
+    end
+    source = endpoint_link[partner];
+    if (local_sources[link] & (1 << source))
+      error($sformatf("link %0d: link input %0d took the output twice while local in waited to send to %s", link,
+                      source, endpoint_name(stream)));
+    local_sources[link] |= 1 << source;
+  endtask
+
   task automatic packet_granted(int link, int target);
     int others;
     link_packets[link]++;
+    local_in_check(link, target);
     if (endpoint_flags[target] & FLAG_FAIR)
       arbiter_check(link, target);
     if (!(endpoint_flags[target] & FLAG_FAIR) || fair_count[target] == 0)
