@@ -221,7 +221,13 @@ link-reset-overlap: $(BENCH_MISSES)/obj/bench
 	  > $(BENCH_MISSES)/overlap.log 2>&1; grep '^BENCH\|^ERROR' $(BENCH_MISSES)/overlap.log | head -12
 	grep -q '^BENCH PASS' $(BENCH_MISSES)/overlap.log
 
-.PHONY: link-reset-overlap
+# mixed traffic with the check that local in gets its turn at a busy link output (design review DR-30)
+local-in-wait: $(BENCH_MISSES)/obj/bench
+	$(BENCH_MISSES)/obj/bench +verilator+seed+1 +test=mixed +local_wait_check +period_ns=10 \
+	  > $(BENCH_MISSES)/local_in_wait.log 2>&1; grep '^BENCH\|^ERROR' $(BENCH_MISSES)/local_in_wait.log | head -12
+	grep -q '^BENCH PASS' $(BENCH_MISSES)/local_in_wait.log
+
+.PHONY: link-reset-overlap local-in-wait
 
 # sign-off
 # the chip rebuilt to GDS with its views, the command's verdict in both modes at every corner, and the
@@ -239,7 +245,7 @@ POWER_INSTANCES ?=
 OWN_CHECKS := check-floorplan four-state four-state-selftest scan-shift-final scan-shift-final-selftest \
 	tm2-spacing tm2-spacing-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
 	power-grid power-grid-selftest signal-layers signal-layers-selftest board-slew board-slew-selftest \
-	handoff-tables handoff-tables-selftest link-reset-overlap
+	handoff-tables handoff-tables-selftest link-reset-overlap local-in-wait
 
 # SIGNOFF_RECORD=1 makes the run write its main figures to runs/signoff.csv, the record that later runs are
 # held to (commit the file after such a run)

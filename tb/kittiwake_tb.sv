@@ -175,6 +175,7 @@ module kittiwake_tb;
     test_mode = $test$plusargs("test_mode");
     neighbour_period_ns = test_mode ? core_period_ns : link_period_ns;
     verbose = $test$plusargs("verbose");
+    local_wait_check = $test$plusargs("local_wait_check");
     if (!$value$plusargs("trace_link=%d", trace_link))
       trace_link = -1;
     random_state = seed;
