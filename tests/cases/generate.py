@@ -1982,7 +1982,7 @@ LOCAL_START_GAP = 1
 PATCH_WORD = 0x22200293
 
 def build_control():
-    case = Case("control", timeout_us=400)
+    case = Case("control", timeout_us=500)
     loader = new_loader(case, WEST)
     asm = Assembler(0)
     asm.label("report")
@@ -2189,6 +2189,31 @@ def build_control():
         asm.out("s3", "t0")
     asm.ecall()
 
+    # START on a thread that waits in IN, with the row it waits for arriving around the same cycle; an IN that
+    # took the row before the START leaves it in t0, which the new code reports instead of reading again
+    asm.label("row_race_setup")
+    for register_name, channel, (link, end) in (("s2", ROW_RACE_REPORT, ROW_RACE_REPORT_END),
+                                                ("s3", ROW_RACE_CHANNEL, ROW_RACE_SENDER_END)):
+        asm.li(register_name, channel)
+        asm.li("t6", address(NEIGHBOUR[link], end))
+        asm.setd(register_name, "t6")
+    asm.li("s4", 0)
+    asm.li("s5", ROW_RACE_STEPS)
+    asm.label("row_race_wait")
+    asm.out("s2", "s4")
+    asm.li("t0", ROW_RACE_EMPTY)
+    asm.in_("t0", "s3")
+    asm.ecall()
+    asm.label("row_race_restart")
+    asm.li("t1", ROW_RACE_EMPTY)
+    asm.bne("t0", "t1", "row_race_report")
+    asm.in_("t0", "s3")
+    asm.label("row_race_report")
+    asm.out("s2", "t0")
+    asm.addi("s4", "s4", 1)
+    asm.bne("s4", "s5", "row_race_wait")
+    asm.ecall()
+
     # each takes a row of its own, so the configuration end owes its sender a credit for it
     presets = [((PRESETS >> 2) + index, 0x5E000000 + index) for index in range(4)]
     config_rows = initial_load(case, loader, asm, [], extra_writes=presets)
@@ -2281,6 +2306,46 @@ def build_control():
                               (False, RACER_LOADER, 0, False), (True, 0x18, 0, step & 1), (True, PAUSE, 0, False)])
     case.simulate()
     assert [row.value() for row in racer_report.received] == [racer_value(step) for step in range(RACER_STEPS)]
+
+    # Each step's marker releases a START for the waiting thread on link W and its row on link E in the same
+    # link cycle. Without gaps the row completes three tokens ahead of the START's last token, and every second
+    # step holds the row back by one more link cycle, so it passes the START cycle about halfway. On odd steps a
+    # packet for channel end 100, which the chip drops, arrives on link N beside the row, so their tokens meet
+    # at local out and move the row by a core cycle. The model takes the START first, which gives the same
+    # reports whichever way the bench's timing falls.
+    loader.wait_rx(racer_report, RACER_STEPS)
+    loader.delay(200)
+    send_config(loader, config_commands(starts=[(ROW_RACE_THREAD, asm.labels["row_race_setup"])]))
+    row_race_report = case.endpoint(NEIGHBOUR[ROW_RACE_REPORT_END[0]], ROW_RACE_REPORT_END[1],
+                                    chip_end(ROW_RACE_REPORT))
+    row_sender = case.endpoint(NEIGHBOUR[ROW_RACE_SENDER_END[0]], ROW_RACE_SENDER_END[1], chip_end(ROW_RACE_CHANNEL))
+    starter = case.endpoint(NEIGHBOUR[ROW_RACE_STARTER_END[0]], ROW_RACE_STARTER_END[1], chip_end(255))
+    crowd = case.endpoint(NEIGHBOUR[NORTH], 56, chip_end(ROW_RACE_DROPPED))
+    restart = asm.labels["row_race_restart"]
+    start_packet = list(chip_end(255)) + list(starter.key) + [0x05, ROW_RACE_THREAD, (restart >> 8) & 0x3F,
+                                                              restart & 0xFF]
+    for step in range(ROW_RACE_STEPS):
+        starter.wait_rx(row_race_report, 2 * step + 1)
+        raw_tokens(starter, [(False, token, 0, False) for token in start_packet] + [(True, END, 0, False)])
+        row_sender.wait_rx(row_race_report, 2 * step + 1)
+        value = row_race_value(step)
+        tokens = list(chip_end(ROW_RACE_CHANNEL)) + [(value >> (8 * place)) & 0xFF for place in range(4)]
+        gaps = [min(7, max(0, (step >> 1) - 7 * index)) for index in range(len(tokens))]
+        raw_tokens(row_sender, [(False, token, gap, False) for token, gap in zip(tokens, gaps)]
+                   + [(True, PAUSE, 0, False)])
+        if step & 1:
+            crowd.wait_rx(row_race_report, 2 * step + 1)
+            dropped = list(chip_end(ROW_RACE_DROPPED)) + [step] * 5
+            raw_tokens(crowd, [(False, token, gap, False) for token, gap in zip(dropped, gaps)]
+                       + [(True, PAUSE, 0, False)])
+        case.simulate()
+        thread = case.node.threads[ROW_RACE_THREAD]
+        thread.pc = restart
+        thread.running = True
+        case.node.ends[ROW_RACE_CHANNEL].rows.append(data_row(value))
+    case.simulate()
+    assert [row.value() for row in row_race_report.received] == [
+        value for step in range(ROW_RACE_STEPS) for value in (step, row_race_value(step))]
     case.expect_received()
     return case
 
@@ -2298,6 +2363,18 @@ RACER_MARKER_END, RACER_REPORT_END, RACER_SINK_END, RACER_INJECTOR_END = 49, 50,
 
 def racer_value(step):
     return 0x100 + 0x11 * step
+
+
+ROW_RACE_THREAD = 7
+ROW_RACE_REPORT, ROW_RACE_CHANNEL = 27, 28
+ROW_RACE_REPORT_END, ROW_RACE_SENDER_END, ROW_RACE_STARTER_END = (SOUTH, 53), (EAST, 54), (WEST, 55)
+ROW_RACE_STEPS = 32
+ROW_RACE_EMPTY = 0xFFFFFFFF
+ROW_RACE_DROPPED = 100
+
+
+def row_race_value(step):
+    return 0x3A170000 + step
 
 
 # overlapping link resets under a packet that passes through
