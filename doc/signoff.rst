@@ -96,15 +96,20 @@ Own checks
    * - directed run ``overlap`` on the RTL (link resets that overlap a pass-through packet)
      - ``link-reset-overlap``
      - none, because the run fails on the RTL (design review DR-29)
+   * - ``mixed`` on the RTL with ``+local_wait_check`` (local in's turn at a busy link output)
+     - ``local-in-wait``
+     - none, because the run fails on the RTL (design review DR-30)
 
 ``signal-layers`` stands in for the sign-off routing item, which counts the chip pins on their bond pads as nets above Metal5. ``board-slew`` stands in for the bond pad pins that the sign-off electrical check judges at the board's load. Both items are 'tool:' rows in ``signoff/pending``.
 
 ``link-reset-overlap`` runs the testbench's ``overlap`` case under Verilator with the kit's SRAM models and a functional model of the pads, the clock mux cell and the clock gate (``tb/cell_models.sv``). It is kept out of the sign-off bench, because the command's mutant check needs every bench run to pass and allows twelve runs. The run passes only on its ``BENCH PASS`` line. It fails on the RTL and stands in ``signoff/pending``.
 
+``local-in-wait`` runs ``mixed`` on the same build with the plusarg ``+local_wait_check``, which no sign-off run sets. The check holds every link output to the round robin of section Token switch of the specification, in which local in's claim is a fifth input. While a local stream still has a row and two credits to send, no link input may take the output twice between two packets from local in. On the RTL local in requests an output only when no link header requests it, so the run fails at link N, where link inputs 1, 2 and 3 take the output in turn while local in waits. A plain round robin in the RTL passed every bench run but raised the workload's link figure from 4.000 to 4.054 core cycles per token, over the limit of 4, so the fault stays open in this release. ``signoff/pending`` is frozen with the sign-off configuration and has no row for this run.
+
 Testbench and models
 --------------------
 
-The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check. Every run ends by checking that each link's neighbour holds all 256 grants again once traffic has drained, and ``mixed`` checks the round-robin order at each link output.
+The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check. Every run ends by checking that each link's neighbour holds all 256 grants again once traffic has drained, and ``mixed`` checks the round-robin order at each link output. ``control`` sends a START to a thread that waits in IN while the row it waits for arrives, in 32 steps from 17 core cycles before the START to 19 after, and requires the new code to report each row exactly once.
 
 Two Murphi models, of the link protocol and of the channel-end pipeline, run under ``make model`` outside CI. The protocol models document gives their configurations, what they leave out and the counterexamples that became tests.
 
@@ -122,8 +127,11 @@ Mutants and coverage run in CI.
    * - ``--seed 2``
      - 23 of 30
      - 16 of 20
+   * - ``--seed 3``
+     - 24 of 30
+     - 16 of 20
 
-The figures come from ``signoff run --only mutants`` at commit ef469b7. On the command's own draw the survivors (a credit-zero close, one arbiter term, the write of x0, an unreset flag and a configuration queue flag) change nothing at the pins in the testbench's cases. On draw 2 the bar of 26 is missed. Its survivors are listed below with the reason that no test catches them.
+The figures come from ``signoff run --only mutants -j 4`` at commit 9d668c1. On the command's own draw the survivors (a credit-zero close, one arbiter term, the write of x0, an unreset flag and a configuration queue flag) change nothing at the pins in the testbench's cases. On draws 2 and 3 the bar of 26 is missed. The survivors of draw 2 are listed below with the reason that no test catches them.
 
 .. list-table::
    :header-rows: 1
@@ -135,22 +143,25 @@ The figures come from ``signoff run --only mutants`` at commit ef469b7. On the c
    * - the remembered link of a channel end (three mutants)
      - a scheduling hint only, which changes the order of opens but no result
    * - a wake flag without reset
-     - no run shows an effect, and the reason was not traced
+     - The flag is loaded in every core cycle from the thread's waiting bit, which has its reset. A chip reset lasts at least 16 core cycles with the clock running, so the flag is 0 from the first clock edge of the reset, while thread select is still held in reset. No test can show it. The ``resets`` runs already reset the chip at minimum length while threads wait in IN with rows arriving, and start them again by START.
    * - one window bit of the link E output arbiter
-     - starves only local in, which the round-robin check cannot see waiting
+     - It starves only local in. The check of local in's turn fails on the RTL itself (DR-30), so it runs only in ``local-in-wait`` and not in the sign-off bench.
    * - START clearing the wait state of a waiting thread
-     - shows only when a row arrives in the cycle of the START, which no run sweeps
+     - The ``control`` sweep reaches rows from 17 core cycles before the START to 19 after, but not the START cycle itself or the one after. The wait state that is kept gives one extra wake, after which the thread issues its channel instruction again and waits again, which the interface allows, so no pin shows it at any offset reached.
    * - START held back while a configuration write is on its way
      - not reached at the pins with the tightest timing tried, a START directly behind the write swept over 16 cycles
    * - the pending credit in the choice of channel ends to open
      - changes the order of opens only, as far as the tests show
 
+The survivors of draw 3 are the base credit taken outside the LOAD phase in one open-packet register, an unreset first stage of the link reset synchronizer, the link clock inverted at the test clock mux, the yield of one open-packet register to waiting link headers, local in's claim on link S, a receive row closing check on channel end 19, the receive row count update of channel ends 1 and 10, the remembered link and an unreset flag of an open-packet register. They have not been traced. Local in's claim matters only for the round robin that DR-30 leaves open.
+
 Known weaknesses
 ----------------
 
 - The sign-off pending rows marked 'tool:' stay open, with the stand-ins given in section Own checks.
-- On draw 2 the mutants caught fall below the bar (section Testbench and models).
+- On draws 2 and 3 the mutants caught over all modules fall below the bar of 26 (section Testbench and models).
 - The directed run ``overlap`` fails on the RTL (DR-29). When a pass-through packet loses its input link and its output link is reset 60 ns before or 20 ns after, a CREDIT token or the ABORT of the cut packet leaves on the output link after it is back up. A fix needs an RTL change after freeze, which has not been made.
+- Local in does not get its turn at a link output that link headers keep busy (DR-30, ``make local-in-wait``). In ``mixed`` it waits for 39 link packets at link N and 31 at each other output. The plain round robin that fixes it misses the workload's link throughput of 4 core cycles per token, so no RTL change was made.
 - The testbench keeps no list of its own failing tests, because the command refuses a second pending list beside ``signoff/pending``. The failing directed run stands there under its own key.
 - The review rows DR-17, DR-21, DR-28 and L2/L7 are not faults of the RTL but rules that software keeps, as stated in the interface document.
 - Before each detailed route the repair runs reroute every net whose wire holds an extended point, about 200 to 3,000 nets each time. Such wires give DRT-1010 when they are read from a file.
