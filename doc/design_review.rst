@@ -155,8 +155,18 @@ The faults below were found in the plan by working concrete cases through it aga
    * - DR-29
      - A packet passes from link N to link S. N's neighbour resets in mid-packet, and S's neighbour is reset 60 ns before or 20 ns after it. Once S is back up, the chip sends a CREDIT token or the ABORT of the cut packet on S, which the neighbour reads as a header holding a control token or as a lone end token. The same holds for every pair of opposite links and every ``link_clk`` phase tried. It was found by a testbench draft after RTL freeze.
      - medium
-     - Open. The interface requires the rest of a packet routed to a link that is down to be dropped up to its end, also when the link comes back first. The fix is an RTL change in the switch and has not been made.
-     - directed run ``overlap`` (``make link-reset-overlap``), which fails: 40 of 400 passes, at those two delays only
+     - Fixed in ECO 1 (Release 1.2). The cause lies where the switch output meets the transmit FIFO: the switch sees the loss only through the synchronized ``down`` and keeps writing the FIFO for a few core cycles, and a short loss ends before those entries cross, so the link's own flush misses them. The transmitter now holds the FIFO from the loss until a flush that the core requests has dropped every entry written before it (see Kittiwake-CLN specification, section Rules of the switch and link ports). Release 1.1 keeps the fault.
+     - bench ``review`` on the ECO's sources (the overlap sweep at the shortest output reset, four link pairs, five phases), directed run ``overlap`` (``make link-reset-overlap``), which passes on the ECO's RTL and fails on Release 1.1 (40 of 400 passes), link pass-through model (L9)
+   * - DR-30
+     - Local in waits to send to link N while pass-through packets from links E, S and W keep arriving for it. Local in requests the output only when no link header requests it, so the link inputs take it 39 times in turn, and local in gets it only when link traffic drains, about 29 us later. The specification makes local in's claim a fifth input of the output's round robin. It was found by a testbench check written for a surviving mutant after RTL freeze.
+     - medium
+     - Open on both levels. A plain round robin passes every bench run but lowers the workload to 4.054 core cycles per token against the requirement of 4, because local packets then hold outputs that pass-through headers wait for (the case of DR-27). A fair arbitration that keeps the link rate is a change of the architecture with its own review.
+     - directed run ``mixed`` with ``+local_wait_check`` (``make local-in-wait``), which fails on both levels
+   * - DR-31
+     - The first form of the DR-29 fix held the FIFO and flushed it on request, but did not hold the transmitter. Link S's neighbour resets for four cycles of the reset line state, the shortest loss that a receiver takes. A token written just before the loss becomes visible on the link side after the link's own flush, the neighbour's first grant arrives one link cycle after the link is back, and the token is started one cycle before the core's flush request arrives. The sweep at four-cycle output resets failed 80 of 400 passes. It was found by a fault hunt on the patch.
+     - medium
+     - Fixed in ECO 1. After a loss the link side starts no token until a flush that the core requested has arrived, and a loss that the core sees while a request is out makes it request again once that request is answered.
+     - bench ``review`` on the ECO's sources (output resets of four cycles), link pass-through model (L10)
 
 Model counterexamples
 ---------------------
