@@ -104,8 +104,9 @@ four-state: $(FOUR_STATE_NETLIST)
 four-state-selftest: $(FOUR_STATE_NETLIST)
 	! $(PYTHON_EXE) scripts/run_four_state.py --netlist $(FOUR_STATE_NETLIST) --fault --build $(CHECKS)/four_state_fault
 
-# the landing checks: function, the flow through placement with its own checks, and the early constraint check
-ci: function ci-flow signoff-early
+# the landing checks: function of both levels, the flow through placement with its own checks, and the early
+# constraint check
+ci: function eco-function ci-flow signoff-early eco-early
 
 # back end
 BACKEND := flow/backend.tcl $(COMMON) flow/constraints/func.sdc flow/constraints/shift.sdc
@@ -464,4 +465,8 @@ eco-function: $(ECO_DESIGN)
 	signoff run signoff/kittiwake_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(SIGNOFF_OUT)/eco1_function
 
-.PHONY: eco-source eco-synth eco-edit eco-gds eco-views eco-frozen eco-function
+# the ECO's constraints on its synthesized netlist, since CI places no ECO
+eco-early: $(ECO)/synth/synth.v
+	signoff run signoff/kittiwake_eco1.toml --early $(ECO)/synth/synth.v --out $(SIGNOFF_OUT)/eco1_early
+
+.PHONY: eco-source eco-synth eco-edit eco-gds eco-views eco-frozen eco-function eco-early

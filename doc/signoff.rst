@@ -1,7 +1,7 @@
 Kittiwake-CLN verification and sign-off
 =======================================
 
-The chip is signed off by the installed ``signoff`` command. It is configured in ``signoff/kittiwake.toml`` for the single level ``kittiwake``, and the limits of the specification are given in ``signoff/kittiwake.limits.toml``. ``make signoff`` rebuilds the chip from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check, and then runs the project's own checks on the same database.
+The chip is signed off by the installed ``signoff`` command at two levels. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change of Release 1.2 made on that database, and is the one handed over. The limits of the specification are given in ``signoff/kittiwake.limits.toml`` and ``signoff/kittiwake_eco1.limits.toml``, which adds that no cell of the released layout moves. ``make signoff`` rebuilds both levels from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check on each, side by side at four threads each, and then runs the project's own checks on each level's database.
 
 The chip is signed off when that run gives SIGNOFF PASS and every check in section Own checks passes. Until then each miss is listed in ``signoff/pending`` with its figure. A miss that comes from the command itself is marked 'tool:' there.
 
@@ -51,6 +51,40 @@ Each stage is one script in ``flow/``, run by make, and saves a database. A stag
      - the hand-off views, each checked against the database
 
 Every stage reports the standard-cell area by cause (synthesized, clock tree, hold, ties, scan, fixed buffers, diodes, repair and sizing).
+
+ECO 1
+-----
+
+ECO 1 changes the link transmitter (design review DR-29 and DR-31) on the released database. The RTL change and the testbench change are one patch, ``eco/eco1.patch``. Make applies it to a copy of the sources in ``build/eco1/src``, and every later stage starts from the released ``build/flow/final.odb``, so ``rtl/``, ``flow/`` and ``design.json`` stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - sources
+     - ``eco/source.py``
+     - the copy with the patch, its cases generated again, and its own design description
+   * - synthesis
+     - ``flow/synth.tcl``
+     - the released synthesis script and settings on the patched copy
+   * - netlist change
+     - ``eco/netlist_eco.py``
+     - The released netlist and the new one are simulated on the same random register, pin and macro values (4608 patterns, a third each with inputs at 1/2, 7/8 and 1/8). A register whose next state or enable differs is changed, and one of the new netlist alone is added. A new signal reuses a released net of the same value, and values with fewer than 16 ones or zeros are never matched. Where one changed signal feeds many registers, a released net is given the new value (a cut point) when that makes more changed registers agree. The cones of the remaining signals are copied from the new netlist. Released cells left without a load are removed. Added registers take the nearest ungated clock leaf with room, reset and scan enable nets of their own function, and a place in the scan chain behind a register of their module and clock, on the shortest chain.
+   * - edit
+     - ``eco/apply.tcl``
+     - the edits on a copy of the released database, new cells placed at the centre of their connections and legalized with every released cell locked, buffers hung one level up where a scan enable or reset net is full, and the changed nets routed again
+   * - repair
+     - ``eco/repair.tcl``, func then shift
+     - setup, hold and slew repair on the changed nets only, on the extraction of the routed edit; every other net is held, and a released cell that a repair resizes is set back and held; antenna rounds on the changed nets
+   * - finish, GDS, views
+     - ``flow/finish.tcl``, ``flow/gds.py``, ``flow/views.tcl``, ``flow/liberty.tcl``
+     - the released scripts on ``build/eco1/flow``
+
+The released repair script removes the wires of every net that holds an extended point (POINT_EXT) before each detailed route, 1,267 nets on the released database, because the router once stopped on them with DRT-1010. The cause is extraction in the same session. A session that ran ``extract_parasitics`` and then ``detailed_route`` on the released database stopped with DRT-1010 (non-orthogonal wires) on 28 nets, and a session that did not routed the same database with no error and no violation, with all 1,267 such wires read as they are. The ECO stages extract in a session of their own and remove no wires, so a detailed route only rewires the changed nets and the neighbours that the router moves. The released script is left as it is.
+
+The level's configuration lists under ``[frozen]`` exactly the released cells that the edit removes and the registers that it adds to the clock trees. ``make eco-frozen`` fails when that list and the edit disagree.
 
 Own checks
 ----------
