@@ -1,7 +1,7 @@
 Kittiwake-CLN protocol models
 =============================
 
-The link and channel protocol is checked in two Murphi models before its RTL is relied on. The link model follows messages between two nodes at the level of tokens and packets. The pipeline model follows the channel-end unit and its local-in interface to the switch cycle by cycle. Both are run by ``make model`` with the Debian ``rumur`` package and four verifier threads. The generated C is compiled with ``-O2 -mcx16``, and each run is limited to 300 s. Verifiers, logs and run times are written to ``build/model``.
+The link and channel protocol is checked in three Murphi models before its RTL is relied on. The link model follows messages between two nodes at the level of tokens and packets. The pass-through model follows one packet path across a node, with the clock crossing of the output link's transmit queue. The pipeline model follows the channel-end unit and its local-in interface to the switch cycle by cycle. Both are run by ``make model`` with the Debian ``rumur`` package and four verifier threads. The generated C is compiled with ``-O2 -mcx16``, and each run is limited to 300 s. Verifiers, logs and run times are written to ``build/model``.
 
 Each model is run in a few configurations that must pass. Each negative configuration puts back one rule that was removed to fix a counterexample (see Counterexamples and fixes). A negative run passes only when the verifier stops with an error that carries the expected message, so every check is seen to fail at least once. A run that times out or crashes counts as a failure in both cases. The configurations are set by constants at the top of each model, which the Makefile changes with ``sed`` and checks with ``grep``.
 
@@ -74,6 +74,64 @@ Checks
 A state at rest has both links up, every buffer, register and route empty, no owed credit, request or reply, every program set up and every sender finished.
 
 Two streams with a reset did not finish within 600 s (over 66 million states), so the model is cut. Resets are checked with one stream, which still sends data one way and credit packets the other way. Two streams meeting on one link are checked without a reset.
+
+Pass-through model
+------------------
+
+``model/link_pass_through.m`` holds three nodes in a line. Source node W sends packets on link N of the middle node, which routes every packet to its link S, and sink node E takes them from link S. W and E reset their ports independently, so the loss of link N, the loss of link S and the return of each link interleave with every other step. Only link S of the middle node is modelled at the level of DR-29 (see Design review): the switch output on ``core_clk`` with its view of the link through the synchronizer of ``link_up``, the transmit queue, whose write pointer crosses to ``link_clk`` one entry at a time, the transmitter, its flush and link credit, and the flush handshake between the two sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Model
+     - Chip
+   * - ``PACKETS`` (packets sent by W)
+     - 2
+     - any
+   * - ``QUEUE`` (transmit queue entries)
+     - 2
+     - 8
+   * - ``BUFFER`` (link input buffer entries)
+     - 2
+     - 256
+   * - ``SOURCE_RESETS``, ``SINK_RESETS`` (port resets of W and E)
+     - 1, or 2 each in the repeat run
+     - any
+
+A packet is a header, a CREDIT and END, and the header carries the packet number. A packet cut by a reset of W is not sent again, and W goes on with the next one. The switch output register holds one token, so the queue holds one more than the register. The middle node's switch input closes a packet cut by the loss of link N with ABORT towards link S. The switch output drops every token while the core sees link S down, and drops the rest of a packet that held the output then (``cut``) up to its END or ABORT.
+
+Link S follows the rule below, which the model passes. The draft RTL fix for DR-29 differs in the first two sentences (see L10).
+
+* When the receiver finds the link down, the link side toggles a loss flag, clears its link credit and flushes every entry visible to it. From then on it starts no token and flushes every entry that becomes visible, until a flush request that equals the loss flag arrives.
+* The core copies the loss flag into its flush request once it has seen the loss and its previous request has been answered.
+* An arriving request flushes every visible entry and is copied into the link side's done flag, which crosses back to the core. Link credit is kept.
+* The core writes the queue only while it sees the link up, its request equals the loss flag it has seen, and the done flag it has seen equals its request.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Form
+   * - E sees a header first and the tokens of a packet in order, so a token of a packet cut before its reset is reported
+     - errors (token outside a packet, header inside a packet, token out of order)
+   * - Packets reach E in order and never twice
+     - error
+   * - A token written after the core saw the link come back, with no loss since, is never flushed
+     - error at every flush
+   * - Link credit: while both receivers of a link are up, the transmitter's credit equals the receiver's unused grants, so no grant is lost
+     - invariant for links N and S
+   * - Output S is held exactly while a packet from link N is open, only a held output is cut, and an output that drops tokens holds none
+     - invariants
+   * - Every packet arrives whole when no reset happened
+     - invariant at rest
+   * - No deadlock and traffic can always complete
+     - ``--deadlock-detection stuck`` and ``liveness``, as in the link model
+
+At rest every link is up, every buffer, register and queue is empty, the handshake is settled and W has sent all packets.
 
 Pipeline model
 --------------
@@ -203,6 +261,16 @@ All runs come from one ``make model``. Times are the verifier's wall time. The s
      - 12,291,904
      - 74 s
      - no error
+   * - ``link_pass_through``
+     - 65,995
+     - 243,240
+     - 0.4 s
+     - no error
+   * - ``link_pass_through_repeat``
+     - 454,503
+     - 1,854,359
+     - 3.3 s
+     - no error
    * - ``channel_end_pipeline``
      - 1,835,476
      - 20,290,819
@@ -276,6 +344,42 @@ All runs come from one ``make model``. Times are the verifier's wall time. The s
      - 1,659,377
      - 7,625,656
      - 12 s
+   * - ``link_pass_through_no_handshake``
+     - L9
+     - token outside a packet, or header inside a packet
+     - 2,092 to 10,392
+     - 5,768 to 32,079
+     - below 1 s
+   * - ``link_pass_through_draft``
+     - L10
+     - token outside a packet, or header inside a packet
+     - 6,892 to 20,055
+     - 21,686 to 67,140
+     - below 1 s
+   * - ``link_pass_through_answer_at_once`` (two resets of E)
+     - L11
+     - a token written after the link came back was flushed
+     - 2,417 to 39,493
+     - 6,628 to 140,062
+     - below 1 s
+   * - ``link_pass_through_writes_before_done``
+     - the wait for the done flag
+     - a token written after the link came back was flushed
+     - 393 to 8,152
+     - 873 to 23,914
+     - below 1 s
+   * - ``link_pass_through_flush_clears_credit``
+     - credit kept by the handshake's flush
+     - link S credit equals the sink's grants
+     - 264 to 2,530
+     - 576 to 6,983
+     - below 1 s
+   * - ``link_pass_through_request_overtakes``
+     - the crossing order (see Decisions)
+     - token outside a packet, or header inside a packet
+     - 3,473 to 17,831
+     - 10,141 to 57,109
+     - below 1 s
    * - ``channel_end_pipeline_writeback_credit``
      - P1
      - send credit matches the flops and the table
@@ -325,7 +429,9 @@ All runs come from one ``make model``. Times are the verifier's wall time. The s
      - 202,219
      - below 1 s
 
-A whole ``make model`` takes about 13 minutes, of which the verifiers run for about 7 and the rest is spent generating and compiling 21 verifiers.
+A whole ``make model`` takes about 13 minutes, of which the verifiers run for about 7 and the rest is spent generating and compiling 21 verifiers. The pass-through runs add eight verifiers. The ranges of the negative pass-through runs are from five runs of each, and the message of the first three depends on whether the first stale token is the cut packet's header (see L9).
+
+The fixed rule was also run outside ``make model`` with three packets (165,551 states, 0.9 s), three queue entries (83,420 states, 0.4 s), three input buffer entries (100,666 states, 0.5 s) and three packets with two resets of each neighbour (1,274,935 states, 9.6 s), each without error.
 
 Counterexamples and fixes
 -------------------------
@@ -350,6 +456,14 @@ L6, owed credit counted twice. After a reset, A.0 sends SETD and its CREDREQ rea
 L7, reply put into a packet that is being dropped. B.0 opens a reply packet for A.0's first CREDREQ. A's port is reset, and B keeps dropping that packet up to its end. After the link is up, A.0 sends SETD again, and the new CREDREQ reaches B.0 while the old reply packet is still open. B.0 puts the new CREDSET into the dropped packet and clears its reply flag, so A.0 waits for credit without end. Fix: the reply flag is cleared when the reply packet's header is sent, and the CREDSET carries the tag taken then. A CREDREQ that arrives after that header sets up a new reply.
 
 L8, the deadlock of DR-1 (see Design review). With data packets closed only by END (``link_protocol_no_pause``), A.0 holds A's output with one credit and a row queued, and B.1 holds B's output in the same state. B.0 and A.1 each owe one credit, but their credit packets need the outputs that A.0 and B.1 hold. The route invariant fails first. In a separate run with that invariant removed, which ``make model`` does not repeat, the checker reported the deadlock at 759,286 states. PAUSE after the credit runs out removes it.
+
+L9, the DR-29 fault (``link_pass_through_no_handshake``). W sends a header and a CREDIT, and the middle node passes the header into its transmit queue, from where it crosses and is sent to E. E is reset, and the middle node's receiver finds link S down and flushes the queue. The switch then passes the CREDIT and writes it into the queue, because its core has not yet seen the loss. E leaves reset, the link comes back, and the CREDIT's write pointer crosses only then, so no flush covers it. E grants credit and receives the CREDIT as a token outside a packet. With a reset of W before that of E, the token in the queue is the ABORT of the cut packet. When the stale token is the header, E reports a header inside a packet at the next packet. This is the rule of the frozen RTL, in which only entries that cross while the link is down are flushed.
+
+L10, the draft fix (``link_pass_through_draft``). With the flush request raised by the core on ``down``, as in the draft RTL fix, the checker finds the trace of L9 unchanged. The CREDIT is written before the core sees the loss, crosses after the link is back and is sent as soon as E grants credit, which can happen before the core has raised the request and before the request reaches the link side. The register stages of the RTL with the draft allow the same order. For a loss in which ``link_up`` is low for one link cycle (a reset line state of four cycles, the shortest that the receiver sees), a token written in the first core cycle after ``link_up`` falls is visible on the link side 40 ns after the fall, and E's first grant is counted at 40 ns too. The request, toggled 20 to 30 ns after the fall, is visible at 60 ns at the earliest, so the token is started 20 ns before the flush. For a loss of two link cycles the first grant and the request arrive on the same edge at the least path delays, and the token is sent when the request's path uses part of the 10 ns allowed. This timing was read from the RTL and has not been simulated. Fix: the link side starts no token from the loss until the request that answers it has arrived (the rule under Pass-through model).
+
+L11, two losses in one handshake (``link_pass_through_answer_at_once``). In a separate run, which ``make model`` does not repeat, a link side that waits from the loss for the next request of the draft failed too. The request raised after the chip reset was still on its way when link S was lost, arrived after the loss and ended the wait, and the core then wrote a CREDIT before it saw the loss. The request therefore carries the loss flag. In the negative run the core copies the flag as soon as it sees a loss. Link S is lost, the core sets its request to 1, and the link is lost again before the request crosses, which sets the flag back to 0. The core sees the second loss and sets the request back to 0, which equals the done flag, so it writes the next packet's header. The header becomes visible while the link side still waits for a request of 0 and is flushed. Fix: the core answers a loss only when its previous request has been answered.
+
+The other three negative pass-through runs show that their checks can fail. In ``link_pass_through_writes_before_done`` the core writes a header once it sees the link up, before the done flag returns, and the header crosses while the link side waits and is flushed. In ``link_pass_through_flush_clears_credit`` E grants two entries after the link is back, and the request that arrives next clears them. In ``link_pass_through_request_overtakes`` the ABORT of a packet cut at link N is written before the core sees the loss of link S, the request crosses ahead of its write pointer, and the ABORT is sent after the link is back.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -382,6 +496,12 @@ The models settle the following points, which the specification leaves open:
 * A program has at most two unanswered credit requests on one channel end (``REQUESTS``). With a one-bit tag a third request can be answered by the first answer (P8).
 * The reply tag is taken in the step that clears the reply flag, which is the header in the link model and the LOAD cycle in the unit, when the table row returns.
 * In the pipeline model a woken thread is eligible in the next cycle and may issue in any later cycle, which covers the four stages from SEL to EXE.
+* In the pass-through model a flush request never reaches the link side ahead of the write pointer of a token written before it (``REQUEST_FOLLOWS_WRITES``). The request changes one core cycle after the last write, and both cross through two-flop synchronizers on ``link_clk``. Note that the functional constraints allow 10 ns from ``core_clk`` to ``link_clk``, which equals that separation, so the order has no margin in the constraints. A token written after the request may cross ahead of it.
+* Link S is lost only after the middle node's core has seen it up, because the receiver must sample the reset line state four times first, which is longer than the synchronizer.
+* E's grants after its reset reach the middle node only after the middle node's receiver has found the link up. By the register stages the first grant is counted one link cycle after that.
+* The loss of link N, the skipping of its input buffer and the ABORT of the packet passing from it are one step, and the core sees the loss flag and ``link_up`` of link S in one step.
+* W starts once the middle node's core has seen link S up, because packets routed to a link that is down are dropped.
+* The draft's request is toggled in the first core cycle after the chip reset, and again whenever the core sees the link down and the request is answered.
 
 Not checked
 -----------
@@ -393,7 +513,9 @@ Not checked
 * In the pipeline model, liveness. A run with a liveness property had not finished its proof after 300 s. Stuck states are checked, but with the switch's flags as free inputs the unit is never stuck, so a starved channel end or a lost credit that a later SETD repairs is not reported.
 * SETD to a different partner (DR-20). Each channel end in both models has one fixed partner, so an answer from an old partner is checked only as an answer with an old tag.
 * P2 and the cancel of the owed subtraction by a CREDREQ. Removing either changes no result of the present configurations (see Where the RTL differs).
-* Timing of the link clock against the core clock, the Gray pointer crossing and line framing.
+* Timing of the link clock against the core clock, the Gray pointer crossing and line framing. The pass-through model has the crossing order of the transmit queue but no times.
+* In the pass-through model: link N at the level of DR-29, traffic from the middle node's own channel ends, packets in the other direction, a reset of the middle node's own port, the core's view of the queue's read pointer (the queue is full only when all entries are written) and more than two losses of a link. Three losses of link S before a request is answered wrap the one-bit loss flag, and a run with three resets of E failed with a token outside a packet. By the reset line timing a second loss comes at least 100 ns after the first and a third at least 200 ns after it, and a request is answered within about 130 ns.
+* A stale packet that happens to be well formed at E (its header followed by its ABORT) is not reported by E's checks.
 
 Where the RTL differs
 ---------------------

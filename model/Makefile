@@ -10,11 +10,11 @@ CFLAGS := -O2 -mcx16
 .PHONY: model clean
 
 # every configuration that must pass
-PASS := link_protocol link_protocol_reset channel_end_pipeline channel_end_pipeline_reply \
-	channel_end_pipeline_end_rows
+PASS := link_protocol link_protocol_reset link_pass_through link_pass_through_repeat \
+	channel_end_pipeline channel_end_pipeline_reply channel_end_pipeline_end_rows
 
 # configurations that put back a rule the models replaced; each must fail
-# with the message after the colon
+# with the message after the colon, or one of the messages split by |
 FAIL := link_protocol_no_pause:a_route_is_never_held_waiting_for_credit \
 	link_protocol_stale_buffer:token_outside_a_packet \
 	link_protocol_header_to_down_link:deadlock \
@@ -23,6 +23,12 @@ FAIL := link_protocol_no_pause:a_route_is_never_held_waiting_for_credit \
 	link_protocol_setd_waits_for_rows:deadlock \
 	link_protocol_owed_cleared_by_credreq:send_credit_above_the_receiver's_rows \
 	link_protocol_reply_taken_at_credset:deadlock \
+	link_pass_through_no_handshake:token_outside_a_packet|header_inside_a_packet \
+	link_pass_through_draft:token_outside_a_packet|header_inside_a_packet \
+	link_pass_through_writes_before_done:a_token_written_after_the_link_came_back_was_flushed \
+	link_pass_through_flush_clears_credit:link_S_credit_equals_the_sink's_grants \
+	link_pass_through_request_overtakes:token_outside_a_packet|header_inside_a_packet \
+	link_pass_through_answer_at_once:a_token_written_after_the_link_came_back_was_flushed \
 	channel_end_pipeline_unwritten_row:both_ports_of_the_transmit_buffer_on_one_row \
 	channel_end_pipeline_overwrite_at_load:send_credit_matches_the_flops_and_the_table \
 	channel_end_pipeline_writeback_credit:send_credit_matches_the_flops_and_the_table \
@@ -43,6 +49,15 @@ settings_link_protocol_no_tag := RESETS=1 STREAMS=1 REQUEST_TAG=false
 settings_link_protocol_setd_waits_for_rows := RESETS=1 STREAMS=1 SETD_IGNORES_ROWS=false
 settings_link_protocol_owed_cleared_by_credreq := RESETS=1 STREAMS=1 OWED_CLEARED_BY_CREDSET=false
 settings_link_protocol_reply_taken_at_credset := RESETS=1 STREAMS=1 REPLY_TAKEN_AT_HEADER=false
+settings_link_pass_through :=
+settings_link_pass_through_repeat := SOURCE_RESETS=2 SINK_RESETS=2
+settings_link_pass_through_no_handshake := HANDSHAKE=false
+settings_link_pass_through_draft := REQUEST_FROM_LOSS=false
+settings_link_pass_through_writes_before_done := WRITE_WAITS_FOR_DONE=false
+settings_link_pass_through_flush_clears_credit := FLUSH_KEEPS_CREDIT=false
+# not a rule but the timing assumption of the crossing order
+settings_link_pass_through_request_overtakes := REQUEST_FOLLOWS_WRITES=false
+settings_link_pass_through_answer_at_once := SINK_RESETS=2 ANSWER_AFTER_DONE=false
 settings_channel_end_pipeline :=
 settings_channel_end_pipeline_reply := SETD_ON_END=false SETD_AT_SENDER=true
 settings_channel_end_pipeline_end_rows := SETD_ON_END=false END_ROWS=true
@@ -64,9 +79,15 @@ edits = -e '' $(foreach s,$(1),-e 's/^  $(firstword $(subst =, ,$(s))): [^;]*;/ 
 checks = $(foreach s,$(1),grep -q '^  $(subst =,: ,$(s));' $(2) &&) true
 
 LINK := $(filter link_protocol%,$(PASS) $(FAIL_NAMES))
+THROUGH := $(filter link_pass_through%,$(PASS) $(FAIL_NAMES))
 PIPELINE := $(filter channel_end_pipeline%,$(PASS) $(FAIL_NAMES))
 
 $(addprefix $(BUILD)/,$(addsuffix .m,$(LINK))): $(BUILD)/%.m: link_protocol.m Makefile
+	@mkdir -p $(BUILD)
+	sed $(call edits,$(settings_$*)) $< > $@
+	$(call checks,$(settings_$*),$@)
+
+$(addprefix $(BUILD)/,$(addsuffix .m,$(THROUGH))): $(BUILD)/%.m: link_pass_through.m Makefile
 	@mkdir -p $(BUILD)
 	sed $(call edits,$(settings_$*)) $< > $@
 	$(call checks,$(settings_$*),$@)
@@ -101,9 +122,9 @@ $(BUILD)/$(1).pass: $(BUILD)/$(1).verifier
 		timeout $(TIME_LIMIT) $$< > $(BUILD)/$(1).log 2>&1; test $$$$? -eq 1 || \
 		{ echo "$(1): verifier did not stop on a model error"; exit 1; }
 	grep -q 'error(s) found' $(BUILD)/$(1).log || { echo "$(1): no error reported"; exit 1; }
-	grep -q "$(subst _, ,$(2))" $(BUILD)/$(1).log || \
+	grep -qE "$(subst _, ,$(2))" $(BUILD)/$(1).log || \
 		{ echo "$(1): failed, but not with \"$(subst _, ,$(2))\""; exit 1; }
-	echo "$(1): fails as expected with \"$(subst _, ,$(2))\", $$$$(grep -A2 'State Space Explored' $(BUILD)/$(1).log | tail -1 | xargs), $$$$(tail -1 $(BUILD)/$(1).time)" | tee $$@
+	echo "$(1): fails as expected with \"$$$$(grep -oE "$(subst _, ,$(2))" $(BUILD)/$(1).log | head -1)\", $$$$(grep -A2 'State Space Explored' $(BUILD)/$(1).log | tail -1 | xargs), $$$$(tail -1 $(BUILD)/$(1).time)" | tee $$@
 endef
 
 $(foreach f,$(FAIL),$(eval $(call expect_failure,$(firstword $(subst :, ,$(f))),$(lastword $(subst :, ,$(f))))))
