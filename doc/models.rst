@@ -429,7 +429,7 @@ All runs come from one ``make model``. Times are the verifier's wall time. The s
      - 202,219
      - below 1 s
 
-A whole ``make model`` takes about 13 minutes, of which the verifiers run for about 7 and the rest is spent generating and compiling 21 verifiers. The pass-through runs add eight verifiers. The ranges of the negative pass-through runs are from five runs of each, and the message of the first three depends on whether the first stale token is the cut packet's header (see L9).
+A whole ``make model`` takes about 13 minutes, of which the verifiers run for about 7 and the rest is spent generating and compiling 21 verifiers. The pass-through runs add eight verifiers and a few seconds of verifier time. With them, ``make model`` with four threads took 13.5 minutes, of which the verifiers ran for 6.5 minutes. Every run passed but ``link_protocol_stale_output``, which stopped on "header or ABORT inside a packet" instead of "token outside a packet". That run depends on the thread timing: with the Makefile before the pass-through model it stopped on the other message in 3 of 6 runs too. The ranges of the negative pass-through runs are from five runs of each, and the message of the first three depends on whether the first stale token is the cut packet's header (see L9).
 
 The fixed rule was also run outside ``make model`` with three packets (165,551 states, 0.9 s), three queue entries (83,420 states, 0.4 s), three input buffer entries (100,666 states, 0.5 s) and three packets with two resets of each neighbour (1,274,935 states, 9.6 s), each without error.
 
