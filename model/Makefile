@@ -29,6 +29,7 @@ FAIL := link_protocol_no_pause:a_route_is_never_held_waiting_for_credit \
 	link_pass_through_flush_clears_credit:link_S_credit_equals_the_sink's_grants \
 	link_pass_through_request_overtakes:token_outside_a_packet|header_inside_a_packet \
 	link_pass_through_answer_at_once:a_token_written_after_the_link_came_back_was_flushed \
+	link_pass_through_done_overtakes_down:header_inside_a_packet \
 	channel_end_pipeline_unwritten_row:both_ports_of_the_transmit_buffer_on_one_row \
 	channel_end_pipeline_overwrite_at_load:send_credit_matches_the_flops_and_the_table \
 	channel_end_pipeline_writeback_credit:send_credit_matches_the_flops_and_the_table \
@@ -52,12 +53,14 @@ settings_link_protocol_reply_taken_at_credset := RESETS=1 STREAMS=1 REPLY_TAKEN_
 settings_link_pass_through :=
 settings_link_pass_through_repeat := SOURCE_RESETS=2 SINK_RESETS=2
 settings_link_pass_through_no_handshake := HANDSHAKE=false
-settings_link_pass_through_draft := REQUEST_FROM_LOSS=false
+settings_link_pass_through_draft := STALE_UNTIL_REQUEST=false ASK_AGAIN=false
 settings_link_pass_through_writes_before_done := WRITE_WAITS_FOR_DONE=false
 settings_link_pass_through_flush_clears_credit := FLUSH_KEEPS_CREDIT=false
 # not a rule but the timing assumption of the crossing order
 settings_link_pass_through_request_overtakes := REQUEST_FOLLOWS_WRITES=false
-settings_link_pass_through_answer_at_once := SINK_RESETS=2 ANSWER_AFTER_DONE=false
+settings_link_pass_through_answer_at_once := SINK_RESETS=2 LOSS_FLAG=true ANSWER_AFTER_DONE=false
+# the synchronizer timing that the RTL's rule depends on
+settings_link_pass_through_done_overtakes_down := DOWN_BEATS_DONE=false
 settings_channel_end_pipeline :=
 settings_channel_end_pipeline_reply := SETD_ON_END=false SETD_AT_SENDER=true
 settings_channel_end_pipeline_end_rows := SETD_ON_END=false END_ROWS=true

@@ -6,17 +6,26 @@ const
   SINK_RESETS: 1;
 
   -- for the negative runs, false restores an earlier rule of the output link.
-  -- REQUEST_FROM_LOSS false is the draft fix, in which the core raises the
-  -- request on down and the link side does not wait for it
+  -- STALE_UNTIL_REQUEST and ASK_AGAIN both false is the first draft fix
   HANDSHAKE: true;
-  REQUEST_FROM_LOSS: true;
-  ANSWER_AFTER_DONE: true;
+  STALE_UNTIL_REQUEST: true;
+  ASK_AGAIN: true;
   WRITE_WAITS_FOR_DONE: true;
   FLUSH_KEEPS_CREDIT: true;
+
+  -- the earlier model rule: the link side toggles a loss flag and waits for
+  -- the request that copies it
+  LOSS_FLAG: false;
+  ANSWER_AFTER_DONE: true;
 
   -- the request toggles a core cycle after the last write and crosses on the
   -- same link_clk edge at the earliest, never ahead of it
   REQUEST_FOLLOWS_WRITES: true;
+
+  -- the core sees a loss before a flush done taken after the loss began: down
+  -- follows link_up through two core_clk flops, the done needs a link_clk
+  -- cycle and two core_clk flops more
+  DOWN_BEATS_DONE: true;
 
 type
   PacketId: 0..PACKETS - 1;
@@ -65,6 +74,7 @@ type
     loss_unseen: boolean;
     loss_core: boolean;
     request: boolean;
+    wanted: boolean;
     done_core: boolean;
     queue: array [0..QUEUE - 1] of Entry;
     count: 0..QUEUE;
@@ -73,6 +83,8 @@ type
     done: boolean;
     loss: boolean;
     waiting: boolean;
+    stale: boolean;
+    done_after_loss: boolean;
     credit: Credit;
     rx_up: boolean;
     saw_reset: boolean;
@@ -138,7 +150,8 @@ function Held(): boolean;
 begin
   return HANDSHAKE
        & (output.down
-          | (REQUEST_FROM_LOSS & output.loss_core != output.request)
+          | output.wanted
+          | (LOSS_FLAG & output.loss_core != output.request)
           | (WRITE_WAITS_FOR_DONE & output.request != output.done_core));
 end;
 
@@ -233,9 +246,10 @@ begin
        & input_rx.up & input_rx.held = 0 & input_state = I_HEAD
        & !output.holder & !output.cut & !output.out_valid & output.count = 0
        & output.rx_up & !output.down & !output.loss_unseen
-       & (!HANDSHAKE | ((output.loss_core = output.request | !REQUEST_FROM_LOSS)
-                        & output.request = output.done
-                        & output.done = output.done_core & !output.waiting))
+       & (!HANDSHAKE | (output.request = output.done
+                        & output.done = output.done_core
+                        & !output.wanted & !output.waiting & !output.stale
+                        & (!LOSS_FLAG | output.loss_core = output.request)))
        & !sink.in_reset & sink.rx.up & sink.rx.held = 0 & sink.phase = OUTSIDE;
 end;
 
@@ -257,8 +271,8 @@ begin
   input_saw_reset := false;
   input_state := I_HEAD;
 
-  -- in the draft the core asks for a flush in its first cycle after the chip
-  -- reset, because the link is down
+  -- the core asks for a flush in its first cycle after the chip reset, because
+  -- the link is down, and marks it wanted again in the next
   alias o: output do
     o.holder := false;
     o.cut := false;
@@ -266,7 +280,8 @@ begin
     o.down := true;
     o.loss_unseen := false;
     o.loss_core := false;
-    o.request := HANDSHAKE & !REQUEST_FROM_LOSS;
+    o.request := HANDSHAKE & !LOSS_FLAG;
+    o.wanted := HANDSHAKE & !LOSS_FLAG & ASK_AGAIN;
     o.done_core := false;
     o.count := 0;
     o.crossed := 0;
@@ -274,6 +289,8 @@ begin
     o.done := false;
     o.loss := false;
     o.waiting := false;
+    o.stale := HANDSHAKE & !LOSS_FLAG & STALE_UNTIL_REQUEST;
+    o.done_after_loss := false;
     o.credit := 0;
     o.rx_up := false;
     o.saw_reset := false;
@@ -424,41 +441,57 @@ begin
   alias o: output do
     o.loss_unseen := false;
     o.down := true;
+    o.done_after_loss := false;
     o.out_valid := false;
     undefine o.out;
     if o.holder then
       o.cut := true;
     endif;
-    if HANDSHAKE then
-      if REQUEST_FROM_LOSS then
-        o.loss_core := o.loss;
-        if o.request = o.done_core | !ANSWER_AFTER_DONE then
-          RequestFlush(o.loss);
-        endif;
-      elsif o.request = o.done_core then
-        RequestFlush(!o.request);
+    if HANDSHAKE & !LOSS_FLAG & ASK_AGAIN & o.request != o.done_core then
+      o.wanted := true;
+    endif;
+    if HANDSHAKE & LOSS_FLAG then
+      o.loss_core := o.loss;
+      if o.request = o.done_core | !ANSWER_AFTER_DONE then
+        RequestFlush(o.loss);
       endif;
     endif;
   endalias;
 endrule;
 
+-- a core cycle that sees the link down with the request answered toggles it,
+-- also in the cycle in which down falls
 rule "core sees link S up"
   output.down & output.rx_up & !output.loss_unseen
+  & (!HANDSHAKE | LOSS_FLAG | output.request != output.done_core)
 ==>
 begin
   output.down := false;
   started := true;
 endrule;
 
-rule "core requests a flush again"
-  HANDSHAKE & !REQUEST_FROM_LOSS & output.down & output.request = output.done_core
+-- a request raised while link_up is low is always followed by another core
+-- cycle with down, because the synchronizer delays the link's return, so the
+-- flush is marked wanted again in the same step
+rule "core requests a flush"
+  HANDSHAKE & !LOSS_FLAG & (output.down | output.wanted)
+  & output.request = output.done_core
 ==>
 begin
   RequestFlush(!output.request);
+  output.wanted := ASK_AGAIN & !output.rx_up;
+endrule;
+
+rule "core marks a flush wanted"
+  HANDSHAKE & !LOSS_FLAG & ASK_AGAIN & output.down & !output.wanted
+  & output.request != output.done_core
+==>
+begin
+  output.wanted := true;
 endrule;
 
 rule "core answers a loss"
-  HANDSHAKE & REQUEST_FROM_LOSS & output.loss_core != output.request
+  HANDSHAKE & LOSS_FLAG & output.loss_core != output.request
   & output.request = output.done_core
 ==>
 begin
@@ -467,6 +500,7 @@ endrule;
 
 rule "flush done reaches the core"
   HANDSHAKE & output.done_core != output.done
+  & !(DOWN_BEATS_DONE & output.done_after_loss)
 ==>
 begin
   output.done_core := output.done;
@@ -493,8 +527,12 @@ begin
     FlushVisible();
     o.done := o.request;
     o.before_request := 0;
+    o.done_after_loss := o.loss_unseen;
     if o.done = o.loss then
       o.waiting := false;
+    endif;
+    if o.rx_up then
+      o.stale := false;
     endif;
     if !FLUSH_KEEPS_CREDIT then
       o.credit := 0;
@@ -503,7 +541,7 @@ begin
 endrule;
 
 rule "transmitter sends"
-  output.crossed > 0 & !Flushing() & output.credit > 0
+  output.crossed > 0 & !Flushing() & !output.stale & output.credit > 0
 ==>
 var t: Token;
 begin
@@ -534,10 +572,11 @@ begin
         endif;
       endfor;
       FlushVisible();
-      if HANDSHAKE & REQUEST_FROM_LOSS then
+      if HANDSHAKE & LOSS_FLAG then
         o.loss := !o.loss;
         o.waiting := true;
       endif;
+      o.stale := HANDSHAKE & !LOSS_FLAG & STALE_UNTIL_REQUEST;
     endif;
   endalias;
 endrule;
