@@ -101,12 +101,49 @@ Pass-through model
 
 A packet is a header, a CREDIT and END, and the header carries the packet number. A packet cut by a reset of W is not sent again, and W goes on with the next one. The switch output register holds one token, so the queue holds one more than the register. The middle node's switch input closes a packet cut by the loss of link N with ABORT towards link S. The switch output drops every token while the core sees link S down, and drops the rest of a packet that held the output then (``cut``) up to its END or ABORT.
 
-Link S follows the rule below, which the model passes. The draft RTL fix for DR-29 differs in the first two sentences (see L10).
+Link S follows the rule of the RTL fix for DR-29 in ``link_transmitter``, and the model uses its signal names.
 
-* When the receiver finds the link down, the link side toggles a loss flag, clears its link credit and flushes every entry visible to it. From then on it starts no token and flushes every entry that becomes visible, until a flush request that equals the loss flag arrives.
-* The core copies the loss flag into its flush request once it has seen the loss and its previous request has been answered.
-* An arriving request flushes every visible entry and is copied into the link side's done flag, which crosses back to the core. Link credit is kept.
-* The core writes the queue only while it sees the link up, its request equals the loss flag it has seen, and the done flag it has seen equals its request.
+* The core holds the transmit queue (``held``) while it sees the link down (``down``), while a flush is wanted (``flush_wanted``) and while its flush request differs from the done flag it has seen (``flush_done_core``).
+* In a core cycle with ``down`` or ``flush_wanted`` in which the request equals the done flag, the core toggles the request and clears ``flush_wanted``. Any other cycle with ``down`` sets ``flush_wanted``. The request is therefore toggled in the first core cycle after the chip reset.
+* The link side flushes every visible entry while the link is lost (``lost``) and while a request arrives (``request_link`` differs from ``flush_done``). An arriving request is copied into ``flush_done``, which crosses back to the core.
+* ``stale`` is set while the link is lost and cleared by a link cycle in which the link is up and a request arrives. No token is started while ``stale`` is set or the link side flushes.
+* Link credit is cleared only while the link is lost, and never by the flush of a request.
+
+The model takes ``request_link`` and ``flush_done`` in one step. The rule that the model passed before the RTL fix, in which the link side toggles a loss flag and waits for the request that copies it, is kept as the setting ``LOSS_FLAG`` for the L11 run. It still passes (65,995 states).
+
+Timing of link S
+~~~~~~~~~~~~~~~~
+
+The untimed model of the RTL's rule fails (L12), and the trace depends on orders that the register stages of the RTL exclude. The stages are listed below with ``link_clk`` at 50 MHz (20 ns) and ``core_clk`` at 100 MHz (10 ns). A delay counts the edges of the receiving clock after the edge that changes the source, and the worst phase puts that edge just after an edge of the receiving clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stages
+     - Delay
+   * - ``link_up`` to ``down``
+     - ``u_up_sync``, two ``core_clk`` flops
+     - 2nd ``core_clk`` edge, 3rd with a metastable first flop (at most 30 ns)
+   * - ``flush_request`` to ``request_link``
+     - ``u_request_sync``, two ``link_clk`` flops
+     - 2nd ``link_clk`` edge, 3rd with a metastable first flop (at most 60 ns)
+   * - ``request_link`` to ``flush_done``
+     - one ``link_clk`` flop
+     - next ``link_clk`` edge (20 ns)
+   * - ``flush_done`` to ``flush_done_core``
+     - ``u_done_sync``, two ``core_clk`` flops
+     - 2nd ``core_clk`` edge, more than 10 ns
+   * - reset line state to ``link_up`` low
+     - pin registers, ``reset_count``
+     - 4 ``link_clk`` cycles of reset line state after ``link_up`` rose
+   * - ``link_up`` low to high
+     - ``link_up``
+     - at least 1 ``link_clk`` cycle
+
+A flush done taken after a loss began cannot release the queue before the core sees that loss. Let ``link_up`` fall at link edge L. ``down`` is high from the 2nd core edge after L (3rd with metastability), so the queue takes no write from the 3rd core edge (4th) on. A request that arrives on or after L toggles ``flush_done`` at L + 20 ns at the earliest. The first core edge after that is at least the 3rd after L, ``flush_done_core`` changes at the 4th, and ``held`` can fall for a write at the 5th. The core therefore sees the loss one core cycle before the done, also at the worst phase with a metastable ``u_up_sync``. The model holds the rule "flush done reaches the core" until the core has seen a loss that began before the request crossed (``DOWN_BEATS_DONE``).
+
+A request toggled on ``down`` is taken before a later loss ends. With ``link_up`` rising at link edge R, ``down`` is still seen at most 2 core cycles after R, so the request toggles no later than R + 20 ns. It reaches ``request_link`` by R + 60 ns (R + 80 ns with metastability) and ``flush_done`` one link cycle later. A new loss needs ``link_up`` high for 4 link cycles, so it begins at R + 80 ns and ends at R + 100 ns at the earliest. In the worst case the request arrives on the edge that begins the loss and is taken in a cycle with ``lost`` high, so it never clears ``stale`` after the loss. This fact is not in the model. The fixed configuration passes without it because ``DOWN_BEATS_DONE`` already removes the trace of L12, and a guard that no run needs would only narrow the model. Note that it does not hold for a request toggled on ``flush_wanted`` a round trip later, after ``down`` has fallen, and a whole loss can pass while such a request crosses.
 
 Checks
 ~~~~~~
@@ -262,14 +299,14 @@ All runs come from one ``make model``. Times are the verifier's wall time. The s
      - 74 s
      - no error
    * - ``link_pass_through``
-     - 65,995
-     - 243,240
-     - 0.4 s
+     - 258,812
+     - 996,766
+     - 2.0 s
      - no error
    * - ``link_pass_through_repeat``
-     - 454,503
-     - 1,854,359
-     - 3.3 s
+     - 1,458,096
+     - 6,235,446
+     - 12 s
      - no error
    * - ``channel_end_pipeline``
      - 1,835,476
@@ -347,38 +384,44 @@ All runs come from one ``make model``. Times are the verifier's wall time. The s
    * - ``link_pass_through_no_handshake``
      - L9
      - token outside a packet, or header inside a packet
-     - 2,092 to 10,392
-     - 5,768 to 32,079
+     - 4,368
+     - 12,834
      - below 1 s
    * - ``link_pass_through_draft``
      - L10
      - token outside a packet, or header inside a packet
-     - 6,892 to 20,055
-     - 21,686 to 67,140
+     - 9,865
+     - 31,230
      - below 1 s
    * - ``link_pass_through_answer_at_once`` (two resets of E)
      - L11
      - a token written after the link came back was flushed
-     - 2,417 to 39,493
-     - 6,628 to 140,062
+     - 12,098
+     - 36,785
      - below 1 s
    * - ``link_pass_through_writes_before_done``
      - the wait for the done flag
      - a token written after the link came back was flushed
-     - 393 to 8,152
-     - 873 to 23,914
+     - 2,669
+     - 7,246
      - below 1 s
    * - ``link_pass_through_flush_clears_credit``
      - credit kept by the handshake's flush
      - link S credit equals the sink's grants
-     - 264 to 2,530
-     - 576 to 6,983
+     - 274
+     - 532
      - below 1 s
    * - ``link_pass_through_request_overtakes``
      - the crossing order (see Decisions)
      - token outside a packet, or header inside a packet
-     - 3,473 to 17,831
-     - 10,141 to 57,109
+     - 48,807
+     - 164,516
+     - below 1 s
+   * - ``link_pass_through_done_overtakes_down``
+     - L12, the order of ``down`` and the done (see Timing of link S)
+     - header inside a packet
+     - 59,422
+     - 205,789
      - below 1 s
    * - ``channel_end_pipeline_writeback_credit``
      - P1
@@ -429,9 +472,31 @@ All runs come from one ``make model``. Times are the verifier's wall time. The s
      - 202,219
      - below 1 s
 
-A whole ``make model`` takes about 13 minutes, of which the verifiers run for about 7 and the rest is spent generating and compiling 21 verifiers. The pass-through runs add eight verifiers and a few seconds of verifier time. With them, ``make model`` with four threads took 13.5 minutes, of which the verifiers ran for 6.5 minutes. Every run passed but ``link_protocol_stale_output``, which stopped on "header or ABORT inside a packet" instead of "token outside a packet". That run depends on the thread timing: with the Makefile before the pass-through model it stopped on the other message in 3 of 6 runs too. The ranges of the negative pass-through runs are from five runs of each, and the message of the first three depends on whether the first stale token is the cut packet's header (see L9).
+A whole ``make model`` with four threads took 14 minutes, of which the verifiers ran for about 7 and the rest was spent generating and compiling 30 verifiers. Every run passed. ``link_protocol_stale_output`` depends on the thread timing and stops on "header or ABORT inside a packet" instead of "token outside a packet" in about half of the runs, which then fail. The message of the first three negative pass-through runs depends on whether the first stale token is the cut packet's header (see L9), so the Makefile accepts either.
 
-The fixed rule was also run outside ``make model`` with three packets (165,551 states, 0.9 s), three queue entries (83,420 states, 0.4 s), three input buffer entries (100,666 states, 0.5 s) and three packets with two resets of each neighbour (1,274,935 states, 9.6 s), each without error.
+The RTL's rule was also run outside ``make model`` in the following configurations, each without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - States
+     - Time
+   * - three packets
+     - 673,682
+     - 5.8 s
+   * - three queue entries
+     - 333,304
+     - 2.6 s
+   * - three input buffer entries
+     - 369,530
+     - 3.7 s
+   * - three packets, two resets of each neighbour
+     - 4,164,138
+     - 44 s
+   * - three resets of E
+     - 1,265,486
+     - 10 s
 
 Counterexamples and fixes
 -------------------------
@@ -459,9 +524,11 @@ L8, the deadlock of DR-1 (see Design review). With data packets closed only by E
 
 L9, the DR-29 fault (``link_pass_through_no_handshake``). W sends a header and a CREDIT, and the middle node passes the header into its transmit queue, from where it crosses and is sent to E. E is reset, and the middle node's receiver finds link S down and flushes the queue. The switch then passes the CREDIT and writes it into the queue, because its core has not yet seen the loss. E leaves reset, the link comes back, and the CREDIT's write pointer crosses only then, so no flush covers it. E grants credit and receives the CREDIT as a token outside a packet. With a reset of W before that of E, the token in the queue is the ABORT of the cut packet. When the stale token is the header, E reports a header inside a packet at the next packet. This is the rule of the frozen RTL, in which only entries that cross while the link is down are flushed.
 
-L10, the draft fix (``link_pass_through_draft``). With the flush request raised by the core on ``down``, as in the draft RTL fix, the checker finds the trace of L9 unchanged. The CREDIT is written before the core sees the loss, crosses after the link is back and is sent as soon as E grants credit, which can happen before the core has raised the request and before the request reaches the link side. The register stages of the RTL with the draft allow the same order. For a loss in which ``link_up`` is low for one link cycle (a reset line state of four cycles, the shortest that the receiver sees), a token written in the first core cycle after ``link_up`` falls is visible on the link side 40 ns after the fall, and E's first grant is counted at 40 ns too. The request, toggled 20 to 30 ns after the fall, is visible at 60 ns at the earliest, so the token is started 20 ns before the flush. For a loss of two link cycles the first grant and the request arrive on the same edge at the least path delays, and the token is sent when the request's path uses part of the 10 ns allowed. This timing was read from the RTL and has not been simulated. Fix: the link side starts no token from the loss until the request that answers it has arrived (the rule under Pass-through model).
+L10, the first draft fix (``link_pass_through_draft``). With the flush request raised by the core on ``down`` and neither ``stale`` nor ``flush_wanted``, the checker finds the trace of L9 unchanged. The CREDIT is written before the core sees the loss, crosses after the link is back and is sent as soon as E grants credit, which can happen before the core has raised the request and before the request reaches the link side. The register stages of the RTL with the draft allow the same order. For a loss in which ``link_up`` is low for one link cycle (a reset line state of four cycles, the shortest that the receiver sees), a token written in the first core cycle after ``link_up`` falls is visible on the link side 40 ns after the fall, and E's first grant is counted at 40 ns too. The request, toggled 20 to 30 ns after the fall, is visible at 60 ns at the earliest, so the token is started 20 ns before the flush. For a loss of two link cycles the first grant and the request arrive on the same edge at the least path delays, and the token is sent when the request's path uses part of the 10 ns allowed. This timing was read from the RTL and has not been simulated. Fix: the link side starts no token from the loss until a request arrives with the link up (``stale``), and a loss seen while a request is out asks again once it is answered (``flush_wanted``).
 
 L11, two losses in one handshake (``link_pass_through_answer_at_once``). In a separate run, which ``make model`` does not repeat, a link side that waits from the loss for the next request of the draft failed too. The request raised after the chip reset was still on its way when link S was lost, arrived after the loss and ended the wait, and the core then wrote a CREDIT before it saw the loss. The request therefore carries the loss flag. In the negative run the core copies the flag as soon as it sees a loss. Link S is lost, the core sets its request to 1, and the link is lost again before the request crosses, which sets the flag back to 0. The core sees the second loss and sets the request back to 0, which equals the done flag, so it writes the next packet's header. The header becomes visible while the link side still waits for a request of 0 and is flushed. Fix: the core answers a loss only when its previous request has been answered.
+
+L12, the done ahead of ``down`` (``link_pass_through_done_overtakes_down``). Without the timing of the synchronizers the RTL's rule fails with a header inside a packet. After the chip reset the core toggles the request a second time on ``flush_wanted``, once the first is answered and the core has seen link S up. A header from W waits in the switch output register. E is reset, and link S is lost and comes back before the second request crosses. The request then clears ``stale``, and its done reaches the core before the core has seen the loss, so the header is written to the queue. The core then sees the loss and raises a new request, but the header crosses and E grants credit before that request arrives. E receives the header, and the next packet's header follows it. By Timing of link S the core sees the loss a core cycle before such a done, and the header is not written. The RTL needs no change, and the model holds the done until the core has seen the loss.
 
 The other three negative pass-through runs show that their checks can fail. In ``link_pass_through_writes_before_done`` the core writes a header once it sees the link up, before the done flag returns, and the header crosses while the link side waits and is flushed. In ``link_pass_through_flush_clears_credit`` E grants two entries after the link is back, and the request that arrives next clears them. In ``link_pass_through_request_overtakes`` the ABORT of a packet cut at link N is written before the core sees the loss of link S, the request crosses ahead of its write pointer, and the ABORT is sent after the link is back.
 
@@ -496,12 +563,12 @@ The models settle the following points, which the specification leaves open:
 * A program has at most two unanswered credit requests on one channel end (``REQUESTS``). With a one-bit tag a third request can be answered by the first answer (P8).
 * The reply tag is taken in the step that clears the reply flag, which is the header in the link model and the LOAD cycle in the unit, when the table row returns.
 * In the pipeline model a woken thread is eligible in the next cycle and may issue in any later cycle, which covers the four stages from SEL to EXE.
-* In the pass-through model a flush request never reaches the link side ahead of the write pointer of a token written before it (``REQUEST_FOLLOWS_WRITES``). The request changes one core cycle after the last write, and both cross through two-flop synchronizers on ``link_clk``. Note that the functional constraints allow 10 ns from ``core_clk`` to ``link_clk``, which equals that separation, so the order has no margin in the constraints. A token written after the request may cross ahead of it.
+* In the pass-through model a flush request never reaches the link side ahead of the write pointer of a token written before it (``REQUEST_FOLLOWS_WRITES``). ``held`` is high in every cycle that toggles the request, so the request changes at least one core cycle after the last write, and both cross through two ``link_clk`` flops. Note that the functional constraints allow 10 ns from ``core_clk`` to ``link_clk``, which equals that separation, so the order has no margin in the constraints. A token written after the request may cross ahead of it.
 * Link S is lost only after the middle node's core has seen it up, because the receiver must sample the reset line state four times first, which is longer than the synchronizer.
 * E's grants after its reset reach the middle node only after the middle node's receiver has found the link up. By the register stages the first grant is counted one link cycle after that.
 * The loss of link N, the skipping of its input buffer and the ABORT of the packet passing from it are one step, and the core sees the loss flag and ``link_up`` of link S in one step.
 * W starts once the middle node's core has seen link S up, because packets routed to a link that is down are dropped.
-* The draft's request is toggled in the first core cycle after the chip reset, and again whenever the core sees the link down and the request is answered.
+* The core sees a loss before a flush done taken after the loss began (``DOWN_BEATS_DONE``, see Timing of link S).
 
 Not checked
 -----------
@@ -513,8 +580,9 @@ Not checked
 * In the pipeline model, liveness. A run with a liveness property had not finished its proof after 300 s. Stuck states are checked, but with the switch's flags as free inputs the unit is never stuck, so a starved channel end or a lost credit that a later SETD repairs is not reported.
 * SETD to a different partner (DR-20). Each channel end in both models has one fixed partner, so an answer from an old partner is checked only as an answer with an old tag.
 * P2 and the cancel of the owed subtraction by a CREDREQ. Removing either changes no result of the present configurations (see Where the RTL differs).
-* Timing of the link clock against the core clock, the Gray pointer crossing and line framing. The pass-through model has the crossing order of the transmit queue but no times.
-* In the pass-through model: link N at the level of DR-29, traffic from the middle node's own channel ends, packets in the other direction, a reset of the middle node's own port, the core's view of the queue's read pointer (the queue is full only when all entries are written) and more than two losses of a link. Three losses of link S before a request is answered wrap the one-bit loss flag, and a run with three resets of E failed with a token outside a packet. By the reset line timing a second loss comes at least 100 ns after the first and a third at least 200 ns after it, and a request is answered within about 130 ns.
+* Timing of the link clock against the core clock, the Gray pointer crossing and line framing. The pass-through model has two orders from the register stages (the request behind the last write, ``down`` ahead of a done taken after a loss) but no times.
+* In the pass-through model: link N at the level of DR-29, traffic from the middle node's own channel ends, packets in the other direction, a reset of the middle node's own port, the core's view of the queue's read pointer (the queue is full only when all entries are written) and more than two losses of a link in ``make model``. A separate run with three resets of E passed (1,265,486 states, 10 s). With ``LOSS_FLAG`` three losses of link S before a request is answered wrap the one-bit loss flag, and that run failed with a token outside a packet.
+* The model does not hold a new loss back while a request toggled on ``down`` crosses, which the RTL does (see Timing of link S).
 * A stale packet that happens to be well formed at E (its header followed by its ABORT) is not reported by E's checks.
 
 Where the RTL differs
