@@ -217,6 +217,22 @@ The counterexamples below come from the protocol models (see Kittiwake-CLN proto
      - A CREDIT or CREDSET that arrives in the EXE cycle of SETD carries the old destination's credit over or is counted with the next reply.
      - Handled. The update of the credit state by SETD wins in its EXE cycle, so the token is ignored. Other early answers fail the tag check.
      - bench ``review`` (CREDIT and old-tag CREDSET swept over SETD's EXE cycle), channel-end pipeline model (P3; P2 is modelled, but removing it changes no result there)
+   * - L9
+     - A token that the switch wrote into the transmit FIFO before its core saw the link go down crosses after the link is back and is sent outside a packet (DR-29).
+     - Open in Release 1.1. Fixed in ECO 1 by the flush handshake.
+     - bench ``review`` on the ECO's sources, ``make link-reset-overlap``, pass-through model (``link_pass_through_no_handshake`` must fail)
+   * - L10
+     - With a flush only on request, the stale token is started when the neighbour's first grant comes, before the request arrives (DR-31).
+     - Fixed in ECO 1. The transmitter starts nothing after a loss until a requested flush has arrived with the link up.
+     - bench ``review`` on the ECO's sources (four-cycle output resets), pass-through model (``link_pass_through_draft`` must fail)
+   * - L11
+     - A link side that ends its wait on any request takes a request raised before the loss, and a header written after the link is back is flushed.
+     - Not in the RTL, which answers a loss only once the previous request is answered (``flush_wanted``).
+     - pass-through model (``link_pass_through_answer_at_once`` must fail)
+   * - L12
+     - Without the timing of the synchronizers, a flush done reaches the core before it has seen a loss that began before the request crossed.
+     - Excluded by the register stages: the core sees a loss within three core cycles, and such a done arrives after at least five (see Kittiwake-CLN protocol models, section Timing of link S).
+     - pass-through model (``link_pass_through_done_overtakes_down`` must fail)
    * - P4
      - The engine reads a transmit row while its MEM write is on the other port.
      - Handled. The row fetch waits one cycle.
