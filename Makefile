@@ -396,7 +396,8 @@ INPUTS_ECO_edit := eco/apply.tcl $(COMMON) flow/backend.tcl flow/constraints/fun
 	$(ECO)/edits.txt
 INPUTS_ECO_repair_func := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/edit.odb
 INPUTS_ECO_repair_shift := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/repair_func.odb
-INPUTS_ECO_finish := $(INPUTS_finish:$(BUILD_DIR)/eco_final.odb=$(ECO_FLOW)/repair_shift.odb)
+INPUTS_ECO_repair_final := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/repair_shift.odb
+INPUTS_ECO_finish := $(INPUTS_finish:$(BUILD_DIR)/eco_final.odb=$(ECO_FLOW)/repair_final.odb)
 INPUTS_ECO_gds := flow/gds.py flow/run_fill_macro.py $(ECO_FLOW)/final.odb
 
 $(ECO)/synth.inputs: $(ECO_DESIGN)
@@ -404,7 +405,8 @@ $(ECO)/edits.inputs: $(BUILD_DIR)/final.odb $(ECO)/synth/synth.v
 $(ECO)/edit.inputs: $(ECO)/edits.txt
 $(ECO)/repair_func.inputs: $(ECO_FLOW)/edit.odb
 $(ECO)/repair_shift.inputs: $(ECO_FLOW)/repair_func.odb
-$(ECO)/finish.inputs: $(ECO_FLOW)/repair_shift.odb
+$(ECO)/repair_final.inputs: $(ECO_FLOW)/repair_shift.odb
+$(ECO)/finish.inputs: $(ECO_FLOW)/repair_final.odb
 $(ECO)/gds.inputs: $(ECO_FLOW)/final.odb
 
 $(ECO_DESIGN): $(ECO)/source.inputs
@@ -433,9 +435,14 @@ $(ECO_FLOW)/repair_shift.odb: $(ECO)/repair_shift.inputs
 	$(ECO_RUN) REPAIR_MODE=shift REPAIR_FROM=repair_func REPAIR_TO=repair_shift \
 	  $(OPENROAD) -log $(ECO_FLOW)/repair_shift.log eco/repair.tcl
 
+# the routes of the first two repairs move timing, so func is repaired once more on their extraction
+$(ECO_FLOW)/repair_final.odb: $(ECO)/repair_final.inputs
+	$(ECO_RUN) REPAIR_MODE=func REPAIR_FROM=repair_shift REPAIR_TO=repair_final \
+	  $(OPENROAD) -log $(ECO_FLOW)/repair_final.log eco/repair.tcl
+
 # the release's own finishing, streaming and view scripts on the ECO's folder
 $(ECO_FLOW)/final.odb: $(ECO)/finish.inputs
-	$(ECO_RUN) FINISH_FROM=repair_shift $(OPENROAD) -log $(ECO_FLOW)/finish.log flow/finish.tcl
+	$(ECO_RUN) FINISH_FROM=repair_final $(OPENROAD) -log $(ECO_FLOW)/finish.log flow/finish.tcl
 
 $(ECO_FLOW)/final.gds: $(ECO)/gds.inputs
 	$(ECO_RUN) PYTHON_EXE=/opt/eda/bin/python3 $(PYTHON_EXE) flow/gds.py
@@ -454,11 +461,22 @@ $(ECO_VIEWS)/kittiwake_chip_%.lib: $(ECO_VIEWS)/kittiwake_chip_%.spef $(ECO_FLOW
 eco-frozen: $(ECO)/edits.txt
 	$(PYTHON_EXE) eco/frozen_list.py --config signoff/kittiwake_eco1.toml --removed $(ECO)/frozen_except.txt
 
+# nets whose wires differ from the release, split into those the ECO changed and the neighbours that the
+# router moved
+eco-rerouted: $(ECO_FLOW)/final.odb
+	openroad -python -exit eco/rerouted.py --before $(BUILD_DIR)/final.odb --after $(ECO_FLOW)/final.odb \
+	  --changed $(ECO_FLOW)/changed_nets.txt --report $(ECO)/rerouted.rpt
+
+# the finished ECO's layout picture
+eco-picture: $(ECO_FLOW)/final.odb
+	klayout -zz -r flow/picture.py -rd def_file=$(ECO_FLOW)/final.def -rd out=$(ECO)/layout.png -rd size=1200 \
+	  -rd "macros=$$(sed -n '/^set sram_masters {/,/}/p' flow/config.tcl | grep RM_ | xargs)"
+
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO)/synth/synth.v
 eco-edit: $(ECO_FLOW)/edit.odb
 eco-gds: $(ECO_FLOW)/final.gds eco-frozen
-eco-views: eco-gds $(ECO_VIEW_FILES) $(ECO_VIEW_LIBS)
+eco-views: eco-gds eco-rerouted $(ECO_VIEW_FILES) $(ECO_VIEW_LIBS)
 
 # the function checks of the ECO's level, on the patched copy
 eco-function: $(ECO_DESIGN)
@@ -469,4 +487,4 @@ eco-function: $(ECO_DESIGN)
 eco-early: $(ECO)/synth/synth.v
 	signoff run signoff/kittiwake_eco1.toml --early $(ECO)/synth/synth.v --out $(SIGNOFF_OUT)/eco1_early
 
-.PHONY: eco-source eco-synth eco-edit eco-gds eco-views eco-frozen eco-function eco-early
+.PHONY: eco-source eco-synth eco-edit eco-gds eco-views eco-frozen eco-function eco-early eco-rerouted eco-picture

@@ -17,6 +17,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 set names [open $build/start_cells.txt w]
 puts $names [join [dict keys $start_cells] "\n"]
 close $names
@@ -46,6 +50,9 @@ proc edit_net {name} {
   }
   set block [ord::get_db_block]
   set name [string range $name 1 end]
+  if {[dict exists $::start_nets $name]} {
+    error "eco: new net $name has the name of a released net"
+  }
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
@@ -128,7 +135,8 @@ foreach line $edits {
   incr rewired
 }
 
-# cut points: every load of an old net moves to the new net that replaces it, diodes aside, which go
+# cut points: every released load of an old net moves to the new net that replaces it, diodes aside,
+# which go or stay with the old net, and the new gate that may read the old net keeps it
 foreach line $edits {
   if {[lindex $line 0] ne "move"} continue
   set old_net [find_net [lindex $line 1]]
@@ -136,6 +144,7 @@ foreach line $edits {
   foreach iterm [$old_net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[lsearch -exact $added [$iterm getInst]] >= 0} continue
     attach [$iterm getInst] [[$iterm getMTerm] getName] $new_net
     incr rewired
   }
@@ -190,10 +199,8 @@ foreach inst $added {
   }
 }
 
-# clock, reset and scan enable from the candidates beside the register: the nearest driver with room.
-# Scan enable and reset trees are built full, so where no net of the tree has room a buffer beside the
-# register is hung on the nearest net one level up that has room, and later registers share it. The clock
-# tree gets no new buffer.
+# clock, reset and scan enable from the nearest driver with room; the scan enable and reset trees are
+# full, so a buffer beside the register hangs one level up where needed and later registers share it
 proc room {net} {
   return [expr {$::fanout_limit - [load_count $net]}]
 }
@@ -222,6 +229,7 @@ proc nearest_with_room {nets x y} {
 }
 
 set tree_buffers 0
+set tree_attached {}
 proc tree_net {inst pin candidates} {
   lassign [$inst getLocation] x y
   set nets [lmap name $candidates { find_net $name }]
@@ -264,9 +272,15 @@ foreach name [lsort [array names choices]] {
       error "eco: no net with room for $name/$pin, nor one level up"
     }
     attach $inst $pin $net
+    lappend tree_attached [$net getName]
   }
 }
 puts "eco: $tree_buffers buffers added to the scan enable and reset trees"
+
+# the clock, reset and scan enable nets that only gained a load are left to their trees in the repairs
+set list [open $build/tree_nets.txt w]
+puts $list [join [lsort -unique $tree_attached] "\n"]
+close $list
 global_connect
 
 # only the new cells move

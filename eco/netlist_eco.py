@@ -365,9 +365,8 @@ def main():
     old_registers = old.registers()
     new_registers = new.registers()
 
-    # Synthesis merges registers of equal next state (the top bits of a binary and a Gray pointer), and not
-    # always the same ones. A released register that the new netlist merged away takes the value of its
-    # equal, which stays in the new netlist.
+    # synthesis merges registers of equal next state (the top bits of a binary and a Gray pointer), and not
+    # always the same ones, so a released register that the new netlist lacks takes the value of its equal
     gone = sorted(set(old_registers) - set(new_registers))
     renamed = {}
     for name in gone:
@@ -442,11 +441,9 @@ def main():
     for name in added:
         report.append(f"added {name}")
 
-    # Cut points. Where the change reaches many registers through one signal (the transmit queue's ready,
-    # which the switch reads everywhere), the logic behind that signal is the same in both netlists. A new
-    # net takes the place of an old one when forcing the old net to the new net's value makes changed
-    # registers agree, and then only the cone of the new net is built. Candidates are old nets that
-    # contain the new value or lie inside it, which is how a term added to an AND or an OR shows.
+    # cut points: a new net takes the place of an old one where forcing the old net to the new value makes
+    # changed registers agree, since one changed signal (the queue's ready) reaches many registers through
+    # logic that both netlists share; an added AND or OR term shows as a value inside or round the old one
     def state_of(name):
         gates = old_registers[name]["gates"]
         enable = MASK
@@ -510,11 +507,12 @@ def main():
         if best is None:
             break
         gain, other, net = best
+        original = old.value(other)
         cone = fanout(old, other)
         for name in cone:
             old.values.pop(name, None)
         old.forced[other] = new.value(net)
-        cuts.append((other, net))
+        cuts.append((other, net, original))
         report.append(f"cut point: old net {other} takes new net {net}, {gain} more registers agree")
     if cuts:
         old.values = {}
@@ -524,7 +522,7 @@ def main():
         report.append(f"after {len(cuts)} cut points, {len(changed)} registers still differ")
         # old nets are reused by the values they will have, but never from behind a cut, which would loop
         behind = set()
-        for other, net in cuts:
+        for other, net, original in cuts:
             behind |= fanout(old, other)
         by_value = {}
         for net in list(old.driver) + old.inputs:
@@ -572,8 +570,12 @@ def main():
             stack.pop()
         return net_map[net]
 
-    for name in added:
-        net_map[new.cells[name]["pins"]["Q"]] = new.cells[name]["pins"]["Q"]
+    # an added register's output keeps its name where the released netlist has no net of that name, which
+    # an internal name of synthesis (_00100_) often has
+    taken = set(old.driver) | set(old.loads) | set(old.inputs) | set(old.outputs)
+    for index, name in enumerate(added):
+        output = new.cells[name]["pins"]["Q"]
+        net_map[output] = output if output not in taken else f"{args.prefix}_register_net_{index}"
 
     edits = []
     for name, differences in changed:
@@ -590,8 +592,53 @@ def main():
             enable = build(gate["pins"]["GATE"])
             edits.append(("gate", before["gates"][0], "GATE", enable))
 
-    for other, net in cuts:
-        edits.append(("move", other, None, build(net)))
+    # a cut whose new value is its old one with a term ANDed or ORed in keeps its released cone and gets
+    # one gate for the term, else the new cone replaces it
+    gates = (("sg13g2_and2_1", "A", "B", lambda o, g: o & g),
+             ("sg13g2_nor2b_1", "B_N", "A", lambda o, g: o & ~g & MASK),
+             ("sg13g2_or2_1", "A", "B", lambda o, g: o | g),
+             ("sg13g2_nand2b_1", "A_N", "B", lambda o, g: (o | ~g) & MASK))
+    for other, net, original in cuts:
+        value = new.value(net)
+        term = None
+        near = [net]
+        for _ in range(4):
+            following = []
+            for candidate in near:
+                if candidate not in new.driver or new.kind(new.cells[new.driver[candidate][0]]["master"]) != "logic":
+                    continue
+                name, pin = new.driver[candidate]
+                following += [n for p, n in new.cells[name]["pins"].items() if p != pin]
+            near = following
+            for candidate in near:
+                for master, old_pin, term_pin, combine in gates:
+                    if term is None and candidate != net and not rare(new.value(candidate)) \
+                            and combine(original, new.value(candidate)) == value:
+                        term = (candidate, master, old_pin, term_pin)
+            if term:
+                break
+        # the term may also stand anywhere else in the new netlist, such as a hold signal that other logic reads
+        for candidate in ([] if term else sorted(new.driver)):
+            if candidate == net or new.kind(new.cells[new.driver[candidate][0]]["master"]) not in ("logic", "flop") \
+                    or rare(new.value(candidate)):
+                continue
+            for master, old_pin, term_pin, combine in gates:
+                if combine(original, new.value(candidate)) == value:
+                    term = (candidate, master, old_pin, term_pin)
+                    break
+            if term:
+                break
+        if term is None:
+            edits.append(("move", other, None, build(net)))
+            continue
+        candidate, master, old_pin, term_pin = term
+        counter[0] += 1
+        created = f"{args.prefix}_net_{counter[0]}"
+        cells.append((f"{args.prefix}_cell_{counter[0]}", master,
+                      {old_pin: other, term_pin: build(candidate),
+                       "Y" if master.endswith(("nor2b_1", "nand2b_1")) else "X": created}, net))
+        edits.append(("move", other, "kept", created))
+        report.append(f"cut point {other}: old cone kept, {master} with the new term {candidate}")
 
     flops = []
     for name in added:
@@ -603,7 +650,7 @@ def main():
         domain = "core" if "core_clk" in root else "link" if "link" in root else None
         if domain is None:
             fail(f"added register {name} has the clock root {root}")
-        flops.append((name, domain, build(register["d"]), build(register["reset"]), cell["pins"]["Q"]))
+        flops.append((name, domain, build(register["d"]), build(register["reset"]), net_map[cell["pins"]["Q"]]))
 
     # clock, reset and scan-enable nets of the added registers are chosen beside their own module's
     # registers of the same clock, and the registers go into the scan chain behind one of them
@@ -673,7 +720,7 @@ def main():
     removed = []
     queue = [old.cells[inst]["pins"][pin] for inst, pin in rewired]
     for kind, other, pin, net in edits:
-        if kind == "move":
+        if kind == "move" and pin != "kept":
             loads[other] = []
             queue.append(other)
     while queue:

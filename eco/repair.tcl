@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 load_stage $source_stage $mode
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # parasitics of the routed wires, extracted in a session of their own and scaled by corner
 set ::env(EXTRACT_DB) $build/$source_stage.odb
@@ -30,15 +31,22 @@ foreach corner $corners {
 report_timing_summary ${target_stage}_before
 puts "repair: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
 
-# Only the nets that the edit changed may be repaired. Every other net and every cell of the released
-# layout is held, so that repairs size only new cells and buffer only changed nets.
+# only the changed nets may be repaired; released cells on them stay free, because the resizer cannot
+# buffer a net with a held load, and one that a repair resizes is set back, held and the repair run again
 set changed [dict create]
 foreach name [split [string trim [read [open $build/changed_nets.txt]]] "\n"] {
   dict set changed $name 1
 }
-set start_names [dict create]
+# the clock, reset and scan enable nets that the new registers joined stay as their trees built them
+foreach name [split [string trim [read [open $build/tree_nets.txt]]] "\n"] {
+  dict unset changed $name
+}
+set start_masters [dict create]
 foreach name [split [string trim [read [open $build/start_cells.txt]]] "\n"] {
-  dict set start_names $name 1
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict set start_masters $name [[$inst getMaster] getName]
+  }
 }
 set held_nets 0
 foreach net [$block getNets] {
@@ -50,12 +58,20 @@ foreach net [$block getNets] {
 }
 set held_cells 0
 foreach inst [$block getInsts] {
-  if {[dict exists $start_names [$inst getName]]} {
+  if {![dict exists $start_masters [$inst getName]]} continue
+  set on_changed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $changed [$net getName]]} {
+      set on_changed 1
+    }
+  }
+  if {!$on_changed} {
     $inst setDoNotTouch 1
     incr held_cells
   }
 }
-puts "repair: $held_nets nets and $held_cells cells held, [dict size $changed] nets open to repair"
+puts "repair: $held_nets nets and $held_cells released cells held, [dict size $changed] nets open to repair"
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -64,10 +80,34 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set reverted 0
+  dict for {name master} $start_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "repair: released cell $name was removed"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$db findMaster $master]
+      $inst setDoNotTouch 1
+      incr reverted
+    }
+  }
+  puts "repair: pass $pass set $reverted released cells back to their own size"
+  if {$reverted == 0} break
+}
 report_timing_summary ${target_stage}_repaired
+
+# the holds end with the repairs: the router can move any neighbour, and a diode may go on any net
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 
 # new and resized cells are legalized with the rest locked, and their nets routed again
 set edited [dict create]
@@ -129,20 +169,27 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
       lappend locked $inst
     }
   }
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  set diodes_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set diodes_before [$inst getName] 1
+  }
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
   detailed_placement -max_displacement $placement_displacement
+  foreach inst [$block getInsts] {
+    if {[dict exists $diodes_before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   route
 }
 
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
 set list [open $build/changed_nets.txt w]
 puts $list [join [lsort [dict keys $changed]] "\n"]
 close $list

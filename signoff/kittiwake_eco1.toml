@@ -9,7 +9,7 @@ gds = "build/eco1/flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ['_23133_', '_23134_', '_23135_', '_23136_', '_23139_', '_23140_', '_23141_', '_23142_', '_23143_', '_23144_', '_23147_', '_23148_', '_23149_', '_23151_', '_23161_', '_23162_', '_23163_', '_23164_', '_23165_', '_23167_', '_23168_', '_23177_', '_23178_', '_23179_', '_23180_', '_23181_', '_23183_', '_23193_', '_23194_', '_23195_', '_23196_', '_23197_', '_23199_', '_23200_', '_23201_', '_23216_', '_23217_', '_23218_', '_23219_', '_23221_', '_23222_', '_23223_', '_23224_', '_23252_', '_23253_', '_23254_', '_23285_', '_23286_', '_23287_', '_23374_', '_23375_', '_23376_', '_23377_', '_23378_', '_23380_', '_23381_', '_23382_', '_23385_', '_23386_', '_25272_', '_27113_', '_27114_', '_27115_', '_27116_', '_27117_', '_27119_', '_27120_', '_27121_', '_27122_', '_27123_', '_27124_', '_28112_', '_28113_', '_28114_', '_28115_', '_28116_', '_28117_', '_28118_', '_28119_', '_28120_', '_28121_', '_28122_', '_30546_', '_30547_', '_30548_', '_30549_', '_30550_', '_30551_', '_30552_', '_30553_', '_30554_', '_30571_', '_30572_', '_30573_', '_30574_', '_30575_', '_30576_', '_30577_', '_30578_', '_30579_', '_30580_', '_30581_', '_30582_', '_30583_', '_30584_', '_30585_', '_31078_', '_32169_', '_32170_', '_32171_', '_32172_', '_32173_', '_32174_', '_32175_', '_32176_', '_32177_', '_32178_', '_32179_', '_32180_', '_32181_', '_32262_', '_32263_', '_32264_', '_32265_', '_32266_', '_32267_', '_32268_', '_32269_', '_32270_', '_32271_', '_32272_', '_32273_', '_32274_', '_32310_', '_32311_', '_32312_', '_32313_', '_32314_', '_32315_', '_32316_', '_32317_', '_32318_', '_32319_', '_32320_', '_32321_', '_32322_', '_32359_', '_32360_', '_32361_', '_32362_', '_32363_', '_32364_', '_32365_', '_32366_', '_32367_', '_32368_', '_32369_', '_32370_', '_32371_', '_38689_', '_38690_', '_38709_', '_38710_', '_38730_', '_38731_', '_38753_', '_38754_', '_39374_', '_39397_', '_39398_', '_39399_', '_39400_', '_39401_', '_39721_', '_39724_', '_39725_', '_40145_', '_40146_', '_40147_', '_40148_', '_40223_', '_40311_', '_40557_', '_40558_', '_40775_', '_40869_', '_40956_', '_41023_', '_41024_', '_41025_', '_41026_', '_41562_', '_41563_', '_41637_', '_41797_', '_42253_', '_42582_', '_42660_', '_42661_', '_42662_', '_42663_', '_42677_', '_43189_', '_43190_', '_43319_', '_43396_', '_43397_', '_43549_', '_44164_', '_44335_', '_44336_', '_44337_', '_44338_', '_44339_', '_44344_', 'hold22521', 'hold22522', 'hold22619', 'hold22620', 'hold22657', 'hold22658', 'hold22764', 'hold22765', 'hold22766', 'hold22869', 'hold22870', 'hold22871', 'hold22872', 'hold22873', 'hold22922', 'hold22957', 'hold22958', 'hold22960', 'hold22985', 'hold23011', 'hold23025', 'hold23026', 'hold23027', 'hold23073', 'hold23087', 'hold23200', 'place12301', 'place12354', 'place12721', 'place13060', 'place13061', 'place13062', 'place13380', 'u_core.u_link_e.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_e.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_e.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_e.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_n.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_n.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_n.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_s.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_s.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_s.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_w.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_w.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_w.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_request_sync.stage_1$_DFF_PN0_']
+except = ['_23168_', '_23200_', '_23201_', '_23216_', '_23217_', '_23218_', '_23219_', '_23221_', '_23222_', '_23223_', '_23224_', '_23285_', '_23286_', '_23287_', '_25272_', '_30571_', '_30572_', '_30573_', '_30574_', '_30575_', '_30576_', '_30577_', '_30578_', '_30579_', '_30580_', '_30581_', '_30582_', '_30583_', '_30584_', '_30585_', '_31078_', '_32169_', '_32170_', '_32171_', '_32172_', '_32173_', '_32174_', '_32175_', '_32176_', '_32177_', '_32178_', '_32179_', '_32180_', '_32181_', '_32262_', '_32263_', '_32264_', '_32265_', '_32266_', '_32267_', '_32268_', '_32269_', '_32270_', '_32271_', '_32272_', '_32273_', '_32274_', '_32310_', '_32311_', '_32312_', '_32313_', '_32314_', '_32315_', '_32316_', '_32317_', '_32318_', '_32319_', '_32320_', '_32321_', '_32322_', '_32359_', '_32360_', '_32361_', '_32362_', '_32363_', '_32364_', '_32365_', '_32366_', '_32367_', '_32368_', '_32369_', '_32370_', '_32371_', '_38689_', '_38690_', '_38709_', '_38710_', '_38730_', '_38731_', '_38753_', '_38754_', '_40145_', '_40146_', '_40147_', '_40148_', '_40223_', '_41023_', '_41024_', '_41025_', '_41026_', '_41563_', '_41637_', '_42582_', '_42660_', '_42661_', '_42662_', '_42663_', '_42677_', '_44336_', '_44337_', '_44338_', '_44339_', '_44344_', 'hold22521', 'hold22522', 'hold22619', 'hold22620', 'hold22657', 'hold22658', 'hold22764', 'hold22765', 'hold22766', 'hold22869', 'hold22870', 'hold22871', 'hold22872', 'hold22873', 'hold22922', 'hold22957', 'hold22958', 'hold22960', 'hold22985', 'hold23011', 'hold23025', 'hold23026', 'hold23027', 'hold23073', 'hold23087', 'place13380', 'u_core.u_link_e.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_e.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_e.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_e.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_n.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_n.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_n.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_s.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_s.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_s.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_w.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_w.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_w.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_request_sync.stage_1$_DFF_PN0_']
 reason = "the released layout of Release 1.1 stays in place; only the logic that the link flush handshake replaces is removed, and its six new registers in each link port join the core_clk and link_clk trees"
 
 [[mode]]
