@@ -426,6 +426,8 @@ $(ECO_FLOW)/edit.odb: $(ECO)/edit.inputs
 	cp $(BUILD_DIR)/final.odb $(ECO_FLOW)/start.odb
 	$(ECO_RUN) ECO_EDITS=$(ECO)/edits.txt ECO_REPORT=$(ECO)/netlist_eco.rpt \
 	  $(OPENROAD) -log $(ECO_FLOW)/edit.log eco/apply.tcl
+	$(PYTHON_EXE) eco/netlist_eco.py --old $(BUILD_DIR)/final.v --new $(ECO)/synth/synth.v --liberty $(ECO_LIBRARY) \
+	  --edits /dev/null --report $(ECO)/edit_verify.rpt --verify $(ECO_FLOW)/edit.v || { rm -f $@; exit 1; }
 
 $(ECO_FLOW)/repair_func.odb: $(ECO)/repair_func.inputs
 	$(ECO_RUN) REPAIR_MODE=func REPAIR_FROM=edit REPAIR_TO=repair_func \

@@ -356,3 +356,4 @@ dict for {name state} $start_cells {
 }
 puts "eco: $moved start cells moved or resized"
 save_stage edit
+write_verilog $build/edit.v

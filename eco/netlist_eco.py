@@ -95,8 +95,9 @@ def read_netlist(path):
 
 
 class Netlist:
-    def __init__(self, path, functions):
-        self.cells, self.inputs, self.outputs, aliases = read_netlist(path)
+    def __init__(self, source, functions):
+        path = source if isinstance(source, (str, Path)) else "the edited netlist"
+        self.cells, self.inputs, self.outputs, aliases = read_netlist(source) if path == source else source
         self.functions = functions
         self.driver = {}
         self.loads = {}
@@ -336,6 +337,24 @@ def trace_chains(netlist, registers):
     return chains
 
 
+def disagreeing(edited, new, renamed):
+    # registers whose next state, enable or reset differ between two netlists, by exact values
+    edited_registers = edited.registers()
+    new_registers = new.registers()
+    for other, name in renamed.items():
+        new_registers[name] = new_registers.pop(other)
+    found = []
+    for name, register in sorted(new_registers.items()):
+        if name not in edited_registers:
+            found.append(f"{name} is missing")
+            continue
+        before = edited_registers[name]
+        if new.value(register["d"]) != edited.value(before["d"]) or register["enable"] != before["enable"] \
+                or (register["reset"] and new.value(register["reset"]) != edited.value(before["reset"])):
+            found.append(name)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="functional ECO between a placed netlist and a new synthesis")
     parser.add_argument("--old", required=True)
@@ -346,12 +365,22 @@ def main():
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--cut-points", action=argparse.BooleanOptionalAction, default=True)
     parser.add_argument("--frozen", help="file for the names that the sign-off's [frozen] table must let go")
+    parser.add_argument("--verify", help="a netlist of the edited database, checked against the new one instead")
     args = parser.parse_args()
 
     functions = read_functions(args.liberty)
     old = Netlist(args.old, functions)
     new = Netlist(args.new, functions)
     report = []
+
+    # a rare value may be a wide function that no pattern turned on, so only constants from tie cells and
+    # values that show both states are matched
+    def remember(table, net):
+        value = old.value(net)
+        if rare(value):
+            if net not in old.driver or old.kind(old.cells[old.driver[net][0]]["master"]) != "tie":
+                return
+        table.setdefault(value, net)
 
     # old signals by function; nets of the clock tree and scan paths are never reused
     by_value = {}
@@ -360,7 +389,7 @@ def main():
             master = old.cells[old.driver[net][0]]["master"]
             if master.startswith(("sg13g2_slgcp", "sg13g2_dllrq", "sg13g2_IOPadOut")):
                 continue
-        by_value.setdefault(old.value(net), net)
+        remember(by_value, net)
 
     old_registers = old.registers()
     new_registers = new.registers()
@@ -416,7 +445,18 @@ def main():
                 master = old.cells[old.driver[net][0]]["master"]
                 if master.startswith(("sg13g2_slgcp", "sg13g2_dllrq", "sg13g2_IOPadOut")):
                     continue
-            by_value.setdefault(old.value(net), net)
+            remember(by_value, net)
+
+    if args.verify:
+        edited = Netlist(args.verify, functions)
+        wrong = disagreeing(edited, new, renamed)
+        for name in wrong[:20]:
+            print(f"  {name}")
+        if wrong:
+            fail(f"{len(wrong)} registers of {args.verify} differ from the new netlist")
+        Path(args.report).write_text(f"every register of {args.verify} agrees with {args.new}\n")
+        print(f"NETLIST ECO PASS: every register of {args.verify} agrees with the new netlist")
+        return
 
     # registers whose next state, enable, reset or clock changed
     changed = []
@@ -532,7 +572,7 @@ def main():
                 master = old.cells[old.driver[net][0]]["master"]
                 if master.startswith(("sg13g2_slgcp", "sg13g2_dllrq", "sg13g2_IOPadOut")):
                     continue
-            by_value.setdefault(old.value(net), net)
+            remember(by_value, net)
 
     # new logic: a new net reuses an old one of the same function, or is built from the new netlist's cell
     cells = []
@@ -600,6 +640,12 @@ def main():
              ("sg13g2_nand2b_1", "A_N", "B", lambda o, g: (o | ~g) & MASK))
     for other, net, original in cuts:
         value = new.value(net)
+        # the kept cone computes the old net under every other cut, which may lie upstream of it
+        forced = old.forced.pop(other)
+        old.values.pop(other, None)
+        original = old.value(other)
+        old.values.pop(other, None)
+        old.forced[other] = forced
         term = None
         near = [net]
         for _ in range(4):
@@ -716,6 +762,20 @@ def main():
     for inst, pin in rewired:
         net = old.cells[inst]["pins"][pin]
         loads[net] = [load for load in loads.get(net, []) if load != (inst, pin)]
+    # the new cells, registers and rewired pins read old nets too
+    for name, master, connections, origin in cells:
+        outputs = new.output_pins(master)
+        for pin, net in connections.items():
+            if pin not in outputs:
+                loads.setdefault(net, []).append((name, pin))
+    for name, domain, d, reset, q in flops:
+        loads.setdefault(d, []).append((name, "D"))
+        loads.setdefault(reset, []).append((name, "RESET_B"))
+    for kind, inst, pin, net in edits:
+        if kind in ("connect", "move"):
+            loads.setdefault(net, []).append((inst, pin or "moved"))
+    for inst, net in copies:
+        loads.setdefault(net, []).append((inst, "GATE"))
     ports = set(old.outputs)
     removed = []
     queue = [old.cells[inst]["pins"][pin] for inst, pin in rewired]
@@ -769,6 +829,39 @@ def main():
                 out.write(f"move {odb_name(inst)} {fresh(net)}\n")
         for inst, net in copies:
             out.write(f"connect {odb_name(inst)} GATE {odb_name(net)}\n")
+    # the edits applied to a copy of the released netlist must give the new netlist's registers exactly
+    edited_cells = {name: {"master": cell["master"], "pins": dict(cell["pins"])} for name, cell in old.cells.items()}
+    for name in removed:
+        edited_cells.pop(name, None)
+    for name, master, connections, origin in cells:
+        edited_cells[name] = {"master": master, "pins": dict(connections)}
+    for (name, domain, d, reset, q), (_, clocks, enables, resets) in zip(flops, placements):
+        edited_cells[name] = {"master": "sg13g2_sdfrbpq_1",
+                              "pins": {"D": d, "Q": q, "RESET_B": resets[0], "SCE": enables[0], "SCD": "1'b0",
+                                       "CLK": clocks[0]}}
+    for kind, inst, pin, net in edits:
+        if kind == "connect":
+            edited_cells[inst]["pins"][pin] = net
+    for inst, net in copies:
+        edited_cells[inst]["pins"]["GATE"] = net
+    new_cells = {name for name, *_ in cells}
+    for kind, other, pin, net in edits:
+        if kind != "move":
+            continue
+        for name, cell in edited_cells.items():
+            if name in new_cells or cell["master"].startswith("sg13g2_antenna"):
+                continue
+            outputs = old.output_pins(cell["master"])
+            for cell_pin, cell_net in cell["pins"].items():
+                if cell_net == other and cell_pin not in outputs:
+                    cell["pins"][cell_pin] = net
+    edited = Netlist((edited_cells, old.inputs, old.outputs, {}), functions)
+    edited.aliases = dict(old.aliases)
+    wrong = disagreeing(edited, new, renamed)
+    if wrong:
+        Path(args.report).write_text("\n".join(report + [f"wrong after the edits: {name}" for name in wrong]) + "\n")
+        fail(f"{len(wrong)} registers differ from the new netlist once the edits are applied, first {wrong[0]}")
+    report.append("the edits applied to the released netlist give every register of the new netlist")
     report.append(f"removed cells: {len(removed)}")
     for index in sorted(lengths):
         report.append(f"chain {index} has {lengths[index]['core']} core_clk and {lengths[index]['link']} link flops")

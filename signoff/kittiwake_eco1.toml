@@ -9,7 +9,7 @@ gds = "build/eco1/flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ['_23168_', '_23200_', '_23201_', '_23216_', '_23217_', '_23218_', '_23219_', '_23221_', '_23222_', '_23223_', '_23224_', '_23285_', '_23286_', '_23287_', '_25272_', '_30571_', '_30572_', '_30573_', '_30574_', '_30575_', '_30576_', '_30577_', '_30578_', '_30579_', '_30580_', '_30581_', '_30582_', '_30583_', '_30584_', '_30585_', '_31078_', '_32169_', '_32170_', '_32171_', '_32172_', '_32173_', '_32174_', '_32175_', '_32176_', '_32177_', '_32178_', '_32179_', '_32180_', '_32181_', '_32262_', '_32263_', '_32264_', '_32265_', '_32266_', '_32267_', '_32268_', '_32269_', '_32270_', '_32271_', '_32272_', '_32273_', '_32274_', '_32310_', '_32311_', '_32312_', '_32313_', '_32314_', '_32315_', '_32316_', '_32317_', '_32318_', '_32319_', '_32320_', '_32321_', '_32322_', '_32359_', '_32360_', '_32361_', '_32362_', '_32363_', '_32364_', '_32365_', '_32366_', '_32367_', '_32368_', '_32369_', '_32370_', '_32371_', '_38689_', '_38690_', '_38709_', '_38710_', '_38730_', '_38731_', '_38753_', '_38754_', '_40145_', '_40146_', '_40147_', '_40148_', '_40223_', '_41023_', '_41024_', '_41025_', '_41026_', '_41563_', '_41637_', '_42582_', '_42660_', '_42661_', '_42662_', '_42663_', '_42677_', '_44336_', '_44337_', '_44338_', '_44339_', '_44344_', 'hold22521', 'hold22522', 'hold22619', 'hold22620', 'hold22657', 'hold22658', 'hold22764', 'hold22765', 'hold22766', 'hold22869', 'hold22870', 'hold22871', 'hold22872', 'hold22873', 'hold22922', 'hold22957', 'hold22958', 'hold22960', 'hold22985', 'hold23011', 'hold23025', 'hold23026', 'hold23027', 'hold23073', 'hold23087', 'place13380', 'u_core.u_link_e.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_e.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_e.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_e.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_n.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_n.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_n.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_s.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_s.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_s.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_w.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_w.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_w.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_request_sync.stage_1$_DFF_PN0_']
+except = ['_25272_', '_30571_', '_30572_', '_30573_', '_30574_', '_30575_', '_30576_', '_30577_', '_30578_', '_30579_', '_30580_', '_30581_', '_30582_', '_30584_', '_30585_', '_31078_', '_32172_', '_32173_', '_32174_', '_32175_', '_32177_', '_32178_', '_32180_', '_32181_', '_32265_', '_32266_', '_32267_', '_32268_', '_32270_', '_32271_', '_32273_', '_32274_', '_32313_', '_32314_', '_32315_', '_32316_', '_32318_', '_32319_', '_32321_', '_32322_', '_32362_', '_32363_', '_32364_', '_32365_', '_32367_', '_32368_', '_32370_', '_32371_', '_38689_', '_38690_', '_38709_', '_38710_', '_38730_', '_38731_', '_38753_', '_38754_', '_40146_', '_40147_', '_40148_', '_40223_', '_41024_', '_41025_', '_41026_', '_41563_', '_41637_', '_42582_', '_42661_', '_42662_', '_42663_', '_42677_', '_44337_', '_44338_', '_44339_', '_44344_', 'hold22521', 'hold22522', 'hold22620', 'hold22657', 'hold22658', 'hold22765', 'hold22766', 'hold22871', 'hold22872', 'hold22873', 'hold22922', 'hold22957', 'hold22958', 'hold22960', 'hold22985', 'hold23011', 'hold23025', 'hold23026', 'hold23027', 'hold23073', 'hold23087', 'place13380', 'u_core.u_link_e.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_e.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_e.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_e.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_e.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_n.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_n.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_n.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_n.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_s.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_s.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_s.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_s.u_transmitter.u_request_sync.stage_1$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.flush_done$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.flush_request$_DFFE_PN0P_', 'u_core.u_link_w.u_transmitter.flush_wanted$_DFFE_PN0P_', 'u_core.u_link_w.u_transmitter.stale$_DFFE_PN1P_', 'u_core.u_link_w.u_transmitter.u_done_sync.q$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_done_sync.stage_1$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_request_sync.q$_DFF_PN0_', 'u_core.u_link_w.u_transmitter.u_request_sync.stage_1$_DFF_PN0_']
 reason = "the released layout of Release 1.1 stays in place; only the logic that the link flush handshake replaces is removed, and its six new registers in each link port join the core_clk and link_clk trees"
 
 [[mode]]
