@@ -439,7 +439,7 @@ $(ECO_FLOW)/repair_shift.odb: $(ECO)/repair_shift.inputs
 
 # the routes of the first two repairs move timing, so func is repaired once more on their extraction
 $(ECO_FLOW)/repair_final.odb: $(ECO)/repair_final.inputs
-	$(ECO_RUN) REPAIR_MODE=func REPAIR_FROM=repair_shift REPAIR_TO=repair_final \
+	$(ECO_RUN) REPAIR_MODE=func REPAIR_FROM=repair_shift REPAIR_TO=repair_final REPAIR_LAST=1 \
 	  $(OPENROAD) -log $(ECO_FLOW)/repair_final.log eco/repair.tcl
 
 # the release's own finishing, streaming and view scripts on the ECO's folder

@@ -89,7 +89,7 @@ The level's configuration lists under ``[frozen]`` exactly the released cells th
 Own checks
 ----------
 
-``make own-checks`` runs the checks that the ``signoff`` command does not cover. Each check has a second target (``NAME-selftest``) that must see the check fail on a fault case.
+``make own-checks`` runs the checks that the ``signoff`` command does not cover, on the database of Release 1.1. ``make signoff`` runs the same checks on that database for level ``kittiwake`` and, all but the floorplan check, on the ECO's database for level ``kittiwake_eco1``. A failing check fails the target unless ``signoff/pending`` lists it as LEVEL-CHECK (``kittiwake-local-in-wait``, say). Each check has a second target (``NAME-selftest``) that must see the check fail on a fault case.
 
 .. list-table::
    :header-rows: 1
@@ -129,16 +129,22 @@ Own checks
      - a supply pad moved off its side
    * - directed run ``overlap`` on the RTL (link resets that overlap a pass-through packet)
      - ``link-reset-overlap``
-     - none, because the run fails on the RTL (design review DR-29)
+     - the released RTL, on which it fails (design review DR-29)
+   * - the ECO's netlist change: the edits applied to the released netlist, and the edited database's netlist, give every register of the patched RTL's synthesis
+     - ``eco-edit`` (inside ``eco/netlist_eco.py`` and after ``eco/apply.tcl``)
+     - the database of an edit whose dead-cell sweep removed logic that new cells read (29 registers differ)
+   * - the ``[frozen]`` exceptions of ``kittiwake_eco1`` name exactly the cells that the edit removes and adds
+     - ``eco-frozen``
+     - the list of an earlier edit
    * - ``mixed`` on the RTL with ``+local_wait_check`` (local in's turn at a busy link output)
      - ``local-in-wait``
      - none, because the run fails on the RTL (design review DR-30)
 
 ``signal-layers`` stands in for the sign-off routing item, which counts the chip pins on their bond pads as nets above Metal5. ``board-slew`` stands in for the bond pad pins that the sign-off electrical check judges at the board's load. Both items are 'tool:' rows in ``signoff/pending``.
 
-``link-reset-overlap`` runs the testbench's ``overlap`` case under Verilator with the kit's SRAM models and a functional model of the pads, the clock mux cell and the clock gate (``tb/cell_models.sv``). It is kept out of the sign-off bench, because the command's mutant check needs every bench run to pass and allows twelve runs. The run passes only on its ``BENCH PASS`` line. It fails on the RTL and stands in ``signoff/pending``.
+``link-reset-overlap`` runs the testbench's ``overlap`` case under Verilator with the kit's SRAM models and a functional model of the pads, the clock mux cell and the clock gate (``tb/cell_models.sv``). The run passes only on its ``BENCH PASS`` line. It fails on the released RTL, which keeps DR-29, and stands in ``signoff/pending`` for level ``kittiwake``. It passes on the ECO's RTL, whose sign-off bench also carries the sweep in its ``review`` run at the shortest output reset.
 
-``local-in-wait`` runs ``mixed`` on the same build with the plusarg ``+local_wait_check``, which no sign-off run sets. The check holds every link output to the round robin of section Token switch of the specification, in which local in's claim is a fifth input. While a local stream still has a row and two credits to send, no link input may take the output twice between two packets from local in. On the RTL local in requests an output only when no link header requests it, so the run fails at link N, where link inputs 1, 2 and 3 take the output in turn while local in waits. A plain round robin in the RTL passed every bench run but raised the workload's link figure from 4.000 to 4.054 core cycles per token, over the limit of 4, so the fault stays open in this release. ``signoff/pending`` is frozen with the sign-off configuration and has no row for this run.
+``local-in-wait`` runs ``mixed`` on the same build with the plusarg ``+local_wait_check``, which no sign-off run sets. The check holds every link output to the round robin of section Token switch of the specification, in which local in's claim is a fifth input. While a local stream still has a row and two credits to send, no link input may take the output twice between two packets from local in. On the RTL local in requests an output only when no link header requests it, so the run fails at link N, where link inputs 1, 2 and 3 take the output in turn while local in waits. A plain round robin in the RTL passed every bench run but raised the workload's link figure from 4.000 to 4.054 core cycles per token, over the limit of 4, so the fault stays open on both levels, with a row for each in ``signoff/pending``.
 
 Testbench and models
 --------------------
@@ -153,19 +159,27 @@ Mutants and coverage run in CI.
    :header-rows: 1
 
    * - Draw
-     - All modules (bar 26)
-     - Control logic (bar 14)
+     - ``kittiwake``, all modules (bar 26)
+     - ``kittiwake``, control logic (bar 14)
+     - ``kittiwake_eco1``, all modules
+     - ``kittiwake_eco1``, control logic
    * - the command's own draw
+     - 27 of 30
+     - 18 of 20
      - 27 of 30
      - 18 of 20
    * - ``--seed 2``
      - 23 of 30
      - 16 of 20
+     - 23 of 30
+     - 15 of 20
    * - ``--seed 3``
      - 24 of 30
      - 16 of 20
+     - 24 of 30
+     - 16 of 20
 
-The figures come from ``signoff run --only mutants -j 4`` at commit 9d668c1. On the command's own draw the survivors (a credit-zero close, one arbiter term, the write of x0, an unreset flag and a configuration queue flag) change nothing at the pins in the testbench's cases. On draws 2 and 3 the bar of 26 is missed. The survivors of draw 2 are listed below with the reason that no test catches them.
+The figures of level ``kittiwake`` come from ``signoff run --only mutants -j 4`` at commit 9d668c1, and its own draw again from the sign-off run of eco1-01. Those of level ``kittiwake_eco1`` come from the same runs on the patched sources of commit 0f198be, whose patch is the one of eco1-01. The ECO's draws differ a little because its RTL differs, and none of its survivors lies in the changed transmitter logic. On the command's own draw the survivors (a credit-zero close, one arbiter term, the write of x0, an unreset flag and a configuration queue flag) change nothing at the pins in the testbench's cases. On draws 2 and 3 the bar of 26 is missed. The survivors of draw 2 are listed below with the reason that no test catches them.
 
 .. list-table::
    :header-rows: 1
@@ -194,10 +208,13 @@ Known weaknesses
 
 - The sign-off pending rows marked 'tool:' stay open, with the stand-ins given in section Own checks.
 - On draws 2 and 3 the mutants caught over all modules fall below the bar of 26 (section Testbench and models).
-- The directed run ``overlap`` fails on the RTL (DR-29). When a pass-through packet loses its input link and its output link is reset 60 ns before or 20 ns after, a CREDIT token or the ABORT of the cut packet leaves on the output link after it is back up. A fix needs an RTL change after freeze, which has not been made.
+- Release 1.1 keeps DR-29, and its directed run ``overlap`` fails there. ECO 1 fixes it on the database that is handed over.
+- The flush handshake of ECO 1 relies on orderings of its synchronizers that the protocol model takes from the register stages (Kittiwake-CLN protocol models, section Timing of link S), and on the write pointer's crossing taking less than a core period more than the request's. The crossing bound of the SDC (10 ns) leaves that second margin to the real path delays, which are far shorter. No simulation with metastable synchronizers was run.
+- ``eco/netlist_eco.py`` matches signals by 4,608 simulation patterns, so a match is not a proof. The sign-off equivalence check proves the finished ECO netlist against the patched RTL's synthesis.
+- In the ECO's repair runs a later pass can stop on RSZ-0074 (a net whose global route is incomplete after released cells are set back to their size). The stage then keeps the repairs of the passes before, logs the stop, and the finished layout is judged by sign-off. The last run sizes up new cells on paths that still miss setup for that reason.
 - Local in does not get its turn at a link output that link headers keep busy (DR-30, ``make local-in-wait``). In ``mixed`` it waits for 39 link packets at link N and 31 at each other output. The plain round robin that fixes it misses the workload's link throughput of 4 core cycles per token, so no RTL change was made.
 - The testbench keeps no list of its own failing tests, because the command refuses a second pending list beside ``signoff/pending``. The failing directed run stands there under its own key.
 - The review rows DR-17, DR-21, DR-28 and L2/L7 are not faults of the RTL but rules that software keeps, as stated in the interface document.
-- Before each detailed route the repair runs reroute every net whose wire holds an extended point, about 200 to 3,000 nets each time. Such wires give DRT-1010 when they are read from a file.
+- Before each detailed route the release's repair runs reroute every net whose wire holds an extended point, 1,267 nets on the released database. Only wires damaged by extraction in the same session give DRT-1010 (section ECO 1), so the purge is not needed, but the released script keeps it, since it is frozen with the release.
 - At the die size given in section Flow the chip is core-limited, not pad-limited as planned (DR-24).
 - The slow and fast corners scale the kit's nominal extraction, so their parasitics are estimates.

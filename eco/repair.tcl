@@ -37,9 +37,12 @@ set changed [dict create]
 foreach name [split [string trim [read [open $build/changed_nets.txt]]] "\n"] {
   dict set changed $name 1
 }
-# the clock, reset and scan enable nets that the new registers joined stay as their trees built them
+# the reset and scan enable nets that the new registers joined are repaired in the last run only, and the
+# clock nets never
 foreach name [split [string trim [read [open $build/tree_nets.txt]]] "\n"] {
-  dict unset changed $name
+  if {![info exists ::env(REPAIR_LAST)] || [string match clknet* $name]} {
+    dict unset changed $name
+  }
 }
 set start_masters [dict create]
 foreach name [split [string trim [read [open $build/start_cells.txt]]] "\n"] {
@@ -80,10 +83,22 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# A later pass can stop on a net whose global route the set-back sizes left incomplete (RSZ-0074). The
+# repairs of the passes before it stand, and the finished layout is judged by sign-off.
 for {set pass 1} {$pass <= 3} {incr pass} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set repairs [list \
+    [list repair_design -slew_margin $slew_margin -cap_margin $cap_margin] \
+    [list repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal] \
+    [list repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]]
+  set stopped ""
+  foreach command $repairs {
+    if {$pass == 1} {
+      {*}$command
+    } elseif {[catch {{*}$command} message]} {
+      set stopped $message
+      break
+    }
+  }
   set reverted 0
   dict for {name master} $start_masters {
     set inst [$block findInst $name]
@@ -97,7 +112,46 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
   }
   puts "repair: pass $pass set $reverted released cells back to their own size"
+  if {$stopped ne ""} {
+    puts "repair: pass $pass stopped on $stopped"
+    break
+  }
   if {$reverted == 0} break
+}
+# in the last run, new cells on paths that still miss setup go one size up, since the resizer's own choice
+# on them was often a released cell, which is set back
+proc larger {master} {
+  if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> family size]} {
+    return ""
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger > $size && [[ord::get_db] findMaster ${family}_$bigger] ne "NULL"} {
+      return ${family}_$bigger
+    }
+  }
+  return ""
+}
+
+set sizing_rounds [expr {[info exists ::env(REPAIR_LAST)] ? 3 : 0}]
+for {set round 1} {$round <= $sizing_rounds} {incr round} {
+  set upsized [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set cells [get_cells -quiet -of_objects $pin]
+      if {![llength $cells]} continue
+      set inst [$block findInst [get_full_name $cells]]
+      if {$inst eq "NULL" || [dict exists $upsized [$inst getName]]} continue
+      if {[dict exists $start_masters [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+      set bigger [larger [[$inst getMaster] getName]]
+      if {$bigger eq ""} continue
+      $inst swapMaster [$db findMaster $bigger]
+      dict set upsized [$inst getName] 1
+    }
+  }
+  set upsized [dict size $upsized]
+  puts "repair: round $round put $upsized new cells on failing setup paths one size up"
+  if {$upsized == 0} break
 }
 report_timing_summary ${target_stage}_repaired
 
