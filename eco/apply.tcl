@@ -199,8 +199,13 @@ foreach inst $added {
   }
 }
 
-# clock, reset and scan enable from the nearest driver with room; the scan enable and reset trees are
-# full, so a buffer beside the register hangs one level up where needed and later registers share it
+# clock, reset and scan enable from the nearest driver with room; the scan enable and reset trees are full
+# near most registers, so a register whose own function has no net with room within reach gets a buffer
+# beside it on the nearest net with room one to three levels up, which later registers of the same
+# function share; a clock leaf takes no buffer
+set tree_reach 80
+set tree_parent_reach 300
+
 proc room {net} {
   return [expr {$::fanout_limit - [load_count $net]}]
 }
@@ -214,13 +219,13 @@ proc distance_to {net x y} {
   return [expr {abs($dx - $x) + abs($dy - $y)}]
 }
 
-proc nearest_with_room {nets x y} {
+proc nearest_with_room {nets x y {reach 1e18}} {
   set best ""
-  set best_distance 1e18
+  set best_distance $reach
   foreach net $nets {
     if {[room $net] < 1} continue
     set distance [distance_to $net $x $y]
-    if {$distance < $best_distance} {
+    if {$distance <= $best_distance} {
       set best $net
       set best_distance $distance
     }
@@ -230,26 +235,38 @@ proc nearest_with_room {nets x y} {
 
 set tree_buffers 0
 set tree_attached {}
+set tree_nets [dict create]
 proc tree_net {inst pin candidates} {
   lassign [$inst getLocation] x y
+  set key [list $pin $candidates]
   set nets [lmap name $candidates { find_net $name }]
-  if {[info exists ::tree_nets($pin)]} {
-    set nets [concat $::tree_nets($pin) $nets]
+  if {[dict exists $::tree_nets $key]} {
+    set nets [concat [dict get $::tree_nets $key] $nets]
   }
-  set net [nearest_with_room $nets $x $y]
+  set reach [expr {$pin eq "CLK" ? 1e18 : $::tree_reach * $::dbu}]
+  set net [nearest_with_room $nets $x $y $reach]
   if {$net ne "" || $pin eq "CLK"} {
     return $net
   }
-  # one level up: the input nets of the buffers that drive the candidates
-  set parents {}
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set master [[[$driver getInst] getMaster] getName]
-    if {![string match sg13g2_buf_* $master]} continue
-    lappend parents [[[$driver getInst] findITerm A] getNet]
+  set level $nets
+  set ancestors {}
+  set parent ""
+  for {set up 1} {$up <= 3 && $parent eq ""} {incr up} {
+    set parents {}
+    foreach net $level {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+      lappend parents [[[$driver getInst] findITerm A] getNet]
+    }
+    set level [lsort -unique $parents]
+    set ancestors [concat $ancestors $level]
+    set parent [nearest_with_room $level $x $y [expr {$up * $::tree_parent_reach * $::dbu}]]
   }
-  set parent [nearest_with_room [lsort -unique $parents] $x $y]
+  # else the nearest with room at any distance, whose long wire then ends at the one buffer
+  if {$parent eq ""} {
+    set parent [nearest_with_room [concat $nets $ancestors] $x $y]
+  }
   if {$parent eq ""} {
     return ""
   }
@@ -260,7 +277,7 @@ proc tree_net {inst pin candidates} {
   $buffer setPlacementStatus PLACED
   attach $buffer A $parent
   attach $buffer X $output
-  lappend ::tree_nets($pin) $output
+  dict lappend ::tree_nets $key $output
   return $output
 }
 
@@ -276,6 +293,15 @@ foreach name [lsort [array names choices]] {
   }
 }
 puts "eco: $tree_buffers buffers added to the scan enable and reset trees"
+foreach pin {CLK SCE RESET_B} {
+  set farthest 0
+  foreach name [array names choices] {
+    set inst [find_inst $name]
+    lassign [$inst getLocation] x y
+    set farthest [expr {max($farthest, [distance_to [[$inst findITerm $pin] getNet] $x $y])}]
+  }
+  puts [format "eco: farthest %s driver of a new register %.0f um away" $pin [expr {double($farthest) / $dbu}]]
+}
 
 # the clock, reset and scan enable nets that only gained a load are left to their trees in the repairs
 set list [open $build/tree_nets.txt w]
