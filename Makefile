@@ -1,5 +1,8 @@
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/flow
+# ECO 1 works on a copy of the sources and a copy of the released database
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
 THREADS := 8
 PYTHON_EXE ?= python3
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
@@ -209,12 +212,15 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 BENCH_MISSES := build/bench_misses
 
-$(BENCH_MISSES)/obj/bench: tb/cell_models.sv $(RTL) $(wildcard tb/*.sv tb/*.svh)
+# the ECO's own checks build it on the patched copy of the RTL (ECO_LEVEL=1)
+BENCH_RTL = $(if $(ECO_LEVEL),$(addprefix $(ECO_SRC)/,$(RTL)),$(RTL))
+
+$(BENCH_MISSES)/obj/bench: tb/cell_models.sv $(BENCH_RTL) $(wildcard tb/*.sv tb/*.svh)
 	@mkdir -p $(BENCH_MISSES)
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_MISSES)/obj --cc --main --exe --build \
 	  -j $(THREADS) --prefix Vbench --top-module kittiwake_tb -o bench --x-initial unique --x-assign unique -Itb -Irtl \
-	  tb/cell_models.sv $(SRAM_MODELS) $(RTL) tb/kittiwake_tb.sv > $(BENCH_MISSES)/build.log 2>&1 || { tail -20 $(BENCH_MISSES)/build.log; exit 1; }
+	  tb/cell_models.sv $(SRAM_MODELS) $(BENCH_RTL) tb/kittiwake_tb.sv > $(BENCH_MISSES)/build.log 2>&1 || { tail -20 $(BENCH_MISSES)/build.log; exit 1; }
 
 # a pass-through packet cut at its input while its output link resets too (design review DR-29)
 link-reset-overlap: $(BENCH_MISSES)/obj/bench
@@ -373,80 +379,79 @@ board-slew-selftest: $(FINAL)
 # ECO 1: the link flush handshake (design review DR-29) as a functional change of the released chip. The
 # patch applies to a copy of the sources, and every stage starts from the released database, whose
 # sources and scripts stay as they are.
-ECO := build/eco1
-ECO_SRC := $(ECO)/src
-ECO_FLOW := $(ECO)/flow
+ECO_FLOW := $(ECO_DIR)/flow
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_LIBRARY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_RUN := BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN)
-# the own checks of the ECO's level, on its database
+# the own checks of the ECO's level, on its database; DESIGN_JSON stays the release's, since the ECO's
+# stages start from the release's database
 ECO_CHECK_SETTINGS := CHECK_DIR=$(ECO_FLOW) CHECKS=build/checks_eco1 SCAN_LOG=$(ECO_FLOW)/edit.log \
-	FOUR_STATE_NETLIST=$(ECO)/synth/synth.v DESIGN_JSON=$(ECO_DESIGN) BENCH_MISSES=build/bench_misses_eco1 \
+	FOUR_STATE_NETLIST=$(ECO_DIR)/synth/synth.v ECO_LEVEL=1 BENCH_MISSES=build/bench_misses_eco1 \
 	HANDOFF_OUT=build/checks_eco1/handoff
 
-$(ECO)/%.inputs: FORCE
-	@mkdir -p $(ECO) $(ECO_FLOW)
+$(ECO_DIR)/%.inputs: FORCE
+	@mkdir -p $(ECO_DIR) $(ECO_FLOW)
 	@sha256sum $(INPUTS_ECO_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 INPUTS_ECO_source := eco/source.py eco/eco1.patch design.json $(wildcard rtl/*.sv tb/* model/*.py) tests/cases/generate.py
 INPUTS_ECO_synth := flow/synth.tcl flow/config.tcl $(ECO_DESIGN) $(ECO_SRC)/rtl/*.sv
-INPUTS_ECO_edits := eco/netlist_eco.py $(BUILD_DIR)/final.v $(ECO)/synth/synth.v
+INPUTS_ECO_edits := eco/netlist_eco.py $(BUILD_DIR)/final.v $(ECO_DIR)/synth/synth.v
 INPUTS_ECO_edit := eco/apply.tcl $(COMMON) flow/backend.tcl flow/constraints/func.sdc $(BUILD_DIR)/final.odb \
-	$(ECO)/edits.txt
+	$(ECO_DIR)/edits.txt
 INPUTS_ECO_repair_func := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/edit.odb
 INPUTS_ECO_repair_shift := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/repair_func.odb
 INPUTS_ECO_repair_final := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/repair_shift.odb
 INPUTS_ECO_finish := $(INPUTS_finish:$(BUILD_DIR)/eco_final.odb=$(ECO_FLOW)/repair_final.odb)
 INPUTS_ECO_gds := flow/gds.py flow/run_fill_macro.py $(ECO_FLOW)/final.odb
 
-$(ECO)/synth.inputs: $(ECO_DESIGN)
-$(ECO)/edits.inputs: $(BUILD_DIR)/final.odb $(ECO)/synth/synth.v
-$(ECO)/edit.inputs: $(ECO)/edits.txt
-$(ECO)/repair_func.inputs: $(ECO_FLOW)/edit.odb
-$(ECO)/repair_shift.inputs: $(ECO_FLOW)/repair_func.odb
-$(ECO)/repair_final.inputs: $(ECO_FLOW)/repair_shift.odb
-$(ECO)/finish.inputs: $(ECO_FLOW)/repair_final.odb
-$(ECO)/gds.inputs: $(ECO_FLOW)/final.odb
+$(ECO_DIR)/synth.inputs: $(ECO_DESIGN)
+$(ECO_DIR)/edits.inputs: $(BUILD_DIR)/final.odb $(ECO_DIR)/synth/synth.v
+$(ECO_DIR)/edit.inputs: $(ECO_DIR)/edits.txt
+$(ECO_DIR)/repair_func.inputs: $(ECO_FLOW)/edit.odb
+$(ECO_DIR)/repair_shift.inputs: $(ECO_FLOW)/repair_func.odb
+$(ECO_DIR)/repair_final.inputs: $(ECO_FLOW)/repair_shift.odb
+$(ECO_DIR)/finish.inputs: $(ECO_FLOW)/repair_final.odb
+$(ECO_DIR)/gds.inputs: $(ECO_FLOW)/final.odb
 
-$(ECO_DESIGN): $(ECO)/source.inputs
+$(ECO_DESIGN): $(ECO_DIR)/source.inputs
 	$(PYTHON_EXE) eco/source.py --patch eco/eco1.patch --out $(ECO_SRC)
 
 # the frozen synthesis settings on the patched sources
-$(ECO)/synth/synth.v: $(ECO)/synth.inputs
-	@mkdir -p $(ECO)/synth
-	DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO)/synth $(YOSYS) -l $(ECO)/synth/synth.log -c flow/synth.tcl
+$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.inputs
+	@mkdir -p $(ECO_DIR)/synth
+	DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO_DIR)/synth $(YOSYS) -l $(ECO_DIR)/synth/synth.log -c flow/synth.tcl
 
 # the registers whose next state changed, and the logic that replaces their cones in the released netlist
-$(ECO)/edits.txt: $(ECO)/edits.inputs
-	$(PYTHON_EXE) eco/netlist_eco.py --old $(BUILD_DIR)/final.v --new $(ECO)/synth/synth.v --liberty $(ECO_LIBRARY) \
-	  --edits $@ --report $(ECO)/netlist_eco.rpt --frozen $(ECO)/frozen_except.txt
+$(ECO_DIR)/edits.txt: $(ECO_DIR)/edits.inputs
+	$(PYTHON_EXE) eco/netlist_eco.py --old $(BUILD_DIR)/final.v --new $(ECO_DIR)/synth/synth.v --liberty $(ECO_LIBRARY) \
+	  --edits $@ --report $(ECO_DIR)/netlist_eco.rpt --frozen $(ECO_DIR)/frozen_except.txt
 
-$(ECO_FLOW)/edit.odb: $(ECO)/edit.inputs
+$(ECO_FLOW)/edit.odb: $(ECO_DIR)/edit.inputs
 	cp $(BUILD_DIR)/final.odb $(ECO_FLOW)/start.odb
-	$(ECO_RUN) ECO_EDITS=$(ECO)/edits.txt ECO_REPORT=$(ECO)/netlist_eco.rpt \
+	$(ECO_RUN) ECO_EDITS=$(ECO_DIR)/edits.txt ECO_REPORT=$(ECO_DIR)/netlist_eco.rpt \
 	  $(OPENROAD) -log $(ECO_FLOW)/edit.log eco/apply.tcl
-	$(PYTHON_EXE) eco/netlist_eco.py --old $(BUILD_DIR)/final.v --new $(ECO)/synth/synth.v --liberty $(ECO_LIBRARY) \
-	  --edits /dev/null --report $(ECO)/edit_verify.rpt --verify $(ECO_FLOW)/edit.v || { rm -f $@; exit 1; }
+	$(PYTHON_EXE) eco/netlist_eco.py --old $(BUILD_DIR)/final.v --new $(ECO_DIR)/synth/synth.v --liberty $(ECO_LIBRARY) \
+	  --edits /dev/null --report $(ECO_DIR)/edit_verify.rpt --verify $(ECO_FLOW)/edit.v || { rm -f $@; exit 1; }
 
-$(ECO_FLOW)/repair_func.odb: $(ECO)/repair_func.inputs
+$(ECO_FLOW)/repair_func.odb: $(ECO_DIR)/repair_func.inputs
 	$(ECO_RUN) REPAIR_MODE=func REPAIR_FROM=edit REPAIR_TO=repair_func \
 	  $(OPENROAD) -log $(ECO_FLOW)/repair_func.log eco/repair.tcl
 
-$(ECO_FLOW)/repair_shift.odb: $(ECO)/repair_shift.inputs
+$(ECO_FLOW)/repair_shift.odb: $(ECO_DIR)/repair_shift.inputs
 	$(ECO_RUN) REPAIR_MODE=shift REPAIR_FROM=repair_func REPAIR_TO=repair_shift \
 	  $(OPENROAD) -log $(ECO_FLOW)/repair_shift.log eco/repair.tcl
 
 # the routes of the first two repairs move timing, so func is repaired once more on their extraction
-$(ECO_FLOW)/repair_final.odb: $(ECO)/repair_final.inputs
+$(ECO_FLOW)/repair_final.odb: $(ECO_DIR)/repair_final.inputs
 	$(ECO_RUN) REPAIR_MODE=func REPAIR_FROM=repair_shift REPAIR_TO=repair_final REPAIR_LAST=1 \
 	  $(OPENROAD) -log $(ECO_FLOW)/repair_final.log eco/repair.tcl
 
 # the release's own finishing, streaming and view scripts on the ECO's folder
-$(ECO_FLOW)/final.odb: $(ECO)/finish.inputs
+$(ECO_FLOW)/final.odb: $(ECO_DIR)/finish.inputs
 	$(ECO_RUN) FINISH_FROM=repair_final $(OPENROAD) -log $(ECO_FLOW)/finish.log flow/finish.tcl
 
-$(ECO_FLOW)/final.gds: $(ECO)/gds.inputs
+$(ECO_FLOW)/final.gds: $(ECO_DIR)/gds.inputs
 	$(ECO_RUN) PYTHON_EXE=/opt/eda/bin/python3 $(PYTHON_EXE) flow/gds.py
 
 ECO_VIEWS := $(ECO_FLOW)/views
@@ -460,22 +465,22 @@ $(ECO_VIEWS)/kittiwake_chip_%.lib: $(ECO_VIEWS)/kittiwake_chip_%.spef $(ECO_FLOW
 	$(ECO_RUN) VIEW_CORNER=$* $(OPENROAD) -log $(ECO_FLOW)/liberty_$*.log flow/liberty.tcl || { rm -f $@; exit 1; }
 
 # the cells that [frozen] lets go are those that the edit removes; the committed list must match them
-eco-frozen: $(ECO)/edits.txt
-	$(PYTHON_EXE) eco/frozen_list.py --config signoff/kittiwake_eco1.toml --removed $(ECO)/frozen_except.txt
+eco-frozen: $(ECO_DIR)/edits.txt
+	$(PYTHON_EXE) eco/frozen_list.py --config signoff/kittiwake_eco1.toml --removed $(ECO_DIR)/frozen_except.txt
 
 # nets whose wires differ from the release, split into those the ECO changed and the neighbours that the
 # router moved
 eco-rerouted: $(ECO_FLOW)/final.odb
 	openroad -python -exit eco/rerouted.py --before $(BUILD_DIR)/final.odb --after $(ECO_FLOW)/final.odb \
-	  --changed $(ECO_FLOW)/changed_nets.txt --report $(ECO)/rerouted.rpt
+	  --changed $(ECO_FLOW)/changed_nets.txt --report $(ECO_DIR)/rerouted.rpt
 
 # the finished ECO's layout picture
 eco-picture: $(ECO_FLOW)/final.odb
-	klayout -zz -r flow/picture.py -rd def_file=$(ECO_FLOW)/final.def -rd out=$(ECO)/layout.png -rd size=1200 \
+	klayout -zz -r flow/picture.py -rd def_file=$(ECO_FLOW)/final.def -rd out=$(ECO_DIR)/layout.png -rd size=700 \
 	  -rd "macros=$$(sed -n '/^set sram_masters {/,/}/p' flow/config.tcl | grep RM_ | xargs)"
 
 eco-source: $(ECO_DESIGN)
-eco-synth: $(ECO)/synth/synth.v
+eco-synth: $(ECO_DIR)/synth/synth.v
 eco-edit: $(ECO_FLOW)/edit.odb
 eco-gds: $(ECO_FLOW)/final.gds eco-frozen
 eco-views: eco-gds eco-rerouted $(ECO_VIEW_FILES) $(ECO_VIEW_LIBS)
@@ -486,7 +491,7 @@ eco-function: $(ECO_DESIGN)
 	  --out $(SIGNOFF_OUT)/eco1_function
 
 # the ECO's constraints on its synthesized netlist, since CI places no ECO
-eco-early: $(ECO)/synth/synth.v
-	signoff run signoff/kittiwake_eco1.toml --early $(ECO)/synth/synth.v --out $(SIGNOFF_OUT)/eco1_early
+eco-early: $(ECO_DIR)/synth/synth.v
+	signoff run signoff/kittiwake_eco1.toml --early $(ECO_DIR)/synth/synth.v --out $(SIGNOFF_OUT)/eco1_early
 
 .PHONY: eco-source eco-synth eco-edit eco-gds eco-views eco-frozen eco-function eco-early eco-rerouted eco-picture
