@@ -28,3 +28,4 @@ flow-18b,as flow-18a with gate copies split at SRAM rows and clock drivers sized
 flow-19,closure run: RTL c18b5a6 and the flow of flow-18b with the repair script of commit fb301f3,sign-off,0.394,0.0,0.038,0,0,832799,runs/flow-19-closure.rst
 flow-20,release run: slew drivers sized in the last repair run and a fourth repair run for hold,sign-off,0.394,0.0,0.039,0,0,833187,runs/flow-20-release.rst
 flow-21,release run from an empty build folder: stages at a44ddcc and sign-off at da397fd with the same stage inputs; database identical to flow-20,sign-off,0.394,0.0,0.039,0,0,833187,runs/flow-21-release.rst
+eco1-01,ECO 1 on the release database (flush handshake and stale hold in the link transmitters): ECO stages at 22d1020 on flow-21's release stages,sign-off,0.306,0.0,0.043,0,0,837761,runs/eco1-01-link-flush.rst
