@@ -45,10 +45,12 @@ foreach name [split [string trim [read [open $build/tree_nets.txt]]] "\n"] {
   }
 }
 set start_masters [dict create]
+set start_places [dict create]
 foreach name [split [string trim [read [open $build/start_cells.txt]]] "\n"] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     dict set start_masters $name [[$inst getMaster] getName]
+    dict set start_places $name [list {*}[$inst getLocation] [$inst getOrient]]
   }
 }
 set held_nets 0
@@ -105,8 +107,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$inst eq "NULL"} {
       error "repair: released cell $name was removed"
     }
-    if {[[$inst getMaster] getName] ne $master} {
+    # the resizer legalizes what it resizes, so the place is set back with the size
+    lassign [dict get $start_places $name] x y orient
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
       $inst swapMaster [$db findMaster $master]
+      $inst setLocation $x $y
+      $inst setOrient $orient
       $inst setDoNotTouch 1
       incr reverted
     }
@@ -242,6 +248,15 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     $inst setPlacementStatus PLACED
   }
   route
+}
+
+# no released cell may have moved or changed size
+dict for {name master} $start_masters {
+  set inst [$block findInst $name]
+  lassign [dict get $start_places $name] x y orient
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y]} {
+    error "repair: released cell $name moved, changed size or went"
+  }
 }
 
 set list [open $build/changed_nets.txt w]
