@@ -155,7 +155,7 @@ The faults below were found in the plan by working concrete cases through it aga
    * - DR-29
      - A packet passes from link N to link S. N's neighbour resets in mid-packet, and S's neighbour is reset 60 ns before or 20 ns after it. Once S is back up, the chip sends a CREDIT token or the ABORT of the cut packet on S, which the neighbour reads as a header holding a control token or as a lone end token. The same holds for every pair of opposite links and every ``link_clk`` phase tried. It was found by a testbench draft after RTL freeze.
      - medium
-     - Fixed in ECO 1 (Release 1.2). The cause lies where the switch output meets the transmit FIFO: the switch sees the loss only through the synchronized ``down`` and keeps writing the FIFO for a few core cycles, and a short loss ends before those entries cross, so the link's own flush misses them. The transmitter now holds the FIFO from the loss until a flush that the core requests has dropped every entry written before it (see Kittiwake-CLN specification, section Rules of the switch and link ports). Release 1.1 keeps the fault.
+     - Fixed in ECO 1, the change for Release 1.2. The cause lies where the switch output meets the transmit FIFO: the switch sees the loss only through the synchronized ``down`` and keeps writing the FIFO for a few core cycles, and a short loss ends before those entries cross, so the link's own flush misses them. The transmitter now holds the FIFO from the loss until a flush that the core requests has dropped every entry written before it (see Kittiwake-CLN specification, section Rules of the switch and link ports). Release 1.1 keeps the fault.
      - bench ``review`` on the ECO's sources (the overlap sweep at the shortest output reset, four link pairs, five phases), directed run ``overlap`` (``make link-reset-overlap``), which passes on the ECO's RTL and fails on Release 1.1 (40 of 400 passes), link pass-through model (L9)
    * - DR-30
      - Local in waits to send to link N while pass-through packets from links E, S and W keep arriving for it. Local in requests the output only when no link header requests it, so the link inputs take it 39 times in turn, and local in gets it only when link traffic drains, about 29 us later. The specification makes local in's claim a fifth input of the output's round robin. It was found by a testbench check written for a surviving mutant after RTL freeze.

@@ -116,7 +116,7 @@ A packet starts with a header of three data tokens: destination node x, destinat
 
 Before the node id is configured, every packet addressed to channel end 255 is delivered locally whatever its node fields, and other packets are dropped up to and including their end token. Packets for channel ends 32 to 254 of this node are dropped in the same way at the local output. A header that holds a control token is discarded, together with the rest of its packet up to END, PAUSE or ABORT.
 
-Tokens routed to a link that is down or disabled are dropped up to and including the token that ends their packet, also when the link comes back before that token. When a link goes down while a packet from it is being passed on, the switch ends that packet with ABORT towards its destination. After a link comes back, the first token that the chip sends on it starts a new packet, whatever the order of the loss, the link's return and the cut of a packet passing through. Tokens that the chip had queued for the link before it saw the loss are dropped, also when the loss lasts a single link cycle. Credit that the neighbour grants after the link is back is never lost to that flush, and every token routed to the link after the chip has seen it up again is sent. Release 1.1 can break this rule when a link is lost for a few cycles while a packet it carries is cut (design review DR-29), and Release 1.2 keeps it.
+Tokens routed to a link that is down or disabled are dropped up to and including the token that ends their packet, also when the link comes back before that token. When a link goes down while a packet from it is being passed on, the switch ends that packet with ABORT towards its destination. After a link comes back, the first token that the chip sends on it starts a new packet, whatever the order of the loss, the link's return and the cut of a packet passing through. Tokens that the chip had queued for the link before it saw the loss are dropped, also when the loss lasts a single link cycle. Credit that the neighbour grants after the link is back is never lost to that flush, and every token routed to the link after the chip has seen it up again is sent. Release 1.1 can break this rule when a link is lost for a few cycles while a packet it carries is cut (design review DR-29), and the ECO 1 change for Release 1.2 keeps it.
 
 Configuration
 -------------

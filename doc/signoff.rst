@@ -1,7 +1,7 @@
 Kittiwake-CLN verification and sign-off
 =======================================
 
-The chip is signed off by the installed ``signoff`` command at two levels. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change of Release 1.2 made on that database, and is the one handed over. The limits of the specification are given in ``signoff/kittiwake.limits.toml`` and ``signoff/kittiwake_eco1.limits.toml``, which adds that no cell of the released layout moves. ``make signoff`` rebuilds both levels from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check on each, side by side at four threads each, and then runs the project's own checks on each level's database.
+The chip is signed off by the installed ``signoff`` command at two levels. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database, which is the one to be handed over. The limits of the specification are given in ``signoff/kittiwake.limits.toml`` and ``signoff/kittiwake_eco1.limits.toml``, which adds that no cell of the released layout moves. ``make signoff`` rebuilds both levels from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check on each, side by side at four threads each, and then runs the project's own checks on each level's database.
 
 The chip is signed off when that run gives SIGNOFF PASS and every check in section Own checks passes. Until then each miss is listed in ``signoff/pending`` with its figure. A miss that comes from the command itself is marked 'tool:' there.
 
@@ -74,7 +74,7 @@ ECO 1 changes the link transmitter (design review DR-29 and DR-31) on the releas
      - The released netlist and the new one are simulated on the same random register, pin and macro values (4608 patterns, a third each with inputs at 1/2, 7/8 and 1/8). A register whose next state or enable differs is changed, and one of the new netlist alone is added. A new signal reuses a released net of the same value, and values with fewer than 16 ones or zeros are never matched. Where one changed signal feeds many registers, a released net is given the new value (a cut point) when that makes more changed registers agree. A cut point whose new value is the released one with one more term ANDed or ORed in keeps its released cone and gets one gate for that term. The cones of the remaining signals and terms are copied from the new netlist. Released cells left without a load are removed. Added registers take the nearest ungated clock leaf with room, reset and scan enable nets of their own function, and a place in the scan chain behind a register of their module and clock, on the shortest chain.
    * - edit
      - ``eco/apply.tcl``
-     - the edits on a copy of the released database, new cells placed at the centre of their connections and legalized with every released cell locked, buffers hung one level up where a scan enable or reset net is full, and the changed nets routed again
+     - the edits on a copy of the released database, new cells placed at the centre of their connections and legalized with every released cell locked, each new register's scan enable and reset taken from a net of its function within 80 um, else from a buffer beside it hung one to three levels up, and the changed nets routed again
    * - repair
      - ``eco/repair.tcl``, three runs: func, shift, and func again on the routes of the first two
      - setup, hold and slew repair on the changed nets only, on the extraction of the stage before; every other net is held, and a released cell that a repair resizes is set back and held; antenna rounds

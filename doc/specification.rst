@@ -165,7 +165,7 @@ Rules of the switch and link ports
 - Link input pins are registered for one link cycle before framing. A framed 0xFF token is dropped and uses no grant.
 - When the link goes down or the port is reset, buffer entries written before that are skipped one per core cycle, and nothing written after them is read until this ends (up to 256 cycles).
 - The transmit FIFO is emptied while the link is down or the port is in reset. Its pointers are reset only by the chip reset.
-- The switch learns of a lost link only through the synchronized ``down``, so it can write the transmit FIFO for a few core cycles after the loss, and a short loss can end before those entries cross to ``link_clk``. From Release 1.2 (ECO 1) the transmitter therefore runs a flush handshake. The core side stops accepting tokens while ``down`` is set and toggles ``flush_request`` once the previous request has been answered, and once more if the link was lost again while a request was out (``flush_wanted``). The link side drops every entry that it can see in each cycle in which the synchronized request differs from ``flush_done``, then copies it into ``flush_done``, which returns to the core through a synchronizer. After a loss the link side starts no token (``stale``) until such a flush has arrived, and the core accepts tokens again only when the link is up and the returned ``flush_done`` equals its request. Link credit is cleared only while the link is down, since the neighbour may grant again during the flush. The rule rests on three orderings that the register stages give: the request toggles at least one core cycle after the last FIFO write and both cross through two ``link_clk`` flops, two losses of one link are more than a request crossing apart, and the core sees a loss sooner than a request round trip takes. Release 1.1 lacks the handshake (design review DR-29).
+- The switch learns of a lost link only through the synchronized ``down``, so it can write the transmit FIFO for a few core cycles after the loss, and a short loss can end before those entries cross to ``link_clk``. With ECO 1, for Release 1.2, the transmitter therefore runs a flush handshake. The core side stops accepting tokens while ``down`` is set and toggles ``flush_request`` once the previous request has been answered, and once more if the link was lost again while a request was out (``flush_wanted``). The link side drops every entry that it can see in each cycle in which the synchronized request differs from ``flush_done``, then copies it into ``flush_done``, which returns to the core through a synchronizer. After a loss the link side starts no token (``stale``) until such a flush has arrived, and the core accepts tokens again only when the link is up and the returned ``flush_done`` equals its request. Link credit is cleared only while the link is down, since the neighbour may grant again during the flush. The rule rests on three orderings that the register stages give: the request toggles at least one core cycle after the last FIFO write and both cross through two ``link_clk`` flops, two losses of one link are more than a request crossing apart, and the core sees a loss sooner than a request round trip takes. Release 1.1 lacks the handshake (design review DR-29).
 - The enable is registered in the core domain and reaches the link domain through a synchronizer, so a chip reset can reach the pins 2 to 3 link cycles after ``rst_n`` falls. The minimum reset length covers this.
 - A link input decides its route on the channel-end token of the header and registers it, then sends the header again from registers over three cycles.
 - The input register of a link input accepts a token whenever it is empty or its token leaves in that cycle, so it runs at one token per cycle.
