@@ -71,10 +71,10 @@ ECO 1 changes the link transmitter (design review DR-29 and DR-31) on the releas
      - the released synthesis script and settings on the patched copy
    * - netlist change
      - ``eco/netlist_eco.py``
-     - The released netlist and the new one are simulated on the same random register, pin and macro values (4608 patterns, a third each with inputs at 1/2, 7/8 and 1/8). A register whose next state or enable differs is changed, and one of the new netlist alone is added. A new signal reuses a released net of the same value, and values with fewer than 16 ones or zeros are never matched. Where one changed signal feeds many registers, a released net is given the new value (a cut point) when that makes more changed registers agree. A cut point whose new value is the released one with one more term ANDed or ORed in keeps its released cone and gets one gate for that term. The cones of the remaining signals and terms are copied from the new netlist. Released cells left without a load are removed. Added registers take the nearest ungated clock leaf with room, reset and scan enable nets of their own function, and a place in the scan chain behind a register of their module and clock, on the shortest chain.
+     - The released netlist and the new one are simulated on the same random register, pin and macro values (4608 patterns, a third each with inputs at 1/2, 7/8 and 1/8). A register whose next state or enable differs is changed, and one of the new netlist alone is added. A new signal reuses a released net of the same value, and values with fewer than 16 ones or zeros are never matched. Where one changed signal feeds many registers, a released net is given the new value (a cut point) when that makes more changed registers agree. A cut point whose new value is the released one with one more term ANDed or ORed in keeps its released cone and gets one gate for that term. The cones of the remaining signals and terms are copied from the new netlist. Released cells left without a load are removed. Added registers are offered every ungated clock leaf of their clock, reset and scan enable nets of their own function, and a place in the scan chain behind a register of their module and clock, on the shortest chain.
    * - edit
      - ``eco/apply.tcl``
-     - the edits on a copy of the released database, new cells placed at the centre of their connections and legalized with every released cell locked, each new register's scan enable and reset taken from a net of its function within 80 um, else from a buffer beside it hung one to three levels up, and the changed nets routed again
+     - the edits on a copy of the released database, new cells placed at the centre of their connections and legalized with every released cell locked, each new register on the clock leaf with room whose nearest pin is nearest to it (or on the leaf of the new register that it feeds or that feeds it, where that is at most 30 um farther), its scan enable and reset from a net of its function with room within 80 um, else from a buffer that takes the place of the nearest released register pin of that function, so that the released net keeps its load count (the reach doubles, up to 640 um, where nothing lies within it), and the changed nets routed again
    * - repair
      - ``eco/repair.tcl``, three runs: func, shift, and func again on the routes of the first two
      - setup, hold and slew repair on the changed nets only, on the extraction of the stage before; every other net is held, and a released cell that a repair resizes is set back and held; antenna rounds

@@ -199,12 +199,19 @@ foreach inst $added {
   }
 }
 
-# clock, reset and scan enable from the nearest driver with room; the scan enable and reset trees are full
-# near most registers, so a register whose own function has no net with room within reach gets a buffer
-# beside it on the nearest net with room one to three levels up, which later registers of the same
-# function share; a clock leaf takes no buffer
+# Clock, reset and scan enable of the new registers. Every clock leaf, scan enable and reset net near the
+# transmitters is at the fanout limit, and a leaf's clock slew rises by up to 0.4 ps for each um of wire
+# that it gains (run eco1-02's trials at the typical corner). Once the new cells are legal at the middle of
+# their logic, a new register therefore takes, among the leaves of its clock with room that reach no more
+# than two cluster diameters from their driver, the one whose nearest pin is nearest to it, or the leaf of
+# the register that it feeds or that feeds it where that is at most half a diameter farther; a register
+# more than a diameter away moves beside that pin, and goes back where the rows there are full and its
+# legal place is farther from the leaf than before. Scan enable and reset come from a net of their
+# function with room within reach; where none has room, a buffer takes the place of the nearest released
+# register pin on a net of that function, so that the released net keeps its load count and gains no long
+# wire, and the buffer drives that pin and the new registers. The reach doubles where nothing of the
+# function lies within it.
 set tree_reach 80
-set tree_parent_reach 300
 
 proc room {net} {
   return [expr {$::fanout_limit - [load_count $net]}]
@@ -233,6 +240,133 @@ proc nearest_with_room {nets x y {reach 1e18}} {
   return $best
 }
 
+# the fewest microns from an instance to another pin of a net, and that pin's instance
+proc nearest_pin {net inst} {
+  lassign [$inst getLocation] x y
+  set best 1e18
+  set best_inst ""
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set best_inst $other
+    }
+  }
+  return [list $best $best_inst]
+}
+
+# the new cells are legalized with every released cell locked
+proc legalize_new {} {
+  set new [dict create]
+  foreach inst $::added {
+    dict set new $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $::placement_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the added registers that feed a register or that it feeds
+proc partners {inst} {
+  set found {}
+  foreach pin {D Q} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $inst && [info exists ::choices([$other getName])]} {
+        lappend found [$other getName]
+      }
+    }
+  }
+  return $found
+}
+
+# how far a leaf reaches from its driver in the released tree
+set leaf_reach [dict create]
+proc leaf_reach {net} {
+  if {![dict exists $::leaf_reach [$net getName]]} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    set reach 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $::added $inst] >= 0} continue
+      lassign [$inst getLocation] x y
+      set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+    }
+    dict set ::leaf_reach [$net getName] $reach
+  }
+  return [dict get $::leaf_reach [$net getName]]
+}
+
+set clock_of [dict create]
+set homes [dict create]
+legalize_new
+foreach name [lsort [array names choices]] {
+  set inst [find_inst $name]
+  set best ""
+  set best_gap 1e18
+  foreach net_name [dict get $choices($name) CLK] {
+    set net [find_net $net_name]
+    if {[room $net] < 1 || [leaf_reach $net] > 2 * $cts_cluster_diameter * $dbu} continue
+    set gap [lindex [nearest_pin $net $inst] 0]
+    if {$gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no compact clock leaf with room for $name"
+  }
+  foreach partner [partners $inst] {
+    if {![dict exists $clock_of $partner]} continue
+    set net [dict get $clock_of $partner]
+    if {[lsearch -exact [dict get $choices($name) CLK] [$net getName]] < 0 || [room $net] < 1} continue
+    set gap [lindex [nearest_pin $net $inst] 0]
+    if {$gap <= $best_gap + $cts_cluster_diameter * $dbu / 2} {
+      set best $net
+      set best_gap $gap
+      break
+    }
+  }
+  attach $inst CLK $best
+  dict set clock_of $name $best
+  if {$best_gap > $cts_cluster_diameter * $dbu} {
+    dict set homes $name [list [$inst getLocation] $best_gap]
+    $inst setLocation {*}[[lindex [nearest_pin $best $inst] 1] getLocation]
+  }
+}
+legalize_new
+set returned 0
+dict for {name home} $homes {
+  lassign $home location gap
+  set inst [find_inst $name]
+  if {[lindex [nearest_pin [[$inst findITerm CLK] getNet] $inst] 0] > $gap} {
+    $inst setLocation {*}$location
+    incr returned
+  }
+}
+if {$returned > 0} {
+  legalize_new
+}
+puts "eco: [dict size $homes] new registers moved beside their clock leaf, $returned of them back"
+set farthest 0
+dict for {name net} $clock_of {
+  set farthest [expr {max($farthest, [lindex [nearest_pin $net [find_inst $name]] 0])}]
+}
+puts [format "eco: farthest new register %.0f um from a pin of its clock leaf" [expr {double($farthest) / $dbu}]]
+
 set tree_buffers 0
 set tree_attached {}
 set tree_nets [dict create]
@@ -240,43 +374,49 @@ proc tree_net {inst pin candidates} {
   lassign [$inst getLocation] x y
   set key [list $pin $candidates]
   set nets [lmap name $candidates { find_net $name }]
+  set own {}
   if {[dict exists $::tree_nets $key]} {
-    set nets [concat [dict get $::tree_nets $key] $nets]
+    set own [dict get $::tree_nets $key]
   }
-  set reach [expr {$pin eq "CLK" ? 1e18 : $::tree_reach * $::dbu}]
-  set net [nearest_with_room $nets $x $y $reach]
-  if {$net ne "" || $pin eq "CLK"} {
-    return $net
-  }
-  set level $nets
-  set ancestors {}
-  set parent ""
-  for {set up 1} {$up <= 3 && $parent eq ""} {incr up} {
-    set parents {}
-    foreach net $level {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-      lappend parents [[[$driver getInst] findITerm A] getNet]
+  # the reach doubles up to three times where nothing of the function is within it
+  for {set reach [expr {$::tree_reach * $::dbu}]} {$reach <= 8 * $::tree_reach * $::dbu} {set reach [expr {2 * $reach}]} {
+    set net [nearest_with_room [concat $own $nets] $x $y $reach]
+    if {$net ne ""} {
+      return $net
     }
-    set level [lsort -unique $parents]
-    set ancestors [concat $ancestors $level]
-    set parent [nearest_with_room $level $x $y [expr {$up * $::tree_parent_reach * $::dbu}]]
+    set best ""
+    set best_distance $reach
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne $pin} continue
+        set load [$iterm getInst]
+        if {[lsearch -exact $::added $load] >= 0} continue
+        if {![string match sg13g2_sdf* [[$load getMaster] getName]]} continue
+        lassign [$load getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance <= $best_distance} {
+          set best $iterm
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne ""} break
   }
-  # else the nearest with room at any distance, whose long wire then ends at the one buffer
-  if {$parent eq ""} {
-    set parent [nearest_with_room [concat $nets $ancestors] $x $y]
-  }
-  if {$parent eq ""} {
+  if {$best eq ""} {
     return ""
   }
+  set parent [$best getNet]
+  set load [$best getInst]
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::scan_enable_leaf_buffer] eco1_tree_buffer_[incr ::tree_buffers]]
   set output [odb::dbNet_create [ord::get_db_block] eco1_tree_net_$::tree_buffers]
   lappend ::added $buffer
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[$load getLocation]
   $buffer setPlacementStatus PLACED
   attach $buffer A $parent
   attach $buffer X $output
+  attach $load $pin $output
+  puts [format "eco: %s takes %s/%s from %s, %.0f um from %s" [$buffer getName] [$load getName] $pin \
+    [$parent getName] [expr {double($best_distance) / $::dbu}] [$inst getName]]
   dict lappend ::tree_nets $key $output
   return $output
 }
@@ -284,13 +424,15 @@ proc tree_net {inst pin candidates} {
 foreach name [lsort [array names choices]] {
   set inst [find_inst $name]
   dict for {pin candidates} $choices($name) {
+    if {$pin eq "CLK"} continue
     set net [tree_net $inst $pin $candidates]
     if {$net eq ""} {
-      error "eco: no net with room for $name/$pin, nor one level up"
+      error "eco: no net of $name/$pin with room or a register pin within [expr {8 * $tree_reach}] um"
     }
     attach $inst $pin $net
     lappend tree_attached [$net getName]
   }
+  lappend tree_attached [[[$inst findITerm CLK] getNet] getName]
 }
 puts "eco: $tree_buffers buffers added to the scan enable and reset trees"
 foreach pin {CLK SCE RESET_B} {

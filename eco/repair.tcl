@@ -40,7 +40,7 @@ foreach name [split [string trim [read [open $build/changed_nets.txt]]] "\n"] {
 # the reset and scan enable nets that the new registers joined are repaired in the last run only, and the
 # clock nets never
 foreach name [split [string trim [read [open $build/tree_nets.txt]]] "\n"] {
-  if {![info exists ::env(REPAIR_LAST)] || [string match clknet* $name]} {
+  if {![info exists ::env(REPAIR_LAST)] || [string match clknet* $name] || [string match clock_* $name]} {
     dict unset changed $name
   }
 }
@@ -107,17 +107,21 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$inst eq "NULL"} {
       error "repair: released cell $name was removed"
     }
-    # the resizer legalizes what it resizes, so the place is set back with the size
+    # the resizer legalizes what it resizes or inserts, and may move a held cell, so the place is set back
+    # with the size
     lassign [dict get $start_places $name] x y orient
     if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
-      $inst swapMaster [$db findMaster $master]
+      $inst setDoNotTouch 0
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [$db findMaster $master]
+      }
       $inst setLocation $x $y
       $inst setOrient $orient
       $inst setDoNotTouch 1
       incr reverted
     }
   }
-  puts "repair: pass $pass set $reverted released cells back to their own size"
+  puts "repair: pass $pass set $reverted released cells back to their own size and place"
   if {$stopped ne ""} {
     puts "repair: pass $pass stopped on $stopped"
     break
