@@ -1,7 +1,7 @@
 Kittiwake-CLN verification and sign-off
 =======================================
 
-The chip is signed off by the installed ``signoff`` command at two levels. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database, which is the one to be handed over. The limits of the specification are given in ``signoff/kittiwake.limits.toml`` and ``signoff/kittiwake_eco1.limits.toml``, which adds that no cell of the released layout moves. ``make signoff`` rebuilds both levels from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check on each, side by side at four threads each, and then runs the project's own checks on each level's database.
+The chip is signed off by the installed ``signoff`` command at two levels. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database, which is the one handed over (Release 1.2, run eco1-02). The limits of the specification are given in ``signoff/kittiwake.limits.toml`` and ``signoff/kittiwake_eco1.limits.toml``, which adds that no cell of the released layout moves. ``make signoff`` rebuilds both levels from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check on each, side by side at four threads each, and then runs the project's own checks on each level's database.
 
 The chip is signed off when that run gives SIGNOFF PASS and every check in section Own checks passes. Until then each miss is listed in ``signoff/pending`` with its figure. A miss that comes from the command itself is marked 'tool:' there.
 
@@ -74,10 +74,10 @@ ECO 1 changes the link transmitter (design review DR-29 and DR-31) on the releas
      - The released netlist and the new one are simulated on the same random register, pin and macro values (4608 patterns, a third each with inputs at 1/2, 7/8 and 1/8). A register whose next state or enable differs is changed, and one of the new netlist alone is added. A new signal reuses a released net of the same value, and values with fewer than 16 ones or zeros are never matched. Where one changed signal feeds many registers, a released net is given the new value (a cut point) when that makes more changed registers agree. A cut point whose new value is the released one with one more term ANDed or ORed in keeps its released cone and gets one gate for that term. The cones of the remaining signals and terms are copied from the new netlist. Released cells left without a load are removed. Added registers are offered every ungated clock leaf of their clock, reset and scan enable nets of their own function, and a place in the scan chain behind a register of their module and clock, on the shortest chain.
    * - edit
      - ``eco/apply.tcl``
-     - the edits on a copy of the released database, new cells placed at the centre of their connections and legalized with every released cell locked, each new register on the clock leaf with room whose nearest pin is nearest to it (or on the leaf of the new register that it feeds or that feeds it, where that is at most 30 um farther), its scan enable and reset from a net of its function with room within 80 um, else from a buffer that takes the place of the nearest released register pin of that function, so that the released net keeps its load count (the reach doubles, up to 640 um, where nothing lies within it), and the changed nets routed again
+     - the edits on a copy of the released database, new cells placed at the centre of their connections and legalized with every released cell locked, each new register on the clock leaf of its clock with room, among those that reach at most 120 um (two cluster diameters) from their driver, whose nearest pin is nearest to it (or on the leaf of the new register that it feeds or that feeds it, where that is at most 30 um farther), moved beside that pin where it is more than 60 um away and back where its legal place ends farther from the leaf, its scan enable and reset from a net of its function with room within 80 um, else from a buffer that takes the place of the nearest released register pin of that function, so that the released net keeps its load count (the reach doubles, up to 640 um, where nothing lies within it), and the changed nets routed again
    * - repair
      - ``eco/repair.tcl``, three runs: func, shift, and func again on the routes of the first two
-     - setup, hold and slew repair on the changed nets only, on the extraction of the stage before; every other net is held, and a released cell that a repair resizes is set back and held; antenna rounds
+     - setup, hold and slew repair on the changed nets only, on the extraction of the stage before; every other net is held, and a released cell that a repair resizes or moves is set back to its own size and place and held, and the stage stops if any released cell has moved, changed size or gone; antenna rounds
    * - finish, GDS, views
      - ``flow/finish.tcl``, ``flow/gds.py``, ``flow/views.tcl``, ``flow/liberty.tcl``
      - the released scripts on ``build/eco1/flow``
@@ -179,7 +179,7 @@ Mutants and coverage run in CI.
      - 24 of 30
      - 16 of 20
 
-The figures of level ``kittiwake`` come from ``signoff run --only mutants -j 4`` at commit 9d668c1, and its own draw again from the sign-off run of eco1-01. Those of level ``kittiwake_eco1`` come from the same runs on the patched sources of commit 0f198be, whose patch is the one of eco1-01. The ECO's draws differ a little because its RTL differs, and none of its survivors lies in the changed transmitter logic. On the command's own draw the survivors (a credit-zero close, one arbiter term, the write of x0, an unreset flag and a configuration queue flag) change nothing at the pins in the testbench's cases. On draws 2 and 3 the bar of 26 is missed. The survivors of draw 2 are listed below with the reason that no test catches them.
+The figures of level ``kittiwake`` come from ``signoff run --only mutants -j 4`` at commit 9d668c1, and its own draw again from the sign-off runs of eco1-01 and eco1-02. Those of level ``kittiwake_eco1`` come from the same runs on the patched sources of commit 0f198be, whose patch is the one of eco1-01 and eco1-02, and its own draw again from the sign-off run of eco1-02 (27 of 30, 18 of 20). The ECO's draws differ a little because its RTL differs, and none of its survivors lies in the changed transmitter logic. On the command's own draw the survivors (a credit-zero close, one arbiter term, the write of x0, an unreset flag and a configuration queue flag) change nothing at the pins in the testbench's cases. On draws 2 and 3 the bar of 26 is missed. The survivors of draw 2 are listed below with the reason that no test catches them.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +212,8 @@ Known weaknesses
 - The flush handshake of ECO 1 relies on orderings of its synchronizers that the protocol model takes from the register stages (Kittiwake-CLN protocol models, section Timing of link S), and on the write pointer's crossing taking less than a core period more than the request's. The crossing bound of the SDC (10 ns) leaves that second margin to the real path delays, which are far shorter. No simulation with metastable synchronizers was run.
 - ``eco/netlist_eco.py`` matches signals by 4,608 simulation patterns, so a match is not a proof. The sign-off equivalence check proves the finished ECO netlist against the patched RTL's synthesis.
 - In the ECO's repair runs a later pass can stop on RSZ-0074 (a net whose global route is incomplete after released cells are set back to their size). The stage then keeps the repairs of the passes before, logs the stop, and the finished layout is judged by sign-off. The last run sizes up new cells on paths that still miss setup for that reason.
+- The incremental global route of the installed OpenROAD (26Q2) can stop with GRT-0183 (heap underflow in its 3D maze routing). In one trial of the ECO edit it stopped on a clock leaf after a new register was moved beside that leaf in the channel between the destination table and the link N buffer; the committed edit rule routes without it, but another change on this database can meet it again.
+- The edit chooses clock leaves by distance and by how far a leaf reaches from its driver, not by its computed slew. The sign-off clock slew check on the finished ECO database is what shows that the new sinks left every register clock pin within 150 ps.
 - Local in does not get its turn at a link output that link headers keep busy (DR-30, ``make local-in-wait``). In ``mixed`` it waits for 39 link packets at link N and 31 at each other output. The plain round robin that fixes it misses the workload's link throughput of 4 core cycles per token, so no RTL change was made.
 - The testbench keeps no list of its own failing tests, because the command refuses a second pending list beside ``signoff/pending``. The failing directed run stands there under its own key.
 - The review rows DR-17, DR-21, DR-28 and L2/L7 are not faults of the RTL but rules that software keeps, as stated in the interface document.

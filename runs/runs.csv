@@ -29,3 +29,4 @@ flow-19,closure run: RTL c18b5a6 and the flow of flow-18b with the repair script
 flow-20,release run: slew drivers sized in the last repair run and a fourth repair run for hold,sign-off,0.394,0.0,0.039,0,0,833187,runs/flow-20-release.rst
 flow-21,release run from an empty build folder: stages at a44ddcc and sign-off at da397fd with the same stage inputs; database identical to flow-20,sign-off,0.394,0.0,0.039,0,0,833187,runs/flow-21-release.rst
 eco1-01,ECO 1 on the release database (flush handshake and stale hold in the link transmitters): ECO stages at 22d1020 on flow-21's release stages,sign-off,0.306,0.0,0.043,0,0,837761,runs/eco1-01-link-flush.rst
+eco1-02,Release 1.2: ECO 1 on the release database; release stages built by make at f669af5 and kept by content at 8c0624a; ECO stages and sign-off of both levels at 8c0624a in one build folder begun empty,sign-off,0.282,0.0,0.042,0,0,837828,runs/eco1-02-release.rst

@@ -22,16 +22,16 @@ kittiwake_eco1,bench_link_token_cycles,4
 kittiwake_eco1,bench_wake_latency_cycles,7
 kittiwake_eco1,bench_workload_end_ns,55707.5
 kittiwake_eco1,bench_workload_start_ns,36380
-kittiwake_eco1,cell_area_um2,837761
+kittiwake_eco1,cell_area_um2,837828
 kittiwake_eco1,core_area_um2,2.82835e+06
 kittiwake_eco1,die_area_um2,6.4009e+06
 kittiwake_eco1,excepted_endpoints,350
 kittiwake_eco1,exceptions,12
-kittiwake_eco1,hold_slack_ns,0.04253
+kittiwake_eco1,hold_slack_ns,0.042489
 kittiwake_eco1,max_delays_ns,10
 kittiwake_eco1,period_ns,10
-kittiwake_eco1,power_mw,47.1335
-kittiwake_eco1,setup_slack_ns,0.306128
+kittiwake_eco1,power_mw,47.0972
+kittiwake_eco1,setup_slack_ns,0.281628
 kittiwake_eco1,synth_cells,29382
 kittiwake_eco1,timed_endpoints,39453
-kittiwake_eco1,wire_length_um,3.30109e+06
+kittiwake_eco1,wire_length_um,3.29182e+06
