@@ -15,7 +15,7 @@ Release 1.2 is commit 8c0624a, run eco1-02. It is Release 1.1 (commit da397fd, r
 | `kittiwake` | Release 1.1, `build/flow/final.odb` | SIGNOFF OPEN kittiwake, 27 checks passed, open only on its two 'tool:' rows; own checks pass but the two listed directed runs, `link-reset-overlap` (DR-29, which this database keeps) and `local-in-wait` (DR-30) |
 | `kittiwake_eco1` | ECO 1, `build/eco1/flow/final.odb`, handed over | SIGNOFF OPEN kittiwake_eco1, 28 checks passed, open only on its two 'tool:' rows; own checks pass but the listed directed run `local-in-wait` (DR-30); `link-reset-overlap` passes, 400 of 400 passes |
 
-**The chip is not signed off.** Neither level gives SIGNOFF PASS: both stay open on the two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items), and the project's own check of local in's turn at a busy link output fails on both (DR-30). Every other check of both levels passed, among them, at level `kittiwake_eco1`, the frozen layout (no released cell moved, `cells_moved` 0), equivalence with the patched RTL, the gate-level bench, slack in both modes at three corners, clock slew, DRC, LVS, antenna, IR drop and power.
+**The chip is not signed off.** Neither level gives SIGNOFF PASS: both stay open on the two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items), the project's own check of local in's turn at a busy link output fails on both (DR-30), and the Release 1.1 database keeps DR-29 (`link-reset-overlap` fails there, as listed). Every other check of both levels passed, among them, at level `kittiwake_eco1`, the frozen layout (no released cell moved, `cells_moved` 0), equivalence with the patched RTL, the gate-level bench, slack in both modes at three corners, clock slew, DRC, LVS, antenna, IR drop and power.
 
 The figures come from run eco1-02 (`runs/eco1-02-release.rst`). A new checkout with an empty build folder built the Release 1.1 stages with `make views` at commit f669af5 in 3 h 1 min on 8 threads. At commit 8c0624a, whose release stage inputs have the same content, `make signoff SIGNOFF_RECORD=1` in the same folder rebuilt none of them, built the ECO stages in 35 min, and signed off both levels and ran their own checks, 1 h 52 min for that make and 4 h 53 min with the release stages. The release database equals run flow-21's. No single make has built both levels from an empty folder.
 
