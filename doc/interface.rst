@@ -114,6 +114,8 @@ Packets and routing
 
 A packet starts with a header of three data tokens: destination node x, destination node y and destination channel end. It ends with END, PAUSE or ABORT. A switch routes each header it receives by dimension order. The packet goes to the +x link if the destination x is greater than the node x of the switch, to the -x link if it is smaller, and otherwise to +y or -y by comparing y (unsigned). The route table says which link is +x, -x, +y and -y. A packet for this node has its header removed and its tokens go to the local channel end that the header names. A route holds its output link from the first header token until the token that ends the packet, and waiting headers are granted an output in round-robin order.
 
+At a link output, headers from the other links are granted in round-robin order. A packet from the node's own channel ends waits for the packet that holds the output and for at most one more link packet, so on a busy output the node's own packets and link packets alternate. A header from a link waits for at most eight packets: the one in progress, one from each other link input and up to four of the node's own. This holds with ECO 2, for Release 1.3. In Releases 1.1 and 1.2 the node's own packets get a busy output only when no link header waits for it, which can take as long as link traffic lasts (design review DR-30).
+
 Before the node id is configured, every packet addressed to channel end 255 is delivered locally whatever its node fields, and other packets are dropped up to and including their end token. Packets for channel ends 32 to 254 of this node are dropped in the same way at the local output. A header that holds a control token is discarded, together with the rest of its packet up to END, PAUSE or ABORT.
 
 Tokens routed to a link that is down or disabled are dropped up to and including the token that ends their packet, also when the link comes back before that token. When a link goes down while a packet from it is being passed on, the switch ends that packet with ABORT towards its destination. After a link comes back, the first token that the chip sends on it starts a new packet, whatever the order of the loss, the link's return and the cut of a packet passing through. Tokens that the chip had queued for the link before it saw the loss are dropped, also when the loss lasts a single link cycle. Credit that the neighbour grants after the link is back is never lost to that flush, and every token routed to the link after the chip has seen it up again is sent. Release 1.1 can break this rule when a link is lost for a few cycles while a packet it carries is cut (design review DR-29), and the ECO 1 change for Release 1.2 keeps it.

@@ -148,9 +148,26 @@ Local in is a register in the channel-end unit that offers one token per cycle w
 
 The engine may load a token for link output t when ``local_in_room[t]`` is set and the offer register does not already hold a token for t. A first token also needs ``local_in_free[t]``. Because only the route holder loads an output register, an empty output register in one cycle is still empty in the next, and local in sends at most one token every three cycles to one link output, which is more than the link's one token every four cycles. A token for local out needs ``local_in_turn``.
 
-An open-packet register whose header waits for a link output raises that output's bit of ``local_in_claim``. The claim takes part in the output's round-robin arbitration as a fifth input beside the four link inputs, so waiting headers from links and from local in are granted in turn. A claim that wins reserves the output for local in, and ``local_in_free`` stays set until a first token from local in takes the route. An output that is not held and for which no link header will wait in the next cycle is also free, so an uncontended packet sends its first token without waiting for arbitration. A first token from local in takes its output in the cycle it arrives, and no claim on that output is granted in that cycle. From the header phase of its open-packet register to the output register, the first token of an uncontended packet takes two cycles.
+An open-packet register whose header waits for a link output raises that output's bit of ``local_in_claim``. The output grants it by the rule of section Local in's turn at a link output. A claim that wins reserves the output for local in, and ``local_in_free`` stays set until a first token from local in takes the route. An output that is not held and for which no link header will wait in the next cycle is also free, so an uncontended packet sends its first token without waiting for arbitration. A first token from local in takes its output in the cycle it arrives, and no claim on that output is granted in that cycle. From the header phase of its open-packet register to the output register, the first token of an uncontended packet takes two cycles.
 
 Local out takes one token per cycle. A token from local in goes first, and the link inputs that have one are served round-robin. It never waits, because the channel-end unit and the configuration unit each take a token in every cycle. ``local_in_turn`` is set in every cycle in which no link input has a token for local out, and in every other cycle while one has, so the link inputs keep at least half of local out.
+
+Local in's turn at a link output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ECO 2, for Release 1.3, each link output arbitrates as follows when it is free and has requests.
+
+- Waiting link headers are granted in round-robin order among the four link inputs.
+- Local in's claim is granted when no link header waits, or when ``local_due`` is set.
+- ``local_due`` is set when a link header is granted while local in's claim stands, and cleared when local in takes the output, by a granted claim or by a first token on a free output.
+
+Local in therefore waits for the packet that holds the output when its claim rises and for at most one more link packet. A link header waits for the packet in progress, for at most three packets from the other link inputs, and for at most one local packet before each of them and before its own grant, which is eight packets in all. The testbench holds the chip to both bounds at the pins (``LOCAL_WAIT_PACKETS`` of 2 link packets in a row while a local stream has a row and credit to send, and ``FAIR_GRANTS`` of 8), and an SBY proof shows on the RTL that no second link packet is granted while a claim stands (``make eco2-turn-proof``).
+
+Link headers go first because a waiting header holds up every token behind it in its input buffer, local credits among them, whereas a waiting claim holds up only its own open-packet register (design review DR-27). Local in is never passed over twice, because the link packet that sets ``local_due`` is followed by local in's grant. In time, the wait is the length of two link packets. In run ``mixed`` the longest wait for a claim is 314 core cycles at link N and 154 at the other outputs, against 2,826 core cycles (38 link packets) with the rule of Release 1.2, both measured with a probe on a build of the bench that is not committed.
+
+In the sustained workload every link output carries one pass-through stream, from the opposite link, beside local traffic, and the next header of that stream arrives only after local in has had its turn. In the probe build no claim was granted over a waiting link header in the workload (between 127 and 263 claims granted at each output), so local in takes an output exactly when the rule of Release 1.2 would give it, and the workload figure stays at 4.000 core cycles per token in every window. A round robin in which local in's claim is a fifth input grants a claim that rose after the last grant ahead of a waiting header. On the workload it gave 4.054 core cycles per token at link W in the first window, because two open-packet registers took packets for link S in consecutive cycles, the second waited behind local in's own packet on that output, and with all four registers busy the link W producer could not open a packet for 33 core cycles, so link W sent nothing for one token time.
+
+Releases 1.1 and 1.2 grant the claim only when no link header waits, so local in can wait for as long as link headers keep arriving (design review DR-30).
 
 Link port
 ---------
