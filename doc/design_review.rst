@@ -160,13 +160,23 @@ The faults below were found in the plan by working concrete cases through it aga
    * - DR-30
      - Local in waits to send to link N while pass-through packets from links E, S and W keep arriving for it. Local in requests the output only when no link header requests it, so the link inputs take it 39 times in turn, and local in gets it only when link traffic drains, about 29 us later. The specification makes local in's claim a fifth input of the output's round robin. It was found by a testbench check written for a surviving mutant after RTL freeze.
      - medium
-     - Open on both levels. A plain round robin passes every bench run but lowers the workload to 4.054 core cycles per token against the requirement of 4, because local packets then hold outputs that pass-through headers wait for (the case of DR-27). A fair arbitration that keeps the link rate is a change of the architecture with its own review.
-     - directed run ``mixed`` with ``+local_wait_check`` (``make local-in-wait``), which fails on both levels
+     - Fixed in ECO 2, the change for Release 1.3. A plain round robin lowered the workload to 4.054 core cycles per token, because the workload's grants then differ from the released ones where a claim rose after the last grant, and an open-packet register waited behind local in's own packet while link W's producer found no free register. ECO 2 keeps link headers first but grants local in's claim once a link packet has gone while it stood, so local in waits for at most one link packet after the one in progress, and the workload's grants stay those of Release 1.2 (see Kittiwake-CLN specification, section Local in's turn at a link output). Releases 1.1 and 1.2 keep the fault. The rule was reviewed on its draft patch, before the patch went into the ECO stages, and the review found DR-32 and DR-33.
+     - the turn check of the testbench in every run of the ECO 2 sources (``mixed`` and ``mixed`` in test mode fail on the Release 1.2 RTL with it, three link packets in a row), assertion ``local_turn_bound`` and its SBY proof (``make eco2-turn-proof``), directed run ``mixed`` with ``+local_wait_check`` (``make local-in-wait``), which fails on Releases 1.1 and 1.2
    * - DR-31
      - The first form of the DR-29 fix held the FIFO and flushed it on request, but did not hold the transmitter. Link S's neighbour resets for four cycles of the reset line state, the shortest loss that a receiver takes. A token written just before the loss becomes visible on the link side after the link's own flush, the neighbour's first grant arrives one link cycle after the link is back, and the token is started one cycle before the core's flush request arrives. The sweep at four-cycle output resets failed 80 of 400 passes. It was found by a fault hunt on the patch.
      - medium
      - Fixed in ECO 1. After a loss the link side starts no token until a flush that the core requested has arrived, and a loss that the core sees while a request is out makes it request again once that request is answered.
      - bench ``review`` on the ECO's sources (output resets of four cycles), link pass-through model (L10)
+   * - DR-32
+     - In the first form of ECO 2 nothing held a link header's bound of eight packets. A fault in which ``local_due`` is cleared only when no claim stands, instead of when local in takes the output, lets a header from link W to link N wait for nine packets (494 core cycles in ``mixed``), and every bench run and the proof of ``local_turn_bound`` still pass, because that assertion forbids only a second link grant and the testbench tracks link headers only in the fairness part of ``mixed``, after the part where local claims compete.
+     - medium
+     - A second assertion, ``link_turn_bound``, holds that local in takes an output ahead of a waiting link header only after a link packet has been granted since local in last took it, and the SBY proof covers it. The testbench's header tracking was not extended to the pass-through part of ``mixed``: the bench cannot tell from the pins when a header queued behind its sender's previous packet starts to wait, and with those streams tracked it counted nine and ten packets on the ECO 2 RTL, whose assertions held.
+     - SBY proof (``make eco2-turn-proof``), which fails with that fault and with one in which a claim always wins, assertion ``link_turn_bound`` in every bench run, ``FAIR_GRANTS`` in the fairness part of ``mixed``
+   * - DR-33
+     - All four open-packet registers claim link N in ``mixed``. Each grant to local in serves one register, so the register whose header rose while a packet from link W held N waits for four more link packets and 385 core cycles before its first token, against the bound of one link packet that the draft interface gave for each packet of the node.
+     - medium
+     - Open in ECO 2. The bound is stated for local in as a whole, which holds, and the interface says that one channel end can wait for a link packet for each packet that another channel end of the node sends ahead of it. A bound for each register needs the engine to keep two registers from waiting on one output, also for a channel end whose link is not known after SETD, which is a larger change of the channel-end unit.
+     - the turn check of the testbench (local in as a whole), the review's probe run of ``mixed`` (48 variants of seed and link phase showed three or four link packets before one register's packet)
 
 Model counterexamples
 ---------------------

@@ -114,7 +114,7 @@ Packets and routing
 
 A packet starts with a header of three data tokens: destination node x, destination node y and destination channel end. It ends with END, PAUSE or ABORT. A switch routes each header it receives by dimension order. The packet goes to the +x link if the destination x is greater than the node x of the switch, to the -x link if it is smaller, and otherwise to +y or -y by comparing y (unsigned). The route table says which link is +x, -x, +y and -y. A packet for this node has its header removed and its tokens go to the local channel end that the header names. A route holds its output link from the first header token until the token that ends the packet, and waiting headers are granted an output in round-robin order.
 
-At a link output, headers from the other links are granted in round-robin order. A packet from the node's own channel ends waits for the packet that holds the output and for at most one more link packet, so on a busy output the node's own packets and link packets alternate. A header from a link waits for at most eight packets: the one in progress, one from each other link input and up to four of the node's own. This holds with ECO 2, for Release 1.3. In Releases 1.1 and 1.2 the node's own packets get a busy output only when no link header waits for it, which can take as long as link traffic lasts (design review DR-30).
+At a link output, headers from the other links are granted in round-robin order. While the node's own channel ends have a packet waiting for the output, they wait for the packet that holds it and for at most one more link packet, so on a busy output the node's own packets and link packets alternate. Which of several waiting channel ends goes first is not fixed, so one channel end can wait for a link packet for each packet that another channel end of the node sends ahead of it. A header from a link waits for at most eight packets: the one in progress, one from each other link input and up to four of the node's own. This holds with ECO 2, for Release 1.3. In Releases 1.1 and 1.2 the node's own packets get a busy output only when no link header waits for it, which can take as long as link traffic lasts (design review DR-30).
 
 Before the node id is configured, every packet addressed to channel end 255 is delivered locally whatever its node fields, and other packets are dropped up to and including their end token. Packets for channel ends 32 to 254 of this node are dropped in the same way at the local output. A header that holds a control token is discarded, together with the rest of its packet up to END, PAUSE or ABORT.
 

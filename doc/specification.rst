@@ -161,9 +161,13 @@ With ECO 2, for Release 1.3, each link output arbitrates as follows when it is f
 - Local in's claim is granted when no link header waits, or when ``local_due`` is set.
 - ``local_due`` is set when a link header is granted while local in's claim stands, and cleared when local in takes the output, by a granted claim or by a first token on a free output.
 
-Local in therefore waits for the packet that holds the output when its claim rises and for at most one more link packet. A link header waits for the packet in progress, for at most three packets from the other link inputs, and for at most one local packet before each of them and before its own grant, which is eight packets in all. The testbench holds the chip to both bounds at the pins (``LOCAL_WAIT_PACKETS`` of 2 link packets in a row while a local stream has a row and credit to send, and ``FAIR_GRANTS`` of 8), and an SBY proof shows on the RTL that no second link packet is granted while a claim stands (``make eco2-turn-proof``).
+While local in claims an output, it therefore waits for the packet that holds the output and for at most one more link packet, and a link packet goes ahead of local in only after local in has taken the output or when no claim waits. A link header waits for the packet in progress, for at most three packets from the other link inputs, and for at most one local packet before each of them and before its own grant, which is eight packets in all.
 
-Link headers go first because a waiting header holds up every token behind it in its input buffer, local credits among them, whereas a waiting claim holds up only its own open-packet register (design review DR-27). Local in is never passed over twice, because the link packet that sets ``local_due`` is followed by local in's grant. In time, the wait is the length of two link packets. In run ``mixed`` the longest wait for a claim is 314 core cycles at link N and 154 at the other outputs, against 2,826 core cycles (38 link packets) with the rule of Release 1.2, both measured with a probe on a build of the bench that is not committed.
+The bound holds for local in as a whole, not for each of its packets. Up to four open-packet registers can claim one output, and each grant to local in serves the register whose first token the offer round robin takes first, so one packet can wait for one link packet per local packet sent ahead of it (design review DR-33). The remembered link of section Rules of the transmit engine keeps this rare, but a channel end whose link is not known after SETD is opened without it.
+
+Two assertions in ``token_switch`` check the rule in every bench run, and an SBY proof shows them on the RTL for any behaviour of the link inputs and of local in that keeps the rule for first tokens (``make eco2-turn-proof``). One is that no second link packet is granted while a claim stands (``local_turn_bound``), the other that local in takes an output ahead of a waiting link header only after a link packet has been granted since local in last took it (``link_turn_bound``). At the pins the testbench allows ``LOCAL_WAIT_PACKETS`` of 2 link packets in a row while a local stream has a row and credit to send, and a link header ``FAIR_GRANTS`` of 8 other packets.
+
+Link headers go first because a waiting header holds up every token behind it in its input buffer, local credits among them, whereas a waiting claim holds up only its own open-packet register (design review DR-27). Local in is never passed over twice, because the link packet that sets ``local_due`` is followed by local in's grant. In time, the wait is the length of two link packets. In run ``mixed`` local in claimed an output for at most 314 core cycles before a grant at link N and 154 at the other outputs, against 2,826 core cycles (38 link packets) with the rule of Release 1.2, both measured with a probe on a build of the bench that is not committed.
 
 In the sustained workload every link output carries one pass-through stream, from the opposite link, beside local traffic, and the next header of that stream arrives only after local in has had its turn. In the probe build no claim was granted over a waiting link header in the workload (between 127 and 263 claims granted at each output), so local in takes an output exactly when the rule of Release 1.2 would give it, and the workload figure stays at 4.000 core cycles per token in every window. A round robin in which local in's claim is a fifth input grants a claim that rose after the last grant ahead of a waiting header. On the workload it gave 4.054 core cycles per token at link W in the first window, because two open-packet registers took packets for link S in consecutive cycles, the second waited behind local in's own packet on that output, and with all four registers busy the link W producer could not open a packet for 33 core cycles, so link W sent nothing for one token time.
 

@@ -1,6 +1,6 @@
 --- a/rtl/token_switch.sv
 +++ b/rtl/token_switch.sv
-@@ -56,6 +56,10 @@
+@@ -56,6 +56,13 @@
    logic [3:0]      can_load;
    logic [3:0][4:0] output_request;
    logic [3:0][4:0] output_grant;
@@ -8,10 +8,13 @@
 +  logic [3:0]      local_claim_grant;
 +  logic [3:0]      local_due;
 +  logic [3:0]      links_while_claimed;
++  logic [3:0]      link_waiting;
++  logic [3:0]      local_ahead;
++  logic [3:0]      link_since_local;
    logic [3:0]      local_first;
    logic [3:0]      local_send;
    logic [3:0]      link_send;
-@@ -132,16 +136,48 @@
+@@ -132,16 +139,68 @@
      for (genvar i = 0; i < 4; i++) begin : g_request
        assign output_request[t][i] = claims_open & request_valid[i] & (request_link[i] == t);
      end
@@ -57,6 +60,26 @@
 +          links_while_claimed[t] <= 1'b0;
 +        end else if (|output_grant[t][3:0]) begin
 +          links_while_claimed[t] <= 1'b1;
++        end
++      end
++    end
++
++    // Local in goes ahead of a waiting link header only once a link packet has been granted since local in last
++    // took the output, so a link header waits for at most one local packet per link packet. The flag serves the
++    // assertion only.
++    assign link_waiting[t] = |(request_valid & {request_link[3] == t, request_link[2] == t, request_link[1] == t,
++                                                request_link[0] == t});
++    assign local_ahead[t] = (local_claim_grant[t] | (local_first[t] & !reserved[t])) & link_waiting[t];
++
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        link_since_local[t] <= 1'b0;
++      end else begin
++        link_turn_bound: assert (!(local_ahead[t] && !link_since_local[t]));
++        if (local_claim_grant[t] || local_first[t]) begin
++          link_since_local[t] <= 1'b0;
++        end else if (|output_grant[t][3:0]) begin
++          link_since_local[t] <= 1'b1;
 +        end
 +      end
 +    end
@@ -168,8 +191,8 @@
 +read_slang --top output_turn_proof kittiwake_pkg.sv cell_models.sv clock_gate.sv round_robin_arbiter.sv switch_input.sv token_switch.sv output_turn_proof.sv
 +prep -top output_turn_proof
 +# the other invariants of token_switch hold only for the channel-end unit's protocol, which the proof leaves free
-+chformal -assert -remove w:* %n c:*local_turn_bound* %d
-+select -assert-min 4 t:$assert t:$check
++chformal -assert -remove w:* %n c:*turn_bound* %d
++select -assert-count 8 t:$check r:FLAVOR=assert %i
 +
 +[files]
 +../../rtl/kittiwake_pkg.sv
@@ -181,11 +204,10 @@
 +output_turn_proof.sv
 --- a/tests/formal/output_turn_proof.sv
 +++ b/tests/formal/output_turn_proof.sv
-@@ -0,0 +1,68 @@
+@@ -0,0 +1,77 @@
 +module output_turn_proof (
 +  input logic            clk,
 +  input logic            rst_n,
-+  input logic            scan_en,
 +  input logic [15:0]     node_id,
 +  input logic            node_valid,
 +  input logic [7:0]      route_table,
@@ -216,10 +238,20 @@
 +    end
 +  end
 +
++  logic [3:0] local_in_free;
++
++  // the channel-end unit offers a first token only to an output that is free for it
++  always_comb begin
++    if (started && local_in_valid && local_in_open && !local_in_port[2]) begin
++      assume (local_in_free[local_in_port[1:0]]);
++    end
++  end
++
++  // scan enable opens every clock gate and loads registers out of turn, which only scan shift does
 +  token_switch u_switch (
 +    .clk               (clk),
 +    .rst_n             (rst_n),
-+    .scan_en           (scan_en),
++    .scan_en           (1'b0),
 +    .node_id           (node_id),
 +    .node_valid        (node_valid),
 +    .route_table       (route_table),
@@ -238,7 +270,7 @@
 +    .local_in_owner    (local_in_owner),
 +    .local_in_channel  (local_in_channel),
 +    .local_in_claim    (local_in_claim),
-+    .local_in_free     (),
++    .local_in_free     (local_in_free),
 +    .local_in_room     (),
 +    .local_in_held     (),
 +    .local_in_yield    (),
