@@ -620,6 +620,24 @@
                       link, delay_ns, earliest_ns, latest_ns));
   endtask
 
+  // pin timing: every link output is launched by a rising edge of the link domain's clock, which is
+  // core_clk in test mode; the simulation has no delays, so a change must fall on the edge itself
+  realtime link_rise_time = -1.0;
+  realtime core_rise_time = -1.0;
+
+  task automatic pin_edge_check(int link);
+    realtime launch;
+    launch = test_mode ? core_rise_time : link_rise_time;
+    if (case_loaded && $realtime > 0.0 && $realtime != launch)
+      error($sformatf("link %0d: output pins changed %0.1f ns after a rising edge of the %s clock", link,
+                      $realtime - launch, test_mode ? "core" : "link"));
+  endtask
+
+  for (genvar port = 0; port < LINKS; port++) begin : g_pin_edges
+    always @(out_ctl[port] or out_data[port] or out_credit[port])
+      pin_edge_check(port);
+  end
+
   // every link must be in the reset line state by the time rst_n is released
   task automatic check_reset_pins();
     for (int link = 0; link < LINKS; link++)

@@ -131,7 +131,10 @@ module kittiwake_tb;
     if ($value$plusargs("link_phase_ps=%d", link_phase_ps))
       link_phase_ns = link_phase_ps / 1000.0;
     forever begin
-      #(core_period_ns / 2.0) core_clk = ~core_clk;
+      #(core_period_ns / 2.0);
+      if (!core_clk)
+        core_rise_time = $realtime;
+      core_clk = ~core_clk;
     end
   end
 
@@ -145,6 +148,8 @@ module kittiwake_tb;
         #(link_stretch_ns);
         link_stretch_ns = 0.0;
       end
+      if (!link_clk)
+        link_rise_time = $realtime;
       link_clk = ~link_clk;
     end
   end
