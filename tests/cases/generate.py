@@ -325,7 +325,7 @@ def build_isa():
 # channels
 
 def build_channels():
-    case = Case("channels", timeout_us=400)
+    case = Case("channels", timeout_us=700)
     loader = new_loader(case, WEST)
     asm = Assembler(0)
 
@@ -491,6 +491,20 @@ def build_channels():
     asm.blt("t5", "t4", "fill")
     asm.ecall()
 
+    # every channel end takes short rows token by token, a control row after a closed row and a
+    # part-read word, and the thread keeps a sum of what it read for the report after the walk
+    def receive_walk_reads():
+        asm.li("s6", 0)
+        for kind in EVERY_READS:
+            {"testct": asm.testct, "int": asm.int_, "in": asm.in_}[kind]("t0", "s2")
+            asm.slli("t1", "s6", 5)
+            asm.add("s6", "s6", "t1")
+            asm.add("s6", "s6", "t0")
+        asm.slli("t1", "s2", 2)
+        asm.li("t2", EVERY_SUMS)
+        asm.add("t1", "t1", "t2")
+        asm.sw("s6", 0, "t1")
+
     # thread 1 walks every channel end: eight data rows and END, so that data and END rows each take
     # every transmit row, and the first packet of four rows leaves credit over
     asm.label("every_end")
@@ -506,7 +520,7 @@ def build_channels():
         asm.out("s2", "t0")
         asm.addi("t0", "t0", 1)
     asm.outct("s2", "t3")
-    asm.in_("t0", "s2")
+    receive_walk_reads()
     # eight END rows, one on every transmit row
     asm.lw("t6", 128, "s4")
     asm.setd("s2", "t6")
@@ -515,6 +529,16 @@ def build_channels():
     asm.addi("s2", "s2", 1)
     asm.addi("s4", "s4", 4)
     asm.bne("s2", "s5", "every_loop")
+    asm.li("s2", 0)
+    asm.li("t6", address(NEIGHBOUR[SOUTH], EVERY_REPORT_END))
+    asm.setd("s2", "t6")
+    asm.li("s4", EVERY_SUMS)
+    asm.li("s5", EVERY_SUMS + 4 * 32)
+    asm.label("every_report")
+    asm.lw("t0", 0, "s4")
+    asm.out("s2", "t0")
+    asm.addi("s4", "s4", 4)
+    asm.blt("s4", "s5", "every_report")
     asm.ecall()
     asm.label("every_destinations")
     for base in (EVERY_BASE, EVERY_ENDS_BASE):
@@ -567,7 +591,11 @@ def build_channels():
         for rows, count in ((EVERY_ROWS - 1, EVERY_ROWS - 1), (EVERY_DATA_ROWS + 1, EVERY_DATA_ROWS + 2 - EVERY_ROWS)):
             receiver.wait_rx(receiver, rows)
             if rows == EVERY_DATA_ROWS + 1:
-                receiver.word(0xE0E00000 + end)
+                for value, tokens in every_receive_rows(end):
+                    if tokens == 0:
+                        receiver.control(value)
+                    else:
+                        receiver.word(value, tokens)
             receiver.delay(100)
             raw_tokens(receiver, [(False, CHIP[0], 0, False), (False, CHIP[1], 0, False), (False, end, 0, False),
                                   (True, 0x10 + count, 0, False), (True, PAUSE, 0, False)])
@@ -577,6 +605,7 @@ def build_channels():
         ends.delay(100)
         raw_tokens(ends, [(False, CHIP[0], 0, False), (False, CHIP[1], 0, False), (False, end, 0, False),
                           (True, 0x18, 0, False), (True, PAUSE, 0, False)])
+    case.endpoint(NEIGHBOUR[SOUTH], EVERY_REPORT_END, chip_end(0))
     case.simulate()
     case.expect_received()
     return case
@@ -587,6 +616,15 @@ EVERY_ENDS_BASE = 140
 EVERY_DATA_ROWS = 8
 # seven receive rows, so that the CREDSET count has bit 2 set
 EVERY_ROWS = 7
+EVERY_REPORT_END = 97
+EVERY_SUMS = 0x3400
+EVERY_READS = ("testct", "int", "int", "int", "int", "int", "int", "testct", "in", "in", "int", "in", "in")
+
+
+def every_receive_rows(end):
+    """Rows of one walk receiver: one, two and three tokens, a control row, three tokens and two words."""
+    return [(0x11 + end, 1), (0x2322 + 0x0101 * end, 2), (0x363534 + 0x010101 * end, 3), (0x80 + end, 0),
+            (0x4B4A49 + 0x010101 * end, 3), (0x5F5E5D5C - 0x01010101 * end, 4), (0xE0E00000 + end, 4)]
 
 
 # links
@@ -662,13 +700,29 @@ def build_links():
     asm.out("s2", "t2")
     asm.ecall()
 
+    # thread 7 sends one row on each channel end so that the engine learns its link, then, once north
+    # holds its grants back, queues rows for north on four channel ends and a few for each other link
+    asm.label("thread_7")
+    for end, link in HINT_ENDS:
+        setd("s2", end, address(NEIGHBOUR[link], end))
+        asm.li("t0", 0x70000000 + end)
+        asm.out("s2", "t0")
+    asm.li("s2", HINT_GO_END)
+    asm.in_("t0", "s2")
+    for end, link in HINT_ENDS:
+        asm.li("s2", end)
+        for index in range(HINT_NORTH_ROWS if link == NORTH else HINT_FREE_ROWS):
+            asm.li("t0", 0x71000000 + (end << 16) + index)
+            asm.out("s2", "t0")
+    asm.ecall()
+
     asm.label("echo_partners")
     for thread in range(4):
         asm.word(address(NEIGHBOUR[thread], 32 + thread))
     check_program_size(asm, 0x2400)
 
     starts = [(thread, asm.labels["echo"]) for thread in range(4)]
-    starts += [(4, asm.labels["thread_4"]), (5, asm.labels["thread_5"])]
+    starts += [(4, asm.labels["thread_4"]), (5, asm.labels["thread_5"]), (7, asm.labels["thread_7"])]
     config_rows = initial_load(case, loader, asm, starts)
 
     echoes = []
@@ -696,18 +750,47 @@ def build_links():
 
     # a second loader on the east link writes a table through the route table, then starts thread 6
     second = new_loader(case, EAST, end=8)
-    remote(case, NORTH, 7, 7, config_rows, loader)
+    table_report = remote(case, NORTH, 7, 7, config_rows, loader)
     for echo in echoes:
         second.wait_rx(echo, 20)
     table = [(0x2400 >> 2) + index for index in range(48)]
     values = [(0x9E3779B9 * (index + 1)) & MASK for index in range(48)]
     send_config(second, config_commands(writes=list(zip(table, values)),
                                         starts=[(6, asm.labels["thread_6"])]))
+
+    # With north blocked and held by one packet, channel ends whose last packet took north stay closed,
+    # so the open-packet registers are free for the other links. North gets its grants back only once
+    # the other links have had their rows, so a register spent on a header for north stops the run.
+    hint_receivers = {}
+    for end, link in HINT_ENDS:
+        if end == HINT_GO_END:
+            receiver = remote(case, link, end, end, config_rows, loader)
+        else:
+            receiver = case.endpoint(NEIGHBOUR[link], end, chip_end(end))
+        hint_receivers[end] = receiver
+    go = hint_receivers[HINT_GO_END]
+    go.wait_rx(table_report, 49)
+    for receiver in hint_receivers.values():
+        go.wait_rx(receiver, 1)
+    go.action(TX_GRANTS, NORTH, 0)
+    go.delay(200)
+    go.word(0x60606060)
+    release = case.script()
+    for end, link in HINT_ENDS:
+        if link != NORTH:
+            release.wait_rx(hint_receivers[end], 1 + HINT_FREE_ROWS)
+    release.action(TX_GRANTS, NORTH, 0xFFFF)
     case.simulate()
     case.expect_received()
     # at most 6 grants outstanding on north and 16 on south
     case.params["grant_limit"] = (3 << (4 * NORTH)) | (8 << (4 * SOUTH))
     return case
+
+
+HINT_ENDS = ((24, NORTH), (25, NORTH), (26, NORTH), (27, NORTH), (28, EAST), (29, SOUTH), (30, WEST))
+HINT_GO_END = 28
+HINT_NORTH_ROWS = 8
+HINT_FREE_ROWS = 2
 
 
 # workload
