@@ -147,7 +147,7 @@
      Node, config_commands, send_config, program_writes, data_row, control_row, encode_i, encode_r, register,
  )
  
-@@ -1657,6 +1658,14 @@
+@@ -1740,6 +1741,14 @@
  
      case.expect_received()
      case.params["stall_limit"] = 200
@@ -162,7 +162,7 @@
      return case
  
  
-@@ -2391,17 +2400,23 @@
+@@ -2474,17 +2483,23 @@
  OVERLAP_OUTPUT_RESET = 6
  # the input reset falls in the idle gap after the third slow token of the cut packet
  OVERLAP_CUT = 34
@@ -191,7 +191,7 @@
      loader = new_loader(case, NORTH)
  
      # a sender on the input link and its reader beyond the output check the path after each pass;
-@@ -2409,14 +2424,15 @@
+@@ -2492,14 +2507,15 @@
      groups = []
      current_phase = 0
      for index, (source_link, output) in enumerate(pairs):
@@ -210,7 +210,7 @@
      for index, (source_link, output, sender, reader, sink) in enumerate(groups):
          if index > 0:
              loader.action(TX_SEGMENT, 0, 0)
-@@ -2452,13 +2468,37 @@
+@@ -2535,13 +2551,37 @@
              sender.word(value)
              reader.expect(data_row(value))
  
