@@ -149,7 +149,7 @@ Own checks
 Testbench and models
 --------------------
 
-The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check. Every run ends by checking that each link's neighbour holds all 256 grants again once traffic has drained, and ``mixed`` checks the round-robin order at each link output. ``control`` sends a START to a thread that waits in IN while the row it waits for arrives, in 32 steps from 17 core cycles before the START to 19 after, and requires the new code to report each row exactly once.
+The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check. Every run ends by checking that each link's neighbour holds all 256 grants again once traffic has drained, and ``mixed`` checks the round-robin order at each link output. Every change of a link output pin must fall on a rising edge of the link domain's clock (``core_clk`` in test mode), which a simulation without delays shows exactly. ``channels`` walks every channel end through one-, two- and three-token rows read token by token, a control row after a closed row and a part-read word. ``links`` holds link N with one packet while channel ends whose last packet took link N have rows queued, and link N gets its grants back only once the other links have had their rows. ``control`` sends a START to a thread that waits in IN while the row it waits for arrives, in 32 steps from 17 core cycles before the START to 19 after, and requires the new code to report each row exactly once.
 
 Two Murphi models, of the link protocol and of the channel-end pipeline, run under ``make model`` outside CI. The protocol models document gives their configurations, what they leave out and the counterexamples that became tests.
 
@@ -169,45 +169,51 @@ Mutants and coverage run in CI.
      - 27 of 30
      - 18 of 20
    * - ``--seed 2``
-     - 23 of 30
-     - 16 of 20
-     - 23 of 30
-     - 15 of 20
+     - 23 of 30 (before the new tests)
+     - 16 of 20 (before the new tests)
+     - 23 of 30 (before the new tests)
+     - 15 of 20 (before the new tests)
    * - ``--seed 3``
-     - 24 of 30
-     - 16 of 20
-     - 24 of 30
-     - 16 of 20
+     - 26 of 30
+     - 18 of 20
+     - 26 of 30
+     - 18 of 20
 
-The figures of level ``kittiwake`` come from ``signoff run --only mutants -j 4`` at commit 9d668c1, and its own draw again from the sign-off runs of eco1-01 and eco1-02. Those of level ``kittiwake_eco1`` come from the same runs on the patched sources of commit 0f198be, whose patch is the one of eco1-01 and eco1-02, and its own draw again from the sign-off run of eco1-02 (27 of 30, 18 of 20). The ECO's draws differ a little because its RTL differs, and none of its survivors lies in the changed transmitter logic. On the command's own draw the survivors (a credit-zero close, one arbiter term, the write of x0, an unreset flag and a configuration queue flag) change nothing at the pins in the testbench's cases. On draws 2 and 3 the bar of 26 is missed. The survivors of draw 2 are listed below with the reason that no test catches them.
+The figures come from ``signoff run --only design,bench,coverage,mutants -j 4`` (the own draw) and ``signoff run --only mutants -j 4 --seed N`` at commit 19e9952, for level ``kittiwake_eco1`` on the patched sources of the same commit. Before the pin edge check and the new steps of ``channels`` and ``links`` the draws gave 27, 23 and 24 of 30 and 18, 16 and 16 of 20 on level ``kittiwake`` (15 of 20 on draw 2 of the ECO). Draw 3 now passes on both levels. Draw 2 was not yet run again with the new tests, and it missed the bar of 26 before them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Survivor on draw 2
+   * - Survivor
      - Reason
-   * - clock gate test enable inverted, SRAM read data during a write, an earlier transmit row fetch
-     - no effect at the pins in functional mode
-   * - the remembered link of a channel end (three mutants)
-     - a scheduling hint only, which changes the order of opens but no result
-   * - a wake flag without reset
-     - The flag is loaded in every core cycle from the thread's waiting bit, which has its reset. A chip reset lasts at least 16 core cycles with the clock running, so the flag is 0 from the first clock edge of the reset, while thread select is still held in reset. No test can show it. The ``resets`` runs already reset the chip at minimum length while threads wait in IN with rows arriving, and start them again by START.
-   * - one window bit of the link E output arbiter
-     - It starves only local in. The check of local in's turn fails on the RTL itself (DR-30), so it runs only in ``local-in-wait`` and not in the sign-off bench.
-   * - START clearing the wait state of a waiting thread
-     - The ``control`` sweep reaches rows from 17 core cycles before the START to 19 after, but not the START cycle itself or the one after. The wait state that is kept gives one extra wake, after which the thread issues its channel instruction again and waits again, which the interface allows, so no pin shows it at any offset reached.
-   * - START held back while a configuration write is on its way
-     - not reached at the pins with the tightest timing tried, a START directly behind the write swept over 16 cycles
-   * - the pending credit in the choice of channel ends to open
-     - changes the order of opens only, as far as the tests show
-
-The survivors of draw 3 are the base credit taken outside the LOAD phase in one open-packet register, an unreset first stage of the link reset synchronizer, the link clock inverted at the test clock mux, the yield of one open-packet register to waiting link headers, local in's claim on link S, a receive row closing check on channel end 19, the receive row count update of channel ends 1 and 10, the remembered link and an unreset flag of an open-packet register. They have not been traced. Local in's claim matters only for the round robin that DR-30 leaves open.
+   * - own draw: the write of x0, a credit-zero close, one arbiter term, a configuration queue flag
+     - no effect at the pins in the testbench's cases (not traced further)
+   * - own draw and draw 3: the flag of an open-packet register's second row entry without reset
+     - It is read only in the fetch phases, and IDLE clears it on the edge that opens the register, so a value from before a reset is never used.
+   * - draw 3: the base credit of one open-packet register taken outside LOAD
+     - Only configuration credit packets skip LOAD, and their send credit is never used (they always carry their CREDIT token, send no rows and have no write-back).
+   * - draw 3: the first stage of the link reset synchronizer without reset
+     - The link domain leaves reset a link cycle earlier, but every register that this reset clears is also held at its reset value while the port's synchronized run bit is 0, and that bit rises later than either release. The pins follow the run bit only.
+   * - draws 2 and 3: the remembered link of one channel end through one open-packet register (four mutants)
+     - a scheduling hint only. The ``links`` step that holds link N passes on them, because the channel end's packets did not take that register there.
+   * - draw 3: the yield of one open-packet register to waiting link headers, local in's claim on link S; draw 2: one window bit of the link E output arbiter
+     - switch output arbitration, which a separate change replaces together with its check. The claim and the window bit starve only local in, which the check of DR-30 sees outside the sign-off bench. The yield lets a waiting header wait up to four rows longer, within the fairness check's five packets.
+   * - draw 2: a wake flag without reset
+     - The flag is loaded in every core cycle from the thread's waiting bit, which has its reset, and a chip reset lasts at least 16 core cycles with the clock running, so the flag is 0 from the first clock edge of the reset.
+   * - draw 2: START clearing the wait state of a waiting thread
+     - The kept wait state gives one extra wake, after which the thread issues its channel instruction again and waits again, which the interface allows. The ``control`` sweep does not reach the START cycle itself.
+   * - draw 2: START held back while a configuration write is on its way
+     - not reached at the pins with a START directly behind the write, swept over 16 cycles
+   * - draw 2: clock gate test enable, SRAM read data during a write, an early transmit row fetch, the pending credit in the choice of channel ends to open
+     - no effect at the pins in functional mode, or a change of the order of opens only
+   * - draw 2, level ``kittiwake_eco1``: a row flag taken from the wrong entry when a row is pushed as another retires
+     - not traced
 
 Known weaknesses
 ----------------
 
 - The sign-off pending rows marked 'tool:' stay open, with the stand-ins given in section Own checks.
-- On draws 2 and 3 the mutants caught over all modules fall below the bar of 26 (section Testbench and models).
+- On draw 2 the mutants caught over all modules fell below the bar of 26 before the new tests, and draw 2 has not been run again since (section Testbench and models).
 - Release 1.1 keeps DR-29, and its directed run ``overlap`` fails there. ECO 1 fixes it on the database that is handed over.
 - The flush handshake of ECO 1 relies on orderings of its synchronizers that the protocol model takes from the register stages (Kittiwake-CLN protocol models, section Timing of link S), and on the write pointer's crossing taking less than a core period more than the request's. The crossing bound of the SDC (10 ns) leaves that second margin to the real path delays, which are far shorter. No simulation with metastable synchronizers was run.
 - ``eco/netlist_eco.py`` matches signals by 4,608 simulation patterns, so a match is not a proof. The sign-off equivalence check proves the finished ECO netlist against the patched RTL's synthesis.
