@@ -169,8 +169,8 @@ Mutants and coverage run in CI.
      - 27 of 30
      - 18 of 20
    * - ``--seed 2``
-     - 23 of 30 (before the new tests)
-     - 16 of 20 (before the new tests)
+     - 24 of 30
+     - 16 of 20
      - 23 of 30 (before the new tests)
      - 15 of 20 (before the new tests)
    * - ``--seed 3``
@@ -179,7 +179,7 @@ Mutants and coverage run in CI.
      - 26 of 30
      - 18 of 20
 
-The figures come from ``signoff run --only design,bench,coverage,mutants -j 4`` (the own draw) and ``signoff run --only mutants -j 4 --seed N`` at commit 19e9952, for level ``kittiwake_eco1`` on the patched sources of the same commit. Before the pin edge check and the new steps of ``channels`` and ``links`` the draws gave 27, 23 and 24 of 30 and 18, 16 and 16 of 20 on level ``kittiwake`` (15 of 20 on draw 2 of the ECO). Draw 3 now passes on both levels. Draw 2 was not yet run again with the new tests, and it missed the bar of 26 before them.
+The figures come from ``signoff run --only design,bench,coverage,mutants -j 4`` (the own draw) and ``signoff run --only mutants -j 4 --seed N`` at commit 19e9952, for level ``kittiwake_eco1`` on the patched sources of the same commit. Before the pin edge check and the new steps of ``channels`` and ``links`` the draws gave 27, 23 and 24 of 30 and 18, 16 and 16 of 20 on level ``kittiwake`` (15 of 20 on draw 2 of the ECO). Draw 3 now passes on both levels. Draw 2 still misses the bar of 26 on level ``kittiwake`` (the clock gate test enable of channel end 25 is now caught by the ``channels`` walk), and it was not run again on level ``kittiwake_eco1``.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ The figures come from ``signoff run --only design,bench,coverage,mutants -j 4`` 
      - The kept wait state gives one extra wake, after which the thread issues its channel instruction again and waits again, which the interface allows. The ``control`` sweep does not reach the START cycle itself.
    * - draw 2: START held back while a configuration write is on its way
      - not reached at the pins with a START directly behind the write, swept over 16 cycles
-   * - draw 2: clock gate test enable, SRAM read data during a write, an early transmit row fetch, the pending credit in the choice of channel ends to open
+   * - draw 2: SRAM read data during a write, an early transmit row fetch, the pending credit in the choice of channel ends to open
      - no effect at the pins in functional mode, or a change of the order of opens only
    * - draw 2, level ``kittiwake_eco1``: a row flag taken from the wrong entry when a row is pushed as another retires
      - not traced
@@ -213,7 +213,7 @@ Known weaknesses
 ----------------
 
 - The sign-off pending rows marked 'tool:' stay open, with the stand-ins given in section Own checks.
-- On draw 2 the mutants caught over all modules fell below the bar of 26 before the new tests, and draw 2 has not been run again since (section Testbench and models).
+- On draw 2 the mutants caught over all modules fall below the bar of 26 (24 of 30 on level ``kittiwake``, section Testbench and models).
 - Release 1.1 keeps DR-29, and its directed run ``overlap`` fails there. ECO 1 fixes it on the database that is handed over.
 - The flush handshake of ECO 1 relies on orderings of its synchronizers that the protocol model takes from the register stages (Kittiwake-CLN protocol models, section Timing of link S), and on the write pointer's crossing taking less than a core period more than the request's. The crossing bound of the SDC (10 ns) leaves that second margin to the real path delays, which are far shorter. No simulation with metastable synchronizers was run.
 - ``eco/netlist_eco.py`` matches signals by 4,608 simulation patterns, so a match is not a proof. The sign-off equivalence check proves the finished ECO netlist against the patched RTL's synthesis.
