@@ -46,20 +46,21 @@ traced.
 
 With the tests in, ``signoff run --only design,bench,coverage,mutants -j 4``
 passed on both levels, and draw 3 was run again. Draw 3 now passes on both
-levels (26 of 30 and 18 of 20). The runs of draw 2 with the new tests had not
-finished when this record was written.
+levels (26 of 30 and 18 of 20). Draw 2 on level ``kittiwake`` catches 24 of
+30, one more than before (the clock gate test enable of channel end 25's row
+flags, which the new walk shows), and still misses the bar of 26.
 
-=========================================  ==========  ==========  ==========  ==========
-Draw, caught of 30 (all) / of 20 (control)  kittiwake   kittiwake   ECO 1       ECO 1
-                                            e1af57d     19e9952       e1af57d     19e9952
-=========================================  ==========  ==========  ==========  ==========
-own draw, all modules                       27          27          27          27
-own draw, control                           18          18          18          18
-draw 2, all modules                         23          not run         23          not run
-draw 2, control                             16          not run         15          not run
-draw 3, all modules                         24          26         24          26
-draw 3, control                             16          18         16          18
-=========================================  ==========  ==========  ==========  ==========
+======================  ===========  ===========  ===========  ===========
+Caught mutants          kittiwake    kittiwake    ECO 1        ECO 1
+                        e1af57d      19e9952      e1af57d      19e9952
+======================  ===========  ===========  ===========  ===========
+own draw, all modules   27 of 30     27 of 30     27 of 30     27 of 30
+own draw, control       18 of 20     18 of 20     18 of 20     18 of 20
+draw 2, all modules     23 of 30     24 of 30     23 of 30     not run
+draw 2, control         16 of 20     16 of 20     15 of 20     not run
+draw 3, all modules     24 of 30     26 of 30     24 of 30     26 of 30
+draw 3, control         16 of 20     18 of 20     16 of 20     18 of 20
+======================  ===========  ===========  ===========  ===========
 
 On level ``kittiwake`` the bench passed 16 of 16 items, the twelve runs took
 10.9 s of simulation together, coverage reached 98.8% of lines and 97.9% of
@@ -68,7 +69,7 @@ got new line numbers for its hunks of the case generator, with the same
 content. It applies without offset, and ``diff -r`` finds the patched RTL
 unchanged.
 
-Not run: draw 2 with the new tests (started after the others), gate-level runs, the lock check, ``make signoff`` and CI. No
+Not run: draw 2 with the new tests on level ``kittiwake_eco1`` (stopped at the time limit), gate-level runs, the lock check, ``make signoff`` and CI. No
 per-cycle pin traces were compared for the survivors that have a traced
 reason, so those reasons rest on the RTL and on all twelve runs passing with
 the mutant.

@@ -74,7 +74,7 @@ All figures are from run eco1-02 on the ECO database at the slow corner unless n
 - Release 1.1 keeps DR-29, and `make link-reset-overlap` fails on its RTL (40 of 400 passes), a row of `signoff/pending` for level `kittiwake`. ECO 1 fixes it on the database that is handed over.
 - Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`), against the round robin of the specification, on both levels. A plain round robin costs the workload 4.054 core cycles per token against 4, so no fix is made in this release.
 - No single make has built both levels from an empty build folder: in run eco1-02 the release stages came from an earlier make of the same inputs in the same folder.
-- On the mutant draw `--seed 2` the testbench caught 23 of 30 mutants on both levels, under the bar of 26, before the pin edge check and the new steps of `channels` and `links`. With them, draw 3 passes on both levels (26 of 30, 18 of 20) and so does the command's own draw (27 of 30, 18 of 20).
+- On the mutant draw `--seed 2` the testbench catches 24 of 30 mutants on level `kittiwake`, under the bar of 26 (23 before the pin edge check and the new steps of `channels` and `links`; level `kittiwake_eco1` was not run again). Draw 3 passes on both levels (26 of 30, 18 of 20) and so does the command's own draw (27 of 30, 18 of 20).
 - The other weaknesses that `doc/signoff.rst` lists: the handshake's timing orderings taken from the register stages, the simulation matching of the netlist change, the incremental global route's GRT-0183 seen in one trial of the edit, the clock leaf choice by distance, the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
 
 ## RTL freeze
