@@ -169,7 +169,7 @@
    localparam int FAIR_MARGIN_CYCLES = 40;
    localparam int FAIR_QUEUE = 16;
    // a grant shows at the pins up to a full transmit FIFO and output register later
-@@ -175,7 +177,6 @@
+@@ -180,7 +182,6 @@
      test_mode = $test$plusargs("test_mode");
      neighbour_period_ns = test_mode ? core_period_ns : link_period_ns;
      verbose = $test$plusargs("verbose");
