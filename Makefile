@@ -1,8 +1,5 @@
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/flow
-# ECO 1 works on a copy of the sources and a copy of the released database
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
 THREADS := 8
 PYTHON_EXE ?= python3
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
@@ -212,26 +209,30 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 BENCH_MISSES := build/bench_misses
 
-# the ECO's own checks build it on the patched copy of the RTL (ECO_LEVEL=1)
-BENCH_RTL = $(if $(ECO_LEVEL),$(addprefix $(ECO_SRC)/,$(RTL)),$(RTL))
+# an ECO level's own checks build the bench from its patched copy of the RTL, testbench and cases
+# (ECO_LEVEL=eco1 or eco2)
+BENCH_SOURCES = $(if $(ECO_LEVEL),build/$(ECO_LEVEL)/src/)
+BENCH_RTL = $(addprefix $(BENCH_SOURCES),$(RTL))
 
-$(BENCH_MISSES)/obj/bench: tb/cell_models.sv $(BENCH_RTL) $(wildcard tb/*.sv tb/*.svh)
+$(BENCH_MISSES)/obj/bench: $(BENCH_SOURCES)tb/cell_models.sv $(BENCH_RTL) $(wildcard $(BENCH_SOURCES)tb/*.sv $(BENCH_SOURCES)tb/*.svh)
 	@mkdir -p $(BENCH_MISSES)
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_MISSES)/obj --cc --main --exe --build \
-	  -j $(THREADS) --prefix Vbench --top-module kittiwake_tb -o bench --x-initial unique --x-assign unique -Itb -Irtl \
-	  tb/cell_models.sv $(SRAM_MODELS) $(BENCH_RTL) tb/kittiwake_tb.sv > $(BENCH_MISSES)/build.log 2>&1 || { tail -20 $(BENCH_MISSES)/build.log; exit 1; }
+	  -j $(THREADS) --prefix Vbench --top-module kittiwake_tb -o bench --x-initial unique --x-assign unique \
+	  -I$(BENCH_SOURCES)tb -I$(BENCH_SOURCES)rtl $(BENCH_SOURCES)tb/cell_models.sv $(SRAM_MODELS) $(BENCH_RTL) \
+	  $(BENCH_SOURCES)tb/kittiwake_tb.sv > $(BENCH_MISSES)/build.log 2>&1 || { tail -20 $(BENCH_MISSES)/build.log; exit 1; }
 
 # a pass-through packet cut at its input while its output link resets too (design review DR-29)
 link-reset-overlap: $(BENCH_MISSES)/obj/bench
 	$(BENCH_MISSES)/obj/bench +verilator+seed+1 +test=overlap +seed=1 +link_phase_ps=3100 +period_ns=10 \
-	  > $(BENCH_MISSES)/overlap.log 2>&1; grep '^BENCH\|^ERROR' $(BENCH_MISSES)/overlap.log | head -12
+	  +cases=$(BENCH_SOURCES)tests/cases > $(BENCH_MISSES)/overlap.log 2>&1; \
+	  grep '^BENCH\|^ERROR' $(BENCH_MISSES)/overlap.log | head -12
 	grep -q '^BENCH PASS' $(BENCH_MISSES)/overlap.log
 
 # mixed traffic with the check that local in gets its turn at a busy link output (design review DR-30)
 local-in-wait: $(BENCH_MISSES)/obj/bench
 	$(BENCH_MISSES)/obj/bench +verilator+seed+1 +test=mixed +local_wait_check +period_ns=10 \
-	  > $(BENCH_MISSES)/local_in_wait.log 2>&1; grep '^BENCH\|^ERROR' $(BENCH_MISSES)/local_in_wait.log | head -12
+	  +cases=$(BENCH_SOURCES)tests/cases > $(BENCH_MISSES)/local_in_wait.log 2>&1; grep '^BENCH\|^ERROR' $(BENCH_MISSES)/local_in_wait.log | head -12
 	grep -q '^BENCH PASS' $(BENCH_MISSES)/local_in_wait.log
 
 .PHONY: link-reset-overlap local-in-wait
@@ -276,7 +277,7 @@ signoff: views eco-views
 	wait $$change || status=1; tail -40 build/signoff_kittiwake_eco1.log; \
 	$(MAKE) own-checks-level LEVEL=kittiwake CHECK_LIST="$(OWN_CHECKS)" \
 	  POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake/power/instances.tsv || status=1; \
-	$(MAKE) own-checks-level LEVEL=kittiwake_eco1 CHECK_LIST="$(LAYOUT_CHECKS)" $(ECO_CHECK_SETTINGS) \
+	$(MAKE) own-checks-level LEVEL=kittiwake_eco1 CHECK_LIST="$(LAYOUT_CHECKS)" $(CHECK_SETTINGS_eco1) \
 	  POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake_eco1/power/instances.tsv || status=1; \
 	exit $$status
 
@@ -376,122 +377,134 @@ board-slew-selftest: $(FINAL)
 
 .PHONY: signal-layers signal-layers-selftest board-slew board-slew-selftest
 
-# ECO 1: the link flush handshake (design review DR-29) as a functional change of the released chip. The
-# patch applies to a copy of the sources, and every stage starts from the released database, whose
-# sources and scripts stay as they are.
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_DESIGN := $(ECO_SRC)/design.json
+# ECO levels. A level applies its patches in order to a copy of the sources in its own folder, and every
+# stage starts from the finished database of the level below it, whose sources and scripts stay as they
+# are. The arguments are the level's folder, which also names its new cells and nets, the prefix of its
+# targets, the folder of its start database, its patches in eco/ and its sign-off level.
 ECO_LIBRARY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_RUN := BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN)
-# the own checks of the ECO's level, on its database; DESIGN_JSON stays the release's, since the ECO's
-# stages start from the release's database
-ECO_CHECK_SETTINGS := CHECK_DIR=$(ECO_FLOW) CHECKS=build/checks_eco1 SCAN_LOG=$(ECO_FLOW)/edit.log \
-	FOUR_STATE_NETLIST=$(ECO_DIR)/synth/synth.v ECO_LEVEL=1 BENCH_MISSES=build/bench_misses_eco1 \
-	HANDOFF_OUT=build/checks_eco1/handoff
+SRAM_MASTERS := $(shell sed -n '/^set sram_masters {/,/}/p' flow/config.tcl | grep RM_ | xargs)
+ECO_VIEW_NAMES := $(addprefix kittiwake_chip,.lef .v .pwr.v _slow.spef _typical.spef _fast.spef _func.sdc _shift.sdc)
 
-$(ECO_DIR)/%.inputs: FORCE
-	@mkdir -p $(ECO_DIR) $(ECO_FLOW)
-	@sha256sum $(INPUTS_ECO_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define eco_level
+build/$(1)/%.inputs: FORCE
+	@mkdir -p build/$(1)/flow
+	@sha256sum $$(INPUTS_$(1)_$$*) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-INPUTS_ECO_source := eco/source.py eco/eco1.patch design.json $(wildcard rtl/*.sv tb/* model/*.py) tests/cases/generate.py
-INPUTS_ECO_synth := flow/synth.tcl flow/config.tcl $(ECO_DESIGN) $(ECO_SRC)/rtl/*.sv
-INPUTS_ECO_edits := eco/netlist_eco.py $(BUILD_DIR)/final.v $(ECO_DIR)/synth/synth.v
-INPUTS_ECO_edit := eco/apply.tcl $(COMMON) flow/backend.tcl flow/constraints/func.sdc $(BUILD_DIR)/final.odb \
-	$(ECO_DIR)/edits.txt
-INPUTS_ECO_repair_func := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/edit.odb
-INPUTS_ECO_repair_shift := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/repair_func.odb
-INPUTS_ECO_repair_final := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py $(ECO_FLOW)/repair_shift.odb
-INPUTS_ECO_finish := $(INPUTS_finish:$(BUILD_DIR)/eco_final.odb=$(ECO_FLOW)/repair_final.odb)
-INPUTS_ECO_gds := flow/gds.py flow/run_fill_macro.py $(ECO_FLOW)/final.odb
+INPUTS_$(1)_source := eco/source.py $(addprefix eco/,$(4)) design.json $(wildcard rtl/*.sv tb/* model/*.py) \
+	tests/cases/generate.py
+INPUTS_$(1)_synth := flow/synth.tcl flow/config.tcl build/$(1)/src/design.json build/$(1)/src/rtl/*.sv
+INPUTS_$(1)_edits := eco/netlist_eco.py $(3)/final.v build/$(1)/synth/synth.v
+INPUTS_$(1)_edit := eco/apply.tcl $(COMMON) flow/backend.tcl flow/constraints/func.sdc $(3)/final.odb \
+	build/$(1)/edits.txt
+INPUTS_$(1)_repair_func := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py build/$(1)/flow/edit.odb
+INPUTS_$(1)_repair_shift := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py \
+	build/$(1)/flow/repair_func.odb
+INPUTS_$(1)_repair_final := eco/repair.tcl $(BACKEND) flow/extract.tcl scripts/scale_spef.py \
+	build/$(1)/flow/repair_shift.odb
+INPUTS_$(1)_finish := $(INPUTS_finish:$(BUILD_DIR)/eco_final.odb=build/$(1)/flow/repair_final.odb)
+INPUTS_$(1)_gds := flow/gds.py flow/run_fill_macro.py build/$(1)/flow/final.odb
 
-$(ECO_DIR)/synth.inputs: $(ECO_DESIGN)
-$(ECO_DIR)/edits.inputs: $(BUILD_DIR)/final.odb $(ECO_DIR)/synth/synth.v
-$(ECO_DIR)/edit.inputs: $(ECO_DIR)/edits.txt
-$(ECO_DIR)/repair_func.inputs: $(ECO_FLOW)/edit.odb
-$(ECO_DIR)/repair_shift.inputs: $(ECO_FLOW)/repair_func.odb
-$(ECO_DIR)/repair_final.inputs: $(ECO_FLOW)/repair_shift.odb
-$(ECO_DIR)/finish.inputs: $(ECO_FLOW)/repair_final.odb
-$(ECO_DIR)/gds.inputs: $(ECO_FLOW)/final.odb
+build/$(1)/synth.inputs: build/$(1)/src/design.json
+build/$(1)/edits.inputs: $(3)/final.odb build/$(1)/synth/synth.v
+build/$(1)/edit.inputs: build/$(1)/edits.txt
+build/$(1)/repair_func.inputs: build/$(1)/flow/edit.odb
+build/$(1)/repair_shift.inputs: build/$(1)/flow/repair_func.odb
+build/$(1)/repair_final.inputs: build/$(1)/flow/repair_shift.odb
+build/$(1)/finish.inputs: build/$(1)/flow/repair_final.odb
+build/$(1)/gds.inputs: build/$(1)/flow/final.odb
 
-$(ECO_DESIGN): $(ECO_DIR)/source.inputs
-	$(PYTHON_EXE) eco/source.py --patch eco/eco1.patch --out $(ECO_SRC)
+build/$(1)/src/design.json: build/$(1)/source.inputs
+	$(PYTHON_EXE) eco/source.py $(addprefix --patch eco/,$(4)) --out build/$(1)/src
 
 # the frozen synthesis settings on the patched sources
-$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.inputs
-	@mkdir -p $(ECO_DIR)/synth
-	DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO_DIR)/synth $(YOSYS) -l $(ECO_DIR)/synth/synth.log -c flow/synth.tcl
+build/$(1)/synth/synth.v: build/$(1)/synth.inputs
+	@mkdir -p build/$(1)/synth
+	DESIGN_JSON=build/$(1)/src/design.json BUILD_DIR=build/$(1)/synth $(YOSYS) -l build/$(1)/synth/synth.log \
+	  -c flow/synth.tcl
 
-# the registers whose next state changed, and the logic that replaces their cones in the released netlist
-$(ECO_DIR)/edits.txt: $(ECO_DIR)/edits.inputs
-	$(PYTHON_EXE) eco/netlist_eco.py --old $(BUILD_DIR)/final.v --new $(ECO_DIR)/synth/synth.v --liberty $(ECO_LIBRARY) \
-	  --edits $@ --report $(ECO_DIR)/netlist_eco.rpt --frozen $(ECO_DIR)/frozen_except.txt
+# the registers whose next state changed, and the logic that replaces their cones in the start netlist
+build/$(1)/edits.txt: build/$(1)/edits.inputs
+	$(PYTHON_EXE) eco/netlist_eco.py --old $(3)/final.v --new build/$(1)/synth/synth.v --liberty $(ECO_LIBRARY) \
+	  --prefix $(1) --edits $$@ --report build/$(1)/netlist_eco.rpt --frozen build/$(1)/frozen_except.txt
 
-$(ECO_FLOW)/edit.odb: $(ECO_DIR)/edit.inputs
-	cp $(BUILD_DIR)/final.odb $(ECO_FLOW)/start.odb
-	$(ECO_RUN) ECO_EDITS=$(ECO_DIR)/edits.txt ECO_REPORT=$(ECO_DIR)/netlist_eco.rpt \
-	  $(OPENROAD) -log $(ECO_FLOW)/edit.log eco/apply.tcl
-	$(PYTHON_EXE) eco/netlist_eco.py --old $(BUILD_DIR)/final.v --new $(ECO_DIR)/synth/synth.v --liberty $(ECO_LIBRARY) \
-	  --edits /dev/null --report $(ECO_DIR)/edit_verify.rpt --verify $(ECO_FLOW)/edit.v || { rm -f $@; exit 1; }
+build/$(1)/flow/edit.odb: build/$(1)/edit.inputs
+	cp $(3)/final.odb build/$(1)/flow/start.odb
+	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json ECO_PREFIX=$(1) ECO_EDITS=build/$(1)/edits.txt \
+	  ECO_REPORT=build/$(1)/netlist_eco.rpt $(OPENROAD) -log build/$(1)/flow/edit.log eco/apply.tcl
+	$(PYTHON_EXE) eco/netlist_eco.py --old $(3)/final.v --new build/$(1)/synth/synth.v --liberty $(ECO_LIBRARY) \
+	  --edits /dev/null --report build/$(1)/edit_verify.rpt --verify build/$(1)/flow/edit.v || { rm -f $$@; exit 1; }
 
-$(ECO_FLOW)/repair_func.odb: $(ECO_DIR)/repair_func.inputs
-	$(ECO_RUN) REPAIR_MODE=func REPAIR_FROM=edit REPAIR_TO=repair_func \
-	  $(OPENROAD) -log $(ECO_FLOW)/repair_func.log eco/repair.tcl
+build/$(1)/flow/repair_func.odb: build/$(1)/repair_func.inputs
+	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json REPAIR_MODE=func REPAIR_FROM=edit \
+	  REPAIR_TO=repair_func $(OPENROAD) -log build/$(1)/flow/repair_func.log eco/repair.tcl
 
-$(ECO_FLOW)/repair_shift.odb: $(ECO_DIR)/repair_shift.inputs
-	$(ECO_RUN) REPAIR_MODE=shift REPAIR_FROM=repair_func REPAIR_TO=repair_shift \
-	  $(OPENROAD) -log $(ECO_FLOW)/repair_shift.log eco/repair.tcl
+build/$(1)/flow/repair_shift.odb: build/$(1)/repair_shift.inputs
+	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json REPAIR_MODE=shift REPAIR_FROM=repair_func \
+	  REPAIR_TO=repair_shift $(OPENROAD) -log build/$(1)/flow/repair_shift.log eco/repair.tcl
 
 # the routes of the first two repairs move timing, so func is repaired once more on their extraction
-$(ECO_FLOW)/repair_final.odb: $(ECO_DIR)/repair_final.inputs
-	$(ECO_RUN) REPAIR_MODE=func REPAIR_FROM=repair_shift REPAIR_TO=repair_final REPAIR_LAST=1 \
-	  $(OPENROAD) -log $(ECO_FLOW)/repair_final.log eco/repair.tcl
+build/$(1)/flow/repair_final.odb: build/$(1)/repair_final.inputs
+	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json REPAIR_MODE=func REPAIR_FROM=repair_shift \
+	  REPAIR_TO=repair_final REPAIR_LAST=1 $(OPENROAD) -log build/$(1)/flow/repair_final.log eco/repair.tcl
 
-# the release's own finishing, streaming and view scripts on the ECO's folder
-$(ECO_FLOW)/final.odb: $(ECO_DIR)/finish.inputs
-	$(ECO_RUN) FINISH_FROM=repair_final $(OPENROAD) -log $(ECO_FLOW)/finish.log flow/finish.tcl
+# the release's own finishing, streaming and view scripts on the level's folder
+build/$(1)/flow/final.odb: build/$(1)/finish.inputs
+	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json FINISH_FROM=repair_final \
+	  $(OPENROAD) -log build/$(1)/flow/finish.log flow/finish.tcl
 
-$(ECO_FLOW)/final.gds: $(ECO_DIR)/gds.inputs
-	$(ECO_RUN) PYTHON_EXE=/opt/eda/bin/python3 $(PYTHON_EXE) flow/gds.py
+build/$(1)/flow/final.gds: build/$(1)/gds.inputs
+	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json PYTHON_EXE=/opt/eda/bin/python3 \
+	  $(PYTHON_EXE) flow/gds.py
 
-ECO_VIEWS := $(ECO_FLOW)/views
-ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/kittiwake_chip,.lef .v .pwr.v _slow.spef _typical.spef _fast.spef _func.sdc _shift.sdc)
-ECO_VIEW_LIBS := $(ECO_VIEWS)/kittiwake_chip_slow.lib $(ECO_VIEWS)/kittiwake_chip_fast.lib
+$(addprefix build/$(1)/flow/views/,$(ECO_VIEW_NAMES)) &: build/$(1)/flow/final.odb flow/views.tcl $(BACKEND) \
+		scripts/scale_spef.py
+	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json $(OPENROAD) -log build/$(1)/flow/views.log \
+	  flow/views.tcl || { rm -f $(addprefix build/$(1)/flow/views/,$(ECO_VIEW_NAMES)); exit 1; }
 
-$(ECO_VIEW_FILES) &: $(ECO_FLOW)/final.odb flow/views.tcl $(BACKEND) scripts/scale_spef.py
-	$(ECO_RUN) $(OPENROAD) -log $(ECO_FLOW)/views.log flow/views.tcl || { rm -f $(ECO_VIEW_FILES); exit 1; }
-
-$(ECO_VIEWS)/kittiwake_chip_%.lib: $(ECO_VIEWS)/kittiwake_chip_%.spef $(ECO_FLOW)/final.odb flow/liberty.tcl $(BACKEND)
-	$(ECO_RUN) VIEW_CORNER=$* $(OPENROAD) -log $(ECO_FLOW)/liberty_$*.log flow/liberty.tcl || { rm -f $@; exit 1; }
+build/$(1)/flow/views/kittiwake_chip_%.lib: build/$(1)/flow/views/kittiwake_chip_%.spef build/$(1)/flow/final.odb \
+		flow/liberty.tcl $(BACKEND)
+	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json VIEW_CORNER=$$* \
+	  $(OPENROAD) -log build/$(1)/flow/liberty_$$*.log flow/liberty.tcl || { rm -f $$@; exit 1; }
 
 # the cells that [frozen] lets go are those that the edit removes; the committed list must match them
-eco-frozen: $(ECO_DIR)/edits.txt
-	$(PYTHON_EXE) eco/frozen_list.py --config signoff/kittiwake_eco1.toml --removed $(ECO_DIR)/frozen_except.txt
+$(2)-frozen: build/$(1)/edits.txt
+	$(PYTHON_EXE) eco/frozen_list.py --config signoff/$(5).toml --removed build/$(1)/frozen_except.txt
 
-# nets whose wires differ from the release, split into those the ECO changed and the neighbours that the
-# router moved
-eco-rerouted: $(ECO_FLOW)/final.odb
-	openroad -python -exit eco/rerouted.py --before $(BUILD_DIR)/final.odb --after $(ECO_FLOW)/final.odb \
-	  --changed $(ECO_FLOW)/changed_nets.txt --report $(ECO_DIR)/rerouted.rpt
+# nets whose wires differ from the start database, split into those the ECO changed and the neighbours
+# that the router moved
+$(2)-rerouted: build/$(1)/flow/final.odb
+	openroad -python -exit eco/rerouted.py --before $(3)/final.odb --after build/$(1)/flow/final.odb \
+	  --changed build/$(1)/flow/changed_nets.txt --report build/$(1)/rerouted.rpt
 
-# the finished ECO's layout picture
-eco-picture: $(ECO_FLOW)/final.odb
-	klayout -zz -r flow/picture.py -rd def_file=$(ECO_FLOW)/final.def -rd out=$(ECO_DIR)/layout.png -rd size=700 \
-	  -rd "macros=$$(sed -n '/^set sram_masters {/,/}/p' flow/config.tcl | grep RM_ | xargs)"
+$(2)-picture: build/$(1)/flow/final.odb
+	klayout -zz -r flow/picture.py -rd def_file=build/$(1)/flow/final.def -rd out=build/$(1)/layout.png -rd size=700 \
+	  -rd "macros=$(SRAM_MASTERS)"
 
-eco-source: $(ECO_DESIGN)
-eco-synth: $(ECO_DIR)/synth/synth.v
-eco-edit: $(ECO_FLOW)/edit.odb
-eco-gds: $(ECO_FLOW)/final.gds eco-frozen
-eco-views: eco-gds eco-rerouted $(ECO_VIEW_FILES) $(ECO_VIEW_LIBS)
+$(2)-source: build/$(1)/src/design.json
+$(2)-synth: build/$(1)/synth/synth.v
+$(2)-edit: build/$(1)/flow/edit.odb
+$(2)-gds: build/$(1)/flow/final.gds $(2)-frozen
+$(2)-views: $(2)-gds $(2)-rerouted $(addprefix build/$(1)/flow/views/,$(ECO_VIEW_NAMES)) \
+	build/$(1)/flow/views/kittiwake_chip_slow.lib build/$(1)/flow/views/kittiwake_chip_fast.lib
 
-# the function checks of the ECO's level, on the patched copy
-eco-function: $(ECO_DESIGN)
-	signoff run signoff/kittiwake_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(SIGNOFF_OUT)/eco1_function
+# the function checks of the level, on its patched copy
+$(2)-function: build/$(1)/src/design.json
+	signoff run signoff/$(5).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/$(1)_function
 
-# the ECO's constraints on its synthesized netlist, since CI places no ECO
-eco-early: $(ECO_DIR)/synth/synth.v
-	signoff run signoff/kittiwake_eco1.toml --early $(ECO_DIR)/synth/synth.v --out $(SIGNOFF_OUT)/eco1_early
+# the level's constraints on its synthesized netlist, since CI places no ECO
+$(2)-early: build/$(1)/synth/synth.v
+	signoff run signoff/$(5).toml --early build/$(1)/synth/synth.v --out $(SIGNOFF_OUT)/$(1)_early
 
-.PHONY: eco-source eco-synth eco-edit eco-gds eco-views eco-frozen eco-function eco-early eco-rerouted eco-picture
+# the own checks of the level on its database; DESIGN_JSON stays the release's, or make would rebuild the
+# release stages that the checks reach from the patched sources
+CHECK_SETTINGS_$(1) := CHECK_DIR=build/$(1)/flow CHECKS=build/checks_$(1) SCAN_LOG=build/$(1)/flow/edit.log \
+	FOUR_STATE_NETLIST=build/$(1)/synth/synth.v ECO_LEVEL=$(1) BENCH_MISSES=build/bench_misses_$(1) \
+	HANDOFF_OUT=build/checks_$(1)/handoff
+
+.PHONY: $(addprefix $(2)-,source synth edit gds views frozen function early rerouted picture)
+endef
+
+# ECO 1, Release 1.2: the link flush handshake (design review DR-29) on the database of Release 1.1
+$(eval $(call eco_level,eco1,eco,$(BUILD_DIR),eco1.patch,kittiwake_eco1))

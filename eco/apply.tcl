@@ -367,6 +367,8 @@ dict for {name net} $clock_of {
 }
 puts [format "eco: farthest new register %.0f um from a pin of its clock leaf" [expr {double($farthest) / $dbu}]]
 
+# tree buffers are named for the level, since the start database may hold those of an earlier ECO
+set tree_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 set tree_buffers 0
 set tree_attached {}
 set tree_nets [dict create]
@@ -407,8 +409,8 @@ proc tree_net {inst pin candidates} {
   }
   set parent [$best getNet]
   set load [$best getInst]
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::scan_enable_leaf_buffer] eco1_tree_buffer_[incr ::tree_buffers]]
-  set output [odb::dbNet_create [ord::get_db_block] eco1_tree_net_$::tree_buffers]
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::scan_enable_leaf_buffer] ${::tree_prefix}_tree_buffer_[incr ::tree_buffers]]
+  set output [odb::dbNet_create [ord::get_db_block] ${::tree_prefix}_tree_net_$::tree_buffers]
   lappend ::added $buffer
   $buffer setLocation {*}[$load getLocation]
   $buffer setPlacementStatus PLACED

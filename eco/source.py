@@ -8,8 +8,8 @@ from pathlib import Path
 
 
 def main():
-    parser = argparse.ArgumentParser(description="the released sources with an ECO patch, in a folder of their own")
-    parser.add_argument("--patch", required=True)
+    parser = argparse.ArgumentParser(description="the released sources with ECO patches, in a folder of their own")
+    parser.add_argument("--patch", required=True, action="append", help="applied in the order given")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -22,12 +22,14 @@ def main():
         shutil.copytree(root / folder, out / folder, ignore=shutil.ignore_patterns("__pycache__"))
     shutil.copy(root / "design.json", out / "design.json")
 
-    patch = subprocess.run(["patch", "-p1", "--forward", "--batch", "-i", str((root / args.patch).resolve())],
-                           cwd=out, capture_output=True, text=True)
-    print(patch.stdout, end="")
-    if patch.returncode != 0 or "fuzz" in patch.stdout:
-        print(patch.stderr, end="")
-        sys.exit(f"eco source: {args.patch} does not apply cleanly")
+    # each patch applies on top of the ones before it
+    for name in args.patch:
+        patch = subprocess.run(["patch", "-p1", "--forward", "--batch", "-i", str((root / name).resolve())],
+                               cwd=out, capture_output=True, text=True)
+        print(patch.stdout, end="")
+        if patch.returncode != 0 or "fuzz" in patch.stdout:
+            print(patch.stderr, end="")
+            sys.exit(f"eco source: {name} does not apply cleanly")
 
     # the cases are generated files, written again from the patched generator
     subprocess.run([sys.executable, "generate.py"], cwd=out / "tests" / "cases", check=True,
