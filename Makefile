@@ -508,3 +508,6 @@ endef
 
 # ECO 1, Release 1.2: the link flush handshake (design review DR-29) on the database of Release 1.1
 $(eval $(call eco_level,eco1,eco,$(BUILD_DIR),eco1.patch,kittiwake_eco1))
+
+# ECO 2, Release 1.3: the token switch's output arbitration on the database of ECO 1
+$(eval $(call eco_level,eco2,eco2,build/eco1/flow,eco1.patch eco2.patch,kittiwake_eco2))

@@ -158,7 +158,8 @@ Local in's turn at a link output
 With ECO 2, for Release 1.3, each link output arbitrates as follows when it is free and has requests.
 
 - Waiting link headers are granted in round-robin order among the four link inputs.
-- Local in's claim is granted when no link header waits, or when ``local_due`` is set.
+- Local in's claim is granted by the same round robin when no link header waits, as in Release 1.2.
+- While ``local_due`` is set, local in's claim is granted ahead of waiting link headers. That grant bypasses the round robin, which keeps its place among the link inputs.
 - ``local_due`` is set when a link header is granted while local in's claim stands, and cleared when local in takes the output, by a granted claim or by a first token on a free output.
 
 While local in claims an output, it therefore waits for the packet that holds the output and for at most one more link packet, and a link packet goes ahead of local in only after local in has taken the output or when no claim waits. A link header waits for the packet in progress, for at most three packets from the other link inputs, and for at most one local packet before each of them and before its own grant, which is eight packets in all.
@@ -169,7 +170,7 @@ Two assertions in ``token_switch`` check the rule in every bench run, and an SBY
 
 Link headers go first because a waiting header holds up every token behind it in its input buffer, local credits among them, whereas a waiting claim holds up only its own open-packet register (design review DR-27). Local in is never passed over twice, because the link packet that sets ``local_due`` is followed by local in's grant. In time, the wait is the length of two link packets. In run ``mixed`` local in claimed an output for at most 314 core cycles before a grant at link N and 154 at the other outputs, against 2,826 core cycles (38 link packets) with the rule of Release 1.2, both measured with a probe on a build of the bench that is not committed.
 
-In the sustained workload every link output carries one pass-through stream, from the opposite link, beside local traffic, and the next header of that stream arrives only after local in has had its turn. In the probe build no claim was granted over a waiting link header in the workload (between 127 and 263 claims granted at each output), so local in takes an output exactly when the rule of Release 1.2 would give it, and the workload figure stays at 4.000 core cycles per token in every window. A round robin in which local in's claim is a fifth input grants a claim that rose after the last grant ahead of a waiting header. On the workload it gave 4.054 core cycles per token at link W in the first window, because two open-packet registers took packets for link S in consecutive cycles, the second waited behind local in's own packet on that output, and with all four registers busy the link W producer could not open a packet for 33 core cycles, so link W sent nothing for one token time.
+In the sustained workload every link output carries one pass-through stream, from the opposite link, beside local traffic, and the next header of that stream arrives only after local in has had its turn. In the probe build no claim was granted over a waiting link header in the workload (between 127 and 263 claims granted at each output), so ``local_due`` never decides a grant there. The workload's log on the RTL of ECO 2 is the same, line for line apart from the simulator's own timing lines, as on the RTL of Release 1.2, and the workload figure stays at 4.000 core cycles per token in every window. A round robin in which local in's claim is a fifth input grants a claim that rose after the last grant ahead of a waiting header. On the workload it gave 4.054 core cycles per token at link W in the first window, because two open-packet registers took packets for link S in consecutive cycles, the second waited behind local in's own packet on that output, and with all four registers busy the link W producer could not open a packet for 33 core cycles, so link W sent nothing for one token time.
 
 Releases 1.1 and 1.2 grant the claim only when no link header waits, so local in can wait for as long as link headers keep arriving (design review DR-30).
 

@@ -1,11 +1,12 @@
 --- a/rtl/token_switch.sv
 +++ b/rtl/token_switch.sv
-@@ -56,6 +56,13 @@
+@@ -56,6 +56,14 @@
    logic [3:0]      can_load;
    logic [3:0][4:0] output_request;
    logic [3:0][4:0] output_grant;
-+  logic [3:0][3:0] link_request;
-+  logic [3:0]      local_claim_grant;
++  logic [3:0][4:0] arbiter_request;
++  logic [3:0][4:0] arbiter_grant;
++  logic [3:0]      local_turn;
 +  logic [3:0]      local_due;
 +  logic [3:0]      links_while_claimed;
 +  logic [3:0]      link_waiting;
@@ -14,36 +15,33 @@
    logic [3:0]      local_first;
    logic [3:0]      local_send;
    logic [3:0]      link_send;
-@@ -132,16 +139,68 @@
-     for (genvar i = 0; i < 4; i++) begin : g_request
-       assign output_request[t][i] = claims_open & request_valid[i] & (request_link[i] == t);
+@@ -134,14 +142,67 @@
      end
--    assign output_request[t][4] = claims_open & local_in_claim[t] & !(|output_request[t][3:0]);
-+    assign output_request[t][4] = claims_open & local_in_claim[t];
+     assign output_request[t][4] = claims_open & local_in_claim[t] & !(|output_request[t][3:0]);
  
--    round_robin_arbiter #(.WIDTH(5)) u_arbiter (
-+    // Waiting link headers go first, since a waiting header stalls its whole input buffer. Once a link
-+    // packet has been granted while local in claimed, local in's claim goes first, so local in waits for
-+    // at most one link packet after the one that holds the output.
-+    assign local_claim_grant[t] = output_request[t][4] & (local_due[t] | !(|output_request[t][3:0]));
-+    assign link_request[t] = output_request[t][3:0] & {4{!local_claim_grant[t]}};
++    // Waiting link headers go first, since a waiting header stalls its whole input buffer. Once a link packet
++    // has been granted while local in claimed, local in's claim goes ahead of them, so local in waits for at
++    // most one link packet after the one that holds the output. That grant bypasses the arbiter, whose
++    // window then stays on the link inputs.
++    assign local_turn[t] = claims_open & local_in_claim[t] & local_due[t] & (|output_request[t][3:0]);
++    assign arbiter_request[t] = output_request[t] & {5{!local_turn[t]}};
 +
-+    round_robin_arbiter #(.WIDTH(4)) u_arbiter (
+     round_robin_arbiter #(.WIDTH(5)) u_arbiter (
        .clk     (clk),
        .rst_n   (rst_n),
        .scan_en (scan_en),
 -      .request (output_request[t]),
 -      .grant   (output_grant[t])
-+      .request (link_request[t]),
-+      .grant   (output_grant[t][3:0])
++      .request (arbiter_request[t]),
++      .grant   (arbiter_grant[t])
      );
  
-+    assign output_grant[t][4] = local_claim_grant[t];
++    assign output_grant[t] = local_turn[t] ? 5'b10000 : arbiter_grant[t];
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
 +        local_due[t] <= 1'b0;
-+      end else if (local_claim_grant[t] || local_first[t]) begin
++      end else if (output_grant[t][4] || local_first[t]) begin
 +        local_due[t] <= 1'b0;
 +      end else if ((|output_grant[t][3:0]) && local_in_claim[t]) begin
 +        local_due[t] <= 1'b1;
@@ -56,7 +54,7 @@
 +        links_while_claimed[t] <= 1'b0;
 +      end else begin
 +        local_turn_bound: assert (!(links_while_claimed[t] && local_in_claim[t] && (|output_grant[t][3:0])));
-+        if (local_claim_grant[t] || local_first[t] || !local_in_claim[t]) begin
++        if (output_grant[t][4] || local_first[t] || !local_in_claim[t]) begin
 +          links_while_claimed[t] <= 1'b0;
 +        end else if (|output_grant[t][3:0]) begin
 +          links_while_claimed[t] <= 1'b1;
@@ -69,14 +67,14 @@
 +    // assertion only.
 +    assign link_waiting[t] = |(request_valid & {request_link[3] == t, request_link[2] == t, request_link[1] == t,
 +                                                request_link[0] == t});
-+    assign local_ahead[t] = (local_claim_grant[t] | (local_first[t] & !reserved[t])) & link_waiting[t];
++    assign local_ahead[t] = (output_grant[t][4] | (local_first[t] & !reserved[t])) & link_waiting[t];
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
 +        link_since_local[t] <= 1'b0;
 +      end else begin
 +        link_turn_bound: assert (!(local_ahead[t] && !link_since_local[t]));
-+        if (local_claim_grant[t] || local_first[t]) begin
++        if (output_grant[t][4] || local_first[t]) begin
 +          link_since_local[t] <= 1'b0;
 +        end else if (|output_grant[t][3:0]) begin
 +          link_since_local[t] <= 1'b1;
