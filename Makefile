@@ -106,7 +106,7 @@ four-state-selftest: $(FOUR_STATE_NETLIST)
 
 # the landing checks: function of both levels, the flow through placement with its own checks, and the early
 # constraint check
-ci: function eco-function ci-flow signoff-early eco-early
+ci: function eco-function eco2-function eco2-turn-proof eco2-turn-proof-selftest ci-flow signoff-early eco-early eco2-early
 
 # back end
 BACKEND := flow/backend.tcl $(COMMON) flow/constraints/func.sdc flow/constraints/shift.sdc
@@ -264,21 +264,25 @@ OWN_CHECKS := check-floorplan $(LAYOUT_CHECKS)
 # held to (commit the file after such a run)
 SIGNOFF_RECORD ?=
 # a sign-off build routes even when global-route timing misses the route stage's gate
-# Both levels are signed off side by side at half the threads each, then each level's own checks run. A
-# failing own check fails the target unless signoff/pending lists it as LEVEL-CHECK.
+# The three levels are signed off side by side at four threads each, then each level's own checks run, the
+# ECO levels' on their own database and patched sources. A failing own check fails the target unless
+# signoff/pending lists it as LEVEL-CHECK.
 signoff: export ROUTE_ANYWAY := 1
-signoff: views eco-views
-	status=0; \
-	signoff run signoff/kittiwake.toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
-	  --out $(SIGNOFF_OUT)/kittiwake > build/signoff_kittiwake.log 2>&1 & release=$$!; \
-	signoff run signoff/kittiwake_eco1.toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
-	  --out $(SIGNOFF_OUT)/kittiwake_eco1 > build/signoff_kittiwake_eco1.log 2>&1 & change=$$!; \
-	wait $$release || status=1; tail -40 build/signoff_kittiwake.log; \
-	wait $$change || status=1; tail -40 build/signoff_kittiwake_eco1.log; \
+signoff: views eco-views eco2-views
+	status=0; runs=""; \
+	for level in kittiwake kittiwake_eco1 kittiwake_eco2; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
+	    --out $(SIGNOFF_OUT)/$$level > build/signoff_$$level.log 2>&1 & runs="$$runs $$level:$$!"; \
+	done; \
+	for run in $$runs; do \
+	  wait $${run#*:} || status=1; tail -40 build/signoff_$${run%:*}.log; \
+	done; \
 	$(MAKE) own-checks-level LEVEL=kittiwake CHECK_LIST="$(OWN_CHECKS)" \
 	  POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake/power/instances.tsv || status=1; \
 	$(MAKE) own-checks-level LEVEL=kittiwake_eco1 CHECK_LIST="$(LAYOUT_CHECKS)" $(CHECK_SETTINGS_eco1) \
 	  POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake_eco1/power/instances.tsv || status=1; \
+	$(MAKE) own-checks-level LEVEL=kittiwake_eco2 CHECK_LIST="$(LAYOUT_CHECKS) eco2-turn-proof eco2-turn-proof-selftest" \
+	  $(CHECK_SETTINGS_eco2) POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake_eco2/power/instances.tsv || status=1; \
 	exit $$status
 
 SIGNOFF_THREADS := 4
@@ -511,3 +515,25 @@ $(eval $(call eco_level,eco1,eco,$(BUILD_DIR),eco1.patch,kittiwake_eco1))
 
 # ECO 2, Release 1.3: the token switch's output arbitration on the database of ECO 1
 $(eval $(call eco_level,eco2,eco2,build/eco1/flow,eco1.patch eco2.patch,kittiwake_eco2))
+
+# the SBY proof of local in's turn at the link outputs on the ECO 2 copy (design review DR-30 and DR-32); sby
+# exits 0 only on a proof, so a failed or undecided one, or a time-out, fails the target
+eco2-turn-proof: build/eco2/src/design.json
+	rm -rf build/eco2/src/tests/formal/output_turn
+	cd build/eco2/src/tests/formal && timeout 600 sby -f output_turn.sby > ../../../turn_proof.log 2>&1 \
+	  || { tail -5 build/eco2/turn_proof.log; exit 1; }
+	grep 'DONE' build/eco2/turn_proof.log
+
+# a copy in which local_due is never set must fail the proof, and on local_turn_bound
+eco2-turn-proof-selftest: build/eco2/src/design.json
+	rm -rf build/eco2/turn_fault
+	mkdir -p build/eco2/turn_fault/tests
+	cp -r build/eco2/src/rtl build/eco2/src/tb build/eco2/turn_fault/
+	cp -r build/eco2/src/tests/formal build/eco2/turn_fault/tests/
+	rm -rf build/eco2/turn_fault/tests/formal/output_turn
+	$(PYTHON_EXE) -c "import sys; p = sys.argv[1]; s = open(p).read(); t = s.replace(\"local_due[t] <= 1'b1;\", \"local_due[t] <= 1'b0;\"); assert t != s; open(p, 'w').write(t)" \
+	  build/eco2/turn_fault/rtl/token_switch.sv
+	cd build/eco2/turn_fault/tests/formal && ! timeout 600 sby -f output_turn.sby > ../../turn_fault.log 2>&1
+	grep 'failed assertion .*local_turn_bound' build/eco2/turn_fault/turn_fault.log
+
+.PHONY: eco2-turn-proof eco2-turn-proof-selftest
