@@ -483,6 +483,8 @@
           end else if (extra == 1) begin
             if (endpoint_credreqs[endpoint] != value)
               error($sformatf("%s: %0d CREDREQs received, expected %0d", endpoint_name(endpoint), endpoint_credreqs[endpoint], value));
+          end else if (extra == 3) begin
+            yield_arm(endpoint);
           end else begin
             // channel ends that sent requests to this node's own channel ends, which the bench does not see
             for (int channel = 0; channel < 256; channel++)
@@ -725,6 +727,7 @@
                  wake_worst - WAKE_RECEIVE_PATH_CYCLES - WAKE_TRANSMIT_PATH_CYCLES);
       end
     end
+    yield_report();
     $display("FIGURE cycles %0d", core_cycles);
     $display("bench: %0d core cycles, %0d chip resets, link downs n %0d e %0d s %0d w %0d, %0d lone end tokens",
              core_cycles, chip_resets, link_downs[0], link_downs[1], link_downs[2], link_downs[3], stray_ends);

@@ -239,6 +239,7 @@
   endtask
 
   task automatic chip_token_started(int link);
+    yield_token_started(link);
     if (rx_grants[link] <= 0)
       error($sformatf("link %0d: the chip started a token without credit", link));
     else
@@ -272,6 +273,7 @@
   endtask
 
   task automatic chip_token(int link, logic [8:0] token);
+    yield_token(link, token);
     if (token == 9'h1FF) begin
       rx_ff_token[link] = 1'b1;
       return;
@@ -463,8 +465,10 @@
       tx_second_half[link] = 1'b0;
       if (tx_token_ends_row[link] && tx_token_owner[link] >= 0)
         row_sent(tx_token_owner[link]);
-      if (tx_token_header_end[link] && tx_token_owner[link] >= 0)
+      if (tx_token_header_end[link] && tx_token_owner[link] >= 0) begin
         fair_header_sent(tx_token_owner[link]);
+        yield_header_sent(tx_token_owner[link]);
+      end
       return;
     end
 
@@ -584,6 +588,7 @@
       for (int link = 0; link < LINKS; link++)
         grant(link);
       fair_step();
+      yield_step();
       link_cycles++;
       endpoints_step();
     end

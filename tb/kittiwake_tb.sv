@@ -122,6 +122,7 @@ module kittiwake_tb;
   `include "bench_state.svh"
   `include "bench_links.svh"
   `include "bench_endpoints.svh"
+  `include "bench_yield.svh"
 
   // clock generation
 

@@ -1704,6 +1704,11 @@ MIXED_ENDS = 20
 THROUGH_BASE = 96
 THROUGH_WORDS = 9
 ROOM_END = 124
+YIELD_BASE = 128
+YIELD_CHANNEL = 28
+YIELD_ROWS = (176, 640, 640, 640)
+YIELD_STEPS = 32
+YIELD_HOLD = 300
 PRESETS = 0x3800
 
 
@@ -1834,6 +1839,22 @@ def build_mixed():
             asm.addi("t0", "t0", 1)
         asm.addi("t5", "t5", -1)
         asm.bnez("t5", "claim_loop_%d" % output)
+        asm.ecall()
+
+    # yield streams, one per link output
+    for output in range(4):
+        asm.label("yield_%d" % output)
+        asm.li("s2", YIELD_CHANNEL + output)
+        asm.li("t6", address(NEIGHBOUR[output], YIELD_BASE + output))
+        asm.setd("s2", "t6")
+        asm.li("t0", 0xD0000000 | (output << 24))
+        asm.li("t5", YIELD_ROWS[output] // 8)
+        asm.label("yield_loop_%d" % output)
+        for _ in range(8):
+            asm.out("s2", "t0")
+            asm.addi("t0", "t0", 1)
+        asm.addi("t5", "t5", -1)
+        asm.bnez("t5", "yield_loop_%d" % output)
         asm.ecall()
 
     asm.label("mixed_destinations")
@@ -1967,6 +1988,42 @@ def build_mixed():
                                + tokens(output, targets[link].end, 1, gap=step % 8))
         case.simulate()
         previous = [stream]
+
+    # Link headers for N arrive while local packets hold it. Grants on N are held from a row count at the
+    # N stream's sink, to keep the transmit FIFO full while the armed header waits. The streams to E, S
+    # and W keep other open-packet registers busy, so packets to N are held in each of the four.
+    sinks = [case.endpoint(NEIGHBOUR[output], YIELD_BASE + output, chip_end(YIELD_CHANNEL + output))
+             for output in range(4)]
+    senders = []
+    for source in (EAST, SOUTH, WEST):
+        end = YIELD_BASE + 8 + source
+        sender = case.endpoint(NEIGHBOUR[source], end, NEIGHBOUR[NORTH] + (end,))
+        receiver = case.endpoint(NEIGHBOUR[NORTH], end, NEIGHBOUR[source] + (end,))
+        for endpoint in (sender, receiver):
+            for other in previous:
+                endpoint.wait_rx(other, len(other.received))
+            endpoint.setd()
+        senders.append(sender)
+    for other in previous:
+        loader.wait_rx(other, len(other.received))
+    send_config(loader, config_commands(starts=[(output, asm.labels["yield_%d" % output]) for output in range(4)]))
+    script = case.script()
+    for sink in sinks:
+        for other in previous:
+            sink.wait_rx(other, len(other.received))
+        sink.setd()
+
+    # one armed header per step
+    for step in range(YIELD_STEPS):
+        rows = 8 + 5 * step
+        sender = senders[step % len(senders)]
+        script.wait_rx(sinks[0], rows)
+        script.action(TX_GRANTS, NORTH, step % 4)
+        sender.wait_rx(sinks[0], rows)
+        sender.action(TX_CHECK, 3, 0)
+        sender.word((sender.end << 24) | step)
+        script.delay(YIELD_HOLD)
+        script.action(TX_GRANTS, NORTH, 0xFFFF)
 
     case.simulate()
     case.expect_received()
