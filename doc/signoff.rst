@@ -151,6 +151,8 @@ Testbench and models
 
 The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check. Every run ends by checking that each link's neighbour holds all 256 grants again once traffic has drained, and ``mixed`` checks the round-robin order at each link output. ``control`` sends a START to a thread that waits in IN while the row it waits for arrives, in 32 steps from 17 core cycles before the START to 19 after, and requires the new code to report each row exactly once.
 
+The last part of ``mixed`` checks the yield of local packets to waiting link headers (design review DR-27). Four threads stream packets of four rows, one stream to each link output, and in each of 32 steps a header from link E, S or W arrives for link N while a local packet holds it. The testbench holds the grants on N from a row count at the stream's sink, to keep the transmit FIFO full while the header waits. The streams to E, S and W keep the other open-packet registers busy, so packets to N are held in each of the four. Such a header counts as waiting 40 core cycles (``FAIR_MARGIN_CYCLES``) after its last token left the testbench, which is well after it has reached the switch by the latencies of the specification. From then on, the local packet on N may begin no row but its first later than ``YIELD_AHEAD_TOKENS`` (10) tokens after the tokens already started at the pins. The allowance is the eight tokens of the transmit FIFO, the switch output register and the local-in offer register, which are all that local in can have decided ahead of the pins, and the rule lets a packet that has sent a row finish only the row it is in. A header of the part that is never sent or never gets its output fails the run. With the yield of any one open-packet register stuck at 0, ``mixed`` fails in both modes on the released RTL and on the sources of ECO 1 and ECO 2. Which register holds a packet to N depends on timing, and with ``+seed=3`` and a link phase of 3.1 ns the mutant of register 2 is not caught.
+
 Two Murphi models, of the link protocol and of the channel-end pipeline, run under ``make model`` outside CI. The protocol models document gives their configurations, what they leave out and the counterexamples that became tests.
 
 Mutants and coverage run in CI.
