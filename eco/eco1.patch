@@ -162,7 +162,7 @@
      return case
  
  
-@@ -2474,17 +2483,23 @@
+@@ -2531,17 +2540,23 @@
  OVERLAP_OUTPUT_RESET = 6
  # the input reset falls in the idle gap after the third slow token of the cut packet
  OVERLAP_CUT = 34
@@ -191,7 +191,7 @@
      loader = new_loader(case, NORTH)
  
      # a sender on the input link and its reader beyond the output check the path after each pass;
-@@ -2492,14 +2507,15 @@
+@@ -2549,14 +2564,15 @@
      groups = []
      current_phase = 0
      for index, (source_link, output) in enumerate(pairs):
@@ -210,7 +210,7 @@
      for index, (source_link, output, sender, reader, sink) in enumerate(groups):
          if index > 0:
              loader.action(TX_SEGMENT, 0, 0)
-@@ -2535,13 +2551,37 @@
+@@ -2592,13 +2608,37 @@
              sender.word(value)
              reader.expect(data_row(value))
  

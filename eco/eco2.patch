@@ -106,7 +106,7 @@
      end
    endtask
  
-@@ -359,17 +358,15 @@
+@@ -361,17 +360,15 @@
      arbiter_last[target] = header_start[link];
    endtask
  
@@ -128,7 +128,7 @@
        if (endpoint_flags[target] & FLAG_FAIR)
          local_stream[link] = target;
        return;
-@@ -382,18 +379,16 @@
+@@ -384,18 +381,16 @@
        local_stream[link] = -1;
        return;
      end
@@ -167,7 +167,7 @@
    localparam int FAIR_MARGIN_CYCLES = 40;
    localparam int FAIR_QUEUE = 16;
    // a grant shows at the pins up to a full transmit FIFO and output register later
-@@ -180,7 +182,6 @@
+@@ -181,7 +183,6 @@
      test_mode = $test$plusargs("test_mode");
      neighbour_period_ns = test_mode ? core_period_ns : link_period_ns;
      verbose = $test$plusargs("verbose");
