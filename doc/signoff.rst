@@ -1,7 +1,7 @@
 Kittiwake-CLN verification and sign-off
 =======================================
 
-The chip is signed off by the installed ``signoff`` command at two levels. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database, which is the one handed over (Release 1.2, run eco1-02). The limits of the specification are given in ``signoff/kittiwake.limits.toml`` and ``signoff/kittiwake_eco1.limits.toml``, which adds that no cell of the released layout moves. ``make signoff`` rebuilds both levels from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check on each, side by side at four threads each, and then runs the project's own checks on each level's database.
+The chip is signed off by the installed ``signoff`` command at three levels. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database. Level ``kittiwake_eco2`` (``signoff/kittiwake_eco2.toml``) judges the database of ECO 2, the functional change for Release 1.3 made on the database of ECO 1, which is the one handed over. The limits of the specification are given in ``signoff/kittiwake.limits.toml``, and ``signoff/kittiwake_eco1.limits.toml`` and ``signoff/kittiwake_eco2.limits.toml`` add that no cell of the layout that the change starts from moves. ``make signoff`` rebuilds the three levels from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check on each, side by side at four threads each, and then runs the project's own checks on each level's database.
 
 The chip is signed off when that run gives SIGNOFF PASS and every check in section Own checks passes. Until then each miss is listed in ``signoff/pending`` with its figure. A miss that comes from the command itself is marked 'tool:' there.
 
@@ -86,10 +86,17 @@ The released repair script removes the wires of every net that holds an extended
 
 The level's configuration lists under ``[frozen]`` exactly the released cells that the edit removes and the registers that it adds to the clock trees. ``make eco-frozen`` fails when that list and the edit disagree.
 
+ECO 2
+-----
+
+ECO 2 changes the output arbitration of the token switch (design review DR-30, DR-32 and DR-33) on the database of ECO 1. Its patch, ``eco/eco2.patch``, applies after ``eco/eco1.patch`` to a copy of the sources in ``build/eco2/src``. It carries the RTL change, the testbench's turn check and link header bound for the new rule, and the SBY proof in ``tests/formal``. The ECO stages and scripts of ECO 1 run for this level with its own folder, start database (``build/eco1/flow/final.odb``), start netlist (``build/eco1/flow/final.v``) and name prefix (``eco2``), so that the new cells and nets cannot take a name of ECO 1. The ECO 1 stages rebuilt with these scripts give ``final.v``, ``final.def`` and ``final.odb`` equal byte for byte to those of run eco1-02.
+
+The first form of the change replaced the five-input arbiter of each link output by one of the four link inputs. The netlist change stopped on it, because the released window register of the fifth input had no equal in the new netlist, and the netlist change can add and rewire registers but not remove one from a scan chain. The committed form keeps the arbiter and its window as released, and local in's turn bypasses it, so ECO 2 adds four registers (``local_due``) and removes none.
+
 Own checks
 ----------
 
-``make own-checks`` runs the checks that the ``signoff`` command does not cover, on the database of Release 1.1. ``make signoff`` runs the same checks on that database for level ``kittiwake`` and, all but the floorplan check, on the ECO's database for level ``kittiwake_eco1``. A failing check fails the target unless ``signoff/pending`` lists it as LEVEL-CHECK (``kittiwake-local-in-wait``, say). Each check has a second target (``NAME-selftest``) that must see the check fail on a fault case.
+``make own-checks`` runs the checks that the ``signoff`` command does not cover, on the database of Release 1.1. ``make signoff`` runs the same checks on that database for level ``kittiwake`` and, all but the floorplan check, on each ECO's database for levels ``kittiwake_eco1`` and ``kittiwake_eco2``, with the directed runs built on that level's patched sources. Level ``kittiwake_eco2`` also runs the proof of local in's turn. A failing check fails the target unless ``signoff/pending`` lists it as LEVEL-CHECK (``kittiwake-local-in-wait``, say). Each check has a second target (``NAME-selftest``) that must see the check fail on a fault case.
 
 .. list-table::
    :header-rows: 1
@@ -136,20 +143,25 @@ Own checks
    * - the ``[frozen]`` exceptions of ``kittiwake_eco1`` name exactly the cells that the edit removes and adds
      - ``eco-frozen``
      - the list of an earlier edit
-   * - ``mixed`` on the RTL with ``+local_wait_check`` (local in's turn at a busy link output)
+   * - ``mixed`` with ``+local_wait_check`` (local in's turn at a busy link output)
      - ``local-in-wait``
-     - none, because the run fails on the RTL (design review DR-30)
+     - the RTL of Releases 1.1 and 1.2, on which it fails (design review DR-30)
+   * - SBY proof of ``local_turn_bound`` and ``link_turn_bound`` on ``token_switch`` of ECO 2 (abc pdr)
+     - ``eco2-turn-proof``
+     - a copy in which ``local_due`` is never set, which must fail on ``local_turn_bound``
 
 ``signal-layers`` stands in for the sign-off routing item, which counts the chip pins on their bond pads as nets above Metal5. ``board-slew`` stands in for the bond pad pins that the sign-off electrical check judges at the board's load. Both items are 'tool:' rows in ``signoff/pending``.
 
 ``link-reset-overlap`` runs the testbench's ``overlap`` case under Verilator with the kit's SRAM models and a functional model of the pads, the clock mux cell and the clock gate (``tb/cell_models.sv``). The run passes only on its ``BENCH PASS`` line. It fails on the released RTL, which keeps DR-29, and stands in ``signoff/pending`` for level ``kittiwake``. It passes on the ECO's RTL, whose sign-off bench also carries the sweep in its ``review`` run at the shortest output reset.
 
-``local-in-wait`` runs ``mixed`` on the same build with the plusarg ``+local_wait_check``, which no sign-off run sets. The check holds every link output to the round robin of section Token switch of the specification, in which local in's claim is a fifth input. While a local stream still has a row and two credits to send, no link input may take the output twice between two packets from local in. On the RTL local in requests an output only when no link header requests it, so the run fails at link N, where link inputs 1, 2 and 3 take the output in turn while local in waits. A plain round robin in the RTL passed every bench run but raised the workload's link figure from 4.000 to 4.054 core cycles per token, over the limit of 4, so the fault stays open on both levels, with a row for each in ``signoff/pending``.
+``local-in-wait`` runs ``mixed`` on the same build with the plusarg ``+local_wait_check``. On the released testbench the plusarg turns on the check of local in's turn, which no sign-off run sets there. It holds every link output to the round robin that the specification gave before ECO 2, in which local in's claim is a fifth input: while a local stream still has a row and two credits to send, no link input may take the output twice between two packets from local in. On the RTL of Releases 1.1 and 1.2 local in requests an output only when no link header requests it, so the run fails at link N, where link inputs 1, 2 and 3 take the output in turn while local in waits, and it stands in ``signoff/pending`` for both levels. The testbench of ECO 2 runs its own turn check in every run, to the rule of ECO 2, and ignores the plusarg. There the run passes.
+
+``eco2-turn-proof`` proves the two assertions of the rule (Kittiwake-CLN specification, section Local in's turn at a link output) on ``token_switch`` alone with the link inputs and local in left free, with two limits: ``scan_en`` is held at 0, because scan shift opens every clock gate and loads the header registers out of turn, and local in offers a first token only to an output whose ``local_in_free`` is set, as the channel-end unit does. The other assertions of the module hold only for the channel-end unit's protocol and are removed from the proof. ``sby`` exits with 0 only on a proof, so a failed or undecided proof, or its time-out of 600 s, fails the target. The proof takes about a second. It also fails with ``local_due`` cleared only when no claim stands, and with a claim that always goes ahead (DR-32), which were tried by hand.
 
 Testbench and models
 --------------------
 
-The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check. Every run ends by checking that each link's neighbour holds all 256 grants again once traffic has drained, and ``mixed`` checks the round-robin order at each link output. Every change of a link output pin must fall on a rising edge of the link domain's clock (``core_clk`` in test mode), which a simulation without delays shows exactly. ``channels`` walks every channel end through one-, two- and three-token rows read token by token, a control row after a closed row and a part-read word. ``links`` holds link N with one packet while channel ends whose last packet took link N have rows queued, and link N gets its grants back only once the other links have had their rows. ``control`` sends a START to a thread that waits in IN while the row it waits for arrives, in 32 steps from 17 core cycles before the START to 19 after, and requires the new code to report each row exactly once.
+The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check. Every run ends by checking that each link's neighbour holds all 256 grants again once traffic has drained, and ``mixed`` checks the round-robin order at each link output. On the sources of ECO 2 the testbench also holds local in's turn in every run: while a local stream has a row and two credits to send, an output may take at most ``LOCAL_WAIT_PACKETS`` (2) link packets in a row, and a link header may wait for at most ``FAIR_GRANTS`` (8) other packets. Only ``mixed`` has local streams that the check follows. On the RTL of Release 1.2 this fails ``mixed`` in both modes with three link packets in a row at link N. Every change of a link output pin must fall on a rising edge of the link domain's clock (``core_clk`` in test mode), which a simulation without delays shows exactly. ``channels`` walks every channel end through one-, two- and three-token rows read token by token, a control row after a closed row and a part-read word. ``links`` holds link N with one packet while channel ends whose last packet took link N have rows queued, and link N gets its grants back only once the other links have had their rows. ``control`` sends a START to a thread that waits in IN while the row it waits for arrives, in 32 steps from 17 core cycles before the START to 19 after, and requires the new code to report each row exactly once.
 
 The last part of ``mixed`` checks the yield of local packets to waiting link headers (design review DR-27). Four threads stream packets of four rows, one stream to each link output, and in each of 32 steps a header from link E, S or W arrives for link N while a local packet holds it. The testbench holds the grants on N from a row count at the stream's sink, to keep the transmit FIFO full while the header waits. The streams to E, S and W keep the other open-packet registers busy, so packets to N are held in each of the four. Such a header counts as waiting 40 core cycles (``FAIR_MARGIN_CYCLES``) after its last token left the testbench, which is well after it has reached the switch by the latencies of the specification. From then on, the local packet on N may begin no row but its first later than ``YIELD_AHEAD_TOKENS`` (10) tokens after the tokens already started at the pins. The allowance is the eight tokens of the transmit FIFO, the switch output register and the local-in offer register, which are all that local in can have decided ahead of the pins, and the rule lets a packet that has sent a row finish only the row it is in. A header of the part that is never sent or never gets its output fails the run. With the yield of any one open-packet register stuck at 0, ``mixed`` fails in both modes on the released RTL and on the sources of ECO 1 and ECO 2. Which register holds a packet to N depends on timing, and with ``+seed=3`` and a link phase of 3.1 ns the mutant of register 2 is not caught.
 
@@ -222,7 +234,9 @@ Known weaknesses
 - In the ECO's repair runs a later pass can stop on RSZ-0074 (a net whose global route is incomplete after released cells are set back to their size). The stage then keeps the repairs of the passes before, logs the stop, and the finished layout is judged by sign-off. The last run sizes up new cells on paths that still miss setup for that reason.
 - The incremental global route of the installed OpenROAD (26Q2) can stop with GRT-0183 (heap underflow in its 3D maze routing). In one trial of the ECO edit it stopped on a clock leaf after a new register was moved beside that leaf in the channel between the destination table and the link N buffer; the committed edit rule routes without it, but another change on this database can meet it again.
 - The edit chooses clock leaves by distance and by how far a leaf reaches from its driver, not by its computed slew. The sign-off clock slew check on the finished ECO database is what shows that the new sinks left every register clock pin within 150 ps.
-- Local in does not get its turn at a link output that link headers keep busy (DR-30, ``make local-in-wait``). In ``mixed`` it waits for 39 link packets at link N and 31 at each other output. The plain round robin that fixes it misses the workload's link throughput of 4 core cycles per token, so no RTL change was made.
+- Releases 1.1 and 1.2 keep DR-30: local in does not get its turn at a link output that link headers keep busy (``make local-in-wait``). ECO 2 fixes it on the database that is handed over.
+- ECO 2 bounds local in's wait as a whole, not that of each open-packet register (DR-33). One register can wait for a link packet for each local packet sent ahead of it.
+- At the pins, the testbench holds a link header to its bound of eight packets only in the fairness part of ``mixed``. In the pass-through part, where local claims compete, it cannot tell when a header queued behind its sender's previous packet starts to wait (DR-32). The assertion ``link_turn_bound`` and its proof cover the rule there, but the command draws mutants without assertions.
 - The testbench keeps no list of its own failing tests, because the command refuses a second pending list beside ``signoff/pending``. The failing directed run stands there under its own key.
 - The review rows DR-17, DR-21, DR-28 and L2/L7 are not faults of the RTL but rules that software keeps, as stated in the interface document.
 - Before each detailed route the release's repair runs reroute every net whose wire holds an extended point, 1,267 nets on the released database. Only wires damaged by extraction in the same session give DRT-1010 (section ECO 1), so the purge is not needed, but the released script keeps it, since it is frozen with the release.
