@@ -434,7 +434,8 @@ build/$(1)/edits.txt: build/$(1)/edits.inputs
 
 build/$(1)/flow/edit.odb: build/$(1)/edit.inputs
 	cp $(3)/final.odb build/$(1)/flow/start.odb
-	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json ECO_PREFIX=$(1) ECO_EDITS=build/$(1)/edits.txt \
+	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json ECO_PREFIX=$(1) ECO_NEAREST=$(ECO_NEAREST_$(1)) \
+	  ECO_EDITS=build/$(1)/edits.txt \
 	  ECO_REPORT=build/$(1)/netlist_eco.rpt $(OPENROAD) -log build/$(1)/flow/edit.log eco/apply.tcl
 	$(PYTHON_EXE) eco/netlist_eco.py --old $(3)/final.v --new build/$(1)/synth/synth.v --liberty $(ECO_LIBRARY) \
 	  --edits /dev/null --report build/$(1)/edit_verify.rpt --verify build/$(1)/flow/edit.v || { rm -f $$@; exit 1; }
@@ -513,7 +514,9 @@ endef
 # ECO 1, Release 1.2: the link flush handshake (design review DR-29) on the database of Release 1.1
 $(eval $(call eco_level,eco1,eco,$(BUILD_DIR),eco1.patch,kittiwake_eco1))
 
-# ECO 2, Release 1.3: the token switch's output arbitration on the database of ECO 1
+# ECO 2, Release 1.3: the token switch's output arbitration on the database of ECO 1; its new cells are
+# placed by the nearest pin of each net (eco/apply.tcl)
+ECO_NEAREST_eco2 := 1
 $(eval $(call eco_level,eco2,eco2,build/eco1/flow,eco1.patch eco2.patch,kittiwake_eco2))
 
 # the SBY proof of local in's turn at the link outputs on the ECO 2 copy (design review DR-30 and DR-32); sby

@@ -193,6 +193,48 @@ for {set pass 0} {$pass < 4} {incr pass} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# A cell that reads a widely spread net, such as a link's down flag, is drawn by the middle of all its pins
+# far from the rest of its logic (1.2 mm wires and -10 ns at the slow corner on ECO 2's first edit). With
+# ECO_NEAREST set, each net then counts only its pin nearest to the cell. ECO 1 keeps the middle of all pins,
+# so that its database is rebuilt as released.
+proc nearest_centre {inst} {
+  lassign [$inst getLocation] own_x own_y
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set best ""
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+      lassign [$neighbour getLocation] x y
+      set distance [expr {abs($x - $own_x) + abs($y - $own_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+    if {$best ne ""} {
+      lappend xs [lindex $best 1]
+      lappend ys [lindex $best 2]
+    }
+  }
+  if {$xs eq ""} {
+    return ""
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+if {[info exists ::env(ECO_NEAREST)] && $::env(ECO_NEAREST) eq "1"} {
+  for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $added {
+      set centre [nearest_centre $inst]
+      if {$centre eq ""} continue
+      $inst setLocation {*}$centre
+    }
+  }
+}
 foreach inst $added {
   if {![$inst isPlaced]} {
     error "eco: [$inst getName] connects to nothing placed"
