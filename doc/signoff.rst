@@ -93,6 +93,8 @@ ECO 2 changes the output arbitration of the token switch (design review DR-30, D
 
 The first form of the change replaced the five-input arbiter of each link output by one of the four link inputs. The netlist change stopped on it, because the released window register of the fifth input had no equal in the new netlist, and the netlist change can add and rewire registers but not remove one from a scan chain. The committed form keeps the arbiter and its window as released, and local in's turn bypasses it, so ECO 2 adds four registers (``local_due``) and removes none.
 
+The edit of ECO 2 places its new cells in two more steps, which ``ECO_NEAREST`` turns on for this level only, so that ECO 1 keeps its rule and its database. The netlist change takes any released net of the right value, and for a link's down flag that was the net ahead of the buffer that carries the flag to the switch, read at the link port. Placed at the middle of all the pins of such a net, a new cell landed 1 mm from its logic, and the first edit read -10.1 ns at the slow corner on the path from link W's up synchronizer to ``local_in_yield``. After the middle of all connections, each cell is therefore moved by the nearest pin of each of its nets, and a new cell input then reads whichever buffered copy of its released net has a kept cell's pin nearest to it.
+
 Own checks
 ----------
 

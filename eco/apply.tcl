@@ -226,14 +226,82 @@ proc nearest_centre {inst} {
   return [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
-if {[info exists ::env(ECO_NEAREST)] && $::env(ECO_NEAREST) eq "1"} {
-  for {set pass 0} {$pass < 8} {incr pass} {
-    foreach inst $added {
+# a released net and the nets that plain buffers drive from it carry one value
+proc buffered_copies {net} {
+  set copies [list $net]
+  set queue [list $net]
+  while {$queue ne ""} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [$master getName]]} continue
+      set output [[$iterm getInst] findITerm X]
+      set copy [$output getNet]
+      if {$copy eq "NULL" || $copy in $copies} continue
+      lappend copies $copy
+      lappend queue $copy
+    }
+  }
+  return $copies
+}
+
+# only pins of cells that the edit keeps count, since new cells on the net are not routed yet
+proc nearest_pin_distance {net inst} {
+  lassign [$inst getLocation] own_x own_y
+  set best ""
+  foreach other [$net getITerms] {
+    set neighbour [$other getInst]
+    if {$neighbour eq $inst || ![$neighbour isPlaced] || [dict exists $::added_names [$neighbour getName]]} continue
+    lassign [$neighbour getLocation] x y
+    set distance [expr {abs($x - $own_x) + abs($y - $own_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc settle {passes} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach inst $::added {
       set centre [nearest_centre $inst]
       if {$centre eq ""} continue
       $inst setLocation {*}$centre
     }
   }
+}
+
+# The netlist change takes any released net of the right value, often the one ahead of a buffer tree whose
+# copies run where the new logic is (a link's down flag read at its port, 1 mm from the switch). With
+# ECO_NEAREST, a new cell reads instead whichever copy has a pin nearest to it.
+if {[info exists ::env(ECO_NEAREST)] && $::env(ECO_NEAREST) eq "1"} {
+  set added_names [dict create]
+  foreach inst $added {
+    dict set added_names [$inst getName] 1
+  }
+  settle 8
+  set retargeted 0
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || ![dict exists $start_nets [$net getName]]} continue
+      set best $net
+      set best_distance [nearest_pin_distance $net $inst]
+      foreach copy [buffered_copies $net] {
+        set distance [nearest_pin_distance $copy $inst]
+        if {$distance ne "" && ($best_distance eq "" || $distance < $best_distance)} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        attach $inst [[$iterm getMTerm] getName] $best
+        incr retargeted
+      }
+    }
+  }
+  puts "eco: $retargeted new cell inputs read a nearer buffered copy of their net"
+  settle 4
 }
 foreach inst $added {
   if {![$inst isPlaced]} {
