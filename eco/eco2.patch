@@ -1,3 +1,19 @@
+--- a/rtl/switch_input.sv
++++ b/rtl/switch_input.sv
+@@ -250,8 +250,11 @@
+   assign request_valid = !down & (state == WAIT);
+   assign request_link = target;
+ 
+-  // a header that will wait in the next cycle keeps its output from being offered to local in
+-  assign request_next_valid = state_next == WAIT;
++  // A header that will wait in the next cycle keeps its output from being offered to local in. A header
++  // granted in this cycle counts too: its output is then held by this input, so the extra cycle changes no
++  // offer, and the flag no longer waits for the grant and the packet state.
++  assign request_next_valid = !down & ((state == WAIT)
++                                     | ((state == HEAD_END) & input_valid & is_data & !deliver_local & deliver_link));
+   assign request_next_link = header_load ? route : target;
+ 
+   always_comb begin
 --- a/rtl/token_switch.sv
 +++ b/rtl/token_switch.sv
 @@ -56,6 +56,14 @@
