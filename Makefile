@@ -430,7 +430,8 @@ build/$(1)/synth/synth.v: build/$(1)/synth.inputs
 # the registers whose next state changed, and the logic that replaces their cones in the start netlist
 build/$(1)/edits.txt: build/$(1)/edits.inputs
 	$(PYTHON_EXE) eco/netlist_eco.py --old $(3)/final.v --new build/$(1)/synth/synth.v --liberty $(ECO_LIBRARY) \
-	  --prefix $(1) --edits $$@ --report build/$(1)/netlist_eco.rpt --frozen build/$(1)/frozen_except.txt
+	  --prefix $(1) $(ECO_NETLIST_OPTIONS_$(1)) --edits $$@ --report build/$(1)/netlist_eco.rpt \
+	  --frozen build/$(1)/frozen_except.txt
 
 build/$(1)/flow/edit.odb: build/$(1)/edit.inputs
 	cp $(3)/final.odb build/$(1)/flow/start.odb
@@ -517,6 +518,9 @@ $(eval $(call eco_level,eco1,eco,$(BUILD_DIR),eco1.patch,kittiwake_eco1))
 # ECO 2, Release 1.3: the token switch's output arbitration on the database of ECO 1; its new cells are
 # placed by the nearest pin of each net (eco/apply.tcl)
 ECO_NEAREST_eco2 := 1
+# A cut point there gave the new value of one output's waiting flag to a released net that other registers
+# read as well (four of them differed once the edits were applied), so ECO 2 copies its cones whole.
+ECO_NETLIST_OPTIONS_eco2 := --no-cut-points
 $(eval $(call eco_level,eco2,eco2,build/eco1/flow,eco1.patch eco2.patch,kittiwake_eco2))
 
 # the SBY proof of local in's turn at the link outputs on the ECO 2 copy (design review DR-30 and DR-32); sby
