@@ -431,7 +431,7 @@ build/$(1)/synth/synth.v: build/$(1)/synth.inputs
 build/$(1)/edits.txt: build/$(1)/edits.inputs
 	$(PYTHON_EXE) eco/netlist_eco.py --old $(3)/final.v --new build/$(1)/synth/synth.v --liberty $(ECO_LIBRARY) \
 	  --prefix $(1) $(ECO_NETLIST_OPTIONS_$(1)) --edits $$@ --report build/$(1)/netlist_eco.rpt \
-	  --frozen build/$(1)/frozen_except.txt
+	  --frozen build/$(1)/frozen_except.txt || { rm -f $$@; exit 1; }
 
 build/$(1)/flow/edit.odb: build/$(1)/edit.inputs
 	cp $(3)/final.odb build/$(1)/flow/start.odb
