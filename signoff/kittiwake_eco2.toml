@@ -9,8 +9,8 @@ gds = "build/eco2/flow/final.gds"
 [frozen]
 start = "build/eco1/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ['_32481_', '_32586_', '_32642_', '_32652_', '_34992_', '_34993_', '_34994_', '_38915_', '_38919_', '_38920_', '_38921_', '_38922_', '_39692_', '_40944_', '_40945_', '_40946_', '_40947_', '_41470_', '_42566_', '_43873_', '_43878_', '_43900_', '_43992_', '_44095_', '_44096_', '_44097_', '_44100_', '_44101_', '_44144_', '_44145_', '_44146_', '_44147_', '_44148_', '_44150_', '_44151_', '_44330_', 'place10794', 'place11411', 'place11635', 'place11780', 'place12527', 'u_core.u_config_unit.node_valid$_DFF_PN0__19579', 'u_core.u_core_reset_sync.stage_1$_DFF_PN0__19653', 'u_core.u_token_switch.g_output\[2\].u_arbiter.window\[0\]$_DFF_PN1__21050', 'u_core.u_token_switch.u_local_arbiter.window\[0\]$_DFF_PN1__21081', 'u_core.u_token_switch.local_due\[0\]$_DFFE_PN0P_', 'u_core.u_token_switch.local_due\[1\]$_DFFE_PN0P_', 'u_core.u_token_switch.local_due\[2\]$_DFFE_PN0P_', 'u_core.u_token_switch.local_due\[3\]$_DFFE_PN0P_']
-reason = "the layout of Release 1.2 stays in place; the exceptions are the 45 logic cells that the netlist change of the new output arbitration leaves without a load, which are removed, and the four local_due registers that it adds to the token switch, which join the core_clk tree"
+except = ['_32481_', '_32586_', '_32642_', '_32652_', '_34992_', '_34993_', '_34994_', '_38920_', '_38921_', '_38922_', '_39527_', '_39528_', '_39561_', '_39593_', '_39594_', '_39595_', '_39643_', '_39644_', '_39645_', '_39646_', '_39692_', '_40944_', '_40945_', '_40946_', '_40947_', '_41465_', '_41466_', '_41467_', '_41468_', '_41469_', '_41470_', '_42566_', '_43873_', '_43878_', '_43900_', '_43936_', '_43937_', '_43938_', '_43939_', '_43940_', '_43992_', '_44095_', '_44097_', '_44100_', '_44101_', '_44145_', '_44147_', '_44148_', '_44150_', '_44151_', '_44330_', 'place10794', 'place10829', 'place11411', 'place11635', 'place11780', 'place12527', 'u_core.u_config_unit.node_valid$_DFF_PN0__19579', 'u_core.u_core_reset_sync.stage_1$_DFF_PN0__19653', 'u_core.u_token_switch.g_output\[2\].u_arbiter.window\[0\]$_DFF_PN1__21050', 'u_core.u_token_switch.u_local_arbiter.window\[0\]$_DFF_PN1__21081', 'u_core.u_token_switch.local_due\[0\]$_DFFE_PN0P_', 'u_core.u_token_switch.local_due\[1\]$_DFFE_PN0P_', 'u_core.u_token_switch.local_due\[2\]$_DFFE_PN0P_', 'u_core.u_token_switch.local_due\[3\]$_DFFE_PN0P_']
+reason = "the layout of Release 1.2 stays in place; the exceptions are the 61 logic cells that the netlist change of the new output arbitration leaves without a load, which are removed, and the four local_due registers that it adds to the token switch, which join the core_clk tree"
 
 [[mode]]
 name = "func"
