@@ -6,16 +6,22 @@ Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I p
 
 The instruction and data banks sit in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the SRAM pairs of the register file and the channel buffers in the south.
 
+## Release 1.3 (ECO 2): not released
+
+ECO 2 fixes design review DR-30: at a link output, local in waited for as long as link headers kept arriving. Link headers still go first, but once a link packet has been granted while local in claimed, local in's claim goes ahead, so local in waits for at most one link packet after the one in progress, and the sustained workload stays at 4.000 core cycles per token (Kittiwake-CLN specification, section Local in's turn at a link output). The rule, its testbench check, an SBY proof of its two bounds and the ECO stages for level `kittiwake_eco2` are in this commit. The RTL change passes every bench run, and `make local-in-wait` passes on it.
+
+The database is not done. Run eco2-01 built ECO 2 on the Release 1.2 database and signed it off: **SIGNOFF FAIL kittiwake_eco2**, on equivalence (60 of 5,988 registers, all in the switch's grant logic) and the gate-level bench (6 of 24 runs), because the netlist change found the changed registers by random simulation and missed those that read the new grant term (`runs/eco2-01-local-turn.rst`). Slack (setup +0.165 ns, hold +0.044 ns), the frozen layout with no start cell moved, clock, IR and power passed. Both misses stand in `signoff/pending`. No make has yet built the three levels from an empty build folder, so Release 1.3 is not released, and Release 1.2 is still the database handed over.
+
 ## Release 1.2
 
-Release 1.2 is commit 8c0624a, run eco1-02. It is Release 1.1 (commit da397fd, run flow-21) with ECO 1, a functional change of the four link transmitters made on the released database. ECO 1 fixes the link-cut fault of design review DR-29: a packet cut while its output link was lost for a few cycles could continue on that link once it was back. The ECO's database is the one handed over. Release 1.1's database is still rebuilt unchanged by make and signed off at its own level.
+Release 1.2 is commit 8c0624a, run eco1-02, and its database is the one handed over. It is Release 1.1 (commit da397fd, run flow-21) with ECO 1, a functional change of the four link transmitters made on the released database. ECO 1 fixes the link-cut fault of design review DR-29: a packet cut while its output link was lost for a few cycles could continue on that link once it was back. The ECO's database is the one handed over. Release 1.1's database is still rebuilt unchanged by make and signed off at its own level.
 
 | Level | Database | Verdict (run eco1-02) |
 |---|---|---|
 | `kittiwake` | Release 1.1, `build/flow/final.odb` | SIGNOFF OPEN kittiwake, 27 checks passed, open only on its two 'tool:' rows; own checks pass but the two listed directed runs, `link-reset-overlap` (DR-29, which this database keeps) and `local-in-wait` (DR-30) |
 | `kittiwake_eco1` | ECO 1, `build/eco1/flow/final.odb`, handed over | SIGNOFF OPEN kittiwake_eco1, 28 checks passed, open only on its two 'tool:' rows; own checks pass but the listed directed run `local-in-wait` (DR-30); `link-reset-overlap` passes, 400 of 400 passes |
 
-**The chip is not signed off.** Neither level gives SIGNOFF PASS: both stay open on the two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items), the project's own check of local in's turn at a busy link output fails on both (DR-30), and the Release 1.1 database keeps DR-29 (`link-reset-overlap` fails there, as listed). Every other check of both levels passed, among them, at level `kittiwake_eco1`, the frozen layout (no released cell moved, `cells_moved` 0), equivalence with the patched RTL, the gate-level bench, slack in both modes at three corners, clock slew, DRC, LVS, antenna, IR drop and power.
+**The chip is not signed off.** No level gives SIGNOFF PASS. Of Releases 1.1 and 1.2, neither level gives SIGNOFF PASS: both stay open on the two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items), the project's own check of local in's turn at a busy link output fails on both (DR-30), and the Release 1.1 database keeps DR-29 (`link-reset-overlap` fails there, as listed). Every other check of both levels passed, among them, at level `kittiwake_eco1`, the frozen layout (no released cell moved, `cells_moved` 0), equivalence with the patched RTL, the gate-level bench, slack in both modes at three corners, clock slew, DRC, LVS, antenna, IR drop and power.
 
 The figures come from run eco1-02 (`runs/eco1-02-release.rst`). A new checkout with an empty build folder built the Release 1.1 stages with `make views` at commit f669af5 in 3 h 1 min on 8 threads. At commit 8c0624a, whose release stage inputs have the same content, `make signoff SIGNOFF_RECORD=1` in the same folder rebuilt none of them, built the ECO stages in 35 min, and signed off both levels and ran their own checks, 1 h 52 min for that make and 4 h 53 min with the release stages. The release database equals run flow-21's. No single make has built both levels from an empty folder.
 
@@ -72,9 +78,11 @@ All figures are from run eco1-02 on the ECO database at the slow corner unless n
 - `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5 on either level. This is a 'tool:' row of `signoff/pending` for each level.
 - `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin.
 - Release 1.1 keeps DR-29, and `make link-reset-overlap` fails on its RTL (40 of 400 passes), a row of `signoff/pending` for level `kittiwake`. ECO 1 fixes it on the database that is handed over.
-- Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`), against the round robin of the specification, on both levels. A plain round robin costs the workload 4.054 core cycles per token against 4, so no fix is made in this release.
-- No single make has built both levels from an empty build folder: in run eco1-02 the release stages came from an earlier make of the same inputs in the same folder.
-- On the mutant draw `--seed 2` the testbench catches 24 of 30 mutants on level `kittiwake`, under the bar of 26 (23 before the pin edge check and the new steps of `channels` and `links`; level `kittiwake_eco1` was not run again). Draw 3 passes on both levels (26 of 30, 18 of 20) and so does the command's own draw (27 of 30, 18 of 20).
+- ECO 2's database (run eco2-01) fails equivalence and the gate-level bench, as above. The netlist change must treat every register that reads the new grant term as changed, or be checked formally, and the ECO 2 stages must run again.
+- Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`) in Releases 1.1 and 1.2. ECO 2 fixes it in the RTL. Its bound holds for local in as a whole, and one channel end can wait for a link packet per packet that another channel end of the node sends ahead of it (DR-33).
+- No single make has built the three levels from an empty build folder. In run eco2-01 the Release 1.1 and ECO 1 stages came from earlier makes of the same inputs.
+- On the mutant draw `--seed 2` the testbench catches 24 of 30 mutants on levels `kittiwake` and `kittiwake_eco1` and 25 of 30 on `kittiwake_eco2`, under the bar of 26. Draw 3 passes on all three (27, 27 and 28 of 30, and 18 of 20), and so does the command's own draw (27 of 30, 18 of 20), all at commit 9c21a82's tests.
+- The testbench holds a link header to its bound of eight packets only in the fairness part of `mixed` (DR-32); assertions and the proof cover the rest.
 - The other weaknesses that `doc/signoff.rst` lists: the handshake's timing orderings taken from the register stages, the simulation matching of the netlist change, the incremental global route's GRT-0183 seen in one trial of the edit, the clock leaf choice by distance, the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
 
 ## RTL freeze
@@ -87,10 +95,11 @@ The RTL was frozen at commit 9d9d73e (691,484 um2 of standard cells with scan fl
 | One-bit request tag on CREDREQ and CREDSET | model counterexamples L4 and P3, review item DR-20 |
 | The rest of a packet cut by a link reset is dropped after the link comes back | model counterexample L3 |
 | ECO 1: flush handshake and stale hold in the link transmitter | DR-29 and DR-31, model counterexamples L9 and L10 |
+| ECO 2: local in's turn at a link output (`local_due`), and a link input's waiting flag from the state in hand | DR-30, DR-32; setup on the switch's yield path (run eco2-01) |
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the function checks of `signoff` (lock, design, bench, coverage, mutants) for both levels, the flow through placement with its floorplan, scan and constraint checks and their fault cases, and `signoff run --early` on the placed database and on the ECO's synthesized netlist. From a clean clone at commit 8c0624a, with an empty build folder and an empty HOME, `.ci/run` passed in 12 min 44 s on 8 threads.
+The test command is `make ci`, which `.ci/run` calls: the function checks of `signoff` (lock, design, bench, coverage, mutants) for the three levels, the turn proof of ECO 2 and its fault case, the flow through placement with its floorplan, scan and constraint checks and their fault cases, and `signoff run --early` on the placed database and on each ECO's synthesized netlist. From a clean clone at commit 8c0624a `.ci/run` passed in 12 min 44 s on 8 threads. At this commit the ECO 2 parts were run one by one (`eco2-function`, `eco2-early`, the proof), not `.ci/run` as a whole.
 
 | Target | What it does |
 |---|---|
@@ -98,9 +107,11 @@ The test command is `make ci`, which `.ci/run` calls: the function checks of `si
 | `make gds` | clock trees, hold repair, routing, the four repair runs, the finished database and the GDS with seal ring and fill |
 | `make views` | the hand-off views of Release 1.1 in `build/flow/views/` |
 | `make eco-views` | ECO 1 on the released database: the patched sources, their synthesis, the netlist change and its check, the edit, three repair runs, the finished database, the GDS and the views in `build/eco1/flow/` |
-| `make signoff` | all of the above, `signoff run` on both levels side by side, and each level's own checks; a failing own check fails the target unless `signoff/pending` lists it as LEVEL-CHECK |
+| `make eco2-views` | ECO 2 on the database of ECO 1, with the same stages, in `build/eco2/flow/` |
+| `make eco2-turn-proof` | the SBY proof of local in's turn on the ECO 2 sources, and `eco2-turn-proof-selftest` its fault case |
+| `make signoff` | all of the above, `signoff run` on the three levels side by side, and each level's own checks; a failing own check fails the target unless `signoff/pending` lists it as LEVEL-CHECK |
 | `make link-reset-overlap` | the directed run `overlap` (DR-29) on the RTL |
-| `make local-in-wait` | the directed run `mixed` with local in's turn at a busy link output checked (DR-30), which fails |
+| `make local-in-wait` | the directed run `mixed` with local in's turn at a busy link output checked (DR-30), which fails on Releases 1.1 and 1.2 |
 | `make model` | the Murphi models (Debian package rumur), outside CI |
 
 Tools: the installed `signoff` command, which is the project's sign-off, and Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, GNU patch and rumur, with the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` is a scratch folder and may be a link to another disk.
