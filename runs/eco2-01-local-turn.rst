@@ -87,7 +87,12 @@ new grant term (a free output, local in's claim, ``local_due`` and a waiting hea
 too few of them, so neither saw that the holders and windows take new next states, and the edit left
 their released cones in place. The sign-off equivalence check, which proves the next states, found them.
 This is the first open item of ECO 2: the change must treat every register whose cone reads the new
-grant as changed, or be checked formally, before the database is built again.
+grant as changed, or be checked formally, before the database is built again. Two probes of the netlist
+change on this run's netlists, not committed, show that neither alone is enough: with ten times the
+patterns (segments of 16,384) it finds 62 changed registers, but only 11 of the 20 holders, and a rule
+that counts every register reading an added register as changed finds all 91, but their new cones may
+still reuse released nets that the patterns cannot tell from the new ones. Such a reuse needs a formal
+check of the two nets' equality.
 
 Slack, clock, electrical (but the 'tool:' rows), frozen layout, power and IR passed on this database.
 The worst setup path at the slow corner runs from open-packet register 1's phase to the open pick mask
