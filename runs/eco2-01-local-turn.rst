@@ -94,7 +94,14 @@ that counts every register reading an added register as changed finds all 91, bu
 still reuse released nets that the patterns cannot tell from the new ones. Such a reuse needs a formal
 check of the two nets' equality.
 
-Slack, clock, electrical (but the 'tool:' rows), frozen layout, power and IR passed on this database.
+The verdict line::
+
+    SIGNOFF FAIL kittiwake_eco2 (not signed off): 25 passed; failed: gatesim, equiv, rtl; open: routing, electrical
+
+Slack, clocks, electrical (but the 'tool:' rows), frozen layout, DRC with the density rules, LVS,
+antenna, power and IR passed on this database, and the command's mutant draw (27 of 30, 18 of 20). The
+figures it wrote to ``runs/signoff.csv`` were not committed, since a later ECO 2 database is to be held
+to its own run.
 The worst setup path at the slow corner runs from open-packet register 1's phase to the open pick mask
 (``u_core.u_channel_end_unit.g_slot[1].u_slot.phase[1]`` to ``pick_mask[21]``), +0.165 ns, a path of the
 channel-end logic whose nets the new switch cells also read; in Release 1.1 the same path of register 2
