@@ -10,7 +10,7 @@ The instruction and data banks sit in the north-west, the destination table unde
 
 ECO 2 fixes design review DR-30: at a link output, local in waited for as long as link headers kept arriving. Link headers still go first, but once a link packet has been granted while local in claimed, local in's claim goes ahead, so local in waits for at most one link packet after the one in progress, and the sustained workload stays at 4.000 core cycles per token (Kittiwake-CLN specification, section Local in's turn at a link output). The rule, its testbench check, an SBY proof of its two bounds and the ECO stages for level `kittiwake_eco2` are in this commit. The RTL change passes every bench run, and `make local-in-wait` passes on it.
 
-The database is not done. Run eco2-01 built ECO 2 on the Release 1.2 database and signed it off: **SIGNOFF FAIL kittiwake_eco2**, on equivalence (60 of 5,988 registers, all in the switch's grant logic) and the gate-level bench (6 of 24 runs), because the netlist change found the changed registers by random simulation and missed those that read the new grant term (`runs/eco2-01-local-turn.rst`). Slack (setup +0.165 ns, hold +0.044 ns), the frozen layout with no start cell moved, clocks, DRC, LVS, IR and power passed, 25 checks in all, with the two 'tool:' rows open as at the other levels. Both misses stand in `signoff/pending`. No make has yet built the three levels from an empty build folder, so Release 1.3 is not released, and Release 1.2 is still the database handed over.
+The database is not done. Run eco2-01 built ECO 2 on the Release 1.2 database and signed it off: **SIGNOFF FAIL kittiwake_eco2**, on equivalence (60 of 5,988 registers, 58 of them in the switch's grant logic and two bits of the memory stage) and the gate-level bench (6 of 24 runs), because the netlist change found the changed registers by random simulation and missed those that read the new grant term (`runs/eco2-01-local-turn.rst`). Slack (setup +0.165 ns, hold +0.044 ns), the frozen layout with no start cell moved, clocks, DRC, LVS, IR and power passed, 25 checks in all, with the two 'tool:' rows open as at the other levels. Both misses stand in `signoff/pending`. No make has yet built the three levels from an empty build folder, so Release 1.3 is not released, and Release 1.2 is still the database handed over.
 
 ## Release 1.2
 
