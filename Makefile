@@ -520,7 +520,10 @@ $(eval $(call eco_level,eco1,eco,$(BUILD_DIR),eco1.patch,kittiwake_eco1))
 ECO_NEAREST_eco2 := 1
 # A cut point there gave the new value of one output's waiting flag to a released net that other registers
 # read as well (four of them differed once the edits were applied), so ECO 2 copies its cones whole.
-ECO_NETLIST_OPTIONS_eco2 := --no-cut-points
+# The new grant term waits for the added local_due registers and is too rare for the random patterns, so
+# matching by value reused released nets that miss it (60 registers differed at sign-off in run eco2-01).
+# Every net behind an added register is therefore copied from the new synthesis.
+ECO_NETLIST_OPTIONS_eco2 := --no-cut-points --fresh-behind-added
 $(eval $(call eco_level,eco2,eco2,build/eco1/flow,eco1.patch eco2.patch,kittiwake_eco2))
 
 # the SBY proof of local in's turn at the link outputs on the ECO 2 copy (design review DR-30 and DR-32); sby

@@ -366,6 +366,8 @@ def main():
     parser.add_argument("--cut-points", action=argparse.BooleanOptionalAction, default=True)
     parser.add_argument("--frozen", help="file for the names that the sign-off's [frozen] table must let go")
     parser.add_argument("--verify", help="a netlist of the edited database, checked against the new one instead")
+    parser.add_argument("--fresh-behind-added", action="store_true",
+                        help="copy the new netlist's logic behind added registers instead of reusing old nets by value")
     args = parser.parse_args()
 
     functions = read_functions(args.liberty)
@@ -475,6 +477,39 @@ def main():
             differences.append("reset")
         if differences:
             changed.append((name, differences))
+    # a term that reads an added register can be too rare for the patterns to show (a grant that waits for
+    # one state of the new register), so every net behind an added register is copied from the new netlist
+    # and every register, macro pin and pad that reads one is rewired
+    tainted = set()
+    endpoint_pins = []
+    if args.fresh_behind_added:
+        for name in added:
+            tainted |= fanout(new, new.cells[name]["pins"]["Q"])
+        known = dict(changed)
+        for name, register in sorted(new_registers.items()):
+            if name in added:
+                continue
+            kinds = known.get(name, [])
+            if register["d"] in tainted and "data" not in kinds:
+                kinds = kinds + ["data"]
+            if any(new.cells[gate]["pins"]["GATE"] in tainted for gate in register["gates"]) and "enable" not in kinds:
+                kinds = kinds + ["enable"]
+            if kinds and name not in known:
+                changed.append((name, kinds))
+            elif kinds:
+                changed[[n for n, _ in changed].index(name)] = (name, kinds)
+        changed.sort()
+        for name, cell in sorted(new.cells.items()):
+            if new.kind(cell["master"]) in ("logic", "flop", "tie") or cell["master"].startswith("sg13g2_slgcp"):
+                continue
+            outputs = new.output_pins(cell["master"])
+            for pin, net in sorted(cell["pins"].items()):
+                if pin in outputs or net not in tainted:
+                    continue
+                if name not in old.cells:
+                    fail(f"{name} reads logic behind an added register and is not in the released netlist")
+                endpoint_pins.append((name, pin, net))
+        report.append(f"nets behind added registers: {len(tainted)}, macro and pad pins reading them: {len(endpoint_pins)}")
     report.append(f"registers: {len(new_registers)} in the new netlist, {len(added)} added, {len(changed)} changed")
     for name, differences in changed:
         report.append(f"changed {name}: {', '.join(differences)}")
@@ -588,7 +623,7 @@ def main():
                 continue
             value = new.value(net)
             tie = net in new.driver and new.kind(new.cells[new.driver[net][0]]["master"]) == "tie"
-            if value in by_value and (tie or not rare(value)):
+            if value in by_value and (tie or (not rare(value) and net not in tainted)):
                 net_map[net] = by_value[value]
                 stack.pop()
                 continue
@@ -631,6 +666,8 @@ def main():
             gate = new.cells[register["gates"][0]]
             enable = build(gate["pins"]["GATE"])
             edits.append(("gate", before["gates"][0], "GATE", enable))
+    for name, pin, net in endpoint_pins:
+        edits.append(("connect", name, pin, build(net)))
 
     # a cut whose new value is its old one with a term ANDed or ORed in keeps its released cone and gets
     # one gate for the term, else the new cone replaces it
