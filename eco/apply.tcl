@@ -585,19 +585,26 @@ foreach inst $added {
   }
 }
 
-# nets left with no pin go
+# nets left with no pin go, after the global route where they are many, since deleting them inside its
+# incremental mode crashed it (375 nets of ECO 2)
+set late_delete [expr {[info exists ::env(ECO_LATE_DELETE)] && $::env(ECO_LATE_DELETE) eq "1"}]
 set dangling 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    dict unset touched $name
-    continue
+proc delete_dangling {} {
+  foreach name [dict keys $::touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      dict unset ::touched $name
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      dict unset ::touched $name
+      incr ::dangling
+    }
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    dict unset touched $name
-    incr dangling
-  }
+}
+if {!$late_delete} {
+  delete_dangling
 }
 
 puts "eco: $removed cells removed, [llength $added] added, $rewired pins rewired, $dangling nets deleted"
@@ -617,6 +624,13 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental -congestion_report_file $build/congestion_edit.rpt
+if {$late_delete} {
+  delete_dangling
+  puts "eco: $dangling nets deleted after the global route, [dict size $touched] routed"
+  set changed_nets [open $build/changed_nets.txt w]
+  puts $changed_nets [join [lsort [dict keys $touched]] "\n"]
+  close $changed_nets
+}
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
