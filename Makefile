@@ -436,7 +436,7 @@ build/$(1)/edits.txt: build/$(1)/edits.inputs
 build/$(1)/flow/edit.odb: build/$(1)/edit.inputs
 	cp $(3)/final.odb build/$(1)/flow/start.odb
 	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json ECO_PREFIX=$(1) ECO_NEAREST=$(ECO_NEAREST_$(1)) \
-	  ECO_LATE_DELETE=$(ECO_LATE_DELETE_$(1)) \
+	  ECO_LATE_DELETE=$(ECO_LATE_DELETE_$(1)) ECO_ISOLATE=$(ECO_ISOLATE_$(1)) \
 	  ECO_EDITS=build/$(1)/edits.txt \
 	  ECO_REPORT=build/$(1)/netlist_eco.rpt $(OPENROAD) -log build/$(1)/flow/edit.log eco/apply.tcl
 	$(PYTHON_EXE) eco/netlist_eco.py --old $(3)/final.v --new build/$(1)/synth/synth.v --liberty $(ECO_LIBRARY) \
@@ -521,6 +521,8 @@ $(eval $(call eco_level,eco1,eco,$(BUILD_DIR),eco1.patch,kittiwake_eco1))
 ECO_NEAREST_eco2 := 1
 # its edit leaves 375 nets without a pin, and deleting them inside the incremental global route crashed it
 ECO_LATE_DELETE_eco2 := 1
+# new loads more than 30 um from a released net's driver take a buffer beside the driver (eco/apply.tcl)
+ECO_ISOLATE_eco2 := 30
 # A cut point there gave the new value of one output's waiting flag to a released net that other registers
 # read as well (four of them differed once the edits were applied), so ECO 2 copies its cones whole.
 # The new grant term waits for the added local_due registers and is too rare for the random patterns, so

@@ -557,6 +557,59 @@ foreach pin {CLK SCE RESET_B} {
   puts [format "eco: farthest %s driver of a new register %.0f um away" $pin [expr {double($farthest) / $dbu}]]
 }
 
+# A new cell far from the released driver of a net that it reads loads that driver with its wire, and the
+# released paths through the driver slow down (-0.28 ns into link S's receive_valid on ECO 2's second edit,
+# where the resizer stopped on that net with RSZ-0074). With ECO_ISOLATE set to a distance in um, the new
+# loads of a released net that lie farther than that from its driver take a buffer placed beside the driver.
+if {[info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE) ne ""} {
+  set isolate_reach [expr {$::env(ECO_ISOLATE) * $dbu}]
+  set new_cells [dict create]
+  foreach inst $added {
+    dict set new_cells $inst 1
+  }
+  set read_nets [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      if {![dict exists $start_nets [$net getName]] || [lsearch -exact $tree_attached [$net getName]] >= 0} continue
+      dict set read_nets [$net getName] $net
+    }
+  }
+  set isolated 0
+  foreach name [lsort [dict keys $read_nets]] {
+    set net [dict get $read_nets $name]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $new_cells [$driver getInst]]} continue
+    set source [$driver getInst]
+    if {[[$source getMaster] getType] ne "CORE" || [string match sg13g2_tie* [[$source getMaster] getName]]} continue
+    lassign [$source getLocation] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $new_cells $load]} continue
+      lassign [$load getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $isolate_reach} {
+        lappend far $iterm
+      }
+    }
+    if {$far eq ""} continue
+    incr isolated
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${tree_prefix}_isolation_buffer_$isolated]
+    set output [odb::dbNet_create $block ${tree_prefix}_isolation_net_$isolated]
+    lappend added $buffer
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    attach $buffer A $net
+    attach $buffer X $output
+    foreach iterm $far {
+      attach [$iterm getInst] [[$iterm getMTerm] getName] $output
+    }
+  }
+  puts "eco: $isolated released nets drive their far new loads through a buffer beside the driver"
+}
+
 # the clock, reset and scan enable nets that only gained a load are left to their trees in the repairs
 set list [open $build/tree_nets.txt w]
 puts $list [join [lsort -unique $tree_attached] "\n"]

@@ -85,8 +85,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# A later pass can stop on a net whose global route the set-back sizes left incomplete (RSZ-0074). The
-# repairs of the passes before it stand, and the finished layout is judged by sign-off.
+# The resizer can stop on a net whose global route does not reach every pin (RSZ-0074), which a new load
+# beside a released net met in the first pass. A setup repair that stops so runs once more without
+# buffering, and a pass that still stops keeps the repairs before it; the finished layout is judged by
+# sign-off.
 for {set pass 1} {$pass <= 3} {incr pass} {
   set repairs [list \
     [list repair_design -slew_margin $slew_margin -cap_margin $cap_margin] \
@@ -94,12 +96,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     [list repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]]
   set stopped ""
   foreach command $repairs {
-    if {$pass == 1} {
-      {*}$command
-    } elseif {[catch {{*}$command} message]} {
-      set stopped $message
-      break
+    if {![catch {{*}$command} message]} continue
+    if {[string match "*RSZ-0074*" $message] && [lindex $command 1] eq "-setup"} {
+      puts "repair: pass $pass, setup repair stopped on RSZ-0074, run again without buffering"
+      if {![catch {{*}$command -skip_buffering} message]} continue
     }
+    if {$pass == 1} {
+      error $message
+    }
+    set stopped $message
+    break
   }
   set reverted 0
   dict for {name master} $start_masters {
