@@ -1584,6 +1584,26 @@ def build_review():
     asm.outct("s2", "t3")
     asm.ecall()
 
+    # a data row queued on one base credit in the table and one pending credit, on every channel end
+    # that the other review cases leave free
+    asm.label("pending_credit")
+    asm.li("t3", END)
+    for channel in PENDING_CHANNELS:
+        asm.li("s2", channel)
+        asm.li("t6", address(NEIGHBOUR[channel % 4], PENDING_BASE + channel))
+        asm.setd("s2", "t6")
+        asm.li("t0", 0x6E000000 | (channel << 16))
+        asm.out("s2", "t0")
+        asm.outct("s2", "t3")
+    asm.li("s3", PENDING_MARKER)
+    asm.in_("t1", "s3")
+    for channel in PENDING_CHANNELS:
+        asm.li("s2", channel)
+        asm.li("t0", 0x6F000000 | (channel << 16))
+        asm.out("s2", "t0")
+        asm.outct("s2", "t3")
+    asm.ecall()
+
     # before the node id exists, a packet for another channel end is dropped and one for channel end
     # 255 is taken whatever its node fields
     early = case.endpoint(NEIGHBOUR[WEST], 5, (9, 7, 255), flags=FLAG_LOADER)
@@ -1732,7 +1752,24 @@ def build_review():
         endpoint.wait_rx(credit_load, 3 + SWEEP_STEPS)
         endpoint.wait_rx(credset_partner, 4 * SWEEP_STEPS)
         endpoint.delay(300)
-    send_config(loader, config_commands(starts=[(4, asm.labels["setd_full"])]))
+    # Each receiver has three rows, so data and END leave one credit, which the close writes back to the
+    # table. Its CREDIT then arrives with no packet open, and only after every one of them does the marker
+    # let the thread queue the next data row, which needs both.
+    marker = case.endpoint(NEIGHBOUR[WEST], PENDING_BASE - 1, chip_end(PENDING_MARKER))
+    for channel in PENDING_CHANNELS:
+        receiver = case.endpoint(NEIGHBOUR[channel % 4], PENDING_BASE + channel, chip_end(channel), consume_delay=10,
+                                 flags=FLAG_HOLD_CREDIT)
+        receiver.rows = 3
+        for rows, count in ((2, 1), (4, 3)):
+            receiver.wait_rx(receiver, rows)
+            receiver.delay(60)
+            raw_tokens(receiver, [(False, CHIP[0], 0, False), (False, CHIP[1], 0, False), (False, channel, 0, False),
+                                  (True, 0x10 + count, 0, False), (True, PAUSE, 0, False)])
+        marker.wait_rx(receiver, 2)
+    marker.delay(300)
+    raw_tokens(marker, marker_tokens(PENDING_MARKER))
+    case.node.ends[PENDING_MARKER].rows.append(control_row(END))
+    send_config(loader, config_commands(starts=[(4, asm.labels["setd_full"]), (5, asm.labels["pending_credit"])]))
     case.simulate()
     # the old destination has credit for one row, so the other seven stay queued across SETD
     setd_new.received[:0] = setd_old.received[1:]
@@ -1760,6 +1797,9 @@ CREDIT_LOAD_CHANNEL, CREDIT_LOAD_MARKER = 31, 9
 CREDIT_LOAD_PARTNER = (NEIGHBOUR[EAST], 69)
 SETD_FULL_CHANNEL = 22
 SETD_FULL_PARTNERS = ((NEIGHBOUR[SOUTH], 70), (NEIGHBOUR[WEST], 71))
+PENDING_CHANNELS = (8, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 23)
+PENDING_MARKER = 10
+PENDING_BASE = 80
 
 
 def sweep_rows(asm, step):
