@@ -311,6 +311,7 @@
         end else if (endpoint_link[rx_target[link]] != link) begin
           error($sformatf("link %0d: packet for %s left by the wrong link", link, endpoint_name(rx_target[link])));
         end else begin
+          round_robin_check(link, rx_target[link]);
           packet_granted(link, rx_target[link]);
         end
       end
@@ -649,4 +650,54 @@
       if (out_ctl[link] !== 1'b1 || out_data[link] !== 4'hF || out_credit[link] !== 1'b0)
         error($sformatf("link %0d not in the reset line state at the end of reset (ctl %b data %h credit %b)",
                         link, out_ctl[link], out_data[link], out_credit[link]));
+  endtask
+
+  // round robin at each link output
+
+  // a capped link takes eight core cycles a token, so a grant shows at its pins behind a full transmit FIFO
+  // and output register up to about 90 core cycles later
+  localparam int ROUND_ROBIN_MARGIN_CYCLES = 120;
+
+  int last_input [LINKS] = '{default: -1};
+  int last_input_downs [LINKS];
+  int last_input_resets [LINKS];
+  bit local_since [LINKS];
+
+  // A waiting link header that comes after the last link input granted at the output, and ahead of the
+  // one granted now, must go first. A packet from local in between can restart the order at link N, so the
+  // order is then known only after a grant to link W. A lost link or a chip reset forgets the last input.
+  task automatic round_robin_check(int link, int target);
+    int partner;
+    int source;
+    int last;
+    partner = find_endpoint(endpoint_dx[target], endpoint_dy[target], endpoint_dend[target]);
+    if (partner < 0) begin
+      local_since[link] = 1'b1;
+      return;
+    end
+    source = endpoint_link[partner];
+    last = last_input[link];
+    if (link_downs[link] != last_input_downs[link] || chip_resets != last_input_resets[link]
+        || (local_since[link] && last != LINKS - 1))
+      last = -1;
+    last_input[link] = source == link ? -1 : source;
+    last_input_downs[link] = link_downs[link];
+    last_input_resets[link] = chip_resets;
+    local_since[link] = 1'b0;
+    if (last < 0 || source == link)
+      return;
+    for (int other = 0; other < endpoint_count; other++) begin
+      int waiting;
+      if (other == target || !(endpoint_flags[other] & FLAG_FAIR) || endpoint_link[other] != link
+          || fair_count[other] == 0 || fair_snapshot[other][0] < 0
+          || fair_since[other] + ROUND_ROBIN_MARGIN_CYCLES * core_period_ns > header_start[link])
+        continue;
+      partner = find_endpoint(endpoint_dx[other], endpoint_dy[other], endpoint_dend[other]);
+      if (partner < 0)
+        continue;
+      waiting = endpoint_link[partner];
+      if (waiting != source && waiting != link && (waiting - last + 3) % LINKS < (source - last + 3) % LINKS)
+        error($sformatf("link %0d: link input %0d took the output after link input %0d while the header for %s from link input %0d waited",
+                        link, source, last, endpoint_name(other), waiting));
+    end
   endtask

@@ -716,6 +716,15 @@ def build_links():
             asm.out("s2", "t0")
     asm.ecall()
 
+    # thread 4 again: one packet of four rows to east
+    asm.label("order")
+    setd("s2", ORDER_CHANNEL, address(NEIGHBOUR[EAST], ORDER_BASE))
+    asm.li("t0", 0x0D000000)
+    for _ in range(4):
+        asm.out("s2", "t0")
+        asm.addi("t0", "t0", 1)
+    asm.ecall()
+
     asm.label("echo_partners")
     for thread in range(4):
         asm.word(address(NEIGHBOUR[thread], 32 + thread))
@@ -781,9 +790,43 @@ def build_links():
             release.wait_rx(hint_receivers[end], 1 + HINT_FREE_ROWS)
     release.action(TX_GRANTS, NORTH, 0xFFFF)
     case.simulate()
+
+    # Round robin at link E after a grant to link W. A packet from W takes the output, then a packet
+    # from local in holds it with E's grants held back, while headers from N and W arrive. Once the
+    # grants return, N must go before W.
+    previous = [(endpoint, len(endpoint.received)) for endpoint in case.endpoints if endpoint.received]
+    local = case.endpoint(NEIGHBOUR[EAST], ORDER_BASE, chip_end(ORDER_CHANNEL))
+    senders = {}
+    for source in (NORTH, WEST):
+        end = ORDER_BASE + 1 + source
+        sender = case.endpoint(NEIGHBOUR[source], end, NEIGHBOUR[EAST] + (end,))
+        receiver = case.endpoint(NEIGHBOUR[EAST], end, NEIGHBOUR[source] + (end,), flags=FLAG_FAIR)
+        for endpoint in (sender, receiver):
+            for other, count in previous:
+                endpoint.wait_rx(other, count)
+            endpoint.setd()
+        senders[source] = (sender, receiver)
+    first, first_receiver = senders[WEST]
+    first.delay(600)
+    first.word(0x0E000000)
+    hold = case.script()
+    hold.wait_rx(first_receiver, 1)
+    # enough for the credit request and part of the data packet's header
+    hold.action(TX_GRANTS, EAST, 5)
+    loader.wait_rx(first_receiver, 1)
+    loader.delay(100)
+    send_config(loader, config_commands(starts=[(4, asm.labels["order"])]))
+    for source, (sender, _) in senders.items():
+        sender.wait_tx(loader, loader.rows_sent())
+        sender.delay(800)
+        sender.word(0x0E100000 | (source << 8))
+    hold.wait_tx(loader, loader.rows_sent())
+    hold.delay(1500)
+    hold.action(TX_GRANTS, EAST, 0xFFFF)
+    case.simulate()
     case.expect_received()
-    # at most 6 grants outstanding on north and 16 on south
-    case.params["grant_limit"] = (3 << (4 * NORTH)) | (8 << (4 * SOUTH))
+    # at most 6 grants outstanding on north, 2 on east and 16 on south
+    case.params["grant_limit"] = (3 << (4 * NORTH)) | (1 << (4 * EAST)) | (8 << (4 * SOUTH))
     return case
 
 
@@ -791,6 +834,8 @@ HINT_ENDS = ((24, NORTH), (25, NORTH), (26, NORTH), (27, NORTH), (28, EAST), (29
 HINT_GO_END = 28
 HINT_NORTH_ROWS = 8
 HINT_FREE_ROWS = 2
+ORDER_CHANNEL = 12
+ORDER_BASE = 40
 
 
 # workload
