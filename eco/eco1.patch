@@ -147,7 +147,7 @@
      Node, config_commands, send_config, program_writes, data_row, control_row, encode_i, encode_r, register,
  )
  
-@@ -1740,6 +1741,14 @@
+@@ -1822,6 +1823,14 @@
  
      case.expect_received()
      case.params["stall_limit"] = 200
@@ -162,7 +162,7 @@
      return case
  
  
-@@ -2531,17 +2540,23 @@
+@@ -2616,17 +2625,23 @@
  OVERLAP_OUTPUT_RESET = 6
  # the input reset falls in the idle gap after the third slow token of the cut packet
  OVERLAP_CUT = 34
@@ -191,7 +191,7 @@
      loader = new_loader(case, NORTH)
  
      # a sender on the input link and its reader beyond the output check the path after each pass;
-@@ -2549,14 +2564,15 @@
+@@ -2634,14 +2649,15 @@
      groups = []
      current_phase = 0
      for index, (source_link, output) in enumerate(pairs):
@@ -210,7 +210,7 @@
      for index, (source_link, output, sender, reader, sink) in enumerate(groups):
          if index > 0:
              loader.action(TX_SEGMENT, 0, 0)
-@@ -2592,13 +2608,37 @@
+@@ -2677,13 +2693,37 @@
              sender.word(value)
              reader.expect(data_row(value))
  

@@ -122,7 +122,7 @@
      end
    endtask
  
-@@ -361,17 +360,15 @@
+@@ -362,17 +361,15 @@
      arbiter_last[target] = header_start[link];
    endtask
  
@@ -144,7 +144,7 @@
        if (endpoint_flags[target] & FLAG_FAIR)
          local_stream[link] = target;
        return;
-@@ -384,18 +381,16 @@
+@@ -385,18 +382,16 @@
        local_stream[link] = -1;
        return;
      end
