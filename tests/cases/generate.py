@@ -700,30 +700,53 @@ def build_links():
     asm.out("s2", "t2")
     asm.ecall()
 
-    # thread 7 sends one row on each channel end so that the engine learns its link, then, once north
-    # holds its grants back, queues rows for north on four channel ends and a few for each other link
+    # Thread 7 sends one row on each channel end so that the engine learns its link, then, once north
+    # holds its grants back, queues rows for north on four channel ends and a few for each other link.
+    # It learns only once the other threads are done, and FREER waits for each channel end to fall idle,
+    # so that every packet takes the first open-packet register.
     asm.label("thread_7")
-    for end, link in HINT_ENDS:
-        setd("s2", end, address(NEIGHBOUR[link], end))
-        asm.li("t0", 0x70000000 + end)
-        asm.out("s2", "t0")
+    asm.li("s2", HINT_MARKER)
+    asm.in_("t0", "s2")
+    asm.la("s4", "hint_destinations")
+    asm.li("s5", len(HINT_ENDS))
+    asm.label("hint_learn")
+    asm.lw("t6", 0, "s4")
+    asm.srli("s2", "t6", 24)
+    asm.setd("s2", "t6")
+    asm.li("t0", 0x70000000)
+    asm.add("t0", "t0", "s2")
+    asm.out("s2", "t0")
+    asm.freer("s2")
+    asm.addi("s4", "s4", 4)
+    asm.addi("s5", "s5", -1)
+    asm.bnez("s5", "hint_learn")
     asm.li("s2", HINT_GO_END)
     asm.in_("t0", "s2")
+    asm.la("s4", "hint_rows")
+    asm.li("s5", len(HINT_ENDS))
+    asm.label("hint_queue")
+    asm.lw("t6", 0, "s4")
+    asm.srli("s2", "t6", 24)
+    asm.andi("t5", "t6", 0xFF)
+    asm.slli("t1", "s2", 16)
+    asm.li("t0", 0x71000000)
+    asm.add("t0", "t0", "t1")
+    asm.label("hint_queue_rows")
+    asm.out("s2", "t0")
+    asm.addi("t0", "t0", 1)
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "hint_queue_rows")
+    asm.addi("s4", "s4", 4)
+    asm.addi("s5", "s5", -1)
+    asm.bnez("s5", "hint_queue")
+    asm.ecall()
+    # channel end in bits 31:24, which SETD ignores
+    asm.label("hint_destinations")
     for end, link in HINT_ENDS:
-        asm.li("s2", end)
-        for index in range(HINT_NORTH_ROWS if link == NORTH else HINT_FREE_ROWS):
-            asm.li("t0", 0x71000000 + (end << 16) + index)
-            asm.out("s2", "t0")
-    asm.ecall()
-
-    # thread 4 again: one packet of four rows to east
-    asm.label("order")
-    setd("s2", ORDER_CHANNEL, address(NEIGHBOUR[EAST], ORDER_BASE))
-    asm.li("t0", 0x0D000000)
-    for _ in range(4):
-        asm.out("s2", "t0")
-        asm.addi("t0", "t0", 1)
-    asm.ecall()
+        asm.word((end << 24) | address(NEIGHBOUR[link], HINT_BASE + end))
+    asm.label("hint_rows")
+    for end, link in HINT_ENDS:
+        asm.word((end << 24) | (HINT_NORTH_ROWS if link == NORTH else HINT_FREE_ROWS))
 
     asm.label("echo_partners")
     for thread in range(4):
@@ -733,6 +756,8 @@ def build_links():
     starts = [(thread, asm.labels["echo"]) for thread in range(4)]
     starts += [(4, asm.labels["thread_4"]), (5, asm.labels["thread_5"]), (7, asm.labels["thread_7"])]
     config_rows = initial_load(case, loader, asm, starts)
+    order = order_program()
+    send_config(loader, config_commands(writes=program_writes(order.assemble(), order.base)))
 
     echoes = []
     for link in range(4):
@@ -773,12 +798,14 @@ def build_links():
     hint_receivers = {}
     for end, link in HINT_ENDS:
         if end == HINT_GO_END:
-            receiver = remote(case, link, end, end, config_rows, loader)
+            receiver = remote(case, link, HINT_BASE + end, end, config_rows, loader)
         else:
-            receiver = case.endpoint(NEIGHBOUR[link], end, chip_end(end))
+            receiver = case.endpoint(NEIGHBOUR[link], HINT_BASE + end, chip_end(end))
         hint_receivers[end] = receiver
     go = hint_receivers[HINT_GO_END]
     go.wait_rx(table_report, 49)
+    go.raw([(False, CHIP[0]), (False, CHIP[1]), (False, HINT_MARKER), (True, END)])
+    case.node.ends[HINT_MARKER].rows.append(control_row(END))
     for receiver in hint_receivers.values():
         go.wait_rx(receiver, 1)
     go.action(TX_GRANTS, NORTH, 0)
@@ -791,9 +818,11 @@ def build_links():
     release.action(TX_GRANTS, NORTH, 0xFFFF)
     case.simulate()
 
-    # Round robin at link E after a grant to link W. A packet from W takes the output, then a packet
-    # from local in holds it with E's grants held back, while headers from N and W arrive. Once the
-    # grants return, N must go before W.
+    # Round robin at link E after a grant to link W. A packet from W takes the output, then a stream from
+    # local in spends E's grants, which the neighbour holds back, so that one of its packets holds the output
+    # while headers from N and W arrive. Once the grants return, N must go before W. While E and N are held,
+    # each with a packet in an open-packet register, a stream of one-token rows to a channel end of this node
+    # has local in to itself.
     previous = [(endpoint, len(endpoint.received)) for endpoint in case.endpoints if endpoint.received]
     local = case.endpoint(NEIGHBOUR[EAST], ORDER_BASE, chip_end(ORDER_CHANNEL))
     senders = {}
@@ -811,31 +840,113 @@ def build_links():
     first.word(0x0E000000)
     hold = case.script()
     hold.wait_rx(first_receiver, 1)
-    # enough for the credit request and part of the data packet's header
-    hold.action(TX_GRANTS, EAST, 5)
+    hold.action(TX_GRANTS, EAST, 0)
+    hold.action(TX_GRANTS, NORTH, 0)
     loader.wait_rx(first_receiver, 1)
     loader.delay(100)
-    send_config(loader, config_commands(starts=[(4, asm.labels["order"])]))
+    send_config(loader, config_commands(starts=[(4, order.labels["order"]), (7, order.labels["order_north"]),
+                                                (6, order.labels["order_tokens"]), (5, order.labels["order_sink"])]))
+    case.endpoint(NEIGHBOUR[NORTH], ORDER_BASE + 10, chip_end(ORDER_CHANNEL + 7))
+    case.endpoint(NEIGHBOUR[SOUTH], ORDER_BASE + 8, chip_end(ORDER_CHANNEL + 5))
+    marker = case.endpoint(NEIGHBOUR[SOUTH], ORDER_BASE + 9, chip_end(ORDER_CHANNEL + 6))
+    case.node.ends[ORDER_CHANNEL + 6].rows.append(control_row(END))
+    for endpoint in [marker, hold] + [sender for sender, _ in senders.values()]:
+        endpoint.wait_rx(local, ORDER_HELD_ROWS)
+        endpoint.delay(300)
     for source, (sender, _) in senders.items():
-        sender.wait_tx(loader, loader.rows_sent())
-        sender.delay(800)
         sender.word(0x0E100000 | (source << 8))
-    hold.wait_tx(loader, loader.rows_sent())
-    hold.delay(1500)
+    marker.raw([(False, CHIP[0]), (False, CHIP[1]), (False, ORDER_CHANNEL + 6), (True, END)])
+    hold.delay(800)
     hold.action(TX_GRANTS, EAST, 0xFFFF)
+    hold.action(TX_GRANTS, NORTH, 0xFFFF)
     case.simulate()
     case.expect_received()
-    # at most 6 grants outstanding on north, 2 on east and 16 on south
-    case.params["grant_limit"] = (3 << (4 * NORTH)) | (1 << (4 * EAST)) | (8 << (4 * SOUTH))
+    # at most 6 grants outstanding on north and 16 on south
+    case.params["grant_limit"] = (3 << (4 * NORTH)) | (8 << (4 * SOUTH))
     return case
 
 
-HINT_ENDS = ((24, NORTH), (25, NORTH), (26, NORTH), (27, NORTH), (28, EAST), (29, SOUTH), (30, WEST))
+HINT_ENDS = ((24, NORTH), (25, NORTH), (27, NORTH), (31, NORTH), (28, EAST), (29, SOUTH), (30, WEST), (8, SOUTH),
+             (21, EAST), (26, WEST))
+HINT_BASE = 64
+HINT_MARKER = 10
 HINT_GO_END = 28
 HINT_NORTH_ROWS = 8
 HINT_FREE_ROWS = 2
 ORDER_CHANNEL = 12
 ORDER_BASE = 40
+ORDER_CODE = 0x2000
+# the grants that E holds when the neighbour stops granting last for about 32 rows of the stream
+ORDER_WORDS = 40
+ORDER_HELD_ROWS = 24
+ORDER_NORTH_WORDS = 8
+ORDER_TOKENS = 16
+
+
+def order_program():
+    asm = Assembler(ORDER_CODE)
+
+    def setd(end_register, end, destination):
+        asm.li(end_register, end)
+        asm.li("t6", destination)
+        asm.setd(end_register, "t6")
+
+    # thread 4: a stream of words to east
+    asm.label("order")
+    setd("s2", ORDER_CHANNEL, address(NEIGHBOUR[EAST], ORDER_BASE))
+    asm.li("t0", 0x0D000000)
+    asm.li("t5", ORDER_WORDS)
+    asm.label("order_words")
+    asm.out("s2", "t0")
+    asm.addi("t0", "t0", 1)
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "order_words")
+    asm.ecall()
+
+    # thread 7: a few words to north
+    asm.label("order_north")
+    setd("s2", ORDER_CHANNEL + 7, address(NEIGHBOUR[NORTH], ORDER_BASE + 10))
+    asm.li("t0", 0x0D100000)
+    asm.li("t5", ORDER_NORTH_WORDS)
+    asm.label("order_north_words")
+    asm.out("s2", "t0")
+    asm.addi("t0", "t0", 1)
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "order_north_words")
+    asm.ecall()
+
+    # thread 6: one-token rows to a channel end of this node, queued before they can be sent
+    asm.label("order_tokens")
+    setd("s3", ORDER_CHANNEL + 1, address(CHIP, ORDER_CHANNEL + 3))
+    asm.li("t3", 0x31)
+    asm.li("t5", ORDER_TOKENS)
+    asm.label("order_tokens_loop")
+    asm.outt("s3", "t3")
+    asm.addi("t3", "t3", 7)
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "order_tokens_loop")
+    asm.ecall()
+
+    # thread 5: the receiving channel end gets its destination, and with it the sender its credit, only at
+    # the marker, once the streams to east and north hold their open-packet registers
+    asm.label("order_sink")
+    asm.li("s2", ORDER_CHANNEL + 6)
+    asm.in_("t0", "s2")
+    setd("s3", ORDER_CHANNEL + 3, address(CHIP, ORDER_CHANNEL + 1))
+    setd("s5", ORDER_CHANNEL + 5, address(NEIGHBOUR[SOUTH], ORDER_BASE + 8))
+    asm.li("s6", 0)
+    asm.li("t5", ORDER_TOKENS)
+    asm.label("order_sink_loop")
+    asm.in_("t0", "s3")
+    asm.slli("t1", "s6", 5)
+    asm.add("s6", "s6", "t1")
+    asm.add("s6", "s6", "t0")
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "order_sink_loop")
+    asm.out("s5", "s6")
+    asm.ecall()
+    check_program_size(asm, 0x2400)
+    return asm
 
 
 # workload
