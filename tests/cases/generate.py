@@ -756,6 +756,7 @@ def build_links():
     starts = [(thread, asm.labels["echo"]) for thread in range(4)]
     starts += [(4, asm.labels["thread_4"]), (5, asm.labels["thread_5"]), (7, asm.labels["thread_7"])]
     config_rows = initial_load(case, loader, asm, starts)
+    # the round-robin step's code, loaded while the threads above run
     order = order_program()
     send_config(loader, config_commands(writes=program_writes(order.assemble(), order.base)))
 
