@@ -81,7 +81,7 @@ All figures are from run eco1-02 on the ECO database at the slow corner unless n
 - ECO 2's database (run eco2-01) fails equivalence and the gate-level bench, as above. The netlist change must treat every register that reads the new grant term as changed, or be checked formally, and the ECO 2 stages must run again.
 - Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`) in Releases 1.1 and 1.2. ECO 2 fixes it in the RTL. Its bound holds for local in as a whole, and one channel end can wait for a link packet per packet that another channel end of the node sends ahead of it (DR-33).
 - No single make has built the three levels from an empty build folder. In run eco2-01 the Release 1.1 and ECO 1 stages came from earlier makes of the same inputs.
-- On the mutant draw `--seed 2` the testbench catches 24 of 30 mutants on levels `kittiwake` and `kittiwake_eco1` and 25 of 30 on `kittiwake_eco2`, under the bar of 26. Draw 3 passes on all three (27, 27 and 28 of 30, and 18 of 20), and so does the command's own draw (27 of 30, 18 of 20), all at commit 9c21a82's tests.
+- The mutant draw `--seed 2` passes on all three levels with 26 of 30 and 19 of 20 (run record bench-mutants-4). Its four survivors over all modules and one in control logic have traced reasons: no pin shows two of them, and the other three change only timing that the interface leaves open. Draw 3 and the command's own draw pass on level `kittiwake` with 27 of 30 and 18 of 20, and the own draw with the same counts on both ECO levels.
 - The testbench holds a link header to its bound of eight packets only in the fairness part of `mixed` (DR-32); assertions and the proof cover the rest.
 - The other weaknesses that `doc/signoff.rst` lists: the handshake's timing orderings taken from the register stages, the simulation matching of the netlist change, the incremental global route's GRT-0183 seen in one trial of the edit, the clock leaf choice by distance, the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
 
