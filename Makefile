@@ -440,7 +440,8 @@ build/$(1)/flow/edit.odb: build/$(1)/edit.inputs
 	  ECO_EDITS=build/$(1)/edits.txt \
 	  ECO_REPORT=build/$(1)/netlist_eco.rpt $(OPENROAD) -log build/$(1)/flow/edit.log eco/apply.tcl
 	$(PYTHON_EXE) eco/netlist_eco.py --old $(3)/final.v --new build/$(1)/synth/synth.v --liberty $(ECO_LIBRARY) \
-	  --edits /dev/null --report build/$(1)/edit_verify.rpt --verify build/$(1)/flow/edit.v || { rm -f $$@; exit 1; }
+	  $(ECO_VERIFY_OPTIONS_$(1)) --edits /dev/null --report build/$(1)/edit_verify.rpt --verify build/$(1)/flow/edit.v \
+	  || { rm -f $$@; exit 1; }
 
 build/$(1)/flow/repair_func.odb: build/$(1)/repair_func.inputs
 	BUILD_DIR=build/$(1)/flow DESIGN_JSON=build/$(1)/src/design.json REPAIR_MODE=func REPAIR_FROM=edit \
@@ -528,7 +529,12 @@ ECO_ISOLATE_eco2 := 30
 # The new grant term waits for the added local_due registers and is too rare for the random patterns, so
 # matching by value reused released nets that miss it (60 registers differed at sign-off in run eco2-01).
 # Every net behind an added register is therefore copied from the new synthesis.
-ECO_NETLIST_OPTIONS_eco2 := --no-cut-points --fresh-behind-added
+# Other released nets are still matched by value, and a match can differ from its net in a few states (a
+# held register's next state, a request that one new term widens), so the edited netlist is checked
+# against the new one formally (Yosys and ABC), the matches behind each differing register are proved,
+# and the wrong ones are built from the new netlist (14 registers and 80 matches on the first attempt).
+ECO_NETLIST_OPTIONS_eco2 := --no-cut-points --fresh-behind-added --prove-edits
+ECO_VERIFY_OPTIONS_eco2 := --prove-edits
 $(eval $(call eco_level,eco2,eco2,build/eco1/flow,eco1.patch eco2.patch,kittiwake_eco2))
 
 # the SBY proof of local in's turn at the link outputs on the ECO 2 copy (design review DR-30 and DR-32); sby

@@ -71,7 +71,7 @@ ECO 1 changes the link transmitter (design review DR-29 and DR-31) on the releas
      - the released synthesis script and settings on the patched copy
    * - netlist change
      - ``eco/netlist_eco.py``
-     - The released netlist and the new one are simulated on the same random register, pin and macro values (4608 patterns, a third each with inputs at 1/2, 7/8 and 1/8). A register whose next state or enable differs is changed, and one of the new netlist alone is added. A new signal reuses a released net of the same value, and values with fewer than 16 ones or zeros are never matched. Where one changed signal feeds many registers, a released net is given the new value (a cut point) when that makes more changed registers agree. A cut point whose new value is the released one with one more term ANDed or ORed in keeps its released cone and gets one gate for that term. The cones of the remaining signals and terms are copied from the new netlist. Released cells left without a load are removed. Added registers are offered every ungated clock leaf of their clock, reset and scan enable nets of their own function, and a place in the scan chain behind a register of their module and clock, on the shortest chain.
+     - The released netlist and the new one are simulated on the same random register, pin and macro values (4608 patterns, a third each with inputs at 1/2, 7/8 and 1/8). A register whose next state or enable differs is changed, and one of the new netlist alone is added. A new signal reuses a released net of the same value, and values with fewer than 16 ones or zeros are never matched. Where one changed signal feeds many registers, a released net is given the new value (a cut point) when that makes more changed registers agree. A cut point whose new value is the released one with one more term ANDed or ORed in keeps its released cone and gets one gate for that term. The cones of the remaining signals and terms are copied from the new netlist. With ``--fresh-behind-added`` (ECO 2), nets behind an added register are always copied. Released cells left without a load are removed. Added registers are offered every ungated clock leaf of their clock, reset and scan enable nets of their own function, and a place in the scan chain behind a register of their module and clock, on the shortest chain.
    * - edit
      - ``eco/apply.tcl``
      - the edits on a copy of the released database, new cells placed at the centre of their connections and legalized with every released cell locked, each new register on the clock leaf of its clock with room, among those that reach at most 120 um (two cluster diameters) from their driver, whose nearest pin is nearest to it (or on the leaf of the new register that it feeds or that feeds it, where that is at most 30 um farther), moved beside that pin where it is more than 60 um away and back where its legal place ends farther from the leaf, its scan enable and reset from a net of its function with room within 80 um, else from a buffer that takes the place of the nearest released register pin of that function, so that the released net keeps its load count (the reach doubles, up to 640 um, where nothing lies within it), and the changed nets routed again
@@ -94,6 +94,26 @@ ECO 2 changes the output arbitration of the token switch (design review DR-30, D
 The first form of the change replaced the five-input arbiter of each link output by one of the four link inputs. The netlist change stopped on it, because the released window register of the fifth input had no equal in the new netlist, and the netlist change can add and rewire registers but not remove one from a scan chain. The committed form keeps the arbiter and its window as released, and local in's turn bypasses it, so ECO 2 adds four registers (``local_due``) and removes none.
 
 The edit of ECO 2 places its new cells in two more steps, which ``ECO_NEAREST`` turns on for this level only, so that ECO 1 keeps its rule and its database. The netlist change takes any released net of the right value, and for a link's down flag that was the net ahead of the buffer that carries the flag to the switch, read at the link port. Placed at the middle of all the pins of such a net, a new cell landed 1 mm from its logic, and the first edit read -10.1 ns at the slow corner on the path from link W's up synchronizer to ``local_in_yield``. After the middle of all connections, each cell is therefore moved by the nearest pin of each of its nets, and a new cell input then reads whichever buffered copy of its released net has a kept cell's pin nearest to it.
+
+Three more settings of ECO 2 come from run eco2-02. Each is off for ECO 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Effect
+     - Cause
+   * - ``--fresh-behind-added`` of the netlist change
+     - Every net in the fanout of an added register (``local_due``) is copied from the new netlist and never matched by value, and every register, macro pin and pad that reads such a net counts as changed. ECO 2 then rewires 91 registers, with 392 new cells, and removes 375 released cells.
+     - The new grant term waits for ``local_due`` and is true in too few of the patterns, so matching by value kept released cones that miss it (run eco2-01, 60 registers differed at sign-off).
+   * - ``ECO_LATE_DELETE`` of the edit
+     - Released nets left without a pin are deleted after the incremental global route instead of inside it.
+     - Deleting the 375 such nets inside it stopped OpenROAD with a segmentation fault in ``GlobalRouter::updateDirtyRoutes``.
+   * - ``ECO_ISOLATE`` (30 um) of the edit
+     - A released net whose new loads lie more than 30 um from its driver gives those loads a buffer (``sg13g2_buf_2``) placed beside the driver, 171 nets on ECO 2.
+     - A new cell 58 um from a released ``sg13g2_a22oi_1`` slowed the path into link S's ``receive_valid`` to -0.277 ns, and the resizer could not buffer that net (RSZ-0074, a global route that reaches only one of its two loads).
+
+The repair script runs a setup repair that stops on RSZ-0074 once more without buffering, in every pass, where it used to fail the first pass. ECO 1 never met RSZ-0074, so its runs are unchanged.
 
 Own checks
 ----------
@@ -233,7 +253,7 @@ Known weaknesses
 - Release 1.1 keeps DR-29, and its directed run ``overlap`` fails there. ECO 1 fixes it on the database that is handed over.
 - The flush handshake of ECO 1 relies on orderings of its synchronizers that the protocol model takes from the register stages (Kittiwake-CLN protocol models, section Timing of link S), and on the write pointer's crossing taking less than a core period more than the request's. The crossing bound of the SDC (10 ns) leaves that second margin to the real path delays, which are far shorter. No simulation with metastable synchronizers was run.
 - ``eco/netlist_eco.py`` matches signals by 4,608 simulation patterns, so a match is not a proof. The sign-off equivalence check proves the finished ECO netlist against the patched RTL's synthesis.
-- That weakness decided run eco2-01. ECO 2's new grant term is true in too few of the patterns, so the netlist change did not see that 58 registers of the switch read it, left their released cones in place, and its own check of the edited netlist passed on the same patterns. The sign-off equivalence check found 60 registers that differ, and the gate-level bench fails six runs. The ECO 2 database must be built again with a netlist change that finds such registers, for example by treating every register whose cone reads a changed net as changed, or by a formal check of each cone.
+- That weakness decided run eco2-01. ECO 2's new grant term is true in too few of the patterns, so the netlist change did not see that 58 registers of the switch read it, left their released cones in place, and its own check of the edited netlist passed on the same patterns. The sign-off equivalence check found 60 registers that differ. ECO 2 now copies every net behind its added registers (``--fresh-behind-added``). Nets outside that fanout are still matched by value, so a rare change of a function that no added register reads would be missed in the same way, and only the sign-off equivalence check would show it.
 - In the ECO's repair runs a later pass can stop on RSZ-0074 (a net whose global route is incomplete after released cells are set back to their size). The stage then keeps the repairs of the passes before, logs the stop, and the finished layout is judged by sign-off. The last run sizes up new cells on paths that still miss setup for that reason.
 - The incremental global route of the installed OpenROAD (26Q2) can stop with GRT-0183 (heap underflow in its 3D maze routing). In one trial of the ECO edit it stopped on a clock leaf after a new register was moved beside that leaf in the channel between the destination table and the link N buffer; the committed edit rule routes without it, but another change on this database can meet it again.
 - The edit chooses clock leaves by distance and by how far a leaf reaches from its driver, not by its computed slew. The sign-off clock slew check on the finished ECO database is what shows that the new sinks left every register clock pin within 150 ps.
