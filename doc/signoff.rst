@@ -95,7 +95,7 @@ The first form of the change replaced the five-input arbiter of each link output
 
 The edit of ECO 2 places its new cells in two more steps, which ``ECO_NEAREST`` turns on for this level only, so that ECO 1 keeps its rule and its database. The netlist change takes any released net of the right value, and for a link's down flag that was the net ahead of the buffer that carries the flag to the switch, read at the link port. Placed at the middle of all the pins of such a net, a new cell landed 1 mm from its logic, and the first edit read -10.1 ns at the slow corner on the path from link W's up synchronizer to ``local_in_yield``. After the middle of all connections, each cell is therefore moved by the nearest pin of each of its nets, and a new cell input then reads whichever buffered copy of its released net has a kept cell's pin nearest to it.
 
-Three more settings of ECO 2 come from run eco2-02. Each is off for ECO 1.
+Four more settings of ECO 2 come from run eco2-02. Each is off for ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +104,11 @@ Three more settings of ECO 2 come from run eco2-02. Each is off for ECO 1.
      - Effect
      - Cause
    * - ``--fresh-behind-added`` of the netlist change
-     - Every net in the fanout of an added register (``local_due``) is copied from the new netlist and never matched by value, and every register, macro pin and pad that reads such a net counts as changed. ECO 2 then rewires 91 registers, with 392 new cells, and removes 375 released cells.
+     - Every net in the fanout of an added register (``local_due``) is copied from the new netlist and never matched by value, and every register, macro pin and pad that reads such a net counts as changed.
      - The new grant term waits for ``local_due`` and is true in too few of the patterns, so matching by value kept released cones that miss it (run eco2-01, 60 registers differed at sign-off).
+   * - ``--prove-edits`` of the netlist change and of its check of the edit
+     - The edited netlist and the new one are cut at registers, macros and pads, and a miter of every register's next state, clock gate enable and reset is swept by ABC (``fraig``). An output that is not proved equal counts as differing. The matches by value in the cones of the differing registers are proved in the same way, and each wrong one is built from the new netlist, or taken by name where it is a register or macro output. The change is planned again until nothing differs, at most eight times. ECO 2 then rewires 91 registers, with 397 new cells, and removes 381 released cells.
+     - With the first setting alone, the sign-off equivalence check still found 14 registers that differ (the arbiter window of switch output 0, two holders, ``local_due[0]``, ``local_in_free[0]`` and ``reserved[0]``, two state bits of switch input 3 and two bits of ``mem_low``). The formal check found the same 14 on its first attempt, with 80 wrong matches behind them. Most were the next state of a held register, which equals its output in all but a few patterns and had been taken as that output. The second attempt found none.
    * - ``ECO_LATE_DELETE`` of the edit
      - Released nets left without a pin are deleted after the incremental global route instead of inside it.
      - Deleting the 375 such nets inside it stopped OpenROAD with a segmentation fault in ``GlobalRouter::updateDirtyRoutes``.
@@ -252,8 +255,8 @@ Known weaknesses
 - On draw 2 the mutants caught over all modules fall below the bar of 26 (24 of 30 on level ``kittiwake``, section Testbench and models).
 - Release 1.1 keeps DR-29, and its directed run ``overlap`` fails there. ECO 1 fixes it on the database that is handed over.
 - The flush handshake of ECO 1 relies on orderings of its synchronizers that the protocol model takes from the register stages (Kittiwake-CLN protocol models, section Timing of link S), and on the write pointer's crossing taking less than a core period more than the request's. The crossing bound of the SDC (10 ns) leaves that second margin to the real path delays, which are far shorter. No simulation with metastable synchronizers was run.
-- ``eco/netlist_eco.py`` matches signals by 4,608 simulation patterns, so a match is not a proof. The sign-off equivalence check proves the finished ECO netlist against the patched RTL's synthesis.
-- That weakness decided run eco2-01. ECO 2's new grant term is true in too few of the patterns, so the netlist change did not see that 58 registers of the switch read it, left their released cones in place, and its own check of the edited netlist passed on the same patterns. The sign-off equivalence check found 60 registers that differ. ECO 2 now copies every net behind its added registers (``--fresh-behind-added``). Nets outside that fanout are still matched by value, so a rare change of a function that no added register reads would be missed in the same way, and only the sign-off equivalence check would show it.
+- ``eco/netlist_eco.py`` matches signals by 4,608 simulation patterns, so a match is not a proof. For ECO 2 its formal check (``--prove-edits``) proves the edited netlist, and the sign-off equivalence check proves the finished ECO netlist against the patched RTL's synthesis. ECO 1 was planned without the formal check and is proved by the sign-off check alone.
+- That weakness decided run eco2-01. ECO 2's new grant term is true in too few of the patterns, so the netlist change did not see that 58 registers of the switch read it, left their released cones in place, and its own check of the edited netlist passed on the same patterns. The sign-off equivalence check found 60 registers that differ. ECO 2 now copies every net behind its added registers (``--fresh-behind-added``). Nets outside that fanout are still matched by value, and the formal check of ``--prove-edits`` finds the wrong matches among them.
 - In the ECO's repair runs a later pass can stop on RSZ-0074 (a net whose global route is incomplete after released cells are set back to their size). The stage then keeps the repairs of the passes before, logs the stop, and the finished layout is judged by sign-off. The last run sizes up new cells on paths that still miss setup for that reason.
 - The incremental global route of the installed OpenROAD (26Q2) can stop with GRT-0183 (heap underflow in its 3D maze routing). In one trial of the ECO edit it stopped on a clock leaf after a new register was moved beside that leaf in the channel between the destination table and the link N buffer; the committed edit rule routes without it, but another change on this database can meet it again.
 - The edit chooses clock leaves by distance and by how far a leaf reaches from its driver, not by its computed slew. The sign-off clock slew check on the finished ECO database is what shows that the new sinks left every register clock pin within 150 ps.
