@@ -160,7 +160,7 @@ The faults below were found in the plan by working concrete cases through it aga
    * - DR-30
      - Local in waits to send to link N while pass-through packets from links E, S and W keep arriving for it. Local in requests the output only when no link header requests it, so the link inputs take it 39 times in turn, and local in gets it only when link traffic drains, about 29 us later. The specification makes local in's claim a fifth input of the output's round robin. It was found by a testbench check written for a surviving mutant after RTL freeze.
      - medium
-     - Fixed in the RTL of ECO 2, the change for Release 1.3, whose database is not yet built correctly (run eco2-01 fails equivalence). A plain round robin lowered the workload to 4.054 core cycles per token, because the workload's grants then differ from the released ones where a claim rose after the last grant, and an open-packet register waited behind local in's own packet while link W's producer found no free register. ECO 2 keeps link headers first but grants local in's claim once a link packet has gone while it stood, so local in waits for at most one link packet after the one in progress, and the workload's grants stay those of Release 1.2 (see Kittiwake-CLN specification, section Local in's turn at a link output). Releases 1.1 and 1.2 keep the fault. The rule was reviewed on its draft patch, before the patch went into the ECO stages, and the review found DR-32 and DR-33.
+     - Fixed by ECO 2, the change for Release 1.3, on the database handed over (run eco2-02; run eco2-01's database failed equivalence and was built again). A plain round robin lowered the workload to 4.054 core cycles per token, because the workload's grants then differ from the released ones where a claim rose after the last grant, and an open-packet register waited behind local in's own packet while link W's producer found no free register. ECO 2 keeps link headers first but grants local in's claim once a link packet has gone while it stood, so local in waits for at most one link packet after the one in progress, and the workload's grants stay those of Release 1.2 (see Kittiwake-CLN specification, section Local in's turn at a link output). Releases 1.1 and 1.2 keep the fault. The rule was reviewed on its draft patch, before the patch went into the ECO stages, and the review found DR-32 and DR-33.
      - the turn check of the testbench in every run of the ECO 2 sources (``mixed`` and ``mixed`` in test mode fail on the Release 1.2 RTL with it, three link packets in a row), assertion ``local_turn_bound`` and its SBY proof (``make eco2-turn-proof``), directed run ``mixed`` with ``+local_wait_check`` (``make local-in-wait``), which fails on Releases 1.1 and 1.2
    * - DR-31
      - The first form of the DR-29 fix held the FIFO and flushed it on request, but did not hold the transmitter. Link S's neighbour resets for four cycles of the reset line state, the shortest loss that a receiver takes. A token written just before the loss becomes visible on the link side after the link's own flush, the neighbour's first grant arrives one link cycle after the link is back, and the token is started one cycle before the core's flush request arrives. The sweep at four-cycle output resets failed 80 of 400 passes. It was found by a fault hunt on the patch.

@@ -35,3 +35,21 @@ kittiwake_eco1,setup_slack_ns,0.281628
 kittiwake_eco1,synth_cells,29382
 kittiwake_eco1,timed_endpoints,39453
 kittiwake_eco1,wire_length_um,3.29182e+06
+kittiwake_eco2,bench_cycles,11029
+kittiwake_eco2,bench_link_token_cycles,4
+kittiwake_eco2,bench_wake_latency_cycles,7
+kittiwake_eco2,bench_workload_end_ns,55707.5
+kittiwake_eco2,bench_workload_start_ns,36380
+kittiwake_eco2,cell_area_um2,840065
+kittiwake_eco2,core_area_um2,2.82835e+06
+kittiwake_eco2,die_area_um2,6.4009e+06
+kittiwake_eco2,excepted_endpoints,350
+kittiwake_eco2,exceptions,12
+kittiwake_eco2,hold_slack_ns,0.04438
+kittiwake_eco2,max_delays_ns,10
+kittiwake_eco2,period_ns,10
+kittiwake_eco2,power_mw,47.1579
+kittiwake_eco2,setup_slack_ns,0.307845
+kittiwake_eco2,synth_cells,28936
+kittiwake_eco2,timed_endpoints,39481
+kittiwake_eco2,wire_length_um,3.33416e+06
