@@ -257,7 +257,7 @@ Known weaknesses
 - The flush handshake of ECO 1 relies on orderings of its synchronizers that the protocol model takes from the register stages (Kittiwake-CLN protocol models, section Timing of link S), and on the write pointer's crossing taking less than a core period more than the request's. The crossing bound of the SDC (10 ns) leaves that second margin to the real path delays, which are far shorter. No simulation with metastable synchronizers was run.
 - ``eco/netlist_eco.py`` matches signals by 4,608 simulation patterns, so a match is not a proof. For ECO 2 its formal check (``--prove-edits``) proves the edited netlist, and the sign-off equivalence check proves the finished ECO netlist against the patched RTL's synthesis. ECO 1 was planned without the formal check and is proved by the sign-off check alone.
 - That weakness decided run eco2-01. ECO 2's new grant term is true in too few of the patterns, so the netlist change did not see that 58 registers of the switch read it, left their released cones in place, and its own check of the edited netlist passed on the same patterns. The sign-off equivalence check found 60 registers that differ. ECO 2 now copies every net behind its added registers (``--fresh-behind-added``). Nets outside that fanout are still matched by value, and the formal check of ``--prove-edits`` finds the wrong matches among them.
-- In the ECO's repair runs a later pass can stop on RSZ-0074 (a net whose global route is incomplete after released cells are set back to their size). The stage then keeps the repairs of the passes before, logs the stop, and the finished layout is judged by sign-off. The last run sizes up new cells on paths that still miss setup for that reason.
+- The resizer of the installed OpenROAD can stop on RSZ-0074, a net whose global route reaches only some of its pins. In the ECO's repair runs a setup repair that stops so runs once more without buffering, and a pass that still stops keeps the repairs of the passes before it and logs the stop. The last run also sizes up new cells on paths that still miss setup. No repair run of run eco2-02 met the error, but earlier edits of ECO 2 did, and a full global route before the repairs did not remove it in a trial on one of them.
 - The incremental global route of the installed OpenROAD (26Q2) can stop with GRT-0183 (heap underflow in its 3D maze routing). In one trial of the ECO edit it stopped on a clock leaf after a new register was moved beside that leaf in the channel between the destination table and the link N buffer; the committed edit rule routes without it, but another change on this database can meet it again.
 - The edit chooses clock leaves by distance and by how far a leaf reaches from its driver, not by its computed slew. The sign-off clock slew check on the finished ECO database is what shows that the new sinks left every register clock pin within 150 ps.
 - Releases 1.1 and 1.2 keep DR-30: local in does not get its turn at a link output that link headers keep busy (``make local-in-wait``). ECO 2 fixes it on the database that is handed over.
