@@ -82,7 +82,7 @@ All figures are from run eco2-02 on the ECO 2 database at the slow corner unless
 - The verdict of level `kittiwake_eco2` with the three stale pending rows removed has not been produced by a run of the command (section Release 1.3).
 - Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`) in Releases 1.1 and 1.2. ECO 2 fixes it on the database that is handed over. Its bound holds for local in as a whole, and one channel end can wait for a link packet per packet that another channel end of the node sends ahead of it (DR-33).
 - No single make has built and signed off the three levels from an empty build folder, so Release 1.3 is not released. In run eco2-02 the Release 1.1 and ECO 1 stages came from earlier makes of the same inputs.
-- The mutant draw `--seed 2` passes on all three levels with 26 of 30 and 19 of 20 (run record bench-mutants-4). Its four survivors over all modules and one in control logic have traced reasons: no pin shows two of them, and the other three change only timing that the interface leaves open. Draw 3 and the command's own draw pass on level `kittiwake` with 27 of 30 and 18 of 20, and the own draw with the same counts on both ECO levels.
+- The mutant draw `--seed 2` passes on all three levels with 26 of 30 and 19 of 20 (run record bench-mutants-4). Its four survivors over all modules and one in control logic have traced reasons: no pin shows two of them, and the other three change only timing that the interface leaves open. Draw 3 and the command's own draw pass on level `kittiwake` with 27 of 30 and 18 of 20, and the own draw with the same counts on both ECO levels. Draw 3 on the same tests catches 27 of 30 and 18 of 20 on level `kittiwake_eco1` and 28 of 30 and 18 of 20 on `kittiwake_eco2`; its survivors are those traced in run record bench-mutants-3.
 - The testbench holds a link header to its bound of eight packets only in the fairness part of `mixed` (DR-32); assertions and the proof cover the rest.
 - The other weaknesses that `doc/signoff.rst` lists: the handshake's timing orderings taken from the register stages, the simulation matching of the netlist change for ECO 1, which only the sign-off equivalence check proves, the incremental global route's GRT-0183 seen in one trial of the edit, the clock leaf choice by distance, the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
 
