@@ -138,6 +138,13 @@ workload (bench, RTL)                          4.000                        4.00
 ``local-in-wait`` (RTL)                        fails (38 link packets)      passes
 =============================================  ===========================  ===========================
 
+A later record run built the three levels in one build folder that began empty (Release 1.1 stages by
+``make signoff`` at commit a48259a, then ECO 1, ECO 2 and the sign-off of all three levels by
+``make signoff SIGNOFF_RECORD=1`` at commit ae96f04). Its ECO 2 database equals this run's byte for byte
+(``final.v``, ``final.def``, ``final.odb``), and with the three pending rows removed its verdict is::
+
+    SIGNOFF OPEN kittiwake_eco2 (not signed off): 28 passed; open: routing, electrical
+
 Not run or not checked in this run: a make of the three levels from an empty folder (the build folder
 held Release 1.1 and ECO 1 stages from earlier makes of the same inputs), sign-off of levels
 ``kittiwake`` and ``kittiwake_eco1`` at this commit, and a run of the command with the three pending
