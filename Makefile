@@ -22,8 +22,7 @@ place: $(BUILD_DIR)/place.odb
 # each stage reruns when the content of its inputs changes, whatever their dates
 $(BUILD_DIR)/%.inputs: FORCE
 	@mkdir -p $(BUILD_DIR)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(INPUTS_$*) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 INPUTS_synth := flow/synth.tcl flow/config.tcl $(DESIGN_JSON) $(RTL)
 INPUTS_floorplan := flow/floorplan.tcl $(COMMON) $(BUILD_DIR)/synth.v
@@ -264,25 +263,42 @@ OWN_CHECKS := check-floorplan $(LAYOUT_CHECKS)
 # held to (commit the file after such a run)
 SIGNOFF_RECORD ?=
 # a sign-off build routes even when global-route timing misses the route stage's gate
-# The three levels are signed off side by side at four threads each, then each level's own checks run, the
-# ECO levels' on their own database and patched sources. A failing own check fails the target unless
+# Each level is signed off as soon as its views are built, at four threads, so that the sign-off of a lower
+# level and its own checks overlap the build of the next ECO and the three runs overlap each other. A level's
+# own checks run beside its sign-off run, those that read the run's instance power after it. The ECO levels'
+# checks read their own database and patched sources. A failing own check fails the target unless
 # signoff/pending lists it as LEVEL-CHECK.
 signoff: export ROUTE_ANYWAY := 1
-signoff: views eco-views eco2-views
-	status=0; runs=""; \
-	for level in kittiwake kittiwake_eco1 kittiwake_eco2; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
-	    --out $(SIGNOFF_OUT)/$$level > build/signoff_$$level.log 2>&1 & runs="$$runs $$level:$$!"; \
+signoff:
+	$(MAKE) views
+	status=0; \
+	$(MAKE) signoff-level LEVEL=kittiwake CHECK_LIST="$(OWN_CHECKS)" > build/level_kittiwake.log 2>&1 & \
+	  levels="kittiwake:$$!"; \
+	if $(MAKE) eco-views; then \
+	  $(MAKE) signoff-level LEVEL=kittiwake_eco1 CHECK_LIST="$(LAYOUT_CHECKS)" $(CHECK_SETTINGS_eco1) \
+	    > build/level_kittiwake_eco1.log 2>&1 & levels="$$levels kittiwake_eco1:$$!"; \
+	  if $(MAKE) eco2-views; then \
+	    $(MAKE) signoff-level LEVEL=kittiwake_eco2 CHECK_LIST="$(LAYOUT_CHECKS) eco2-turn-proof eco2-turn-proof-selftest" \
+	      $(CHECK_SETTINGS_eco2) > build/level_kittiwake_eco2.log 2>&1 & levels="$$levels kittiwake_eco2:$$!"; \
+	  else status=1; fi; \
+	else status=1; fi; \
+	for level in $$levels; do \
+	  wait $${level#*:} || status=1; echo "== $${level%:*}"; tail -60 build/level_$${level%:*}.log; \
 	done; \
-	for run in $$runs; do \
-	  wait $${run#*:} || status=1; tail -40 build/signoff_$${run%:*}.log; \
-	done; \
-	$(MAKE) own-checks-level LEVEL=kittiwake CHECK_LIST="$(OWN_CHECKS)" \
-	  POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake/power/instances.tsv || status=1; \
-	$(MAKE) own-checks-level LEVEL=kittiwake_eco1 CHECK_LIST="$(LAYOUT_CHECKS)" $(CHECK_SETTINGS_eco1) \
-	  POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake_eco1/power/instances.tsv || status=1; \
-	$(MAKE) own-checks-level LEVEL=kittiwake_eco2 CHECK_LIST="$(LAYOUT_CHECKS) eco2-turn-proof eco2-turn-proof-selftest" \
-	  $(CHECK_SETTINGS_eco2) POWER_INSTANCES=$(SIGNOFF_OUT)/kittiwake_eco2/power/instances.tsv || status=1; \
+	exit $$status
+
+# the checks that read the instance power of the level's sign-off run; handoff-tables reads the report that
+# power-grid has just written
+POWER_CHECKS := power-grid handoff-tables handoff-tables-selftest
+
+signoff-level:
+	status=0; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
+	  --out $(SIGNOFF_OUT)/$(LEVEL) > build/signoff_$(LEVEL).log 2>&1 & run=$$!; \
+	$(MAKE) own-checks-level CHECK_LIST="$(filter-out $(POWER_CHECKS),$(CHECK_LIST))" || status=1; \
+	wait $$run || status=1; tail -40 build/signoff_$(LEVEL).log; \
+	$(MAKE) own-checks-level CHECK_LIST="$(filter $(POWER_CHECKS),$(CHECK_LIST))" HANDOFF_POWER= \
+	  POWER_INSTANCES=$(SIGNOFF_OUT)/$(LEVEL)/power/instances.tsv || status=1; \
 	exit $$status
 
 SIGNOFF_THREADS := 4
@@ -347,19 +363,21 @@ power-grid-selftest: $(FINAL)
 HANDOFF_OUT ?= $(CHECKS)/handoff
 
 # with DOCUMENT=doc/integration.rst the tables there are replaced, for a run that is to be handed off
-handoff-tables: power-grid
+HANDOFF_POWER ?= power-grid
+
+handoff-tables: $(HANDOFF_POWER)
 	openroad -python -exit scripts/handoff_tables.py --db $(FINAL) --power $(CHECKS)/power --out $(HANDOFF_OUT) \
 	  $(if $(RUN),--run $(RUN)) $(if $(DOCUMENT),--document $(DOCUMENT))
 
 # a core supply pad moved off its side must fail, and on the side of that pad, since any other failure would
 # pass this test
-handoff-tables-selftest: power-grid
+handoff-tables-selftest: $(HANDOFF_POWER)
 	@mkdir -p $(CHECKS)
 	openroad -python -exit scripts/handoff_tables.py --db $(FINAL) --power $(CHECKS)/power --fault \
 	  --out $(CHECKS)/handoff_fault > $(CHECKS)/handoff_fault.log 2>&1; status=$$?; cat $(CHECKS)/handoff_fault.log; \
 	test $$status -ne 0 && grep -q '^HANDOFF TABLES FAIL: cannot tell the side of pad ' $(CHECKS)/handoff_fault.log
 
-.PHONY: signoff own-checks own-checks-level $(OWN_CHECKS)
+.PHONY: signoff signoff-level own-checks own-checks-level $(OWN_CHECKS)
 
 # signals on Metal1 to Metal5 only; chip pins above may stand only on their own bond pad
 signal-layers: $(FINAL)
@@ -392,8 +410,7 @@ ECO_VIEW_NAMES := $(addprefix kittiwake_chip,.lef .v .pwr.v _slow.spef _typical.
 define eco_level
 build/$(1)/%.inputs: FORCE
 	@mkdir -p build/$(1)/flow
-	@sha256sum $$(INPUTS_$(1)_$$*) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $$(INPUTS_$(1)_$$*) > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 
 INPUTS_$(1)_source := eco/source.py $(addprefix eco/,$(4)) design.json $(wildcard rtl/*.sv tb/* model/*.py) \
 	tests/cases/generate.py
