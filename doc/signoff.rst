@@ -1,7 +1,7 @@
 Kittiwake-CLN verification and sign-off
 =======================================
 
-The chip is signed off by the installed ``signoff`` command at three levels. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database. Level ``kittiwake_eco2`` (``signoff/kittiwake_eco2.toml``) judges the database of ECO 2, the functional change for Release 1.3 made on the database of ECO 1, which is the one handed over. The limits of the specification are given in ``signoff/kittiwake.limits.toml``, and ``signoff/kittiwake_eco1.limits.toml`` and ``signoff/kittiwake_eco2.limits.toml`` add that no cell of the layout that the change starts from moves. ``make signoff`` rebuilds the three levels from a clean checkout to the GDS and the hand-off views, runs ``signoff run`` with every check on each, side by side at four threads each, and then runs the project's own checks on each level's database.
+The chip is signed off by the installed ``signoff`` command at three levels. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database. Level ``kittiwake_eco2`` (``signoff/kittiwake_eco2.toml``) judges the database of ECO 2, the functional change for Release 1.3 made on the database of ECO 1, which is the one handed over. The limits of the specification are given in ``signoff/kittiwake.limits.toml``, and ``signoff/kittiwake_eco1.limits.toml`` and ``signoff/kittiwake_eco2.limits.toml`` add that no cell of the layout that the change starts from moves. ``make signoff`` rebuilds the three levels from a clean checkout to the GDS and the hand-off views, and runs ``signoff run`` with every check on each at four threads. Each level's run starts as soon as its views are built, so the runs of Release 1.1 and ECO 1 overlap the builds of the ECOs above them and the three runs overlap each other. The project's own checks on the level's database run beside its ``signoff run``, and the power grid checks, which read the instance power that the run writes, after it.
 
 The chip is signed off when that run gives SIGNOFF PASS and every check in section Own checks passes. Until then each miss is listed in ``signoff/pending`` with its figure. A miss that comes from the command itself is marked 'tool:' there.
 

@@ -113,7 +113,7 @@ The test command is `make ci`, which `.ci/run` calls: the function checks of `si
 | `make eco-views` | ECO 1 on the released database: the patched sources, their synthesis, the netlist change and its check, the edit, three repair runs, the finished database, the GDS and the views in `build/eco1/flow/` |
 | `make eco2-views` | ECO 2 on the database of ECO 1, with the same stages, in `build/eco2/flow/` |
 | `make eco2-turn-proof` | the SBY proof of local in's turn on the ECO 2 sources, and `eco2-turn-proof-selftest` its fault case |
-| `make signoff` | all of the above, `signoff run` on the three levels side by side, and each level's own checks; a failing own check fails the target unless `signoff/pending` lists it as LEVEL-CHECK |
+| `make signoff` | all of the above, `signoff run` on each level at 4 threads as soon as its views are built, beside the next ECO's build, and each level's own checks beside its run; a failing own check fails the target unless `signoff/pending` lists it as LEVEL-CHECK |
 | `make link-reset-overlap` | the directed run `overlap` (DR-29) on the RTL |
 | `make local-in-wait` | the directed run `mixed` with local in's turn at a busy link output checked (DR-30), which fails on Releases 1.1 and 1.2 |
 | `make model` | the Murphi models (Debian package rumur), outside CI |
