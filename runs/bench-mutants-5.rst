@@ -47,16 +47,18 @@ is traced.
   and, in control logic, 105 (remembered link of channel end 30) and 107 (flag
   of the second row entry of open-packet register 1 never reset).
 - Draw 3, levels ``kittiwake`` and ``kittiwake_eco1`` only: 26 (local in's
-  claim on link S). The turn check of ``mixed`` in the ECO 2 bench catches it,
-  since local in's claim on S then never makes its turn due. Releases 1.1 and
-  1.2 keep the arbitration that lets local in wait (DR-30), so no run of their
-  benches can see the lost claim while a link packet holds S.
+  claim on link S). ``mixed`` in the ECO 2 bench, which carries the check of
+  local in's turn, catches it. On the two earlier levels local in reaches S
+  only when no link header waits for it, which is the wait of DR-30 that their
+  arbitration keeps, and their sign-off benches run ``mixed`` without the turn
+  check (run record bench-mutants-3).
 
 The arbiter survivors named by the last draws are caught or traced: the link E
 window bit of link W (draw 2, mutant 12) is caught by ``links`` on every level,
 local in's claim on link S (draw 3, mutant 26) by ``mixed`` on ECO 2, and the
 yield of open-packet register 2 (draw 3, mutant 25) by ``mixed`` on every
-level.
+level (in test mode on ``kittiwake_eco1``), as each level's ``mutants.csv``
+names the run.
 
 Not run here: coverage, the bench on netlists and the command's own draw,
 which the record run's sign-off runs hold.
