@@ -10,19 +10,15 @@ The instruction and data banks sit in the north-west, the destination table unde
 
 ECO 2 fixes design review DR-30: at a link output, local in waited for as long as link headers kept arriving. Link headers still go first, but once a link packet has been granted while local in claimed, local in's claim goes ahead, so local in waits for at most one link packet after the one in progress, and the sustained workload stays at 4.000 core cycles per token (Kittiwake-CLN specification, section Local in's turn at a link output). It is a functional ECO on the database of Release 1.2, with its own level `kittiwake_eco2`.
 
-Run eco2-02 built the ECO 2 database with a netlist change that is now proved formally, and it is the database handed over (`runs/eco2-02-proved-edit.rst`). Make built its ECO 2 stages at commit 808e4d3, whose stage inputs are those of this commit, and the figures of this README come from that run unless named. Equivalence with the patched RTL's synthesis, the comparison with the RTL, all 24 gate-level bench runs, slack in both modes at three corners (setup +0.308 ns, hold +0.044 ns), the frozen layout with no cell of Release 1.2 moved, clocks, DRC, LVS, antenna, IR and power pass, and every own check of the level passes on it, `local-in-wait` and `link-reset-overlap` among them.
+Release 1.3 is commit 18ecf79, run release-13 (`runs/release-13.rst`). From a new clone at that commit with an empty build folder, one `make signoff SIGNOFF_RECORD=1` built every stage of the three levels itself (Release 1.1, ECO 1 on its database, ECO 2 on the database of ECO 1), signed off each level at 4 threads as soon as its views were built, ran every own check of each level and exited 0, in 6 h 9 min (stages on 8 threads; the Release 1.1 stages and views took 4 h 8 min of it):
 
-A record run then built all three levels in one build folder that began empty. `make signoff SIGNOFF_RECORD=1` at commit a48259a built the Release 1.1 stages and views from the empty folder in 4 h 2 min on 8 threads, with other runs beside it, and was stopped as it reached the ECO stages, whose scripts had changed since. `make signoff SIGNOFF_RECORD=1` at commit ae96f04, whose Release 1.1 stage inputs have the same content, then rebuilt none of them, built ECO 1 with its views in 52 min and ECO 2 with its views in 51 min, and signed off the three levels side by side at 4 threads each, 2 h 37 min from its start to the three verdicts:
-
-| Level | Database | Verdict (record run at ae96f04) |
+| Level | Database | Verdict (run release-13, commit 18ecf79) |
 |---|---|---|
-| `kittiwake` | Release 1.1, `build/flow/final.odb` | SIGNOFF OPEN kittiwake, 27 checks passed, open only on its two 'tool:' rows |
-| `kittiwake_eco1` | Release 1.2 (ECO 1), `build/eco1/flow/final.odb` | SIGNOFF OPEN kittiwake_eco1, 28 checks passed, open only on its two 'tool:' rows |
-| `kittiwake_eco2` | ECO 2, `build/eco2/flow/final.odb`, handed over | SIGNOFF OPEN kittiwake_eco2, 28 checks passed, open only on its two 'tool:' rows |
+| `kittiwake` | Release 1.1, `build/flow/final.odb` | SIGNOFF OPEN kittiwake, 27 checks passed, open only on its two 'tool:' rows; own checks pass but the listed `link-reset-overlap` (DR-29) and `local-in-wait` (DR-30) |
+| `kittiwake_eco1` | Release 1.2 (ECO 1), `build/eco1/flow/final.odb` | SIGNOFF OPEN kittiwake_eco1, 28 checks passed, open only on its two 'tool:' rows; own checks pass but the listed `local-in-wait` (DR-30) |
+| `kittiwake_eco2` | ECO 2, `build/eco2/flow/final.odb`, handed over | SIGNOFF OPEN kittiwake_eco2, 28 checks passed, open only on its two 'tool:' rows; every own check passes |
 
-The three databases of the record run equal byte for byte (`final.v`, `final.def`, `final.odb`) those of runs flow-21, eco1-02 and eco2-02, and the command wrote the same figures to `runs/signoff.csv` as those runs had. The record run's own checks had not finished when this README was written. They passed on the same databases in runs eco1-02 (levels `kittiwake` and `kittiwake_eco1`, with the tests of that run) and eco2-02 (level `kittiwake_eco2`), where levels `kittiwake` and `kittiwake_eco1` fail the listed directed runs `local-in-wait` (DR-30) and, at `kittiwake`, `link-reset-overlap` (DR-29), since those databases keep the faults.
-
-Release 1.3 is not yet released. It is to be the commit of one `make signoff` that builds the three levels from an empty build folder and finishes with every own check, and the record run was split over two commits and did not finish its own checks.
+The three databases equal byte for byte (`final.v`, `final.def`, `final.odb`) those of runs flow-21, eco1-02 and eco2-02, and the command wrote the same figures to `runs/signoff.csv`. The figures of this README come from run eco2-02 unless named, since run release-13 rebuilt the same database and measured the same figures. On it, equivalence with the patched RTL's synthesis, the comparison with the RTL, all 24 gate-level bench runs, slack in both modes at three corners (setup +0.308 ns, hold +0.044 ns), the frozen layout with no cell of Release 1.2 moved, clocks, DRC, LVS, antenna, IR and power pass, and every own check of the level passes, `local-in-wait`, `link-reset-overlap` and the turn proof among them. Both directed runs also pass on the ECO 2 synthesis and final netlists (the command's gate-level benches of run release-13).
 
 **The chip is not signed off.** No level gives SIGNOFF PASS. All three stay open on the two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items).
 
@@ -35,7 +31,7 @@ Release 1.2 is commit 8c0624a, run eco1-02. It is Release 1.1 (commit da397fd, r
 | Item | Release 1.1 (flow-21, eco1-02) | ECO 1 (eco1-02) | ECO 2 (eco2-02) |
 |---|---|---|---|
 | Change | none | flush handshake and stale hold in the four link transmitters (DR-29, DR-31) | local in's turn at a link output (DR-30) |
-| Verdict | SIGNOFF OPEN, tool rows | SIGNOFF OPEN, tool rows | SIGNOFF OPEN, tool rows (record run) |
+| Verdict (run release-13) | SIGNOFF OPEN, tool rows | SIGNOFF OPEN, tool rows | SIGNOFF OPEN, tool rows |
 | Cells added, removed, resized, moved (sign-off) | - | 364, 96, 0, 0 | 609, 381, 0, 0 |
 | New logic cells, new registers, buffers (netlist change and edit) | - | 228, 32, 32 on the scan enable and reset trees | 397, 4, 2 on the scan enable and reset trees and 174 for far new loads |
 | Nets rerouted (sign-off) | - | 1,104 | 1,927 |
@@ -84,8 +80,7 @@ All figures are from run eco2-02 on the ECO 2 database at the slow corner unless
 - `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin. Both 'tool:' rows were tried again with `signoff` 1.6d (`signoff run --only electrical,routing` on the Release 1.1 database) and are unchanged.
 - Release 1.1 keeps DR-29, and `make link-reset-overlap` fails on its RTL (40 of 400 passes), a row of `signoff/pending` for level `kittiwake`. ECO 1 fixes it on the database that is handed over.
 - Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`) in Releases 1.1 and 1.2. ECO 2 fixes it on the database that is handed over. Its bound holds for local in as a whole, and one channel end can wait for a link packet per packet that another channel end of the node sends ahead of it (DR-33).
-- No single make at one commit has built, signed off and checked the three levels from an empty build folder, so Release 1.3 is not released (section Release 1.3).
-- The mutant draw `--seed 2` passes on all three levels with 26 of 30 and 19 of 20 (run record bench-mutants-4). Its four survivors over all modules and one in control logic have traced reasons: no pin shows two of them, and the other three change only timing that the interface leaves open. Draw 3 and the command's own draw pass on level `kittiwake` with 27 of 30 and 18 of 20, and the own draw with the same counts on both ECO levels. Draw 3 on the same tests catches 27 of 30 and 18 of 20 on level `kittiwake_eco1` and 28 of 30 and 18 of 20 on `kittiwake_eco2`; its survivors are those traced in run record bench-mutants-3.
+- The mutant draws at commit 18ecf79 (run record bench-mutants-5): `--seed 2` catches 26 of 30 and 19 of 20 on all three levels, `--seed 3` 27 of 30 on levels `kittiwake` and `kittiwake_eco1` and 28 of 30 on `kittiwake_eco2`, with 18 of 20 on each, and the command's own draw in run release-13 27 of 30 and 18 of 20 on each level. Every survivor has a traced reason (run records bench-mutants-3 and bench-mutants-4): no pin shows some of them, and the others change only timing that the interface leaves open.
 - The testbench holds a link header to its bound of eight packets only in the fairness part of `mixed` (DR-32); assertions and the proof cover the rest.
 - The other weaknesses that `doc/signoff.rst` lists: the handshake's timing orderings taken from the register stages, the simulation matching of the netlist change for ECO 1, which only the sign-off equivalence check proves, the incremental global route's GRT-0183 seen in one trial of the edit, the clock leaf choice by distance, the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
 
