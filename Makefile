@@ -7,7 +7,12 @@ YOSYS := yosys -q
 export DESIGN_JSON BUILD_DIR PYTHON_EXE
 
 RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
-COMMON := flow/config.tcl flow/load.tcl
+# a revision's settings files, which the flow's scripts source after their own (empty for revision A)
+FLOW_REVISION ?=
+FLOW_REVISION_BACKEND ?=
+FLOW_REVISION_ECO ?=
+export FLOW_REVISION FLOW_REVISION_BACKEND FLOW_REVISION_ECO
+COMMON := flow/config.tcl flow/load.tcl $(FLOW_REVISION)
 
 .PHONY: all synth floorplan pdn place picture reports ci-flow check-floorplan check-floorplan-selftest \
 	check-constraints signoff-early clean FORCE
@@ -27,7 +32,7 @@ $(BUILD_DIR)/%.inputs: FORCE
 INPUTS_synth := flow/synth.tcl flow/config.tcl $(DESIGN_JSON) $(RTL)
 INPUTS_floorplan := flow/floorplan.tcl $(COMMON) $(BUILD_DIR)/synth.v
 INPUTS_pdn := flow/pdn.tcl $(COMMON) $(BUILD_DIR)/floorplan.odb
-INPUTS_place := flow/place.tcl $(COMMON) flow/constraints/func.sdc $(BUILD_DIR)/pdn.odb
+INPUTS_place := flow/place.tcl $(COMMON) flow/constraints/func.sdc $(BUILD_DIR)/pdn.odb $(if $(FLOW_REVISION),flow/spares.tcl)
 
 # a stage's hash is taken once the stage before it is up to date
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v
@@ -77,8 +82,10 @@ check-floorplan-selftest: place
 # synthesis through placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or open supplies
 ci-flow: check-constraints check-floorplan check-floorplan-selftest
 
+SIGNOFF_CONFIG ?= signoff/kittiwake.toml
+
 signoff-early: place
-	signoff run signoff/kittiwake.toml --early $(BUILD_DIR)/place.odb --out $(BUILD_DIR)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb --out $(BUILD_DIR)/signoff_early
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -105,10 +112,11 @@ four-state-selftest: $(FOUR_STATE_NETLIST)
 
 # the landing checks: function of both levels, the flow through placement with its own checks, and the early
 # constraint check
-ci: function eco-function eco2-function eco2-turn-proof eco2-turn-proof-selftest ci-flow signoff-early eco-early eco2-early
+ci: function eco-function eco2-function eco2-turn-proof eco2-turn-proof-selftest ci-flow signoff-early eco-early eco2-early \
+	revb-ci
 
 # back end
-BACKEND := flow/backend.tcl $(COMMON) flow/constraints/func.sdc flow/constraints/shift.sdc
+BACKEND := flow/backend.tcl $(COMMON) flow/constraints/func.sdc flow/constraints/shift.sdc $(FLOW_REVISION_BACKEND)
 INPUTS_cts := flow/cts.tcl $(BACKEND) $(BUILD_DIR)/place.odb
 INPUTS_hold := flow/shift_hold.tcl $(BACKEND) $(BUILD_DIR)/cts.odb
 INPUTS_route := flow/route.tcl $(BACKEND) $(BUILD_DIR)/hold.odb
@@ -116,7 +124,7 @@ INPUTS_route := flow/route.tcl $(BACKEND) $(BUILD_DIR)/hold.odb
 # for the hold paths that only test mode has, then func again with the clock trimmed, antenna repair, a
 # last round on the extraction of the wires that the rounds before rerouted and the slew sizes, and one
 # more func round for the hold paths that the sizes made faster (two SRAM data pins in run flow-20)
-ECO := flow/eco.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py
+ECO := flow/eco.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py $(FLOW_REVISION_ECO)
 INPUTS_eco_func := $(ECO) $(BUILD_DIR)/route.odb
 INPUTS_eco_shift := $(ECO) $(BUILD_DIR)/eco_func.odb
 INPUTS_eco := $(ECO) $(BUILD_DIR)/eco_shift.odb
@@ -263,25 +271,34 @@ OWN_CHECKS := check-floorplan $(LAYOUT_CHECKS)
 # held to (commit the file after such a run)
 SIGNOFF_RECORD ?=
 # a sign-off build routes even when global-route timing misses the route stage's gate
-# Each level is signed off as soon as its views are built, at four threads, so that the sign-off of a lower
-# level and its own checks overlap the build of the next ECO and the three runs overlap each other. A level's
-# own checks run beside its sign-off run, those that read the run's instance power after it. The ECO levels'
-# checks read their own database and patched sources. A failing own check fails the target unless
-# signoff/pending lists it as LEVEL-CHECK.
+# Each level of revision A is signed off as soon as its views are built, at four threads, so that the sign-off
+# of a lower level and its own checks overlap the build of the next ECO and the three runs overlap each other.
+# Revision B is built beside revision A from the start, and signed off once revision A's stages are done, so
+# that no more than two builds and two sign-off runs share the machine. A level's own checks run beside its
+# sign-off run, those that read the run's instance power after it. The ECO levels' and revision B's checks read
+# their own database and sources. A failing own check fails the target unless signoff/pending lists it as
+# LEVEL-CHECK.
 signoff: export ROUTE_ANYWAY := 1
 signoff:
-	$(MAKE) views
 	status=0; \
-	$(MAKE) signoff-level LEVEL=kittiwake CHECK_LIST="$(OWN_CHECKS)" > build/level_kittiwake.log 2>&1 & \
-	  levels="kittiwake:$$!"; \
-	if $(MAKE) eco-views; then \
-	  $(MAKE) signoff-level LEVEL=kittiwake_eco1 CHECK_LIST="$(LAYOUT_CHECKS)" $(CHECK_SETTINGS_eco1) \
-	    > build/level_kittiwake_eco1.log 2>&1 & levels="$$levels kittiwake_eco1:$$!"; \
-	  if $(MAKE) eco2-views; then \
-	    $(MAKE) signoff-level LEVEL=kittiwake_eco2 CHECK_LIST="$(LAYOUT_CHECKS) eco2-turn-proof eco2-turn-proof-selftest" \
-	      $(CHECK_SETTINGS_eco2) > build/level_kittiwake_eco2.log 2>&1 & levels="$$levels kittiwake_eco2:$$!"; \
+	$(MAKE) revb-views > build/revb_build.log 2>&1 & revb=$$!; \
+	levels=""; \
+	if $(MAKE) views; then \
+	  $(MAKE) signoff-level LEVEL=kittiwake CHECK_LIST="$(OWN_CHECKS)" > build/level_kittiwake.log 2>&1 & \
+	    levels="kittiwake:$$!"; \
+	  if $(MAKE) eco-views; then \
+	    $(MAKE) signoff-level LEVEL=kittiwake_eco1 CHECK_LIST="$(LAYOUT_CHECKS)" $(CHECK_SETTINGS_eco1) \
+	      > build/level_kittiwake_eco1.log 2>&1 & levels="$$levels kittiwake_eco1:$$!"; \
+	    if $(MAKE) eco2-views; then \
+	      $(MAKE) signoff-level LEVEL=kittiwake_eco2 CHECK_LIST="$(LAYOUT_CHECKS) eco2-turn-proof eco2-turn-proof-selftest" \
+	        $(CHECK_SETTINGS_eco2) > build/level_kittiwake_eco2.log 2>&1 & levels="$$levels kittiwake_eco2:$$!"; \
+	    else status=1; fi; \
 	  else status=1; fi; \
 	else status=1; fi; \
+	if wait $$revb; then \
+	  $(MAKE) signoff-level LEVEL=kittiwake_b CHECK_LIST="$(REVB_CHECKS)" $(REVB_SETTINGS) $(CHECK_SETTINGS_revb) \
+	    > build/level_kittiwake_b.log 2>&1 & levels="$$levels kittiwake_b:$$!"; \
+	else status=1; tail -40 build/revb_build.log; fi; \
 	for level in $$levels; do \
 	  wait $${level#*:} || status=1; echo "== $${level%:*}"; tail -60 build/level_$${level%:*}.log; \
 	done; \
@@ -398,6 +415,25 @@ board-slew-selftest: $(FINAL)
 	! SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_CORNER_SPEF) SLEW_EXTRA_SDC=$(CHECKS)/board_slew_fault.sdc $(OPENROAD) scripts/board_slew.tcl
 
 .PHONY: signal-layers signal-layers-selftest board-slew board-slew-selftest
+
+# spare cells against the plan of revision B: counts, cluster extent, reach, ties, clocks and scan chains
+spares: $(FINAL)
+	openroad -python -exit scripts/check_spares.py --db $(FINAL) --plan flow/revb.tcl --report $(CHECKS)/spares.rpt
+
+spares-placed: $(BUILD_DIR)/place.odb
+	openroad -python -exit scripts/check_spares.py --db $(BUILD_DIR)/place.odb --plan flow/revb.tcl \
+	  --report $(CHECKS)/spares_placed.rpt
+
+# a placed database without spares (revision A) must fail
+SPARES_FAULT_DB ?= build/flow/place.odb
+
+spares-selftest: $(SPARES_FAULT_DB)
+	@mkdir -p $(CHECKS)
+	openroad -python -exit scripts/check_spares.py --db $(SPARES_FAULT_DB) --plan flow/revb.tcl \
+	  --report $(CHECKS)/spares_fault.rpt > $(CHECKS)/spares_fault.log 2>&1; status=$$?; cat $(CHECKS)/spares_fault.log; \
+	test $$status -ne 0 && grep -q '^SPARES FAIL:' $(CHECKS)/spares_fault.log
+
+.PHONY: spares spares-placed spares-selftest
 
 # ECO levels. A level applies its patches in order to a copy of the sources in its own folder, and every
 # stage starts from the finished database of the level below it, whose sources and scripts stay as they
@@ -554,24 +590,74 @@ ECO_NETLIST_OPTIONS_eco2 := --no-cut-points --fresh-behind-added --prove-edits
 ECO_VERIFY_OPTIONS_eco2 := --prove-edits
 $(eval $(call eco_level,eco2,eco2,build/eco1/flow,eco1.patch eco2.patch,kittiwake_eco2))
 
-# the SBY proof of local in's turn at the link outputs on the ECO 2 copy (design review DR-30 and DR-32); sby
-# exits 0 only on a proof, so a failed or undecided one, or a time-out, fails the target
-eco2-turn-proof: build/eco2/src/design.json
-	rm -rf build/eco2/src/tests/formal/output_turn
-	cd build/eco2/src/tests/formal && timeout 600 sby -f output_turn.sby > ../../../turn_proof.log 2>&1 \
-	  || { tail -5 build/eco2/turn_proof.log; exit 1; }
-	grep 'DONE' build/eco2/turn_proof.log
+# the SBY proof of local in's turn at the link outputs on the ECO 2 copy (design review DR-30 and DR-32), or on
+# revision B's copy of the same sources; sby exits 0 only on a proof, so a failed or undecided one, or a
+# time-out, fails the target
+TURN_SOURCES ?= build/eco2/src
+TURN_BUILD := $(patsubst %/src,%,$(TURN_SOURCES))
+
+eco2-turn-proof: $(TURN_SOURCES)/design.json
+	rm -rf $(TURN_SOURCES)/tests/formal/output_turn
+	cd $(TURN_SOURCES)/tests/formal && timeout 600 sby -f output_turn.sby > ../../../turn_proof.log 2>&1 \
+	  || { tail -5 $(TURN_BUILD)/turn_proof.log; exit 1; }
+	grep 'DONE' $(TURN_BUILD)/turn_proof.log
 
 # a copy in which local_due is never set must fail the proof, and on local_turn_bound
-eco2-turn-proof-selftest: build/eco2/src/design.json
-	rm -rf build/eco2/turn_fault
-	mkdir -p build/eco2/turn_fault/tests
-	cp -r build/eco2/src/rtl build/eco2/src/tb build/eco2/turn_fault/
-	cp -r build/eco2/src/tests/formal build/eco2/turn_fault/tests/
-	rm -rf build/eco2/turn_fault/tests/formal/output_turn
+eco2-turn-proof-selftest: $(TURN_SOURCES)/design.json
+	rm -rf $(TURN_BUILD)/turn_fault
+	mkdir -p $(TURN_BUILD)/turn_fault/tests
+	cp -r $(TURN_SOURCES)/rtl $(TURN_SOURCES)/tb $(TURN_BUILD)/turn_fault/
+	cp -r $(TURN_SOURCES)/tests/formal $(TURN_BUILD)/turn_fault/tests/
+	rm -rf $(TURN_BUILD)/turn_fault/tests/formal/output_turn
 	$(PYTHON_EXE) -c "import sys; p = sys.argv[1]; s = open(p).read(); t = s.replace(\"local_due[t] <= 1'b1;\", \"local_due[t] <= 1'b0;\"); assert t != s; open(p, 'w').write(t)" \
-	  build/eco2/turn_fault/rtl/token_switch.sv
-	cd build/eco2/turn_fault/tests/formal && ! timeout 600 sby -f output_turn.sby > ../../turn_fault.log 2>&1
-	grep 'failed assertion .*local_turn_bound' build/eco2/turn_fault/turn_fault.log
+	  $(TURN_BUILD)/turn_fault/rtl/token_switch.sv
+	cd $(TURN_BUILD)/turn_fault/tests/formal && ! timeout 600 sby -f output_turn.sby > ../../turn_fault.log 2>&1
+	grep 'failed assertion .*local_turn_bound' $(TURN_BUILD)/turn_fault/turn_fault.log
 
 .PHONY: eco2-turn-proof eco2-turn-proof-selftest
+
+# Revision B: a new layout of the sources of level kittiwake_eco2, with spare cells and its own clock tree
+# settings (flow/revb.tcl), in build/revb. The release's stage rules run on its folder.
+REVB := build/revb
+REVB_SETTINGS := BUILD_DIR=$(REVB)/flow DESIGN_JSON=$(REVB)/src/design.json FLOW_REVISION=flow/revb.tcl \
+	FLOW_REVISION_BACKEND=flow/revb_backend.tcl FLOW_REVISION_ECO=flow/revb_eco.tcl
+INPUTS_revb_source := eco/source.py eco/eco1.patch eco/eco2.patch design.json $(wildcard rtl/*.sv tb/* model/*.py) \
+	tests/cases/generate.py
+
+$(REVB)/source.inputs: FORCE
+	@mkdir -p $(REVB)
+	@sha256sum $(INPUTS_revb_source) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(REVB)/src/design.json: $(REVB)/source.inputs
+	$(PYTHON_EXE) eco/source.py --patch eco/eco1.patch --patch eco/eco2.patch --out $(REVB)/src
+
+revb-source: $(REVB)/src/design.json
+
+revb-%: $(REVB)/src/design.json
+	$(MAKE) $* $(REVB_SETTINGS)
+
+.PHONY: revb-source
+
+# revision B's own checks on its database and its copy of the sources
+REVB_CHECKS := check-floorplan $(LAYOUT_CHECKS) eco2-turn-proof eco2-turn-proof-selftest spares spares-selftest
+CHECK_SETTINGS_revb := CHECK_DIR=$(REVB)/flow CHECKS=build/checks_revb SCAN_LOG=$(REVB)/flow/place.log \
+	FOUR_STATE_NETLIST=$(REVB)/flow/synth.v ECO_LEVEL=revb BENCH_MISSES=build/bench_misses_revb \
+	HANDOFF_OUT=build/checks_revb/handoff TURN_SOURCES=$(REVB)/src SIGNOFF_CONFIG=signoff/kittiwake_b.toml
+
+# the function checks of the level, on its copy of the sources
+revb-function: $(REVB)/src/design.json
+	signoff run signoff/kittiwake_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/revb_function
+
+# the landing checks of revision B: its flow through placement with the floorplan, constraint and spare checks;
+# the spare check's fault case is revision A's placement
+revb-ci: $(REVB)/src/design.json place
+	$(MAKE) ci-flow signoff-early spares-placed spares-selftest $(REVB_SETTINGS) $(CHECK_SETTINGS_revb)
+
+revb-picture: $(REVB)/src/design.json
+	$(MAKE) gds $(REVB_SETTINGS)
+	klayout -zz -r flow/picture.py -rd def_file=$(REVB)/flow/final.def -rd out=$(REVB)/flow/views/layout.png -rd size=700 \
+	  -rd "macros=$(SRAM_MASTERS)"
+
+.PHONY: revb-function revb-ci revb-picture
+

@@ -177,6 +177,51 @@ The faults below were found in the plan by working concrete cases through it aga
      - medium
      - Open in ECO 2. The bound is stated for local in as a whole, which holds, and the interface says that one channel end can wait for a link packet for each packet that another channel end of the node sends ahead of it. A bound for each register needs the engine to keep two registers from waiting on one output, also for a channel end whose link is not known after SETD, which is a larger change of the channel-end unit.
      - the turn check of the testbench (local in as a whole), the review's probe run of ``mixed`` (48 variants of seed and link phase showed three or four link packets before one register's packet)
+   * - DR-34
+     - Revision B's plan said that a change the size of ECO 2 fits on the spares. ECO 2 added 176 buffers (174 for far loads) against 32 spare buffers, and used nor2, nand2 and a21oi up to 61 of 64, one XOR gate and no XNOR gate.
+     - high
+     - The plan states that the spares cover a change the size of ECO 1. Buffers were doubled to two in each cluster and eight beside each link transmitter (96 in all), so ECO 2's logic fits by type, and its far-load buffers do not.
+     - the table of types in the Kittiwake-CLN specification, section Revision B, against the cells that the two netlist changes added (run release-13)
+   * - DR-35
+     - ECO 1 fitted the spares in total but not by place. Its registers and logic sit in four groups at the link transmitters, and the fourth nearest cluster with a core_clk register was 379 to 502 um from a transmitter, the seventh with an XOR gate 469 to 604 um, and the link_clk spares stood at the centre of each link port's cells, 620 um from link E's transmitter. ``make spares`` could not see it, because it measures only the reach of the nearest cluster.
+     - high
+     - Beside each link transmitter, at the centre of its cells, a group holds the logic that ECO 1 added to one transmitter, rounded up (62 gates, eight buffers, eight delay cells), with six link_clk and four core_clk registers.
+     - ``make spares`` (counts of each link transmitter's group and its extent), run record revb-01
+   * - DR-36
+     - The plan gave 400 um of wire as about 80 fF and 0.5 ns at the slow corner. It is 88 fF, and a sg13g2_nor2_1, xnor2_1 or a21oi_1 drives it in about 1.0 ns with a 1.1 ns edge (sg13g2_nor4_1 1.9 ns), over the flow's 1.0 ns edge for data.
+     - high
+     - The figure is restated in the plan. A spare gate drives a connection over about 300 um through one of the two spare buffers of its cluster.
+     - the Kittiwake-CLN specification, section Revision B (not run on an ECO)
+   * - DR-37
+     - A new register-to-register path on link_clk at the fast corner has about 0.16 + 0.06 - 0.6 = -0.38 ns of hold slack with the 0.6 ns uncertainty, and every link synchronizer already holds two sg13g2_dlygate4sd3_1. The spares had no delay cell, and a buffer adds about 0.06 ns.
+     - high
+     - Every cluster holds one sg13g2_dlygate4sd3_1, and each link transmitter's group eight (64 in all).
+     - ``make spares`` (counts by type); hold of a metal-only ECO is not run
+   * - DR-38
+     - The tree stage read the latest sink again in each balancing round, so its cells raised the ceiling from 2.980 to 3.135 ns and the window ended at 0.422 ns, not 0.35 ns. One delay cell stood above 2,685 sinks, and the shift-mode hold estimate assumed no such cells.
+     - medium
+     - The tree stage holds the ceiling where its first round found it (``clock_fixed_ceiling``). A cell above a whole branch that is early stays, since it balances that branch.
+     - ``cts.log`` of run revb-01, the clock report of revision B's final database, shift-mode hold in the sign-off slack
+   * - DR-39
+     - The post-route ceiling was fixed at 3.0 ns in the settings while the tree stage's latest sink was 3.142 ns, so sinks above 3.0 ns would get no cell and the skew would pass 0.45 ns above about 3.10 ns.
+     - medium
+     - The first clock round of each repair stage takes its ceiling from the latest sink, up to 3.15 ns, and later rounds of the stage keep it (``core_clock_fixed``).
+     - ``eco_func.log`` and ``eco.log`` of run revb-01, the clock report on the final database
+   * - DR-40
+     - ``make spares`` failed on the first placement of revision B, because the repair sized three link_clk spare registers that drive long scan hops to sg13g2_sdfrbpq_2, and two clusters spread 45.6 and 55.3 um against a 40 um limit.
+     - medium
+     - A spare register counts by function, whatever its drive, because its clock and scan connections make it a sink that the repairs may size. The cluster radius is 60 um, which the legalized clusters and the larger groups at the link transmitters need.
+     - ``make spares`` and ``make spares-placed``
+   * - DR-41
+     - In the first placement each cluster's tie cell drove all 53 spare inputs of its cluster, up to 117 um away, against the fanout limit of eight, and the tie steps of the placement left them, because the spare gates are held against repair.
+     - low
+     - ``flow/spares.tcl`` gives every eight spare inputs of a group a tie cell of their own.
+     - ``make spares`` (tie fanout of every spare input), sign-off electrical check
+   * - DR-42
+     - The plan listed the used spares under ``except`` of a metal-only ECO's ``[frozen]`` table. ``base_layers`` compares cells and their places, not connections, so no exception is needed, and one would hide a spare that a repair resized or moved.
+     - low
+     - The plan keeps ``base_layers`` and ``placement`` with no exception, and a metal-only ECO runs no sizing, buffering or diode insertion.
+     - the ``[frozen]`` check of a later metal-only ECO (none yet)
 
 Model counterexamples
 ---------------------

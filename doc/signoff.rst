@@ -118,6 +118,15 @@ Four more settings of ECO 2 come from run eco2-02. Each is off for ECO 1.
 
 The repair script runs a setup repair that stops on RSZ-0074 once more without buffering, in every pass, where it used to fail the first pass. ECO 1 never met RSZ-0074, so its runs are unchanged.
 
+Revision B
+----------
+
+Revision B is built by the release's stage scripts and rules in ``build/revb/flow``, from its own copy of the sources in ``build/revb/src`` (``eco/eco1.patch`` and ``eco/eco2.patch`` applied, as for level ``kittiwake_eco2``). ``make revb-STAGE`` runs the release's target ``STAGE`` with that folder, those sources and the revision's settings files, which the scripts source after their own: ``flow/revb.tcl`` after ``flow/config.tcl``, ``flow/revb_backend.tcl`` after ``flow/backend.tcl``, and ``flow/revb_eco.tcl`` after the settings of ``flow/eco.tcl``. Each settings file is an input of the stages that read it. With none of them set, every script does what it did for Release 1.1, so revision A's databases are built as before.
+
+The placement stage sources ``flow/spares.tcl`` after global placement when the revision plans spares. It creates the 32 clusters and the four groups beside the link transmitters (Kittiwake-CLN specification, section Revision B), ties their inputs, and adds the spare registers to the list of scan flops, so that the chains, the scan enable tree and the clock trees take them like any other register. The tree stage holds its balancing ceiling from its first round with ``clock_fixed_ceiling``, and the repair stages hold theirs within each stage with ``core_clock_fixed``. Both settings are off for revision A.
+
+``make revb-views`` builds revision B to its GDS and hand-off views in ``build/revb/flow/views``, beside revision A's. ``make signoff`` starts it beside revision A's Release 1.1 stages, and runs its sign-off at level ``kittiwake_b`` and its own checks once revision A's ECO 2 has been built, so that at most two builds and two sign-off runs share the machine. The own checks of revision B are those of level ``kittiwake``, on its database and sources, with the proof of local in's turn and the spare check.
+
 Own checks
 ----------
 
@@ -174,6 +183,9 @@ Own checks
    * - SBY proof of ``local_turn_bound`` and ``link_turn_bound`` on ``token_switch`` of ECO 2 (abc pdr)
      - ``eco2-turn-proof``
      - a copy in which ``local_due`` is never set, which must fail on ``local_turn_bound``
+   * - spare cells of revision B: counts by type in every group, group extent, reach of the nearest group from every placed logic cell, tied inputs and open outputs, tie fanout, the spare registers' clock, reset, scan enable and chain
+     - ``spares`` (on the final database), ``spares-placed`` (on the placement, in CI)
+     - revision A's placement, which has no spare
 
 ``signal-layers`` stands in for the sign-off routing item, which counts the chip pins on their bond pads as nets above Metal5. ``board-slew`` stands in for the bond pad pins that the sign-off electrical check judges at the board's load. Both items are 'tool:' rows in ``signoff/pending``.
 

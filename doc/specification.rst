@@ -373,3 +373,145 @@ Full scan shifts with ``scan_en``, which reaches every scan flop and clock gate.
 ``rst_n`` is asserted asynchronously and released through a two-flop ``reset_sync`` in each domain. In ``test_mode`` the synchronizers are bypassed and ``rst_n`` drives the resets directly. Each link port also has its own reset from its enable. The clock-domain crossings are the Gray pointers, the link enables and the resets.
 
 Full scan uses four chains of equal length, every flop replaced by sg13g2_sdfrbp. A chain that passes from the ``core_clk`` tree into the link tree gets a sg13g2_dllrq lockup latch, and no chain ends on a synchronizer's first stage.
+
+Revision B
+----------
+
+Revision B is a new layout of the same chip with new base layers. Its sources are those of level ``kittiwake_eco2`` (the RTL with the patches of ECO 1 and ECO 2), and its die, pads, pinout, macros, floorplan and grid are those of revision A. It differs from revision A's layout in two ways. It carries spare cells, so that a later fix can be made in the metal layers alone, and its ``core_clk`` tree is balanced for margin under the insertion and skew limits. Its settings are in ``flow/revb.tcl``, ``flow/revb_backend.tcl`` and ``flow/revb_eco.tcl``, which the flow's scripts read after their own, and it is built in ``build/revb``. It is signed off at level ``kittiwake_b`` with the chip's limits.
+
+Spare cells
+~~~~~~~~~~~
+
+The mix of spare cells follows what the netlist changes of ECO 1 and ECO 2 added to the released netlists (``edit.v`` against the start database of each ECO, run release-13). Every type that either change used more than twice has a spare, and the rare ones (``sg13g2_or4_1``, ``sg13g2_and3_1``, ``sg13g2_and4_1``, ``sg13g2_a21o_1``, ``sg13g2_nand3b_1``) are built from the others. Buffers serve long connections and the fanout trees that an ECO extends (ECO 1 added 32 on the scan enable and reset trees), and delay cells serve the hold of new paths, above all on ``link_clk`` with its 0.6 ns uncertainty.
+
+The spares stand in two kinds of group. 32 clusters are spread over the core by the placement's cell density, and one group stands beside each link transmitter, where ECO 1 made its changes. A transmitter's group holds what ECO 1 added to one transmitter, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Per cluster
+     - Per transmitter group
+     - Spares
+     - Added by ECO 1
+     - Added by ECO 2
+   * - sg13g2_inv_1
+     - 2
+     - 6
+     - 88
+     - 23
+     - 32
+   * - sg13g2_nand2_1
+     - 2
+     - 3
+     - 76
+     - 12
+     - 57
+   * - sg13g2_nor2_1
+     - 2
+     - 8
+     - 96
+     - 30
+     - 61
+   * - sg13g2_a21oi_1
+     - 2
+     - 6
+     - 88
+     - 23
+     - 57
+   * - sg13g2_nand2b_1, sg13g2_nor2b_1
+     - 1, 1
+     - 7, 4
+     - 60, 48
+     - 25, 15
+     - 28, 17
+   * - sg13g2_nand3_1, sg13g2_nor3_1
+     - 1, 1
+     - 0, 2
+     - 32, 40
+     - 0, 7
+     - 28, 22
+   * - sg13g2_nand4_1, sg13g2_nor4_1
+     - 1, 1
+     - 1, 3
+     - 36, 44
+     - 4, 9
+     - 10, 11
+   * - sg13g2_and2_1, sg13g2_or2_1
+     - 1, 1
+     - 2, 1
+     - 40, 36
+     - 8, 4
+     - 14, 14
+   * - sg13g2_o21ai_1, sg13g2_a22oi_1
+     - 1, 1
+     - 2, 2
+     - 40, 40
+     - 5, 8
+     - 15, 2
+   * - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 1, 1
+     - 6, 6
+     - 56, 56
+     - 22, 23
+     - 1, 0
+   * - sg13g2_mux2_1
+     - 1
+     - 3
+     - 44
+     - 9
+     - 1
+   * - sg13g2_buf_2
+     - 2
+     - 8
+     - 96
+     - 32
+     - 176
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - 8
+     - 64
+     - 0
+     - 0
+   * - sg13g2_sdfrbpq_1 on ``core_clk``
+     - 1
+     - 4
+     - 48
+     - 16 (four at each transmitter)
+     - 4
+   * - sg13g2_sdfrbpq_1 on ``link_clk``
+     - 0
+     - 6
+     - 24
+     - 16 (four at each transmitter)
+     - 0
+
+A change the size of ECO 1 (228 logic cells, 16 registers in each clock domain and 32 buffers) therefore fits on spares of its own types, and each transmitter's share of it fits in the group beside that transmitter, with the nearest cluster for what the rounding leaves out. A change the size of ECO 2 fits by the types of its logic (397 cells), but not its 174 buffers for far loads, which a change on spares would replace by wiring from the nearest spare, so the spares are sized for a change the size of ECO 1. The spares take 15,430 um2 without their tie cells, 2.2% of the synthesized cell area, and are counted apart from the design's cells in every report.
+
+The clusters are spread by the placement's cell density. After global placement the placed cells are binned on a 20 um grid, and 32 centres start at equal steps of cell count along a serpentine through bands of the core and are moved by k-means until none changes (``flow/spares.tcl``). A transmitter's group stands at the centre of that transmitter's cells. Every cell of a group is placed at its centre, and detailed placement spreads them over the free sites nearby, within 60 um. ``make spares`` measures the largest distance from a placed logic cell to the nearest group on the finished layout and holds it to 400 um. At the slow corner 400 um of wire is about 88 fF, which a spare gate of the smallest drive charges in about 1.0 ns with a 1.1 ns edge (sg13g2_nor4_1 1.9 ns), over the flow's 1.0 ns edge for data, so a connection of more than about 300 um goes through one of the cluster's spare buffers. These are estimates from the Liberty tables.
+
+A spare logic cell has every input tied low and its output open. Each group has its own tie cells, one for every eight inputs, the kit's fanout limit, and the cell is marked do-not-touch, so that no repair resizes or removes it. A spare register has its clock pin on the root net of its domain (``core_clk_core`` or ``u_core.link_clock``), so the tree builder clocks it as an ungated sink. D is tied low, RESET_B tied high and SCE is on the scan enable tree. It is stitched into a scan chain like every other register, because the spares are created before the chains are built, and the chain lengths stay balanced. A repair may size a spare register that drives a long scan hop, so spare registers are counted by function. No spare register sits behind a clock gate, so a register that must hold its value is built from a spare register and a spare ``sg13g2_mux2_1`` that feeds Q back while the enable is low. Because every spare input is constant and no spare output reaches a pin outside the scan path, the spares are outside the function. In functional mode a spare register loads 0 on its first clock edge and holds it, and in shift mode it is one more stage of its chain.
+
+The spares join the netlist in the placement stage, after global placement and before the scan chains, so they are not in the synthesized netlist. The equivalence check compares the final netlist with that netlist in functional mode, where a spare register feeds only the scan input of the next register and the spare gates feed nothing. In a trial run on the first placed database of revision B, both the equivalence and the structure check of ``signoff`` passed with no entry for the spares, so neither check is told anything about them, and a failure in either would show a spare wired into the function.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO on revision B changes only Metal1 to Metal5 and Via1 to Via4. Activ, GatPoly, Cont and the cells, fill and tie cells stay as placed. To use a spare gate, the Metal1 or Metal2 connection from its tie cell to each used input is cut and the input is wired to its new net, and its output is wired to its loads. The tie cell stays where it is, with fewer loads or none. A spare register is used in the same way through D, and through RESET_B where the new register needs a reset, which is then wired from the domain's reset net nearby. Its clock and scan connections stay. A new path on ``link_clk`` takes one or two of the group's delay cells for hold at the fast corner. A gate that no longer serves the function after the change is left in place with its inputs tied, so that the ECO has new spares of its own. Such an ECO runs no sizing, buffering or diode insertion, because each would place a cell.
+
+The ``[frozen]`` table of such an ECO starts from revision B's final database and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``, ``base_layers`` and ``clock_tree`` with no exception. ``base_layers`` compares the cells and their places, which a change in the metal layers keeps, so an exception for the used spares is not needed and would hide a spare that a repair resized or moved.
+
+Clock tree for margin
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision B aims at a ``core_clk`` insertion of at most 3.2 ns and a skew of at most 0.45 ns on the final database at the slow corner, against the limits of 3.5 ns and 0.6 ns, with hold at the fast corner no worse than revision A's. On the ECO 2 database of run release-13 the tree reached 2.896 to 3.480 ns (skew 0.584 ns). The earliest sink was ``u_core.u_config_unit.owed[2]`` and the latest ``u_core.u_thread_pipeline.u_fetch_stage.dec_instruction[2]``. The gap from the builder's 0.45 ns window to the measured 0.584 ns has three causes, found on the sink arrivals of that database and of Release 1.1's databases at each stage:
+
+- The tree stage balances into a window below a target of 3.35 ns, which lay above the latest sink before balancing (2.941 ns on the placement estimate). Balancing therefore lifted the whole tree with two delay cells on the trunk and four at the root of the ungated register tree, 0.46 ns and 0.86 ns.
+- The post-route clock rounds set their ceiling at the latest sink of each round and budget a sg13g2_buf_1 at 0.12 ns, while those cells measured 0.10 to 0.21 ns (mean 0.15 ns). A cell on a branch that spans the window put its late sinks above the ceiling, and the next round followed them, so the latest sink rose by 0.15 ns in the rounds. The last round was clamped at 3.4 ns, below the latest sink of 3.435 ns, and ECO 1 and ECO 2 added 0.035 ns more.
+- A delay cell is fitted only where the branch falls short of the floor by at least half the cell's delay, so 1,019 sinks stayed up to 60 ps below the last round's floor, which itself lay 80 ps below the final latest sink less 0.45 ns.
+
+Routing also made the trunk 0.31 ns faster than the tree stage's estimate, while the 29 buffers that feed registers on the far side of an SRAM row added a median 0.24 ns and carried 192 of the 207 sinks above 3.35 ns.
+
+Revision B keeps the tree builder and the gate structure of revision A and changes the balancing. The tree stage balances into a 0.35 ns window below the latest sink itself, with no latency target, and holds that ceiling from its first round (``clock_fixed_ceiling``), so the trunk carries no delay cell and no round raises the window. Delay cells are budgeted at their measured delays (sg13g2_buf_1 0.15 ns, sg13g2_dlygate4sd1_1 0.27 ns). The first clock round of each post-route repair stage takes its ceiling from the latest sink, up to 3.15 ns, and the later rounds of the stage keep it (``core_clock_fixed``), with a window of 0.35 ns. The narrower window leaves about 0.1 ns for the cells' granularity and for what the later repairs add. A shift of the whole tree leaves hold in functional mode as it is. In shift mode the link registers, whose clock leaves the trunk ahead of revision A's trunk cells, lose up to about 0.2 ns of hold margin against the core registers at the fast corner (+0.301 ns in revision A), which the shift-mode hold repair covers.
+
+If this plan misses the aims, the next one feeds each group of registers beyond an SRAM row from a tree net on its own side, with the arrival nearest the mean, as the SRAM clock pins already are.

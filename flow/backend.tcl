@@ -34,6 +34,7 @@ set core_skew_limit 0.6
 set clock_latency_target(core_clk) 3.35
 set clock_window(core_clk) 0.45
 set clock_window(link_clk) 0.3
+set clock_fixed_ceiling 0
 set clock_balance_rounds 10
 set clock_group_buffer sg13g2_buf_4
 set clock_delay_cells {sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_1 0.12}
@@ -201,4 +202,9 @@ proc report_timing_summary {label} {
   }
   puts [format "%s: setup TNS %.3f ns, hold TNS %.3f ns" $label \
     [sta::total_negative_slack_cmd max] [sta::total_negative_slack_cmd min]]
+}
+
+# a revision's own back-end settings
+if {[info exists ::env(FLOW_REVISION_BACKEND)] && $::env(FLOW_REVISION_BACKEND) ne ""} {
+  source [file join [pwd] $::env(FLOW_REVISION_BACKEND)]
 }

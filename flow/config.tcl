@@ -170,3 +170,8 @@ set pad_buffer sg13g2_buf_16
 set sram_output_buffer sg13g2_buf_8
 set sram_pin_band 7.56
 set clock_mux_pattern *u_core?u_link_clock_mux?u_cell
+
+# a revision's own settings
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) ne ""} {
+  source [file join [pwd] $::env(FLOW_REVISION)]
+}

@@ -460,8 +460,9 @@ foreach clock_name {core_clk link_clk} root_name $clock_root_nets {
   lassign [report_clock_tree $clock_name] low latest mean
   set target [expr {[info exists clock_latency_target($clock_name)] ? $clock_latency_target($clock_name) : $latest}]
   for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-    # where the latest sink cannot be brought down to the target, the window hangs below the latest sink
-    set ceiling [expr {max($target, $latest)}]
+    # where the latest sink cannot be brought down to the target, the window hangs below the latest sink,
+    # unless the ceiling is held where the first round found it
+    set ceiling [expr {$clock_fixed_ceiling ? $target : max($target, $latest)}]
     set floor [expr {$ceiling - $clock_window($clock_name)}]
     array unset sink_arrival
     array unset range

@@ -23,6 +23,12 @@ set core_clock_root core_clk_core
 set core_clock_ceiling 3.15
 set core_clock_window 0.45
 set core_clock_top 3.4
+set core_clock_fixed 0
+
+# a revision's own settings of this stage
+if {[info exists ::env(FLOW_REVISION_ECO)] && $::env(FLOW_REVISION_ECO) ne ""} {
+  source [file join [pwd] $::env(FLOW_REVISION_ECO)]
+}
 
 # a round repairs in one mode, because the two modes cannot be loaded together
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
@@ -406,7 +412,9 @@ if {$clock_rounds > 0} {
   set clock_delay_count 0
   for {set round 1} {$round <= $clock_rounds} {incr round} {
     lassign [report_clock_tree core_clk] low high mean
-    set ceiling [expr {min(max($pad_arrival + $core_clock_ceiling, $high), $pad_arrival + $core_clock_top)}]
+    if {$round == 1 || !$core_clock_fixed} {
+      set ceiling [expr {min(max($pad_arrival + $core_clock_ceiling, $high), $pad_arrival + $core_clock_top)}]
+    }
     set floor [expr {$ceiling - $core_clock_window}]
     puts [format "eco: core_clk window %.3f to %.3f ns (pad at %.3f ns)" $floor $ceiling $pad_arrival]
     set resized [repair_clock_slew]

@@ -275,7 +275,7 @@ proc report_cell_area {label} {
     error "report_cell_area: the database holds no synthesized cell area"
   }
   set synthesized [$synthesized getValue]
-  set classes {clock hold ties diodes scan fixed other}
+  set classes {clock hold ties diodes scan fixed spares other}
   foreach class $classes { set area($class) 0.0 }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -284,7 +284,9 @@ proc report_cell_area {label} {
     set name [$inst getName]
     set output [$inst findITerm X]
     if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
-    if {[string match sg13g2_antenna* $master_name]} {
+    if {[string match spare_* $name]} {
+      set class spares
+    } elseif {[string match sg13g2_antenna* $master_name]} {
       set class diodes
     } elseif {[string match sg13g2_tie* $master_name]} {
       set class ties
@@ -308,7 +310,7 @@ proc report_cell_area {label} {
   # logic and flops stand at the synthesized figure, so the rest of "other" is what repair and sizing added
   set repair [expr {$area(other) - $synthesized}]
   set line [format "%s: standard-cell area %.0f um2, %+.0f from %.0f synthesized:" $label $total $growth $synthesized]
-  foreach class {clock hold ties diodes scan fixed} {
+  foreach class {clock hold ties diodes scan fixed spares} {
     append line [format " %s %.0f" $class $area($class)]
   }
   append line [format ", repair and sizing %.0f" $repair]

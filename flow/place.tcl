@@ -89,6 +89,11 @@ foreach {layer adjustment} $route_layer_adjustment {
 }
 global_placement -density $place_density -timing_driven -routability_driven
 
+# spare cells of a revision that plans them
+if {[info exists spare_clusters]} {
+  source $root/flow/spares.tcl
+}
+
 # clock domain of each flop, traced from its clock pin to a clock pad or the clock mux
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -258,7 +263,7 @@ foreach tie [list $tie_high $tie_low] {
   array unset bucket
   set ties {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} continue
+    if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} continue
     lassign [$inst getLocation] x y
