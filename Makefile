@@ -281,7 +281,7 @@ SIGNOFF_RECORD ?=
 signoff: export ROUTE_ANYWAY := 1
 signoff:
 	status=0; \
-	$(MAKE) revb-views > build/revb_build.log 2>&1 & revb=$$!; \
+	{ $(MAKE) revb-views && $(MAKE) revb-picture; } > build/revb_build.log 2>&1 & revb=$$!; \
 	levels=""; \
 	if $(MAKE) views; then \
 	  $(MAKE) signoff-level LEVEL=kittiwake CHECK_LIST="$(OWN_CHECKS)" > build/level_kittiwake.log 2>&1 & \
@@ -418,7 +418,8 @@ board-slew-selftest: $(FINAL)
 
 # spare cells against the plan of revision B: counts, cluster extent, reach, ties, clocks and scan chains
 spares: $(FINAL)
-	openroad -python -exit scripts/check_spares.py --db $(FINAL) --plan flow/revb.tcl --report $(CHECKS)/spares.rpt
+	openroad -python -exit scripts/check_spares.py --db $(FINAL) --plan flow/revb.tcl --report $(CHECKS)/spares.rpt \
+	  --table $(CHECKS)/spares_table.rst $(if $(RUN),--run $(RUN))
 
 spares-placed: $(BUILD_DIR)/place.odb
 	openroad -python -exit scripts/check_spares.py --db $(BUILD_DIR)/place.odb --plan flow/revb.tcl \
@@ -642,7 +643,7 @@ revb-%: $(REVB)/src/design.json
 REVB_CHECKS := check-floorplan $(LAYOUT_CHECKS) eco2-turn-proof eco2-turn-proof-selftest spares spares-selftest
 CHECK_SETTINGS_revb := CHECK_DIR=$(REVB)/flow CHECKS=build/checks_revb SCAN_LOG=$(REVB)/flow/place.log \
 	FOUR_STATE_NETLIST=$(REVB)/flow/synth.v ECO_LEVEL=revb BENCH_MISSES=build/bench_misses_revb \
-	HANDOFF_OUT=build/checks_revb/handoff TURN_SOURCES=$(REVB)/src SIGNOFF_CONFIG=signoff/kittiwake_b.toml
+	HANDOFF_OUT=$(REVB)/flow/views/handoff TURN_SOURCES=$(REVB)/src SIGNOFF_CONFIG=signoff/kittiwake_b.toml
 
 # the function checks of the level, on its copy of the sources
 revb-function: $(REVB)/src/design.json
@@ -656,6 +657,7 @@ revb-ci: $(REVB)/src/design.json place
 
 revb-picture: $(REVB)/src/design.json
 	$(MAKE) gds $(REVB_SETTINGS)
+	@mkdir -p $(REVB)/flow/views
 	klayout -zz -r flow/picture.py -rd def_file=$(REVB)/flow/final.def -rd out=$(REVB)/flow/views/layout.png -rd size=700 \
 	  -rd "macros=$(SRAM_MASTERS)"
 
