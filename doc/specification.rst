@@ -512,6 +512,6 @@ Revision B aims at a ``core_clk`` insertion of at most 3.2 ns and a skew of at m
 
 Routing also made the trunk 0.31 ns faster than the tree stage's estimate, while the 29 buffers that feed registers on the far side of an SRAM row added a median 0.24 ns and carried 192 of the 207 sinks above 3.35 ns.
 
-Revision B keeps the tree builder and the gate structure of revision A and changes the balancing. The tree stage balances into a 0.35 ns window below the latest sink itself, with no latency target, and holds that ceiling from its first round (``clock_fixed_ceiling``), so the trunk carries no delay cell and no round raises the window. Delay cells are budgeted at their measured delays (sg13g2_buf_1 0.15 ns, sg13g2_dlygate4sd1_1 0.27 ns). The first clock round of each post-route repair stage takes its ceiling from the latest sink, up to 3.15 ns, and the later rounds of the stage keep it (``core_clock_fixed``), with a window of 0.35 ns. The narrower window leaves about 0.1 ns for the cells' granularity and for what the later repairs add. A shift of the whole tree leaves hold in functional mode as it is. In shift mode the link registers, whose clock leaves the trunk ahead of revision A's trunk cells, lose up to about 0.2 ns of hold margin against the core registers at the fast corner (+0.301 ns in revision A), which the shift-mode hold repair covers.
+Revision B keeps the tree builder and the gate structure of revision A and changes the balancing. The tree stage balances into a 0.35 ns window below the latest sink itself, with no latency target, and holds that ceiling from its first round (``clock_fixed_ceiling``), so the trunk carries no delay cell and no round raises the window. Delay cells are budgeted at their measured delays (sg13g2_buf_1 0.15 ns, sg13g2_dlygate4sd1_1 0.27 ns). The first clock round of each post-route repair stage takes its ceiling from the latest sink, up to 3.15 ns, and the later rounds of the stage keep it (``core_clock_fixed``), with a window of 0.30 ns. A delay cell goes in only where a branch falls at least half the cell's delay short of the floor, so sinks settle up to about 0.08 ns below the floor (2.555 ns against a floor of 2.639 ns at the tree stage of the first build of revision B), and the repair window is kept that much below the 0.45 ns aim. The narrower windows leave about 0.1 ns for the cells' granularity and for what the later repairs add. A shift of the whole tree leaves hold in functional mode as it is. In shift mode the link registers, whose clock leaves the trunk ahead of revision A's trunk cells, lose up to about 0.2 ns of hold margin against the core registers at the fast corner (+0.301 ns in revision A), which the shift-mode hold repair covers.
 
 If this plan misses the aims, the next one feeds each group of registers beyond an SRAM row from a tree net on its own side, with the arrival nearest the mean, as the SRAM clock pins already are.
