@@ -7,6 +7,316 @@ The database handed over is that of ECO 2 (run eco2-02: ``build/eco2/flow/final.
 
 ECO 1 changes only the link transmitters: each drops the tokens it had queued before a link was lost and sends nothing after a loss until they are gone, so the first token on a link that comes back starts a packet (design review DR-29 and DR-31). Each link transmitter gains eight registers. ECO 2 changes the order in which a link output grants waiting headers and the node's own packets (design review DR-30), so that local in waits for at most one link packet after the one in progress. It adds four registers (``local_due``) to the token switch. Neither changes anything else at the pins: pads, pin timing, scan ports and the supplies stay those of Release 1.1, and the scan chains grow by the new registers (section Test mode and scan). Pins, outline, placement of every released cell, the power grid and the clock trees apart from the new sinks are those of Release 1.1. ECO 2 removes 381 logic cells of Release 1.2 and adds the cells of the new grant logic, buffers beside released drivers for far new loads, and the repairs' buffers and sizes. The generated tables below come from the database of ECO 2. The databases of Release 1.1 (``build/flow/final.odb``) and Release 1.2 (``build/eco1/flow/final.odb``) are still rebuilt by make and signed off at their own levels, and they keep the faults that the ECOs fix.
 
+Revisions
+---------
+
+The chip has two revisions. They have the same function and are planned with the same die, pads, pinout, macros, floorplan and power grid, and they differ in their base layers. Revision A is handed over. Revision B is not yet signed off, and its finished database and views had not been built when these notes were written (run release-20, README section Revision B).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - Database
+     - Views
+     - Level
+   * - A
+     - 1.3 (ECO 2 on Release 1.2, which is ECO 1 on Release 1.1)
+     - ``build/eco2/flow/final.odb``, GDS ``build/eco2/flow/final.gds``
+     - ``build/eco2/flow/views/``
+     - ``kittiwake_eco2``
+   * - B
+     - 2.0, not yet made (a new layout of the sources of revision A's ECO 2)
+     - ``build/revb/flow/final.odb``, GDS ``build/revb/flow/final.gds``
+     - ``build/revb/flow/views/``, with its pad list, grid description and power integrity table in ``handoff/``
+     - ``kittiwake_b``
+
+Revision B is built from the RTL with the patches of ECO 1 and ECO 2, the sources of level ``kittiwake_eco2``, with no other change. Its function, pin timing, scan ports, supplies and software rules are those of revision A, so every section of these notes holds for both revisions unless it names one. The tables generated from a database (pads, power grid, power integrity) come from revision A's ECO 2 database. ``scripts/compare_revisions.py`` compares the die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, and the power grid's wires above Metal1 of two layouts. On the power grid stage of run release-20 (its DEFs written from ``pdn.odb`` of both revisions) it found 65 pins, 430 pad-ring cells and macros and 31,460 grid wires equal. It has not yet run on the two finished layouts. Revision B's own tables of the same kind are written to its ``views/handoff/`` folder with its views.
+
+Revision B differs from revision A inside the core in three ways:
+
+- It holds 1,152 spare cells for metal-only ECOs (section Spare cells).
+- Its ``core_clk`` tree is balanced below its own latest sink rather than lifted to a target, aiming at an insertion of at most 3.2 ns and a skew of at most 0.45 ns at the slow corner (revision A: up to 3.480 ns, skew 0.584 ns, run eco2-02). In run release-20 the flow's own report read 2.723 to 3.156 ns, skew 0.433 ns, after the clock round of the third repair stage; the project's clock report on the finished database is still to be run.
+- The logic of ECO 1 and ECO 2 is synthesized with the rest, so the ECO buffers of revision A and its removed cells are gone, and the cells, their places, the scan chain order and the clock tree's cells are all new.
+
+Its four scan chains hold 1515 flops each (1409, 1409, 1408 and 1408 ``core_clk`` flops, then 106, 106, 107 and 107 link flops, run release-20, placement; section Test mode and scan gives revision A's), each with one lockup latch between its ``core_clk`` and link flops, and the spare registers are stages of the chains like any other flop. The hand-off netlist of revision B gives its order.
+
+Spare cells
+-----------
+
+Revision B holds 1,152 spare cells in 36 groups: 32 clusters spread over the core by the placement's cell density, with 21 logic cells, two buffers, one delay cell and one ``core_clk`` register each, and one group beside each link transmitter with 62 logic cells, eight buffers, eight delay cells, six ``link_clk`` registers and four ``core_clk`` registers. The mix follows the cells that ECO 1 and ECO 2 added (Kittiwake-CLN specification, section Revision B). Every spare cell's name starts with ``spare_``, then the group (``spare_07_`` or ``spare_link_n_``). The spares are not part of the function and are counted apart from the design's cells.
+
+- A spare logic cell has every input tied low by a tie cell of its group, one tie cell for every eight inputs, and its output open. It is marked do-not-touch in the database.
+- A spare register (sg13g2_sdfrbpq) has D tied low and RESET_B tied high, its clock on its domain's tree as an ungated sink, and SCE on the scan enable tree, and it is a stage of a scan chain. No spare register sits behind a clock gate: a register that must hold its value is built from a spare register and a spare ``sg13g2_mux2_1`` that feeds Q back.
+- A metal-only ECO may change Metal1 to Metal5 and Via1 to Via4 only. To use a spare, cut the connection from its tie cell to each used input and wire the input to its new net; a spare register's clock and scan connections stay. A connection of more than about 300 um goes through one of the group's spare buffers, and a new ``link_clk`` path takes one or two of the group's delay cells for hold at the fast corner (estimates from the Liberty tables).
+
+The table gives each group, the place of its centre from the core's lower-left corner, the region of the core and the unit whose cells are nearest to it. On the placed database of run release-20, the spare check (``scripts/check_spares.py``, as ``make spares-placed`` runs it) measured the largest distance from any placed logic cell to the nearest group as 314.6 um (limit 400 um), with every group within its limit of 60 um. The check on the finished layout is still to be run, and the later stages may move a spare by a few sites when they legalize.
+
+.. generated by scripts/check_spares.py --table from the placed database (place.odb) of revision B in run release-20; edit the script or the layout, not this table
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Centre from the core's lower left (um)
+     - Region of the core
+     - Cells around it
+     - Logic cells, buffers and delay cells
+     - Registers on core_clk
+     - Registers on link_clk
+   * - ``spare_00``
+     - 805, 189
+     - south centre
+     - ``link_s``
+     - 24
+     - 1
+     - 0
+   * - ``spare_01``
+     - 1362, 194
+     - south east
+     - ``link_e``
+     - 24
+     - 1
+     - 0
+   * - ``spare_02``
+     - 308, 192
+     - south west
+     - ``thread_pipeline.execute_stage``
+     - 24
+     - 1
+     - 0
+   * - ``spare_03``
+     - 103, 746
+     - middle west
+     - ``thread_pipeline.thread_select``
+     - 24
+     - 1
+     - 0
+   * - ``spare_04``
+     - 239, 636
+     - middle west
+     - ``thread_pipeline.execute_stage``
+     - 24
+     - 1
+     - 0
+   * - ``spare_05``
+     - 504, 648
+     - middle west
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_06``
+     - 363, 815
+     - middle west
+     - ``config_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_07``
+     - 755, 655
+     - centre
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_08``
+     - 673, 813
+     - centre
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_09``
+     - 917, 664
+     - centre
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_10``
+     - 1137, 782
+     - middle east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_11``
+     - 1083, 634
+     - centre
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_12``
+     - 1263, 649
+     - middle east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_13``
+     - 1428, 667
+     - middle east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_14``
+     - 1598, 668
+     - middle east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_15``
+     - 1575, 1028
+     - middle east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_16``
+     - 1541, 855
+     - middle east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_17``
+     - 1345, 838
+     - middle east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_18``
+     - 1290, 999
+     - middle east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_19``
+     - 1140, 1124
+     - north east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_20``
+     - 1132, 937
+     - middle east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_21``
+     - 913, 841
+     - centre
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_22``
+     - 961, 1054
+     - centre
+     - ``token_switch``
+     - 24
+     - 1
+     - 0
+   * - ``spare_23``
+     - 298, 1296
+     - north west
+     - ``thread_pipeline.fetch_stage``
+     - 24
+     - 1
+     - 0
+   * - ``spare_24``
+     - 607, 1294
+     - north centre
+     - ``link_w``
+     - 24
+     - 1
+     - 0
+   * - ``spare_25``
+     - 962, 1264
+     - north centre
+     - ``token_switch``
+     - 24
+     - 1
+     - 0
+   * - ``spare_26``
+     - 1198, 1498
+     - north east
+     - ``link_n``
+     - 24
+     - 1
+     - 0
+   * - ``spare_27``
+     - 1223, 1262
+     - north east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_28``
+     - 1398, 1110
+     - middle east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_29``
+     - 1388, 1280
+     - north east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_30``
+     - 1582, 1250
+     - north east
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_31``
+     - 1592, 1541
+     - north east
+     - ``link_n``
+     - 24
+     - 1
+     - 0
+   * - ``spare_link_n``
+     - 1045, 1510
+     - north centre
+     - ``link_n``
+     - 78
+     - 4
+     - 6
+   * - ``spare_link_e``
+     - 1622, 1606
+     - north east
+     - ``link_e``
+     - 78
+     - 4
+     - 6
+   * - ``spare_link_s``
+     - 1053, 191
+     - south centre
+     - ``link_s``
+     - 78
+     - 4
+     - 6
+   * - ``spare_link_w``
+     - 648, 1292
+     - north centre
+     - ``link_w``
+     - 78
+     - 4
+     - 6
+
 Pads
 ----
 

@@ -34,3 +34,4 @@ eco2-01,ECO 2 on the Release 1.2 database (local in's turn at a link output): EC
 eco2-02,ECO 2 on the Release 1.2 database with the netlist change proved formally and buffers for far new loads: ECO 2 stages built by make at 808e4d3 on kept Release 1.1 and ECO 1 stages; sign-off of level kittiwake_eco2; equiv rtl and gatesim pass (FAIL only on their three stale pending rows),sign-off,0.308,0.0,0.044,0,0,840065,runs/eco2-02-proved-edit.rst
 record-13,Three levels in one build folder begun empty: Release 1.1 stages by make signoff at a48259a; ECO 1 and ECO 2 stages and sign-off of all three levels by make signoff SIGNOFF_RECORD=1 at ae96f04; all three SIGNOFF OPEN on the two tool rows; databases equal to flow-21 eco1-02 and eco2-02; own checks not finished,sign-off,0.308,0.0,0.044,0,0,840065,runs/eco2-02-proved-edit.rst
 release-13,Release 1.3: make signoff SIGNOFF_RECORD=1 at 18ecf79 from an empty build folder built all three levels and signed them off with every own check in 6 h 9 min (exit 0); all three SIGNOFF OPEN on the two tool rows; databases equal to flow-21 eco1-02 and eco2-02,sign-off,0.308,0.0,0.044,0,0,840065,runs/release-13.rst
+release-20,Four levels in one make signoff SIGNOFF_RECORD=1 at 5a18519 from an empty build folder: did not finish in the session; revision A stopped in the Release 1.1 eco stage after 4 h 38 min; revision B built through its second repair stage and in its third; no level signed off,eco,,,,,,,runs/release-20.rst

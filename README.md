@@ -6,6 +6,23 @@ Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I p
 
 The instruction and data banks sit in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the SRAM pairs of the register file and the channel buffers in the south.
 
+## Revision B (Release 2.0, not released)
+
+Revision B is a new layout of the same chip with new base layers, built from the sources of level `kittiwake_eco2` (the RTL with the patches of ECO 1 and ECO 2) in `build/revb/`, with the die, pads, pinout, macros, floorplan and grid of revision A. It carries 1,152 spare cells for metal-only ECOs (32 clusters spread by cell density and a group beside each link transmitter: 920 logic cells, 96 buffers, 64 delay cells and 72 scan registers, 48 on `core_clk` and 24 on `link_clk`, 15,430 um2 without their 352 tie cells), and its `core_clk` tree is balanced below its own latest sink for margin, aiming at an insertion of 3.2 ns and a skew of 0.45 ns (Kittiwake-CLN specification, section Revision B). It is signed off at level `kittiwake_b` with the chip's limits. `make revb-views` builds it, `make revb-ci` is its part of CI, and `make signoff` builds it beside revision A.
+
+**Release 2.0 has not been made, and revision B is not signed off.** Run release-20 (`runs/release-20.rst`), one `make signoff SIGNOFF_RECORD=1` from an empty build folder at commit 5a18519, started within the first minute of a session, did not finish inside it: at this machine's speed the four levels take about 8 h 30 min (an estimate from the run's stage times), and revision A's make was stopped in its Release 1.1 stages after 4 h 38 min so that revision B could go on. The state of revision B in that run, at the time of this README's commit:
+
+| Step | State (run release-20, commit 5a18519) |
+|---|---|
+| Synthesis, floorplan, grid | built; the synthesized netlist is that of level `kittiwake_eco2` |
+| Placement, spares, scan chains | built; own spare check passes on the placement (1,152 spares in 36 groups, largest distance from a placed logic cell to its nearest group 314.6 um against 400 um, ties of eight, registers on their trees and chains) and fails on revision A's placement; chains of 1515 flops each (1409, 1409, 1408 and 1408 `core_clk` flops) |
+| Clock tree stage | `core_clk` 2.553 to 2.989 ns, skew 0.436 ns (flow's estimate) |
+| Routing and the first two repair stages | built; after the clock rounds of the functional repair, `core_clk` 2.643 to 3.109 ns, skew 0.467 ns (the flow's own report on the routed database, slow corner) |
+| Third repair stage (`eco`) | its clock round gave 2.723 to 3.156 ns, skew 0.433 ns; still running at this commit |
+| Final repair, finished database, GDS, views, sign-off | not yet run |
+
+The project's clock report on the finished database, the sign-off run and every own check of level `kittiwake_b` are still to be run. Until then the figures above are the flow's own, at the slow corner on the flow's extraction, and not sign-off figures.
+
 ## Release 1.3 (ECO 2)
 
 ECO 2 fixes design review DR-30: at a link output, local in waited for as long as link headers kept arriving. Link headers still go first, but once a link packet has been granted while local in claimed, local in's claim goes ahead, so local in waits for at most one link packet after the one in progress, and the sustained workload stays at 4.000 core cycles per token (Kittiwake-CLN specification, section Local in's turn at a link output). It is a functional ECO on the database of Release 1.2, with its own level `kittiwake_eco2`.
@@ -76,6 +93,9 @@ All figures are from run eco2-02 on the ECO 2 database at the slow corner unless
 
 ## Open items
 
+- Release 2.0 is not made. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on this machine than the same work on earlier ones. Revision A's make was stopped in its Release 1.1 stages, so in this run no level was signed off, and revision A's databases were neither rebuilt nor compared with run release-13's, whose build folder is gone and of which no hash was kept.
+- Revision B is not signed off: its final repair stage, finished database, GDS, views, the sign-off run of level `kittiwake_b` and its own checks on the finished database (clock report against the 3.2 ns and 0.45 ns aims, clock slew, power grid, scan flush, four-state, signal layers, board slew, directed runs, the turn proof, the spare check) had not run at the README's commit. The spare check has passed only on the placement.
+- No metal-only ECO has been tried on the spares, so the review rows DR-36 (long connections through a spare buffer) and DR-37 (hold of a new `link_clk` path on spare delay cells) are covered only by the plan.
 - `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5 on either level. This is a 'tool:' row of `signoff/pending` for each level.
 - `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin. Both 'tool:' rows were tried again with `signoff` 1.6d (`signoff run --only electrical,routing` on the Release 1.1 database) and are unchanged.
 - Release 1.1 keeps DR-29, and `make link-reset-overlap` fails on its RTL (40 of 400 passes), a row of `signoff/pending` for level `kittiwake`. ECO 1 fixes it on the database that is handed over.
@@ -98,7 +118,7 @@ The RTL was frozen at commit 9d9d73e (691,484 um2 of standard cells with scan fl
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the function checks of `signoff` (lock, design, bench, coverage, mutants) for the three levels, the turn proof of ECO 2 and its fault case, the flow through placement with its floorplan, scan and constraint checks and their fault cases, and `signoff run --early` on the placed database and on each ECO's synthesized netlist. From a clean clone at commit 8c0624a `.ci/run` passed in 12 min 44 s on 8 threads. From a clean clone at commit d5256a0, with an empty build folder and an empty HOME, `.ci/run` passed in 24 min 39 s on 8 threads, while the release stages of the record run ran beside it.
+The test command is `make ci`, which `.ci/run` calls: the function checks of `signoff` (lock, design, bench, coverage, mutants) for the three levels of revision A (revision B has the sources of level `kittiwake_eco2`), the turn proof of ECO 2 and its fault case, the flow through placement with its floorplan, scan and constraint checks and their fault cases, and `signoff run --early` on the placed database and on each ECO's synthesized netlist. From a clean clone at commit 8c0624a `.ci/run` passed in 12 min 44 s on 8 threads. From a clean clone at commit d5256a0, with an empty build folder and an empty HOME, `.ci/run` passed in 24 min 39 s on 8 threads, while the release stages of the record run ran beside it. CI also runs revision B's flow through placement with its floorplan, scan, constraint and spare checks, the spare check's fault case and `signoff run --early` (`make revb-ci`), two targets at a time (`make -j2 ci`): from a clean clone at commit 5a18519 with an empty HOME, `.ci/run` passed in 19 min 20 s, with revision B's repair stages running beside it.
 
 | Target | What it does |
 |---|---|
@@ -109,6 +129,8 @@ The test command is `make ci`, which `.ci/run` calls: the function checks of `si
 | `make eco2-views` | ECO 2 on the database of ECO 1, with the same stages, in `build/eco2/flow/` |
 | `make eco2-turn-proof` | the SBY proof of local in's turn on the ECO 2 sources, and `eco2-turn-proof-selftest` its fault case |
 | `make signoff` | all of the above, `signoff run` on each level at 4 threads as soon as its views are built, beside the next ECO's build, and each level's own checks beside its run; a failing own check fails the target unless `signoff/pending` lists it as LEVEL-CHECK |
+| `make revb-views` | revision B from the sources of level `kittiwake_eco2`: every stage of the release's flow with the settings of `flow/revb.tcl`, `flow/revb_backend.tcl` and `flow/revb_eco.tcl`, spare cells placed after global placement, the finished database, GDS and views in `build/revb/flow/`; `make revb-STAGE` runs any stage target for revision B |
+| `make spares` | the spare check on a finished database (`spares-placed` on the placement, `spares-selftest` its fault case on revision A's placement) |
 | `make link-reset-overlap` | the directed run `overlap` (DR-29) on the RTL |
 | `make local-in-wait` | the directed run `mixed` with local in's turn at a busy link output checked (DR-30), which fails on Releases 1.1 and 1.2 |
 | `make model` | the Murphi models (Debian package rumur), outside CI |
