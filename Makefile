@@ -640,7 +640,8 @@ revb-%: $(REVB)/src/design.json
 .PHONY: revb-source
 
 # revision B's own checks on its database and its copy of the sources
-REVB_CHECKS := check-floorplan $(LAYOUT_CHECKS) eco2-turn-proof eco2-turn-proof-selftest spares spares-selftest
+REVB_CHECKS := check-floorplan $(LAYOUT_CHECKS) eco2-turn-proof eco2-turn-proof-selftest spares spares-selftest \
+	compare-revisions compare-revisions-selftest
 CHECK_SETTINGS_revb := CHECK_DIR=$(REVB)/flow CHECKS=build/checks_revb SCAN_LOG=$(REVB)/flow/place.log \
 	FOUR_STATE_NETLIST=$(REVB)/flow/synth.v ECO_LEVEL=revb BENCH_MISSES=build/bench_misses_revb \
 	HANDOFF_OUT=$(REVB)/flow/views/handoff TURN_SOURCES=$(REVB)/src SIGNOFF_CONFIG=signoff/kittiwake_b.toml
@@ -662,4 +663,21 @@ revb-picture: $(REVB)/src/design.json
 	  -rd "macros=$(SRAM_MASTERS)"
 
 .PHONY: revb-function revb-ci revb-picture
+
+# revision B keeps revision A's die, chip pins, pad ring, macros and grid: its finished layout against that of
+# revision A's ECO 2, which is handed over beside it
+COMPARE_FIRST ?= build/eco2/flow/final.def
+COMPARE_SECOND ?= $(REVB)/flow/final.def
+
+compare-revisions: $(COMPARE_FIRST) $(COMPARE_SECOND)
+	$(PYTHON_EXE) scripts/compare_revisions.py $(COMPARE_FIRST) $(COMPARE_SECOND)
+
+# one chip pin moved by 1 um in a copy of revision B's layout must fail, and on that pin
+compare-revisions-selftest: $(COMPARE_FIRST) $(COMPARE_SECOND)
+	@mkdir -p build/checks_revb
+	$(PYTHON_EXE) scripts/compare_revisions.py --fault-pin build/checks_revb/moved_pin.def $(COMPARE_FIRST) \
+	  $(COMPARE_SECOND) > build/checks_revb/compare_fault.log 2>&1; status=$$?; cat build/checks_revb/compare_fault.log; \
+	rm -f build/checks_revb/moved_pin.def; test $$status -ne 0 && grep -q '^  pin ' build/checks_revb/compare_fault.log
+
+.PHONY: compare-revisions compare-revisions-selftest
 

@@ -125,7 +125,7 @@ Revision B is built by the release's stage scripts and rules in ``build/revb/flo
 
 The placement stage sources ``flow/spares.tcl`` after global placement when the revision plans spares. It creates the 32 clusters and the four groups beside the link transmitters (Kittiwake-CLN specification, section Revision B), ties their inputs, and adds the spare registers to the list of scan flops, so that the chains, the scan enable tree and the clock trees take them like any other register. The tree stage holds its balancing ceiling from its first round with ``clock_fixed_ceiling``, and the repair stages hold theirs within each stage with ``core_clock_fixed``. Both settings are off for revision A.
 
-``make revb-views`` builds revision B to its GDS and hand-off views in ``build/revb/flow/views``, beside revision A's. ``make signoff`` starts it beside revision A's Release 1.1 stages, and runs its sign-off at level ``kittiwake_b`` and its own checks once revision A's ECO 2 has been built, so that at most two builds and two sign-off runs share the machine. The own checks of revision B are those of level ``kittiwake``, on its database and sources, with the proof of local in's turn and the spare check.
+``make revb-views`` builds revision B to its GDS and hand-off views in ``build/revb/flow/views``, beside revision A's. ``make signoff`` starts it beside revision A's Release 1.1 stages, and runs its sign-off at level ``kittiwake_b`` and its own checks once revision A's ECO 2 has been built, so that at most two builds and two sign-off runs share the machine. The own checks of revision B are those of level ``kittiwake``, on its database and sources, with the proof of local in's turn, the spare check and the comparison with revision A's layout (``compare-revisions``, which reads revision A's ECO 2 layout and so runs in ``make signoff`` after it is built).
 
 Own checks
 ----------
@@ -186,6 +186,9 @@ Own checks
    * - spare cells of revision B: counts by type in every group, group extent, reach of the nearest group from every placed logic cell, tied inputs and open outputs, tie fanout, the spare registers' clock, reset, scan enable and chain
      - ``spares`` (on the final database), ``spares-placed`` (on the placement, in CI)
      - revision A's placement, which has no spare
+   * - revision B against revision A's ECO 2 layout: die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, the grid's wires above Metal1 (DEF)
+     - ``compare-revisions``
+     - a copy of revision B's layout with one chip pin moved 1 um (seen failing on the power grid stage's DEFs of run release-20; not yet run on the finished layouts)
 
 ``signal-layers`` stands in for the sign-off routing item, which counts the chip pins on their bond pads as nets above Metal5. ``board-slew`` stands in for the bond pad pins that the sign-off electrical check judges at the board's load. Both items are 'tool:' rows in ``signoff/pending``.
 
