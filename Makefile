@@ -113,7 +113,7 @@ four-state-selftest: $(FOUR_STATE_NETLIST)
 # the landing checks: function of both levels, the flow through placement with its own checks, and the early
 # constraint check
 ci: function eco-function eco2-function eco2-turn-proof eco2-turn-proof-selftest ci-flow signoff-early eco-early eco2-early \
-	revb-ci
+	revb-function revb-ci
 
 # back end
 BACKEND := flow/backend.tcl $(COMMON) flow/constraints/func.sdc flow/constraints/shift.sdc $(FLOW_REVISION_BACKEND)
@@ -244,6 +244,112 @@ local-in-wait: $(BENCH_MISSES)/obj/bench
 
 .PHONY: link-reset-overlap local-in-wait
 
+# a header granted a free output while its input link goes down in the next core cycle, swept over the loss
+# time in 2 ns steps (design review DR-43)
+link-grant-cut: $(BENCH_MISSES)/obj/bench
+	$(BENCH_MISSES)/obj/bench +verilator+seed+1 +test=grant_cut +seed=1 +link_phase_ps=3100 +period_ns=10 \
+	  +cases=$(BENCH_SOURCES)tests/cases > $(BENCH_MISSES)/grant_cut.log 2>&1; \
+	  grep '^BENCH\|^ERROR' $(BENCH_MISSES)/grant_cut.log | head -12
+	grep -q '^BENCH PASS' $(BENCH_MISSES)/grant_cut.log
+
+.PHONY: link-grant-cut
+
+# the wake interval inside the RTL, from the link buffer's synchronized write pointer to the woken thread's first
+# issue, measured by a probe bound into the bench (tb/wake_probe.sv). The probe reaches into the DUT, so it stays
+# outside the sign-off bench and runs on the RTL only.
+WAKE_BUILD = $(BENCH_MISSES)/wake
+WAKE_LIMIT ?= 10
+WAKE_RUN := +verilator+seed+1 +test=wake +period_ns=10
+
+# arguments: the folder of the build and the RTL files
+define wake_bench
+	@mkdir -p $(1)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(1)/obj --cc --main --exe --build \
+	  -j $(THREADS) --prefix Vbench --top-module kittiwake_tb -o bench --x-initial unique --x-assign unique \
+	  -I$(BENCH_SOURCES)tb -I$(BENCH_SOURCES)rtl $(BENCH_SOURCES)tb/cell_models.sv $(SRAM_MODELS) $(2) \
+	  $(BENCH_SOURCES)tb/kittiwake_tb.sv tb/wake_probe.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+$(WAKE_BUILD)/obj/bench: tb/wake_probe.sv $(BENCH_SOURCES)tb/cell_models.sv $(BENCH_RTL) \
+		$(wildcard $(BENCH_SOURCES)tb/*.sv $(BENCH_SOURCES)tb/*.svh)
+	$(call wake_bench,$(WAKE_BUILD),$(BENCH_RTL))
+
+wake-latency: $(WAKE_BUILD)/obj/bench
+	$(WAKE_BUILD)/obj/bench $(WAKE_RUN) +wake_limit=$(WAKE_LIMIT) +cases=$(BENCH_SOURCES)tests/cases \
+	  > $(WAKE_BUILD)/wake.log 2>&1; grep '^wake probe\|^bench: wake\|^FIGURE wake\|^BENCH\|^WAKE PROBE\|^ERROR' $(WAKE_BUILD)/wake.log
+	grep -q '^BENCH PASS' $(WAKE_BUILD)/wake.log
+	grep -q '^WAKE PROBE PASS' $(WAKE_BUILD)/wake.log
+
+# A copy of the RTL whose wake flag passes one more register must raise the worst interval by one cycle and fail
+# at the limit that the unchanged RTL just meets. The same limit on the unchanged RTL must pass, so that the
+# failure comes from the slower wake and not from the limit.
+WAKE_FAULT_RTL = $(patsubst $(BENCH_SOURCES)rtl/%,$(WAKE_BUILD)/fault/rtl/%,$(BENCH_RTL))
+
+$(WAKE_BUILD)/fault/obj/bench: tb/wake_probe.sv $(BENCH_SOURCES)tb/cell_models.sv $(BENCH_RTL) \
+		$(wildcard $(BENCH_SOURCES)tb/*.sv $(BENCH_SOURCES)tb/*.svh)
+	rm -rf $(WAKE_BUILD)/fault
+	mkdir -p $(WAKE_BUILD)/fault/rtl
+	cp $(BENCH_RTL) $(WAKE_BUILD)/fault/rtl/
+	$(PYTHON_EXE) -c "import sys; p = sys.argv[1]; s = open(p).read(); \
+	  edits = [('  logic [7:0]      wake_next;\n', '  logic [7:0]      wake_next;\n  logic [7:0]      wake_late;\n'), \
+	  ('      thread_wake <= 8\'d0;\n', '      thread_wake <= 8\'d0;\n      wake_late <= 8\'d0;\n'), \
+	  ('      thread_wake <= wake_next;\n', '      wake_late <= wake_next;\n      thread_wake <= wake_late;\n')]; \
+	  assert all(s.count(old) == 1 for old, new in edits), 'wake flag edit does not match'; \
+	  [s := s.replace(old, new) for old, new in edits]; open(p, 'w').write(s)" \
+	  $(WAKE_BUILD)/fault/rtl/channel_end_unit.sv
+	$(call wake_bench,$(WAKE_BUILD)/fault,$(WAKE_FAULT_RTL))
+
+wake-latency-selftest: $(WAKE_BUILD)/obj/bench $(WAKE_BUILD)/fault/obj/bench
+	$(WAKE_BUILD)/obj/bench $(WAKE_RUN) +cases=$(BENCH_SOURCES)tests/cases > $(WAKE_BUILD)/selftest.log 2>&1; \
+	  grep -q '^WAKE PROBE PASS' $(WAKE_BUILD)/selftest.log || { echo "wake probe fails on the unchanged RTL"; exit 1; }; \
+	worst=$$(sed -n 's/^FIGURE wake_latency_measured_cycles //p' $(WAKE_BUILD)/selftest.log); test -n "$$worst"; \
+	$(WAKE_BUILD)/obj/bench $(WAKE_RUN) +wake_limit=$$worst +cases=$(BENCH_SOURCES)tests/cases \
+	  > $(WAKE_BUILD)/selftest_limit.log 2>&1; \
+	grep -q '^WAKE PROBE PASS' $(WAKE_BUILD)/selftest_limit.log || { echo "wake probe fails at its own worst $$worst"; exit 1; }; \
+	$(WAKE_BUILD)/fault/obj/bench $(WAKE_RUN) +wake_limit=$$worst +cases=$(BENCH_SOURCES)tests/cases \
+	  > $(WAKE_BUILD)/selftest_fault.log 2>&1; \
+	grep '^FIGURE wake\|^BENCH\|^WAKE PROBE' $(WAKE_BUILD)/selftest_fault.log; \
+	grep -q "^FIGURE wake_latency_measured_cycles $$((worst + 1))$$" $(WAKE_BUILD)/selftest_fault.log \
+	  || { echo "the slower wake did not measure $$((worst + 1)) core cycles"; exit 1; }; \
+	grep -q "^WAKE PROBE FAIL: worst wake $$((worst + 1)) core cycles is over the limit of $$worst$$" \
+	  $(WAKE_BUILD)/selftest_fault.log || { echo "the slower wake passed at the limit of $$worst"; exit 1; }; \
+	echo "wake probe: $$worst core cycles on the RTL, $$((worst + 1)) with the slower wake, which fails at $$worst"
+
+.PHONY: wake-latency wake-latency-selftest
+
+# link credit across a short neighbour reset, on two link ports face to face (tb/link_pair_tb.sv); a run passes
+# only on its BENCH PASS line
+LINK_PAIR = $(BENCH_MISSES)/link_pair
+LINK_PAIR_RTL = $(addprefix $(BENCH_SOURCES)rtl/,clock_gate.sv sync_cell.sv reset_sync.sv sram_dp_256x16.sv \
+	link_receiver.sv link_transmitter.sv link_port.sv)
+# the bench's error calls must not stop the run before its verdict
+LINK_PAIR_RUN := +verilator+seed+1 +verilator+error+limit+10000
+
+$(LINK_PAIR)/obj/bench: tb/link_pair_tb.sv $(BENCH_SOURCES)tb/cell_models.sv $(LINK_PAIR_RTL)
+	@mkdir -p $(LINK_PAIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(LINK_PAIR)/obj --cc --main --exe --build \
+	  -j 4 --prefix Vbench --top-module link_pair_tb -o bench --x-initial unique --x-assign unique \
+	  $(BENCH_SOURCES)tb/cell_models.sv $(SRAM_MODELS) $(LINK_PAIR_RTL) tb/link_pair_tb.sv \
+	  > $(LINK_PAIR)/build.log 2>&1 || { tail -20 $(LINK_PAIR)/build.log; exit 1; }
+
+link-credit-reset: $(LINK_PAIR)/obj/bench
+	timeout 300 $(LINK_PAIR)/obj/bench $(LINK_PAIR_RUN) > $(LINK_PAIR)/run.log 2>&1; \
+	  grep '^link pair\|^LENGTH\|^LEAST\|^BENCH' $(LINK_PAIR)/run.log
+	grep -q '^BENCH PASS' $(LINK_PAIR)/run.log
+
+# accepting a neighbour reset of 5 cycles must fail, and on the credit of a trial of 5 cycles
+link-credit-reset-selftest: $(LINK_PAIR)/obj/bench
+	timeout 300 $(LINK_PAIR)/obj/bench $(LINK_PAIR_RUN) +shortest_reset=5 > $(LINK_PAIR)/selftest.log 2>&1; \
+	  grep '^LENGTH\|^BENCH' $(LINK_PAIR)/selftest.log
+	grep -q '^BENCH FAIL' $(LINK_PAIR)/selftest.log
+	grep -q '^RESULT pair .* reset_cycles 5 .* MISMATCH$$' $(LINK_PAIR)/selftest.log
+	grep '%Error: .* pair [0-9]* phase_ps [0-9]* traffic [01]: credit .* after 5 reset cycles$$' \
+	  $(LINK_PAIR)/selftest.log | head -3 | grep .
+
+.PHONY: link-credit-reset link-credit-reset-selftest
+
 # sign-off
 # the chip rebuilt to GDS with its views, the command's verdict in both modes at every corner, and the
 # project's own checks on the same database; every check runs, and any failure fails the target
@@ -264,7 +370,8 @@ POWER_INSTANCES ?=
 LAYOUT_CHECKS := four-state four-state-selftest scan-shift-final scan-shift-final-selftest \
 	tm2-spacing tm2-spacing-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
 	power-grid power-grid-selftest signal-layers signal-layers-selftest board-slew board-slew-selftest \
-	handoff-tables handoff-tables-selftest link-reset-overlap local-in-wait
+	handoff-tables handoff-tables-selftest link-reset-overlap local-in-wait link-grant-cut link-credit-reset link-credit-reset-selftest \
+	wake-latency wake-latency-selftest
 OWN_CHECKS := check-floorplan $(LAYOUT_CHECKS)
 
 # SIGNOFF_RECORD=1 makes the run write its main figures to runs/signoff.csv, the record that later runs are
@@ -622,7 +729,7 @@ eco2-turn-proof-selftest: $(TURN_SOURCES)/design.json
 REVB := build/revb
 REVB_SETTINGS := BUILD_DIR=$(REVB)/flow DESIGN_JSON=$(REVB)/src/design.json FLOW_REVISION=flow/revb.tcl \
 	FLOW_REVISION_BACKEND=flow/revb_backend.tcl FLOW_REVISION_ECO=flow/revb_eco.tcl
-INPUTS_revb_source := eco/source.py eco/eco1.patch eco/eco2.patch design.json $(wildcard rtl/*.sv tb/* model/*.py) \
+INPUTS_revb_source := eco/source.py eco/eco1.patch eco/eco2.patch eco/eco3.patch design.json $(wildcard rtl/*.sv tb/* model/*.py) \
 	tests/cases/generate.py
 
 $(REVB)/source.inputs: FORCE
@@ -630,7 +737,7 @@ $(REVB)/source.inputs: FORCE
 	@sha256sum $(INPUTS_revb_source) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(REVB)/src/design.json: $(REVB)/source.inputs
-	$(PYTHON_EXE) eco/source.py --patch eco/eco1.patch --patch eco/eco2.patch --out $(REVB)/src
+	$(PYTHON_EXE) eco/source.py --patch eco/eco1.patch --patch eco/eco2.patch --patch eco/eco3.patch --out $(REVB)/src
 
 revb-source: $(REVB)/src/design.json
 

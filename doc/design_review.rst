@@ -222,6 +222,16 @@ The faults below were found in the plan by working concrete cases through it aga
      - low
      - The plan keeps ``base_layers`` and ``placement`` with no exception, and a metal-only ECO runs no sizing, buffering or diode insertion.
      - the ``[frozen]`` check of a later metal-only ECO (none yet)
+   * - DR-43
+     - Link W's input holds packet P2 for the free link E behind a packet that waits for link N. P2's header is granted E in core cycle T, and W's port reports ``down`` in T+1, before E has taken the first header token. The input goes to ABORT_LINK as for a cut packet, and E carries ABORT alone between packets, because the output's holder is cleared only by an end token.
+     - medium
+     - ECO 3: an input in EMIT_X that finds its link down returns to the header state and clears its output's holder (``request_release``), so nothing of P2 leaves. A packet with part of its header sent still ends with ABORT. The fix is in revision B. Revision A's levels keep the fault.
+     - ``make link-grant-cut`` (sweep ``grant_cut``, 80 passes in 2 ns steps over 16 core cycles; fails on revision A's sources in 5 passes and passes on revision B's), bench ``review`` on revision B's sources (25 passes around the failing cycle), the bench's check that no packet on a link output starts with a control token
+   * - DR-44
+     - The interface gave 4 cycles of the reset line state as the shortest neighbour reset. Two link ports of the part face to face, with traffic both ways, end with one or two credits more on one side than the other's buffer has free entries after a reset line of 4 or 5 cycles in every trial and after 6 cycles in 3 of 13 (ECO 2 sources), since the chip grants once more before it finds the link down and a token started on that edge is stored against the neighbour's new grants.
+     - medium
+     - The interface gives 7 cycles as the minimum neighbour reset. The part's own resets drive at least 7 (a link disable of 8 periods) and 9 (``rst_n`` of 8 periods).
+     - ``make link-credit-reset`` at every level (a sweep of 8 to 16 core cycles of link disable at 8 phases, with and without traffic, and the part's own resets), its self-test accepting 5 cycles
 
 Model counterexamples
 ---------------------

@@ -10,7 +10,7 @@ ECO 1 changes only the link transmitters: each drops the tokens it had queued be
 Revisions
 ---------
 
-The chip has two revisions. They have the same function and are planned with the same die, pads, pinout, macros, floorplan and power grid, and they differ in their base layers. Revision A is handed over. Revision B is not yet signed off, and its finished database and views had not been built when these notes were written (run release-20, README section Revision B).
+The chip has two revisions. They have the same function and are planned with the same die, pads, pinout, macros, floorplan and power grid, and they differ in their base layers. Revision A is handed over. Revision B is not yet signed off, and its finished database and views had not been built when these notes were written (README section Revision B).
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +26,12 @@ The chip has two revisions. They have the same function and are planned with the
      - ``build/eco2/flow/views/``
      - ``kittiwake_eco2``
    * - B
-     - 2.0, not yet made (a new layout of the sources of revision A's ECO 2)
+     - 2.0, not yet made (a new layout of the sources of revision A's ECO 2 with ECO 3)
      - ``build/revb/flow/final.odb``, GDS ``build/revb/flow/final.gds``
      - ``build/revb/flow/views/``, with its pad list, grid description and power integrity table in ``handoff/``
      - ``kittiwake_b``
 
-Revision B is built from the RTL with the patches of ECO 1 and ECO 2, the sources of level ``kittiwake_eco2``, with no other change. Its function, pin timing, scan ports, supplies and software rules are those of revision A, so every section of these notes holds for both revisions unless it names one. The tables generated from a database (pads, power grid, power integrity) come from revision A's ECO 2 database. ``scripts/compare_revisions.py`` compares the die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, and the power grid's wires above Metal1 of two layouts. On the power grid stage of run release-20 (its DEFs written from ``pdn.odb`` of both revisions) it found 65 pins, 430 pad-ring cells and macros and 31,460 grid wires equal. It has not yet run on the two finished layouts. Revision B's own tables of the same kind are written to its ``views/handoff/`` folder with its views.
+Revision B is built from the RTL with the patches of ECO 1, ECO 2 and ECO 3. ECO 3 is a fix of the token switch that revision A does not carry (design review DR-43): when a link goes down in the core cycle after a packet from it was granted a free link output, revision A can send ABORT alone on that output, outside any packet, and revision B sends nothing of that packet. A neighbour of this part discards such an ABORT as a header that holds a control token, so no data is lost, but the token uses one link credit. Otherwise the function, pin timing, scan ports, supplies and software rules of the two revisions are the same, so every section of these notes holds for both revisions unless it names one. The tables generated from a database (pads, power grid, power integrity) come from revision A's ECO 2 database. ``scripts/compare_revisions.py`` compares the die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, and the power grid's wires above Metal1 of two layouts. On the power grid stage of run release-20 (its DEFs written from ``pdn.odb`` of both revisions) it found 65 pins, 430 pad-ring cells and macros and 31,460 grid wires equal. It has not yet run on the two finished layouts. Revision B's own tables of the same kind are written to its ``views/handoff/`` folder with its views.
 
 Revision B differs from revision A inside the core in three ways:
 
@@ -1452,6 +1452,7 @@ The array's system software must keep the following rules, which the interface d
 - Sends on a channel end must stop before its SETD (section Where requests meet).
 - A program must not issue a third SETD on a channel end while the answers to two earlier ones can still be in flight, because the request tag has one bit (section Channel ends).
 - Only one loader sends configuration packets to a node at a time, and a local loader sends at most two START commands within 16 cycles (sections Configuration and Where requests meet).
+- A link disabled with SET_LINKS must stay disabled for at least 8 periods of ``link_clk`` before a later SET_LINKS enables it. SET_LINKS takes effect at once, so a packet that disables and enables a link in consecutive commands disables it for a few cycles only (section Resets).
 
 Hand-off views
 --------------

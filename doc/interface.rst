@@ -105,7 +105,7 @@ A port in reset, or a port whose link is disabled, drives ``ctl`` 1 and ``data``
 Link credits
 ~~~~~~~~~~~~
 
-Every port has a 256-entry input buffer. The receiver grants entries to the neighbour's transmitter on its ``out_credit`` line, one entry for each ``link_clk`` cycle with ``out_credit`` 1. A receiver grants an entry whenever the entries it holds plus the grants not yet used are fewer than 256, and only while its port is out of reset and the link is up. A transmitter adds one to its credit for each cycle in which it samples ``in_credit`` 1 and spends one for each token that it starts. It starts a token only with credit above zero. A transmitter leaves reset with no credit, and its credit is cleared whenever its own receiver finds the link down. A receiver that finds the link down forgets its unused grants.
+Every port has a 256-entry input buffer. The receiver grants entries to the neighbour's transmitter on its ``out_credit`` line, one entry for each ``link_clk`` cycle with ``out_credit`` 1. A receiver grants an entry whenever the entries it holds plus the grants not yet used are fewer than 256, and only while its port is out of reset and the link is up. A transmitter adds one to its credit for each cycle in which it samples ``in_credit`` 1 and spends one for each token that it starts. It starts a token only with credit above zero. A transmitter leaves reset with no credit, and its credit is cleared whenever its own receiver finds the link down. It counts no grant until its receiver has sampled the first idle cycle after the loss or its reset, so a port grants first in the cycle after its own first idle cycle. A receiver that finds the link down forgets its unused grants.
 
 At bring-up, both ports drive the reset line state while in reset and then drive idle cycles. Once a receiver samples ``ctl`` 0, it considers the link up and starts granting credit, one entry per cycle, up to 256.
 
@@ -116,9 +116,9 @@ A packet starts with a header of three data tokens: destination node x, destinat
 
 At a link output, headers from the other links are granted in round-robin order. While the node's own channel ends have a packet waiting for the output, they wait for the packet that holds it and for at most one more link packet, so on a busy output the node's own packets and link packets alternate. Which of several waiting channel ends goes first is not fixed, so one channel end can wait for a link packet for each packet that another channel end of the node sends ahead of it. A header from a link waits for at most eight packets: the one in progress, one from each other link input and up to four of the node's own. This holds with ECO 2, for Release 1.3. In Releases 1.1 and 1.2 the node's own packets get a busy output only when no link header waits for it, which can take as long as link traffic lasts (design review DR-30).
 
-Before the node id is configured, every packet addressed to channel end 255 is delivered locally whatever its node fields, and other packets are dropped up to and including their end token. Packets for channel ends 32 to 254 of this node are dropped in the same way at the local output. A header that holds a control token is discarded, together with the rest of its packet up to END, PAUSE or ABORT.
+Before the node id is configured, every packet addressed to channel end 255 is delivered locally whatever its node fields, and other packets are dropped up to and including their end token. Packets for channel ends 32 to 254 of this node are dropped in the same way at the local output. A header that holds a control token is discarded, together with the rest of its packet up to END, PAUSE or ABORT. When that control token is END, PAUSE or ABORT, it ends the discarded packet itself.
 
-Tokens routed to a link that is down or disabled are dropped up to and including the token that ends their packet, also when the link comes back before that token. When a link goes down while a packet from it is being passed on, the switch ends that packet with ABORT towards its destination. After a link comes back, the first token that the chip sends on it starts a new packet, whatever the order of the loss, the link's return and the cut of a packet passing through. Tokens that the chip had queued for the link before it saw the loss are dropped, also when the loss lasts a single link cycle. Credit that the neighbour grants after the link is back is never lost to that flush, and every token routed to the link after the chip has seen it up again is sent. Release 1.1 can break this rule when a link is lost for a few cycles while a packet it carries is cut (design review DR-29), and the ECO 1 change for Release 1.2 keeps it.
+Tokens routed to a link that is down or disabled are dropped up to and including the token that ends their packet, also when the link comes back before that token. When a link goes down while a packet from it is being passed on, the switch ends that packet with ABORT towards its destination, also when only part of its header has been sent. A packet of which no token has left when its link goes down is dropped with the rest of that link's input, and nothing of it is sent. Revision A (Releases 1.1 to 1.3) can instead send ABORT alone on a link output that such a packet was granted in the core cycle before the loss (design review DR-43), and revision B keeps the rule. After a link comes back, the first token that the chip sends on it starts a new packet, whatever the order of the loss, the link's return and the cut of a packet passing through. Tokens that the chip had queued for the link before it saw the loss are dropped, also when the loss lasts a single link cycle. Credit that the neighbour grants after the link is back is never lost to that flush, and every token routed to the link after the chip has seen it up again is sent. Release 1.1 can break this rule when a link is lost for a few cycles while a packet it carries is cut (design review DR-29), and the ECO 1 change for Release 1.2 keeps it.
 
 Configuration
 -------------
@@ -147,7 +147,7 @@ Channel end 255 of every node is the configuration end. A configuration packet c
      - thread, PC high, PC low
      - Sets the thread's PC (byte address bits 13:8 and 7:0, bits 1:0 ignored), clears its wait state and makes it eligible.
 
-After reset every link is enabled, the node is unconfigured and no thread runs. An unknown command discards the rest of the packet.
+Bits of an argument token outside the field given are ignored (bits 7:2 of a SET_ROUTE link, 7:4 of the SET_LINKS mask and of the WRITE_MEMORY address high, 7:3 of the START thread and 7:6 of its PC high). After reset every link is enabled, the node is unconfigured and no thread runs. An unknown command discards the rest of the packet.
 
 The configuration end counts rows in the same way as a channel end (see Channel ends), so a sender spends one credit per row. After each row it closes, the configuration end owes the reply address one credit, and it returns owed credits as CREDIT packets (header, CREDIT n, PAUSE) as soon as it can. Until routes are configured these go out of the link on which the configuration packet arrived. A sender's SETD to channel end 255 gives it eight credits at once, with no credit request.
 
@@ -158,14 +158,14 @@ Threads and memory
 
 Eight threads share one RV32I pipeline and 16 KiB of instruction and data memory at byte addresses 0x0000 to 0x3FFF. Each thread has its own 32 registers and PC. A thread issues again only after its previous instruction has left write-back, so a thread runs at most one instruction every eight cycles and eight ready threads issue one instruction every cycle.
 
-Address bits 31:14 are ignored, so the memory repeats every 16 KiB. Loads and stores ignore the address bits below their size (bits 1:0 of a word access, bit 0 of a halfword access). Jump and branch targets ignore bits 1:0, so there is no misaligned-fetch trap, and the PC wraps at 16 KiB.
+Address bits 31:14 are ignored, so the memory repeats every 16 KiB. Loads and stores ignore the address bits below their size (bits 1:0 of a word access, bit 0 of a halfword access). Jump and branch targets ignore bits 1:0, so there is no misaligned-fetch trap, and the PC wraps at 16 KiB. The PC holds byte address bits 13:2, so JAL and JALR at 0x3FFC write 0x0000 to rd, and AUIPC adds its immediate to this 14-bit address.
 
 FENCE (funct3 000) does nothing. ECALL, EBREAK, every other SYSTEM encoding (CSR instructions included), FENCE.I and every illegal encoding stop the thread, with its PC left on the instruction. A stopped thread runs again only after a new START. Registers hold their values across a stop. Channel instructions with a funct7 other than 0 are illegal.
 
 Channel instructions
 --------------------
 
-Channel instructions use the custom-0 (0x0B) and custom-1 (0x2B) major opcodes with the R-type layout. ``rs1`` names the channel end in bits 4:0 (higher bits are ignored). Instructions that do not use a register field ignore it. A node id is x in bits 7:0 and y in bits 15:8 wherever it is held as 16 bits.
+Channel instructions use the custom-0 (0x0B) and custom-1 (0x2B) major opcodes with the R-type layout. ``rs1`` names the channel end in bits 4:0 (higher bits are ignored). Instructions that do not use a register field ignore it.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ Channel instructions use the custom-0 (0x0B) and custom-1 (0x2B) major opcodes w
      - 2
      - SETD
      - rs1, rs2
-     - Sets the destination to rs2 bits 23:0 (node x in 23:16, node y in 15:8, channel end in 7:0). Waits until no packet of the channel end is open. Toggles the request tag, clears the send credit and sends CREDREQ with the new tag to the new destination, except for channel end 255 (see Configuration). Rows already queued are kept and go to the new destination.
+     - Sets the destination to rs2 bits 23:0 (node x in 23:16, node y in 15:8, channel end in 7:0). A node id taken from GETID must have its x and y swapped. Waits until no packet of the channel end is open. Toggles the request tag, also on a SETD to channel end 255. Except on a SETD to channel end 255, which is credited as given in Configuration, it clears the send credit and sends CREDREQ with the new tag to the new destination. Rows already queued are kept and go to the new destination.
    * - custom-0
      - 3
      - OUT
@@ -237,7 +237,7 @@ The node has 32 channel ends, numbered 0 to 31. Each has a destination, a send c
 
 Transmit. Each send instruction fills one transmit row. The transmit engine sends a channel end's rows in order. It opens a packet with a header to the destination (none when the destination is on this node), sends rows while the credit allows, and closes the packet with PAUSE when the transmit rows run out, when the credit runs out, or after four rows, and with END when it sends an END row. A packet to a link that has sent at least one row also closes with PAUSE when a packet from another link waits for that link, so that link inputs are not held up behind it. A data row that holds fewer than four tokens is followed by ROWEND. Every row costs one credit. The engine keeps the last credit for END. It sends a data row or an application control token only with two or more credits, and END with one or more. A channel end never holds a route without credit, so every route is released within one bounded packet.
 
-Receive. Data tokens that arrive for a channel end fill its open row in byte order. The row closes at its fourth token or at ROWEND. A control token closes any open row and takes a row of its own. A complete row stays until a receive instruction takes it. Each row freed by a receive instruction is owed back to the destination as one credit. Owed credits travel as a CREDIT token right after the header of the channel end's next packet, or in a packet of their own (header, CREDIT n, PAUSE) when no rows wait to be sent.
+Receive. Data tokens that arrive for a channel end fill its open row in byte order. The row closes at its fourth token or at ROWEND. END and application control tokens close any open row and take a row of their own. CREDIT, CREDSET and CREDREQ leave an open row open. A complete row stays until a receive instruction takes it. Each row freed by a receive instruction is owed back to the destination as one credit. Owed credits travel as a CREDIT token right after the header of the channel end's next packet, or in a packet of their own (header, CREDIT n, PAUSE) when no rows wait to be sent.
 
 Credit requests. Every channel end has a one-bit request tag, which is 0 after chip reset and is kept by GETR and FREER. The CREDREQ that SETD sends goes in a packet of its own, and the channel end then waits for credit and ignores CREDIT tokens. It takes a CREDSET only while it waits for credit and only if the CREDSET carries its current tag. Any other CREDSET is ignored, so an answer to an earlier request or a second answer to the same one gives no credit. Because the tag has one bit, a program must not issue a third SETD on a channel end while the answers to two earlier ones can still be on their way. The first answer would then carry the current tag again and set the credit to a count that is out of date.
 
@@ -301,11 +301,13 @@ Resets
      - 8 periods of ``link_clk`` (160 ns) with both clocks running
      - Resets the whole chip. Link outputs go to the reset line state at the next token boundary. Configuration is lost.
    * - Link disable (its SET_LINKS bit 0)
-     - The link stays disabled for at least 8 periods of ``link_clk``
+     - The link must stay disabled for at least 8 periods of ``link_clk``
      - Holds both halves of that port in reset. Its input buffer is emptied and its credits are cleared. A packet that was passing in from it ends with ABORT, and tokens routed to it are dropped up to their packet end.
    * - Neighbour reset (reset line state on the input)
-     - 4 cycles of ``link_clk`` to be seen
+     - 7 cycles of ``link_clk`` (4 are enough for the loss to be seen)
      - The link is down. Own transmitter credit is cleared, the packet passing in from the link ends with ABORT, and tokens routed to the link are dropped up to their packet end.
+
+A neighbour reset must last 7 cycles of the reset line state to keep link credit exact. The chip can still grant an entry in the cycle before it finds the link down, on the fourth sample, and then forgets that grant, and a port of this part leaving reset counts grants from one cycle before it drives its first idle cycle. A token that the chip starts on the edge on which it finds the link down can also reach a neighbour that has just left reset, which stores it against its new grants. After 4 to 6 cycles a neighbour of this part can therefore hold one or two credits more than the chip's buffer has free entries (``make link-credit-reset``). The part's own resets drive the reset line state for longer: ``rst_n`` of 8 periods for at least 9 cycles and a link disable of 8 periods for at least 7.
 
 After ``rst_n`` rises, each link output leaves the reset line state with its first idle cycle on a rising edge of ``link_clk`` that comes more than 2 ``core_clk`` periods plus 2 ``link_clk`` periods after the release, and at most 3 of each after it (60 to 90 ns at 100 and 50 MHz), because the release passes the two-flop synchronizer of each domain. In ``test_mode``, where ``rst_n`` drives the resets directly and the links run on ``core_clk``, that edge comes within 4 ``core_clk`` periods.
 

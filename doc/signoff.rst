@@ -118,10 +118,15 @@ Four more settings of ECO 2 come from run eco2-02. Each is off for ECO 1.
 
 The repair script runs a setup repair that stops on RSZ-0074 once more without buffering, in every pass, where it used to fail the first pass. ECO 1 never met RSZ-0074, so its runs are unchanged.
 
+ECO 3
+-----
+
+ECO 3 fixes design review DR-43 in the token switch: a link input whose packet has been granted an output but has not sent its first header token gives the output back when its link goes down, instead of sending ABORT alone. Its patch, ``eco/eco3.patch``, applies after ``eco/eco1.patch`` and ``eco/eco2.patch``. It carries the RTL change in ``switch_input`` and ``token_switch`` and a short ``grant_cut`` sweep in the ``review`` case. It is built only into revision B. No ECO on revision A's database carries it, so the three levels of revision A keep the fault, and ``make link-grant-cut`` fails on their sources as ``signoff/pending`` lists.
+
 Revision B
 ----------
 
-Revision B is built by the release's stage scripts and rules in ``build/revb/flow``, from its own copy of the sources in ``build/revb/src`` (``eco/eco1.patch`` and ``eco/eco2.patch`` applied, as for level ``kittiwake_eco2``). ``make revb-STAGE`` runs the release's target ``STAGE`` with that folder, those sources and the revision's settings files, which the scripts source after their own: ``flow/revb.tcl`` after ``flow/config.tcl``, ``flow/revb_backend.tcl`` after ``flow/backend.tcl``, and ``flow/revb_eco.tcl`` after the settings of ``flow/eco.tcl``. Each settings file is an input of the stages that read it. With none of them set, every script does what it did for Release 1.1, so revision A's databases are built as before.
+Revision B is built by the release's stage scripts and rules in ``build/revb/flow``, from its own copy of the sources in ``build/revb/src`` (``eco/eco1.patch``, ``eco/eco2.patch`` and ``eco/eco3.patch`` applied, the sources of level ``kittiwake_eco2`` with the switch fix of design review DR-43). ``make revb-STAGE`` runs the release's target ``STAGE`` with that folder, those sources and the revision's settings files, which the scripts source after their own: ``flow/revb.tcl`` after ``flow/config.tcl``, ``flow/revb_backend.tcl`` after ``flow/backend.tcl``, and ``flow/revb_eco.tcl`` after the settings of ``flow/eco.tcl``. Each settings file is an input of the stages that read it. With none of them set, every script does what it did for Release 1.1, so revision A's databases are built as before.
 
 The placement stage sources ``flow/spares.tcl`` after global placement when the revision plans spares. It creates the 32 clusters and the four groups beside the link transmitters (Kittiwake-CLN specification, section Revision B), ties their inputs, and adds the spare registers to the list of scan flops, so that the chains, the scan enable tree and the clock trees take them like any other register. The tree stage holds its balancing ceiling from its first round with ``clock_fixed_ceiling``, and the repair stages hold theirs within each stage with ``core_clock_fixed``. Both settings are off for revision A.
 
@@ -180,6 +185,15 @@ Own checks
    * - ``mixed`` with ``+local_wait_check`` (local in's turn at a busy link output)
      - ``local-in-wait``
      - the RTL of Releases 1.1 and 1.2, on which it fails (design review DR-30)
+   * - directed run ``grant_cut`` on the RTL (a header granted a free link output while its input link goes down, swept over the loss time)
+     - ``link-grant-cut``
+     - the RTL of revision A, on which it fails (design review DR-43)
+   * - link credit across a neighbour reset of 7 cycles or more, and the part's own resets, on two link ports face to face
+     - ``link-credit-reset``
+     - the same bench accepting resets of 5 cycles, which end with one or two credits too many (design review DR-44)
+   * - wake latency from the synchronized write pointer that shows a row's last token to the woken thread's first issue, on the RTL
+     - ``wake-latency``
+     - a copy of the RTL whose wake flag passes one more register, which must measure one cycle more and fail at the unchanged RTL's figure
    * - SBY proof of ``local_turn_bound`` and ``link_turn_bound`` on ``token_switch`` of ECO 2 (abc pdr)
      - ``eco2-turn-proof``
      - a copy in which ``local_due`` is never set, which must fail on ``local_turn_bound``
@@ -195,6 +209,12 @@ Own checks
 ``link-reset-overlap`` runs the testbench's ``overlap`` case under Verilator with the kit's SRAM models and a functional model of the pads, the clock mux cell and the clock gate (``tb/cell_models.sv``). The run passes only on its ``BENCH PASS`` line. It fails on the released RTL, which keeps DR-29, and stands in ``signoff/pending`` for level ``kittiwake``. It passes on the ECO's RTL, whose sign-off bench also carries the sweep in its ``review`` run at the shortest output reset.
 
 ``local-in-wait`` runs ``mixed`` on the same build with the plusarg ``+local_wait_check``. On the released testbench the plusarg turns on the check of local in's turn, which no sign-off run sets there. It holds every link output to the round robin that the specification gave before ECO 2, in which local in's claim is a fifth input: while a local stream still has a row and two credits to send, no link input may take the output twice between two packets from local in. On the RTL of Releases 1.1 and 1.2 local in requests an output only when no link header requests it, so the run fails at link N, where link inputs 1, 2 and 3 take the output in turn while local in waits, and it stands in ``signoff/pending`` for both levels. The testbench of ECO 2 runs its own turn check in every run, to the rule of ECO 2, and ignores the plusarg. There the run passes.
+
+``link-grant-cut`` runs the testbench's ``grant_cut`` case on the same build. Link S sends a long packet to link N, link W sends a packet for N and behind it a packet for the free link E, and W's neighbour drives the reset line state while the first packet ends on N. The loss is moved in 2 ns steps over 16 core cycles around the grant of E, 80 passes, each in a segment of its own. The testbench fails any packet on a link output that starts with a control token and any control token inside a header, and it accepts ABORT after a header or a part of it, as the interface allows. On revision A's RTL five consecutive passes, one core cycle, leave ABORT alone on E. The sweep is tied to the present timing of the grant (about seven core cycles of margin on each side, seed 1 and a link phase of 3.1 ns only), and the 25 passes that ECO 3 adds to the ``review`` run cover five core cycles around the failing one.
+
+``link-credit-reset`` places two link ports of the part face to face (``tb/link_pair_tb.sv``) and disables one for 8 to 16 core cycles at eight phases of ``link_clk``, with and without traffic both ways, then applies ``rst_n`` of 160 ns and a link disable of 16 core cycles. The reset line state is counted at the pins, and every trial of 7 cycles or more must end with each side's credit equal to the other's grants and the full buffer granted. It prints the trials by length and the shortest reset line that the part's own resets drive (9 cycles for ``rst_n``, 7 for the link disable with traffic, on revision A's release and ECO 2 sources). Trials of 6 cycles with traffic are exact on the release sources and fail in 3 of 13 on the ECO 2 sources, which the interface's minimum of 7 covers.
+
+``wake-latency`` binds a probe (``tb/wake_probe.sv``) into the testbench's ``wake`` case on the RTL. For each wake it takes the core cycle in which the synchronized write pointer of the link input buffer (``write_gray_core``) first covers the entry of the token that closes the row, follows that token through the switch to the channel end, and counts to the woken thread's first ``issue``. It fails when no wake is timed, when a wake cannot be paired, or when the worst is over 10. It measures 6 core cycles on every wake on the release, ECO 2 and revision B sources, against the 7 that the testbench prints at the pins. The sign-off figure ``bench_wake_latency_cycles`` is that pin-level figure: the round trip at the pins less two path estimates of 5 and 22 core cycles, which the probe measures as 3.5 and 24.5 at a link phase of 0, and it reads 7 to 9 over other link phases. The probe reaches inside the design, which a sign-off bench may not, so it runs as an own check. Only thread 0 waits in the ``wake`` case.
 
 ``eco2-turn-proof`` proves the two assertions of the rule (Kittiwake-CLN specification, section Local in's turn at a link output) on ``token_switch`` alone with the link inputs and local in left free, with two limits: ``scan_en`` is held at 0, because scan shift opens every clock gate and loads the header registers out of turn, and local in offers a first token only to an output whose ``local_in_free`` is set, as the channel-end unit does. The other assertions of the module hold only for the channel-end unit's protocol and are removed from the proof. ``sby`` exits with 0 only on a proof, so a failed or undecided proof, or its time-out of 600 s, fails the target. The proof takes about a second. It also fails with ``local_due`` cleared only when no claim stands, and with a claim that always goes ahead (DR-32), which were tried by hand.
 

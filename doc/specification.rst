@@ -193,7 +193,7 @@ Rules of the switch and link ports
 - The input register of a link input accepts a token whenever it is empty or its token leaves in that cycle, so it runs at one token per cycle.
 - Local in never offers PAUSE for a local destination, because packets to this node send none. An output reserved by a claim always receives a first token from local in, because the header that claimed it waits until it is sent.
 - An output that is down keeps its route holder and discards tokens. New claims on it are granted and their packets discarded. A packet that holds the output while its link is down is discarded up to its end, also when the link comes back first.
-- ABORT is sent even when the header was only partly sent.
+- ABORT is sent even when the header was only partly sent. A packet that has been granted a link output but has not yet sent its first header token when its link goes down sends nothing: its input returns to the header state and gives the output back (``request_release``), since the output's holder is otherwise cleared only by an end token. Revision A, up to Release 1.3, sends a lone ABORT there instead (design review DR-43). ECO 3 (``eco/eco3.patch``) carries the fix, and revision B is built with it.
 - The configuration parser ignores ROWEND, CREDIT, CREDSET and CREDREQ. Any other control token but END or ABORT discards the rest of the packet. ABORT ends a configuration packet like END but takes no row, and a packet that ends before its reply address is complete returns no credit.
 - Owed configuration credits are sent early only when both credit-request entries are empty, and otherwise at the end of the packet. Requests to one destination merge, and each request keeps the port and routing it was queued with.
 - Memory writes and starts keep their order in one queue of two entries. SET_NODE, SET_ROUTE and SET_LINKS take effect at once.
@@ -377,7 +377,7 @@ Full scan uses four chains of equal length, every flop replaced by sg13g2_sdfrbp
 Revision B
 ----------
 
-Revision B is a new layout of the same chip with new base layers. Its sources are those of level ``kittiwake_eco2`` (the RTL with the patches of ECO 1 and ECO 2), and its die, pads, pinout, macros, floorplan and grid are those of revision A. It differs from revision A's layout in two ways. It carries spare cells, so that a later fix can be made in the metal layers alone, and its ``core_clk`` tree is balanced for margin under the insertion and skew limits. Its settings are in ``flow/revb.tcl``, ``flow/revb_backend.tcl`` and ``flow/revb_eco.tcl``, which the flow's scripts read after their own, and it is built in ``build/revb``. It is signed off at level ``kittiwake_b`` with the chip's limits.
+Revision B is a new layout of the same chip with new base layers. Its sources are the RTL with the patches of ECO 1, ECO 2 and ECO 3 (those of level ``kittiwake_eco2`` with the switch fix of design review DR-43), and its die, pads, pinout, macros, floorplan and grid are those of revision A. It differs from revision A's layout in two ways. It carries spare cells, so that a later fix can be made in the metal layers alone, and its ``core_clk`` tree is balanced for margin under the insertion and skew limits. Its settings are in ``flow/revb.tcl``, ``flow/revb_backend.tcl`` and ``flow/revb_eco.tcl``, which the flow's scripts read after their own, and it is built in ``build/revb``. It is signed off at level ``kittiwake_b`` with the chip's limits.
 
 Spare cells
 ~~~~~~~~~~~

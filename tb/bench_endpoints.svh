@@ -102,6 +102,19 @@
 
   // rows and tokens from the chip
 
+  // an ABORT listed as one that may come, because where the cut falls decides whether it is sent
+  function automatic bit may_abort(int endpoint);
+    return endpoint_rx_position[endpoint] < endpoint_rx_count[endpoint]
+           && int'(rx_words[endpoint_rx_start[endpoint] + endpoint_rx_position[endpoint]][79:76]) == RX_MAY_ABORT;
+  endfunction
+
+  function automatic bit rx_done(int endpoint);
+    for (int position = endpoint_rx_position[endpoint]; position < endpoint_rx_count[endpoint]; position++)
+      if (int'(rx_words[endpoint_rx_start[endpoint] + position][79:76]) != RX_MAY_ABORT)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic endpoint_row(int endpoint, bit control, int count, logic [31:0] value);
     logic [79:0] expected;
     bit row_matches;
@@ -111,6 +124,8 @@
       endpoint_consume_at[endpoint] = core_cycles + endpoint_consume_delay[endpoint];
     endpoint_held[endpoint]++;
 
+    while (may_abort(endpoint))
+      endpoint_rx_position[endpoint]++;
     if (endpoint_rx_position[endpoint] >= endpoint_rx_count[endpoint]) begin
       error($sformatf("%s: unexpected row (%s)", endpoint_name(endpoint), got));
       return;
@@ -194,7 +209,8 @@
     end else if (value == TOKEN_ABORT) begin
       close_open_row(endpoint);
       if (endpoint_rx_position[endpoint] < endpoint_rx_count[endpoint]
-          && int'(rx_words[endpoint_rx_start[endpoint] + endpoint_rx_position[endpoint]][79:76]) == RX_ABORT)
+          && (int'(rx_words[endpoint_rx_start[endpoint] + endpoint_rx_position[endpoint]][79:76]) == RX_ABORT
+              || may_abort(endpoint)))
         endpoint_rx_position[endpoint]++;
       else
         error($sformatf("%s: unexpected ABORT", endpoint_name(endpoint)));
@@ -537,7 +553,14 @@
             close_window();
           end
         end
-        TX_STRETCH: link_stretch_ns = real'(value) / 1000.0;
+        TX_STRETCH: begin
+          if (extra == 0) begin
+            link_stretch_ns = real'(value) / 1000.0;
+          end else begin
+            stretch_pending_ns = real'(value) / 1000.0;
+            stretch_countdown = extra;
+          end
+        end
         TX_WAKE: wake_armed = 1'b1;
         TX_GRANTS: begin
           grants_held[extra] = value != 32'hFFFF;
@@ -632,7 +655,7 @@
     bit restored;
     done = reset_done && !chip_reset_requested && !chip_resetting;
     for (int endpoint = 0; endpoint < endpoint_count && done; endpoint++)
-      if (endpoint_tx_position[endpoint] < endpoint_tx_count[endpoint] || endpoint_rx_position[endpoint] < endpoint_rx_count[endpoint])
+      if (endpoint_tx_position[endpoint] < endpoint_tx_count[endpoint] || !rx_done(endpoint))
         done = 1'b0;
     for (int link = 0; link < LINKS && done; link++)
       if (packet_length[link] != 0 || tx_second_half[link] || reset_remaining[link] != 0)

@@ -71,6 +71,10 @@
   bit header_started = 1'b0;
   int chip_resets = 0;
 
+  // a link_clk stretch held back by a number of link cycles
+  int stretch_countdown = -1;
+  real stretch_pending_ns;
+
   function automatic bit reserved_control(logic [7:0] value);
     if (value == TOKEN_END || value == TOKEN_PAUSE || value == TOKEN_ROWEND || value == TOKEN_ABORT
         || value == TOKEN_CREDREQ || value == TOKEN_CREDREQ + 8'h01)
@@ -294,6 +298,11 @@
         return;
       end
       first_after_up[link] = 1'b0;
+      // a cut ends its packet with ABORT also when only part of the header has left
+      if (token == {1'b1, TOKEN_ABORT} && rx_header_count[link] > 0) begin
+        rx_header_count[link] = 0;
+        return;
+      end
       if (token[8]) begin
         error($sformatf("link %0d: control token %h in a packet header", link, token[7:0]));
         rx_header_count[link] = 0;
@@ -582,6 +591,12 @@
       end
       if (chip_resetting && rst_n && link_up[0] && link_up[1] && link_up[2] && link_up[3])
         chip_resetting = 1'b0;
+      if (stretch_countdown > 0)
+        stretch_countdown--;
+      if (stretch_countdown == 0) begin
+        link_stretch_ns = stretch_pending_ns;
+        stretch_countdown = -1;
+      end
       for (int link = 0; link < LINKS; link++)
         receive(link);
       for (int link = 0; link < LINKS; link++)

@@ -17,7 +17,8 @@ module kittiwake_tb;
   localparam int ARBITER_MARGIN_CYCLES = 60;
   localparam int MAX_WINDOWS = 8;
 
-  // receive and transmit path estimates for the wake figure, in core cycles, not yet confirmed in the RTL
+  // the printed wake figure is a pin-level estimate, the round trip at the pins less these two path estimates in
+  // core cycles, and not a measurement from the link buffer to the woken thread's issue
   localparam int WAKE_RECEIVE_PATH_CYCLES = 5;
   localparam int WAKE_TRANSMIT_PATH_CYCLES = 22;
 
@@ -47,6 +48,7 @@ module kittiwake_tb;
   localparam int RX_CONTROL = 1;
   localparam int RX_SEGMENT = 6;
   localparam int RX_ABORT = 7;
+  localparam int RX_MAY_ABORT = 8;
 
   localparam int FLAG_SCRIPT = 8'h01;
   localparam int FLAG_LOADER = 8'h02;

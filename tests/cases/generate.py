@@ -2714,6 +2714,111 @@ def row_race_value(step):
     return 0x3A170000 + step
 
 
+# a header granted a free output in the core cycle before its input link goes down
+
+# an expected ABORT that the cut may or may not send, depending on where it falls
+RX_MAY_ABORT = 8
+GRANT_CUT_BASE = 110
+# Each pass moves the input reset against the grant in steps of 2 ns, so that the loss falls in every core
+# cycle of the window at some pass. Whole link cycles are counted from the start of the long packet, which
+# fixes the grant, and the rest is a stretch of link_clk after that packet's PAUSE has reached the input
+# buffer and before the reset is seen. With the RTL of ECO 2 and a link phase of 3.1 ns, steps 136 to 140
+# put the loss in the cycle after the grant. The sweep runs eight core cycles ahead of that and seven after
+# it, from a cut of the waiting header to a complete packet on the granted output.
+GRANT_CUT_STEP_PS = 2000
+GRANT_CUT_STEPS_PER_LINK_CYCLE = 10
+GRANT_CUT_OFFSETS = range(96, 176)
+GRANT_CUT_RESET_AT = 60
+GRANT_CUT_STRETCH_AT = 72
+GRANT_CUT_LONG_TOKENS = 12
+GRANT_CUT_TAIL_TOKENS = 8
+GRANT_CUT_RESET = 10
+
+
+def grant_cut_sequence(case, base, offsets, loader_end=0, resets_before=0, reset_at_end=False, phase_ps=0):
+    """Append the sweep to a case with its own configuration of the node, and return its chip resets."""
+    case.timeout_us += 5 * len(offsets)
+    loader = new_loader(case, NORTH, loader_end)
+
+    # link S carries the long packet to link N and a marker after each pass; link W sends the header
+    # that waits for N, the one for E that is granted next and a long packet behind them
+    sender = case.endpoint(NEIGHBOUR[SOUTH], base, NEIGHBOUR[NORTH] + (base,))
+    reader = case.endpoint(NEIGHBOUR[NORTH], base, NEIGHBOUR[SOUTH] + (base,))
+    long_sink = case.endpoint(NEIGHBOUR[NORTH], base + 1, NEIGHBOUR[SOUTH] + (base + 1,))
+    waiting_sink = case.endpoint(NEIGHBOUR[NORTH], base + 2, NEIGHBOUR[WEST] + (base + 2,))
+    granted_sink = case.endpoint(NEIGHBOUR[EAST], base + 3, NEIGHBOUR[WEST] + (base + 3,))
+    # the source's own destination is left unused, so the bench does not count its raw CREDITs as returned credit
+    source = case.endpoint(NEIGHBOUR[WEST], base + 3, NEIGHBOUR[EAST] + (base + 16,))
+    for endpoint in (loader, sender, reader, long_sink, waiting_sink, granted_sink, source):
+        for _ in range(resets_before):
+            endpoint.action(TX_SEGMENT, 0, 0)
+            endpoint.expect((RX_SEGMENT, 0), epoch=0)
+
+    send_config(loader, config_commands(node=CHIP, routes=CHIP_ROUTES))
+    sender.wait_tx(loader, loader.rows_sent())
+    sender.delay(400)
+    sender.setd()
+    sender.word(0x6C000000)
+    reader.expect(data_row(0x6C000000))
+    if phase_ps:
+        sender.action(TX_STRETCH, 0, phase_ps)
+
+    def header(sink):
+        return [(False, token, 0, False) for token in sink.key]
+
+    phase = 0
+    for number, offset in enumerate(offsets):
+        delay, step = divmod(offset, GRANT_CUT_STEPS_PER_LINK_CYCLE)
+        for endpoint in (sender, source):
+            endpoint.wait_rx(reader, len(reader.expected))
+            endpoint.delay(100)
+        source.delay(20)
+
+        # The link clock goes back to the run's own phase against core_clk before each pass, over a whole
+        # link cycle, since the grant moves by a core cycle with the core edge that a link edge follows.
+        if phase:
+            sender.action(TX_STRETCH, 0, (GRANT_CUT_STEPS_PER_LINK_CYCLE - phase) * GRANT_CUT_STEP_PS)
+        phase = step
+
+        raw_tokens(sender, header(long_sink) + [(True, 0x11, 3, False)] * GRANT_CUT_LONG_TOKENS
+                   + [(True, PAUSE, 0, False)])
+        sender.action(TX_LINK_RESET, WEST, (3 << 30) | (1 << 28) | ((GRANT_CUT_RESET_AT + delay) << 16)
+                      | GRANT_CUT_RESET)
+        sender.action(TX_STRETCH, GRANT_CUT_STRETCH_AT, step * GRANT_CUT_STEP_PS)
+
+        # Link W sends its packets without gaps, so that they have all left before the reset. A reset that
+        # falls in a token waits for its end, which would move the loss by a link cycle.
+        raw_tokens(source, header(waiting_sink) + [(True, 0x11, 0, False)] * 3 + [(True, PAUSE, 0, False)]
+                   + header(granted_sink) + [(True, PAUSE, 0, False)]
+                   + header(granted_sink) + [(True, 0x11, 0, False)] * GRANT_CUT_TAIL_TOKENS
+                   + [(True, PAUSE, 0, False)])
+        for sink in (waiting_sink, granted_sink):
+            sink.expect((RX_MAY_ABORT, 0), epoch=0)
+
+        value = 0x6C000000 | (number + 1)
+        sender.word(value)
+        reader.expect(data_row(value))
+
+    if not reset_at_end:
+        return 0
+
+    # the traffic after the reset runs at the run's own link phase
+    sender.wait_rx(reader, len(reader.expected))
+    sender.delay(300)
+    link_period_ps = GRANT_CUT_STEPS_PER_LINK_CYCLE * GRANT_CUT_STEP_PS
+    shift_ps = (phase_ps + phase * GRANT_CUT_STEP_PS) % link_period_ps
+    if shift_ps:
+        sender.action(TX_STRETCH, 0, link_period_ps - shift_ps)
+    sender.action(TX_CHIP_RESET, 0, 160)
+    return 1
+
+
+def build_grant_cut(offsets=GRANT_CUT_OFFSETS):
+    case = Case("grant_cut", timeout_us=60)
+    grant_cut_sequence(case, GRANT_CUT_BASE, offsets)
+    return case
+
+
 # overlapping link resets under a packet that passes through
 
 OVERLAP_PAIRS = ((NORTH, SOUTH), (SOUTH, NORTH), (EAST, WEST), (WEST, EAST))
@@ -2807,6 +2912,7 @@ BUILDERS = {
     "mixed": build_mixed,
     "control": build_control,
     "overlap": build_overlap,
+    "grant_cut": build_grant_cut,
 }
 
 
