@@ -35,3 +35,6 @@ eco2-02,ECO 2 on the Release 1.2 database with the netlist change proved formall
 record-13,Three levels in one build folder begun empty: Release 1.1 stages by make signoff at a48259a; ECO 1 and ECO 2 stages and sign-off of all three levels by make signoff SIGNOFF_RECORD=1 at ae96f04; all three SIGNOFF OPEN on the two tool rows; databases equal to flow-21 eco1-02 and eco2-02; own checks not finished,sign-off,0.308,0.0,0.044,0,0,840065,runs/eco2-02-proved-edit.rst
 release-13,Release 1.3: make signoff SIGNOFF_RECORD=1 at 18ecf79 from an empty build folder built all three levels and signed them off with every own check in 6 h 9 min (exit 0); all three SIGNOFF OPEN on the two tool rows; databases equal to flow-21 eco1-02 and eco2-02,sign-off,0.308,0.0,0.044,0,0,840065,runs/release-13.rst
 release-20,Four levels in one make signoff SIGNOFF_RECORD=1 at 5a18519 from an empty build folder: did not finish in the session; revision A stopped in the Release 1.1 eco stage after 4 h 38 min; revision B built through its second repair stage and in its third; no level signed off,eco,,,,,,,runs/release-20.rst
+eco3-01,ECO 3 (DR-43) in the sources: directed run grant_cut fails on revision A's sources (5 of 80 passes) and passes on revision B's; function checks of all four levels pass at f48028c,rtl,,,,,,,runs/eco3-01-grant-cut.rst
+bench-wake-01,Wake latency measured by a probe in the RTL: 6 core cycles on the release and ECO 2 and revision B sources against the pin-level estimate of 7,rtl,,,,,,,runs/bench-wake-01.rst
+link-credit-01,Two link ports face to face: neighbour resets of 4 to 6 reset line cycles leave one or two credits too many and 7 and more are exact; minimum neighbour reset 7 cycles (DR-44),rtl,,,,,,,runs/link-credit-01.rst

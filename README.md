@@ -8,20 +8,20 @@ The instruction and data banks sit in the north-west, the destination table unde
 
 ## Revision B (Release 2.0, not released)
 
-Revision B is a new layout of the same chip with new base layers, built from the sources of level `kittiwake_eco2` (the RTL with the patches of ECO 1 and ECO 2) in `build/revb/`, with the die, pads, pinout, macros, floorplan and grid of revision A. It carries 1,152 spare cells for metal-only ECOs (32 clusters spread by cell density and a group beside each link transmitter: 920 logic cells, 96 buffers, 64 delay cells and 72 scan registers, 48 on `core_clk` and 24 on `link_clk`, 15,430 um2 without their 352 tie cells), and its `core_clk` tree is balanced below its own latest sink for margin, aiming at an insertion of 3.2 ns and a skew of 0.45 ns (Kittiwake-CLN specification, section Revision B). It is signed off at level `kittiwake_b` with the chip's limits. `make revb-views` builds it, `make revb-ci` is its part of CI, and `make signoff` builds it beside revision A.
+Revision B is a new layout of the same chip with new base layers, built in `build/revb/` from the RTL with the patches of ECO 1, ECO 2 and ECO 3, with the die, pads, pinout, macros, floorplan and grid of revision A. ECO 3 (`eco/eco3.patch`) fixes design review DR-43, which revision A keeps: when a link goes down in the core cycle after a packet from it was granted a free link output, revision A sends ABORT alone on that output, outside any packet. Revision B carries 1,152 spare cells for metal-only ECOs (32 clusters spread by cell density and a group beside each link transmitter: 920 logic cells, 96 buffers, 64 delay cells and 72 scan registers, 48 on `core_clk` and 24 on `link_clk`, 15,430 um2 without their 352 tie cells), and its `core_clk` tree is balanced below its own latest sink for margin, aiming at an insertion of 3.2 ns and a skew of 0.45 ns (Kittiwake-CLN specification, section Revision B). It is signed off at level `kittiwake_b` with the chip's limits. `make revb-views` builds it, `make revb-function` and `make revb-ci` are its part of CI, and `make signoff` builds it beside revision A.
 
-**Release 2.0 has not been made, and revision B is not signed off.** Run release-20 (`runs/release-20.rst`), one `make signoff SIGNOFF_RECORD=1` from an empty build folder at commit 5a18519, started within the first minute of a session, did not finish inside it: at this machine's speed the four levels take about 8 h 30 min (an estimate from the run's stage times), and revision A's make was stopped in its Release 1.1 stages after 4 h 38 min so that revision B could go on. The state of revision B in that run, at the time of this README's commit:
+**Release 2.0 has not been made, and revision B is not signed off.** Its layout with ECO 3 (run revb-02, `runs/revb-02.rst`) was started from the RTL of commit f48028c and had not finished when this README was written. Its state at this README's commit:
 
-| Step | State (run release-20, commit 5a18519) |
+| Step | State (run revb-02) |
 |---|---|
-| Synthesis, floorplan, grid | built; the synthesized netlist is that of level `kittiwake_eco2` |
-| Placement, spares, scan chains | built; own spare check passes on the placement (1,152 spares in 36 groups, largest distance from a placed logic cell to its nearest group 314.6 um against 400 um, ties of eight, registers on their trees and chains) and fails on revision A's placement; chains of 1515 flops each (1409, 1409, 1408 and 1408 `core_clk` flops) |
-| Clock tree stage | `core_clk` 2.553 to 2.989 ns, skew 0.436 ns (flow's estimate) |
-| Routing and the first two repair stages | built; after the clock rounds of the functional repair, `core_clk` 2.643 to 3.109 ns, skew 0.467 ns (the flow's own report on the routed database, slow corner) |
-| Third repair stage (`eco`) | its clock round gave 2.723 to 3.156 ns, skew 0.433 ns; still running at this commit |
-| Final repair, finished database, GDS, views, sign-off | not yet run |
+| Function checks of level `kittiwake_b` | lock, design, bench (12 runs, `review` with 25 passes of the `grant_cut` sweep), coverage pass; mutants 27 of 30 and 18 of 20 |
+| Directed and own RTL checks on its sources | `link-grant-cut`, `link-reset-overlap`, `local-in-wait`, `link-credit-reset`, `wake-latency` (6 core cycles) and the turn proof pass, with their self-tests |
+| Synthesis, floorplan, grid, placement, spares, scan chains | built; 29,189 cells in the synthesis report; chains of 1515 flops each (1409, 1409, 1408 and 1408 `core_clk` flops); the farthest placed cell about 370 um from its nearest spare cluster (placement log) |
+| Clock tree stage | `core_clk` 2.532 to 2.960 ns, skew 0.428 ns (flow's estimate) |
+| Routing and the repair stages | running at this commit |
+| Finished database, GDS, views, sign-off run of `kittiwake_b`, own checks on the layout | not yet run |
 
-The project's clock report on the finished database, the sign-off run and every own check of level `kittiwake_b` are still to be run. Until then the figures above are the flow's own, at the slow corner on the flow's extraction, and not sign-off figures.
+Until those have run, the figures above are the flow's own, at the slow corner, and not sign-off figures. The earlier layout of revision B without ECO 3 (run release-20) was not finished either.
 
 ## Release 1.3 (ECO 2)
 
@@ -36,6 +36,8 @@ Release 1.3 is commit 18ecf79, run release-13 (`runs/release-13.rst`). From a ne
 | `kittiwake_eco2` | ECO 2, `build/eco2/flow/final.odb`, handed over | SIGNOFF OPEN kittiwake_eco2, 28 checks passed, open only on its two 'tool:' rows; every own check passes |
 
 The three databases equal byte for byte (`final.v`, `final.def`, `final.odb`) those of runs flow-21, eco1-02 and eco2-02, and the command wrote the same figures to `runs/signoff.csv`. The figures of this README come from run eco2-02 unless named, since run release-13 rebuilt the same database and measured the same figures. On it, equivalence with the patched RTL's synthesis, the comparison with the RTL, all 24 gate-level bench runs, slack in both modes at three corners (setup +0.308 ns, hold +0.044 ns), the frozen layout with no cell of Release 1.2 moved, clocks, DRC, LVS, antenna, IR and power pass, and every own check of the level passes, `local-in-wait`, `link-reset-overlap` and the turn proof among them. Both directed runs also pass on the ECO 2 synthesis and final netlists (the command's gate-level benches of run release-13).
+
+Revision A, and so the database handed over, keeps design review DR-43: a packet granted a free link output whose input link goes down in the next core cycle leaves ABORT alone on that output (`make link-grant-cut` fails on the sources of all three levels, rows of `signoff/pending`). ECO 3 fixes it in revision B only. No ECO on revision A's database carries it.
 
 **The chip is not signed off.** No level gives SIGNOFF PASS. All three stay open on the two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items).
 
@@ -64,6 +66,7 @@ Release 1.2 is commit 8c0624a, run eco1-02. It is Release 1.1 (commit da397fd, r
 | Power on the workload, slow corner | 46.9 mW | 47.1 mW | 47.2 mW |
 | Directed run `overlap` (`make link-reset-overlap`) | fails, 40 of 400 passes | passes, 400 of 400 passes | passes |
 | Directed run `local-in-wait` | fails | fails | passes |
+| Directed run `grant_cut` (`make link-grant-cut`, DR-43) | fails | fails | fails, 5 of 80 passes (ECO 3 is in revision B only) |
 | Scan chains | 4 x 1488 | 1492, 1496, 1496, 1500 | 1496, 1496, 1496, 1500 |
 
 ## Targets and results
@@ -84,7 +87,7 @@ All figures are from run eco2-02 on the ECO 2 database at the slow corner unless
 | Static IR drop | at most 2% per rail at 1.25 times the workload's power | met: 0.25% VDD, 0.25% VSS (project's grid check with the sign-off power check's power by instance); `signoff` ir passes |
 | Supply current density | under 70% of the LEF's DC limit at the same power | met: 28.9% VDD, 38.8% VSS worst, both in Metal1 cell pins; vias 2.9% and 3.9% |
 | Link throughput | one token per 4 core cycles each way on all four links | met: 4.000 core cycles per token in each of four windows (bench `workload` on the patched sources) |
-| Wake latency | at most 10 core cycles | met: 7 (bench `wake`) |
+| Wake latency | at most 10 core cycles | met: 6 core cycles on every wake, from the synchronized write pointer that shows a row's last token to the woken thread's first issue (`make wake-latency` on the ECO 2 sources, run bench-wake-01); the sign-off figure `bench_wake_latency_cycles` reads 7, a pin-level estimate (round trip at the pins less two path estimates) |
 | DRC and LVS | clean, with seal ring and fill | met: DRC 0 with the density rules; LVS clean (`signoff`) |
 | Antenna | no net over the ratio | met: 0 nets (`signoff` antenna) |
 | Electrical limits | Liberty's and the SDC's slew, capacitance and fanout | met at every pin but the 28 bond pad pins, which the command judges at the board's 10 pF (a 'tool:' row, as in Releases 1.1 and 1.2); the project's board slew check passes |
@@ -93,8 +96,14 @@ All figures are from run eco2-02 on the ECO 2 database at the slow corner unless
 
 ## Open items
 
-- Release 2.0 is not made. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on this machine than the same work on earlier ones. Revision A's make was stopped in its Release 1.1 stages, so in this run no level was signed off, and revision A's databases were neither rebuilt nor compared with run release-13's, whose build folder is gone and of which no hash was kept.
-- Revision B is not signed off: its final repair stage, finished database, GDS, views, the sign-off run of level `kittiwake_b` and its own checks on the finished database (clock report against the 3.2 ns and 0.45 ns aims, clock slew, power grid, scan flush, four-state, signal layers, board slew, directed runs, the turn proof, the spare check) had not run at the README's commit. The spare check has passed only on the placement.
+- Revision B with ECO 3 is not yet laid out to the end or signed off (run revb-02 was still in its routing and repair stages at this README's commit), so DR-43 is fixed in the sources and tests only. At this machine's stage times the revision's layout takes about 6 h from synthesis to its views, more than the time left in the session that started it. No ECO 3 was made on revision A's database, since that would first need revision A's three levels rebuilt (about 6 h at the same speed).
+- The 'tool:' rows were not tried again in this session: no finished database was built in it, and `signoff` is still version 1.6d.
+- Design review DR-44: a neighbour reset shorter than 7 cycles of the reset line state can leave a neighbour of this part with one or two credits more than the chip's buffer has free entries. The interface now gives 7 cycles as the minimum (it gave 4), and the part's own resets drive at least 7. `make link-credit-reset` judges a sweep of 8 phases with and without traffic, not every timing. Trials of 6 cycles with traffic fail in 3 of 13 on the ECO 2 sources and none on the release sources.
+- The testbench's neighbours count no grant sampled in the cycle in which they drive their first idle cycle, so the sign-off bench cannot see the credit miscount of a short neighbour reset at any length. Only `make link-credit-reset` covers it.
+- `make wake-latency` times only thread 0, the one that waits in the `wake` case, at one seed and a link phase of 0, and it pairs each wake with the first packet that its channel end opens afterwards, which holds only without contention. The sign-off figure `bench_wake_latency_cycles` stays a pin-level estimate (7 at a link phase of 0, 9 at 15 ns in a run by hand).
+- The `grant_cut` sweep is tied to the present timing of the grant: its 80 passes leave about seven core cycles on each side of the failing cycle, at seed 1 and a link phase of 3.1 ns only, and the 25 passes in revision B's `review` run cover five core cycles.
+- Release 2.0 is not made. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on this machine than the same work on earlier ones. In that run no level was signed off, and revision A's databases were neither rebuilt nor compared with run release-13's, whose build folder is gone and of which no hash was kept.
+- Revision B is not signed off: its own checks on a finished database (clock report against the 3.2 ns and 0.45 ns aims, clock slew, power grid, scan flush, four-state, signal layers, board slew, the spare check, the comparison with revision A's layout) have never run. The spare check has passed only on placements.
 - No metal-only ECO has been tried on the spares, so the review rows DR-36 (long connections through a spare buffer) and DR-37 (hold of a new `link_clk` path on spare delay cells) are covered only by the plan.
 - `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5 on either level. This is a 'tool:' row of `signoff/pending` for each level.
 - `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin. Both 'tool:' rows were tried again with `signoff` 1.6d (`signoff run --only electrical,routing` on the Release 1.1 database) and are unchanged.
@@ -118,7 +127,7 @@ The RTL was frozen at commit 9d9d73e (691,484 um2 of standard cells with scan fl
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the function checks of `signoff` (lock, design, bench, coverage, mutants) for the three levels of revision A (revision B has the sources of level `kittiwake_eco2`), the turn proof of ECO 2 and its fault case, the flow through placement with its floorplan, scan and constraint checks and their fault cases, and `signoff run --early` on the placed database and on each ECO's synthesized netlist. From a clean clone at commit 8c0624a `.ci/run` passed in 12 min 44 s on 8 threads. From a clean clone at commit d5256a0, with an empty build folder and an empty HOME, `.ci/run` passed in 24 min 39 s on 8 threads, while the release stages of the record run ran beside it. CI also runs revision B's flow through placement with its floorplan, scan, constraint and spare checks, the spare check's fault case and `signoff run --early` (`make revb-ci`), two targets at a time (`make -j2 ci`): from a clean clone at commit 5a18519 with an empty HOME, `.ci/run` passed in 19 min 20 s, with revision B's repair stages running beside it.
+The test command is `make ci`, which `.ci/run` calls: the function checks of `signoff` (lock, design, bench, coverage, mutants) for the three levels of revision A and for level `kittiwake_b` (`make revb-function`, whose sources add ECO 3), the turn proof of ECO 2 and its fault case, the flow through placement with its floorplan, scan and constraint checks and their fault cases, and `signoff run --early` on the placed database and on each ECO's synthesized netlist. From a clean clone at commit 8c0624a `.ci/run` passed in 12 min 44 s on 8 threads. From a clean clone at commit d5256a0, with an empty build folder and an empty HOME, `.ci/run` passed in 24 min 39 s on 8 threads, while the release stages of the record run ran beside it. CI also runs revision B's flow through placement with its floorplan, scan, constraint and spare checks, the spare check's fault case and `signoff run --early` (`make revb-ci`), two targets at a time (`make -j2 ci`): from a clean clone at commit 5a18519 with an empty HOME, `.ci/run` passed in 19 min 20 s, with revision B's repair stages running beside it. The landing check of commit 8abcd3c took 41 min 23 s, over the 20-minute aim, and this commit adds revision B's function checks (about 6 min at 4 threads).
 
 | Target | What it does |
 |---|---|
@@ -129,10 +138,13 @@ The test command is `make ci`, which `.ci/run` calls: the function checks of `si
 | `make eco2-views` | ECO 2 on the database of ECO 1, with the same stages, in `build/eco2/flow/` |
 | `make eco2-turn-proof` | the SBY proof of local in's turn on the ECO 2 sources, and `eco2-turn-proof-selftest` its fault case |
 | `make signoff` | all of the above, `signoff run` on each level at 4 threads as soon as its views are built, beside the next ECO's build, and each level's own checks beside its run; a failing own check fails the target unless `signoff/pending` lists it as LEVEL-CHECK |
-| `make revb-views` | revision B from the sources of level `kittiwake_eco2`: every stage of the release's flow with the settings of `flow/revb.tcl`, `flow/revb_backend.tcl` and `flow/revb_eco.tcl`, spare cells placed after global placement, the finished database, GDS and views in `build/revb/flow/`; `make revb-STAGE` runs any stage target for revision B |
+| `make revb-views` | revision B from the sources of level `kittiwake_eco2` with ECO 3: every stage of the release's flow with the settings of `flow/revb.tcl`, `flow/revb_backend.tcl` and `flow/revb_eco.tcl`, spare cells placed after global placement, the finished database, GDS and views in `build/revb/flow/`; `make revb-STAGE` runs any stage target for revision B |
 | `make spares` | the spare check on a finished database (`spares-placed` on the placement, `spares-selftest` its fault case on revision A's placement) |
 | `make link-reset-overlap` | the directed run `overlap` (DR-29) on the RTL |
 | `make local-in-wait` | the directed run `mixed` with local in's turn at a busy link output checked (DR-30), which fails on Releases 1.1 and 1.2 |
+| `make link-grant-cut` | the directed run `grant_cut` (DR-43), which fails on revision A's sources |
+| `make link-credit-reset` | two link ports face to face: link credit across neighbour resets of 7 cycles and more, and the part's own resets (DR-44) |
+| `make wake-latency` | the wake latency measured inside the RTL by a probe bound into the `wake` case |
 | `make model` | the Murphi models (Debian package rumur), outside CI |
 
 Tools: the installed `signoff` command, which is the project's sign-off, and Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, GNU patch and rumur, with the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` is a scratch folder and may be a link to another disk.
