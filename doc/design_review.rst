@@ -227,6 +227,11 @@ The faults below were found in the plan by working concrete cases through it aga
      - medium
      - ECO 3: an input in EMIT_X that finds its link down returns to the header state and clears its output's holder (``request_release``), so nothing of P2 leaves. A packet with part of its header sent still ends with ABORT. The fix is in revision B. Revision A's levels keep the fault.
      - ``make link-grant-cut`` (sweep ``grant_cut``, 80 passes in 2 ns steps over 16 core cycles; fails on revision A's sources in 5 passes and passes on revision B's), bench ``review`` on revision B's sources (25 passes around the failing cycle), the bench's check that no packet on a link output starts with a control token
+   * - DR-45
+     - With the ECO 3 sources the spare clusters, spread by k-means over the placed cells' density, left the buffer on the B port output of register file A's SRAM 411 um from the nearest cluster, against the plan's 400 um, because sparse edges beside the SRAMs pull no centre and repair buffers are placed at the SRAM pins after the clusters.
+     - medium
+     - After k-means the centre nearest to any bin of placed cells or SRAM signal pin beyond 340 um is pulled towards it to 340 um (four moves on that placement). The farthest placed logic cell is then 336.1 um from its nearest cluster.
+     - ``make spares-placed`` (in CI) and ``make spares`` on the finished layout
    * - DR-44
      - The interface gave 4 cycles of the reset line state as the shortest neighbour reset. Two link ports of the part face to face, with traffic both ways, end with one or two credits more on one side than the other's buffer has free entries after a reset line of 4 or 5 cycles in every trial and after 6 cycles in 3 of 13 (ECO 2 sources), since the chip grants once more before it finds the link down and a token started on that edge is stored against the neighbour's new grants.
      - medium

@@ -488,7 +488,7 @@ The spares stand in two kinds of group. 32 clusters are spread over the core by 
 
 A change the size of ECO 1 (228 logic cells, 16 registers in each clock domain and 32 buffers) therefore fits on spares of its own types, and each transmitter's share of it fits in the group beside that transmitter, with the nearest cluster for what the rounding leaves out. A change the size of ECO 2 fits by the types of its logic (397 cells), but not its 174 buffers for far loads, which a change on spares would replace by wiring from the nearest spare, so the spares are sized for a change the size of ECO 1. The spares take 15,430 um2 without their tie cells, 2.2% of the synthesized cell area, and are counted apart from the design's cells in every report.
 
-The clusters are spread by the placement's cell density. After global placement the placed cells are binned on a 20 um grid, and 32 centres start at equal steps of cell count along a serpentine through bands of the core and are moved by k-means until none changes (``flow/spares.tcl``). A transmitter's group stands at the centre of that transmitter's cells. Every cell of a group is placed at its centre, and detailed placement spreads them over the free sites nearby, within 60 um. ``make spares`` measures the largest distance from a placed logic cell to the nearest group on the finished layout and holds it to 400 um. At the slow corner 400 um of wire is about 88 fF, which a spare gate of the smallest drive charges in about 1.0 ns with a 1.1 ns edge (sg13g2_nor4_1 1.9 ns), over the flow's 1.0 ns edge for data, so a connection of more than about 300 um goes through one of the cluster's spare buffers. These are estimates from the Liberty tables.
+The clusters are spread by the placement's cell density. After global placement the placed cells are binned on a 20 um grid, and 32 centres start at equal steps of cell count along a serpentine through bands of the core and are moved by k-means until none changes (``flow/spares.tcl``). Then, as long as a bin of placed cells or a signal pin of an SRAM lies more than 340 um from its nearest centre, that centre is pulled towards it to 340 um, since k-means leaves the sparse edges beside the SRAMs far from every centre and repair buffers later stand at the SRAM pins. The 60 um of the cluster radius is left as margin under the check's limit. A transmitter's group stands at the centre of that transmitter's cells. Every cell of a group is placed at its centre, and detailed placement spreads them over the free sites nearby, within 60 um. ``make spares`` measures the largest distance from a placed logic cell to the nearest group on the finished layout and holds it to 400 um. At the slow corner 400 um of wire is about 88 fF, which a spare gate of the smallest drive charges in about 1.0 ns with a 1.1 ns edge (sg13g2_nor4_1 1.9 ns), over the flow's 1.0 ns edge for data, so a connection of more than about 300 um goes through one of the cluster's spare buffers. These are estimates from the Liberty tables.
 
 A spare logic cell has every input tied low and its output open. Each group has its own tie cells, one for every eight inputs, the kit's fanout limit, and the cell is marked do-not-touch, so that no repair resizes or removes it. A spare register has its clock pin on the root net of its domain (``core_clk_core`` or ``u_core.link_clock``), so the tree builder clocks it as an ungated sink. D is tied low, RESET_B tied high and SCE is on the scan enable tree. It is stitched into a scan chain like every other register, because the spares are created before the chains are built, and the chain lengths stay balanced. A repair may size a spare register that drives a long scan hop, so spare registers are counted by function. No spare register sits behind a clock gate, so a register that must hold its value is built from a spare register and a spare ``sg13g2_mux2_1`` that feeds Q back while the enable is low. Because every spare input is constant and no spare output reaches a pin outside the scan path, the spares are outside the function. In functional mode a spare register loads 0 on its first clock edge and holds it, and in shift mode it is one more stage of its chain.
 

@@ -57,6 +57,10 @@ set spare_clock_nets {core_clk_core u_core.link_clock}
 # the k-means pass that spreads the clusters over the placed cells, on a grid of bins
 set spare_bin 20.0
 set spare_iterations 40
+# after it, centres move towards far cells and macro pins up to this reach, which leaves the cluster radius
+# of margin under the check's limit
+set spare_reach_target 340.0
+set spare_reach_rounds 200
 # limits of the spare check, in um: a member's distance from its cluster's centre, and a placed cell's
 # distance from the nearest cluster
 set spare_cluster_radius 60.0

@@ -85,6 +85,42 @@ for {set iteration 0} {$iteration < $spare_iterations} {incr iteration} {
 }
 puts "spares: $spare_clusters clusters after [expr {$iteration + 1}] k-means passes over [llength $bins] bins of $total cells"
 
+# Reach: k-means leaves the sparse edges beside the SRAMs far from every centre, and the repair buffers that
+# later stand at the macros' pins farther still (411 um against the 400 um limit on one placement). The
+# centre nearest to the farthest point is therefore pulled towards it until no bin and no macro signal pin
+# lies beyond the target.
+set reach_points [lmap entry $bins { lrange $entry 0 1 }]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend reach_points [list $x $y] }
+  }
+}
+set reach_target [expr {$spare_reach_target * $dbu_per_um}]
+for {set round 0} {$round < $spare_reach_rounds} {incr round} {
+  set far 0.0
+  foreach point $reach_points {
+    lassign $point x y
+    set index [nearest_centre $x $y $centres]
+    lassign [lindex $centres $index] cx cy
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    if {$distance > $far} {
+      set far $distance
+      set far_point $point
+      set far_index $index
+    }
+  }
+  if {$far <= $reach_target} break
+  lassign $far_point x y
+  lassign [lindex $centres $far_index] cx cy
+  set scale [expr {$reach_target / $far}]
+  lset centres $far_index [list [expr {round($x + ($cx - $x) * $scale)}] [expr {round($y + ($cy - $y) * $scale)}]]
+}
+puts [format "spares: %d reach moves, farthest bin or macro pin %.0f um from its nearest cluster" $round \
+  [expr {$far / $dbu_per_um}]]
+
 # farthest bin from its nearest cluster
 set farthest 0.0
 foreach entry $bins {

@@ -16,9 +16,8 @@ Revision B is a new layout of the same chip with new base layers, built in `buil
 |---|---|
 | Function checks of level `kittiwake_b` | lock, design, bench (12 runs, `review` with 25 passes of the `grant_cut` sweep), coverage pass; mutants 27 of 30 and 18 of 20 |
 | Directed and own RTL checks on its sources | `link-grant-cut`, `link-reset-overlap`, `local-in-wait`, `link-credit-reset`, `wake-latency` (6 core cycles) and the turn proof pass, with their self-tests |
-| Synthesis, floorplan, grid, placement, spares, scan chains | built; 29,189 cells in the synthesis report; chains of 1515 flops each (1409, 1409, 1408 and 1408 `core_clk` flops); the farthest placed cell about 370 um from its nearest spare cluster (placement log) |
-| Clock tree stage | `core_clk` 2.532 to 2.960 ns, skew 0.428 ns (flow's estimate) |
-| Routing and the repair stages | running at this commit |
+| Synthesis, floorplan, grid, placement, spares, scan chains | built; 29,189 cells in the synthesis report; chains of 1515 flops each (1409, 1409, 1408 and 1408 `core_clk` flops); the farthest placed logic cell 336.1 um from its nearest spare group (`make spares-placed`; 411 um before the reach step of DR-45 was added to the placement) |
+| Clock tree stage, routing and the repair stages | running at this commit (on the first placement, before DR-45: `core_clk` 2.532 to 2.960 ns, skew 0.428 ns, flow's estimate) |
 | Finished database, GDS, views, sign-off run of `kittiwake_b`, own checks on the layout | not yet run |
 
 Until those have run, the figures above are the flow's own, at the slow corner, and not sign-off figures. The earlier layout of revision B without ECO 3 (run release-20) was not finished either.
