@@ -23,7 +23,7 @@ Revision B (eco1 to eco3)      ``BENCH PASS``
 
 The other four errors read ``link 1: control token 04 in a packet header``. On the fixed RTL the sweep shows every outcome around the grant: P1's waiting header cut with ABORT, P2 dropped with nothing on E, one to three header tokens of P2 on E followed by ABORT, and P2 whole. The testbench now accepts ABORT after a part of a header on every link output, which it used to fail, and keeps failing any packet that starts with a control token. ECO 3 also folds 25 passes of the sweep into revision B's ``review`` run (review run 114,426 to 123,272 core cycles, the twelve sign-off runs 13 to 20 s together). The SBY proof of local in's turn passes on revision B's sources.
 
-Function checks at commit f48028c, ``signoff run --only lock,design,bench,coverage,mutants -j 4``: levels ``kittiwake``, ``kittiwake_eco1``, ``kittiwake_eco2`` and ``kittiwake_b`` pass lock, design, bench and coverage, and catch 27 of 30 and 18 of 20 mutants each.
+Function checks at commit f48028c, ``signoff run --only lock,design,bench,coverage,mutants -j 4``: levels ``kittiwake``, ``kittiwake_eco1``, ``kittiwake_eco2`` and ``kittiwake_b`` pass lock, design, bench and coverage, and catch 27 of 30 and 18 of 20 mutants each. On level ``kittiwake_b`` the draws ``--seed 2`` and ``--seed 3`` caught 26 of 30 and 19 of 20, and 28 of 30 and 18 of 20. None of the three draws put a mutant on ``request_release`` or on the holder's release term, so the mutant check says nothing of the new logic, which only ``link-grant-cut`` and the ``review`` sweep exercise.
 
 Not done
 --------
