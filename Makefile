@@ -219,7 +219,8 @@ BENCH_MISSES := build/bench_misses
 # an ECO level's own checks build the bench from its patched copy of the RTL, testbench and cases
 # (ECO_LEVEL=eco1 or eco2)
 BENCH_SOURCES = $(if $(ECO_LEVEL),build/$(ECO_LEVEL)/src/)
-BENCH_RTL = $(addprefix $(BENCH_SOURCES),$(RTL))
+# revision B's settings name its copy's design description, whose file list already carries the copy's folder
+BENCH_RTL = $(if $(filter $(BENCH_SOURCES)%,$(RTL)),$(RTL),$(addprefix $(BENCH_SOURCES),$(RTL)))
 
 $(BENCH_MISSES)/obj/bench: $(BENCH_SOURCES)tb/cell_models.sv $(BENCH_RTL) $(wildcard $(BENCH_SOURCES)tb/*.sv $(BENCH_SOURCES)tb/*.svh)
 	@mkdir -p $(BENCH_MISSES)

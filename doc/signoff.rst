@@ -202,7 +202,7 @@ Own checks
      - revision A's placement, which has no spare
    * - revision B against revision A's ECO 2 layout: die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, the grid's wires above Metal1 (DEF)
      - ``compare-revisions``
-     - a copy of revision B's layout with one chip pin moved 1 um (seen failing on the power grid stage's DEFs of run release-20; not yet run on the finished layouts)
+     - a copy of revision B's layout with one chip pin moved 1 um (fails on the finished layouts of run revb-02, on which the check passes)
 
 ``signal-layers`` stands in for the sign-off routing item, which counts the chip pins on their bond pads as nets above Metal5. ``board-slew`` stands in for the bond pad pins that the sign-off electrical check judges at the board's load. Both items are 'tool:' rows in ``signoff/pending``.
 

@@ -38,3 +38,4 @@ release-20,Four levels in one make signoff SIGNOFF_RECORD=1 at 5a18519 from an e
 eco3-01,ECO 3 (DR-43) in the sources: directed run grant_cut fails on revision A's sources (5 of 80 passes) and passes on revision B's; function checks of all four levels pass at f48028c,rtl,,,,,,,runs/eco3-01-grant-cut.rst
 bench-wake-01,Wake latency measured by a probe in the RTL: 6 core cycles on the release and ECO 2 and revision B sources against the pin-level estimate of 7,rtl,,,,,,,runs/bench-wake-01.rst
 link-credit-01,Two link ports face to face: neighbour resets of 4 to 6 reset line cycles leave one or two credits too many and 7 and more are exact; minimum neighbour reset 7 cycles (DR-44),rtl,,,,,,,runs/link-credit-01.rst
+revb-02,Revision B with ECO 3 from the floorplan at 05461be (RTL of f48028c): GDS and views in 3 h 48 min; SIGNOFF FAIL kittiwake_b (core_clk 3.733 ns skew 0.968 ns; hold -0.011 ns fast; one clock pin slew; fanout; one spare tie net unrouted); DRC and LVS pass,sign-off,,,-0.011,0,0,835667,runs/revb-02.rst

@@ -105,7 +105,7 @@ reason = "rst_n is asserted asynchronously and released through a two-flop reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_link_*.core_run", "u_core.u_link_*.u_receiver.link_up", "u_core.u_link_*.u_receiver.read_gray", "u_core.u_link_*.u_receiver.write_gray", "u_core.u_link_*.u_transmitter.read_gray", "u_core.u_link_*.u_transmitter.write_gray", "u_core.u_link_*.u_transmitter.flush_request", "u_core.u_link_*.u_transmitter.flush_done", "u_core.u_link_*.u_receiver.read_pointer[8]", "u_core.u_link_*.u_transmitter.write_pointer[3]"]
+from = ["u_core.u_link_*.core_run", "u_core.u_link_*.u_receiver.link_up", "u_core.u_link_*.u_receiver.read_gray", "u_core.u_link_*.u_receiver.write_gray", "u_core.u_link_*.u_transmitter.read_gray", "u_core.u_link_*.u_transmitter.write_gray", "u_core.u_link_*.u_transmitter.flush_request", "u_core.u_link_*.u_transmitter.flush_done", "u_core.u_link_*.u_receiver.read_pointer[8]", "u_core.u_link_*.u_receiver.write_pointer[8]", "u_core.u_link_*.u_transmitter.write_pointer[3]"]
 reason = "Gray pointers of the link buffers and transmit queues, the link enable, the link status and the flush handshake of each transmit queue cross through two-flop synchronizers; synthesis merges a Gray pointer's top bit with the binary pointer's, which is the same signal"
 
 [[crossing]]
