@@ -129,7 +129,15 @@ INPUTS_eco_func := $(ECO) $(BUILD_DIR)/route.odb
 INPUTS_eco_shift := $(ECO) $(BUILD_DIR)/eco_func.odb
 INPUTS_eco := $(ECO) $(BUILD_DIR)/eco_shift.odb
 INPUTS_eco_final := $(ECO) $(BUILD_DIR)/eco.odb
-INPUTS_finish := flow/finish.tcl flow/pad_strap_slits.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/eco_final.odb
+# revision B trims the tree, the pad nets, the spares and the last hold endpoints in a func stage, then a
+# shift stage and a func stage for the hold endpoints that the first one's routes moved (flow/revb_trim.tcl),
+# and finishes from there
+FINISH_STAGE ?= eco_final
+TRIM := flow/revb_trim.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py scripts/spef_opens.py
+INPUTS_eco_trim := $(TRIM) $(BUILD_DIR)/eco_final.odb
+INPUTS_eco_trim_shift := $(TRIM) $(BUILD_DIR)/eco_trim.odb
+INPUTS_eco_trim_final := $(TRIM) $(BUILD_DIR)/eco_trim_shift.odb
+INPUTS_finish := flow/finish.tcl flow/pad_strap_slits.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/$(FINISH_STAGE).odb
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/hold.inputs: $(BUILD_DIR)/cts.odb
@@ -138,7 +146,10 @@ $(BUILD_DIR)/eco_func.inputs: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/eco_shift.inputs: $(BUILD_DIR)/eco_func.odb
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/eco_shift.odb
 $(BUILD_DIR)/eco_final.inputs: $(BUILD_DIR)/eco.odb
-$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/eco_final.odb
+$(BUILD_DIR)/eco_trim.inputs: $(BUILD_DIR)/eco_final.odb
+$(BUILD_DIR)/eco_trim_shift.inputs: $(BUILD_DIR)/eco_trim.odb
+$(BUILD_DIR)/eco_trim_final.inputs: $(BUILD_DIR)/eco_trim_shift.odb
+$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/$(FINISH_STAGE).odb
 
 cts: $(BUILD_DIR)/cts.odb
 hold: $(BUILD_DIR)/hold.odb
@@ -168,8 +179,17 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
 $(BUILD_DIR)/eco_final.odb: $(BUILD_DIR)/eco_final.inputs
 	ECO_MODE=func ECO_FROM=eco ECO_TO=eco_final ECO_ANTENNA_ROUNDS=3 $(OPENROAD) -log $(BUILD_DIR)/eco_final.log flow/eco.tcl
 
+$(BUILD_DIR)/eco_trim.odb: $(BUILD_DIR)/eco_trim.inputs
+	ECO_MODE=func ECO_FROM=eco_final ECO_TO=eco_trim $(OPENROAD) -log $(BUILD_DIR)/eco_trim.log flow/revb_trim.tcl
+
+$(BUILD_DIR)/eco_trim_shift.odb: $(BUILD_DIR)/eco_trim_shift.inputs
+	ECO_MODE=shift ECO_FROM=eco_trim ECO_TO=eco_trim_shift $(OPENROAD) -log $(BUILD_DIR)/eco_trim_shift.log flow/revb_trim.tcl
+
+$(BUILD_DIR)/eco_trim_final.odb: $(BUILD_DIR)/eco_trim_final.inputs
+	ECO_MODE=func ECO_FROM=eco_trim_shift ECO_TO=eco_trim_final $(OPENROAD) -log $(BUILD_DIR)/eco_trim_final.log flow/revb_trim.tcl
+
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
-	FINISH_FROM=eco_final $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
+	FINISH_FROM=$(FINISH_STAGE) $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl
 
 INPUTS_gds := flow/gds.py flow/run_fill_macro.py $(BUILD_DIR)/final.odb
 $(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/final.odb
@@ -729,7 +749,7 @@ eco2-turn-proof-selftest: $(TURN_SOURCES)/design.json
 # settings (flow/revb.tcl), in build/revb. The release's stage rules run on its folder.
 REVB := build/revb
 REVB_SETTINGS := BUILD_DIR=$(REVB)/flow DESIGN_JSON=$(REVB)/src/design.json FLOW_REVISION=flow/revb.tcl \
-	FLOW_REVISION_BACKEND=flow/revb_backend.tcl FLOW_REVISION_ECO=flow/revb_eco.tcl
+	FLOW_REVISION_BACKEND=flow/revb_backend.tcl FLOW_REVISION_ECO=flow/revb_eco.tcl FINISH_STAGE=eco_trim_final
 INPUTS_revb_source := eco/source.py eco/eco1.patch eco/eco2.patch eco/eco3.patch design.json $(wildcard rtl/*.sv tb/* model/*.py) \
 	tests/cases/generate.py
 

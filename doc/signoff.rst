@@ -128,7 +128,7 @@ Revision B
 
 Revision B is built by the release's stage scripts and rules in ``build/revb/flow``, from its own copy of the sources in ``build/revb/src`` (``eco/eco1.patch``, ``eco/eco2.patch`` and ``eco/eco3.patch`` applied, the sources of level ``kittiwake_eco2`` with the switch fix of design review DR-43). ``make revb-STAGE`` runs the release's target ``STAGE`` with that folder, those sources and the revision's settings files, which the scripts source after their own: ``flow/revb.tcl`` after ``flow/config.tcl``, ``flow/revb_backend.tcl`` after ``flow/backend.tcl``, and ``flow/revb_eco.tcl`` after the settings of ``flow/eco.tcl``. Each settings file is an input of the stages that read it. With none of them set, every script does what it did for Release 1.1, so revision A's databases are built as before.
 
-The placement stage sources ``flow/spares.tcl`` after global placement when the revision plans spares. It creates the 32 clusters and the four groups beside the link transmitters (Kittiwake-CLN specification, section Revision B), ties their inputs, and adds the spare registers to the list of scan flops, so that the chains, the scan enable tree and the clock trees take them like any other register. The tree stage holds its balancing ceiling from its first round with ``clock_fixed_ceiling``, and the repair stages hold theirs within each stage with ``core_clock_fixed``. Both settings are off for revision A.
+The placement stage sources ``flow/spares.tcl`` after global placement when the revision plans spares. It creates the 32 clusters and the four groups beside the link transmitters (Kittiwake-CLN specification, section Revision B), ties their inputs, and adds the spare registers to the list of scan flops, so that the chains, the scan enable tree and the clock trees take them like any other register. The tree stage holds its balancing ceiling from its first round with ``clock_fixed_ceiling``, and the repair stages hold theirs within each stage with ``core_clock_fixed``. Both settings are off for revision A. After the release's four repair stages, revision B runs three trim stages of its own, ``eco_trim`` (functional mode), ``eco_trim_shift`` and ``eco_trim_final`` (``flow/revb_trim.tcl``, Kittiwake-CLN specification, section Final trim), and its finishing stage starts from ``eco_trim_final`` (``FINISH_STAGE`` in its settings).
 
 ``make revb-views`` builds revision B to its GDS and hand-off views in ``build/revb/flow/views``, beside revision A's. ``make signoff`` starts it beside revision A's Release 1.1 stages, and runs its sign-off at level ``kittiwake_b`` and its own checks once revision A's ECO 2 has been built, so that at most two builds and two sign-off runs share the machine. The own checks of revision B are those of level ``kittiwake``, on its database and sources, with the proof of local in's turn, the spare check and the comparison with revision A's layout (``compare-revisions``, which reads revision A's ECO 2 layout and so runs in ``make signoff`` after it is built).
 

@@ -377,7 +377,7 @@ Full scan uses four chains of equal length, every flop replaced by sg13g2_sdfrbp
 Revision B
 ----------
 
-Revision B is a new layout of the same chip with new base layers. Its sources are the RTL with the patches of ECO 1, ECO 2 and ECO 3 (those of level ``kittiwake_eco2`` with the switch fix of design review DR-43), and its die, pads, pinout, macros, floorplan and grid are those of revision A. It differs from revision A's layout in two ways. It carries spare cells, so that a later fix can be made in the metal layers alone, and its ``core_clk`` tree is balanced for margin under the insertion and skew limits. Its settings are in ``flow/revb.tcl``, ``flow/revb_backend.tcl`` and ``flow/revb_eco.tcl``, which the flow's scripts read after their own, and it is built in ``build/revb``. It is signed off at level ``kittiwake_b`` with the chip's limits.
+Revision B is a new layout of the same chip with new base layers. Its sources are the RTL with the patches of ECO 1, ECO 2 and ECO 3 (those of level ``kittiwake_eco2`` with the switch fix of design review DR-43), and its die, pads, pinout, macros, floorplan and grid are those of revision A. It differs from revision A's layout in two ways. It carries spare cells, so that a later fix can be made in the metal layers alone, and its ``core_clk`` tree is balanced for margin under the insertion and skew limits. Its settings are in ``flow/revb.tcl``, ``flow/revb_backend.tcl`` and ``flow/revb_eco.tcl``, which the flow's scripts read after their own, its layout ends with the trim stages of ``flow/revb_trim.tcl``, and it is built in ``build/revb``. It is signed off at level ``kittiwake_b`` with the chip's limits.
 
 Spare cells
 ~~~~~~~~~~~
@@ -488,7 +488,7 @@ The spares stand in two kinds of group. 32 clusters are spread over the core by 
 
 A change the size of ECO 1 (228 logic cells, 16 registers in each clock domain and 32 buffers) therefore fits on spares of its own types, and each transmitter's share of it fits in the group beside that transmitter, with the nearest cluster for what the rounding leaves out. A change the size of ECO 2 fits by the types of its logic (397 cells), but not its 174 buffers for far loads, which a change on spares would replace by wiring from the nearest spare, so the spares are sized for a change the size of ECO 1. The spares take 15,430 um2 without their tie cells, 2.2% of the synthesized cell area, and are counted apart from the design's cells in every report.
 
-The clusters are spread by the placement's cell density. After global placement the placed cells are binned on a 20 um grid, and 32 centres start at equal steps of cell count along a serpentine through bands of the core and are moved by k-means until none changes (``flow/spares.tcl``). Then, as long as a bin of placed cells or a signal pin of an SRAM lies more than 340 um from its nearest centre, that centre is pulled towards it to 340 um, since k-means leaves the sparse edges beside the SRAMs far from every centre and repair buffers later stand at the SRAM pins. The 60 um of the cluster radius is left as margin under the check's limit. A transmitter's group stands at the centre of that transmitter's cells. Every cell of a group is placed at its centre, and detailed placement spreads them over the free sites nearby, within 60 um. ``make spares`` measures the largest distance from a placed logic cell to the nearest group on the finished layout and holds it to 400 um. At the slow corner 400 um of wire is about 88 fF, which a spare gate of the smallest drive charges in about 1.0 ns with a 1.1 ns edge (sg13g2_nor4_1 1.9 ns), over the flow's 1.0 ns edge for data, so a connection of more than about 300 um goes through one of the cluster's spare buffers. These are estimates from the Liberty tables.
+The clusters are spread by the placement's cell density. After global placement the placed cells are binned on a 20 um grid, and 32 centres start at equal steps of cell count along a serpentine through bands of the core and are moved by k-means until none changes (``flow/spares.tcl``). Then, as long as a bin of placed cells or a signal pin of an SRAM lies more than 340 um from its nearest centre, that centre is pulled towards it to 340 um, since k-means leaves the sparse edges beside the SRAMs far from every centre and repair buffers later stand at the SRAM pins. The 60 um of the cluster radius is left as margin under the check's limit. A transmitter's group stands at the centre of that transmitter's cells. Every cell of a group is placed at its centre, and detailed placement spreads them over the free sites nearby, within 60 um. The tree and routing stages legalize every cell again, and a group that they spread beyond 60 um is moved whole by the final trim (section Final trim). ``make spares`` measures the largest distance from a placed logic cell to the nearest group on the finished layout and holds it to 400 um. At the slow corner 400 um of wire is about 88 fF, which a spare gate of the smallest drive charges in about 1.0 ns with a 1.1 ns edge (sg13g2_nor4_1 1.9 ns), over the flow's 1.0 ns edge for data, so a connection of more than about 300 um goes through one of the cluster's spare buffers. These are estimates from the Liberty tables.
 
 A spare logic cell has every input tied low and its output open. Each group has its own tie cells, one for every eight inputs, the kit's fanout limit, and the cell is marked do-not-touch, so that no repair resizes or removes it. A spare register has its clock pin on the root net of its domain (``core_clk_core`` or ``u_core.link_clock``), so the tree builder clocks it as an ungated sink. D is tied low, RESET_B tied high and SCE is on the scan enable tree. It is stitched into a scan chain like every other register, because the spares are created before the chains are built, and the chain lengths stay balanced. A repair may size a spare register that drives a long scan hop, so spare registers are counted by function. No spare register sits behind a clock gate, so a register that must hold its value is built from a spare register and a spare ``sg13g2_mux2_1`` that feeds Q back while the enable is low. Because every spare input is constant and no spare output reaches a pin outside the scan path, the spares are outside the function. In functional mode a spare register loads 0 on its first clock edge and holds it, and in shift mode it is one more stage of its chain.
 
@@ -515,3 +515,19 @@ Routing also made the trunk 0.31 ns faster than the tree stage's estimate, while
 Revision B keeps the tree builder and the gate structure of revision A and changes the balancing. The tree stage balances into a 0.35 ns window below the latest sink itself, with no latency target, and holds that ceiling from its first round (``clock_fixed_ceiling``), so the trunk carries no delay cell and no round raises the window. Delay cells are budgeted at their measured delays (sg13g2_buf_1 0.15 ns, sg13g2_dlygate4sd1_1 0.27 ns). The first clock round of each post-route repair stage takes its ceiling from the latest sink, up to 3.15 ns, and the later rounds of the stage keep it (``core_clock_fixed``), with a window of 0.30 ns. A delay cell goes in only where a branch falls at least half the cell's delay short of the floor, so sinks settle up to about 0.08 ns below the floor (2.555 ns against a floor of 2.639 ns at the tree stage of the first build of revision B), and the repair window is kept that much below the 0.45 ns aim. The narrower windows leave about 0.1 ns for the cells' granularity and for what the later repairs add. A shift of the whole tree leaves hold in functional mode as it is. In shift mode the link registers, whose clock leaves the trunk ahead of revision A's trunk cells, lose up to about 0.2 ns of hold margin against the core registers at the fast corner (+0.301 ns in revision A), which the shift-mode hold repair covers.
 
 If this plan misses the aims, the next one feeds each group of registers beyond an SRAM row from a tree net on its own side, with the arrival nearest the mean, as the SRAM clock pins already are.
+
+Final trim
+~~~~~~~~~~
+
+The first layout of revision B with ECO 3 (run revb-02) missed the tree's limits, because the repair stages' legalization put eleven clock delay cells 90 to 240 um from the pins that they were fitted for, in the corner that the link E transmitter fills at 90 to 110% of its rows, and each cell's wires added up to 0.5 ns to its branch. The same legalizations had spread three spare groups beyond the 60 um radius. Revision B therefore ends with three trim stages on the routed database (``flow/revb_trim.tcl``), in functional mode, in shift mode and in functional mode again. Each reads its source stage's extraction, makes the edits below, legalizes only the cells that it added or moved, routes only the nets that they touch, repairs antennas with every other cell locked, and extracts the result.
+
+- A spare group with a member more than 60 um from its centroid moves whole. Its cells are placed at the nearest point, on a 30 um grid within 250 um of the centroid, where the free row area within 55 um (rows less hard blockages and placed cells) is at least the group's own area, and are legalized with every other cell locked. A point where the group still spreads more than 55 um is given up for the next, at most 25 in all, and the stage fails when none serves.
+- A clock delay cell more than 50 um from the centre of its loads moves there, into the room that the moved spare groups left.
+- A register clock pin on a trunk net of the tree (one driven by a ``clkbuf_`` buffer that is not a leaf) whose slew is over 0.18 ns at the slow corner moves to the nearest leaf net of the same root within 60 um that has room under the fanout limit.
+- A clock net with more than eight loads loses the tree's dummy loads (``clkload``), and then its driver gets a copy beside it that takes the half of its loads farther from it.
+- The test mode pad's net gets an sg13g2_buf_8 at the nearest point of the core, since it runs 2 mm to the link clock mux and the reset muxes.
+- In functional mode, a clock delay cell whose whole branch lies below the window of the tree's aims (0.45 ns under the latest sink or 3.2 ns, whichever is lower) takes the next larger delay cell where its latest sink stays under that ceiling.
+- Hold endpoints under 0.05 ns at the fast corner get an sg13g2_dlygate4sd1_1 ahead of their data pin, or ahead of the pad's input for an output port, where setup at the slow corner keeps at least 0.5 ns. The repair stages leave such endpoints (RSZ-0064), and the flow's scaled extraction reads hold up to 0.02 ns better than the sign-off extraction.
+- Nets that the extraction shows in more than one piece are routed again (``scripts/spef_opens.py``), and a stage fails when its own result has one.
+
+The edits find nothing to do where the layout needs none, so the later stages repeat only what the earlier ones left. A spare group that moves keeps its members, ties, scan chain order and clocks. The link E group stands about 225 um from its transmitter after the move, which the reach of 400 um from every placed logic cell to its nearest group still covers.
