@@ -10,7 +10,7 @@ ECO 1 changes only the link transmitters: each drops the tokens it had queued be
 Revisions
 ---------
 
-The chip has two revisions. They have the same function and are planned with the same die, pads, pinout, macros, floorplan and power grid, and they differ in their base layers. Revision A is handed over. Revision B has been built to its GDS and views (run revb-02) but is not signed off: its ``core_clk`` tree, two hold paths at the fast corner and a few electrical items miss their limits (README section Revision B).
+The chip has two revisions. They have the same function and are planned with the same die, pads, pinout, macros, floorplan and power grid, and they differ in their base layers. Revision A is handed over. Revision B has been built to its GDS and views (run revb-03) and is open at level ``kittiwake_b`` only on the command's 'tool:' rows, but is not signed off, because the input of one output pad (``link_s_out_ctl``) has 1.45 ns of slew against 1.0 ns at the slow corner (README section Revision B).
 
 .. list-table::
    :header-rows: 1
@@ -31,12 +31,12 @@ The chip has two revisions. They have the same function and are planned with the
      - ``build/revb/flow/views/``, with its pad list, grid description and power integrity table in ``handoff/``
      - ``kittiwake_b``
 
-Revision B is built from the RTL with the patches of ECO 1, ECO 2 and ECO 3. ECO 3 is a fix of the token switch that revision A does not carry (design review DR-43): when a link goes down in the core cycle after a packet from it was granted a free link output, revision A can send ABORT alone on that output, outside any packet, and revision B sends nothing of that packet. A neighbour of this part discards such an ABORT as a header that holds a control token, so no data is lost, but the token uses one link credit. Otherwise the function, pin timing, scan ports, supplies and software rules of the two revisions are the same, so every section of these notes holds for both revisions unless it names one. The tables generated from a database (pads, power grid, power integrity) come from revision A's ECO 2 database. ``scripts/compare_revisions.py`` compares the die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, and the power grid's wires above Metal1 of two layouts. On the finished layouts of run revb-02 and of revision A's ECO 2, rebuilt in the same session, it found 65 chip pins, 430 pad-ring cells and macros and 31,495 grid wires above Metal1 equal (``make compare-revisions``). Revision B's own tables of the same kind are written to its ``views/handoff/`` folder with its views.
+Revision B is built from the RTL with the patches of ECO 1, ECO 2 and ECO 3. ECO 3 is a fix of the token switch that revision A does not carry (design review DR-43): when a link goes down in the core cycle after a packet from it was granted a free link output, revision A can send ABORT alone on that output, outside any packet, and revision B sends nothing of that packet. A neighbour of this part discards such an ABORT as a header that holds a control token, so no data is lost, but the token uses one link credit. Otherwise the function, pin timing, scan ports, supplies and software rules of the two revisions are the same, so every section of these notes holds for both revisions unless it names one. The tables generated from a database (pads, power grid, power integrity) come from revision A's ECO 2 database. ``scripts/compare_revisions.py`` compares the die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, and the power grid's wires above Metal1 of two layouts. On the finished layouts of runs revb-02 and revb-03 and of revision A's ECO 2, rebuilt in the same session as each, it found 65 chip pins, 430 pad-ring cells and macros and 31,495 grid wires above Metal1 equal (``make compare-revisions``). Revision B's own tables of the same kind are written to its ``views/handoff/`` folder with its views.
 
 Revision B differs from revision A inside the core in three ways:
 
 - It holds 1,152 spare cells for metal-only ECOs (section Spare cells).
-- Its ``core_clk`` tree is balanced below its own latest sink rather than lifted to a target, aiming at an insertion of at most 3.2 ns and a skew of at most 0.45 ns at the slow corner (revision A: up to 3.480 ns, skew 0.584 ns, run eco2-02). In run revb-02 the project's clock report on the finished database read 2.765 to 3.733 ns, skew 0.968 ns, so this aim and the limits are missed until its next layout.
+- Its ``core_clk`` tree is balanced below its own latest sink rather than lifted to a target, aiming at an insertion of at most 3.2 ns and a skew of at most 0.45 ns at the slow corner (revision A: up to 3.480 ns, skew 0.584 ns, run eco2-02). In run revb-03 the project's clock report on the finished database read 2.732 to 3.204 ns, skew 0.471 ns, within the limits and just over the aims.
 - The logic of ECO 1 and ECO 2 is synthesized with the rest, so the ECO buffers of revision A and its removed cells are gone, and the cells, their places, the scan chain order and the clock tree's cells are all new.
 
 Its four scan chains hold 1515 flops each (1409, 1409, 1408 and 1408 ``core_clk`` flops, then 106, 106, 107 and 107 link flops, run release-20, placement; section Test mode and scan gives revision A's), each with one lockup latch between its ``core_clk`` and link flops, and the spare registers are stages of the chains like any other flop. The hand-off netlist of revision B gives its order.

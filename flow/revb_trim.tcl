@@ -473,15 +473,21 @@ if {$mode eq "func"} {
   }
 }
 
-# hold endpoints under the margin at the fast corner get a delay cell in front of their data pin, or of the
-# pad pin before an output port
+# hold endpoints under the margin at the fast corner get a delay cell in front of their data pin
+# an output port's cell goes in front of the cell that drives its pad, unless that is the launching register,
+# since one placed at the pad was legalized 446 um away across the SRAM rows and its wire reached 1.45 ns of
+# slew at the pad (run revb-03)
 set targets {}
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $trim_hold_margin -sort_by_slack] {
-  set target ""
-  foreach point [get_property $path points] {
+  set inputs {}
+  foreach point [lrange [get_property $path points] 1 end] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "input"} { set target [get_full_name $pin] }
+    if {[get_property $pin direction] eq "input"} { lappend inputs [get_full_name $pin] }
+  }
+  set target [lindex $inputs end]
+  if {[llength $inputs] > 1 && [string match PAD* [[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $target]]] getMaster] getType]]} {
+    set target [lindex $inputs end-1]
   }
   if {$target eq ""} {
     error "trim: no input pin on the hold path to [get_full_name [get_property $path endpoint]]"

@@ -10,21 +10,25 @@ The instruction and data banks sit in the north-west, the destination table unde
 
 Revision B is a new layout of the same chip with new base layers, built in `build/revb/` from the RTL with the patches of ECO 1, ECO 2 and ECO 3, with the die, pads, pinout, macros, floorplan and grid of revision A. ECO 3 (`eco/eco3.patch`) fixes design review DR-43, which revision A keeps: when a link goes down in the core cycle after a packet from it was granted a free link output, revision A sends ABORT alone on that output, outside any packet. Revision B carries 1,152 spare cells for metal-only ECOs (32 clusters spread by cell density and a group beside each link transmitter: 920 logic cells, 96 buffers, 64 delay cells and 72 scan registers, 48 on `core_clk` and 24 on `link_clk`, 15,430 um2 without their 352 tie cells), and its `core_clk` tree is balanced below its own latest sink for margin, aiming at an insertion of 3.2 ns and a skew of 0.45 ns (Kittiwake-CLN specification, section Revision B). It is signed off at level `kittiwake_b` with the chip's limits. `make revb-views` builds it, `make revb-function` and `make revb-ci` are its part of CI, and `make signoff` builds it beside revision A.
 
-**Release 2.0 has not been made, and revision B is not signed off.** Its layout with ECO 3, run revb-02 (`runs/revb-02.rst`), was built to the GDS and views in 3 h 48 min from the floorplan (the RTL of commit f48028c, the spare placement of commit 05461be; its first placement, without that step, was discarded) and signed off at level `kittiwake_b` at commit 05461be: SIGNOFF FAIL kittiwake_b, 23 checks passed (DRC with density, LVS, equivalence, the RTL comparison, all 24 gate-level runs, power, IR, antenna, placement, grid, macros), failed on crossings, parasitics, slack, clocks and electrical, open on routing (its tool row). Crossings pass once the merged pointer bit is listed (`signoff run --only crossings`).
+**Release 2.0 has not been made, and revision B is not signed off.** Its latest layout, run revb-03 (`runs/revb-03.rst`), was built from an empty build folder at commit 2cf9a7e in 4 h 27 min, with three trim stages after the repair stages that move the clock delay cells that legalization had left 90 to 221 um from their loads, move spread spare groups, and add hold cells (Kittiwake-CLN specification, section Final trim). Signed off at level `kittiwake_b` on that database: SIGNOFF OPEN kittiwake_b, 27 checks passed (DRC with density, LVS, slack in both modes at three corners, clocks, parasitics, crossings, equivalence, all 24 gate-level runs, power, IR, antenna, mutants), open only on its two 'tool:' rows. One own check fails: `make board-slew` finds `u_pad_link_s_out_ctl/c2p` at 1.45 ns and the hold cell ahead of it at 1.08 ns against 1.0 ns at the slow corner, which the command's slew item also reports but files under its 'tool:' row. The trim stage had placed that hold cell at the pad, and legalization put it 446 um away beyond the south SRAM rows. The trim script now places an output's hold cell ahead of the pad's driver. Run revb-04, which repeats the trim stages with that rule, was started and is not part of these figures.
 
-| Item | Revision A, ECO 2 (run eco2-02) | Revision B (run revb-02) |
+| Item | Revision A, ECO 2 (run eco2-02) | Revision B (run revb-03) |
 |---|---|---|
 | DR-43 (`make link-grant-cut`) | fails | passes |
-| Design cells: logic, registers, buffers, inverters (`scripts/cell_counts.py`) | 22,945, 5,992, 10,685, 1,180 (826,978 um2; this session's rebuild, before the finishing stage) | 22,792, 5,992, 11,117, 1,046 (835,667 um2) |
+| Design cells: logic, registers, buffers, inverters (`scripts/cell_counts.py`) | 22,945, 5,992, 10,685, 1,180 (826,978 um2, before the finishing stage) | 22,792, 5,992, 11,139, 1,045 (836,034 um2) |
 | Spare cells and their ties | none | 1,152 (15,433 um2) and 352 ties (2,555 um2) |
-| core_clk insertion and skew (project's clock report) | up to 3.480 ns, 0.584 ns | 2.765 to 3.733 ns, 0.968 ns: misses the limits of 3.5 ns and 0.6 ns and the aims of 3.2 ns and 0.45 ns |
-| Hold, fast corner (`signoff` slack) | func +0.044 ns, shift +0.098 ns | func output hold -0.011 ns (`link_s_out_data[1]`), shift -0.002 ns |
-| Clock pin slew, typical (`signoff` clocks) | 135.0 ps | 171.1 ps on one synchronizer of link E (limit 150 ps) |
-| Power on the workload, slow corner | 47.2 mW | 48.4 mW, of which the spares 0.21 mW (0.43%) |
+| core_clk insertion and skew (project's clock report) | up to 3.480 ns, 0.584 ns | 2.732 to 3.204 ns, 0.471 ns: within the limits of 3.5 ns and 0.6 ns, the aim of 3.2 ns missed by 4 ps and that of 0.45 ns by 21 ps |
+| Setup, slow corner (`signoff` slack) | func +0.308 ns | func +0.352 ns, shift +16.587 ns |
+| Hold, fast corner (`signoff` slack) | func +0.044 ns, shift +0.098 ns | func +0.072 ns (output hold), shift +0.096 ns |
+| Clock pin slew, typical (`signoff` clocks) | 135.0 ps | passes (limit 150 ps) |
+| Link clock to output, worst (project's clock report) | 8.627 ns | 9.597 ns (`link_s_out_ctl`) |
+| Pins over the slew limit away from the board side (`make board-slew`) | none | 2, on `link_s_out_ctl` (1.45 ns) |
+| Power on the workload, slow corner | 47.2 mW | 48.4 mW |
+| Static drop VDD / VSS at 1.25 times the power; current density, worst segment | 0.25% / 0.25%; 28.9% / 38.8% | 0.24% / 0.21%; 26.2% / 30.1% |
 | Wake latency (`make wake-latency`) | 6 core cycles | 6 core cycles |
 | Scan chains | 1496, 1496, 1496, 1500 | 4 x 1515 |
 
-Besides the two 'tool:' rows, revision B misses: the clock report above, hold at the fast corner by 11 ps and 2 ps, one clock pin's slew, two `core_clk` leaf buffers with a fanout of 9 against 8, one spare tie net without parasitics (unrouted), the `test_mode` pad's core-side slew (1.07 ns against 1.0 ns, `make board-slew`) and the spread of three spare clusters on the finished layout (85.8 um against 60 um, `make spares`). Each stands in `signoff/pending` with its figure. The repair stages' clock rounds raised the latest `core_clk` sink from 2.954 ns after routing to 3.664 ns, which is the main miss and was not traced further. Revision A's ECO 2 database therefore stays the one handed over.
+The power grid checks of run revb-03 were run directly on its database and instance power, since make stopped before them on a trim script changed during the run (run record). The spare check passes on the finished layout (every group within 60 um, reach 340.6 um), and `make compare-revisions` finds revision A's die, chip pins, pad ring, macros and grid above Metal1 in it. Revision A's ECO 2 database therefore stays the one handed over until revision B passes its own checks.
 
 ## Release 1.3 (ECO 2)
 
@@ -99,14 +103,14 @@ All figures are from run eco2-02 on the ECO 2 database at the slow corner unless
 
 ## Open items
 
-- Revision B with ECO 3 is laid out (run revb-02) but fails sign-off on the misses listed in section Revision B, so DR-43 is fixed in the sources, the tests and a layout that is not yet signed off. No ECO 3 was made on revision A's database. Its next layout must first trace why the repair stages' clock rounds delay the latest sinks.
+- Revision B with ECO 3 is laid out (run revb-03) and open at level `kittiwake_b` only on its 'tool:' rows, but fails `make board-slew` on one output pad's input (1.45 ns against 1.0 ns), which the trim script's new rule for output hold cells is meant to mend (run revb-04, not finished). So DR-43 is fixed in the sources, the tests and a layout that is not yet signed off. No ECO 3 was made on revision A's database.
+- The command's slew item reports the two pins of `link_s_out_ctl` under the 'tool:' row for the bond pad pins, because that row covers every slew item. `make board-slew` is what shows them.
 - Both 'tool:' rows were tried again with `signoff` 1.6d on this session's rebuild of the Release 1.1 database (`signoff run --only electrical,routing`) and on revision B's database: unchanged.
 - Design review DR-44: a neighbour reset shorter than 7 cycles of the reset line state can leave a neighbour of this part with one or two credits more than the chip's buffer has free entries. The interface now gives 7 cycles as the minimum (it gave 4), and the part's own resets drive at least 7. `make link-credit-reset` judges a sweep of 8 phases with and without traffic, not every timing. Trials of 6 cycles with traffic fail in 3 of 13 on the ECO 2 sources and none on the release sources.
 - The testbench's neighbours count no grant sampled in the cycle in which they drive their first idle cycle, so the sign-off bench cannot see the credit miscount of a short neighbour reset at any length. Only `make link-credit-reset` covers it.
 - `make wake-latency` times only thread 0, the one that waits in the `wake` case, at one seed and a link phase of 0, and it pairs each wake with the first packet that its channel end opens afterwards, which holds only without contention. The sign-off figure `bench_wake_latency_cycles` stays a pin-level estimate (7 at a link phase of 0, 9 at 15 ns in a run by hand).
 - The `grant_cut` sweep is tied to the present timing of the grant: its 80 passes leave about seven core cycles on each side of the failing cycle, at seed 1 and a link phase of 3.1 ns only, and the 25 passes in revision B's `review` run cover five core cycles.
-- Release 2.0 is not made. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on this machine than the same work on earlier ones. In that run no level was signed off, and revision A's databases were neither rebuilt nor compared with run release-13's, whose build folder is gone and of which no hash was kept.
-- The spare check passes on revision B's placement and fails on its finished layout, where the repairs' legalization spread three clusters beyond 60 um.
+- Release 2.0 is not made. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on this machine than the same work on earlier ones. In that run no level was signed off, and revision A's databases were neither rebuilt nor compared with run release-13's, whose build folder is gone and of which no hash was kept. In the session of run revb-03 on a faster machine, revision B's stages (4 h 27 min) and revision A's Release 1.1, ECO 1 and ECO 2 stages (through ECO 2's finished database at 4 h 27 min) were built beside each other from an empty build folder by separate makes, not by `make signoff`, and only level `kittiwake_b` was signed off.
 - No metal-only ECO has been tried on the spares, so the review rows DR-36 (long connections through a spare buffer) and DR-37 (hold of a new `link_clk` path on spare delay cells) are covered only by the plan.
 - `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5 on either level. This is a 'tool:' row of `signoff/pending` for each level.
 - `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin. Both 'tool:' rows were tried again with `signoff` 1.6d (`signoff run --only electrical,routing` on the Release 1.1 database) and are unchanged.
