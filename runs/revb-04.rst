@@ -42,4 +42,4 @@ Also run by make: ``signal-layers``, ``tm2-spacing`` and ``compare-revisions`` p
 
 In run revb-03 the same pin read 0.498 ns and passed. Its net is a ``link_clk`` trunk net, and the trim stages' routes of nearby nets moved its wire. The command's electrical items list no pin there. Why they pass it was not traced. It stands in ``signoff/pending`` as ``kittiwake_b-clock-slew``. A fix needs a larger driver or a split of that trunk net, and a further layout run.
 
-Not run on this database: the whole sign-off run of level ``kittiwake_b`` (the other checks of the command, the gate-level runs, power and IR among them) and the other own checks. ``signoff run --only drc,lvs`` on this database: LVS passes (27 of 27 items). DRC had not finished when this record was written.
+Not run on this database: the whole sign-off run of level ``kittiwake_b`` (the other checks of the command, the gate-level runs, power and IR among them) and the other own checks. ``signoff run --only drc,lvs`` on this database: LVS (27 of 27 items) and DRC with density (3 of 3 items) pass.

@@ -10,7 +10,7 @@ The instruction and data banks sit in the north-west, the destination table unde
 
 Revision B is a new layout of the same chip with new base layers, built in `build/revb/` from the RTL with the patches of ECO 1, ECO 2 and ECO 3, with the die, pads, pinout, macros, floorplan and grid of revision A. ECO 3 (`eco/eco3.patch`) fixes design review DR-43, which revision A keeps: when a link goes down in the core cycle after a packet from it was granted a free link output, revision A sends ABORT alone on that output, outside any packet. Revision B carries 1,152 spare cells for metal-only ECOs (32 clusters spread by cell density and a group beside each link transmitter: 920 logic cells, 96 buffers, 64 delay cells and 72 scan registers, 48 on `core_clk` and 24 on `link_clk`, 15,430 um2 without their 352 tie cells), and its `core_clk` tree is balanced below its own latest sink for margin, aiming at an insertion of 3.2 ns and a skew of 0.45 ns (Kittiwake-CLN specification, section Revision B). It is signed off at level `kittiwake_b` with the chip's limits. `make revb-views` builds it, `make revb-function` and `make revb-ci` are its part of CI, and `make signoff` builds it beside revision A.
 
-**Release 2.0 has not been made, and revision B is not signed off.** Its latest layout, run revb-03 (`runs/revb-03.rst`), was built from an empty build folder at commit 2cf9a7e in 4 h 27 min, with three trim stages after the repair stages that move the clock delay cells that legalization had left 90 to 221 um from their loads, move spread spare groups, and add hold cells (Kittiwake-CLN specification, section Final trim). Signed off at level `kittiwake_b` on that database: SIGNOFF OPEN kittiwake_b, 27 checks passed (DRC with density, LVS, slack in both modes at three corners, clocks, parasitics, crossings, equivalence, all 24 gate-level runs, power, IR, antenna, mutants), open only on its two 'tool:' rows. One own check fails: `make board-slew` finds `u_pad_link_s_out_ctl/c2p` at 1.45 ns and the hold cell ahead of it at 1.08 ns against 1.0 ns at the slow corner, which the command's slew item also reports but files under its 'tool:' row. The trim stage had placed that hold cell at the pad, and legalization put it 446 um away beyond the south SRAM rows. The trim script now places an output's hold cell ahead of the pad's driver. Run revb-04 (`runs/revb-04.rst`) repeated the trim and finishing stages with that rule at commit 3953536, and `build/revb/flow` now holds its database. On it `make board-slew`, the clock report (2.740 to 3.203 ns, skew 0.463 ns) and the spare check pass, `make clock-slew` fails by less than 1 ps on one `link_clk` trunk pin (0.500 ns as printed against 0.5 ns; 0.498 ns in run revb-03), and `signoff run --only slack,electrical,clocks,parasitics,routing,antenna` passes slack (setup +0.352 ns, hold +0.071 ns), clocks, parasitics and antenna, open only on the two 'tool:' rows. The whole sign-off run of level `kittiwake_b` has not been made on that database, so revision B is still not signed off. The table gives run revb-03's figures.
+**Release 2.0 has not been made, and revision B is not signed off.** Its latest layout, run revb-03 (`runs/revb-03.rst`), was built from an empty build folder at commit 2cf9a7e in 4 h 27 min, with three trim stages after the repair stages that move the clock delay cells that legalization had left 90 to 221 um from their loads, move spread spare groups, and add hold cells (Kittiwake-CLN specification, section Final trim). Signed off at level `kittiwake_b` on that database: SIGNOFF OPEN kittiwake_b, 27 checks passed (DRC with density, LVS, slack in both modes at three corners, clocks, parasitics, crossings, equivalence, all 24 gate-level runs, power, IR, antenna, mutants), open only on its two 'tool:' rows. One own check fails: `make board-slew` finds `u_pad_link_s_out_ctl/c2p` at 1.45 ns and the hold cell ahead of it at 1.08 ns against 1.0 ns at the slow corner, which the command's slew item also reports but files under its 'tool:' row. The trim stage had placed that hold cell at the pad, and legalization put it 446 um away beyond the south SRAM rows. The trim script now places an output's hold cell ahead of the pad's driver. Run revb-04 (`runs/revb-04.rst`) repeated the trim and finishing stages with that rule at commit 3953536, and `build/revb/flow` now holds its database. On it `make board-slew`, the clock report (2.740 to 3.203 ns, skew 0.463 ns) and the spare check pass, `make clock-slew` fails by less than 1 ps on one `link_clk` trunk pin (0.500 ns as printed against 0.5 ns; 0.498 ns in run revb-03), and `signoff run --only slack,electrical,clocks,parasitics,routing,antenna` passes slack (setup +0.352 ns, hold +0.071 ns), clocks, parasitics and antenna, open only on the two 'tool:' rows, and `signoff run --only drc,lvs` passes DRC and LVS. The whole sign-off run of level `kittiwake_b` has not been made on that database, so revision B is still not signed off. The table gives run revb-03's figures.
 
 | Item | Revision A, ECO 2 (run eco2-02) | Revision B (run revb-03) |
 |---|---|---|
