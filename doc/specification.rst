@@ -526,6 +526,7 @@ The first layout of revision B with ECO 3 (run revb-02) missed the tree's limits
 - A register clock pin on a trunk net of the tree (one driven by a ``clkbuf_`` buffer that is not a leaf) whose slew is over 0.18 ns at the slow corner moves to the nearest leaf net of the same root within 60 um that has room under the fanout limit.
 - A clock net with more than eight loads loses the tree's dummy loads (``clkload``), and then its driver gets a copy beside it that takes the half of its loads farther from it.
 - The test mode pad's net gets an sg13g2_buf_8 at the nearest point of the core, since it runs 2 mm to the link clock mux and the reset muxes.
+- A clock buffer whose slowest load pin is over 0.45 ns at the slow corner takes the next larger sg13g2_buf size, so that the tree keeps a margin under the SDC's clock path limit of 0.5 ns. The tree's delay cells keep their size, because their delay sets the balance. The ``link_clk`` trunk net from ``clkbuf_1_1_0_u_core.link_clock`` runs to three leaves up to 1.2 mm away, and reached 0.500 ns in run revb-04 with an sg13g2_buf_8.
 - In functional mode, a clock delay cell whose whole branch lies below the window of the tree's aims (0.45 ns under the latest sink or 3.2 ns, whichever is lower) takes the next larger delay cell where its latest sink stays under that ceiling.
 - Hold endpoints under 0.05 ns at the fast corner get an sg13g2_dlygate4sd1_1 ahead of their data pin, where setup at the slow corner keeps at least 0.5 ns. For an output port the cell goes ahead of the input of the cell that drives the pad, so that the pad's long net keeps its driver. A cell placed at the pad itself is legalized in the nearest free core row, which lies beyond the SRAM rows on the south side, and drives the whole net (1.45 ns of slew at ``u_pad_link_s_out_ctl`` in run revb-03). The repair stages leave such endpoints (RSZ-0064), and the flow's scaled extraction reads hold up to 0.02 ns better than the sign-off extraction.
 - Nets that the extraction shows in more than one piece are routed again (``scripts/spef_opens.py``), and a stage fails when its own result has one.

@@ -26,6 +26,11 @@ set trim_spare_attempts 25
 # to the link clock mux reached 1.07 ns of slew at the slow corner in run revb-02, against 1.0
 set trim_pad_buffers {u_pad_test_mode}
 set trim_pad_buffer sg13g2_buf_8
+# ns at the slow corner; a clock buffer with a load pin slower than this takes the next larger buffer, since the
+# SDC's clock path limit is 0.5 ns and the link_clk trunk net from clkbuf_1_1_0 (to three leaves up to 1.2 mm away)
+# reached 0.500 ns at sign-off in run revb-04
+set trim_clock_slew 0.45
+set trim_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # ns at the slow corner: the window of revision B's clock aims, below the latest sink or the ceiling
 set trim_clock_ceiling 3.2
 set trim_clock_window 0.45
@@ -439,6 +444,47 @@ foreach name $trim_pad_buffers {
   incr pad_buffered
 }
 
+# clock buffers whose wire is too long for them: the slowest load pin of each net that a clock buffer drives
+# (all corners of this session, of which the slow one is the slowest) against the limit; the tree's delay
+# cells keep their size, since their delay is their purpose
+set sized 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set source [$driver getInst]
+  set master [[$source getMaster] getName]
+  set index [lsearch -exact $trim_clock_buffers $master]
+  if {$index < 0} continue
+  set slowest 0.0
+  set slowest_pin ""
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set slew [get_property [iterm_pin $load] slew_max]
+    if {$slew > $slowest} {
+      set slowest $slew
+      set slowest_pin [[$load getInst] getName]/[[$load getMTerm] getName]
+    }
+  }
+  if {$slowest <= $trim_clock_slew} continue
+  if {[string match *clock_delay_* [$source getName]]} {
+    puts [format "trim: %s drives %s at %.3f ns and stays, as a delay cell of the tree's balance" \
+      [$source getName] $slowest_pin $slowest]
+    continue
+  }
+  if {$index == [llength $trim_clock_buffers] - 1} {
+    puts [format "trim: %s (%s) drives %s at %.3f ns and has no larger buffer" [$source getName] $master \
+      $slowest_pin $slowest]
+    continue
+  }
+  set next [lindex $trim_clock_buffers [expr {$index + 1}]]
+  $source swapMaster [[ord::get_db] findMaster $next]
+  touch_inst $source
+  lappend moved $source
+  puts [format "trim: %s from %s to %s, %s at %.3f ns, then %.3f ns" [$source getName] $master $next \
+    $slowest_pin $slowest [get_property [get_pins $slowest_pin] slew_max]]
+  incr sized
+}
+
 # in functional mode, clock delay cells whose whole branch sits below the window take the next larger delay
 # cell, while the branch stays under the ceiling; the moved cells of link E's transmitter left 160 sinks
 # 0.15 ns below the rest in a trial
@@ -516,7 +562,7 @@ foreach {target slack} $targets {
 }
 
 puts "trim: $delays_moved delay cells moved, $rehung registers moved to leaf nets, $split nets split,\
-  $pad_buffered pads buffered, $spares_moved spares moved, $grown delay cells grown, $delayed hold cells"
+  $pad_buffered pads buffered, $sized clock buffers sized up, $spares_moved spares moved, $grown delay cells grown, $delayed hold cells"
 
 # only the new and moved cells are legalized
 set locked {}
