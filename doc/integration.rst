@@ -3,14 +3,14 @@ Kittiwake-CLN integration notes
 
 Kittiwake-CLN is delivered as one flat chip with its pad ring, seal ring and fill. The pin functions and the link protocol are defined in the interface document.
 
-The database handed over is that of ECO 2 (run eco2-02: ``build/eco2/flow/final.odb``, its GDS and the views in ``build/eco2/flow/views/``), judged at level ``kittiwake_eco2``: SIGNOFF OPEN, open only on the two 'tool:' rows of the README, with no cell of Release 1.2 moved (run release-13, the run of Release 1.3 at commit 18ecf79, on a database equal byte for byte to run eco2-02's). It is built on the database of ECO 1 (Release 1.2, commit 8c0624a, run eco1-02), which is built on that of Release 1.1, and make rebuilds all three.
+The database handed over is that of revision B, Release 2.0 (run revb-05 at commit 529d517: ``build/revb/flow/final.odb``, its GDS ``build/revb/flow/final.gds`` and the views in ``build/revb/flow/views/``), judged at level ``kittiwake_b``: SIGNOFF OPEN, open only on the two 'tool:' rows of the README, with every own check of the level passing. Revision B is a new layout of the sources of revision A's ECO 2 with ECO 3 (section Revisions). Revision A's last release, Release 1.3, is the database of ECO 2 (run eco2-02, ``build/eco2/flow/final.odb``, level ``kittiwake_eco2``, run release-13 at commit 18ecf79). It is built on the database of ECO 1 (Release 1.2, commit 8c0624a, run eco1-02), which is built on that of Release 1.1, and make rebuilds all three.
 
-ECO 1 changes only the link transmitters: each drops the tokens it had queued before a link was lost and sends nothing after a loss until they are gone, so the first token on a link that comes back starts a packet (design review DR-29 and DR-31). Each link transmitter gains eight registers. ECO 2 changes the order in which a link output grants waiting headers and the node's own packets (design review DR-30), so that local in waits for at most one link packet after the one in progress. It adds four registers (``local_due``) to the token switch. Neither changes anything else at the pins: pads, pin timing, scan ports and the supplies stay those of Release 1.1, and the scan chains grow by the new registers (section Test mode and scan). Pins, outline, placement of every released cell, the power grid and the clock trees apart from the new sinks are those of Release 1.1. ECO 2 removes 381 logic cells of Release 1.2 and adds the cells of the new grant logic, buffers beside released drivers for far new loads, and the repairs' buffers and sizes. The generated tables below come from the database of ECO 2. The databases of Release 1.1 (``build/flow/final.odb``) and Release 1.2 (``build/eco1/flow/final.odb``) are still rebuilt by make and signed off at their own levels, and they keep the faults that the ECOs fix.
+ECO 1 changes only the link transmitters: each drops the tokens it had queued before a link was lost and sends nothing after a loss until they are gone, so the first token on a link that comes back starts a packet (design review DR-29 and DR-31). Each link transmitter gains eight registers. ECO 2 changes the order in which a link output grants waiting headers and the node's own packets (design review DR-30), so that local in waits for at most one link packet after the one in progress. It adds four registers (``local_due``) to the token switch. Neither changes anything else at the pins: pads, pin timing, scan ports and the supplies stay those of Release 1.1, and the scan chains grow by the new registers (section Test mode and scan). Pins, outline, placement of every released cell, the power grid and the clock trees apart from the new sinks are those of Release 1.1. ECO 2 removes 381 logic cells of Release 1.2 and adds the cells of the new grant logic, buffers beside released drivers for far new loads, and the repairs' buffers and sizes. The generated tables below come from revision B's database. The databases of Release 1.1 (``build/flow/final.odb``) and Release 1.2 (``build/eco1/flow/final.odb``) are still rebuilt by make and signed off at their own levels, and they keep the faults that the ECOs fix.
 
 Revisions
 ---------
 
-The chip has two revisions. They have the same function and are planned with the same die, pads, pinout, macros, floorplan and power grid, and they differ in their base layers. Revision A is handed over. Revision B has been built to its GDS and views (run revb-03) and is open at level ``kittiwake_b`` only on the command's 'tool:' rows, but is not signed off, because the input of one output pad (``link_s_out_ctl``) has 1.45 ns of slew against 1.0 ns at the slow corner (README section Revision B).
+The chip has two revisions. They have the same function and are planned with the same die, pads, pinout, macros, floorplan and power grid, and they differ in their base layers. Revision B is handed over as Release 2.0 (run revb-05), open at level ``kittiwake_b`` only on the command's 'tool:' rows, as revision A's levels are. Revision A's Release 1.3 was handed over before it, and its databases are still rebuilt and signed off at their own levels.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +26,17 @@ The chip has two revisions. They have the same function and are planned with the
      - ``build/eco2/flow/views/``
      - ``kittiwake_eco2``
    * - B
-     - 2.0, not yet made (a new layout of the sources of revision A's ECO 2 with ECO 3)
+     - 2.0, handed over (a new layout of the sources of revision A's ECO 2 with ECO 3)
      - ``build/revb/flow/final.odb``, GDS ``build/revb/flow/final.gds``
      - ``build/revb/flow/views/``, with its pad list, grid description and power integrity table in ``handoff/``
      - ``kittiwake_b``
 
-Revision B is built from the RTL with the patches of ECO 1, ECO 2 and ECO 3. ECO 3 is a fix of the token switch that revision A does not carry (design review DR-43): when a link goes down in the core cycle after a packet from it was granted a free link output, revision A can send ABORT alone on that output, outside any packet, and revision B sends nothing of that packet. A neighbour of this part discards such an ABORT as a header that holds a control token, so no data is lost, but the token uses one link credit. Otherwise the function, pin timing, scan ports, supplies and software rules of the two revisions are the same, so every section of these notes holds for both revisions unless it names one. The tables generated from a database (pads, power grid, power integrity) come from revision A's ECO 2 database. ``scripts/compare_revisions.py`` compares the die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, and the power grid's wires above Metal1 of two layouts. On the finished layouts of runs revb-02 and revb-03 and of revision A's ECO 2, rebuilt in the same session as each, it found 65 chip pins, 430 pad-ring cells and macros and 31,495 grid wires above Metal1 equal (``make compare-revisions``). Revision B's own tables of the same kind are written to its ``views/handoff/`` folder with its views.
+Revision B is built from the RTL with the patches of ECO 1, ECO 2 and ECO 3. ECO 3 is a fix of the token switch that revision A does not carry (design review DR-43): when a link goes down in the core cycle after a packet from it was granted a free link output, revision A can send ABORT alone on that output, outside any packet, and revision B sends nothing of that packet. A neighbour of this part discards such an ABORT as a header that holds a control token, so no data is lost, but the token uses one link credit. Otherwise the function, pin timing, scan ports, supplies and software rules of the two revisions are the same, so every section of these notes holds for both revisions unless it names one. The tables generated from a database (spare cells, pads, power grid, power integrity) come from revision B's database of run revb-05, and the own checks of each level of revision A write that level's tables to ``build/checks_eco2/handoff/`` and the like. ``scripts/compare_revisions.py`` compares the die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, and the power grid's wires above Metal1 of two layouts. On the finished layouts of runs revb-02, revb-03 and revb-05 and of revision A's ECO 2, rebuilt in the same session as each, it found 65 chip pins, 430 pad-ring cells and macros and 31,495 grid wires above Metal1 equal (``make compare-revisions``). Revision B's tables are also written to its ``views/handoff/`` folder with its views.
 
 Revision B differs from revision A inside the core in three ways:
 
 - It holds 1,152 spare cells for metal-only ECOs (section Spare cells).
-- Its ``core_clk`` tree is balanced below its own latest sink rather than lifted to a target, aiming at an insertion of at most 3.2 ns and a skew of at most 0.45 ns at the slow corner (revision A: up to 3.480 ns, skew 0.584 ns, run eco2-02). In run revb-03 the project's clock report on the finished database read 2.732 to 3.204 ns, skew 0.471 ns, within the limits and just over the aims.
+- Its ``core_clk`` tree is balanced below its own latest sink rather than lifted to a target, aiming at an insertion of at most 3.2 ns and a skew of at most 0.45 ns at the slow corner (revision A: up to 3.480 ns, skew 0.584 ns, run eco2-02). In run revb-05 the project's clock report on the finished database read 2.743 to 3.203 ns, skew 0.460 ns, within the limits and just over the aims.
 - The logic of ECO 1 and ECO 2 is synthesized with the rest, so the ECO buffers of revision A and its removed cells are gone, and the cells, their places, the scan chain order and the clock tree's cells are all new.
 
 Its four scan chains hold 1515 flops each (1409, 1409, 1408 and 1408 ``core_clk`` flops, then 106, 106, 107 and 107 link flops, run release-20, placement; section Test mode and scan gives revision A's), each with one lockup latch between its ``core_clk`` and link flops, and the spare registers are stages of the chains like any other flop. The hand-off netlist of revision B gives its order.
@@ -50,9 +50,9 @@ Revision B holds 1,152 spare cells in 36 groups: 32 clusters spread over the cor
 - A spare register (sg13g2_sdfrbpq) has D tied low and RESET_B tied high, its clock on its domain's tree as an ungated sink, and SCE on the scan enable tree, and it is a stage of a scan chain. No spare register sits behind a clock gate: a register that must hold its value is built from a spare register and a spare ``sg13g2_mux2_1`` that feeds Q back.
 - A metal-only ECO may change Metal1 to Metal5 and Via1 to Via4 only. To use a spare, cut the connection from its tie cell to each used input and wire the input to its new net; a spare register's clock and scan connections stay. A connection of more than about 300 um goes through one of the group's spare buffers, and a new ``link_clk`` path takes one or two of the group's delay cells for hold at the fast corner (estimates from the Liberty tables).
 
-The table gives each group, the place of its centre from the core's lower-left corner, the region of the core and the unit whose cells are nearest to it. On the placed database of run release-20, the spare check (``scripts/check_spares.py``, as ``make spares-placed`` runs it) measured the largest distance from any placed logic cell to the nearest group as 314.6 um (limit 400 um), with every group within its limit of 60 um. The check on the finished layout is still to be run, and the later stages may move a spare by a few sites when they legalize.
+The table gives each group, the place of its centre from the core's lower-left corner, the region of the core and the unit whose cells are nearest to it. On the placed database of run release-20, the spare check (``scripts/check_spares.py``, as ``make spares-placed`` runs it) measured the largest distance from any placed logic cell to the nearest group as 314.6 um (limit 400 um), with every group within its limit of 60 um. The later stages legalize the spares again, and the trim stages move a group that they spread beyond 60 um whole (Kittiwake-CLN specification, section Final trim). On the finished layout of run revb-05 the check passes with a reach of 340.6 um, and the table gives that layout's groups.
 
-.. generated by scripts/check_spares.py --table from the placed database (place.odb) of revision B in run release-20; edit the script or the layout, not this table
+.. generated by scripts/check_spares.py from the final database of run revb-05; edit the script or the layout, not this table
 
 .. list-table::
    :header-rows: 1
@@ -65,254 +65,254 @@ The table gives each group, the place of its centre from the core's lower-left c
      - Registers on core_clk
      - Registers on link_clk
    * - ``spare_00``
-     - 805, 189
-     - south centre
-     - ``link_s``
+     - 334, 176
+     - south west
+     - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_01``
-     - 1362, 194
+     - 1410, 195
      - south east
      - ``link_e``
      - 24
      - 1
      - 0
    * - ``spare_02``
-     - 308, 192
-     - south west
-     - ``thread_pipeline.execute_stage``
-     - 24
-     - 1
-     - 0
-   * - ``spare_03``
-     - 103, 746
+     - 73, 790
      - middle west
      - ``thread_pipeline.thread_select``
      - 24
      - 1
      - 0
-   * - ``spare_04``
-     - 239, 636
+   * - ``spare_03``
+     - 147, 636
      - middle west
      - ``thread_pipeline.execute_stage``
      - 24
      - 1
      - 0
+   * - ``spare_04``
+     - 327, 639
+     - middle west
+     - ``thread_pipeline.decode_stage``
+     - 24
+     - 1
+     - 0
    * - ``spare_05``
-     - 504, 648
+     - 456, 800
      - middle west
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_06``
-     - 363, 815
-     - middle west
-     - ``config_unit``
+     - 571, 647
+     - centre
+     - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_07``
-     - 755, 655
+     - 736, 803
      - centre
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_08``
-     - 673, 813
+     - 817, 655
      - centre
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_09``
-     - 917, 664
+     - 1003, 654
      - centre
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_10``
-     - 1137, 782
+     - 1185, 665
      - middle east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_11``
-     - 1083, 634
-     - centre
-     - ``channel_end_unit``
+     - 920, 194
+     - south centre
+     - ``link_s``
      - 24
      - 1
      - 0
    * - ``spare_12``
-     - 1263, 649
+     - 1370, 644
      - middle east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_13``
-     - 1428, 667
+     - 1451, 808
      - middle east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_14``
-     - 1598, 668
+     - 1589, 678
      - middle east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_15``
-     - 1575, 1028
+     - 1603, 956
      - middle east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_16``
-     - 1541, 855
+     - 1451, 999
      - middle east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_17``
-     - 1345, 838
+     - 1344, 1094
      - middle east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_18``
-     - 1290, 999
+     - 1287, 866
      - middle east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_19``
-     - 1140, 1124
-     - north east
-     - ``channel_end_unit``
-     - 24
-     - 1
-     - 0
-   * - ``spare_20``
-     - 1132, 937
+     - 1173, 1037
      - middle east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
+   * - ``spare_20``
+     - 1096, 869
+     - centre
+     - ``channel_end_unit``
+     - 24
+     - 1
+     - 0
    * - ``spare_21``
-     - 913, 841
+     - 971, 1047
      - centre
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_22``
-     - 961, 1054
+     - 914, 837
      - centre
-     - ``token_switch``
+     - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_23``
-     - 298, 1296
+     - 259, 804
+     - middle west
+     - ``config_unit``
+     - 24
+     - 1
+     - 0
+   * - ``spare_24``
+     - 341, 1303
      - north west
      - ``thread_pipeline.fetch_stage``
      - 24
      - 1
      - 0
-   * - ``spare_24``
-     - 607, 1294
+   * - ``spare_25``
+     - 811, 1312
      - north centre
      - ``link_w``
      - 24
      - 1
      - 0
-   * - ``spare_25``
-     - 962, 1264
+   * - ``spare_26``
+     - 1002, 1240
      - north centre
      - ``token_switch``
      - 24
      - 1
      - 0
-   * - ``spare_26``
-     - 1198, 1498
-     - north east
-     - ``link_n``
-     - 24
-     - 1
-     - 0
    * - ``spare_27``
-     - 1223, 1262
+     - 1222, 1249
      - north east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_28``
-     - 1398, 1110
-     - middle east
-     - ``channel_end_unit``
-     - 24
-     - 1
-     - 0
-   * - ``spare_29``
-     - 1388, 1280
+     - 1393, 1273
      - north east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
+   * - ``spare_29``
+     - 1595, 1546
+     - north east
+     - ``link_e``
+     - 24
+     - 1
+     - 0
    * - ``spare_30``
-     - 1582, 1250
+     - 1580, 1220
      - north east
      - ``channel_end_unit``
      - 24
      - 1
      - 0
    * - ``spare_31``
-     - 1592, 1541
+     - 1186, 1498
      - north east
      - ``link_n``
      - 24
      - 1
      - 0
    * - ``spare_link_n``
-     - 1045, 1510
+     - 1064, 1512
      - north centre
      - ``link_n``
      - 78
      - 4
      - 6
    * - ``spare_link_e``
-     - 1622, 1606
+     - 1403, 1495
      - north east
-     - ``link_e``
+     - ``channel_end_unit``
      - 78
      - 4
      - 6
    * - ``spare_link_s``
-     - 1053, 191
+     - 937, 124
      - south centre
      - ``link_s``
      - 78
      - 4
      - 6
    * - ``spare_link_w``
-     - 648, 1292
+     - 572, 1296
      - north centre
-     - ``link_w``
+     - ``thread_pipeline.fetch_stage``
      - 78
      - 4
      - 6
@@ -859,7 +859,7 @@ Every link pin is timed against ``link_clk`` at this chip's pad. The budget assu
    * - ``scan_out``
      - Timed against ``core_clk`` in scan mode (section Test mode and scan).
 
-The output window of one chip and the input window of its neighbour meet exactly, so the skew between their ``link_clk`` pads and the board flight time must come out of the margin that the chip leaves inside the output window. In run eco2-02 every link output of the ECO 2 database was valid 8.627 ns after ``link_clk`` at its pad at the slow corner, 3.373 ns inside the window (project's clock report). The shortest clock-to-output is not reported, so no margin beyond the 2 ns hold window is given for the board.
+The output window of one chip and the input window of its neighbour meet exactly, so the skew between their ``link_clk`` pads and the board flight time must come out of the margin that the chip leaves inside the output window. In run revb-05 every link output of revision B's database was valid 9.043 ns after ``link_clk`` at its pad at the slow corner (``link_e_out_ctl``), 2.957 ns inside the window, and in run eco2-02 every output of revision A's ECO 2 database 8.627 ns, 3.373 ns inside (project's clock report). The shortest clock-to-output is not reported, so no margin beyond the 2 ns hold window is given for the board.
 
 Reset and bring-up
 ------------------
@@ -902,7 +902,7 @@ Test mode and scan
      - 1500 flops
      - 1399 ``core_clk`` flops, lockup latch ``scan_lockup_3``, 101 link flops
 
-The chains are stitched by placement, and the hand-off netlist gives the order of the flops along each chain. The table gives the chains of the ECO 2 database. ECO 1 placed each group of new registers behind a register of its link port and clock on the shortest chain that passes the port, and ECO 2 placed its four registers behind a register of the token switch on chain 0. In Release 1.1 every chain holds 1488 flops, and in Release 1.2 chain 0 holds 1492. Each lockup latch (sg13g2_dllrq) holds the value of the last ``core_clk`` flop for the half cycle in which the later edge of the link tree could otherwise take the next value. No chain ends on the first stage of a synchronizer.
+The chains are stitched by placement, and the hand-off netlist gives the order of the flops along each chain. The table gives the chains of revision A's ECO 2 database. Revision B's four chains hold 1515 flops each (section Revisions), and its hand-off netlist gives their order. ECO 1 placed each group of new registers behind a register of its link port and clock on the shortest chain that passes the port, and ECO 2 placed its four registers behind a register of the token switch on chain 0. In Release 1.1 every chain holds 1488 flops, and in Release 1.2 chain 0 holds 1492. Each lockup latch (sg13g2_dllrq) holds the value of the last ``core_clk`` flop for the half cycle in which the later edge of the link tree could otherwise take the next value. No chain ends on the first stage of a synchronizer.
 
 In scan mode every pin is timed against ``core_clk`` at its pad.
 
@@ -943,7 +943,7 @@ Supplies
      - 5
      - Pad ground
 
-Every core supply pad joins the core power ring. The board must connect all pads of each net, because the on-chip grid is sized for the current shared among them. The grid was sized for an estimated 100 to 150 mW at the peak workload, which is about 35 mA a pad at 1.25 times that power. The sustained workload measured 23.99 mW in the core cells and SRAMs of the ECO 2 database at the slow corner (run eco2-02, sign-off power check), against 23.93 mW for Release 1.2 (run eco1-02) and 23.75 mW for Release 1.1 (runs flow-21 and eco1-02). At 1.25 times that power this is 27.8 mA a rail, about 5.6 mA a pad. The output pads take another 23.2 mW to drive the board's 10 pF loads, and the core grid does not carry that power.
+Every core supply pad joins the core power ring. The board must connect all pads of each net, because the on-chip grid is sized for the current shared among them. The grid was sized for an estimated 100 to 150 mW at the peak workload, which is about 35 mA a pad at 1.25 times that power. The sustained workload measured 24.97 mW in the core cells and SRAMs of revision B's database at the slow corner (run revb-05, sign-off power check), against 23.99 mW for revision A's ECO 2 (run eco2-02), 23.93 mW for Release 1.2 (run eco1-02) and 23.75 mW for Release 1.1 (runs flow-21 and eco1-02). At 1.25 times that power this is 28.9 mA a rail, about 5.8 mA a pad. The output pads take another 23.4 mW to drive the board's 10 pF loads, and the core grid does not carry that power.
 
 Power grid
 ----------
@@ -1457,7 +1457,7 @@ The array's system software must keep the following rules, which the interface d
 Hand-off views
 --------------
 
-``make eco2-views`` writes the views of the ECO 2 database, which is handed over, into ``build/eco2/flow/views/`` and its GDS into ``build/eco2/flow/final.gds``. ``make eco-views`` writes those of Release 1.2 into ``build/eco1/flow/``, and ``make views`` and ``make gds`` those of Release 1.1 into ``build/flow/``, in the same way. Each view is checked against the database by the script that writes it, and make fails if a check fails.
+``make revb-views`` writes the views of revision B's database, which is handed over, into ``build/revb/flow/views/`` and its GDS into ``build/revb/flow/final.gds``. ``make eco2-views`` writes those of revision A's ECO 2 into ``build/eco2/flow/``, ``make eco-views`` those of Release 1.2 into ``build/eco1/flow/``, and ``make views`` and ``make gds`` those of Release 1.1 into ``build/flow/``, in the same way. Each view is checked against the database by the script that writes it, and make fails if a check fails.
 
 .. list-table::
    :header-rows: 1

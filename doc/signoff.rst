@@ -1,7 +1,7 @@
 Kittiwake-CLN verification and sign-off
 =======================================
 
-The chip is signed off by the installed ``signoff`` command at three levels. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database. Level ``kittiwake_eco2`` (``signoff/kittiwake_eco2.toml``) judges the database of ECO 2, the functional change for Release 1.3 made on the database of ECO 1, which is the one handed over. The limits of the specification are given in ``signoff/kittiwake.limits.toml``, and ``signoff/kittiwake_eco1.limits.toml`` and ``signoff/kittiwake_eco2.limits.toml`` add that no cell of the layout that the change starts from moves. ``make signoff`` rebuilds the three levels from a clean checkout to the GDS and the hand-off views, and runs ``signoff run`` with every check on each at four threads. Each level's run starts as soon as its views are built, so the runs of Release 1.1 and ECO 1 overlap the builds of the ECOs above them and the three runs overlap each other. The project's own checks on the level's database run beside its ``signoff run``, and the power grid checks, which read the instance power that the run writes, after it.
+The chip is signed off by the installed ``signoff`` command at four levels, three for revision A and one for revision B. Level ``kittiwake_b`` (``signoff/kittiwake_b.toml``) judges revision B, a new layout of the sources of revision A's ECO 2 with ECO 3 and the database handed over as Release 2.0, with the limits of the chip (section Revision B). Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database. Level ``kittiwake_eco2`` (``signoff/kittiwake_eco2.toml``) judges the database of ECO 2, the functional change for Release 1.3 made on the database of ECO 1, which was handed over until Release 2.0. The limits of the specification are given in ``signoff/kittiwake.limits.toml``, and ``signoff/kittiwake_eco1.limits.toml`` and ``signoff/kittiwake_eco2.limits.toml`` add that no cell of the layout that the change starts from moves. ``make signoff`` rebuilds the four levels from a clean checkout to the GDS and the hand-off views, and runs ``signoff run`` with every check on each at four threads. Each level of revision A is signed off as soon as its views are built, so the runs of Release 1.1 and ECO 1 overlap the builds of the ECOs above them and the runs overlap each other. The project's own checks on the level's database run beside its ``signoff run``, and the power grid checks, which read the instance power that the run writes, after it.
 
 The chip is signed off when that run gives SIGNOFF PASS and every check in section Own checks passes. Until then each miss is listed in ``signoff/pending`` with its figure. A miss that comes from the command itself is marked 'tool:' there.
 
@@ -288,14 +288,14 @@ Known weaknesses
 
 - The sign-off pending rows marked 'tool:' stay open, with the stand-ins given in section Own checks.
 - On draw 2 the mutants caught over all modules fall below the bar of 26 (24 of 30 on level ``kittiwake``, section Testbench and models).
-- Release 1.1 keeps DR-29, and its directed run ``overlap`` fails there. ECO 1 fixes it on the database that is handed over.
+- Release 1.1 keeps DR-29, and its directed run ``overlap`` fails there. ECO 1 fixes it, and revision B carries the fix.
 - The flush handshake of ECO 1 relies on orderings of its synchronizers that the protocol model takes from the register stages (Kittiwake-CLN protocol models, section Timing of link S), and on the write pointer's crossing taking less than a core period more than the request's. The crossing bound of the SDC (10 ns) leaves that second margin to the real path delays, which are far shorter. No simulation with metastable synchronizers was run.
 - ``eco/netlist_eco.py`` matches signals by 4,608 simulation patterns, so a match is not a proof. For ECO 2 its formal check (``--prove-edits``) proves the edited netlist, and the sign-off equivalence check proves the finished ECO netlist against the patched RTL's synthesis. ECO 1 was planned without the formal check and is proved by the sign-off check alone.
 - That weakness decided run eco2-01. ECO 2's new grant term is true in too few of the patterns, so the netlist change did not see that 58 registers of the switch read it, left their released cones in place, and its own check of the edited netlist passed on the same patterns. The sign-off equivalence check found 60 registers that differ. ECO 2 now copies every net behind its added registers (``--fresh-behind-added``). Nets outside that fanout are still matched by value, and the formal check of ``--prove-edits`` finds the wrong matches among them.
 - The resizer of the installed OpenROAD can stop on RSZ-0074, a net whose global route reaches only some of its pins. In the ECO's repair runs a setup repair that stops so runs once more without buffering, and a pass that still stops keeps the repairs of the passes before it and logs the stop. The last run also sizes up new cells on paths that still miss setup. No repair run of run eco2-02 met the error, but earlier edits of ECO 2 did, and a full global route before the repairs did not remove it in a trial on one of them.
 - The incremental global route of the installed OpenROAD (26Q2) can stop with GRT-0183 (heap underflow in its 3D maze routing). In one trial of the ECO edit it stopped on a clock leaf after a new register was moved beside that leaf in the channel between the destination table and the link N buffer; the committed edit rule routes without it, but another change on this database can meet it again.
 - The edit chooses clock leaves by distance and by how far a leaf reaches from its driver, not by its computed slew. The sign-off clock slew check on the finished ECO database is what shows that the new sinks left every register clock pin within 150 ps.
-- Releases 1.1 and 1.2 keep DR-30: local in does not get its turn at a link output that link headers keep busy (``make local-in-wait``). ECO 2 fixes it on the database that is handed over.
+- Releases 1.1 and 1.2 keep DR-30: local in does not get its turn at a link output that link headers keep busy (``make local-in-wait``). ECO 2 fixes it, and revision B carries the fix.
 - ECO 2 bounds local in's wait as a whole, not that of each open-packet register (DR-33). One register can wait for a link packet for each local packet sent ahead of it.
 - At the pins, the testbench holds a link header to its bound of eight packets only in the fairness part of ``mixed``. In the pass-through part, where local claims compete, it cannot tell when a header queued behind its sender's previous packet starts to wait (DR-32). The assertion ``link_turn_bound`` and its proof cover the rule there, but the command draws mutants without assertions.
 - The testbench keeps no list of its own failing tests, because the command refuses a second pending list beside ``signoff/pending``. The failing directed run stands there under its own key.

@@ -1,34 +1,39 @@
 # Kittiwake-CLN
 
-Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I processor, 32 channel ends and a six-port token switch with one link on each side of the die, in a ring of 81 pads with seal ring and fill. Boards build many-core arrays from these chips, one per array position. The core runs at 100 MHz (`core_clk`) and the links at 50 MHz (`link_clk`), asynchronous to it. The chip holds 13 SRAMs and 28,936 cells after synthesis of the ECO 2 sources, 42,727 placed cells in the finished layout.
+Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I processor, 32 channel ends and a six-port token switch with one link on each side of the die, in a ring of 81 pads with seal ring and fill. Boards build many-core arrays from these chips, one per array position. The core runs at 100 MHz (`core_clk`) and the links at 50 MHz (`link_clk`), asynchronous to it. The chip holds 13 SRAMs and 29,156 cells after synthesis of revision B's sources, and 40,967 logic, register, buffer and inverter cells with 1,152 spare cells in its finished layout.
 
-![Finished chip with ECO 2, run eco2-02](runs/layout-eco2.png)
+![Revision B, Release 2.0, run revb-05](runs/layout-revb.png)
 
 The instruction and data banks sit in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the SRAM pairs of the register file and the channel buffers in the south.
 
-## Revision B (Release 2.0, not released)
+## Release 2.0 (revision B)
 
-Revision B is a new layout of the same chip with new base layers, built in `build/revb/` from the RTL with the patches of ECO 1, ECO 2 and ECO 3, with the die, pads, pinout, macros, floorplan and grid of revision A. ECO 3 (`eco/eco3.patch`) fixes design review DR-43, which revision A keeps: when a link goes down in the core cycle after a packet from it was granted a free link output, revision A sends ABORT alone on that output, outside any packet. Revision B carries 1,152 spare cells for metal-only ECOs (32 clusters spread by cell density and a group beside each link transmitter: 920 logic cells, 96 buffers, 64 delay cells and 72 scan registers, 48 on `core_clk` and 24 on `link_clk`, 15,430 um2 without their 352 tie cells), and its `core_clk` tree is balanced below its own latest sink for margin, aiming at an insertion of 3.2 ns and a skew of 0.45 ns (Kittiwake-CLN specification, section Revision B). It is signed off at level `kittiwake_b` with the chip's limits. `make revb-views` builds it, `make revb-function` and `make revb-ci` are its part of CI, and `make signoff` builds it beside revision A.
+Revision B is a new layout of the same chip with new base layers, built in `build/revb/` from the RTL with the patches of ECO 1, ECO 2 and ECO 3, with the die, pads, pinout, macros, floorplan and grid of revision A. ECO 3 (`eco/eco3.patch`) fixes design review DR-43, which revision A keeps: when a link goes down in the core cycle after a packet from it was granted a free link output, revision A sends ABORT alone on that output, outside any packet. Revision B carries 1,152 spare cells for metal-only ECOs (32 clusters spread by cell density and a group beside each link transmitter: 920 logic cells, 96 buffers, 64 delay cells and 72 scan registers, 48 on `core_clk` and 24 on `link_clk`, 15,433 um2 without their 352 tie cells), and its `core_clk` tree is balanced below its own latest sink for margin, aiming at an insertion of 3.2 ns and a skew of 0.45 ns (Kittiwake-CLN specification, section Revision B). After the repair stages, three trim stages move the clock delay cells and spare groups that legalization spread, size up clock buffers whose wires are too long for them, and add hold cells (section Final trim). It is signed off at level `kittiwake_b` with the chip's limits. `make revb-views` builds it, `make revb-function` and `make revb-ci` are its part of CI, and `make signoff` builds it beside revision A.
 
-**Release 2.0 has not been made, and revision B is not signed off.** Its latest layout, run revb-03 (`runs/revb-03.rst`), was built from an empty build folder at commit 2cf9a7e in 4 h 27 min, with three trim stages after the repair stages that move the clock delay cells that legalization had left 90 to 221 um from their loads, move spread spare groups, and add hold cells (Kittiwake-CLN specification, section Final trim). Signed off at level `kittiwake_b` on that database: SIGNOFF OPEN kittiwake_b, 27 checks passed (DRC with density, LVS, slack in both modes at three corners, clocks, parasitics, crossings, equivalence, all 24 gate-level runs, power, IR, antenna, mutants), open only on its two 'tool:' rows. One own check fails: `make board-slew` finds `u_pad_link_s_out_ctl/c2p` at 1.45 ns and the hold cell ahead of it at 1.08 ns against 1.0 ns at the slow corner, which the command's slew item also reports but files under its 'tool:' row. The trim stage had placed that hold cell at the pad, and legalization put it 446 um away beyond the south SRAM rows. The trim script now places an output's hold cell ahead of the pad's driver. Run revb-04 (`runs/revb-04.rst`) repeated the trim and finishing stages with that rule at commit 3953536, and `build/revb/flow` now holds its database. On it `make board-slew`, the clock report (2.740 to 3.203 ns, skew 0.463 ns) and the spare check pass, `make clock-slew` fails by less than 1 ps on one `link_clk` trunk pin (0.500 ns as printed against 0.5 ns; 0.498 ns in run revb-03), and `signoff run --only slack,electrical,clocks,parasitics,routing,antenna` passes slack (setup +0.352 ns, hold +0.071 ns), clocks, parasitics and antenna, open only on the two 'tool:' rows, and `signoff run --only drc,lvs` passes DRC and LVS. The whole sign-off run of level `kittiwake_b` has not been made on that database, so revision B is still not signed off. The table gives run revb-03's figures.
+Release 2.0 is revision B at commit 529d517, run revb-05 (`runs/revb-05.rst`), and its database (`build/revb/flow/final.odb`, GDS and views in `build/revb/flow/`) is the one handed over. The run rebuilt the trim and finishing stages at that commit on the stages through `eco_final` of run revb-03 (`runs/revb-03.rst`, an empty build folder at commit 2cf9a7e, 4 h 27 min), whose sources and scripts hash equal at commit 529d517. The whole database has not been rebuilt from an empty build folder at commit 529d517. On it, `make signoff-level LEVEL=kittiwake_b` with revision B's settings gave:
 
-| Item | Revision A, ECO 2 (run eco2-02) | Revision B (run revb-03) |
+    SIGNOFF OPEN kittiwake_b (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    kittiwake_b: every own check passed
+
+DRC with density, LVS, slack in both modes at three corners, clocks, parasitics, crossings, equivalence, all 24 gate-level runs, power, IR, antenna and mutants pass. Routing and electrical are open only on the level's two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items). Every own check of the level passes with its fault case, `make link-grant-cut` (DR-43), `make clock-slew`, `make board-slew`, `make spares` and `make compare-revisions` among them. Like the three levels of revision A, revision B is therefore not signed off, and only its two 'tool:' rows keep it open.
+
+| Item | Revision A, ECO 2 (run eco2-02) | Revision B, Release 2.0 (run revb-05) |
 |---|---|---|
 | DR-43 (`make link-grant-cut`) | fails | passes |
-| Design cells: logic, registers, buffers, inverters (`scripts/cell_counts.py`) | 22,945, 5,992, 10,685, 1,180 (826,978 um2, before the finishing stage) | 22,792, 5,992, 11,139, 1,045 (836,034 um2) |
+| Design cells: logic, registers, buffers, inverters (`scripts/cell_counts.py`) | 22,945, 5,992, 10,685, 1,180 (826,978 um2, before the finishing stage) | 22,792, 5,992, 11,138, 1,045 (836,041 um2) |
 | Spare cells and their ties | none | 1,152 (15,433 um2) and 352 ties (2,555 um2) |
-| core_clk insertion and skew (project's clock report) | up to 3.480 ns, 0.584 ns | 2.732 to 3.204 ns, 0.471 ns: within the limits of 3.5 ns and 0.6 ns, the aim of 3.2 ns missed by 4 ps and that of 0.45 ns by 21 ps |
+| core_clk insertion and skew (project's clock report) | up to 3.480 ns, 0.584 ns | 2.743 to 3.203 ns, 0.460 ns: within the limits of 3.5 ns and 0.6 ns, the aim of 3.2 ns missed by 3 ps and that of 0.45 ns by 10 ps |
 | Setup, slow corner (`signoff` slack) | func +0.308 ns | func +0.352 ns, shift +16.587 ns |
-| Hold, fast corner (`signoff` slack) | func +0.044 ns, shift +0.098 ns | func +0.072 ns (output hold), shift +0.096 ns |
-| Clock pin slew, typical (`signoff` clocks) | 135.0 ps | passes (limit 150 ps) |
-| Link clock to output, worst (project's clock report) | 8.627 ns | 9.597 ns (`link_s_out_ctl`) |
-| Pins over the slew limit away from the board side (`make board-slew`) | none | 2, on `link_s_out_ctl` (1.45 ns) |
+| Hold, fast corner (`signoff` slack) | func +0.044 ns, shift +0.098 ns | func +0.073 ns (output hold; registers +0.091 ns), shift +0.091 ns |
+| Clock pin slew, typical (`signoff` clocks) | 135.0 ps | 129.7 ps |
+| Clock tree pin slew, slow (`make clock-slew`) | within 0.5 ns | 0.403 ns worst |
+| Link clock to output, worst (project's clock report) | 8.627 ns | 9.043 ns (`link_e_out_ctl`) |
 | Power on the workload, slow corner | 47.2 mW | 48.4 mW |
 | Static drop VDD / VSS at 1.25 times the power; current density, worst segment | 0.25% / 0.25%; 28.9% / 38.8% | 0.24% / 0.21%; 26.2% / 30.1% |
 | Wake latency (`make wake-latency`) | 6 core cycles | 6 core cycles |
 | Scan chains | 1496, 1496, 1496, 1500 | 4 x 1515 |
 
-The power grid checks of run revb-03 were run directly on its database and instance power, since make stopped before them on a trim script changed during the run (run record). The spare check passes on the finished layout (every group within 60 um, reach 340.6 um), and `make compare-revisions` finds revision A's die, chip pins, pad ring, macros and grid above Metal1 in it. Revision A's ECO 2 database therefore stays the one handed over until revision B passes its own checks.
+Revision A's releases stay as they were released: make rebuilds their databases, `make signoff` signs them off at their own levels, and their ECO scripts and patches stay in the build, because the patches of ECO 1 and ECO 2 also build revision B's sources and `make compare-revisions` holds revision B's die, pins, pad ring, macros and grid to revision A's ECO 2 layout.
 
 ## Release 1.3 (ECO 2)
 
@@ -40,13 +45,13 @@ Release 1.3 is commit 18ecf79, run release-13 (`runs/release-13.rst`). From a ne
 |---|---|---|
 | `kittiwake` | Release 1.1, `build/flow/final.odb` | SIGNOFF OPEN kittiwake, 27 checks passed, open only on its two 'tool:' rows; own checks pass but the listed `link-reset-overlap` (DR-29) and `local-in-wait` (DR-30) |
 | `kittiwake_eco1` | Release 1.2 (ECO 1), `build/eco1/flow/final.odb` | SIGNOFF OPEN kittiwake_eco1, 28 checks passed, open only on its two 'tool:' rows; own checks pass but the listed `local-in-wait` (DR-30) |
-| `kittiwake_eco2` | ECO 2, `build/eco2/flow/final.odb`, handed over | SIGNOFF OPEN kittiwake_eco2, 28 checks passed, open only on its two 'tool:' rows; every own check passes |
+| `kittiwake_eco2` | ECO 2, `build/eco2/flow/final.odb`, handed over until Release 2.0 | SIGNOFF OPEN kittiwake_eco2, 28 checks passed, open only on its two 'tool:' rows; every own check passes |
 
-The three databases equal byte for byte (`final.v`, `final.def`, `final.odb`) those of runs flow-21, eco1-02 and eco2-02, and the command wrote the same figures to `runs/signoff.csv`. The figures of this README come from run eco2-02 unless named, since run release-13 rebuilt the same database and measured the same figures. On it, equivalence with the patched RTL's synthesis, the comparison with the RTL, all 24 gate-level bench runs, slack in both modes at three corners (setup +0.308 ns, hold +0.044 ns), the frozen layout with no cell of Release 1.2 moved, clocks, DRC, LVS, antenna, IR and power pass, and every own check of the level passes, `local-in-wait`, `link-reset-overlap` and the turn proof among them. Both directed runs also pass on the ECO 2 synthesis and final netlists (the command's gate-level benches of run release-13).
+The three databases equal byte for byte (`final.v`, `final.def`, `final.odb`) those of runs flow-21, eco1-02 and eco2-02, and the command wrote the same figures to `runs/signoff.csv`. The figures of revision A in this README come from run eco2-02 unless named, since run release-13 rebuilt the same database and measured the same figures. On it, equivalence with the patched RTL's synthesis, the comparison with the RTL, all 24 gate-level bench runs, slack in both modes at three corners (setup +0.308 ns, hold +0.044 ns), the frozen layout with no cell of Release 1.2 moved, clocks, DRC, LVS, antenna, IR and power pass, and every own check of the level passes, `local-in-wait`, `link-reset-overlap` and the turn proof among them. Both directed runs also pass on the ECO 2 synthesis and final netlists (the command's gate-level benches of run release-13).
 
-Revision A, and so the database handed over, keeps design review DR-43: a packet granted a free link output whose input link goes down in the next core cycle leaves ABORT alone on that output (`make link-grant-cut` fails on the sources of all three levels, rows of `signoff/pending`). ECO 3 fixes it in revision B only. No ECO on revision A's database carries it.
+Revision A keeps design review DR-43: a packet granted a free link output whose input link goes down in the next core cycle leaves ABORT alone on that output (`make link-grant-cut` fails on the sources of all three levels, rows of `signoff/pending`). ECO 3 fixes it in revision B only. No ECO on revision A's database carries it.
 
-**The chip is not signed off.** No level gives SIGNOFF PASS. All three stay open on the two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items).
+**The chip is not signed off.** No level gives SIGNOFF PASS. All four stay open on the two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items).
 
 ## Release 1.2
 
@@ -78,45 +83,44 @@ Release 1.2 is commit 8c0624a, run eco1-02. It is Release 1.1 (commit da397fd, r
 
 ## Targets and results
 
-All figures are from run eco2-02 on the ECO 2 database at the slow corner unless named.
+All figures are from run revb-05 on revision B's database (Release 2.0) at the slow corner unless named. Revision A's figures are in sections Release 2.0 and ECOs.
 
 | Item | Target | Measured |
 |---|---|---|
-| core_clk setup | 100 MHz, 0.3 ns uncertainty, 5% derate, slow corner | met: +0.308 ns worst (func); shift at 25 MHz +16.198 ns (`signoff` slack) |
-| Hold, both modes | 50 ps uncertainty, slow, typical and fast corners | met: +0.044 ns worst (func, fast); shift +0.098 ns (`signoff` slack) |
+| core_clk setup | 100 MHz, 0.3 ns uncertainty, 5% derate, slow corner | met: +0.352 ns worst (func); shift at 25 MHz +16.587 ns (`signoff` slack) |
+| Hold, both modes | 50 ps uncertainty, slow, typical and fast corners | met: +0.073 ns worst (func, fast, output hold; registers +0.091 ns); shift +0.091 ns (`signoff` slack) |
 | link_clk | 50 MHz, asynchronous to core_clk, 0.6 ns uncertainty | met: its paths are within the slack figures above; the crossings check passes |
 | Link inputs | valid 12 ns after link_clk at its pad, held 2 ns | met (`signoff` slack, port budgets against link_clk at the pad) |
-| Link outputs | valid within 12 ns of link_clk at the pad into 10 pF | met: 8.627 ns worst, project's clock report |
-| core_clk insertion and skew | at most 3.5 ns from the pad, skew at most 0.6 ns | met: up to 3.480 ns, skew 0.584 ns (project's clock report) |
-| Clock pin slew | 150 ps typical (`signoff`); 0.5 ns at every tree pin (SDC) | met: 135.0 ps worst register clock pin (`signoff` clocks); every tree pin within 0.5 ns (project's clock slew check) |
-| Starting utilization | 52% | 52.56% of the frozen core at the floorplan of Release 1.1, which the ECOs keep |
+| Link outputs | valid within 12 ns of link_clk at the pad into 10 pF | met: 9.043 ns worst (`link_e_out_ctl`), project's clock report |
+| core_clk insertion and skew | at most 3.5 ns from the pad, skew at most 0.6 ns | met: 2.743 to 3.203 ns, skew 0.460 ns (project's clock report) |
+| Clock pin slew | 150 ps typical (`signoff`); 0.5 ns at every tree pin (SDC) | met: 129.7 ps worst register clock pin (`signoff` clocks); 0.403 ns worst tree pin, slow corner (project's clock slew check) |
+| Starting utilization | 52% | 52.82% of the frozen core at revision B's floorplan (spare cells included) |
 | Die area | at most 6,400,900 um2 (frozen outline) | 2530 by 2530 um, 6,400,900 um2 (`signoff` goals) |
-| Static IR drop | at most 2% per rail at 1.25 times the workload's power | met: 0.25% VDD, 0.25% VSS (project's grid check with the sign-off power check's power by instance); `signoff` ir passes |
-| Supply current density | under 70% of the LEF's DC limit at the same power | met: 28.9% VDD, 38.8% VSS worst, both in Metal1 cell pins; vias 2.9% and 3.9% |
-| Link throughput | one token per 4 core cycles each way on all four links | met: 4.000 core cycles per token in each of four windows (bench `workload` on the patched sources) |
-| Wake latency | at most 10 core cycles | met: 6 core cycles on every wake, from the synchronized write pointer that shows a row's last token to the woken thread's first issue (`make wake-latency` on the ECO 2 sources, run bench-wake-01); the sign-off figure `bench_wake_latency_cycles` reads 7, a pin-level estimate (round trip at the pins less two path estimates) |
+| Static IR drop | at most 2% per rail at 1.25 times the workload's power | met: 0.24% VDD, 0.21% VSS (project's grid check with the sign-off power check's power by instance); `signoff` ir passes |
+| Supply current density | under 70% of the LEF's DC limit at the same power | met: 26.2% VDD, 30.1% VSS worst, both in Metal1 cell pins; vias 3.0% and 4.0% |
+| Link throughput | one token per 4 core cycles each way on all four links | met: 4 core cycles per token (bench `workload` on revision B's sources, `signoff` goals) |
+| Wake latency | at most 10 core cycles | met: 6 core cycles on every wake, from the synchronized write pointer that shows a row's last token to the woken thread's first issue (`make wake-latency` on revision B's sources); the sign-off figure `bench_wake_latency_cycles` reads 7, a pin-level estimate (round trip at the pins less two path estimates) |
 | DRC and LVS | clean, with seal ring and fill | met: DRC 0 with the density rules; LVS clean (`signoff`) |
 | Antenna | no net over the ratio | met: 0 nets (`signoff` antenna) |
-| Electrical limits | Liberty's and the SDC's slew, capacitance and fanout | met at every pin but the 28 bond pad pins, which the command judges at the board's 10 pF (a 'tool:' row, as in Releases 1.1 and 1.2); the project's board slew check passes |
-| No released cell moves | `cells_moved` at most 0 | met: 0; `[frozen]` keeps ports, pins, pin order, outline, placement and clock tree, with only the 381 removed cells and 4 added registers excepted |
-| Standard cells | about 31,000 cells | 28,936 synthesized; 840,065 um2 in the finished chip |
+| Electrical limits | Liberty's and the SDC's slew, capacitance and fanout | met at every pin but the 28 bond pad pins, which the command judges at the board's 10 pF (a 'tool:' row, as in every release); the project's board slew check passes |
+| Standard cells | about 31,000 cells | 29,156 synthesized; 867,733 um2 of standard cells in the finished chip |
 
 ## Open items
 
-- Revision B with ECO 3 is laid out. Run revb-03 is open at level `kittiwake_b` only on its 'tool:' rows but fails `make board-slew` on one output pad's input (1.45 ns against 1.0 ns). Run revb-04, with the trim script's rule for output hold cells, passes `make board-slew` and the timing part of the sign-off, fails `make clock-slew` by less than 1 ps on one `link_clk` trunk pin, and has not had the whole sign-off run. So DR-43 is fixed in the sources, the tests and a layout that is not yet signed off, and Release 2.0 waits for `make signoff` on the present scripts. No ECO 3 was made on revision A's database.
-- The command's slew item files every slew failure under the 'tool:' row for the bond pad pins, as it did with the two pins of `link_s_out_ctl` in run revb-03. `make board-slew` is what shows any other pin.
-- Both 'tool:' rows were tried again with `signoff` 1.6d on this session's rebuild of the Release 1.1 database (`signoff run --only electrical,routing`) and on revision B's database: unchanged.
+- No level gives SIGNOFF PASS. Revision B (level `kittiwake_b`) and the three levels of revision A are open only on the two 'tool:' rows below, where the command judges the bond pads. Both rows were tried again with `signoff` 1.6d, on revision B's database in run revb-05 and on the Release 1.1 database (`signoff run --only electrical,routing`), and are unchanged.
+- `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin. The command's slew item files every slew failure under that row, as it did with the two pins of `link_s_out_ctl` in run revb-03, so `make board-slew` is what shows any other pin.
+- `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5 on any level. This is a 'tool:' row of `signoff/pending` for each level.
+- Release 2.0's database was not built from an empty build folder at its commit. Its stages through `eco_final` come from run revb-03 at commit 2cf9a7e, whose inputs hash equal at commit 529d517, and only the trim and finishing stages ran at commit 529d517 (run revb-05). One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on that machine than the same work on others. Revision A's databases were last rebuilt in the session of run revb-03, by separate makes beside revision B's, and were not compared byte for byte with run release-13's, whose build folder is gone and of which no hash was kept.
+- Revision A keeps DR-43 (`make link-grant-cut` fails on its sources, rows of `signoff/pending`). No ECO on revision A's database carries ECO 3.
+- Revision B's `core_clk` tree misses its own aims (3.2 ns and 0.45 ns) by 3 ps and 10 ps, within the specification's limits of 3.5 ns and 0.6 ns.
+- No metal-only ECO has been tried on revision B's spares, so the review rows DR-36 (long connections through a spare buffer) and DR-37 (hold of a new `link_clk` path on spare delay cells) are covered only by the plan.
 - Design review DR-44: a neighbour reset shorter than 7 cycles of the reset line state can leave a neighbour of this part with one or two credits more than the chip's buffer has free entries. The interface now gives 7 cycles as the minimum (it gave 4), and the part's own resets drive at least 7. `make link-credit-reset` judges a sweep of 8 phases with and without traffic, not every timing. Trials of 6 cycles with traffic fail in 3 of 13 on the ECO 2 sources and none on the release sources.
 - The testbench's neighbours count no grant sampled in the cycle in which they drive their first idle cycle, so the sign-off bench cannot see the credit miscount of a short neighbour reset at any length. Only `make link-credit-reset` covers it.
 - `make wake-latency` times only thread 0, the one that waits in the `wake` case, at one seed and a link phase of 0, and it pairs each wake with the first packet that its channel end opens afterwards, which holds only without contention. The sign-off figure `bench_wake_latency_cycles` stays a pin-level estimate (7 at a link phase of 0, 9 at 15 ns in a run by hand).
 - The `grant_cut` sweep is tied to the present timing of the grant: its 80 passes leave about seven core cycles on each side of the failing cycle, at seed 1 and a link phase of 3.1 ns only, and the 25 passes in revision B's `review` run cover five core cycles.
-- Release 2.0 is not made. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on this machine than the same work on earlier ones. In that run no level was signed off, and revision A's databases were neither rebuilt nor compared with run release-13's, whose build folder is gone and of which no hash was kept. In the session of run revb-03 on a faster machine, revision B's stages (4 h 27 min) and revision A's Release 1.1, ECO 1 and ECO 2 stages (through ECO 2's finished database at 4 h 27 min) were built beside each other from an empty build folder by separate makes, not by `make signoff`, and only level `kittiwake_b` was signed off.
-- No metal-only ECO has been tried on the spares, so the review rows DR-36 (long connections through a spare buffer) and DR-37 (hold of a new `link_clk` path on spare delay cells) are covered only by the plan.
-- `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5 on either level. This is a 'tool:' row of `signoff/pending` for each level.
-- `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin. Both 'tool:' rows were tried again with `signoff` 1.6d (`signoff run --only electrical,routing` on the Release 1.1 database) and are unchanged.
-- Release 1.1 keeps DR-29, and `make link-reset-overlap` fails on its RTL (40 of 400 passes), a row of `signoff/pending` for level `kittiwake`. ECO 1 fixes it on the database that is handed over.
-- Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`) in Releases 1.1 and 1.2. ECO 2 fixes it on the database that is handed over. Its bound holds for local in as a whole, and one channel end can wait for a link packet per packet that another channel end of the node sends ahead of it (DR-33).
-- The mutant draws at commit 18ecf79 (run record bench-mutants-5): `--seed 2` catches 26 of 30 and 19 of 20 on all three levels, `--seed 3` 27 of 30 on levels `kittiwake` and `kittiwake_eco1` and 28 of 30 on `kittiwake_eco2`, with 18 of 20 on each, and the command's own draw in run release-13 27 of 30 and 18 of 20 on each level. Every survivor has a traced reason (run records bench-mutants-3 and bench-mutants-4): no pin shows some of them, and the others change only timing that the interface leaves open.
+- Release 1.1 keeps DR-29, and `make link-reset-overlap` fails on its RTL (40 of 400 passes), a row of `signoff/pending` for level `kittiwake`. ECO 1 fixes it, and revision B carries the fix.
+- Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`) in Releases 1.1 and 1.2. ECO 2 fixes it, and revision B carries the fix. Its bound holds for local in as a whole, and one channel end can wait for a link packet per packet that another channel end of the node sends ahead of it (DR-33).
+- The mutant draws at commit 18ecf79 (run record bench-mutants-5): `--seed 2` catches 26 of 30 and 19 of 20 on all three levels of revision A, `--seed 3` 27 of 30 on levels `kittiwake` and `kittiwake_eco1` and 28 of 30 on `kittiwake_eco2`, with 18 of 20 on each, and the command's own draw in run release-13 27 of 30 and 18 of 20 on each level. In run revb-05 the command's draw on revision B's sources caught 27 of 30 and 18 of 20. Every survivor of the earlier draws has a traced reason (run records bench-mutants-3 and bench-mutants-4): no pin shows some of them, and the others change only timing that the interface leaves open. The five survivors of run revb-05's draw were not traced one by one.
 - The testbench holds a link header to its bound of eight packets only in the fairness part of `mixed` (DR-32); assertions and the proof cover the rest.
 - The other weaknesses that `doc/signoff.rst` lists: the handshake's timing orderings taken from the register stages, the simulation matching of the netlist change for ECO 1, which only the sign-off equivalence check proves, the incremental global route's GRT-0183 seen in one trial of the edit, the clock leaf choice by distance, the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
 
