@@ -48,6 +48,11 @@ Static drop VDD / VSS                  not run                    0.24% / 0.21%
 Whole sign-off run                     not run                    OPEN, tool rows only
 =====================================  =========================  =========================
 
+Repeat
+------
+
+The trim and finishing stages were run again at commit cd15892 (the same scripts) from the same ``eco_final`` database, in a copy of the folder with its input hashes rewritten to the copy (``make build/revb_repro/flow/final.odb`` with revision B's settings, 8 threads, 03:43 to 04:24 UTC). ``eco_trim.odb``, ``eco_trim_shift.odb``, ``eco_trim_final.odb``, ``final.odb``, ``final.v``, ``final_pg.v`` and ``final.def`` equal this run's byte for byte (SHA-256). The GDS and views were not built in the copy.
+
 Not checked
 -----------
 

@@ -110,7 +110,7 @@ All figures are from run revb-05 on revision B's database (Release 2.0) at the s
 - No level gives SIGNOFF PASS. Revision B (level `kittiwake_b`) and the three levels of revision A are open only on the two 'tool:' rows below, where the command judges the bond pads. Both rows were tried again with `signoff` 1.6d, on revision B's database in run revb-05 and on the Release 1.1 database (`signoff run --only electrical,routing`), and are unchanged.
 - `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin. The command's slew item files every slew failure under that row, as it did with the two pins of `link_s_out_ctl` in run revb-03, so `make board-slew` is what shows any other pin.
 - `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5 on any level. This is a 'tool:' row of `signoff/pending` for each level.
-- Release 2.0's database was not built from an empty build folder at its commit. Its stages through `eco_final` come from run revb-03 at commit 2cf9a7e, whose inputs hash equal at commit 529d517, and only the trim and finishing stages ran at commit 529d517 (run revb-05). One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on that machine than the same work on others. Revision A's databases were last rebuilt in the session of run revb-03, by separate makes beside revision B's, and were not compared byte for byte with run release-13's, whose build folder is gone and of which no hash was kept.
+- Release 2.0's database was not built from an empty build folder at its commit. Its stages through `eco_final` come from run revb-03 at commit 2cf9a7e, whose inputs hash equal at commit 529d517, and only the trim and finishing stages ran at commit 529d517 (run revb-05). A second run of those stages from the same database, in a copy of the folder at 8 threads, gave the same `final.odb`, `final.v` and `final.def` byte for byte. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on that machine than the same work on others. Revision A's databases were last rebuilt in the session of run revb-03, by separate makes beside revision B's, and were not compared byte for byte with run release-13's, whose build folder is gone and of which no hash was kept.
 - Revision A keeps DR-43 (`make link-grant-cut` fails on its sources, rows of `signoff/pending`). No ECO on revision A's database carries ECO 3.
 - Revision B's `core_clk` tree misses its own aims (3.2 ns and 0.45 ns) by 3 ps and 10 ps, within the specification's limits of 3.5 ns and 0.6 ns.
 - No metal-only ECO has been tried on revision B's spares, so the review rows DR-36 (long connections through a spare buffer) and DR-37 (hold of a new `link_clk` path on spare delay cells) are covered only by the plan.
