@@ -229,6 +229,8 @@ Two Murphi models, of the link protocol and of the channel-end pipeline, run und
 
 Mutants and coverage run in CI.
 
+On every level the command's own draw catches 28 of 30 and 19 of 20 (run record Mutant survivors of revision B's own draw traced). Two of its survivors led to new steps. ``control`` ends with a local loader whose rows leave back to back, so that a START waits in the second entry of the configuration queue. ``links`` holds the grants of link S while a local packet's end waits in the output register and the stream's next packet claims the free output, and the testbench checks that a link header which arrives later goes behind that packet.
+
 .. list-table::
    :header-rows: 1
 
@@ -260,8 +262,10 @@ The figures come from ``signoff run --only design,bench,coverage,mutants -j 4`` 
 
    * - Survivor
      - Reason
-   * - own draw: the write of x0, a credit-zero close, one arbiter term, a configuration queue flag
-     - no effect at the pins in the testbench's cases (not traced further)
+   * - own draw: the write of x0
+     - Register 0 of a thread is written but never read as a value, because EXE forces an operand of register 0 to zero, and the write-back thread is never the decode thread.
+   * - own draw: the credit term of a close
+     - A register with no credit and no row waits for the row being fetched before it closes. Only a credit that arrives in those few cycles changes the result, and the interface allows both orders.
    * - own draw and draw 3: the flag of an open-packet register's second row entry without reset
      - It is read only in the fetch phases, and IDLE clears it on the edge that opens the register, so a value from before a reset is never used.
    * - draw 3: the base credit of one open-packet register taken outside LOAD

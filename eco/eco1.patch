@@ -147,7 +147,7 @@
      Node, config_commands, send_config, program_writes, data_row, control_row, encode_i, encode_r, register,
  )
  
-@@ -1934,6 +1935,14 @@
+@@ -1987,6 +1988,14 @@
  
      case.expect_received()
      case.params["stall_limit"] = 200
@@ -162,7 +162,7 @@
      return case
  
  
-@@ -2728,17 +2737,23 @@
+@@ -2979,17 +2988,23 @@
  OVERLAP_OUTPUT_RESET = 6
  # the input reset falls in the idle gap after the third slow token of the cut packet
  OVERLAP_CUT = 34
@@ -191,7 +191,7 @@
      loader = new_loader(case, NORTH)
  
      # a sender on the input link and its reader beyond the output check the path after each pass;
-@@ -2746,14 +2761,15 @@
+@@ -2997,14 +3012,15 @@
      groups = []
      current_phase = 0
      for index, (source_link, output) in enumerate(pairs):
@@ -210,7 +210,7 @@
      for index, (source_link, output, sender, reader, sink) in enumerate(groups):
          if index > 0:
              loader.action(TX_SEGMENT, 0, 0)
-@@ -2789,13 +2805,37 @@
+@@ -3040,13 +3056,37 @@
              sender.word(value)
              reader.expect(data_row(value))
  

@@ -61,7 +61,7 @@
      end
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -1942,6 +1942,10 @@
+@@ -1995,6 +1995,10 @@
      review_endpoints = list(case.endpoints)
      resets = overlap_sequence(case, OVERLAP_REVIEW_BASE, overlap_passes(OVERLAP_REVIEW_DELAYS),
                                output_reset=OVERLAP_SHORTEST_RESET, reset_at_end=True)
@@ -72,7 +72,7 @@
      hold_for_chip_resets(review_endpoints, resets)
      return case
  
-@@ -2742,6 +2746,12 @@
+@@ -2888,6 +2892,12 @@
  GRANT_CUT_LONG_TOKENS = 12
  GRANT_CUT_TAIL_TOKENS = 8
  GRANT_CUT_RESET = 10

@@ -379,6 +379,7 @@
             error($sformatf("%s: listed CREDIT %0d with %0d owed", endpoint_name(endpoint), token[3:0], endpoint_owed[endpoint]));
           endpoint_owed[endpoint] -= int'(token[3:0]);
           endpoint_chip_credit[endpoint] += int'(token[3:0]);
+          endpoint_credit_time[endpoint] = $realtime;
         end
       end
       process_list(endpoint);
@@ -402,6 +403,7 @@
       endpoint_reply_pending[endpoint] = 1'b0;
       endpoint_chip_credit[endpoint] = free_rows;
       endpoint_chip_credit_known[endpoint] = 1'b1;
+      endpoint_credit_time[endpoint] = $realtime;
       push_token(link, {1'b1, (endpoint_reply_tag[endpoint] ? 8'h30 : 8'h20) + 8'(free_rows)}, 1'b0);
       push_token(link, {1'b1, TOKEN_PAUSE}, 1'b0);
       return;
@@ -411,6 +413,7 @@
       count = endpoint_owed[endpoint] > 8 ? 8 : endpoint_owed[endpoint];
       endpoint_owed[endpoint] -= count;
       endpoint_chip_credit[endpoint] += count;
+      endpoint_credit_time[endpoint] = $realtime;
       push_token(link, {1'b1, 8'h10 + 8'(count)}, 1'b0);
       if (endpoint_cut_credit[endpoint] && !row_ready(endpoint, end_row)) begin
         endpoint_cut_credit[endpoint] = 1'b0;
@@ -501,6 +504,8 @@
               error($sformatf("%s: %0d CREDREQs received, expected %0d", endpoint_name(endpoint), endpoint_credreqs[endpoint], value));
           end else if (extra == 3) begin
             yield_arm(endpoint);
+          end else if (extra == 4) begin
+            claim_arm(endpoint);
           end else begin
             // channel ends that sent requests to this node's own channel ends, which the bench does not see
             for (int channel = 0; channel < 256; channel++)

@@ -64,6 +64,7 @@
   longint endpoint_consume_at [MAX_ENDPOINTS];
   int endpoint_chip_credit [MAX_ENDPOINTS];
   bit endpoint_chip_credit_known [MAX_ENDPOINTS];
+  realtime endpoint_credit_time [MAX_ENDPOINTS];
   int endpoint_rows_sent [MAX_ENDPOINTS];
   bit endpoint_lost [MAX_ENDPOINTS];
   bit endpoint_active [MAX_ENDPOINTS];

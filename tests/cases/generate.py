@@ -861,6 +861,40 @@ def build_links():
     hold.action(TX_GRANTS, EAST, 0xFFFF)
     hold.action(TX_GRANTS, NORTH, 0xFFFF)
     case.simulate()
+
+    # Local in's claim at link S. The neighbour holds S back with the chip's sixteen grants left, which the
+    # CREDREQ packet and the first eleven tokens of the stream's first packet use, so that packet's PAUSE
+    # waits in the output register. The stream's second packet then claims the free output, and a header
+    # from N that arrives later must wait for it.
+    previous = [(endpoint, len(endpoint.received)) for endpoint in case.endpoints if endpoint.received]
+    stream = case.endpoint(NEIGHBOUR[SOUTH], RESERVE_BASE, chip_end(RESERVE_CHANNEL), flags=FLAG_HOLD_CREDIT)
+    sender = case.endpoint(NEIGHBOUR[NORTH], RESERVE_BASE + 1, NEIGHBOUR[SOUTH] + (RESERVE_BASE + 1,))
+    receiver = case.endpoint(NEIGHBOUR[SOUTH], RESERVE_BASE + 1, NEIGHBOUR[NORTH] + (RESERVE_BASE + 1,))
+    trigger = case.endpoint(NEIGHBOUR[WEST], RESERVE_BASE, chip_end(RESERVE_TRIGGER))
+    claim_hold = case.script()
+    for endpoint in (sender, receiver, trigger, claim_hold, loader):
+        for other, count in previous:
+            endpoint.wait_rx(other, count)
+    for endpoint in (sender, receiver):
+        endpoint.delay(100)
+        endpoint.setd()
+    loader.delay(100)
+    send_config(loader, config_commands(starts=[(RESERVE_THREAD, order.labels["claim"])]))
+    claim_hold.delay(RESERVE_HOLD_AT)
+    claim_hold.action(TX_GRANTS, SOUTH, 0)
+    trigger.delay(RESERVE_HOLD_AT + 100)
+    trigger.raw([(False, CHIP[0]), (False, CHIP[1]), (False, RESERVE_TRIGGER), (True, END)])
+    case.node.ends[RESERVE_TRIGGER].rows.append(control_row(END))
+    sender.delay(RESERVE_HOLD_AT + 800)
+    sender.action(TX_CHECK, 4, 0)
+    sender.word(0x0C1A1300)
+    claim_hold.delay(1200)
+    claim_hold.action(TX_GRANTS, SOUTH, 0xFFFF)
+    stream.wait_rx(stream, RESERVE_WORDS)
+    stream.delay(100)
+    raw_tokens(stream, [(False, CHIP[0], 0, False), (False, CHIP[1], 0, False), (False, RESERVE_CHANNEL, 0, False),
+                        (True, 0x10 + RESERVE_WORDS, 0, False), (True, PAUSE, 0, False)])
+    case.simulate()
     case.expect_received()
     # at most 6 grants outstanding on north and 16 on south
     case.params["grant_limit"] = (3 << (4 * NORTH)) | (8 << (4 * SOUTH))
@@ -877,6 +911,14 @@ HINT_FREE_ROWS = 2
 ORDER_CHANNEL = 12
 ORDER_BASE = 40
 ORDER_CODE = 0x2000
+RESERVE_THREAD = 3
+RESERVE_CHANNEL = 20
+RESERVE_TRIGGER = 22
+RESERVE_BASE = 112
+RESERVE_WORDS = 7
+RESERVE_VALUE = 0x0C1A0000
+# core cycles from the step's start to the hold, long after the loader's credits have left by link S
+RESERVE_HOLD_AT = 600
 # the grants that E holds when the neighbour stops granting last for about 32 rows of the stream
 ORDER_WORDS = 40
 ORDER_HELD_ROWS = 24
@@ -945,6 +987,17 @@ def order_program():
     asm.addi("t5", "t5", -1)
     asm.bnez("t5", "order_sink_loop")
     asm.out("s5", "s6")
+    asm.ecall()
+
+    # thread 3: seven words queued behind a SETD to south, once the trigger row arrives
+    asm.label("claim")
+    for index in range(RESERVE_WORDS):
+        asm.li("a%d" % index, RESERVE_VALUE + index)
+    asm.li("s3", RESERVE_TRIGGER)
+    asm.in_("t0", "s3")
+    setd("s2", RESERVE_CHANNEL, address(NEIGHBOUR[SOUTH], RESERVE_BASE))
+    for index in range(RESERVE_WORDS):
+        asm.out("s2", "a%d" % index)
     asm.ecall()
     check_program_size(asm, 0x2400)
     return asm
@@ -2319,7 +2372,7 @@ LOCAL_START_GAP = 1
 PATCH_WORD = 0x22200293
 
 def build_control():
-    case = Case("control", timeout_us=500)
+    case = Case("control", timeout_us=700)
     loader = new_loader(case, WEST)
     asm = Assembler(0)
     asm.label("report")
@@ -2551,6 +2604,66 @@ def build_control():
     asm.bne("s4", "s5", "row_race_wait")
     asm.ecall()
 
+    # START targets of the queued pairs
+    asm.label("pair_spin")
+    asm.li("t5", PAIR_SPIN)
+    asm.label("pair_spin_loop")
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "pair_spin_loop")
+    asm.ecall()
+    for step in range(len(PAIR_LAYOUTS)):
+        for name, channel in (("a", PAIR_REPORT_A), ("b", PAIR_REPORT_B)):
+            asm.label("pair_%s_%d" % (name, step))
+            asm.li("t6", channel)
+            asm.li("t0", pair_value(name, step))
+            asm.out("t6", "t0")
+            asm.ecall()
+
+    # The loader's rows wait for credit and leave back to back after its SETD. The first START puts its
+    # thread in a known phase, and the next one to that thread waits for the instruction in flight. The eight
+    # layouts place it at every phase of that thread's eight-cycle issue, so in some of them the START that
+    # follows waits in the queue's second entry.
+    asm.label("pair_setup")
+    for register_name, channel, end in (("s3", PAIR_REPORT_A, PAIR_REPORT_A_END),
+                                        ("s4", PAIR_REPORT_B, PAIR_REPORT_B_END)):
+        asm.li(register_name, channel)
+        asm.li("t6", address(NEIGHBOUR[NORTH], end))
+        asm.setd(register_name, "t6")
+    asm.li("s2", PAIR_LOADER)
+    asm.li("t6", address(CHIP, 255))
+    asm.setd("s2", "t6")
+    pair_reply = list(NEIGHBOUR[EAST]) + [PAIR_SINK_END]
+
+    def pair_rows(tokens, short_row):
+        position = 0
+        for row in range(7):
+            size = 1 if row == short_row else 4
+            chunk = tokens[position:position + size]
+            position += size
+            asm.li("t0", sum(token << (8 * place) for place, token in enumerate(chunk)))
+            if size == 1:
+                asm.outt("s2", "t0")
+            else:
+                asm.out("s2", "t0")
+        assert position == len(tokens)
+        asm.li("t0", END)
+        asm.outct("s2", "t0")
+
+    # eight rows spend the eight credits of the SETD
+    pair_rows(pair_reply + [0x03, 0x0F] * 11, 0)
+    asm.li("t0", pair_value("b", -1))
+    asm.out("s4", "t0")
+    asm.ecall()
+    for step, (between, short_row) in enumerate(PAIR_LAYOUTS):
+        asm.label("pair_step_%d" % step)
+        tokens = pair_reply + pair_start(PAIR_TARGET_A, asm.labels["pair_spin"]) + [0x03, 0x0F] * between
+        tokens += pair_start(PAIR_TARGET_A, asm.labels["pair_a_%d" % step])
+        tokens += pair_start(PAIR_TARGET_B, asm.labels["pair_b_%d" % step]) + [0x03, 0x0F] * (5 - between)
+        pair_rows(tokens, short_row)
+        asm.li("t6", address(CHIP, 255))
+        asm.setd("s2", "t6")
+        asm.ecall()
+
     # each takes a row of its own, so the configuration end owes its sender a credit for it
     presets = [((PRESETS >> 2) + index, 0x5E000000 + index) for index in range(4)]
     config_rows = initial_load(case, loader, asm, [], extra_writes=presets)
@@ -2683,6 +2796,23 @@ def build_control():
     case.simulate()
     assert [row.value() for row in row_race_report.received] == [
         value for step in range(ROW_RACE_STEPS) for value in (step, row_race_value(step))]
+
+    # two STARTs back to back from a thread of this node, one step at a time
+    loader.wait_rx(row_race_report, 2 * ROW_RACE_STEPS)
+    loader.delay(200)
+    send_config(loader, config_commands(starts=[(PAIR_LOADER_THREAD, asm.labels["pair_setup"])]))
+    pair_report_a = case.endpoint(NEIGHBOUR[NORTH], PAIR_REPORT_A_END, chip_end(PAIR_REPORT_A))
+    pair_report_b = case.endpoint(NEIGHBOUR[NORTH], PAIR_REPORT_B_END, chip_end(PAIR_REPORT_B))
+    case.endpoint(NEIGHBOUR[EAST], PAIR_SINK_END, chip_end(PAIR_LOADER))
+    case.simulate()
+    for step in range(len(PAIR_LAYOUTS)):
+        loader.wait_rx(pair_report_b, step + 1)
+        loader.delay(100)
+        send_config(loader, config_commands(starts=[(PAIR_LOADER_THREAD, asm.labels["pair_step_%d" % step])]))
+        case.simulate()
+    assert [row.value() for row in pair_report_a.received] == [pair_value("a", step) for step in range(len(PAIR_LAYOUTS))]
+    assert [row.value() for row in pair_report_b.received] == [pair_value("b", step)
+                                                               for step in range(-1, len(PAIR_LAYOUTS))]
     case.expect_received()
     return case
 
@@ -2712,6 +2842,22 @@ ROW_RACE_DROPPED = 100
 
 def row_race_value(step):
     return 0x3A170000 + step
+
+
+PAIR_LOADER_THREAD, PAIR_TARGET_A, PAIR_TARGET_B = 1, 2, 3
+PAIR_LOADER, PAIR_REPORT_A, PAIR_REPORT_B = 29, 30, 31
+PAIR_REPORT_A_END, PAIR_REPORT_B_END, PAIR_SINK_END = 57, 58, 59
+PAIR_SPIN = 30
+# SET_LINKS commands between the two STARTs to thread A, and the row that holds one token
+PAIR_LAYOUTS = ((2, 1), (2, 0), (3, 1), (3, 0), (4, 4), (4, 1), (4, 0), (5, 0))
+
+
+def pair_value(name, step):
+    return (0x5A000000 if name == "a" else 0x5B000000) + (step & 0xFF)
+
+
+def pair_start(thread, pc):
+    return [0x05, thread, (pc >> 8) & 0x3F, pc & 0xFF]
 
 
 # a header granted a free output in the core cycle before its input link goes down

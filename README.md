@@ -120,7 +120,7 @@ All figures are from run revb-05 on revision B's database (Release 2.0) at the s
 - The `grant_cut` sweep is tied to the present timing of the grant: its 80 passes leave about seven core cycles on each side of the failing cycle, at seed 1 and a link phase of 3.1 ns only, and the 25 passes in revision B's `review` run cover five core cycles.
 - Release 1.1 keeps DR-29, and `make link-reset-overlap` fails on its RTL (40 of 400 passes), a row of `signoff/pending` for level `kittiwake`. ECO 1 fixes it, and revision B carries the fix.
 - Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`) in Releases 1.1 and 1.2. ECO 2 fixes it, and revision B carries the fix. Its bound holds for local in as a whole, and one channel end can wait for a link packet per packet that another channel end of the node sends ahead of it (DR-33).
-- The mutant draws at commit 18ecf79 (run record bench-mutants-5): `--seed 2` catches 26 of 30 and 19 of 20 on all three levels of revision A, `--seed 3` 27 of 30 on levels `kittiwake` and `kittiwake_eco1` and 28 of 30 on `kittiwake_eco2`, with 18 of 20 on each, and the command's own draw in run release-13 27 of 30 and 18 of 20 on each level. In run revb-05 the command's draw on revision B's sources caught 27 of 30 and 18 of 20. Every survivor of the earlier draws has a traced reason (run records bench-mutants-3 and bench-mutants-4): no pin shows some of them, and the others change only timing that the interface leaves open. The five survivors of run revb-05's draw were not traced one by one.
+- The mutant draws at commit 18ecf79 (run record bench-mutants-5): `--seed 2` catches 26 of 30 and 19 of 20 on all three levels of revision A, `--seed 3` 27 of 30 on levels `kittiwake` and `kittiwake_eco1` and 28 of 30 on `kittiwake_eco2`, with 18 of 20 on each, and the command's own draw in run release-13 27 of 30 and 18 of 20 on each level. In run revb-05 the command's draw on revision B's sources caught 27 of 30 and 18 of 20. Its five survivors were traced afterwards (run record bench-mutants-6): two now fail new steps of `control` and `links`, and the own draw catches 28 of 30 and 19 of 20 on all four levels' sources, with the write of x0, the credit term of a close and a row flag without reset left, whose traces show no pin that can tell. Every survivor of the earlier draws has a traced reason (run records bench-mutants-3 and bench-mutants-4): no pin shows some of them, and the others change only timing that the interface leaves open. The sign-off run of run revb-05 used the testbench before those steps, and `--seed 2` and `--seed 3` were not run again with them.
 - The testbench holds a link header to its bound of eight packets only in the fairness part of `mixed` (DR-32); assertions and the proof cover the rest.
 - The other weaknesses that `doc/signoff.rst` lists: the handshake's timing orderings taken from the register stages, the simulation matching of the netlist change for ECO 1, which only the sign-off equivalence check proves, the incremental global route's GRT-0183 seen in one trial of the edit, the clock leaf choice by distance, the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
 
