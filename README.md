@@ -8,9 +8,9 @@ The instruction and data banks sit in the north-west, the destination table unde
 
 ## Release 2.0 (revision B)
 
-Revision B is a new layout of the same chip with new base layers, built in `build/revb/` from the RTL with the patches of ECO 1, ECO 2 and ECO 3, with the die, pads, pinout, macros, floorplan and grid of revision A. ECO 3 (`eco/eco3.patch`) fixes design review DR-43, which revision A keeps: when a link goes down in the core cycle after a packet from it was granted a free link output, revision A sends ABORT alone on that output, outside any packet. Revision B carries 1,152 spare cells for metal-only ECOs (32 clusters spread by cell density and a group beside each link transmitter: 920 logic cells, 96 buffers, 64 delay cells and 72 scan registers, 48 on `core_clk` and 24 on `link_clk`, 15,433 um2 without their 352 tie cells), and its `core_clk` tree is balanced below its own latest sink for margin, aiming at an insertion of 3.2 ns and a skew of 0.45 ns (Kittiwake-CLN specification, section Revision B). After the repair stages, three trim stages move the clock delay cells and spare groups that legalization spread, size up clock buffers whose wires are too long for them, and add hold cells (section Final trim). It is signed off at level `kittiwake_b` with the chip's limits. `make revb-views` builds it, `make revb-function` and `make revb-ci` are its part of CI, and `make signoff` builds it beside revision A.
+Revision B is a new layout of the same chip with new base layers, built in `build/revb/` from the RTL with the patches of ECO 1, ECO 2 and ECO 3, with the die, pads, pinout, macros, floorplan and grid of revision A. ECO 3 (`eco/eco3.patch`) fixes design review DR-43, which revision A keeps: when a link goes down in the core cycle after a packet from it was granted a free link output, revision A sends ABORT alone on that output, outside any packet. Revision B carries 1,152 spare cells for metal-only ECOs (32 clusters spread by cell density and a group beside each link transmitter: 920 logic cells, 96 buffers, 64 delay cells and 72 scan registers, 48 on `core_clk` and 24 on `link_clk`, 15,433 um2 without their 352 tie cells), and its `core_clk` tree is balanced below its own latest sink for margin, aiming at an insertion of 3.2 ns and a skew of 0.45 ns (Kittiwake-CLN specification, section Revision B). After the repair stages, three trim stages move the clock delay cells and spare groups that legalization spread, size up clock buffers whose wires are too long for them, and add hold cells (Kittiwake-CLN specification, section Final trim). It is signed off at level `kittiwake_b` with the chip's limits. `make revb-views` builds it, `make revb-function` and `make revb-ci` are its part of CI, and `make signoff` builds it beside revision A.
 
-Release 2.0 is revision B at commit 529d517, run revb-05 (`runs/revb-05.rst`), and its database (`build/revb/flow/final.odb`, GDS and views in `build/revb/flow/`) is the one handed over. The run rebuilt the trim and finishing stages at that commit on the stages through `eco_final` of run revb-03 (`runs/revb-03.rst`, an empty build folder at commit 2cf9a7e, 4 h 27 min), whose sources and scripts hash equal at commit 529d517. The whole database has not been rebuilt from an empty build folder at commit 529d517. On it, `make signoff-level LEVEL=kittiwake_b` with revision B's settings gave:
+Release 2.0 is revision B at commit 529d517, run revb-05 (`runs/revb-05.rst`), and its database (`build/revb/flow/final.odb`, GDS and views in `build/revb/flow/`) is the one handed over. The run rebuilt the trim and finishing stages at that commit on the stages through `eco_final` of run revb-03 (`runs/revb-03.rst`, an empty build folder at commit 2cf9a7e, 4 h 27 min), whose sources and scripts hash equal at commit 529d517. The whole database has not been rebuilt from an empty build folder at commit 529d517. On that database, `make signoff-level LEVEL=kittiwake_b` with revision B's settings gave:
 
     SIGNOFF OPEN kittiwake_b (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
     kittiwake_b: every own check passed
