@@ -214,14 +214,14 @@ Own checks
 
 ``link-credit-reset`` places two link ports of the part face to face (``tb/link_pair_tb.sv``) and disables one for 8 to 16 core cycles at eight phases of ``link_clk``, with and without traffic both ways, then applies ``rst_n`` of 160 ns and a link disable of 16 core cycles. The reset line state is counted at the pins, and every trial of 7 cycles or more must end with each side's credit equal to the other's grants and the full buffer granted. It prints the trials by length and the shortest reset line that the part's own resets drive (9 cycles for ``rst_n``, 7 for the link disable with traffic, on revision A's release and ECO 2 sources). Trials of 6 cycles with traffic are exact on the release sources and fail in 3 of 13 on the ECO 2 sources, which the interface's minimum of 7 covers.
 
-``wake-latency`` binds a probe (``tb/wake_probe.sv``) into the testbench's ``wake`` case on the RTL. For each wake it takes the core cycle in which the synchronized write pointer of the link input buffer (``write_gray_core``) first covers the entry of the token that closes the row, follows that token through the switch to the channel end, and counts to the woken thread's first ``issue``. It fails when no wake is timed, when a wake cannot be paired, or when the worst is over 10. It measures 6 core cycles on every wake on the release, ECO 2 and revision B sources, against the 7 that the testbench prints at the pins. The sign-off figure ``bench_wake_latency_cycles`` is that pin-level figure: the round trip at the pins less two path estimates of 5 and 22 core cycles, which the probe measures as 3.5 and 24.5 at a link phase of 0, and it reads 7 to 9 over other link phases. The probe reaches inside the design, which a sign-off bench may not, so it runs as an own check. Only thread 0 waits in the ``wake`` case.
+``wake-latency`` binds a probe (``tb/wake_probe.sv``) into the testbench's ``wake`` case on the RTL. For each wake it takes the core cycle in which the synchronized write pointer of the link input buffer (``write_gray_core``) first covers the entry of the token that closes the row, follows that token through the switch to the channel end, and counts to the woken thread's first ``issue``. It fails when no wake is timed, when a wake cannot be paired, or when the worst is over 10. It measures 6 core cycles on every wake on the release, ECO 2 and revision B sources, against the 7 that the testbench prints at the pins. The sign-off figure ``bench_wake_latency_cycles`` is that pin-level figure: the round trip at the pins less two path estimates of 5 and 22 core cycles, which the probe measures as 3.5 and 24.5 at a link phase of 0, and it reads 7 to 9 over other link phases. The probe reaches inside the design, which a sign-off bench may not, so it runs as an own check. Every wake that it times is one of thread 0, the only thread of the ``wake`` case that is woken.
 
 ``eco2-turn-proof`` proves the two assertions of the rule (Kittiwake-CLN specification, section Local in's turn at a link output) on ``token_switch`` alone with the link inputs and local in left free, with two limits: ``scan_en`` is held at 0, because scan shift opens every clock gate and loads the header registers out of turn, and local in offers a first token only to an output whose ``local_in_free`` is set, as the channel-end unit does. The other assertions of the module hold only for the channel-end unit's protocol and are removed from the proof. ``sby`` exits with 0 only on a proof, so a failed or undecided proof, or its time-out of 600 s, fails the target. The proof takes about a second. It also fails with ``local_due`` cleared only when no claim stands, and with a claim that always goes ahead (DR-32), which were tried by hand.
 
 Testbench and models
 --------------------
 
-The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check. Every run ends by checking that each link's neighbour holds all 256 grants again once traffic has drained, and ``mixed`` checks the round-robin order at each link output. On the sources of ECO 2 the testbench also holds local in's turn in every run: while a local stream has a row and two credits to send, an output may take at most ``LOCAL_WAIT_PACKETS`` (2) link packets in a row, and a link header may wait for at most ``FAIR_GRANTS`` (8) other packets. Only ``mixed`` has local streams that the check follows. On the RTL of Release 1.2 this fails ``mixed`` in both modes with three link packets in a row at link N. Every change of a link output pin must fall on a rising edge of the link domain's clock (``core_clk`` in test mode), which a simulation without delays shows exactly. ``channels`` walks every channel end through one-, two- and three-token rows read token by token, a control row after a closed row and a part-read word. ``links`` holds link N with one packet while channel ends whose last packet took link N have rows queued, and link N gets its grants back only once the other links have had their rows. ``control`` sends a START to a thread that waits in IN while the row it waits for arrives, in 32 steps from 17 core cycles before the START to 19 after, and requires the new code to report each row exactly once.
+The self-checking testbench (``tb/kittiwake_tb.sv``) is written from the specification and the interface document. It runs twelve cases on the RTL and on the netlists, which cover the instruction set against the reference model, channels, links, the sustained workload, the wake latency, resets of the chip and of each link in mid-traffic from three seeds and link phases, configuration, the review cases, and mixed traffic in both modes. The workload is measured in four windows at different phases of ``link_clk``, and the testbench prints ``FIGURE link_token_cycles`` for the worst window and direction. The workload case also gives the activity for the power check. Every run ends by checking that each link's neighbour holds all 256 grants again once traffic has drained, and ``mixed`` checks the round-robin order at each link output. On the sources of ECO 2 the testbench also holds local in's turn in every run: while a local stream has a row and two credits to send, an output may take at most ``LOCAL_WAIT_PACKETS`` (2) link packets in a row, and a link header may wait for at most ``FAIR_GRANTS`` (8) other packets. Only ``mixed`` has local streams that the check follows. On the RTL of Release 1.2 this fails ``mixed`` in both modes with three link packets in a row at link N. Every change of a link output pin must fall on a rising edge of the link domain's clock (``core_clk`` in test mode), which a simulation without delays shows exactly. ``channels`` walks every channel end through one-, two- and three-token rows read token by token, a control row after a closed row and a part-read word. ``links`` holds link N with one packet while channel ends whose last packet took link N have rows queued, and link N gets its grants back only once the other links have had their rows. ``control`` sends a START to a thread that waits in IN while the row it waits for arrives, in 32 steps from 17 core cycles before the START to 19 after, and requires the new code to report each row exactly once. ``wake`` ends with a pace step. Thread 7 runs a loop of 8 passes of 8 instructions, six of them loads and stores to bank 3, between two marks that it sends to a neighbour, once alone and once beside threads 1 to 6, which wait in IN, INT, TESTCT, OUT on a full channel end and FREER, with their code in bank 3. A waiting thread has no wake flag, so it takes no issue slot, and thread 7 alone issues once every 8 core cycles. The marks must therefore arrive 520 core cycles apart in both runs, within 4 core cycles for the crossing of each mark into ``link_clk``. A thread that issued while waiting would be masked by the loop's accesses to its bank and take thread 7's slot.
 
 The last part of ``mixed`` checks the yield of local packets to waiting link headers (design review DR-27). Four threads stream packets of four rows, one stream to each link output, and in each of 32 steps a header from link E, S or W arrives for link N while a local packet holds it. The testbench holds the grants on N from a row count at the stream's sink, to keep the transmit FIFO full while the header waits. The streams to E, S and W keep the other open-packet registers busy, so packets to N are held in each of the four. Such a header counts as waiting 40 core cycles (``FAIR_MARGIN_CYCLES``) after its last token left the testbench, which is well after it has reached the switch by the latencies of the specification. From then on, the local packet on N may begin no row but its first later than ``YIELD_AHEAD_TOKENS`` (10) tokens after the tokens already started at the pins. The allowance is the eight tokens of the transmit FIFO, the switch output register and the local-in offer register, which are all that local in can have decided ahead of the pins, and the rule lets a packet that has sent a row finish only the row it is in. A header of the part that is never sent or never gets its output fails the run. With the yield of any one open-packet register stuck at 0, ``mixed`` fails in both modes on the released RTL and on the sources of ECO 1 and ECO 2. Which register holds a packet to N depends on timing, and with ``+seed=3`` and a link phase of 3.1 ns the mutant of register 2 is not caught.
 
@@ -292,6 +292,7 @@ Known weaknesses
 
 - The sign-off pending rows marked 'tool:' stay open, with the stand-ins given in section Own checks.
 - On draw 2 the mutants caught over all modules fall below the bar of 26 (24 of 30 on level ``kittiwake``, section Testbench and models).
+- The pace step of ``wake`` sees threads that issue while they wait only when most of its six waiters do. A wake flag raised for every waiting thread fails it (run record bench-mutants-7), but a ready bit held high only for waits on room, or only for waits on an idle transmit side, passes it (tried by hand on the RTL), and no thread waits there in SETD for a close.
 - Release 1.1 keeps DR-29, and its directed run ``overlap`` fails there. ECO 1 fixes it, and revision B carries the fix.
 - The flush handshake of ECO 1 relies on orderings of its synchronizers that the protocol model takes from the register stages (Kittiwake-CLN protocol models, section Timing of link S), and on the write pointer's crossing taking less than a core period more than the request's. The crossing bound of the SDC (10 ns) leaves that second margin to the real path delays, which are far shorter. No simulation with metastable synchronizers was run.
 - ``eco/netlist_eco.py`` matches signals by 4,608 simulation patterns, so a match is not a proof. For ECO 2 its formal check (``--prove-edits``) proves the edited netlist, and the sign-off equivalence check proves the finished ECO netlist against the patched RTL's synthesis. ECO 1 was planned without the formal check and is proved by the sign-off check alone.

@@ -155,6 +155,7 @@
                       endpoint_name(endpoint), endpoint_rx_position[endpoint], got, epoch, int'(expected[71:64])));
     else if (verbose)
       $display("bench: %0t %s row %0d %s", $realtime, endpoint_name(endpoint), endpoint_rx_position[endpoint], got);
+    rx_row_time[endpoint_rx_start[endpoint] + endpoint_rx_position[endpoint]] = $realtime;
     endpoint_rx_position[endpoint]++;
   endtask
 
@@ -506,6 +507,11 @@
             yield_arm(endpoint);
           end else if (extra == 4) begin
             claim_arm(endpoint);
+          end else if (extra == 5) begin
+            pace_cycles = value >> 8;
+            pace_tolerance = value & 8'hFF;
+          end else if (extra == 6) begin
+            pace_check(value >> 24, (value >> 12) & 12'hFFF, value & 12'hFFF);
           end else begin
             // channel ends that sent requests to this node's own channel ends, which the bench does not see
             for (int channel = 0; channel < 256; channel++)
@@ -577,6 +583,22 @@
       endcase
       endpoint_tx_position[endpoint]++;
     end
+  endtask
+
+  // the interval between two rows of one endpoint against the pace set by an earlier entry
+  task automatic pace_check(int endpoint, int first, int last);
+    real cycles;
+    if (endpoint_rx_position[endpoint] <= last) begin
+      error($sformatf("%s: pace check on row %0d before it arrived", endpoint_name(endpoint), last));
+      return;
+    end
+    cycles = (rx_row_time[endpoint_rx_start[endpoint] + last] - rx_row_time[endpoint_rx_start[endpoint] + first])
+             / core_period_ns;
+    $display("bench: %s rows %0d to %0d are %0.1f core cycles apart, expected %0d", endpoint_name(endpoint), first, last,
+             cycles, pace_cycles);
+    if (cycles < real'(pace_cycles - pace_tolerance) || cycles > real'(pace_cycles + pace_tolerance))
+      error($sformatf("%s: rows %0d to %0d are %0.1f core cycles apart, expected %0d within %0d", endpoint_name(endpoint),
+                      first, last, cycles, pace_cycles, pace_tolerance));
   endtask
 
   // throughput windows

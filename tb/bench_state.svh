@@ -96,6 +96,11 @@
   realtime last_start [2 * LINKS];
   int token_starts [2 * LINKS];
 
+  // arrival time of every expected row, and the interval that a pace check allows between two of them
+  realtime rx_row_time [MAX_RX];
+  int pace_cycles = 0;
+  int pace_tolerance = 0;
+
   bit wake_armed = 1'b0;
   bit wake_in_seen = 1'b0;
   realtime wake_in_time;

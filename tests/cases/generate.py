@@ -1142,19 +1142,125 @@ def build_wake():
         source.action(TX_WAKE)
         source.word(0x40 + index)
     case.simulate()
+    pace = pace_program()
     reports = []
     for bank, program in zip((1, 2), banks):
         for endpoint in [sink] + reports:
             loader.wait_rx(endpoint, len(endpoint.received))
         loader.delay(200)
         send_config(loader, config_commands(starts=[(thread, program.base) for thread in range(1, 8)]))
+        # the pace step's program goes to bank 3 while the last bank program runs
+        if bank == 2:
+            send_config(loader, config_commands(writes=program_writes(pace.assemble(), pace.base)))
         for thread in range(1, 8):
             reports.append(case.endpoint(NEIGHBOUR[thread % 4], BANK_REPORT_BASE + 8 * bank + thread,
                                          chip_end(8 * bank + thread)))
         case.simulate()
+    pace_step(case, loader, pace, [sink] + reports)
     case.expect_received()
     case.params["wake"] = WAKE_ROUNDS
     return case
+
+
+# a thread that runs alone issues every eight core cycles, and a waiting thread takes no slot until its wake
+
+PACE_BASE = 0x3000
+PACE_DATA = 0x3800
+PACE_MARK_END, PACE_ROOM_END = 24, 25
+PACE_SINK, PACE_SILENT = 48, 49
+PACE_READY, PACE_START, PACE_STOP = 0x50, 0x51, 0x52
+PACE_THREAD = 7
+PACE_PASSES = 8
+PACE_LOOP_INSTRUCTIONS = 8
+# both marks take the same path to the pins, and only the link_clk crossing can move each of them, by at most
+# one link cycle
+PACE_TOLERANCE_CYCLES = 4
+# threads 1 to 6: the instruction each waits in and its channel end
+PACE_WAITERS = (("in", 26), ("int", 27), ("testct", 28), ("out", PACE_ROOM_END), ("freer", PACE_ROOM_END),
+                ("in", 26))
+
+
+def pace_program():
+    asm = Assembler(PACE_BASE)
+
+    # eight rows on a channel end whose credit request is never answered, then the mark channel end
+    asm.label("pace_setup")
+    asm.li("a0", PACE_ROOM_END)
+    asm.li("t6", address(NEIGHBOUR[NORTH], PACE_SILENT))
+    asm.setd("a0", "t6")
+    asm.li("t5", 8)
+    asm.label("pace_fill")
+    asm.out("a0", "t5")
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "pace_fill")
+    asm.li("s2", PACE_MARK_END)
+    asm.li("t6", address(NEIGHBOUR[SOUTH], PACE_SINK))
+    asm.setd("s2", "t6")
+    asm.li("t0", PACE_READY)
+    asm.outt("s2", "t0")
+    asm.ecall()
+
+    # a waiting thread that issued anyway would only take slots that the pace thread leaves free, so the loop's
+    # loads and stores go to the bank of the waiting threads' code, where select masks such a thread into the
+    # pace thread's slot
+    asm.label("pace")
+    asm.li("s2", PACE_MARK_END)
+    asm.li("s3", PACE_DATA)
+    asm.li("t0", PACE_START)
+    asm.li("t4", PACE_STOP)
+    asm.li("t5", PACE_PASSES)
+    asm.outt("s2", "t0")
+    asm.label("pace_loop")
+    asm.sw("t5", 0, "s3")
+    asm.lw("t1", 0, "s3")
+    asm.sw("t1", 4, "s3")
+    asm.lw("t2", 4, "s3")
+    asm.sw("t2", 8, "s3")
+    asm.lw("t1", 8, "s3")
+    asm.addi("t5", "t5", -1)
+    asm.bnez("t5", "pace_loop")
+    assert asm.here - asm.labels["pace_loop"] == 4 * PACE_LOOP_INSTRUCTIONS
+    asm.outt("s2", "t4")
+    asm.ecall()
+
+    # the model never waits for room or an idle transmit side, so the send and FREER go last, before an ecall
+    for operation, end in dict.fromkeys(PACE_WAITERS):
+        asm.label("pace_wait_%s_%d" % (operation, end))
+        asm.li("a0", end)
+        if operation == "freer":
+            asm.freer("a0")
+        elif operation == "out":
+            asm.out("a0", "a0")
+        else:
+            getattr(asm, operation)("t0", "a0")
+    asm.ecall()
+    return asm
+
+
+def pace_step(case, loader, asm, before):
+    """The pace thread alone, then beside six threads that wait on receive, room and an idle transmit side."""
+    sink = case.endpoint(NEIGHBOUR[SOUTH], PACE_SINK, chip_end(PACE_MARK_END))
+    silent = case.endpoint(NEIGHBOUR[NORTH], PACE_SILENT, chip_end(PACE_ROOM_END), flags=FLAG_SILENT)
+    for endpoint in before:
+        loader.wait_rx(endpoint, len(endpoint.received))
+    send_config(loader, config_commands(starts=[(PACE_THREAD, asm.labels["pace_setup"])]))
+    case.simulate()
+
+    waits = [(thread, asm.labels["pace_wait_%s_%d" % waiter]) for thread, waiter in enumerate(PACE_WAITERS, 1)]
+    script = case.script()
+    pace_cycles = 8 * (1 + PACE_PASSES * PACE_LOOP_INSTRUCTIONS)
+    script.action(TX_CHECK, 5, (pace_cycles << 8) | PACE_TOLERANCE_CYCLES)
+    for starts in ([], waits):
+        first = len(sink.received)
+        loader.wait_rx(sink, first)
+        send_config(loader, config_commands(starts=starts + [(PACE_THREAD, asm.labels["pace"])]))
+        case.simulate()
+        assert len(sink.received) == first + 2
+        script.wait_rx(sink, first + 2)
+        script.action(TX_CHECK, 6, (sink.index << 24) | (first << 12) | (first + 1))
+
+    # the model sends without credit, but the chip keeps these rows behind the request that is never answered
+    silent.received = []
 
 
 # resets

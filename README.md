@@ -116,7 +116,7 @@ All figures are from run revb-05 on revision B's database (Release 2.0) at the s
 - No metal-only ECO has been tried on revision B's spares, so the review rows DR-36 (long connections through a spare buffer) and DR-37 (hold of a new `link_clk` path on spare delay cells) are covered only by the plan.
 - Design review DR-44: a neighbour reset shorter than 7 cycles of the reset line state can leave a neighbour of this part with one or two credits more than the chip's buffer has free entries. The interface now gives 7 cycles as the minimum (it gave 4), and the part's own resets drive at least 7. `make link-credit-reset` judges a sweep of 8 phases with and without traffic, not every timing. Trials of 6 cycles with traffic fail in 3 of 13 on the ECO 2 sources and none on the release sources.
 - The testbench's neighbours count no grant sampled in the cycle in which they drive their first idle cycle, so the sign-off bench cannot see the credit miscount of a short neighbour reset at any length. Only `make link-credit-reset` covers it.
-- `make wake-latency` times only thread 0, the one that waits in the `wake` case, at one seed and a link phase of 0, and it pairs each wake with the first packet that its channel end opens afterwards, which holds only without contention. The sign-off figure `bench_wake_latency_cycles` stays a pin-level estimate (7 at a link phase of 0, 9 at 15 ns in a run by hand).
+- `make wake-latency` times only the wakes of thread 0, the only thread that the `wake` case wakes, at one seed and a link phase of 0, and it pairs each wake with the first packet that its channel end opens afterwards, which holds only without contention. The sign-off figure `bench_wake_latency_cycles` stays a pin-level estimate (7 at a link phase of 0, 9 at 15 ns in a run by hand).
 - The `grant_cut` sweep is tied to the present timing of the grant: its 80 passes leave about seven core cycles on each side of the failing cycle, at seed 1 and a link phase of 3.1 ns only, and the 25 passes in revision B's `review` run cover five core cycles.
 - Release 1.1 keeps DR-29, and `make link-reset-overlap` fails on its RTL (40 of 400 passes), a row of `signoff/pending` for level `kittiwake`. ECO 1 fixes it, and revision B carries the fix.
 - Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`) in Releases 1.1 and 1.2. ECO 2 fixes it, and revision B carries the fix. Its bound holds for local in as a whole, and one channel end can wait for a link packet per packet that another channel end of the node sends ahead of it (DR-33).
