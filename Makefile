@@ -113,7 +113,7 @@ four-state-selftest: $(FOUR_STATE_NETLIST)
 # the landing checks: function of both levels, the flow through placement with its own checks, and the early
 # constraint check
 ci: function eco-function eco2-function eco2-turn-proof eco2-turn-proof-selftest ci-flow signoff-early eco-early eco2-early \
-	revb-function revb-ci
+	revb-function revb-ci antenna-strict-selftest
 
 # back end
 BACKEND := flow/backend.tcl $(COMMON) flow/constraints/func.sdc flow/constraints/shift.sdc $(FLOW_REVISION_BACKEND)
@@ -391,6 +391,7 @@ POWER_INSTANCES ?=
 LAYOUT_CHECKS := four-state four-state-selftest scan-shift-final scan-shift-final-selftest \
 	tm2-spacing tm2-spacing-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
 	power-grid power-grid-selftest signal-layers signal-layers-selftest board-slew board-slew-selftest \
+	antenna-strict antenna-strict-selftest \
 	handoff-tables handoff-tables-selftest link-reset-overlap local-in-wait link-grant-cut link-credit-reset link-credit-reset-selftest \
 	wake-latency wake-latency-selftest
 OWN_CHECKS := check-floorplan $(LAYOUT_CHECKS)
@@ -543,6 +544,21 @@ board-slew-selftest: $(FINAL)
 	! SLEW_DB=$(FINAL) SLEW_SPEF=$(FINAL_CORNER_SPEF) SLEW_EXTRA_SDC=$(CHECKS)/board_slew_fault.sdc $(OPENROAD) scripts/board_slew.tcl
 
 .PHONY: signal-layers signal-layers-selftest board-slew board-slew-selftest
+
+# the kit's antenna deck on the streamed GDS, which holds the metal and gates inside cells and macros, with a
+# diffusion counted only from the metal layer that joins it to the net
+ANTENNA_THREADS := 4
+
+antenna-strict: $(CHECK_DIR)/final.gds
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(CHECK_DIR)/final.gds --def $(CHECK_DIR)/final.def \
+	  --build $(CHECKS)/antenna --report $(CHECKS)/antenna_strict.rpt --threads $(ANTENNA_THREADS)
+
+# a gate under a large plate, a gate whose diode joins it only above its plate and an SRAM address pin with a
+# long wire must fail, each on its rule, and three smaller cases must pass
+antenna-strict-selftest:
+	$(PYTHON_EXE) scripts/antenna_strict.py --cases --build $(CHECKS)/antenna_cases
+
+.PHONY: antenna-strict antenna-strict-selftest
 
 # spare cells against the plan of revision B: counts, cluster extent, reach, ties, clocks and scan chains
 spares: $(FINAL)
