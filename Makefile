@@ -553,8 +553,8 @@ antenna-strict: $(CHECK_DIR)/final.gds
 	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(CHECK_DIR)/final.gds --def $(CHECK_DIR)/final.def \
 	  --build $(CHECKS)/antenna --report $(CHECKS)/antenna_strict.rpt --threads $(ANTENNA_THREADS)
 
-# a gate under a large plate, a gate whose diode joins it only above its plate and an SRAM address pin with a
-# long wire must fail, each on its rule, and three smaller cases must pass
+# a gate under a large plate, a gate whose diode joins it only above its plate, an SRAM address pin with a long
+# wire and a flipped inverter with a plate on its input must fail, each on its rule, and three smaller cases must pass
 antenna-strict-selftest:
 	$(PYTHON_EXE) scripts/antenna_strict.py --cases --build $(CHECKS)/antenna_cases
 

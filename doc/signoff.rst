@@ -172,7 +172,7 @@ Own checks
      - a limit of 0.05 ns
    * - antenna ratio on the GDS with the metal and gates inside cells and macros, a diffusion counted only from the metal that joins it (the kit's antenna deck, made strict)
      - ``antenna-strict``
-     - small layouts: a gate under a large Metal1 plate, a gate whose diode joins it only above its Metal2 plate, and the kit's 256x32 dual-port SRAM with 200 um of Metal2 on an address pin, which must fail on the named rule and pin, beside three that must pass
+     - small layouts: a gate under a large Metal1 plate, a gate whose diode joins it only above its Metal2 plate, the kit's 256x32 dual-port SRAM with 200 um of Metal2 on an address pin, and an inverter flipped in its row with a Metal2 plate on its input, which must fail on the named rule, pin and net, beside three that must pass
    * - pad list, grid description and power integrity tables from the database
      - ``handoff-tables``
      - a supply pad moved off its side

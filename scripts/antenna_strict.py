@@ -110,12 +110,15 @@ def read_report(report):
 
 def lef_macros(paths):
     sizes = {}
-    name = None
     for path in paths:
+        # a SITE has a SIZE too, so a size counts only between MACRO and its END
+        name = None
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
+            elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
+                name = None
             elif name and len(words) >= 4 and words[0] == "SIZE":
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
@@ -387,6 +390,21 @@ def write_cases(folder):
             f"COMPONENTS 1 ;\n- u_macro {macro} + PLACED ( 0 0 ) N ;\nEND COMPONENTS\n"
             "NETS 1 ;\n- case_net ( u_macro A_ADDR[7] ) + USE SIGNAL ;\nEND NETS\nEND DESIGN\n")
         expected[name] = (rule, "u_macro/A_ADDR[7] (%s), net case_net" % macro if rule else None)
+
+    # an inverter flipped in its row (FS) whose input takes a Metal2 plate of 40 by 40 um over Via1
+    layout = db.Layout()
+    layout.dbu = 0.001
+    layout.read(str(REFERENCE / "sg13g2_stdcell/gds/sg13g2_stdcell.gds"))
+    cell = layout.create_cell("antenna_case")
+    cell.insert(db.DCellInstArray(layout.cell("sg13g2_inv_1").cell_index(), db.DTrans(db.DTrans.M0, 100, 103.78)))
+    cell.shapes(layout.layer(19, 0)).insert(db.DBox(100.37, 102.0, 100.56, 102.19))
+    cell.shapes(layout.layer(10, 0)).insert(db.DBox(100.3, 101.9, 140, 140))
+    layout.write(str(folder / "cell_plate.gds"))
+    (folder / "cell_plate.def").write_text(
+        "VERSION 5.8 ;\nDESIGN antenna_case ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+        "COMPONENTS 1 ;\n- u_cell sg13g2_inv_1 + PLACED ( 100000 100000 ) FS ;\nEND COMPONENTS\n"
+        "NETS 1 ;\n- cell_net ( u_cell A ) + USE SIGNAL ;\nEND NETS\nEND DESIGN\n")
+    expected["cell_plate"] = ("Ant.b_Metal2", "u_cell/A (sg13g2_inv_1), net cell_net")
     return expected, [macro]
 
 
