@@ -3,7 +3,7 @@ Kittiwake-CLN integration notes
 
 Kittiwake-CLN is delivered as one flat chip with its pad ring, seal ring and fill. The pin functions and the link protocol are defined in the interface document.
 
-The database handed over is that of revision B, Release 2.0 (run revb-05 at commit 529d517: ``build/revb/flow/final.odb``, its GDS ``build/revb/flow/final.gds`` and the views in ``build/revb/flow/views/``), judged at level ``kittiwake_b``: SIGNOFF OPEN, open only on the two 'tool:' rows of the README, with every own check of the level passing. Revision B is a new layout of the sources of revision A's ECO 2 with ECO 3 (section Revisions). Revision A's last release, Release 1.3, is the database of ECO 2 (run eco2-02, ``build/eco2/flow/final.odb``, level ``kittiwake_eco2``, run release-13 at commit 18ecf79). It is built on the database of ECO 1 (Release 1.2, commit 8c0624a, run eco1-02), which is built on that of Release 1.1, and make rebuilds all three.
+The database handed over is that of revision B, Release 2.0 (run revb-05 at commit 529d517: ``build/revb/flow/final.odb``, its GDS ``build/revb/flow/final.gds`` and the views in ``build/revb/flow/views/``), judged at level ``kittiwake_b``: SIGNOFF OPEN, open only on the two 'tool:' rows of the README, with every own check of the level passing at the time. The strict antenna check added since (``make antenna-strict``, run antenna-01 on the rebuilt database) fails on it: the address bit 0 nets of link S's input buffer SRAM (``net23978``, 243.0 on Metal2) and of the receive buffer SRAM (``net24934``, 214.9) are over the ratio of 200 once the SRAMs' own Metal2 and gates count, a risk of charging damage to the gates of those two SRAM address inputs during fabrication. Revision A's three databases have one such net (``net21135``, 212.3 on Metal2). Revision B is a new layout of the sources of revision A's ECO 2 with ECO 3 (section Revisions). Revision A's last release, Release 1.3, is the database of ECO 2 (run eco2-02, ``build/eco2/flow/final.odb``, level ``kittiwake_eco2``, run release-13 at commit 18ecf79). It is built on the database of ECO 1 (Release 1.2, commit 8c0624a, run eco1-02), which is built on that of Release 1.1, and make rebuilds all three.
 
 ECO 1 changes only the link transmitters: each drops the tokens it had queued before a link was lost and sends nothing after a loss until they are gone, so the first token on a link that comes back starts a packet (design review DR-29 and DR-31). Each link transmitter gains eight registers. ECO 2 changes the order in which a link output grants waiting headers and the node's own packets (design review DR-30), so that local in waits for at most one link packet after the one in progress. It adds four registers (``local_due``) to the token switch. Neither changes anything else at the pins: pads, pin timing, scan ports and the supplies stay those of Release 1.1, and the scan chains grow by the new registers (section Test mode and scan). Pins, outline, placement of every released cell, the power grid and the clock trees apart from the new sinks are those of Release 1.1. ECO 2 removes 381 logic cells of Release 1.2 and adds the cells of the new grant logic, buffers beside released drivers for far new loads, and the repairs' buffers and sizes. The generated tables below come from revision B's database. The databases of Release 1.1 (``build/flow/final.odb``) and Release 1.2 (``build/eco1/flow/final.odb``) are still rebuilt by make and signed off at their own levels, and they keep the faults that the ECOs fix.
 

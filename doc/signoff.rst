@@ -209,7 +209,7 @@ Own checks
 
 ``signal-layers`` stands in for the sign-off routing item, which counts the chip pins on their bond pads as nets above Metal5. ``board-slew`` stands in for the bond pad pins that the sign-off electrical check judges at the board's load. Both items are 'tool:' rows in ``signoff/pending``.
 
-``antenna-strict`` runs the kit's antenna deck on the level's GDS with three edits, made at run time on a copy in the build folder. The deck's own rule lets a net with any diffusion on it (a diode or a driver) reach a ratio of 20,000, whatever metal joins that diffusion, and ``check_antennas`` reads only the LEF's figures for the inside of a cell or macro. In the copy every net is held to the cumulative ratio of 200 of the technology LEF, and the ratio of a layer counts as zero only once the layer joins a diffusion of more than 0.16 um2 to the net. The GDS holds the kit's cell and SRAM layouts, so an SRAM input's own wire and gates count with the route outside. The check names each gate over the limit by the placed instance that holds it, the pin of that instance's layout whose net reaches the gate (probed on the kit's cell or SRAM layout), and the net of that pin in the level's DEF. The deck takes about NN minutes on the chip at 4 threads. Its edits must each match once, and a run that stops early, writes no report or leaves out a rule fails the check.
+``antenna-strict`` runs the kit's antenna deck on the level's GDS with its rule edited in three places, on a copy made at run time in the build folder. The deck's own rule lets a net with any diffusion on it (a diode or a driver) reach a ratio of 20,000, whatever metal joins that diffusion, and ``check_antennas`` reads only the LEF's figures for the inside of a cell or macro. In the copy every net is held to the cumulative ratio of 200 of the technology LEF, and the ratio of a layer counts as zero only once the layer joins a diffusion of more than 0.16 um2 to the net. The GDS holds the kit's cell and SRAM layouts, so an SRAM input's own wire and gates count with the route outside. The check names each gate over the limit by the placed instance that holds it, the pin of that instance's layout whose net reaches the gate (probed on the kit's cell or SRAM layout), and the net of that pin in the level's DEF. The deck takes 22 to 27 minutes on the chip (run antenna-01), and it fails on every level: one net of revision A and two of revision B, all SRAM address inputs, are over 200 on Metal2, and ``signoff/pending`` lists them. Its edits must each match once, and a run that stops early, writes no report or leaves out a rule fails the check.
 
 ``link-reset-overlap`` runs the testbench's ``overlap`` case under Verilator with the kit's SRAM models and a functional model of the pads, the clock mux cell and the clock gate (``tb/cell_models.sv``). The run passes only on its ``BENCH PASS`` line. It fails on the released RTL, which keeps DR-29, and stands in ``signoff/pending`` for level ``kittiwake``. It passes on the ECO's RTL, whose sign-off bench also carries the sweep in its ``review`` run at the shortest output reset.
 

@@ -55,8 +55,8 @@ programs of the case still run, in a configuration packet of its own.
 ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on all four levels passed every item (bench
 16 of 16). On level ``kittiwake`` the lines reach 99.394% and the branches 98.427%. The own draw catches 28
 of 30 and 19 of 20 on every level, with the survivors 4, 7 and 104 (103 on the patched copies) traced in run
-record bench-mutants-6. ``signoff run --only gatesim`` on level ``kittiwake`` passed the
-twelve runs on the synthesized netlist. The runs on the final netlists were not made with this testbench.
+record bench-mutants-6. ``signoff run --only gatesim -j 4`` passed all 24 runs, on the synthesized and final netlists, on each
+level's database as rebuilt in run antenna-01.
 
 The step sees threads that issue while they wait only when most of its six waiters do. A ready bit held high
 for every receive wait fails it, but one held high only for waits on room, or only for waits on an idle

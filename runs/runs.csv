@@ -42,3 +42,4 @@ revb-02,Revision B with ECO 3 from the floorplan at 05461be (RTL of f48028c): GD
 revb-03,Revision B from an empty build folder at 2cf9a7e with the three trim stages: SIGNOFF OPEN kittiwake_b on its tool rows (27 passed; DRC and LVS pass); core_clk 2.732 to 3.204 ns skew 0.471 ns; board-slew fails on link_s_out_ctl (1.45 ns) from a trim hold cell legalized 446 um from its pad,sign-off,0.352,0,0.072,0,0,867775,runs/revb-03.rst
 revb-04,Revision B trim and finishing stages again at 3953536 with output hold cells ahead of the pad drivers: board-slew passes; signoff --only slack electrical clocks parasitics routing antenna passes but the tool rows; whole sign-off not run,eco,0.352,0,0.071,0,,867731,runs/revb-04.rst
 revb-05,Revision B trim and finishing stages again at 529d517 with the link_clk trunk driver sized up: SIGNOFF OPEN kittiwake_b on its tool rows (27 passed; DRC and LVS pass) and every own check passes; clock tree pin slew 0.403 ns worst; core_clk 2.743 to 3.203 ns skew 0.460 ns; Release 2.0,sign-off,0.352,0,0.073,,0,867733,runs/revb-05.rst
+antenna-01,All four levels rebuilt from an empty build folder (revision B with the cell counts of revb-05); make antenna-strict fails on each: revision A net21135 (register file A_ADDR[0]) 212.3 on Metal2; revision B net23978 243.0 and net24934 214.9 on Metal2; sign-off not run,gds,,,,,,,runs/antenna-01.rst

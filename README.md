@@ -15,7 +15,9 @@ Release 2.0 is revision B at commit 529d517, run revb-05 (`runs/revb-05.rst`), a
     SIGNOFF OPEN kittiwake_b (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
     kittiwake_b: every own check passed
 
-DRC with density, LVS, slack in both modes at three corners, clocks, parasitics, crossings, equivalence, all 24 gate-level runs, power, IR, antenna and mutants pass. Routing and electrical are open only on the level's two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items). Every own check of the level passes with its fault case, `make link-grant-cut` (DR-43), `make clock-slew`, `make board-slew`, `make spares` and `make compare-revisions` among them. Like the three levels of revision A, revision B is therefore not signed off, and only its two 'tool:' rows keep it open.
+DRC with density, LVS, slack in both modes at three corners, clocks, parasitics, crossings, equivalence, all 24 gate-level runs, power, IR, antenna and mutants pass. Routing and electrical are open only on the level's two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items). Every own check of the level passes with its fault case, `make link-grant-cut` (DR-43), `make clock-slew`, `make board-slew`, `make spares` and `make compare-revisions` among them. Like the three levels of revision A, revision B is therefore not signed off.
+
+The own check `make antenna-strict` was added after that run (section Antenna ratio inside the SRAMs). On the same database, rebuilt from an empty build folder in run antenna-01 with the same cell counts, it fails: two SRAM address nets are over the antenna ratio of 200 once the SRAMs' own wires and gates count. This miss is a row of `signoff/pending` for every level, so each level of the chip is now open on it as well as on its two 'tool:' rows.
 
 | Item | Revision A, ECO 2 (run eco2-02) | Revision B, Release 2.0 (run revb-05) |
 |---|---|---|
@@ -31,6 +33,7 @@ DRC with density, LVS, slack in both modes at three corners, clocks, parasitics,
 | Power on the workload, slow corner | 47.2 mW | 48.4 mW |
 | Static drop VDD / VSS at 1.25 times the power; current density, worst segment | 0.25% / 0.25%; 28.9% / 38.8% | 0.24% / 0.21%; 26.2% / 30.1% |
 | Wake latency (`make wake-latency`) | 6 core cycles | 6 core cycles |
+| Strict antenna check (`make antenna-strict`, run antenna-01) | fails: 1 net, 212.3 on Metal2 against 200 | fails: 2 nets, 243.0 and 214.9 on Metal2 against 200 |
 | Scan chains | 1496, 1496, 1496, 1500 | 4 x 1515 |
 
 Revision A's releases stay as they were released: make rebuilds their databases, `make signoff` signs them off at their own levels, and their ECO scripts and patches stay in the build, because the patches of ECO 1 and ECO 2 also build revision B's sources and `make compare-revisions` holds revision B's die, pins, pad ring, macros and grid to revision A's ECO 2 layout.
@@ -51,7 +54,7 @@ The three databases equal byte for byte (`final.v`, `final.def`, `final.odb`) th
 
 Revision A keeps design review DR-43: a packet granted a free link output whose input link goes down in the next core cycle leaves ABORT alone on that output (`make link-grant-cut` fails on the sources of all three levels, rows of `signoff/pending`). ECO 3 fixes it in revision B only. No ECO on revision A's database carries it.
 
-**The chip is not signed off.** No level gives SIGNOFF PASS. All four stay open on the two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items).
+**The chip is not signed off.** No level gives SIGNOFF PASS. All four stay open on the two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items), and all four fail the strict antenna check added later (section Antenna ratio inside the SRAMs). The verdicts in the table above come from run release-13, before that check.
 
 ## Release 1.2
 
@@ -101,16 +104,32 @@ All figures are from run revb-05 on revision B's database (Release 2.0) at the s
 | Link throughput | one token per 4 core cycles each way on all four links | met: 4 core cycles per token (bench `workload` on revision B's sources, `signoff` goals) |
 | Wake latency | at most 10 core cycles | met: 6 core cycles on every wake, from the synchronized write pointer that shows a row's last token to the woken thread's first issue (`make wake-latency` on revision B's sources); the sign-off figure `bench_wake_latency_cycles` reads 7, a pin-level estimate (round trip at the pins less two path estimates) |
 | DRC and LVS | clean, with seal ring and fill | met: DRC 0 with the density rules; LVS clean (`signoff`) |
-| Antenna | no net over the ratio | met: 0 nets (`signoff` antenna) |
+| Antenna | no net over the ratio | missed: `signoff` antenna finds 0 nets, but on the GDS with the SRAMs' own wires and gates, and a diffusion counted only from the metal that joins it, two nets are over the ratio of 200, at 243.0 and 214.9 on Metal2 (`make antenna-strict`, run antenna-01 on the rebuilt database) |
 | Electrical limits | Liberty's and the SDC's slew, capacitance and fanout | met at every pin but the 28 bond pad pins, which the command judges at the board's 10 pF (a 'tool:' row, as in every release); the project's board slew check passes |
 | Standard cells | about 31,000 cells | 29,156 synthesized; 867,733 um2 of standard cells in the finished chip |
 
+## Antenna ratio inside the SRAMs
+
+The sign-off antenna item and the flow's `check_antennas` take the inside of each SRAM from its LEF, which gives an address pin of the 256x32 dual-port macro 16.4 um2 of its own Metal2 on 0.201 um2 of gate, a ratio of 82 against the limit of 200, and the repair counts only the metal outside. The kit's antenna deck reads the SRAMs' own layout in the GDS, but it lets a net with a diode or driver on it reach 20,000, whatever metal joins that diffusion. `make antenna-strict` runs the kit's deck with a diffusion counted only from the layer that joins it, so that every net is held to the LEF's ratio of 200 below that layer, and names each gate over the limit by instance, pin and net (`doc/signoff.rst`, section Own checks). Its fault case, `make antenna-strict-selftest`, runs in CI. The check takes 22 to 27 minutes per level.
+
+Run antenna-01 (`runs/antenna-01.rst`) rebuilt the four databases from an empty build folder and ran the check on each:
+
+| Level | Nets over 200 (Metal2 ratio, all metal) |
+|---|---|
+| `kittiwake`, Release 1.1 | `net21135`, `A_ADDR[0]` of both register file SRAMs: 212.3, 219.0 |
+| `kittiwake_eco1`, Release 1.2 | the same net, 212.3, 219.0 |
+| `kittiwake_eco2`, Release 1.3 | the same net, 212.3, 219.0 |
+| `kittiwake_b`, Release 2.0 | `net23978`, `A_ADDR[0]` of link S's input buffer SRAM: 243.0; `net24934`, `A_ADDR[0]` of the receive buffer SRAM: 214.9 |
+
+The releases' layout scripts stay as released, so that make rebuilds each handed-over database, and no level is an ECO that could carry the fix, which is a diode beside each SRAM input and beside the gates that it drives, in a new layout. Each miss is a row of `signoff/pending` with its figures. A strict measurement of another build of commit 80daaf4 named `net13660` (`A_ADDR[7]` of both register file SRAMs, 220 on Metal4) on revision A, a net that is within the limit in this rebuild. The two builds were not compared.
+
 ## Open items
 
-- No level gives SIGNOFF PASS. Revision B (level `kittiwake_b`) and the three levels of revision A are open only on the two 'tool:' rows below, where the command judges the bond pads. Both rows were tried again with `signoff` 1.6d, on revision B's database in run revb-05 and on the Release 1.1 database (`signoff run --only electrical,routing`), and are unchanged.
+- The strict antenna check fails on all four levels (section Antenna ratio inside the SRAMs), each a row of `signoff/pending`. Revision B, the handed-over database, has two SRAM address nets at 243.0 and 214.9 against 200.
+- No level gives SIGNOFF PASS. In the command's own checks, revision B (level `kittiwake_b`) and the three levels of revision A are open only on the two 'tool:' rows below, where the command judges the bond pads. Both rows were tried again with `signoff` 1.6d, on revision B's database in run revb-05 and on the Release 1.1 database (`signoff run --only electrical,routing`), and are unchanged.
 - `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin. The command's slew item files every slew failure under that row, as it did with the two pins of `link_s_out_ctl` in run revb-03, so `make board-slew` is what shows any other pin.
 - `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5 on any level. This is a 'tool:' row of `signoff/pending` for each level.
-- Release 2.0's database was not built from an empty build folder at its commit. Its stages through `eco_final` come from run revb-03 at commit 2cf9a7e, whose inputs hash equal at commit 529d517, and only the trim and finishing stages ran at commit 529d517 (run revb-05). A second run of those stages from the same database, in a copy of the folder at 8 threads, gave the same `final.odb`, `final.v` and `final.def` byte for byte. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on that machine than the same work on others. Revision A's databases were last rebuilt in the session of run revb-03, by separate makes beside revision B's, and were not compared byte for byte with run release-13's, whose build folder is gone and of which no hash was kept.
+- Release 2.0's database was not built from an empty build folder at its commit. Its stages through `eco_final` come from run revb-03 at commit 2cf9a7e, whose inputs hash equal at commit 529d517, and only the trim and finishing stages ran at commit 529d517 (run revb-05). A second run of those stages from the same database, in a copy of the folder at 8 threads, gave the same `final.odb`, `final.v` and `final.def` byte for byte. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on that machine than the same work on others. Run antenna-01 then rebuilt all four databases from an empty build folder, with layout stage inputs equal to those of commit 529d517 (revision B) and of the releases of revision A, and revision B's cell counts equal those of run revb-05. Neither run revb-05 nor run release-13 kept a hash of its database, so the rebuilt ones were not compared byte for byte. Run antenna-01 records the hashes of its four databases.
 - Revision A keeps DR-43 (`make link-grant-cut` fails on its sources, rows of `signoff/pending`). No ECO on revision A's database carries ECO 3.
 - Revision B's `core_clk` tree misses its own aims (3.2 ns and 0.45 ns) by 3 ps and 10 ps, within the specification's limits of 3.5 ns and 0.6 ns.
 - No metal-only ECO has been tried on revision B's spares, so the review rows DR-36 (long connections through a spare buffer) and DR-37 (hold of a new `link_clk` path on spare delay cells) are covered only by the plan.
@@ -120,7 +139,7 @@ All figures are from run revb-05 on revision B's database (Release 2.0) at the s
 - The `grant_cut` sweep is tied to the present timing of the grant: its 80 passes leave about seven core cycles on each side of the failing cycle, at seed 1 and a link phase of 3.1 ns only, and the 25 passes in revision B's `review` run cover five core cycles.
 - Release 1.1 keeps DR-29, and `make link-reset-overlap` fails on its RTL (40 of 400 passes), a row of `signoff/pending` for level `kittiwake`. ECO 1 fixes it, and revision B carries the fix.
 - Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`) in Releases 1.1 and 1.2. ECO 2 fixes it, and revision B carries the fix. Its bound holds for local in as a whole, and one channel end can wait for a link packet per packet that another channel end of the node sends ahead of it (DR-33).
-- The mutant draws at commit 18ecf79 (run record bench-mutants-5): `--seed 2` catches 26 of 30 and 19 of 20 on all three levels of revision A, `--seed 3` 27 of 30 on levels `kittiwake` and `kittiwake_eco1` and 28 of 30 on `kittiwake_eco2`, with 18 of 20 on each, and the command's own draw in run release-13 27 of 30 and 18 of 20 on each level. In run revb-05 the command's draw on revision B's sources caught 27 of 30 and 18 of 20. Its five survivors were traced afterwards (run record bench-mutants-6): two now fail new steps of `control` and `links`, and the own draw catches 28 of 30 and 19 of 20 on all four levels' sources, with the write of x0, the credit term of a close and a row flag without reset left, whose traces show no pin that can tell. Every survivor of the earlier draws has a traced reason (run records bench-mutants-3 and bench-mutants-4): no pin shows some of them, and the others change only timing that the interface leaves open. The sign-off run of run revb-05 used the testbench before those steps, and `--seed 2` and `--seed 3` were not run again with them.
+- The mutant draws at commit 18ecf79 (run record bench-mutants-5): `--seed 2` catches 26 of 30 and 19 of 20 on all three levels of revision A, `--seed 3` 27 of 30 on levels `kittiwake` and `kittiwake_eco1` and 28 of 30 on `kittiwake_eco2`, with 18 of 20 on each, and the command's own draw in run release-13 27 of 30 and 18 of 20 on each level. In run revb-05 the command's draw on revision B's sources caught 27 of 30 and 18 of 20. Its five survivors were traced afterwards (run record bench-mutants-6): two now fail new steps of `control` and `links`, and the own draw catches 28 of 30 and 19 of 20 on all four levels' sources, with the write of x0, the credit term of a close and a row flag without reset left, whose traces show no pin that can tell. Every survivor of the earlier draws has a traced reason (run records bench-mutants-3 and bench-mutants-4): no pin shows some of them, and the others change only timing that the interface leaves open. The sign-off run of run revb-05 used the testbench before those steps, and `--seed 2` and `--seed 3` were not run again with them. A wake flag raised for every waiting thread, a mutant in none of the draws, passed every run, and the `wake` case now ends with a pace step that fails on it, 568 core cycles against 520 within 4 (run record bench-mutants-7). With that step the own draw still catches 28 of 30 and 19 of 20 on all four levels' sources, and the 24 gate-level runs (`signoff run --only gatesim`) pass on the rebuilt databases of all four levels (run antenna-01). The step sees waiting threads that issue only when most of its six waiters do: a ready bit held high only for waits on room, or only for waits on an idle transmit side, passes it, and no thread waits there in SETD for a close.
 - The testbench holds a link header to its bound of eight packets only in the fairness part of `mixed` (DR-32); assertions and the proof cover the rest.
 - The other weaknesses that `doc/signoff.rst` lists: the handshake's timing orderings taken from the register stages, the simulation matching of the netlist change for ECO 1, which only the sign-off equivalence check proves, the incremental global route's GRT-0183 seen in one trial of the edit, the clock leaf choice by distance, the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
 
@@ -138,7 +157,7 @@ The RTL was frozen at commit 9d9d73e (691,484 um2 of standard cells with scan fl
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the function checks of `signoff` (lock, design, bench, coverage, mutants) for the three levels of revision A and for level `kittiwake_b` (`make revb-function`, whose sources add ECO 3), the turn proof of ECO 2 and its fault case, the flow through placement with its floorplan, scan and constraint checks and their fault cases, and `signoff run --early` on the placed database and on each ECO's synthesized netlist. From a clean clone at commit 8c0624a `.ci/run` passed in 12 min 44 s on 8 threads. From a clean clone at commit d5256a0, with an empty build folder and an empty HOME, `.ci/run` passed in 24 min 39 s on 8 threads, while the release stages of the record run ran beside it. CI also runs revision B's flow through placement with its floorplan, scan, constraint and spare checks, the spare check's fault case and `signoff run --early` (`make revb-ci`), two targets at a time (`make -j2 ci`): from a clean clone at commit 5a18519 with an empty HOME, `.ci/run` passed in 19 min 20 s, with revision B's repair stages running beside it. The landing check of commit 8abcd3c took 41 min 23 s, over the 20-minute aim. From a clean clone at commit 8a75f04 with an empty HOME, `.ci/run` passed in 22 min 17 s, with revision B's function checks and the new testbench steps.
+The test command is `make ci`, which `.ci/run` calls: the function checks of `signoff` (lock, design, bench, coverage, mutants) for the three levels of revision A and for level `kittiwake_b` (`make revb-function`, whose sources add ECO 3), the turn proof of ECO 2 and its fault case, the flow through placement with its floorplan, scan and constraint checks and their fault cases, and `signoff run --early` on the placed database and on each ECO's synthesized netlist. From a clean clone at commit 8c0624a `.ci/run` passed in 12 min 44 s on 8 threads. From a clean clone at commit d5256a0, with an empty build folder and an empty HOME, `.ci/run` passed in 24 min 39 s on 8 threads, while the release stages of the record run ran beside it. CI also runs revision B's flow through placement with its floorplan, scan, constraint and spare checks, the spare check's fault case and `signoff run --early` (`make revb-ci`), two targets at a time (`make -j2 ci`): from a clean clone at commit 5a18519 with an empty HOME, `.ci/run` passed in 19 min 20 s, with revision B's repair stages running beside it. The landing check of commit 8abcd3c took 41 min 23 s, over the 20-minute aim. From a clean clone at commit 8a75f04 with an empty HOME, `.ci/run` passed in 22 min 17 s, with revision B's function checks and the new testbench steps. From a clean clone at commit 1c39886 with an empty HOME, `.ci/run` passed in 21 min 12 s, with the pace step of `wake` and the strict antenna check's fault case.
 
 | Target | What it does |
 |---|---|
@@ -156,6 +175,7 @@ The test command is `make ci`, which `.ci/run` calls: the function checks of `si
 | `make link-grant-cut` | the directed run `grant_cut` (DR-43), which fails on revision A's sources |
 | `make link-credit-reset` | two link ports face to face: link credit across neighbour resets of 7 cycles and more, and the part's own resets (DR-44) |
 | `make wake-latency` | the wake latency measured inside the RTL by a probe bound into the `wake` case |
+| `make antenna-strict` | the kit's antenna deck, made strict, on the level's GDS (`CHECK_DIR`, `CHECKS` as for the other own checks), and `antenna-strict-selftest` its fault case |
 | `make model` | the Murphi models (Debian package rumur), outside CI |
 
 Tools: the installed `signoff` command, which is the project's sign-off, and Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, GNU patch and rumur, with the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` is a scratch folder and may be a link to another disk.
