@@ -402,15 +402,17 @@ SIGNOFF_RECORD ?=
 # a sign-off build routes even when global-route timing misses the route stage's gate
 # Each level of revision A is signed off as soon as its views are built, at four threads, so that the sign-off
 # of a lower level and its own checks overlap the build of the next ECO and the three runs overlap each other.
-# Revision B is built beside revision A from the start, and signed off once revision A's stages are done, so
-# that no more than two builds and two sign-off runs share the machine. A level's own checks run beside its
+# Revision B (Release 2.0, then the diodes of Release 2.1 on its database) is built beside revision A from the
+# start, and level kittiwake_b signs off Release 2.1 once revision A's stages are done, so that no more than two
+# builds and two sign-off runs share the machine. A level's own checks run beside its
 # sign-off run, those that read the run's instance power after it. The ECO levels' and revision B's checks read
 # their own database and sources. A failing own check fails the target unless signoff/pending lists it as
 # LEVEL-CHECK.
 signoff: export ROUTE_ANYWAY := 1
 signoff:
 	status=0; \
-	{ $(MAKE) revb-views && $(MAKE) revb-picture; } > build/revb_build.log 2>&1 & revb=$$!; \
+	{ $(MAKE) revb-views && $(MAKE) revb-picture && $(MAKE) revb-diodes-views && $(MAKE) diodes-picture; } \
+	  > build/revb_build.log 2>&1 & revb=$$!; \
 	levels=""; \
 	if $(MAKE) views; then \
 	  $(MAKE) signoff-level LEVEL=kittiwake CHECK_LIST="$(OWN_CHECKS)" > build/level_kittiwake.log 2>&1 & \
@@ -425,8 +427,7 @@ signoff:
 	  else status=1; fi; \
 	else status=1; fi; \
 	if wait $$revb; then \
-	  $(MAKE) signoff-level LEVEL=kittiwake_b CHECK_LIST="$(REVB_CHECKS)" $(REVB_SETTINGS) $(CHECK_SETTINGS_revb) \
-	    > build/level_kittiwake_b.log 2>&1 & levels="$$levels kittiwake_b:$$!"; \
+	  $(MAKE) revb-diodes-signoff > build/level_kittiwake_b.log 2>&1 & levels="$$levels kittiwake_b:$$!"; \
 	else status=1; tail -40 build/revb_build.log; fi; \
 	for level in $$levels; do \
 	  wait $${level#*:} || status=1; echo "== $${level%:*}"; tail -60 build/level_$${level%:*}.log; \
@@ -439,7 +440,7 @@ POWER_CHECKS := power-grid handoff-tables handoff-tables-selftest
 
 signoff-level:
 	status=0; \
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
+	signoff run $(LEVEL_CONFIG) -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
 	  --out $(SIGNOFF_OUT)/$(LEVEL) > build/signoff_$(LEVEL).log 2>&1 & run=$$!; \
 	$(MAKE) own-checks-level CHECK_LIST="$(filter-out $(POWER_CHECKS),$(CHECK_LIST))" || status=1; \
 	wait $$run || status=1; tail -40 build/signoff_$(LEVEL).log; \
@@ -448,6 +449,8 @@ signoff-level:
 	exit $$status
 
 SIGNOFF_THREADS := 4
+# a level's configuration; level kittiwake_b signs off Release 2.1 with signoff/kittiwake_b_diodes.toml
+LEVEL_CONFIG ?= signoff/$(LEVEL).toml
 
 own-checks: $(OWN_CHECKS)
 
@@ -825,3 +828,43 @@ compare-revisions-selftest: $(COMPARE_FIRST) $(COMPARE_SECOND)
 
 .PHONY: compare-revisions compare-revisions-selftest
 
+
+# Release 2.1: diodes at the hard macros' inputs, a layout ECO on revision B's finished database (Release 2.0,
+# which make still builds unchanged in build/revb), in a copy in build/revb_diodes; the finishing stage, GDS and
+# views are those of the release's flow
+DIODES := build/revb_diodes
+DIODES_SETTINGS := BUILD_DIR=$(DIODES)/flow DESIGN_JSON=$(REVB)/src/design.json FLOW_REVISION=flow/revb.tcl \
+	FLOW_REVISION_BACKEND=flow/revb_backend.tcl FLOW_REVISION_ECO=flow/revb_eco.tcl FINISH_STAGE=diodes
+INPUTS_diodes := flow/revb_diodes.tcl $(BACKEND) $(BUILD_DIR)/released.odb
+$(BUILD_DIR)/diodes.inputs: $(BUILD_DIR)/released.odb
+
+# the released database, copied only when its content changes
+$(DIODES)/flow/released.odb: FORCE
+	$(MAKE) finish $(REVB_SETTINGS)
+	@mkdir -p $(DIODES)/flow
+	@cmp -s $(REVB)/flow/final.odb $@ || cp $(REVB)/flow/final.odb $@
+
+$(BUILD_DIR)/diodes.odb: $(BUILD_DIR)/diodes.inputs
+	ECO_FROM=released ECO_TO=diodes $(OPENROAD) -log $(BUILD_DIR)/diodes.log flow/revb_diodes.tcl
+
+revb-diodes-%: $(REVB)/src/design.json
+	$(MAKE) $* $(DIODES_SETTINGS)
+
+# level kittiwake_b's own checks on the database of Release 2.1; the floorplan check reads revision B's placement
+CHECK_SETTINGS_diodes := CHECK_DIR=$(DIODES)/flow CHECKS=build/checks_diodes SCAN_LOG=$(REVB)/flow/place.log \
+	FOUR_STATE_NETLIST=$(REVB)/flow/synth.v ECO_LEVEL=revb BENCH_MISSES=build/bench_misses_revb \
+	HANDOFF_OUT=$(DIODES)/flow/views/handoff TURN_SOURCES=$(REVB)/src SIGNOFF_CONFIG=signoff/kittiwake_b_diodes.toml \
+	COMPARE_SECOND=$(DIODES)/flow/final.def
+
+# level kittiwake_b: the sign-off run and own checks on the database of Release 2.1
+revb-diodes-signoff:
+	$(MAKE) signoff-level LEVEL=kittiwake_b LEVEL_CONFIG=signoff/kittiwake_b_diodes.toml CHECK_LIST="$(REVB_CHECKS)" \
+	  $(REVB_SETTINGS) $(CHECK_SETTINGS_diodes)
+
+diodes-picture: $(REVB)/src/design.json
+	$(MAKE) gds $(DIODES_SETTINGS)
+	@mkdir -p $(DIODES)/flow/views
+	klayout -zz -r flow/picture.py -rd def_file=$(DIODES)/flow/final.def -rd out=$(DIODES)/flow/views/layout.png -rd size=700 \
+	  -rd "macros=$(SRAM_MASTERS)"
+
+.PHONY: diodes-picture revb-diodes-signoff

@@ -1,7 +1,7 @@
 Kittiwake-CLN verification and sign-off
 =======================================
 
-The chip is signed off by the installed ``signoff`` command at four levels, three for revision A and one for revision B. Level ``kittiwake_b`` (``signoff/kittiwake_b.toml``) judges revision B, a new layout of the sources of revision A's ECO 2 with ECO 3 and the database handed over as Release 2.0, with the limits of the chip (section Revision B). Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database. Level ``kittiwake_eco2`` (``signoff/kittiwake_eco2.toml``) judges the database of ECO 2, the functional change for Release 1.3 made on the database of ECO 1, which was handed over until Release 2.0. The limits of the specification are given in ``signoff/kittiwake.limits.toml``, and ``signoff/kittiwake_eco1.limits.toml`` and ``signoff/kittiwake_eco2.limits.toml`` add that no cell of the layout that the change starts from moves. ``make signoff`` rebuilds the four levels from a clean checkout to the GDS and the hand-off views, and runs ``signoff run`` with every check on each at four threads. Each level of revision A is signed off as soon as its views are built, so the runs of Release 1.1 and ECO 1 overlap the builds of the ECOs above them and the runs overlap each other. The project's own checks on the level's database run beside its ``signoff run``, and the power grid checks, which read the instance power that the run writes, after it.
+The chip is signed off by the installed ``signoff`` command at four levels, three for revision A and one for revision B. Level ``kittiwake_b`` (``signoff/kittiwake_b_diodes.toml``) judges revision B's Release 2.1, the database handed over: revision B is a new layout of the sources of revision A's ECO 2 with ECO 3 (Release 2.0, section Revision B), and Release 2.1 adds a diode at each input of its SRAMs by a layout ECO on that database (section Release 2.1: diodes at the hard macros), with the limits of the chip. Level ``kittiwake`` (``signoff/kittiwake.toml``) judges the database of Release 1.1, which its sources and scripts rebuild unchanged. Level ``kittiwake_eco1`` (``signoff/kittiwake_eco1.toml``) judges the database of ECO 1, the functional change for Release 1.2 made on that database. Level ``kittiwake_eco2`` (``signoff/kittiwake_eco2.toml``) judges the database of ECO 2, the functional change for Release 1.3 made on the database of ECO 1, which was handed over until Release 2.0. The limits of the specification are given in ``signoff/kittiwake.limits.toml``, and ``signoff/kittiwake_eco1.limits.toml`` and ``signoff/kittiwake_eco2.limits.toml`` add that no cell of the layout that the change starts from moves. ``make signoff`` rebuilds the four levels from a clean checkout to the GDS and the hand-off views (Release 2.0 on the way to Release 2.1), and runs ``signoff run`` with every check on each at four threads. Each level of revision A is signed off as soon as its views are built, so the runs of Release 1.1 and ECO 1 overlap the builds of the ECOs above them and the runs overlap each other. The project's own checks on the level's database run beside its ``signoff run``, and the power grid checks, which read the instance power that the run writes, after it.
 
 The chip is signed off when that run gives SIGNOFF PASS and every check in section Own checks passes. Until then each miss is listed in ``signoff/pending`` with its figure. A miss that comes from the command itself is marked 'tool:' there.
 
@@ -131,6 +131,20 @@ Revision B is built by the release's stage scripts and rules in ``build/revb/flo
 The placement stage sources ``flow/spares.tcl`` after global placement when the revision plans spares. It creates the 32 clusters and the four groups beside the link transmitters (Kittiwake-CLN specification, section Revision B), ties their inputs, and adds the spare registers to the list of scan flops, so that the chains, the scan enable tree and the clock trees take them like any other register. The tree stage holds its balancing ceiling from its first round with ``clock_fixed_ceiling``, and the repair stages hold theirs within each stage with ``core_clock_fixed``. Both settings are off for revision A. After the release's four repair stages, revision B runs three trim stages of its own, ``eco_trim`` (functional mode), ``eco_trim_shift`` and ``eco_trim_final`` (``flow/revb_trim.tcl``, Kittiwake-CLN specification, section Final trim), and its finishing stage starts from ``eco_trim_final`` (``FINISH_STAGE`` in its settings).
 
 ``make revb-views`` builds revision B to its GDS and hand-off views in ``build/revb/flow/views``, beside revision A's. ``make signoff`` starts it beside revision A's Release 1.1 stages, and runs its sign-off at level ``kittiwake_b`` and its own checks once revision A's ECO 2 has been built, so that at most two builds and two sign-off runs share the machine. The own checks of revision B are those of level ``kittiwake``, on its database and sources, with the proof of local in's turn, the spare check and the comparison with revision A's layout (``compare-revisions``, which reads revision A's ECO 2 layout and so runs in ``make signoff`` after it is built).
+
+Release 2.1: diodes at the hard macros
+--------------------------------------
+
+Release 2.1 is a layout ECO on revision B's finished database (Release 2.0), made in a copy in ``build/revb_diodes/flow`` by ``make revb-diodes-views``. Make copies ``build/revb/flow/final.odb`` there as ``released.odb`` when its content changes, so that Release 2.0 stays as released and is still rebuilt by the release's scripts. The stage ``diodes`` (``flow/revb_diodes.tcl``) then:
+
+- finds every signal input of every hard macro by query (masters of class BLOCK: the 13 SRAMs), and every other input on the same nets;
+- puts a diode (``sg13g2_antennanp``, the flow's antenna cell) for each of them: a macro pin's diode goes in line with the pin just outside the macro's halo, and another gate's diode at that gate, and legalization places the diodes with every other cell locked;
+- routes the nets of the diodes again from an incremental global route, with the wires that the router cannot read back removed as in the trim stages, and runs the flow's antenna check and repair in up to three rounds;
+- extracts the routed database and gives each hold endpoint under 0.05 ns at the fast corner a delay cell, with the margin, cell and setup floor of revision B's trim stages; a macro pin's own diode moves with the pin to the delay cell's output, and the touched nets are routed again.
+
+The finishing stage, GDS and views are those of the release's flow, run in the ECO's folder from the stage ``diodes``. Level ``kittiwake_b`` signs off this database with ``signoff/kittiwake_b_diodes.toml``: the configuration of Release 2.0 with the ECO's database and a ``[frozen]`` section that holds the ports, pins, pin order, outline, placement and clock tree of Release 2.0. ``signoff/kittiwake_b.toml`` is kept unchanged for the released database. ``make revb-diodes-signoff`` runs the level's sign-off and own checks on Release 2.1, and ``make signoff`` runs it in place of the sign-off of Release 2.0.
+
+The flow's ``check_antennas`` and repair read a macro's inside from its LEF and count only the route outside, although an address pin of the 256x32 dual-port SRAM brings 16.4 um2 of its own Metal2 on 0.201 um2 of gate (82 of the ratio of 200). A route that reaches its driver only through a higher metal could then pass the limit on the GDS, and which net does so depended on the route. A diode joined to the pin below that metal holds each such net under the limit whatever the route, which ``antenna-strict`` measures on the GDS.
 
 Own checks
 ----------
