@@ -834,9 +834,12 @@ compare-revisions-selftest: $(COMPARE_FIRST) $(COMPARE_SECOND)
 # views are those of the release's flow
 DIODES := build/revb_diodes
 DIODES_SETTINGS := BUILD_DIR=$(DIODES)/flow DESIGN_JSON=$(REVB)/src/design.json FLOW_REVISION=flow/revb.tcl \
-	FLOW_REVISION_BACKEND=flow/revb_backend.tcl FLOW_REVISION_ECO=flow/revb_eco.tcl FINISH_STAGE=diodes
+	FLOW_REVISION_BACKEND=flow/revb_backend.tcl FLOW_REVISION_ECO=flow/revb_eco.tcl FINISH_STAGE=diodes_repair
 INPUTS_diodes := flow/revb_diodes.tcl $(BACKEND) $(BUILD_DIR)/released.odb
 $(BUILD_DIR)/diodes.inputs: $(BUILD_DIR)/released.odb
+# slew and hold on the diodes' nets
+INPUTS_diodes_repair := flow/revb_diodes_repair.tcl flow/extract.tcl $(BACKEND) scripts/scale_spef.py $(BUILD_DIR)/diodes.odb
+$(BUILD_DIR)/diodes_repair.inputs: $(BUILD_DIR)/diodes.odb
 
 # the released database, copied only when its content changes
 $(DIODES)/flow/released.odb: FORCE
@@ -846,6 +849,9 @@ $(DIODES)/flow/released.odb: FORCE
 
 $(BUILD_DIR)/diodes.odb: $(BUILD_DIR)/diodes.inputs
 	ECO_FROM=released ECO_TO=diodes $(OPENROAD) -log $(BUILD_DIR)/diodes.log flow/revb_diodes.tcl
+
+$(BUILD_DIR)/diodes_repair.odb: $(BUILD_DIR)/diodes_repair.inputs
+	ECO_FROM=diodes ECO_TO=diodes_repair $(OPENROAD) -log $(BUILD_DIR)/diodes_repair.log flow/revb_diodes_repair.tcl
 
 revb-diodes-%: $(REVB)/src/design.json
 	$(MAKE) $* $(DIODES_SETTINGS)

@@ -142,7 +142,9 @@ Release 2.1 is a layout ECO on revision B's finished database (Release 2.0), mad
 - routes the nets of the diodes again from an incremental global route, with the wires that the router cannot read back removed as in the trim stages, and runs the flow's antenna check and repair in up to three rounds;
 - extracts the routed database and gives each hold endpoint under 0.05 ns at the fast corner a delay cell, with the margin, cell and setup floor of revision B's trim stages; a macro pin's own diode moves with the pin to the delay cell's output, and the touched nets are routed again.
 
-The finishing stage, GDS and views are those of the release's flow, run in the ECO's folder from the stage ``diodes``. Level ``kittiwake_b`` signs off this database with ``signoff/kittiwake_b_diodes.toml``: the configuration of Release 2.0 with the ECO's database and a ``[frozen]`` section that holds the ports, pins, pin order, outline, placement and clock tree of Release 2.0. ``signoff/kittiwake_b.toml`` is kept unchanged for the released database. ``make revb-diodes-signoff`` runs the level's sign-off and own checks on Release 2.1, and ``make signoff`` runs it in place of the sign-off of Release 2.0.
+A second stage, ``diodes_repair`` (``flow/revb_diodes_repair.tcl``), mends the slew that the diodes' wires and pins cost. On the first build of the ECO, 32 SRAM inputs on 10 of the diodes' nets were over the SRAM's slew limit of 0.60 ns at the slow corner, up to 0.77 ns (bank write data and byte masks, ``make board-slew``), which the sign-off electrical item filed under its 'tool:' row for the bond pads. The stage extracts the routed database, gives each diode net with a pin over its limit at any corner a buffer (``sg13g2_buf_8``) at the centre of its loads, which takes over all of them, adds the same hold cells as the stage before, routes the touched nets again and repeats, up to two repair rounds and a last measurement. In run diodes-01 it placed 13 buffers and 2 hold cells in two rounds and measured no pin of the diodes' nets over its limit and no hold endpoint under 0.05 ns.
+
+The finishing stage, GDS and views are those of the release's flow, run in the ECO's folder from the stage ``diodes_repair``. Level ``kittiwake_b`` signs off this database with ``signoff/kittiwake_b_diodes.toml``: the configuration of Release 2.0 with the ECO's database and a ``[frozen]`` section that holds the ports, pins, pin order, outline, placement and clock tree of Release 2.0. ``signoff/kittiwake_b.toml`` is kept unchanged for the released database. ``make revb-diodes-signoff`` runs the level's sign-off and own checks on Release 2.1, and ``make signoff`` runs it in place of the sign-off of Release 2.0.
 
 The flow's ``check_antennas`` and repair read a macro's inside from its LEF and count only the route outside, although an address pin of the 256x32 dual-port SRAM brings 16.4 um2 of its own Metal2 on 0.201 um2 of gate (82 of the ratio of 200). A route that reaches its driver only through a higher metal could then pass the limit on the GDS, and which net does so depended on the route. A diode joined to the pin below that metal holds each such net under the limit whatever the route, which ``antenna-strict`` measures on the GDS.
 
