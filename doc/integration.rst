@@ -3,14 +3,14 @@ Kittiwake-CLN integration notes
 
 Kittiwake-CLN is delivered as one flat chip with its pad ring, seal ring and fill. The pin functions and the link protocol are defined in the interface document.
 
-The database handed over is that of revision B, Release 2.0 (run revb-05 at commit 529d517: ``build/revb/flow/final.odb``, its GDS ``build/revb/flow/final.gds`` and the views in ``build/revb/flow/views/``), judged at level ``kittiwake_b``: SIGNOFF OPEN, open only on the two 'tool:' rows of the README, with every own check of the level passing at the time. The strict antenna check added since (``make antenna-strict``, run antenna-01 on the rebuilt database) fails on it: the address bit 0 nets of link S's input buffer SRAM (``net23978``, 243.0 on Metal2) and of the receive buffer SRAM (``net24934``, 214.9) are over the ratio of 200 once the SRAMs' own Metal2 and gates count, a risk of charging damage to the gates of those two SRAM address inputs during fabrication. Revision A's three databases have one such net (``net21135``, 212.3 on Metal2). Revision B is a new layout of the sources of revision A's ECO 2 with ECO 3 (section Revisions). Revision A's last release, Release 1.3, is the database of ECO 2 (run eco2-02, ``build/eco2/flow/final.odb``, level ``kittiwake_eco2``, run release-13 at commit 18ecf79). It is built on the database of ECO 1 (Release 1.2, commit 8c0624a, run eco1-02), which is built on that of Release 1.1, and make rebuilds all three.
+The database handed over is that of revision B, Release 2.1 (run diodes-01: ``build/revb_diodes/flow/final.odb``, its GDS ``build/revb_diodes/flow/final.gds`` and the views in ``build/revb_diodes/flow/views/``), judged at level ``kittiwake_b`` with ``signoff/kittiwake_b_diodes.toml``: SIGNOFF OPEN, open only on the two 'tool:' rows of the README, with every own check of the level passing, the strict antenna check (``make antenna-strict``) among them. Release 2.1 is revision B's Release 2.0 (run revb-05 at commit 529d517, ``build/revb/flow/final.odb``) with a diode at each of the 2,862 signal inputs of the 13 SRAMs and beside each of the 133 other gates on those nets, 13 buffers that keep those nets within the SRAMs' slew limit and five hold delay cells, added by a layout ECO that moves no cell of Release 2.0 (section Revisions). Pins, pads, pin timing, scan ports, supplies and the clock trees are those of Release 2.0. Revision B is a new layout of the sources of revision A's ECO 2 with ECO 3 (section Revisions). Revision A's last release, Release 1.3, is the database of ECO 2 (run eco2-02, ``build/eco2/flow/final.odb``, level ``kittiwake_eco2``, run release-13 at commit 18ecf79). It is built on the database of ECO 1 (Release 1.2, commit 8c0624a, run eco1-02), which is built on that of Release 1.1, and make rebuilds all three.
 
 ECO 1 changes only the link transmitters: each drops the tokens it had queued before a link was lost and sends nothing after a loss until they are gone, so the first token on a link that comes back starts a packet (design review DR-29 and DR-31). Each link transmitter gains eight registers. ECO 2 changes the order in which a link output grants waiting headers and the node's own packets (design review DR-30), so that local in waits for at most one link packet after the one in progress. It adds four registers (``local_due``) to the token switch. Neither changes anything else at the pins: pads, pin timing, scan ports and the supplies stay those of Release 1.1, and the scan chains grow by the new registers (section Test mode and scan). Pins, outline, placement of every released cell, the power grid and the clock trees apart from the new sinks are those of Release 1.1. ECO 2 removes 381 logic cells of Release 1.2 and adds the cells of the new grant logic, buffers beside released drivers for far new loads, and the repairs' buffers and sizes. The generated tables below come from revision B's database. The databases of Release 1.1 (``build/flow/final.odb``) and Release 1.2 (``build/eco1/flow/final.odb``) are still rebuilt by make and signed off at their own levels, and they keep the faults that the ECOs fix.
 
 Revisions
 ---------
 
-The chip has two revisions. They have the same function and are planned with the same die, pads, pinout, macros, floorplan and power grid, and they differ in their base layers. Revision B is handed over as Release 2.0 (run revb-05), open at level ``kittiwake_b`` only on the command's 'tool:' rows, as revision A's levels are. Revision A's Release 1.3 was handed over before it, and its databases are still rebuilt and signed off at their own levels.
+The chip has two revisions. They have the same function and are planned with the same die, pads, pinout, macros, floorplan and power grid, and they differ in their base layers. Revision B is handed over as Release 2.1 (run diodes-01), open at level ``kittiwake_b`` only on the command's 'tool:' rows, as revision A's levels are. Release 2.1 is Release 2.0 (run revb-05) with diodes at the SRAM inputs, a layout ECO on its database. Revision A's Release 1.3 was handed over before it, and its databases are still rebuilt and signed off at their own levels.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +26,22 @@ The chip has two revisions. They have the same function and are planned with the
      - ``build/eco2/flow/views/``
      - ``kittiwake_eco2``
    * - B
-     - 2.0, handed over (a new layout of the sources of revision A's ECO 2 with ECO 3)
+     - 2.0 (a new layout of the sources of revision A's ECO 2 with ECO 3)
      - ``build/revb/flow/final.odb``, GDS ``build/revb/flow/final.gds``
-     - ``build/revb/flow/views/``, with its pad list, grid description and power integrity table in ``handoff/``
-     - ``kittiwake_b``
+     - ``build/revb/flow/views/``
+     - ``kittiwake_b`` (``signoff/kittiwake_b.toml``, run revb-05)
+   * - B
+     - 2.1, handed over (Release 2.0 with diodes at the SRAM inputs)
+     - ``build/revb_diodes/flow/final.odb``, GDS ``build/revb_diodes/flow/final.gds``
+     - ``build/revb_diodes/flow/views/``, with its pad list, grid description and power integrity table in ``handoff/``
+     - ``kittiwake_b`` (``signoff/kittiwake_b_diodes.toml``)
 
-Revision B is built from the RTL with the patches of ECO 1, ECO 2 and ECO 3. ECO 3 is a fix of the token switch that revision A does not carry (design review DR-43): when a link goes down in the core cycle after a packet from it was granted a free link output, revision A can send ABORT alone on that output, outside any packet, and revision B sends nothing of that packet. A neighbour of this part discards such an ABORT as a header that holds a control token, so no data is lost, but the token uses one link credit. Otherwise the function, pin timing, scan ports, supplies and software rules of the two revisions are the same, so every section of these notes holds for both revisions unless it names one. The tables generated from a database (spare cells, pads, power grid, power integrity) come from revision B's database of run revb-05, and the own checks of each level of revision A write that level's tables to ``build/checks_eco2/handoff/`` and the like. ``scripts/compare_revisions.py`` compares the die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, and the power grid's wires above Metal1 of two layouts. On the finished layouts of runs revb-02, revb-03 and revb-05 and of revision A's ECO 2, rebuilt in the same session as each, it found 65 chip pins, 430 pad-ring cells and macros and 31,495 grid wires above Metal1 equal (``make compare-revisions``). Revision B's tables are also written to its ``views/handoff/`` folder with its views.
+Revision B is built from the RTL with the patches of ECO 1, ECO 2 and ECO 3. ECO 3 is a fix of the token switch that revision A does not carry (design review DR-43): when a link goes down in the core cycle after a packet from it was granted a free link output, revision A can send ABORT alone on that output, outside any packet, and revision B sends nothing of that packet. A neighbour of this part discards such an ABORT as a header that holds a control token, so no data is lost, but the token uses one link credit. Otherwise the function, pin timing, scan ports, supplies and software rules of the two revisions are the same, so every section of these notes holds for both revisions unless it names one. The tables generated from a database (spare cells, pads, power grid, power integrity) come from revision B's Release 2.1 database of run diodes-01, and the own checks of each level of revision A write that level's tables to ``build/checks_eco2/handoff/`` and the like. ``scripts/compare_revisions.py`` compares the die outline, every chip pin with its shapes, every pad-ring cell and macro with its place and orientation, and the power grid's wires above Metal1 of two layouts. On the finished layouts of runs revb-02, revb-03, revb-05 and diodes-01 and of revision A's ECO 2, rebuilt in the same session as each, it found 65 chip pins, 430 pad-ring cells and macros and 31,495 grid wires above Metal1 equal (``make compare-revisions``). Revision B's tables are also written to its ``views/handoff/`` folder with its views.
 
 Revision B differs from revision A inside the core in three ways:
 
 - It holds 1,152 spare cells for metal-only ECOs (section Spare cells).
-- Its ``core_clk`` tree is balanced below its own latest sink rather than lifted to a target, aiming at an insertion of at most 3.2 ns and a skew of at most 0.45 ns at the slow corner (revision A: up to 3.480 ns, skew 0.584 ns, run eco2-02). In run revb-05 the project's clock report on the finished database read 2.743 to 3.203 ns, skew 0.460 ns, within the limits and just over the aims.
+- Its ``core_clk`` tree is balanced below its own latest sink rather than lifted to a target, aiming at an insertion of at most 3.2 ns and a skew of at most 0.45 ns at the slow corner (revision A: up to 3.480 ns, skew 0.584 ns, run eco2-02). In run diodes-01 the project's clock report on Release 2.1 read 2.776 to 3.238 ns, skew 0.462 ns (2.743 to 3.203 ns, skew 0.460 ns on Release 2.0, run revb-05), within the limits and just over the aims.
 - The logic of ECO 1 and ECO 2 is synthesized with the rest, so the ECO buffers of revision A and its removed cells are gone, and the cells, their places, the scan chain order and the clock tree's cells are all new.
 
 Its four scan chains hold 1515 flops each (1409, 1409, 1408 and 1408 ``core_clk`` flops, then 106, 106, 107 and 107 link flops, run release-20, placement; section Test mode and scan gives revision A's), each with one lockup latch between its ``core_clk`` and link flops, and the spare registers are stages of the chains like any other flop. The hand-off netlist of revision B gives its order.
@@ -50,9 +55,9 @@ Revision B holds 1,152 spare cells in 36 groups: 32 clusters spread over the cor
 - A spare register (sg13g2_sdfrbpq) has D tied low and RESET_B tied high, its clock on its domain's tree as an ungated sink, and SCE on the scan enable tree, and it is a stage of a scan chain. No spare register sits behind a clock gate: a register that must hold its value is built from a spare register and a spare ``sg13g2_mux2_1`` that feeds Q back.
 - A metal-only ECO may change Metal1 to Metal5 and Via1 to Via4 only. To use a spare, cut the connection from its tie cell to each used input and wire the input to its new net; a spare register's clock and scan connections stay. A connection of more than about 300 um goes through one of the group's spare buffers, and a new ``link_clk`` path takes one or two of the group's delay cells for hold at the fast corner (estimates from the Liberty tables).
 
-The table gives each group, the place of its centre from the core's lower-left corner, the region of the core and the unit whose cells are nearest to it. On the placed database of run release-20, the spare check (``scripts/check_spares.py``, as ``make spares-placed`` runs it) measured the largest distance from any placed logic cell to the nearest group as 314.6 um (limit 400 um), with every group within its limit of 60 um. The later stages legalize the spares again, and the trim stages move a group that they spread beyond 60 um whole (Kittiwake-CLN specification, section Final trim). On the finished layout of run revb-05 the check passes with a reach of 340.6 um, and the table gives that layout's groups.
+The table gives each group, the place of its centre from the core's lower-left corner, the region of the core and the unit whose cells are nearest to it. On the placed database of run release-20, the spare check (``scripts/check_spares.py``, as ``make spares-placed`` runs it) measured the largest distance from any placed logic cell to the nearest group as 314.6 um (limit 400 um), with every group within its limit of 60 um. The later stages legalize the spares again, and the trim stages move a group that they spread beyond 60 um whole (Kittiwake-CLN specification, section Final trim). On the finished layout of run diodes-01 (Release 2.1), as of run revb-05, the check passes with a reach of 340.6 um, and the table gives that layout's groups.
 
-.. generated by scripts/check_spares.py from the final database of run revb-05; edit the script or the layout, not this table
+.. generated by scripts/check_spares.py from the final database of run diodes-01; edit the script or the layout, not this table
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +327,7 @@ Pads
 
 The ring holds 81 pads, 20 on each of the north, east and south sides and 21 on the west side. Each side carries one link of 12 pads and one pad each of VDD, VSS, IOVDD and IOVSS. The fifth supply pad of a side is VDD on the north, VSS on the east, IOVDD on the south and IOVSS on the west. The core clock, link clock and reset pads are at the west end of the south side. Positions count from the west end of the north and south sides and from the south end of the east and west sides.
 
-.. generated by scripts/handoff_tables.py from the final database of run revb-05; edit the script or the layout, not this table
+.. generated by scripts/handoff_tables.py from the final database of run diodes-01; edit the script or the layout, not this table
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +864,7 @@ Every link pin is timed against ``link_clk`` at this chip's pad. The budget assu
    * - ``scan_out``
      - Timed against ``core_clk`` in scan mode (section Test mode and scan).
 
-The output window of one chip and the input window of its neighbour meet exactly, so the skew between their ``link_clk`` pads and the board flight time must come out of the margin that the chip leaves inside the output window. In run revb-05 every link output of revision B's database was valid 9.043 ns after ``link_clk`` at its pad at the slow corner (``link_e_out_ctl``), 2.957 ns inside the window, and in run eco2-02 every output of revision A's ECO 2 database 8.627 ns, 3.373 ns inside (project's clock report). The shortest clock-to-output is not reported, so no margin beyond the 2 ns hold window is given for the board.
+The output window of one chip and the input window of its neighbour meet exactly, so the skew between their ``link_clk`` pads and the board flight time must come out of the margin that the chip leaves inside the output window. In run diodes-01 every link output of Release 2.1 was valid 9.034 ns after ``link_clk`` at its pad at the slow corner (``link_e_out_ctl``), 2.966 ns inside the window, and in run eco2-02 every output of revision A's ECO 2 database 8.627 ns, 3.373 ns inside (project's clock report). The shortest clock-to-output is not reported, so no margin beyond the 2 ns hold window is given for the board.
 
 Reset and bring-up
 ------------------
@@ -943,14 +948,14 @@ Supplies
      - 5
      - Pad ground
 
-Every core supply pad joins the core power ring. The board must connect all pads of each net, because the on-chip grid is sized for the current shared among them. The grid was sized for an estimated 100 to 150 mW at the peak workload, which is about 35 mA a pad at 1.25 times that power. The sustained workload measured 24.97 mW in the core cells and SRAMs of revision B's database at the slow corner (run revb-05, sign-off power check), against 23.99 mW for revision A's ECO 2 (run eco2-02), 23.93 mW for Release 1.2 (run eco1-02) and 23.75 mW for Release 1.1 (runs flow-21 and eco1-02). At 1.25 times that power this is 28.9 mA a rail, about 5.8 mA a pad. The output pads take another 23.4 mW to drive the board's 10 pF loads, and the core grid does not carry that power.
+Every core supply pad joins the core power ring. The board must connect all pads of each net, because the on-chip grid is sized for the current shared among them. The grid was sized for an estimated 100 to 150 mW at the peak workload, which is about 35 mA a pad at 1.25 times that power. The sustained workload measured 25.02 mW in the core cells and SRAMs of revision B's Release 2.1 at the slow corner (run diodes-01, sign-off power check), against 24.97 mW for Release 2.0 (run revb-05), 23.99 mW for revision A's ECO 2 (run eco2-02), 23.93 mW for Release 1.2 (run eco1-02) and 23.75 mW for Release 1.1 (runs flow-21 and eco1-02). At 1.25 times that power this is 29.0 mA a rail, about 5.8 mA a pad. The output pads take another 23.4 mW to drive the board's 10 pF loads, and the core grid does not carry that power.
 
 Power grid
 ----------
 
 The VDD and VSS pads feed a core ring on TopMetal1 and TopMetal2 through slit pad straps. Straps on both layers cross the core, Metal5 straps run over every SRAM and Metal1 rails run along the rows. The figures in the table are measured from the supply shapes of the finished layout.
 
-.. generated by scripts/handoff_tables.py from the final database of run revb-05; edit the script or the layout, not this table
+.. generated by scripts/handoff_tables.py from the final database of run diodes-01; edit the script or the layout, not this table
 
 .. list-table::
    :header-rows: 1
@@ -1192,7 +1197,7 @@ Power integrity
 
 Static drop and current density per rail come from the project's grid analysis (``make power-grid``) at 1.25 times the sustained workload's power. The power of each instance is taken from the sign-off power check, and the ten core supply pads are the only sources. Each piece of the grid is judged at the width of the drawn shape that holds it, and each via by its cut count, against 70% of the DC limit in the technology LEF. The drop limit is 2% of the supply.
 
-.. generated by scripts/handoff_tables.py from the final database of run revb-05; edit the script or the layout, not this table
+.. generated by scripts/handoff_tables.py from the final database of run diodes-01; edit the script or the layout, not this table
 
 .. list-table::
    :header-rows: 1
@@ -1215,9 +1220,9 @@ Static drop and current density per rail come from the project's grid analysis (
      - static drop
      -
      - worst cell pin FILLER_138_1109/VDD at (958.56, 975.24)
-     - 2.59 mV
+     - 2.65 mV
      - 21.60 mV
-     - 0.24% of the supply
+     - 0.25% of the supply
    * -
      - worst segment
      - Metal1
@@ -1229,9 +1234,9 @@ Static drop and current density per rail come from the project's grid analysis (
      - worst via
      - TopVia1
      - (499.74, 719.02) to (497.22, 719.02), 3 cuts (drawn via of 6 at (497.01, 718.81) - (501.63, 719.23))
-     - 0.042 mA per cut
+     - 0.043 mA per cut
      - 0.980 mA per cut
-     - 3.0% of the limit
+     - 3.1% of the limit
    * -
      - density
      - Metal1
@@ -1250,9 +1255,9 @@ Static drop and current density per rail come from the project's grid analysis (
      - density
      - Metal2
      - (376.74, 589.68) to (379.20, 589.68), via metal (359.42, 589.53) - (384.22, 589.83)
-     - 0.034 mA/um
+     - 0.036 mA/um
      - 1.400 mA/um
-     - 1.7% of the limit
+     - 1.8% of the limit
    * -
      - density
      - Via2
@@ -1264,7 +1269,7 @@ Static drop and current density per rail come from the project's grid analysis (
      - density
      - Metal3
      - (374.28, 589.68) to (376.74, 589.68), via metal (359.38, 589.58) - (384.26, 589.78)
-     - 0.017 mA/um
+     - 0.018 mA/um
      - 1.400 mA/um
      - 0.9% of the limit
    * -
@@ -1299,28 +1304,28 @@ Static drop and current density per rail come from the project's grid analysis (
      - density
      - TopVia1
      - (499.74, 719.02) to (497.22, 719.02), 3 cuts (drawn via of 6 at (497.01, 718.81) - (501.63, 719.23))
-     - 0.042 mA per cut
+     - 0.043 mA per cut
      - 0.980 mA per cut
-     - 3.0% of the limit
+     - 3.1% of the limit
    * -
      - density
      - TopMetal1
      - (1999.32, 2102.14) to (1999.32, 2150.96), strap (1996.32, 362.14) - (2002.32, 2174.24)
-     - 0.239 mA/um
+     - 0.240 mA/um
      - 10.500 mA/um
      - 1.6% of the limit
    * -
      - density
      - TopVia2
      - (499.32, 702.14) to (499.32, 702.14), 6 cuts (drawn via of 6 at (496.91, 700.71) - (501.73, 703.57))
-     - 0.149 mA per cut
+     - 0.150 mA per cut
      - 7.000 mA per cut
      - 1.5% of the limit
    * -
      - density
      - TopMetal2
      - (2169.04, 501.16) to (2170.76, 489.90), strap (359.32, 499.64) - (2170.76, 504.64)
-     - 0.414 mA/um
+     - 0.415 mA/um
      - 11.200 mA/um
      - 2.6% of the limit
    * - VSS
@@ -1411,9 +1416,9 @@ Static drop and current density per rail come from the project's grid analysis (
      - density
      - Metal5
      - (749.74, 432.14) to (762.86, 432.14), strap (439.31, 431.14) - (1112.16, 433.14)
-     - 0.071 mA/um
+     - 0.072 mA/um
      - 1.400 mA/um
-     - 3.5% of the limit
+     - 3.6% of the limit
    * -
      - density
      - TopVia1
@@ -1425,7 +1430,7 @@ Static drop and current density per rail come from the project's grid analysis (
      - density
      - TopMetal1
      - (749.32, 417.14) to (749.32, 452.14), strap (746.32, 392.14) - (752.32, 2144.24)
-     - 0.225 mA/um
+     - 0.226 mA/um
      - 10.500 mA/um
      - 1.5% of the limit
    * -
@@ -1439,7 +1444,7 @@ Static drop and current density per rail come from the project's grid analysis (
      - density
      - TopMetal2
      - (2044.32, 1752.14) to (2054.32, 1752.14), strap (389.32, 1749.64) - (2140.76, 1754.64)
-     - 0.346 mA/um
+     - 0.347 mA/um
      - 11.200 mA/um
      - 2.2% of the limit
 
@@ -1457,7 +1462,7 @@ The array's system software must keep the following rules, which the interface d
 Hand-off views
 --------------
 
-``make revb-views`` writes the views of revision B's database, which is handed over, into ``build/revb/flow/views/`` and its GDS into ``build/revb/flow/final.gds``. ``make eco2-views`` writes those of revision A's ECO 2 into ``build/eco2/flow/``, ``make eco-views`` those of Release 1.2 into ``build/eco1/flow/``, and ``make views`` and ``make gds`` those of Release 1.1 into ``build/flow/``, in the same way. Each view is checked against the database by the script that writes it, and make fails if a check fails.
+``make revb-diodes-views`` writes the views of Release 2.1, which is handed over, into ``build/revb_diodes/flow/views/`` and its GDS into ``build/revb_diodes/flow/final.gds``. ``make revb-views`` writes those of Release 2.0, on which it is built, into ``build/revb/flow/views/`` and ``build/revb/flow/final.gds``. ``make eco2-views`` writes those of revision A's ECO 2 into ``build/eco2/flow/``, ``make eco-views`` those of Release 1.2 into ``build/eco1/flow/``, and ``make views`` and ``make gds`` those of Release 1.1 into ``build/flow/``, in the same way. Each view is checked against the database by the script that writes it, and make fails if a check fails.
 
 .. list-table::
    :header-rows: 1

@@ -225,7 +225,7 @@ Own checks
 
 ``signal-layers`` stands in for the sign-off routing item, which counts the chip pins on their bond pads as nets above Metal5. ``board-slew`` stands in for the bond pad pins that the sign-off electrical check judges at the board's load. Both items are 'tool:' rows in ``signoff/pending``.
 
-``antenna-strict`` runs the kit's antenna deck on the level's GDS with its rule edited in three places, on a copy made at run time in the build folder. The deck's own rule lets a net with any diffusion on it (a diode or a driver) reach a ratio of 20,000, whatever metal joins that diffusion, and ``check_antennas`` reads only the LEF's figures for the inside of a cell or macro. In the copy every net is held to the cumulative ratio of 200 of the technology LEF, and the ratio of a layer counts as zero only once the layer joins a diffusion of more than 0.16 um2 to the net. The GDS holds the kit's cell and SRAM layouts, so an SRAM input's own wire and gates count with the route outside. The check names each gate over the limit by the placed instance that holds it, the pin of that instance's layout whose net reaches the gate (probed on the kit's cell or SRAM layout), and the net of that pin in the level's DEF. The deck takes 22 to 27 minutes on the chip (run antenna-01), and it fails on every level: one net of revision A and two of revision B, all SRAM address inputs, are over 200 on Metal2, and ``signoff/pending`` lists them. Its edits must each match once, and a run that stops early, writes no report or leaves out a rule fails the check.
+``antenna-strict`` runs the kit's antenna deck on the level's GDS with its rule edited in three places, on a copy made at run time in the build folder. The deck's own rule lets a net with any diffusion on it (a diode or a driver) reach a ratio of 20,000, whatever metal joins that diffusion, and ``check_antennas`` reads only the LEF's figures for the inside of a cell or macro. In the copy every net is held to the cumulative ratio of 200 of the technology LEF, and the ratio of a layer counts as zero only once the layer joins a diffusion of more than 0.16 um2 to the net. The GDS holds the kit's cell and SRAM layouts, so an SRAM input's own wire and gates count with the route outside. The check names each gate over the limit by the placed instance that holds it, the pin of that instance's layout whose net reaches the gate (probed on the kit's cell or SRAM layout), and the net of that pin in the level's DEF. The deck takes 22 to 27 minutes on the chip (run antenna-01). It fails on the three levels of revision A, where one SRAM address net is over 200 on Metal2, and ``signoff/pending`` lists them. It failed on Release 2.0 with two such nets, and it passes on Release 2.1, which carries a diode at each SRAM input (run diodes-01). Its edits must each match once, and a run that stops early, writes no report or leaves out a rule fails the check.
 
 ``link-reset-overlap`` runs the testbench's ``overlap`` case under Verilator with the kit's SRAM models and a functional model of the pads, the clock mux cell and the clock gate (``tb/cell_models.sv``). The run passes only on its ``BENCH PASS`` line. It fails on the released RTL, which keeps DR-29, and stands in ``signoff/pending`` for level ``kittiwake``. It passes on the ECO's RTL, whose sign-off bench also carries the sweep in its ``review`` run at the shortest output reset.
 
@@ -312,6 +312,10 @@ Known weaknesses
 ----------------
 
 - The sign-off pending rows marked 'tool:' stay open, with the stand-ins given in section Own checks.
+- Release 2.1's diodes of 479 SRAM pins stand 40 to 160.7 um from their pin where the rows beside the macro were full, and the route between a pin and its diode is joined on whatever layer the router chose. ``antenna-strict`` passes on the layout of run diodes-01, which is the only evidence for those nets; another route of them needs the check again.
+- The sign-off electrical item files every slew failure under its 'tool:' row for the bond pads, so a slew miss on any other pin shows only in ``board-slew``. That is how the 32 SRAM inputs over their limit on the first build of Release 2.1 were found.
+- The hold step of the diode stages uses the trim stages' margin of 0.05 ns at the fast corner, and it put five delay cells before register file SRAM address pins, two of them in series before ``B_ADDR[6]`` of ``u_register_file_b``.
+- ``flow/revb_diodes.tcl`` and ``flow/revb_diodes_repair.tcl`` each carry their own copy of the routing, antenna and extraction procedures, which are those of ``flow/revb_trim.tcl``, because the released script cannot change and the first stage had been built before the second was written.
 - On draw 2 the mutants caught over all modules fall below the bar of 26 (24 of 30 on level ``kittiwake``, section Testbench and models).
 - The pace step of ``wake`` sees threads that issue while they wait only when most of its six waiters do. A wake flag raised for every waiting thread fails it (run record bench-mutants-7), but a ready bit held high only for waits on room, or only for waits on an idle transmit side, passes it (tried by hand on the RTL), and no thread waits there in SETD for a close.
 - Release 1.1 keeps DR-29, and its directed run ``overlap`` fails there. ECO 1 fixes it, and revision B carries the fix.

@@ -43,3 +43,4 @@ revb-03,Revision B from an empty build folder at 2cf9a7e with the three trim sta
 revb-04,Revision B trim and finishing stages again at 3953536 with output hold cells ahead of the pad drivers: board-slew passes; signoff --only slack electrical clocks parasitics routing antenna passes but the tool rows; whole sign-off not run,eco,0.352,0,0.071,0,,867731,runs/revb-04.rst
 revb-05,Revision B trim and finishing stages again at 529d517 with the link_clk trunk driver sized up: SIGNOFF OPEN kittiwake_b on its tool rows (27 passed; DRC and LVS pass) and every own check passes; clock tree pin slew 0.403 ns worst; core_clk 2.743 to 3.203 ns skew 0.460 ns; Release 2.0,sign-off,0.352,0,0.073,,0,867733,runs/revb-05.rst
 antenna-01,All four levels rebuilt from an empty build folder (revision B with the cell counts of revb-05); make antenna-strict fails on each: revision A net21135 (register file A_ADDR[0]) 212.3 on Metal2; revision B net23978 243.0 and net24934 214.9 on Metal2; sign-off not run,gds,,,,,,,runs/antenna-01.rst
+diodes-01,Release 2.1: diodes at the 2862 SRAM inputs and 133 other gates on their nets (stage diodes) and 13 slew buffers (stage diodes_repair) on Release 2.0 as rebuilt in antenna-01: SIGNOFF OPEN kittiwake_b on its tool rows (28 passed; frozen passes; DRC and LVS pass) and every own check passes; make antenna-strict passes; board-slew failed on the build without diodes_repair (32 SRAM pins to 0.77 ns),sign-off,0.355,0,0.069,,0,884475,runs/diodes-01.rst

@@ -22,19 +22,19 @@ kittiwake_b,bench_link_token_cycles,4
 kittiwake_b,bench_wake_latency_cycles,7
 kittiwake_b,bench_workload_end_ns,55707.5
 kittiwake_b,bench_workload_start_ns,36380
-kittiwake_b,cell_area_um2,867733
+kittiwake_b,cell_area_um2,884475
 kittiwake_b,core_area_um2,2.82835e+06
 kittiwake_b,die_area_um2,6.4009e+06
 kittiwake_b,excepted_endpoints,350
 kittiwake_b,exceptions,12
-kittiwake_b,hold_slack_ns,0.073008
+kittiwake_b,hold_slack_ns,0.068686
 kittiwake_b,max_delays_ns,10
 kittiwake_b,period_ns,10
-kittiwake_b,power_mw,48.381
-kittiwake_b,setup_slack_ns,0.351995
+kittiwake_b,power_mw,48.4354
+kittiwake_b,setup_slack_ns,0.354877
 kittiwake_b,synth_cells,29156
 kittiwake_b,timed_endpoints,39709
-kittiwake_b,wire_length_um,3.4204e+06
+kittiwake_b,wire_length_um,3.44604e+06
 kittiwake_eco1,bench_cycles,11029
 kittiwake_eco1,bench_link_token_cycles,4
 kittiwake_eco1,bench_wake_latency_cycles,7

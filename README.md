@@ -1,23 +1,56 @@
 # Kittiwake-CLN
 
-Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I processor, 32 channel ends and a six-port token switch with one link on each side of the die, in a ring of 81 pads with seal ring and fill. Boards build many-core arrays from these chips, one per array position. The core runs at 100 MHz (`core_clk`) and the links at 50 MHz (`link_clk`), asynchronous to it. The chip holds 13 SRAMs and 29,156 cells after synthesis of revision B's sources, and 40,967 logic, register, buffer and inverter cells with 1,152 spare cells in its finished layout.
+Kittiwake-CLN is a channel-link node chip in IHP SG13G2: an eight-thread RV32I processor, 32 channel ends and a six-port token switch with one link on each side of the die, in a ring of 81 pads with seal ring and fill. Boards build many-core arrays from these chips, one per array position. The core runs at 100 MHz (`core_clk`) and the links at 50 MHz (`link_clk`), asynchronous to it. The chip holds 13 SRAMs and 29,156 cells after synthesis of revision B's sources, and 40,985 logic, register, buffer and inverter cells with 1,152 spare cells and 3,601 antenna diodes in its finished layout (Release 2.1).
 
-![Revision B, Release 2.0, run revb-05](runs/layout-revb.png)
+![Revision B, Release 2.1, run diodes-01](runs/layout-revb-diodes.png)
 
 The instruction and data banks sit in the north-west, the destination table under the link N buffer in the north-east, the switch and channel-end logic in the middle, and the link buffers and the SRAM pairs of the register file and the channel buffers in the south.
+
+## Release 2.1 (revision B with diodes at the SRAM inputs)
+
+Release 2.1 is the database handed over: revision B's Release 2.0 with a diode at each signal input of the 13 SRAMs, made by a layout ECO on the released database in `build/revb_diodes/flow/` (`make revb-diodes-views`). The flow's antenna check reads an SRAM's inside from its LEF, so on Release 2.0 two SRAM address nets were over the kit's antenna ratio of 200 on the GDS once the SRAMs' own Metal2 and gates count (section Antenna ratio inside the SRAMs). Two stages on a copy of Release 2.0's `final.odb` mend this and move no cell of Release 2.0 (`doc/signoff.rst`, section Release 2.1):
+
+- `diodes` (`flow/revb_diodes.tcl`) finds the 2,862 signal inputs of the SRAMs by query and puts a diode (`sg13g2_antennanp`) in line with each, outside the macro's halo, and one beside each of the 133 other gates on those 899 nets; it routes the nets again, runs the flow's antenna repair and gives hold endpoints under 0.05 ns at the fast corner a delay cell, the macro pin's diode moving with it (3 cells);
+- `diodes_repair` (`flow/revb_diodes_repair.tcl`) gives each diode net with a pin over its slew limit a buffer at the centre of its loads: 13 buffers in two rounds, for the SRAMs' write data, byte mask and address inputs that the diodes' wires had taken up to 0.77 ns against the SRAM's limit of 0.60 ns (32 pins on the first build); it adds 2 hold cells more.
+
+Release 2.1 is run diodes-01 (`runs/diodes-01.rst`), built with the layout scripts and rules of commit 73649b5, which later commits leave unchanged. The ECO started from Release 2.0 as rebuilt from an empty build folder in run antenna-01 (`final.odb` sha256 933480c5a710aa69, the hash recorded there). On its database, `make revb-diodes-signoff` (level `kittiwake_b`, `signoff/kittiwake_b_diodes.toml`) gave:
+
+    SIGNOFF OPEN kittiwake_b (not signed off): 28 passed; open: routing, electrical; not applicable: rebuilt, levels, faults, record
+    kittiwake_b: every own check passed
+
+DRC with density, LVS, slack in both modes at three corners, clocks, parasitics, crossings, equivalence, all 24 gate-level runs, power, IR, antenna, mutants and the frozen layout of Release 2.0 (no cell moved, removed or resized; 18 added, 1,393 nets rerouted) pass. Routing and electrical are open only on the level's two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items). Every own check of the level passes, `make antenna-strict` (no net over the ratio of 200 on the GDS) and `make board-slew` among them. Like revision A, revision B is therefore not signed off.
+
+| Item | Release 2.0 (run revb-05) | Release 2.1 (run diodes-01) |
+|---|---|---|
+| Strict antenna check (`make antenna-strict`) | fails: 2 nets, 243.0 and 214.9 on Metal2 (run antenna-01) | passes: no net over 200 |
+| Antenna diodes (`sg13g2_antennanp`) | 595 (the flow's repair) | 3,601: 2,995 at the SRAM inputs, the rest from the flow's repair |
+| Design cells: logic, registers, buffers, inverters (`scripts/cell_counts.py`) | 22,792, 5,992, 11,138, 1,045 (836,041 um2) | 22,792, 5,992, 11,156, 1,045 (836,420 um2): 13 slew buffers and 5 hold cells more |
+| Standard-cell area (`signoff`) | 867,733 um2 | 884,475 um2 |
+| Setup, slow corner (`signoff` slack) | func +0.352 ns, shift +16.587 ns | func +0.355 ns, shift +16.586 ns |
+| Hold, fast corner (`signoff` slack) | func +0.073 ns (output hold; registers +0.091 ns), shift +0.091 ns | func +0.069 ns (output hold; registers +0.094 ns), shift +0.094 ns |
+| core_clk insertion and skew (project's clock report) | 2.743 to 3.203 ns, 0.460 ns | 2.776 to 3.238 ns, skew 0.462 ns |
+| Link clock to output, worst (project's clock report) | 9.043 ns (`link_e_out_ctl`) | 9.034 ns (`link_e_out_ctl`) |
+| Clock pin slew, typical (`signoff` clocks) | 129.7 ps | 129.9 ps |
+| Power on the workload, slow corner | 48.4 mW | 48.4 mW |
+| Static drop VDD / VSS at 1.25 times the power; current density, worst segment | 0.24% / 0.21%; 26.2% / 30.1% | 0.25% / 0.21%; 26.2% / 30.1% |
+| Routed wire (`signoff`) | 3,420,400 um | 3,446,041 um |
+
+The diodes of 479 SRAM pins stand more than 40 um from their pin, the farthest 160.7 um, where the rows beside the macro were full. The strict check passes with them. Scripts of this ECO stay in the build: make rebuilds Release 2.0 unchanged in `build/revb/` and Release 2.1 from it.
 
 ## Release 2.0 (revision B)
 
 Revision B is a new layout of the same chip with new base layers, built in `build/revb/` from the RTL with the patches of ECO 1, ECO 2 and ECO 3, with the die, pads, pinout, macros, floorplan and grid of revision A. ECO 3 (`eco/eco3.patch`) fixes design review DR-43, which revision A keeps: when a link goes down in the core cycle after a packet from it was granted a free link output, revision A sends ABORT alone on that output, outside any packet. Revision B carries 1,152 spare cells for metal-only ECOs (32 clusters spread by cell density and a group beside each link transmitter: 920 logic cells, 96 buffers, 64 delay cells and 72 scan registers, 48 on `core_clk` and 24 on `link_clk`, 15,433 um2 without their 352 tie cells), and its `core_clk` tree is balanced below its own latest sink for margin, aiming at an insertion of 3.2 ns and a skew of 0.45 ns (Kittiwake-CLN specification, section Revision B). After the repair stages, three trim stages move the clock delay cells and spare groups that legalization spread, size up clock buffers whose wires are too long for them, and add hold cells (Kittiwake-CLN specification, section Final trim). It is signed off at level `kittiwake_b` with the chip's limits. `make revb-views` builds it, `make revb-function` and `make revb-ci` are its part of CI, and `make signoff` builds it beside revision A.
 
-Release 2.0 is revision B at commit 529d517, run revb-05 (`runs/revb-05.rst`), and its database (`build/revb/flow/final.odb`, GDS and views in `build/revb/flow/`) is the one handed over. The run rebuilt the trim and finishing stages at that commit on the stages through `eco_final` of run revb-03 (`runs/revb-03.rst`, an empty build folder at commit 2cf9a7e, 4 h 27 min), whose sources and scripts hash equal at commit 529d517. The whole database has not been rebuilt from an empty build folder at commit 529d517. On that database, `make signoff-level LEVEL=kittiwake_b` with revision B's settings gave:
+Release 2.0 is revision B at commit 529d517, run revb-05 (`runs/revb-05.rst`), and its database (`build/revb/flow/final.odb`, GDS and views in `build/revb/flow/`) was handed over until Release 2.1, which is built on it. The run rebuilt the trim and finishing stages at that commit on the stages through `eco_final` of run revb-03 (`runs/revb-03.rst`, an empty build folder at commit 2cf9a7e, 4 h 27 min), whose sources and scripts hash equal at commit 529d517. The whole database has not been rebuilt from an empty build folder at commit 529d517. On that database, `make signoff-level LEVEL=kittiwake_b` with revision B's settings gave:
 
     SIGNOFF OPEN kittiwake_b (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
     kittiwake_b: every own check passed
 
 DRC with density, LVS, slack in both modes at three corners, clocks, parasitics, crossings, equivalence, all 24 gate-level runs, power, IR, antenna and mutants pass. Routing and electrical are open only on the level's two 'tool:' rows of `signoff/pending`, where the command judges the bond pads (section Open items). Every own check of the level passes with its fault case, `make link-grant-cut` (DR-43), `make clock-slew`, `make board-slew`, `make spares` and `make compare-revisions` among them. Like the three levels of revision A, revision B is therefore not signed off.
 
-The own check `make antenna-strict` was added after that run (section Antenna ratio inside the SRAMs). On the same database, rebuilt from an empty build folder in run antenna-01 with the same cell counts, it fails: two SRAM address nets are over the antenna ratio of 200 once the SRAMs' own wires and gates count. This miss is a row of `signoff/pending` for every level, so each level of the chip is now open on it as well as on its two 'tool:' rows.
+The own check `make antenna-strict`, added after that run, fails on Release 2.0 as rebuilt from an empty build folder in run antenna-01 with the same cell counts: two SRAM address nets are over the antenna ratio of 200 once the SRAMs' own wires and gates count (section Antenna ratio inside the SRAMs). Release 2.1 mends it. Revision A's three levels fail the same check on one net, a row of `signoff/pending` for each.
+
+The table compares revision A's handed-over release with Release 2.0; Release 2.1's figures are in its section above.
 
 | Item | Revision A, ECO 2 (run eco2-02) | Revision B, Release 2.0 (run revb-05) |
 |---|---|---|
@@ -86,27 +119,27 @@ Release 1.2 is commit 8c0624a, run eco1-02. It is Release 1.1 (commit da397fd, r
 
 ## Targets and results
 
-All figures are from run revb-05 on revision B's database (Release 2.0) at the slow corner unless named. Revision A's figures are in sections Release 2.0 and ECOs.
+All figures are from run diodes-01 on the handed-over database (Release 2.1) at the slow corner unless named. Release 2.0's figures are in section Release 2.1, and revision A's in sections Release 2.0 and ECOs.
 
 | Item | Target | Measured |
 |---|---|---|
-| core_clk setup | 100 MHz, 0.3 ns uncertainty, 5% derate, slow corner | met: +0.352 ns worst (func); shift at 25 MHz +16.587 ns (`signoff` slack) |
-| Hold, both modes | 50 ps uncertainty, slow, typical and fast corners | met: +0.073 ns worst (func, fast, output hold; registers +0.091 ns); shift +0.091 ns (`signoff` slack) |
+| core_clk setup | 100 MHz, 0.3 ns uncertainty, 5% derate, slow corner | met: +0.355 ns worst (func); shift at 25 MHz +16.586 ns (`signoff` slack) |
+| Hold, both modes | 50 ps uncertainty, slow, typical and fast corners | met: +0.069 ns worst (func, fast, output hold `link_e_out_data[2]`; registers +0.094 ns); shift +0.094 ns (`signoff` slack) |
 | link_clk | 50 MHz, asynchronous to core_clk, 0.6 ns uncertainty | met: its paths are within the slack figures above; the crossings check passes |
 | Link inputs | valid 12 ns after link_clk at its pad, held 2 ns | met (`signoff` slack, port budgets against link_clk at the pad) |
-| Link outputs | valid within 12 ns of link_clk at the pad into 10 pF | met: 9.043 ns worst (`link_e_out_ctl`), project's clock report |
-| core_clk insertion and skew | at most 3.5 ns from the pad, skew at most 0.6 ns | met: 2.743 to 3.203 ns, skew 0.460 ns (project's clock report) |
-| Clock pin slew | 150 ps typical (`signoff`); 0.5 ns at every tree pin (SDC) | met: 129.7 ps worst register clock pin (`signoff` clocks); 0.403 ns worst tree pin, slow corner (project's clock slew check) |
+| Link outputs | valid within 12 ns of link_clk at the pad into 10 pF | met: 9.034 ns (`link_e_out_ctl`) worst, project's clock report |
+| core_clk insertion and skew | at most 3.5 ns from the pad, skew at most 0.6 ns | met: 2.776 to 3.238 ns, skew 0.462 ns (project's clock report) |
+| Clock pin slew | 150 ps typical (`signoff`); 0.5 ns at every tree pin (SDC) | met: 129.9 ps worst register clock pin (`signoff` clocks); 0.402 ns worst tree pin, slow corner (project's clock slew check) |
 | Starting utilization | 52% | 52.82% of the frozen core at revision B's floorplan (spare cells included) |
 | Die area | at most 6,400,900 um2 (frozen outline) | 2530 by 2530 um, 6,400,900 um2 (`signoff` goals) |
-| Static IR drop | at most 2% per rail at 1.25 times the workload's power | met: 0.24% VDD, 0.21% VSS (project's grid check with the sign-off power check's power by instance); `signoff` ir passes |
+| Static IR drop | at most 2% per rail at 1.25 times the workload's power | met: 0.25% VDD, 0.21% VSS (project's grid check with the sign-off power check's power by instance); `signoff` ir passes |
 | Supply current density | under 70% of the LEF's DC limit at the same power | met: 26.2% VDD, 30.1% VSS worst, both in Metal1 cell pins; vias 3.0% and 4.0% |
 | Link throughput | one token per 4 core cycles each way on all four links | met: 4 core cycles per token (bench `workload` on revision B's sources, `signoff` goals) |
 | Wake latency | at most 10 core cycles | met: 6 core cycles on every wake, from the synchronized write pointer that shows a row's last token to the woken thread's first issue (`make wake-latency` on revision B's sources); the sign-off figure `bench_wake_latency_cycles` reads 7, a pin-level estimate (round trip at the pins less two path estimates) |
 | DRC and LVS | clean, with seal ring and fill | met: DRC 0 with the density rules; LVS clean (`signoff`) |
-| Antenna | no net over the ratio | missed: `signoff` antenna finds 0 nets, but on the GDS with the SRAMs' own wires and gates, and a diffusion counted only from the metal that joins it, two nets are over the ratio of 200, at 243.0 and 214.9 on Metal2 (`make antenna-strict`, run antenna-01 on the rebuilt database) |
+| Antenna | no net over the ratio | met: `signoff` antenna finds 0 nets, and on the GDS, with the SRAMs' own wires and gates and a diffusion counted only from the metal that joins it, no net is over the ratio of 200 (`make antenna-strict`) |
 | Electrical limits | Liberty's and the SDC's slew, capacitance and fanout | met at every pin but the 28 bond pad pins, which the command judges at the board's 10 pF (a 'tool:' row, as in every release); the project's board slew check passes |
-| Standard cells | about 31,000 cells | 29,156 synthesized; 867,733 um2 of standard cells in the finished chip |
+| Standard cells | about 31,000 cells | 29,156 synthesized; 884,475 um2 of standard cells in the finished chip |
 
 ## Antenna ratio inside the SRAMs
 
@@ -120,18 +153,21 @@ Run antenna-01 (`runs/antenna-01.rst`) rebuilt the four databases from an empty 
 | `kittiwake_eco1`, Release 1.2 | the same net, 212.3, 219.0 |
 | `kittiwake_eco2`, Release 1.3 | the same net, 212.3, 219.0 |
 | `kittiwake_b`, Release 2.0 | `net23978`, `A_ADDR[0]` of link S's input buffer SRAM: 243.0; `net24934`, `A_ADDR[0]` of the receive buffer SRAM: 214.9 |
+| `kittiwake_b`, Release 2.1 (run diodes-01) | none |
 
-The releases' layout scripts stay as released, so that make rebuilds each handed-over database, and no level is an ECO that could carry the fix, which is a diode beside each SRAM input and beside the gates that it drives, in a new layout. Each miss is a row of `signoff/pending` with its figures. A strict measurement of another build of commit 80daaf4 named `net13660` (`A_ADDR[7]` of both register file SRAMs, 220 on Metal4) on revision A, a net that is within the limit in this rebuild. The two builds were not compared.
+Release 2.1 mends the fault on revision B, the handed-over database, with a diode at each SRAM input and beside each other gate on those nets (section Release 2.1), and `make antenna-strict` passes on its GDS, as it did on a first build of the ECO without the slew repair. Revision A's releases keep the fault: their layout scripts stay as released, so that make rebuilds each database, and no level of revision A is left for an ECO that could carry the diodes. Each of the three misses is a row of `signoff/pending` with its figures. A strict measurement of another build of commit 80daaf4 named `net13660` (`A_ADDR[7]` of both register file SRAMs, 220 on Metal4) on revision A, a net that is within the limit in the rebuild of run antenna-01. The two builds were not compared.
 
 ## Open items
 
-- The strict antenna check fails on all four levels (section Antenna ratio inside the SRAMs), each a row of `signoff/pending`. Revision B, the handed-over database, has two SRAM address nets at 243.0 and 214.9 against 200.
-- No level gives SIGNOFF PASS. In the command's own checks, revision B (level `kittiwake_b`) and the three levels of revision A are open only on the two 'tool:' rows below, where the command judges the bond pads. Both rows were tried again with `signoff` 1.6d, on revision B's database in run revb-05 and on the Release 1.1 database (`signoff run --only electrical,routing`), and are unchanged.
-- `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin. The command's slew item files every slew failure under that row, as it did with the two pins of `link_s_out_ctl` in run revb-03, so `make board-slew` is what shows any other pin.
+- The strict antenna check fails on the three levels of revision A, one SRAM address net at 212.3 against 200 (section Antenna ratio inside the SRAMs), each a row of `signoff/pending`. It passes on Release 2.1, the handed-over database.
+- No level gives SIGNOFF PASS. In the command's own checks, revision B (level `kittiwake_b`) and the three levels of revision A are open only on the two 'tool:' rows below, where the command judges the bond pads. Both rows were tried again with `signoff` 1.6d, on Release 2.1 in run diodes-01, on Release 2.0 in run revb-05 and on the Release 1.1 database (`signoff run --only electrical,routing`), and are unchanged.
+- `signoff` judges the bond pad pin of each of the 28 output pads at the pad pin's slew into the board's 10 pF (10.62 ns), which `[[timing.macro_pin]]` lets off on the pad pin but refuses for the bond pad pin. This is a 'tool:' row for each level, and `make board-slew` judges every other pin. The command's slew item files every slew failure under that row, as it did with the two pins of `link_s_out_ctl` in run revb-03, so `make board-slew` is what shows any other pin. It did so on the first build of Release 2.1, where the diodes' wires took 32 SRAM inputs over their limit under a sign-off run that passed every other check, and the stage `diodes_repair` was added for them.
 - `signoff` counts the 61 chip pins, which stand on their bond pads on TopMetal2, as nets above Metal5. `make signal-layers` finds no signal or clock wire above Metal5 on any level. This is a 'tool:' row of `signoff/pending` for each level.
-- Release 2.0's database was not built from an empty build folder at its commit. Its stages through `eco_final` come from run revb-03 at commit 2cf9a7e, whose inputs hash equal at commit 529d517, and only the trim and finishing stages ran at commit 529d517 (run revb-05). A second run of those stages from the same database, in a copy of the folder at 8 threads, gave the same `final.odb`, `final.v` and `final.def` byte for byte. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on that machine than the same work on others. Run antenna-01 then rebuilt all four databases from an empty build folder, with layout stage inputs equal to those of commit 529d517 (revision B) and of the releases of revision A, and revision B's cell counts equal those of run revb-05. Neither run revb-05 nor run release-13 kept a hash of its database, so the rebuilt ones were not compared byte for byte. Run antenna-01 records the hashes of its four databases.
+- Release 2.0's database was not built from an empty build folder at its commit. Its stages through `eco_final` come from run revb-03 at commit 2cf9a7e, whose inputs hash equal at commit 529d517, and only the trim and finishing stages ran at commit 529d517 (run revb-05). A second run of those stages from the same database, in a copy of the folder at 8 threads, gave the same `final.odb`, `final.v` and `final.def` byte for byte. One `make signoff` of the four levels from an empty build folder did not finish inside a session (run release-20): most stage time is single-threaded, and the stages ran two to three times slower on that machine than the same work on others. Run antenna-01 then rebuilt all four databases from an empty build folder, with layout stage inputs equal to those of commit 529d517 (revision B) and of the releases of revision A, and revision B's cell counts equal those of run revb-05. Neither run revb-05 nor run release-13 kept a hash of its database, so the rebuilt ones were not compared byte for byte. Run antenna-01 records the hashes of its four databases. Release 2.1 was built at commit 73649b5 on Release 2.0 as rebuilt in run antenna-01 (its `final.odb` hash equal to the one recorded there). No `make signoff` of all four levels has run with Release 2.1 in it: its level was signed off by `make revb-diodes-signoff` on that build (run diodes-01).
 - Revision A keeps DR-43 (`make link-grant-cut` fails on its sources, rows of `signoff/pending`). No ECO on revision A's database carries ECO 3.
-- Revision B's `core_clk` tree misses its own aims (3.2 ns and 0.45 ns) by 3 ps and 10 ps, within the specification's limits of 3.5 ns and 0.6 ns.
+- Revision B's `core_clk` tree misses its own aims (3.2 ns and 0.45 ns): the latest sink by 38 ps and the skew by 12 ps on Release 2.1, within the specification's limits of 3.5 ns and 0.6 ns. The diode stages add no clock cell, but each of their routing passes routes again about 1,270 nets whose stored wires the router cannot read back, clock nets among them, and the latest sink moved from 3.203 ns (Release 2.0) to 3.238 ns.
+- The diodes of 479 SRAM pins stand 40 to 160.7 um from their pin, where the rows beside the macro were full; the wire between a pin and its diode is joined on whatever layer the router chose. The strict check passes with them on Release 2.1, but it does not hold for another route of those nets without being run again.
+- The hold margin of the diode stages (0.05 ns at the fast corner, as in the trim stages) put five delay cells in front of register file SRAM address pins, two of them in series before `B_ADDR[6]` of `u_register_file_b`; the sign-off hold slack at those pins is +0.094 ns or more (the worst register hold endpoint is `B_MEN` of `u_register_file_b`).
 - No metal-only ECO has been tried on revision B's spares, so the review rows DR-36 (long connections through a spare buffer) and DR-37 (hold of a new `link_clk` path on spare delay cells) are covered only by the plan.
 - Design review DR-44: a neighbour reset shorter than 7 cycles of the reset line state can leave a neighbour of this part with one or two credits more than the chip's buffer has free entries. The interface now gives 7 cycles as the minimum (it gave 4), and the part's own resets drive at least 7. `make link-credit-reset` judges a sweep of 8 phases with and without traffic, not every timing. Trials of 6 cycles with traffic fail in 3 of 13 on the ECO 2 sources and none on the release sources.
 - The testbench's neighbours count no grant sampled in the cycle in which they drive their first idle cycle, so the sign-off bench cannot see the credit miscount of a short neighbour reset at any length. Only `make link-credit-reset` covers it.
@@ -139,7 +175,7 @@ The releases' layout scripts stay as released, so that make rebuilds each handed
 - The `grant_cut` sweep is tied to the present timing of the grant: its 80 passes leave about seven core cycles on each side of the failing cycle, at seed 1 and a link phase of 3.1 ns only, and the 25 passes in revision B's `review` run cover five core cycles.
 - Release 1.1 keeps DR-29, and `make link-reset-overlap` fails on its RTL (40 of 400 passes), a row of `signoff/pending` for level `kittiwake`. ECO 1 fixes it, and revision B carries the fix.
 - Local in can wait at a link output for as long as link headers keep arriving (DR-30, `make local-in-wait`) in Releases 1.1 and 1.2. ECO 2 fixes it, and revision B carries the fix. Its bound holds for local in as a whole, and one channel end can wait for a link packet per packet that another channel end of the node sends ahead of it (DR-33).
-- The mutant draws at commit 18ecf79 (run record bench-mutants-5): `--seed 2` catches 26 of 30 and 19 of 20 on all three levels of revision A, `--seed 3` 27 of 30 on levels `kittiwake` and `kittiwake_eco1` and 28 of 30 on `kittiwake_eco2`, with 18 of 20 on each, and the command's own draw in run release-13 27 of 30 and 18 of 20 on each level. In run revb-05 the command's draw on revision B's sources caught 27 of 30 and 18 of 20. Its five survivors were traced afterwards (run record bench-mutants-6): two now fail new steps of `control` and `links`, and the own draw catches 28 of 30 and 19 of 20 on all four levels' sources, with the write of x0, the credit term of a close and a row flag without reset left, whose traces show no pin that can tell. Every survivor of the earlier draws has a traced reason (run records bench-mutants-3 and bench-mutants-4): no pin shows some of them, and the others change only timing that the interface leaves open. The sign-off run of run revb-05 used the testbench before those steps, and `--seed 2` and `--seed 3` were not run again with them. A wake flag raised for every waiting thread, a mutant in none of the draws, passed every run, and the `wake` case now ends with a pace step that fails on it, 568 core cycles against 520 within 4 (run record bench-mutants-7). With that step the own draw still catches 28 of 30 and 19 of 20 on all four levels' sources, and the 24 gate-level runs (`signoff run --only gatesim`) pass on the rebuilt databases of all four levels (run antenna-01). The step sees waiting threads that issue only when most of its six waiters do: a ready bit held high only for waits on room, or only for waits on an idle transmit side, passes it, and no thread waits there in SETD for a close.
+- The mutant draws at commit 18ecf79 (run record bench-mutants-5): `--seed 2` catches 26 of 30 and 19 of 20 on all three levels of revision A, `--seed 3` 27 of 30 on levels `kittiwake` and `kittiwake_eco1` and 28 of 30 on `kittiwake_eco2`, with 18 of 20 on each, and the command's own draw in run release-13 27 of 30 and 18 of 20 on each level. In run revb-05 the command's draw on revision B's sources caught 27 of 30 and 18 of 20. Its five survivors were traced afterwards (run record bench-mutants-6): two now fail new steps of `control` and `links`, and the own draw catches 28 of 30 and 19 of 20 on all four levels' sources, with the write of x0, the credit term of a close and a row flag without reset left, whose traces show no pin that can tell. Every survivor of the earlier draws has a traced reason (run records bench-mutants-3 and bench-mutants-4): no pin shows some of them, and the others change only timing that the interface leaves open. In run diodes-01 the command's draw on revision B's sources, with the present testbench, caught 28 of 30 and 19 of 20. The sign-off run of run revb-05 used the testbench before those steps, and `--seed 2` and `--seed 3` were not run again with them. A wake flag raised for every waiting thread, a mutant in none of the draws, passed every run, and the `wake` case now ends with a pace step that fails on it, 568 core cycles against 520 within 4 (run record bench-mutants-7). With that step the own draw still catches 28 of 30 and 19 of 20 on all four levels' sources, and the 24 gate-level runs (`signoff run --only gatesim`) pass on the rebuilt databases of all four levels (run antenna-01). The step sees waiting threads that issue only when most of its six waiters do: a ready bit held high only for waits on room, or only for waits on an idle transmit side, passes it, and no thread waits there in SETD for a close.
 - The testbench holds a link header to its bound of eight packets only in the fairness part of `mixed` (DR-32); assertions and the proof cover the rest.
 - The other weaknesses that `doc/signoff.rst` lists: the handshake's timing orderings taken from the register stages, the simulation matching of the netlist change for ECO 1, which only the sign-off equivalence check proves, the incremental global route's GRT-0183 seen in one trial of the edit, the clock leaf choice by distance, the review rows that software keeps, and the slow and fast parasitics as scaled estimates.
 
@@ -167,8 +203,10 @@ The test command is `make ci`, which `.ci/run` calls: the function checks of `si
 | `make eco-views` | ECO 1 on the released database: the patched sources, their synthesis, the netlist change and its check, the edit, three repair runs, the finished database, the GDS and the views in `build/eco1/flow/` |
 | `make eco2-views` | ECO 2 on the database of ECO 1, with the same stages, in `build/eco2/flow/` |
 | `make eco2-turn-proof` | the SBY proof of local in's turn on the ECO 2 sources, and `eco2-turn-proof-selftest` its fault case |
-| `make signoff` | all of the above, `signoff run` on each level at 4 threads as soon as its views are built, beside the next ECO's build, and each level's own checks beside its run; a failing own check fails the target unless `signoff/pending` lists it as LEVEL-CHECK |
+| `make signoff` | all of the above (Release 2.0 and then Release 2.1 for revision B), `signoff run` on each level at 4 threads as soon as its views are built, beside the next ECO's build, and each level's own checks beside its run; a failing own check fails the target unless `signoff/pending` lists it as LEVEL-CHECK |
 | `make revb-views` | revision B from the sources of level `kittiwake_eco2` with ECO 3: every stage of the release's flow with the settings of `flow/revb.tcl`, `flow/revb_backend.tcl` and `flow/revb_eco.tcl`, spare cells placed after global placement, the finished database, GDS and views in `build/revb/flow/`; `make revb-STAGE` runs any stage target for revision B |
+| `make revb-diodes-views` | Release 2.1: Release 2.0's `final.odb` copied to `build/revb_diodes/flow/`, the stages `diodes` and `diodes_repair`, the finishing stage, GDS and views there; `make revb-diodes-STAGE` runs any stage target with that folder |
+| `make revb-diodes-signoff` | level `kittiwake_b` on Release 2.1 (`signoff/kittiwake_b_diodes.toml`) with its own checks |
 | `make spares` | the spare check on a finished database (`spares-placed` on the placement, `spares-selftest` its fault case on revision A's placement) |
 | `make link-reset-overlap` | the directed run `overlap` (DR-29) on the RTL |
 | `make local-in-wait` | the directed run `mixed` with local in's turn at a busy link output checked (DR-30), which fails on Releases 1.1 and 1.2 |
