@@ -193,7 +193,7 @@ The RTL was frozen at commit 9d9d73e (691,484 um2 of standard cells with scan fl
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the function checks of `signoff` (lock, design, bench, coverage, mutants) for the three levels of revision A and for level `kittiwake_b` (`make revb-function`, whose sources add ECO 3), the turn proof of ECO 2 and its fault case, the flow through placement with its floorplan, scan and constraint checks and their fault cases, and `signoff run --early` on the placed database and on each ECO's synthesized netlist. From a clean clone at commit 8c0624a `.ci/run` passed in 12 min 44 s on 8 threads. From a clean clone at commit d5256a0, with an empty build folder and an empty HOME, `.ci/run` passed in 24 min 39 s on 8 threads, while the release stages of the record run ran beside it. CI also runs revision B's flow through placement with its floorplan, scan, constraint and spare checks, the spare check's fault case and `signoff run --early` (`make revb-ci`), two targets at a time (`make -j2 ci`): from a clean clone at commit 5a18519 with an empty HOME, `.ci/run` passed in 19 min 20 s, with revision B's repair stages running beside it. The landing check of commit 8abcd3c took 41 min 23 s, over the 20-minute aim. From a clean clone at commit 8a75f04 with an empty HOME, `.ci/run` passed in 22 min 17 s, with revision B's function checks and the new testbench steps. From a clean clone at commit 1c39886 with an empty HOME, `.ci/run` passed in 21 min 12 s, with the pace step of `wake` and the strict antenna check's fault case.
+The test command is `make ci`, which `.ci/run` calls: the function checks of `signoff` (lock, design, bench, coverage, mutants) for the three levels of revision A and for level `kittiwake_b` (`make revb-function`, whose sources add ECO 3), the turn proof of ECO 2 and its fault case, the flow through placement with its floorplan, scan and constraint checks and their fault cases, and `signoff run --early` on the placed database and on each ECO's synthesized netlist. From a clean clone at commit 8c0624a `.ci/run` passed in 12 min 44 s on 8 threads. From a clean clone at commit d5256a0, with an empty build folder and an empty HOME, `.ci/run` passed in 24 min 39 s on 8 threads, while the release stages of the record run ran beside it. CI also runs revision B's flow through placement with its floorplan, scan, constraint and spare checks, the spare check's fault case and `signoff run --early` (`make revb-ci`), two targets at a time (`make -j2 ci`): from a clean clone at commit 5a18519 with an empty HOME, `.ci/run` passed in 19 min 20 s, with revision B's repair stages running beside it. The landing check of commit 8abcd3c took 41 min 23 s, over the 20-minute aim. From a clean clone at commit 8a75f04 with an empty HOME, `.ci/run` passed in 22 min 17 s, with revision B's function checks and the new testbench steps. From a clean clone at commit 1c39886 with an empty HOME, `.ci/run` passed in 21 min 12 s, with the pace step of `wake` and the strict antenna check's fault case. From a clean clone at commit 4deb80c with an empty HOME, `.ci/run` passed in 29 min 34 s, over the 20-minute aim; CI builds no layout stage of Release 2.1, whose checks run in `make revb-diodes-signoff`.
 
 | Target | What it does |
 |---|---|
